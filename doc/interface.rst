@@ -1,0 +1,353 @@
+Interface
+=========
+
+Noyon-CFE takes four ADC groups of six channels, a downlink configuration
+stream and a core clock, and sends clusters of hits on a 32-bit uplink.
+This chapter gives what is seen at the ports and registers of both levels,
+fully enough to build a testbench from. Times are in sample clocks unless
+a unit is given.
+
+Sample word
+-----------
+
+Each channel delivers one 16-bit word per sample clock.
+
+===========  =====  ==================================================
+field        bits   meaning
+===========  =====  ==================================================
+sample       13:0   ADC code, unsigned
+gain         14     gain scale of the sample
+parity       15     even parity, so the XOR of all 16 bits is 0
+===========  =====  ==================================================
+
+Channel ``k`` (0 to 5) of a group occupies ``adc_data[16k+15:16k]``.
+A sample with a parity error is still processed. Its error is carried
+into the flags of any hit whose peak window contains it.
+
+A code of 16383 is saturated.
+
+Top-level ports
+---------------
+
+=====================  ======  =========  ====================================================
+port                   dir     clock      function
+=====================  ======  =========  ====================================================
+``core_clk``           in                 core clock, 133 MHz
+``core_rst_n``         in      async      core reset, active low
+``smp_clkN``           in                 sample clock of group N (N = 0 to 3), 40 MHz
+``smp_rst_nN``         in      async      reset of group N, active low
+``adcN_data[95:0]``    in      smp_clkN   six sample words of group N
+``cfg_clk``            in                 downlink clock, 40 MHz
+``cfg_rst_n``          in      async      configuration reset, active low
+``cfg_data[7:0]``      in      cfg_clk    downlink byte
+``cfg_frame``          in      cfg_clk    high on the first byte of a packet
+``up_data[31:0]``      out     core_clk   uplink word
+``up_valid``           out     core_clk   ``up_data`` holds a word
+``up_ready``           in      core_clk   the serializer takes the word
+``scan_en``            in                 scan shift enable
+``test_mode``          in                 test mode, bypasses reset synchronizers
+``scan_in[35:0]``      in                 scan chain inputs
+``scan_out[35:0]``     out                scan chain outputs
+=====================  ======  =========  ====================================================
+
+In functional mode ``scan_en`` and ``test_mode`` are 0.
+Chains 0 to 31 run through the partitions (eight per partition, chain
+``8N+i`` is chain ``i`` of group N) and chains 32 to 35 through the top.
+
+Partition ports (``cfe_group``)
+-------------------------------
+
+=====================  ======  =========  ====================================================
+port                   dir     clock      function
+=====================  ======  =========  ====================================================
+``smp_clk``            in                 gated sample clock from the group clock unit
+``smp_rst_n``          in      async      sample-side reset, released on the free-running
+                                          sample clock
+``smp_run``            in      smp_clk    capture enable, rises with the gate enable
+``smp_time[13:0]``     in      smp_clk    coarse time of the sample captured at this edge
+``smp_ped_req``        in      smp_clk    pedestal load request toggle, synchronized by the
+                                          group clock unit
+``adc_data[95:0]``     in      smp_clk    six sample words
+``ped_req``            out     core_clk   pedestal load request toggle
+``core_clk``           in                 core clock
+``core_rst_n``         in      async      core reset from the top's synchronizer
+``reg_valid``          in      core_clk   register write strobe
+``reg_addr[7:0]``      in      core_clk   register address
+``reg_data[15:0]``     in      core_clk   register write data
+``hit_valid``          out     core_clk   ``hit_data`` and ``hit_wm`` hold an entry
+``hit_record``         out     core_clk   the entry carries a hit record
+``hit_data[47:0]``     out     core_clk   hit record
+``hit_wm[13:0]``       out     core_clk   watermark carried by the entry
+``hit_ready``          in      core_clk   the top queue has room for at least four entries
+``scan_en``            in                 scan shift enable
+``test_mode``          in                 test mode
+``scan_in[7:0]``       in                 scan chain inputs (chains 0 to 5 core, 6 and 7 sample)
+``scan_out[7:0]``      out                scan chain outputs
+=====================  ======  =========  ====================================================
+
+Every partition port except the clocks, the resets and the test controls
+is registered next to its pin. The partition sends an entry in each cycle
+in which its registered copy of ``hit_ready`` is high and it has an entry.
+``hit_ready`` is a space indication, not a handshake, so up to three
+entries can arrive after it falls. The top input queue therefore
+deasserts ``hit_ready`` while fewer than four of its entries are free.
+
+Hit record
+----------
+
+==========  =====  ==============================================================
+field       bits   meaning
+==========  =====  ==============================================================
+channel     47:43  channel, 0 to 5 in the partition, ``6N + k`` at the top
+coarse      42:29  coarse time of the last sample before the CFD zero crossing
+fine        28:24  interpolated crossing, in 1/32 of a sample after ``coarse``
+energy      23:6   peak of the moving average, shifted and clipped to 18 bits
+pileup      5      a second crossing fell inside the peak window
+parity      4      a sample inside the peak window had a parity error
+gain        3      gain bit of the sample at the crossing
+saturated   2      a sample inside the peak window was saturated
+start       1      first hit of the channel after a history clear
+overflow    0      records of this partition were dropped ahead of this one
+==========  =====  ==============================================================
+
+Records leave each partition in order of (coarse, fine, channel), with
+coarse compared as a signed 14-bit difference.
+
+Watermark
+---------
+
+Every entry carries ``hit_wm``, the coarse time below which the partition
+will send no further record. It equals the coarse time of the sample that
+the lanes accepted most recently, less 80. An entry without a record
+(``hit_record`` = 0) is sent only when the partition's output queue is
+empty and the watermark has moved since the last entry. A watermark never
+passes a record that is still queued behind it.
+
+Coarse time
+-----------
+
+The group clock unit counts sample clocks on the free-running
+``smp_clkN`` in a 14-bit counter that wraps. Bits 11:0 count samples
+within an orbit, and bits 13:12 count orbits. A time-counter reset
+command carries a 2-bit orbit number ``O``. Every running group that sees
+it loads ``{O, 12'd0}`` into its counter, so all groups agree on the orbit
+however long any of them was stopped or reset. The sender increments
+``O`` once per orbit of 3,564 samples, so counts 3,564 to 4,095 of each
+orbit never occur on a running group.
+
+Times are compared as signed 14-bit differences. The real distance
+between two times ``a`` and ``b`` of orbits ``p`` and ``q`` is
+``3564 (q - p mod 4) + min(b[11:0], 3564) - min(a[11:0], 3564)``.
+Clustering uses the real distance.
+
+Downlink packets
+----------------
+
+``cfg_frame`` is high with the first byte of a packet. The packet length
+follows from the first byte. A packet is decoded at the ``cfg_clk`` edge
+that takes its last byte. A frame strobe that arrives before a packet is
+complete starts a new packet and the incomplete one is discarded.
+
+=========  ================  ======  ===============================================
+opcode     first byte        bytes   action
+=========  ================  ======  ===============================================
+write      ``1TTT_0000``     4       write ``{byte2, byte3}`` to register ``byte1``
+                                     of target ``TTT``: 0 to 3 partition N,
+                                     4 the top, 7 every partition
+stop       ``0001_00NN``     1       stop group NN
+restart    ``0010_00NN``     1       restart group NN
+time rst   ``0011_00OO``     1       time-counter reset of every group, orbit OO
+=========  ================  ======  ===============================================
+
+Any other first byte is ignored together with the bytes that follow it up
+to the next frame strobe.
+
+Partition registers
+-------------------
+
+All registers are write-only from the downlink and cleared by the core
+reset.
+
+========  =================  ======  ========  ==================================================
+address   name               bits    reset     function
+========  =================  ======  ========  ==================================================
+0x00-05   ``PEDESTAL0-5``    13:0    0         pedestal of channel 0 to 5
+0x08      ``DECON_WINDOW``   5:0     15        window M of the deconvolution, M - 1
+0x09      ``AVG_WINDOW``     5:0     7         window L of the moving average, L - 1
+0x0A      ``DECON_COEF``     7:0     0         deconvolution coefficient K
+0x0B      ``CFD``            5:0     0x23      bits 2:0 delay D - 1, bits 5:3 fraction F
+0x0C      ``THRESHOLD``      15:0    200       arming threshold on the moving average
+0x0D      ``ENERGY_SHIFT``   2:0     0         right shift of the energy
+0x0E      ``CHANNEL_ENABLE`` 5:0     0x3F      channels that may form hits
+========  =================  ======  ========  ==================================================
+
+A write to ``DECON_WINDOW`` or ``AVG_WINDOW`` takes effect at the next
+history clear, which the write itself requests. A write to
+``PEDESTAL0-5`` updates a staging copy on ``core_clk``. The staging copy
+is loaded into the sample side, all six words at once, through a request
+and acknowledge toggle pair. A write made while a request is outstanding
+is sent by the next request. While a group is stopped, the request is
+synchronized by the group clock unit on the free-running clock, so that
+the pedestals are loaded on the first gated edge after a restart.
+
+Top registers
+-------------
+
+========  ===================  ======  =======  =================================================
+address   name                 bits    reset    function
+========  ===================  ======  =======  =================================================
+0x00      ``GROUP_ENABLE``     3:0     0xF      groups whose records enter the merge
+========  ===================  ======  =======  =================================================
+
+Filter arithmetic
+-----------------
+
+For channel ``k`` and sample ``n`` with sample code ``s[n]``:
+
+* ``x[n] = s[n] - P_k``, signed 15 bits, with ``P_k`` the pedestal.
+* ``S[n] = S[n-1] + x[n] - x[n-M]``, the sum of the last M samples.
+* ``d[n] = sat16(x[n] - x[n-M] + ((S[n-1] * K) >>> 8))``, the
+  deconvolved value, saturated to signed 16 bits.
+* ``y[n] = T[n] = T[n-1] + d[n] - d[n-L]``, the moving average (a sum, not
+  divided by L), signed 22 bits.
+* ``c[n] = ((y[n] * F) >>> 3) - y[n-D]``, the CFD signal.
+
+Samples before a history clear read as 0 (``x[n-M]`` until M samples
+have been written, ``d[n-L]`` until L). A channel is armed when ``y[n]``
+exceeds ``THRESHOLD``. An armed channel crosses at sample ``n`` when
+``c[n-1] > 0`` and ``c[n] <= 0``. Then ``coarse`` is the time of sample
+``n - 1`` and ``fine = floor(32 * c[n-1] / (c[n-1] - c[n]))``, 0 to 31.
+The channel then holds a peak window of L samples starting with sample
+``n``. ``energy`` is the largest ``y`` in the window, shifted right by
+``ENERGY_SHIFT``, clipped to 0 to 262,143. A crossing inside an open
+window sets ``pileup`` on the open hit and starts no new one. The hit is
+released after the window's last sample. The channel disarms at the
+crossing and rearms when ``y`` falls below ``THRESHOLD`` and rises above
+it again. A channel gives no hit until M + L samples have been accepted
+after the last history clear.
+
+A history clear happens on the start marker (the first sample after a
+reset of either side or a restart) and on a window write. It discards open
+windows.
+
+Uplink frame
+------------
+
+One frame is sent for each slice of 256 coarse times, in slice order.
+
+===========  =========================================================================
+word         content
+===========  =========================================================================
+header       ``[31:24]`` 0xC5, ``[23:18]`` slice number, ``[17:9]`` clusters in the
+             frame, ``[8:0]`` hits written into the slice
+cluster 0    ``[31:27]`` seed channel, ``[26:13]`` coarse time of the first hit,
+             ``[12:8]`` its fine time, ``[7:3]`` hits in the cluster (saturates at 31),
+             ``[2]`` pileup, ``[1]`` parity, ``[0]`` saturated, ORed over the hits
+cluster 1    ``[31:8]`` energy sum, ``[7:0]`` real distance from the first to the last
+             hit, clipped to 255
+trailer      ``[31:16]`` records dropped since the previous trailer (saturates),
+             ``[15:0]`` CRC-16
+===========  =========================================================================
+
+The CRC is CRC-16/CCITT (polynomial 0x1021, initial value 0xFFFF, no
+reflection, no final XOR) over the header and cluster words, most
+significant bit first.
+
+A word is transferred at each ``core_clk`` edge at which ``up_valid`` and
+``up_ready`` are both high. ``up_data`` is stable while ``up_valid`` is
+high and ``up_ready`` is low.
+
+Clock stop and restart
+----------------------
+
+A stop command drops ``smp_run`` of its group at the next free-running
+edge after its synchronizer, and the gate closes one edge later, while the
+clock is low. The group's coarse time counter keeps running. A restart
+command raises ``smp_run`` together with the gate enable. The first sample
+captured after a restart carries the start marker and the counter value of
+its own edge. The time from the ``cfg_clk`` edge that takes the restart
+byte to the ``smp_clk`` edge that writes the first sample into the
+partition FIFO is at most 10 sample clocks. A stop of a stopped group and
+a restart of a running group do nothing.
+
+The merge leaves a group out from the core cycle in which its stop is
+seen until its first watermark after the restart. A group whose clock is
+stopped by the ADC (no command) freezes, time counter included.
+
+Each group clock unit divides the free-running ``smp_clkN`` by two and
+sends the result to the core domain. When that toggle has not changed
+for 16 core cycles, the group's aligned flag is cleared, whether the group
+is stopped by command or not.
+
+Resets
+------
+
+Every reset asserts asynchronously and releases through its own
+synchronizer, two flops on its own clock. In ``test_mode`` each
+synchronized reset is replaced by its port.
+
+* ``core_rst_n`` clears the whole core domain of the top and of all four
+  partitions, which release in the same ``core_clk`` cycle. It also
+  clears the sample side of every partition (capture, sample-side
+  pedestals, FIFO write side), through each group clock unit, which
+  combines it with the group reset on the free-running sample clock. It
+  does not clear the coarse time counters.
+* ``smp_rst_nN`` clears group N's clock unit (counter to 0, run state to
+  running) and the sample side of partition N. Inside the partition the
+  core side sees it through a two-flop synchronizer on ``core_clk`` and
+  uses it as a synchronous clear of the FIFO read side and of the lane
+  history of that partition. The top clears the group's aligned flag and
+  its input queue in the same way. Other groups are unaffected.
+* ``cfg_rst_n`` clears the packet decoder and the write side of the
+  configuration FIFO. The core side sees it through a two-flop
+  synchronizer and clears its read side synchronously. Registers keep
+  their values.
+
+While a side is in reset, its ports accept nothing: ``hit_ready`` is low
+while the top core side is in reset, and a partition sends no entry while
+its core side is in reset or cleared.
+
+A group is aligned from the first time-counter reset it applies after its
+own reset or after a loss of its free-running clock. Records of an
+unaligned group are dropped and counted, and an unaligned group never
+blocks the merge.
+
+Merge and slices
+----------------
+
+The four input queues feed a merge that pops at most one entry per cycle.
+An input is included while its group is enabled (``GROUP_ENABLE``), not
+stopped by command, and aligned. Watermark-only entries update the
+input's head time without a pop. The head time of an input is the coarse
+time of its head record, or its watermark when it holds no record.
+
+Among the included inputs whose head holds a record, the merge pops the
+record with the smallest (coarse, fine, channel). It waits while any
+included input without a record has a head time below that record's
+coarse time. Records of inputs that are not included are popped and
+dropped as they arrive.
+
+Slice ``s`` holds coarse times 256 s to 256 s + 255. The open slice
+closes when every included input has a head time past its end. With no
+input included, the open slice closes once and the merge then holds. The
+slice number is then loaded from the first watermark of an input that is
+included again. A record for a slice before the open one, or the 257th
+record of a slice, is dropped and counted. A record for a slice after the
+open one waits until the open slice closes. The merge stalls while the
+next slice buffer is still being clustered.
+
+Clustering
+----------
+
+Clustering reads each closed slice in the order written. Towers form a
+grid of 4 rows (group) by 6 columns (channel in group). A hit joins every
+open cluster that holds a hit on the same tower or one of its eight
+neighbours within a real distance of 2 samples. A hit that joins no
+cluster opens a new one. A hit that joins several merges them into the
+one opened first. The seed is the hit of highest energy (on a tie, the
+earlier one). A cluster closes when no hit can join it any longer, which
+is when the next hit, or the start of the next slice, lies more than 2
+samples (real distance) after its last hit. Closed clusters are written
+to the cluster buffer in order of their first hit. A cluster is sent in
+the frame of the slice in which it closes. At most 24 clusters are open
+at once.
