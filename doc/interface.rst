@@ -46,13 +46,16 @@ port                   dir     clock      function
 ``up_ready``           in      core_clk   the serializer takes the word
 ``scan_en``            in                 scan shift enable
 ``test_mode``          in                 test mode, bypasses reset synchronizers
-``scan_in[35:0]``      in                 scan chain inputs
-``scan_out[35:0]``     out                scan chain outputs
+``scan_in[38:0]``      in                 scan chain inputs
+``scan_out[38:0]``     out                scan chain outputs
 =====================  ======  =========  ====================================================
 
 In functional mode ``scan_en`` and ``test_mode`` are 0.
 Chains 0 to 31 run through the partitions (eight per partition, chain
-``8N+i`` is chain ``i`` of group N) and chains 32 to 35 through the top.
+``8N+i`` is chain ``i`` of group N). The top's own flops form chains 32
+and 33 (``core_clk``), 34 (``cfg_clk``) and 35 to 38 (the free-running
+``smp_clk0`` to ``smp_clk3`` of the group clock units), one clock domain
+per chain.
 
 Partition ports (``cfe_group``)
 -------------------------------
@@ -168,18 +171,18 @@ Partition registers
 All registers are write-only from the downlink and cleared by the core
 reset.
 
-========  =================  ======  ========  ==================================================
-address   name               bits    reset     function
-========  =================  ======  ========  ==================================================
-0x00-05   ``PEDESTAL0-5``    13:0    0         pedestal of channel 0 to 5
-0x08      ``DECON_WINDOW``   5:0     15        window M of the deconvolution, M - 1
-0x09      ``AVG_WINDOW``     5:0     7         window L of the moving average, L - 1
-0x0A      ``DECON_COEF``     7:0     0         deconvolution coefficient K
-0x0B      ``CFD``            5:0     0x23      bits 2:0 delay D - 1, bits 5:3 fraction F
-0x0C      ``THRESHOLD``      15:0    200       arming threshold on the moving average
-0x0D      ``ENERGY_SHIFT``   2:0     0         right shift of the energy
-0x0E      ``CHANNEL_ENABLE`` 5:0     0x3F      channels that may form hits
-========  =================  ======  ========  ==================================================
+========  ===================  ======  ========  ==================================================
+address   name                 bits    reset     function
+========  ===================  ======  ========  ==================================================
+0x00-05   ``PEDESTAL0-5``      13:0    0         pedestal of channel 0 to 5
+0x08      ``DECON_WINDOW``     5:0     15        window M of the deconvolution, M - 1
+0x09      ``AVG_WINDOW``       5:0     7         window L of the moving average, L - 1
+0x0A      ``DECON_COEF``       7:0     0         deconvolution coefficient K
+0x0B      ``CFD``              5:0     0x23      bits 2:0 delay D - 1, bits 5:3 fraction F
+0x0C      ``THRESHOLD``        15:0    200       arming threshold on the moving average
+0x0D      ``ENERGY_SHIFT``     2:0     0         right shift of the energy
+0x0E      ``CHANNEL_ENABLE``   5:0     0x3F      channels that may form hits
+========  ===================  ======  ========  ==================================================
 
 A write to ``DECON_WINDOW`` or ``AVG_WINDOW`` takes effect at the next
 history clear, which the write itself requests. A write to

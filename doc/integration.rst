@@ -1,0 +1,241 @@
+Integration
+===========
+
+Noyon-CFE is delivered to chip integration as one hard block,
+``noyon_cfe``, with the four ``cfe_group`` partitions already placed
+inside it. Its neighbours on the die are the four ADC groups along its
+south edge and the uplink serializer and downlink deserializer at its east
+edge. The port list and the transfer rules are given in the chapter
+Interface, and the floorplan and budgets behind them in the chapter
+Specification.
+
+Hand-off views
+--------------
+
+All views are written into ``build/handoff/`` from the final routed
+database of each level. Nothing in that folder is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 44
+
+   * - view
+     - files
+     - content
+   * - GDS
+     - ``noyon_cfe.gds``
+     - the whole block, partitions and SRAM macros merged
+   * - LEF
+     - ``noyon_cfe.lef``
+     - outline, pins and obstructions of the block
+   * - Liberty
+     - ``noyon_cfe_slow.lib``, ``noyon_cfe_typ.lib``,
+       ``noyon_cfe_fast.lib``
+     - timing model at slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
+       fast (1.32 V, -40 C), each written in a session with its corner
+       alone
+   * - netlist
+     - ``noyon_cfe.v``, ``cfe_group.v``
+     - final scan-inserted netlists of the top and of the partition
+   * - SPEF
+     - ``noyon_cfe_<corner>.spef``, ``cfe_group_<corner>.spef``
+     - parasitics per corner, with the partition file read once for each
+       of ``u_group0`` to ``u_group3``
+   * - SDC
+     - ``noyon_cfe.func.sdc``, ``noyon_cfe.shift.sdc``
+     - constraints of the block in both modes
+
+A Liberty view written with several corners loaded takes the slow
+clock-to-output for every corner and hides hold misses at the chip level.
+Each view is therefore written on its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - make target
+     - builds
+   * - ``make handoff``
+     - every view below
+   * - ``make handoff-gds``
+     - GDS
+   * - ``make handoff-lef``
+     - LEF
+   * - ``make handoff-lib``
+     - Liberty at the three corners
+   * - ``make handoff-netlist``
+     - netlists
+   * - ``make handoff-spef``
+     - SPEF at the three corners
+   * - ``make handoff-sdc``
+     - SDC for ``func`` and ``shift``
+
+``make signoff`` rebuilds every level from a clean checkout to GDS and
+runs the sign-off of each level. The hand-off targets read its results.
+
+Pins and port budgets
+---------------------
+
+The pins of each interface lie on the edge that faces its neighbour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 18 32
+
+   * - interface
+     - ports
+     - edge
+     - budget in ``func``
+   * - ADC group N
+     - ``adcN_data[95:0]``, ``smp_clkN``, ``smp_rst_nN``
+     - south, under partition N, group 0 at the west
+     - input delay 11.25 ns (45% of ``smp_clkN``)
+   * - downlink
+     - ``cfg_data[7:0]``, ``cfg_frame``, ``cfg_clk``, ``cfg_rst_n``
+     - east
+     - input delay 10 ns (40% of ``cfg_clk``)
+   * - uplink
+     - ``up_data[31:0]``, ``up_valid``, ``up_ready``
+     - east
+     - input and output delay 4.9 ns on ``core_clk``
+   * - core
+     - ``core_clk``, ``core_rst_n``
+     - north, on the centre line
+     -
+   * - test
+     - ``scan_en``, ``test_mode``, ``scan_in[35:0]``, ``scan_out[35:0]``
+     - north
+     - 40% of the shift clock, in every mode
+
+In ``shift`` every other port has an input or output delay of 40% of the
+50 ns shift clock. The minimum delay of every input and output is 0 ns.
+Every port is timed with an ``sg13g2_buf_4`` as its driver and a load of
+20 fF. Each budget counts from the mean arrival of its clock at the
+registers behind the port, as the sign-off timing measures it, and not
+from the clock pin of the block.
+
+The block routes on every layer up to TopMetal2, so no chip signal can
+cross it.
+
+Clocks and resets at the ports
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 30 34
+
+   * - clock
+     - frequency
+     - insertion delay from the pin
+     - source
+   * - ``core_clk``
+     - 133 MHz
+     - at most 5.1 ns
+     - chip clock pad
+   * - ``smp_clk0`` to ``smp_clk3``
+     - 40 MHz
+     - at most 4.6 ns
+     - ADC group N, with its data
+   * - ``cfg_clk``
+     - 40 MHz
+     - at most 2.7 ns
+     - downlink deserializer
+
+The clocks are asynchronous to each other, and the block needs no phase
+relation between them. A sample clock may stop at any time for ADC
+calibration, while the other clocks keep running. The block then treats
+its group as unaligned until the next time-counter reset. In ``shift``
+every clock is driven at 20 MHz from its own pin.
+
+Each reset pin (``core_rst_n``, ``smp_rst_n0`` to ``smp_rst_n3``,
+``cfg_rst_n``) is active low and may be asserted at any time, with or
+without its clock. Assertion clears its domain at once. The release may
+also come at any time. It is taken through a two-flop synchronizer on the
+clock of the domain, so it takes effect at the second edge of that clock
+after the pin rises, and the clock must run for it to complete. Each
+reset can be used alone while the other domains keep running. What each
+one clears is given in the chapter Specification under "Resets".
+
+With ``test_mode`` at 1 every synchronizer is bypassed and each reset pin
+drives its flops directly. In functional operation ``scan_en`` and
+``test_mode`` must be held at 0.
+
+Uplink and downlink timing
+--------------------------
+
+The uplink is timed against ``core_clk`` at the uplink port registers of
+the block, not at its ``core_clk`` pin. The frame register of the
+serializer sits beside its line driver at the far die edge, and the wire
+to it is part of its 4.9 ns.
+
+* ``up_ready`` arrives 4.9 ns after the clock edge at the port registers.
+  That leaves 7.5 - 4.9 - 0.225 = 2.375 ns inside the block, in which
+  ``up_ready`` drives only the register enables of a four-word output
+  queue at the east edge.
+* ``up_data`` and ``up_valid`` leave the block within 2.375 ns of the
+  clock edge at their registers, which stand at the east edge behind the
+  port buffers. The serializer has the remaining 4.9 ns.
+
+The chip clock tree must clock the serializer frame register in step with
+the uplink port registers of the block, which the block clocks up to
+5.1 ns after its ``core_clk`` pin.
+
+The downlink bytes and ``cfg_frame`` are valid 10 ns (40%) after
+``cfg_clk`` rises. The ADC words of group N are valid 11.25 ns (45%)
+after ``smp_clkN`` rises. Both clocks arrive with their data from the
+neighbouring analog block.
+
+Power grid
+----------
+
+The block has one supply pair, VDD and VSS. The kit SRAM array supply
+``VDDARRAY!`` is joined to VDD inside the block. The partitions carry
+their grid on TopMetal1, and the top grid on TopMetal2 joins them through
+a macro grid. The chip grid connects to the TopMetal2 straps of the
+block.
+
+The static IR drop is 3% per rail inside the block, from its TopMetal2
+supply to every cell. The top grid has 1% of it and each partition grid
+2%, because the drops of the two levels add. The drop in the chip grid up
+to the block is outside this budget.
+
+Scan
+----
+
+The block has full scan, with 36 chains shifted at 20 MHz with
+``scan_en`` and ``test_mode`` at 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - chains
+     - clock
+     - flops
+   * - ``8N`` to ``8N+5``
+     - ``core_clk``
+     - core domain of partition N
+   * - ``8N+6``
+     - ``smp_clkN``
+     - group clock unit N at the top, then the sample side of partition N
+   * - ``8N+7``
+     - ``smp_clkN``
+     - sample side of partition N
+   * - 32 to 35
+     - ``core_clk``, ``cfg_clk``
+     - top core and configuration domains, one domain per chain
+
+No chain mixes clock domains, and there are no lockup latches. Each chain
+shifts on one clock, driven at 20 MHz from its own pin. The first stages
+of the synchronizers are not scan flops, and no chain ends on one. The
+clock gates, the group clock gates included, are opened by ``scan_en`` in
+shift.
+
+Status
+------
+
+The figures in this chapter are targets and budgets. The measured figures
+come from the runs listed in ``runs/``, and the README holds the current
+table of the targets that are closed and those that are still open. A
+target that is still missed is listed with its figure in
+``signoff/pending``.

@@ -1,0 +1,766 @@
+Specification
+=============
+
+.. |partition_area| replace:: (pending first synthesis)
+.. |partition_core| replace:: (pending first synthesis)
+
+Noyon-CFE is the digital block of a calorimeter front-end ASIC in IHP
+SG13G2. It receives 24 ADC channels at 40 MS/s in four groups of six,
+filters every channel, finds pulses with their energy and time, orders the
+hits of all groups by time, joins neighbouring hits into clusters on the
+tower map and sends the clusters to the uplink serializer. The core runs at
+133 MHz. The block holds about 80,000 placed cells and 11 SRAM macros. It
+is built as one hardened partition, ``cfe_group``, placed four times under
+the top level ``noyon_cfe``.
+
+The ports, registers, record, packet and frame formats are given in the
+chapter Interface, and are not repeated here.
+
+The sample word follows the front-end readout of the ATLAS Liquid Argon
+Calorimeter Phase-II Upgrade Technical Design Report, Section 7.1.3
+"Serialization and data transmission", in which a 16-bit word carries 14
+bits of ADC data and a parity bit. The gain bit marks one of the two gain
+scales described in Section 7.1.2 "Digitization" of the same report. The
+time-counter reset follows the Bunch Counter Reset of Section 7.1.3, which
+is distributed once per LHC orbit, and the orbit has the 3,564 positions
+given in Section 8.2 "Data processing". Pedestal subtraction ahead of the
+filters follows ATLAS LAr Calorimeter commissioning for LHC Run-3: Energy
+computation in LATOME boards, Section 2 "From LAr pulse to Energy".
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 26 16 10
+
+   * - level
+     - module
+     - instances
+     - planned cells
+     - macros
+   * - top
+     - ``noyon_cfe``
+     - 1
+     - 12,000 of its own
+     - 3
+   * - partition
+     - ``cfe_group``
+     - ``u_group0`` to ``u_group3``, all R0
+     - 17,000 each
+     - 2 each
+
+The sign-off names equal the module names. The partition has one
+parameter, ``LANES``, with a default of 2 and three channels per lane. It
+is never overridden at instantiation, and every figure in this chapter
+assumes 2. Requirements accept 1 to 3 lanes after trial synthesis. The
+memory arrangement holds for 1 or 2 lanes only. Three lanes need a 48-bit
+delay-line word, which no two-port macro of the kit has, and a 6-bit
+channel field, so that choice reopens this specification and its review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 20 42
+
+   * - unit
+     - level
+     - clock
+     - function
+   * - capture
+     - partition
+     - gated ``smp_clk``
+     - registers six sample words, checks parity, subtracts pedestals
+   * - sample FIFO
+     - partition
+     - ``smp_clk`` to ``core_clk``
+     - eight words, carries samples, time and markers into the core domain
+   * - lanes 0 and 1
+     - partition
+     - ``core_clk``
+     - filters, zero crossing, peak and pile-up, three channels each
+   * - delay lines
+     - partition
+     - ``core_clk``
+     - raw and filtered histories in two two-port macros
+   * - hit ordering
+     - partition
+     - ``core_clk``
+     - sorts and merges lane hits, output queue, watermark
+   * - register file
+     - partition
+     - ``core_clk``
+     - partition registers, pedestal staging copy
+   * - group clock unit (4)
+     - top
+     - free-running ``smp_clkN``
+     - reset and command synchronizers, coarse time, stop and restart,
+       clock gate
+   * - config unit
+     - top
+     - ``cfg_clk`` to ``core_clk``
+     - packet decoder and configuration FIFO
+   * - control registers
+     - top
+     - ``core_clk``
+     - top registers, register bus to every partition
+   * - input queues (4)
+     - top
+     - ``core_clk``
+     - hit records and watermarks of one partition each
+   * - merge
+     - top
+     - ``core_clk``
+     - four-way ordered merge, inclusion and aligned flags
+   * - slice buffers
+     - top
+     - ``core_clk``
+     - two single-port macros in ping-pong
+   * - clustering
+     - top
+     - ``core_clk``
+     - joins hits on neighbouring towers, carries open clusters
+   * - cluster buffer
+     - top
+     - ``core_clk``
+     - one single-port macro used as a ring
+   * - framer
+     - top
+     - ``core_clk``
+     - one uplink frame per slice with CRC-16, output queue
+
+Partition
+---------
+
+Data flows from south to north through the partition. The sample side
+runs on the gated ``smp_clk`` from the group clock unit, and everything
+after the FIFO runs on ``core_clk``.
+
+Capture and pedestals
+~~~~~~~~~~~~~~~~~~~~~
+
+``adc_data[95:0]`` is registered inside the partition at each gated
+sample edge while ``smp_run`` is high. The top only buffers it. Each of
+the six words is checked for even parity, and the pedestal of its channel
+is subtracted to give a signed 15-bit sample. One FIFO word per sample
+clock then carries the six samples, ``smp_time``, the six parity flags
+and the start marker. The start marker is set on the first word written
+after any reset of either side of the partition or any restart.
+
+Pedestal writes go to a staging copy in the core domain. A request toggle
+(``ped_req``) asks the sample side to load all six values at once, and an
+acknowledge toggle returns. The staging copy is held while a request is
+outstanding, so the crossing is a qualified one, and a write made during
+that time is sent by the next request. The request is synchronized by the
+group clock unit on the free-running clock and enters the partition as
+``smp_ped_req``. A request made while the clock is stopped is therefore
+already synchronized at restart, and the pedestals are loaded at the
+first gated edge, ahead of the first sample that uses them.
+
+Sample FIFO
+~~~~~~~~~~~
+
+The FIFO is the wrapper ``cfe_async_fifo``, eight words of flops with Gray
+pointers. The pointer synchronizers have three stages, one more than the
+reset synchronizers that bring in the far reset (see Resets). The rows are
+clock-gated on the write side. The lanes read one word per three-cycle
+rotation, 44.4 M words a second against 40 M written, so the FIFO stays
+nearly empty in steady operation.
+
+Lanes and filters
+~~~~~~~~~~~~~~~~~
+
+Lane L handles channels 3L to 3L+2 in a fixed three-cycle rotation, one
+channel a cycle. Both lanes work in lockstep on the same FIFO word. A slot
+with no sample to process is a bubble and changes no state. Each lane
+computes, for the channel in its slot:
+
+* a moving-window deconvolution, a running sum over M samples,
+* a moving average of the deconvolved value, a running sum over L samples,
+* a constant-fraction discriminator on the moving average, with a delay D
+  of 1 to 8 samples held in flops (about 860 flops per partition),
+* a zero crossing interpolated to 1/32 of a sample,
+* the peak of the moving average in the window after the crossing, and a
+  pile-up flag for a second crossing inside it.
+
+M and L are set per partition, each from 1 to 64. The arithmetic is given
+in the chapter Interface under "Filter arithmetic". Both accumulator loops
+are pipelined over the three cycles of the rotation, so the sum of a
+channel is complete when its slot comes round again. This fixes the
+rotation at exactly three slots.
+
+A history clear restarts every channel of the partition from zero
+history. It happens on the start marker and on a write of
+``DECON_WINDOW`` or ``AVG_WINDOW``, and a new window takes effect only at
+a clear. Open peak windows are discarded.
+
+Delay lines
+~~~~~~~~~~~
+
+The raw macro holds x[n] so that x[n-M] can be read, and the filtered
+macro holds the deconvolved value so that d[n-L] can be read. One 32-bit
+word holds both lanes, lane 0 in bits 15:0 and lane 1 in bits 31:16. As
+the lanes run in lockstep, one write address and one read address per
+cycle serve both. Each of the three channel slots owns a region of 64
+words, so 192 of the 256 words are used. Port A writes and port B reads.
+
+The macros do not handle a read and a write of the same word in one
+cycle. The write of a slot therefore follows its read by 1 or 2 cycles.
+In any cycle the read and the write then belong to different slots, whose
+regions are disjoint, so no window from 1 to 64 collides. A write in the
+cycle of its own read collides at M = 64, where the read and write
+addresses are equal, and an offset of 3 cycles, or any multiple of 3,
+meets the next read of the same slot.
+
+After a history clear the stored words are stale. A fill count per macro
+forces the raw read data to zero until M samples have been written, and
+the filtered read data to zero until L. No hit is formed until both
+windows are full, which is M + L samples after the clear.
+
+Hit ordering and watermark
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A hit is released after the last sample of its peak window. All channels
+of a partition share L, so the up to three hits that a lane releases in
+one rotation have the same coarse time. They are sorted by fine time,
+then channel, and the two lanes are merged, so records leave the
+partition in order of (coarse time, fine time, channel). The output
+queue drops and counts records when it is full, and the lanes never
+stall. The next record that leaves carries the overflow flag.
+
+Every entry sent to the top carries the watermark ``hit_wm``, the coarse
+time below which the partition will send no further record. It is the
+time of the sample that the lanes accepted last, less 80. The longest
+peak window is 64 samples, which leaves 16 samples for the lane pipeline
+and the sort. The watermark travels in order with the records, on each
+record and as a watermark-only entry when the queue is empty and the
+watermark has moved. It therefore never passes a record that is still
+queued.
+
+Top
+---
+
+Group clock units
+~~~~~~~~~~~~~~~~~
+
+One group clock unit per group runs on the free-running ``smp_clkN`` in
+the strip under its partition. It contains:
+
+* the reset synchronizer of ``smp_rst_nN``, combined with the core reset,
+  which drives the partition pin ``smp_rst_n`` directly,
+* the synchronizers of the stop, restart and time-counter reset commands
+  and of the pedestal request,
+* the 14-bit coarse time counter, sent as ``smp_time[13:0]``,
+* the stop and restart sequencer, which drives ``smp_run``,
+* the glitch-free clock gate, ``cfe_clock_gate``, which gives the gated
+  ``smp_clk``,
+* a divide-by-two toggle of the free-running clock, sent to the core
+  domain to detect a loss of the sample clock.
+
+Config unit and control registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The config unit runs on ``cfg_clk``. A packet starts with ``cfg_frame``
+on its first byte and is decoded at the edge that takes its last byte.
+Register writes cross into the core domain through a small async FIFO to
+the control registers, which hold the top register and drive the register
+bus of each partition. Stop, restart and time-counter reset go from the
+config unit straight to the group clock units. The time-counter reset is
+a level pulse of four ``cfg_clk`` cycles. A running sample clock sees it
+and applies it once, and a stopped sample clock misses it, so it is never
+applied late.
+
+Input queues
+~~~~~~~~~~~~
+
+Each partition feeds an input queue in the top region above it. The queue
+holds records and watermark-only entries in the order sent. The partition
+sends while its registered copy of ``hit_ready`` is high, so the queue
+lowers ``hit_ready`` while fewer than four entries are free. The queues
+lie far from the merge, so each input has a local prefetch at the merge
+that is deeper than its refill round trip, and the long wires are
+pipelined outside the merge loop.
+
+Merge
+~~~~~
+
+The merge pops at most one record per cycle. Its compare and pop close
+in one cycle on head registers placed beside it. The head time of an
+input is the coarse time of its head record, or its watermark when it
+holds no record.
+
+An input is included while its group is enabled in ``GROUP_ENABLE``, not
+stopped by command, and aligned. The merge pops the smallest (coarse,
+fine, channel) among the included inputs that hold a record, and waits
+only while an included input without a record has a head time below that
+record. Records of an input that is not included are popped and dropped
+as they arrive, so such an input never blocks the merge.
+
+A group is left out from the core cycle in which its stop is seen until
+its first watermark after the restart. The commanded stop is taken from
+the run state of the group clock unit, synchronized to ``core_clk``. A
+group reset returns that run state to running, so it also ends a
+commanded exclusion.
+
+The aligned flag of each input is kept in the core domain. It is cleared
+by a reset of the group and by a loss of the free-running sample clock,
+seen when the divided toggle has not changed for 16 core cycles. This
+detection works whether or not the group is stopped by command. The flag
+is set when the group applies its next time-counter reset.
+
+Slices
+~~~~~~
+
+Slice s holds coarse times 256 s to 256 s + 255, which is 6.4 us. The
+merge writes into one slice buffer while clustering reads the other. The
+open slice closes when every included input has a head time past its
+end. With no input included, the open slice closes once and the merge
+then holds. The slice number is loaded again from the first watermark of
+an input that is included again, so the slice count never runs ahead
+without inputs. A record for a closed slice, or a 257th record in one
+slice, is dropped and counted. The merge stalls, and never drops, while
+its next buffer is still being clustered.
+
+Clustering
+~~~~~~~~~~
+
+Clustering reads each closed slice in the order written. The tower map
+is fixed at 4 rows, one per group, by 6 columns, one per channel in the
+group, with 8 neighbours per tower. A hit joins a cluster that holds a
+hit on the same or a neighbouring tower within 2 samples of real distance
+(see Coarse time). Clusters still open at the end of a slice, and the
+tower state of its last 2 samples, are carried into the next slice. A
+cluster is sent in the frame of the slice in which it closes. At most 24
+clusters are open at once. The budget is 2 cycles per hit.
+
+Cluster buffer and framer
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Closed clusters are written into the cluster buffer, used as a ring
+across slices. The framer sends one frame per slice, with a header, two
+words per cluster and a trailer with the CRC-16. The cluster buffer is
+read ahead into a four-word output queue at the east edge, and
+``up_ready`` drives only the register enables of that queue.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 16 10 18
+
+   * - instance
+     - kit macro
+     - size (um)
+     - count
+     - wrapper
+   * - raw delay line, filtered delay line
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - 2 per partition
+     - ``cfe_sram_2p_256x32``
+   * - slice buffers 0 and 1
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 596.48 x 118.78
+     - 2
+     - ``cfe_sram_1p_256x48``
+   * - cluster buffer
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - 1
+     - ``cfe_sram_1p_256x64``
+
+That is 4 x 2 + 3 = 11 macros. In every wrapper ``A_DLY`` and ``B_DLY``
+are tied to 1, the BIST inputs are tied off and ``VDDARRAY!`` is joined
+to VDD.
+
+The Liberty of the kit gives a read access of 5.27 to 5.41 ns at the slow
+corner. With the 5% late derate, the setup uncertainty and about 0.1 ns
+of setup at the capturing flop, a 7.5 ns cycle leaves
+
+   7.5 - 1.05 x 5.41 - 0.225 - 0.1 = 1.5 ns
+
+for the clock skew and wire between the macro and that flop. Read data
+is therefore registered at the macro pins with no logic in between, and
+the clock pin of a macro must not arrive later than its capture flops.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 12 22 30
+
+   * - clock
+     - func period
+     - shift period
+     - setup uncertainty (func, shift)
+     - where
+   * - ``core_clk``
+     - 7.5 ns
+     - 50 ns
+     - 0.225, 1.5 ns
+     - top and every partition
+   * - ``smp_clk0`` to ``smp_clk3``
+     - 25 ns
+     - 50 ns
+     - 0.75, 1.5 ns
+     - group clock unit N, then partition N as ``smp_clk``
+   * - ``cfg_clk``
+     - 25 ns
+     - 50 ns
+     - 0.75, 1.5 ns
+     - top
+
+Setup uncertainty is 3% of each period, and hold uncertainty is 0.05 ns
+for every clock. All clocks are mutually asynchronous. Every crossing is
+bounded by ``set_max_delay -ignore_clock_latency`` of at most 7.5 ns and
+cut for hold. No clock groups are used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - as above
+   * - ``shift``
+     - 1
+     - 1
+     - every clock at 20 MHz from its own port
+
+Each level has one SDC per mode, ``constraints/<level>.func.sdc`` and
+``constraints/<level>.shift.sdc``.
+
+Resets
+------
+
+Each domain has its own reset port. The reset asserts asynchronously and
+is released through a two-flop synchronizer on the clock of its domain.
+In ``test_mode`` the synchronizer output is replaced by the port, so that
+resets can be controlled in shift and are timed for recovery and removal
+in both modes. No reset passes through a port register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - port
+     - synchronizer
+     - a reset of this domain alone
+   * - ``core_rst_n``
+     - one, at the top, next to the ``core_clk`` root
+     - Clears the core domain of the top and of all four partitions, which
+       release in the same ``core_clk`` cycle. Also clears the sample side
+       of every partition (capture, sample-side pedestals, FIFO write side)
+       through the group clock units, and the write side of the
+       configuration FIFO. The coarse time counters and the packet decoder
+       keep running.
+   * - ``smp_rst_nN``
+     - in group clock unit N, on the free-running ``smp_clkN``
+     - Clears group clock unit N (counter to 0, run state to running) and
+       the sample side of partition N. The core side of partition N clears
+       its FIFO read side and its lane history, and the top clears the
+       aligned flag and the input queue of group N. Other groups and the
+       core keep running unchanged.
+   * - ``cfg_rst_n``
+     - in the config unit, on ``cfg_clk``
+     - Clears the packet decoder and the write side of the configuration
+       FIFO. The core side clears the read side. Register values are kept.
+
+The core synchronizer output drives every core flop of the top and of the
+four partitions. The group synchronizer output drives the ``smp_rst_n``
+pin of its partition directly, so a group reset reaches the sample flops
+during a commanded stop as well.
+
+A port accepts nothing while the logic behind it is in reset. The top
+holds ``hit_ready`` low while its core side is in reset. A partition sends
+no entry while its core side is in reset or cleared. A FIFO reports full
+to its write side while its read side is in reset, so samples captured
+then are not written, and a register write decoded while the core side is
+in reset is discarded.
+
+Every async FIFO and handshake is cleared from both ends. Each side sees
+the reset of the far side through a reset synchronizer on its own clock
+and clears itself synchronously, so an asynchronous reset of one side
+never disturbs a flop that running logic on the other side reads. The
+pointer synchronizers have one stage more than that reset synchronizer,
+so a pointer cleared by the far reset arrives no earlier than the reset
+itself and is masked. A reset on either side leaves the FIFO empty.
+Because a core reset also clears the sample sides and the configuration
+write side directly, a core reset shorter than a sample or ``cfg_clk``
+period is never missed by the slower side.
+
+After its own reset, or after a loss of its free-running clock, a group is
+unaligned until it applies a time-counter reset. Its records are dropped
+and counted in that time.
+
+Clock stop and restart
+----------------------
+
+A stop command drops ``smp_run`` at the first free-running edge after its
+synchronizer, so the capture pipeline empties, and the gate closes one
+edge later while the clock is low. The coarse time counter keeps running
+on the free-running clock, so the group stays aligned and applies every
+time-counter reset during the stop. A restart command raises ``smp_run``
+together with the gate enable. The first sample captured carries the
+start marker and the counter value of its own edge, and the lanes
+process it from zero history. A stop of a stopped group and a restart of a
+running group do nothing.
+
+The budget from the ``cfg_clk`` edge that takes the restart byte to the
+``smp_clk`` edge that writes the first sample into the partition FIFO is
+10 sample clocks. The sample and downlink clocks have the same period, so
+cycles of both count alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - step
+     - sample clocks
+   * - decode of the last byte
+     - 1
+   * - phase of ``smp_clkN`` against ``cfg_clk``
+     - up to 1
+   * - command synchronizer, with one edge for a missed setup window
+     - 3
+   * - sequencer, raising ``smp_run`` with the gate enable
+     - 1
+   * - clock gate
+     - 1
+   * - capture
+     - 1
+   * - FIFO write
+     - 1
+   * - total in the worst phase
+     - 9
+
+One sample clock of margin remains. No synchronizer sits on the gated
+clock in this path. The pedestal request and the combined sample-side
+reset are synchronized on the free-running clock, so neither adds edges
+after the gate opens, and the pedestals are in place at the first gated
+edge.
+
+A sample clock stopped by the ADC freezes the whole group, time counter
+included. The core domain sees the divided toggle stop and clears the
+aligned flag, whether the group was running or stopped by command. The
+group returns at its next time-counter reset.
+
+Coarse time
+-----------
+
+The coarse time counts sample clocks in 14 bits and only moves forward.
+Bits 11:0 count samples within an orbit and bits 13:12 count orbits. The
+time-counter reset carries a 2-bit orbit number O, and each running group
+loads ``{O, 12'd0}`` into its counter. The sender defines O and steps it
+once per orbit of 3,564 samples. No reset inside the block can lose it,
+so a group that was reset or stopped by the ADC comes back in the same
+orbit as the others. Counts 3,564 to 4,095 never occur on a running group.
+Slices 14 and 15 of every orbit therefore hold no record, and slice 13
+holds 236 samples.
+
+Times are compared as signed 14-bit differences, which is valid while the
+inputs lie within 8,192 samples of each other. Differences across an
+orbit boundary include the 532 unused counts. Clustering therefore uses
+the real distance defined in the chapter Interface, which removes them,
+so hits at count 3,563 of one orbit and count 0 of the next are 1 sample
+apart.
+
+Floorplan
+---------
+
+The block is a rectangle of about 3,300 by 1,800 um. Four partitions
+stand side by side along the south edge in group order from west to east,
+with plain channels of 50 um between them. A strip of 40 um along the
+south edge holds the port buffers of the top and the four group clock
+units, each under its own partition. The top region runs along the north
+edge.
+
+The three top macros sit on the north edge with their pins facing south.
+The slice buffers lie on either side of the centre line, where
+``core_clk`` enters between them, and the cluster buffer lies at the east
+end. The merge lies under the slice buffers, clustering east of it, and
+the framer and the config unit at the east end beside their ports. Each
+input queue lies above its partition.
+
+In each partition the capture, pedestal and FIFO logic form a band along
+the south edge beside the ADC pins. The two delay-line macros stand
+upright against the west and east core edges with their pin edges facing
+the centre. The east macro is the mirror of the west one, so bit 0 lies
+at the south end of both. Between them lane 0 lies in the southern half,
+beside bits 15:0 of both macros, and lane 1 north of it beside bits
+31:16. Hit ordering, the register
+file and the north pins lie above the lanes. The FIFO read side lies in
+the south band, so ``ped_req`` leaves on the south edge beside the group
+clock unit that synchronizes it. Rotated, the Metal4 supply pins of the
+macros run across the partition, and a TopMetal1 macro grid joins them
+through Metal5. This orientation is to be confirmed at the first
+floorplan, and the floorplan check script holds the macro orientations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - level
+     - routing layers
+     - power grid
+   * - partition
+     - Metal1 to Metal5
+     - TopMetal1, with Metal5 straps over the macros
+   * - top
+     - up to TopMetal2
+     - TopMetal2, joined to the partition grids by a macro grid
+
+TopMetal2 is the only top layer over the partitions, so top signals that
+run north to south use the channels.
+
+Clocking and budgets between levels
+-----------------------------------
+
+The targets hold at the slow corner with 5% OCV, so the budgets below are
+nominal figures that leave room for the derate. Skew is the largest
+difference in clock arrival between two registers of a domain at the
+slow corner, with the late derate on one and the early derate on the
+other, less common path pessimism and without uncertainty. The flat-timing
+script measures skew and insertion delay across both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - item and target
+     - top
+     - partition
+   * - ``core_clk`` insertion, 5.1 ns from the port
+     - at most 2.45 ns to the partition pin
+     - at most 2.4 ns
+   * - sample clock insertion, 4.6 ns
+     - at most 3.15 ns through the gate to the partition pin
+     - at most 1.2 ns
+   * - ``cfg_clk`` insertion, 2.7 ns
+     - at most 2.55 ns
+     -
+   * - ``core_clk`` skew, 0.5 ns in a partition, 0.8 ns across
+     - top registers matched to partition registers within 0.3 ns
+     - arrival spread within 0.25 ns
+   * - sample clock skew, 0.5 ns
+     - every ``smp_clkN`` register, on both branches, matched to the
+       partition registers within 0.25 ns
+     - arrival spread within 0.25 ns
+   * - core reset release, one 7.5 ns cycle
+     - 2.3 ns from the synchronizer clock pin to each partition pin
+     - 3.2 ns from the pin to the last reset pin
+   * - static IR drop, 3% per rail
+     - 1%
+     - 2%
+
+The insertion budgets are the targets divided by the late derate. For
+``core_clk`` 5.1 / 1.05 = 4.86 ns allows 2.45 + 2.4 = 4.85 ns, for the
+sample clocks 4.6 / 1.05 = 4.38 ns allows 3.15 + 1.2 = 4.35 ns, and for
+``cfg_clk`` 2.7 / 1.05 = 2.57 ns allows 2.55 ns. The top carries most of
+the sample clock delay, so its registers on the free-running branch are
+delayed to match the partition registers, which keeps the boundary free
+of hold buffers.
+
+The core reset must release about 25,000 flops in all four partitions
+within one cycle. From the 7.5 ns period are taken the setup uncertainty
+(0.225 ns), the matching between levels (0.3 ns), the clock OCV
+(0.48 ns) and the data OCV (0.35 ns), and the rest is divided by the
+late derate:
+
+   (7.5 - 0.225 - 0.3 - 0.48 - 0.35) / 1.05 = 5.85 ns
+
+Less about 0.35 ns of recovery this leaves 5.5 ns, shared as 2.3 ns at
+the top and 3.2 ns in the partition. If the trial layout misses these
+figures, the last stage of the synchronizer is clocked about 1 ns early
+from a branch near the root.
+
+The static IR drop of 3% per rail is shared between the levels, because a
+cell in a partition sees the drop of its partition grid on top of the
+drop of the top grid at the partition supply pins. The top has 1% and
+each partition 2%.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop except the first stage of each synchronizer, on
+which no chain ends. Chains never mix clock domains, so no lockup latches
+are needed, and they are balanced within a domain. Each partition has
+eight chains, six on ``core_clk`` and two on ``smp_clk``, and the top has
+four, 36 in all. The top has six domains of its own (``core_clk``,
+``cfg_clk`` and the four free-running sample clocks), more than its four
+chains. The flops of group clock unit N shift on ``smp_clkN`` and
+therefore come first on sample chain 6 of partition N. The four top
+chains carry the ``core_clk`` and ``cfg_clk`` flops. In ``shift`` every clock runs at 20 MHz from its own
+port, and the scan ports are timed at 40% of that period.
+
+Register banks with an enable (FIFO rows, queue entries, configuration
+registers) are clock-gated through ``cfe_clock_gate``, a wrapper around
+``sg13g2_slgcp_1`` whose test enable is ``scan_en``. The group clock gate
+uses the same cell. Its latch follows the enable only while the clock is
+low, so the gated clock starts and stops with whole pulses, and
+``scan_en`` opens it in shift.
+
+Sizes and margins
+-----------------
+
+Partition size follows from a starting utilization of 53%, taken as the
+standard-cell area of the scan-inserted netlist before any repair, over
+the core area less the macros and their halos. The estimate is
+
+* about 6,000 scan flops of 63.5 um2 and 11,000 other cells of about
+  9 um2, 480,000 um2 in all, which at 53% need 905,700 um2,
+* two upright macros of 136.97 by 702.83 um with halos of 20 um on their
+  three inner sides, 116,700 um2 each.
+
+The sum of 1,139,000 um2 gives a core of about 755 by 1,510 um at the
+aspect ratio of 1:2. The trial synthesis replaces this estimate. The
+first synthesis gives a standard-cell area of |partition_area|, and the
+partition core that follows from it is |partition_core|.
+
+Four partitions and three channels take 4 x 755 + 3 x 50 = 3,170 um of
+width, which leaves about 130 um for the block edges and the east port
+buffers in a width of about 3,300 um. The height is the 40 um south
+strip, 1,510 um of partition and about 250 um of top region, about
+1,800 um. The top region then has about 590,000 um2 beside its three
+macros (234,900 um2), and its 12,000 cells at the mean cell area of the
+partition (28 um2) fill about 57% of it before halos.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - item
+     - derivation
+     - margin
+   * - lane throughput
+     - three channels at 40 MS/s take 120 of the 133 M cycles a second
+     - 13 M cycles (10%) of bubbles
+   * - FIFO drain
+     - one word per three-cycle rotation, 44.4 M a second against 40 M
+     - 11%
+   * - clustering
+     - 2 cycles per hit, 512 cycles for a full slice against the 853
+       cycles of 6.4 us
+     - 341 cycles, and 275 in the 236-sample slice 13
+   * - merge drain
+     - one hit per cycle against at most 256 stored per 853 cycles
+     - a factor of 3.3
+   * - uplink words
+     - at most 2 + 2 x (256 + 24) = 562 words per slice
+     - 291 of 853 cycles with ``up_ready`` high
+   * - uplink ports
+     - 7.5 - 4.9 - 0.225 ns for ``up_ready`` to the queue enables, and
+       for clock to output
+     - 2.375 ns each
+   * - restart
+     - 9 sample clocks in the worst phase
+     - 1 of 10
+   * - watermark lag
+     - 80 samples against a peak window of up to 64
+     - 16 samples
