@@ -84,7 +84,7 @@ module cfe_async_fifo #(
 
         cfe_clock_gate row_gate (
             .clk(write_clk),
-            .enable(write_accept && (write_pointer[ADDR_BITS-1:0] == row)),
+            .enable(write_accept && (write_pointer[ADDR_BITS-1:0] == ADDR_BITS'(row))),
             .scan_en(scan_en),
             .gated_clk(row_clk)
         );
