@@ -1,0 +1,720 @@
+module cfe_cluster (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+
+    input  logic        slice_valid,
+    input  logic        slice_buffer,
+    input  logic [5:0]  slice_number,
+    input  logic [8:0]  slice_hits,
+    input  logic [15:0] slice_drops,
+    output logic        slice_done,
+
+    output logic        read_valid,
+    output logic        read_buffer,
+    output logic [7:0]  read_addr,
+    input  logic [47:0] read_data0,
+    input  logic [47:0] read_data1,
+
+    output logic        cluster_valid,
+    output logic [63:0] cluster_data,
+    input  logic        ring_full,
+
+    output logic        frame_valid,
+    output logic [5:0]  frame_slice,
+    output logic [8:0]  frame_clusters,
+    output logic [8:0]  frame_hits,
+    output logic [15:0] frame_drops,
+    input  logic        frame_ready
+);
+
+    localparam int SLOTS = 24;
+    localparam int TOWERS = 24;
+    localparam logic [14:0] RING_LENGTH = 15'd14256;
+
+    typedef struct packed {
+        logic [4:0]  seed_channel;
+        logic [13:0] seed_coarse;
+        logic [4:0]  seed_fine;
+        logic [17:0] seed_energy;
+        logic [13:0] first_coarse;
+        logic [4:0]  first_fine;
+        logic [4:0]  hits;
+        logic [2:0]  flags;
+        logic [23:0] energy;
+        logic [7:0]  span;
+    } cluster_t;
+
+    typedef enum logic [2:0] {
+        IDLE,
+        START,
+        HITS,
+        SLICE_END,
+        FLUSH,
+        FRAME
+    } state_t;
+
+    // real time, samples counted across orbits on a ring of 4 x 3564
+    function automatic logic [13:0] real_time(input logic [13:0] coarse);
+        logic [13:0] orbit_base;
+        logic [13:0] in_orbit;
+        case (coarse[13:12])
+            2'd0: orbit_base = 14'd0;
+            2'd1: orbit_base = 14'd3564;
+            2'd2: orbit_base = 14'd7128;
+            default: orbit_base = 14'd10692;
+        endcase
+        in_orbit = (coarse[11:0] > 12'd3564) ? 14'd3564 : {2'd0, coarse[11:0]};
+        return orbit_base + in_orbit;
+    endfunction
+
+    // real distance from a to b, clipped to 3
+    function automatic logic [1:0] near_distance(input logic [13:0] from_time, input logic [13:0] to_time);
+        logic [14:0] difference;
+        logic [14:0] wrapped;
+        difference = {1'b0, to_time} - {1'b0, from_time};
+        if (difference[14]) begin
+            wrapped = difference + RING_LENGTH;
+        end else if (difference >= RING_LENGTH) begin
+            wrapped = difference - RING_LENGTH;
+        end else begin
+            wrapped = difference;
+        end
+        return (wrapped > 15'd2) ? 2'd3 : wrapped[1:0];
+    endfunction
+
+    // time order of two (coarse, fine, channel) keys, coarse compared as a signed difference
+    function automatic logic earlier(input logic [23:0] first, input logic [23:0] second);
+        return ((first - second) & 24'h80_0000) != 24'd0;
+    endfunction
+
+    // the two uplink words of a cluster
+    /* verilator lint_off UNUSEDSIGNAL */
+    function automatic logic [63:0] cluster_words(input cluster_t value);
+        return {value.seed_channel, value.first_coarse, value.first_fine, value.hits, value.flags,
+                value.energy, value.span};
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    function automatic logic [1:0] add_age(input logic [1:0] age, input logic [1:0] step);
+        logic [2:0] sum;
+        sum = {1'b0, age} + {1'b0, step};
+        return sum[2] ? 2'd3 : sum[1:0];
+    endfunction
+
+    // towers of the 4 x 6 map within one row and one column, the tower itself included
+    function automatic logic [TOWERS-1:0] neighbours(input logic [4:0] tower);
+        logic [TOWERS-1:0] mask;
+        mask = '0;
+        for (int y = 0; y < TOWERS; y++) begin
+            if ((int'(tower) < TOWERS)
+                    && ((y / 6) - (int'(tower) / 6) <= 1) && ((int'(tower) / 6) - (y / 6) <= 1)
+                    && ((y % 6) - (int'(tower) % 6) <= 1) && ((int'(tower) % 6) - (y % 6) <= 1)) begin
+                mask[y] = 1'b1;
+            end
+        end
+        return mask;
+    endfunction
+
+    state_t state;
+
+    // slice being clustered
+    logic       active_buffer;
+    logic [8:0] hits_total;
+    logic [8:0] issued;
+    logic [8:0] consumed;
+    logic [5:0] active_slice;
+    logic [15:0] active_drops;
+    logic [5:0] previous_slice;
+    logic       previous_valid;
+    logic [8:0]  cluster_count;
+
+    // hit reads, two cycles from the address register to the macro's read register
+    logic       landing1;
+    logic       landing2;
+    logic [2:0] hit_count;
+    logic [1:0] outstanding;
+    logic       issue;
+    logic       hit_pop;
+
+    assign outstanding = 2'(read_valid) + 2'(landing1) + 2'(landing2);
+    assign issue = (state == HITS) && (issued != hits_total) && ((3'(outstanding) + hit_count) < 3'd4);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_valid <= 1'b0;
+            read_buffer <= 1'b0;
+            read_addr <= '0;
+            landing1 <= 1'b0;
+            landing2 <= 1'b0;
+        end else begin
+            read_valid <= issue;
+            if (issue) begin
+                read_buffer <= active_buffer;
+                read_addr <= issued[7:0];
+            end
+            landing1 <= read_valid;
+            landing2 <= landing1;
+        end
+    end
+
+    // hit queue
+    // each entry carries its age step from the hit before it, so evaluation starts from a register
+    logic [13:0] landing_reference;
+    logic        landing_reference_valid;
+    logic [13:0] landing_time;
+    logic [1:0]  landing_step;
+    logic [46:0] landing_entry;
+    logic [1:0]  hit_write_pointer;
+    logic [1:0]  hit_read_pointer;
+    logic [3:0][46:0] hit_rows;
+    logic [1:0]  hit_step;
+    logic [4:0]  hit_channel;
+    logic [13:0] hit_coarse;
+    logic [4:0]  hit_fine;
+    logic [17:0] hit_energy;
+    logic [2:0]  hit_flags;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [47:0] landing_data;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign landing_data = active_buffer ? read_data1 : read_data0;
+    assign landing_time = real_time(landing_data[42:29]);
+    assign landing_step = landing_reference_valid ? near_distance(landing_reference, landing_time) : 2'd3;
+    assign landing_entry = {landing_step, landing_data[47:6], landing_data[5], landing_data[4], landing_data[2]};
+
+    for (genvar row = 0; row < 4; row++) begin : hit_storage
+        logic        row_clk;
+        logic        row_enable;
+        logic [46:0] row_data;
+
+        assign row_enable = landing2 && (hit_write_pointer == row);
+
+        cfe_clock_gate row_gate (
+            .clk(clk),
+            .enable(row_enable),
+            .scan_en(scan_en),
+            .gated_clk(row_clk)
+        );
+
+        always_ff @(posedge row_clk) begin
+            row_data <= landing_entry;
+        end
+
+        assign hit_rows[row] = row_data;
+    end
+
+    assign {hit_step, hit_channel, hit_coarse, hit_fine, hit_energy, hit_flags} = hit_rows[hit_read_pointer];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hit_write_pointer <= '0;
+            hit_read_pointer <= '0;
+            hit_count <= '0;
+        end else begin
+            if (landing2) begin
+                hit_write_pointer <= hit_write_pointer + 1'b1;
+            end
+            if (hit_pop) begin
+                hit_read_pointer <= hit_read_pointer + 1'b1;
+            end
+            hit_count <= hit_count + 3'(landing2) - 3'(hit_pop);
+        end
+    end
+
+    logic hit_on_map;
+
+    assign hit_on_map = (hit_channel < 5'(TOWERS));
+
+    // slot and tower state
+    logic [SLOTS-1:0]            slot_valid;
+    logic [SLOTS-1:0]            slot_closed;
+    logic [SLOTS-1:0][1:0]       slot_age;
+    cluster_t [SLOTS-1:0]        slot;
+    logic [TOWERS-1:0][1:0]      tower_age;
+    logic [TOWERS-1:0][4:0]      tower_slot;
+
+    // allocation order, opened_before[i * SLOTS + j] for i < j means slot i was opened first
+    logic [SLOTS*SLOTS-1:0] opened_before;
+
+    function automatic logic [SLOTS-1:0] oldest(input logic [SLOTS-1:0] members,
+                                                input logic [SLOTS*SLOTS-1:0] order);
+        logic [SLOTS-1:0] result;
+        for (int i = 0; i < SLOTS; i++) begin
+            result[i] = members[i];
+            for (int j = 0; j < SLOTS; j++) begin
+                if (j < i) begin
+                    result[i] = result[i] && (!members[j] || !order[j*SLOTS+i]);
+                end else if (j > i) begin
+                    result[i] = result[i] && (!members[j] || order[i*SLOTS+j]);
+                end
+            end
+        end
+        return result;
+    endfunction
+
+    function automatic logic [SLOTS-1:0] newest(input logic [SLOTS-1:0] members,
+                                                input logic [SLOTS*SLOTS-1:0] order);
+        logic [SLOTS-1:0] result;
+        for (int i = 0; i < SLOTS; i++) begin
+            result[i] = members[i];
+            for (int j = 0; j < SLOTS; j++) begin
+                if (j < i) begin
+                    result[i] = result[i] && (!members[j] || order[j*SLOTS+i]);
+                end else if (j > i) begin
+                    result[i] = result[i] && (!members[j] || !order[i*SLOTS+j]);
+                end
+            end
+        end
+        return result;
+    endfunction
+
+    function automatic logic [SLOTS-1:0] lowest(input logic [SLOTS-1:0] members);
+        logic [SLOTS-1:0] result;
+        logic             found;
+        result = '0;
+        found = 1'b0;
+        for (int i = 0; i < SLOTS; i++) begin
+            if (members[i] && !found) begin
+                result[i] = 1'b1;
+                found = 1'b1;
+            end
+        end
+        return result;
+    endfunction
+
+    function automatic logic [4:0] slot_index(input logic [SLOTS-1:0] one_hot);
+        logic [4:0] index;
+        index = '0;
+        for (int i = 0; i < SLOTS; i++) begin
+            if (one_hot[i]) begin
+                index = index | 5'(i);
+            end
+        end
+        return index;
+    endfunction
+
+    function automatic cluster_t select_slot(input logic [SLOTS-1:0] one_hot,
+                                             input cluster_t [SLOTS-1:0] slots);
+        cluster_t value;
+        value = '0;
+        for (int i = 0; i < SLOTS; i++) begin
+            if (one_hot[i]) begin
+                value = value | slots[i];
+            end
+        end
+        return value;
+    endfunction
+
+    // evaluation: age every slot and tower to the hit, close, find the clusters joined
+    logic                   evaluating;
+    logic                   applying;
+    logic                   phase_apply;
+    logic [1:0]             step;
+    logic [SLOTS-1:0][1:0]  slot_age_stepped;
+    logic [TOWERS-1:0][1:0] tower_age_stepped;
+    logic [SLOTS-1:0]       closing;
+    logic [TOWERS-1:0]      tower_joined;
+    logic [SLOTS-1:0]       joined;
+    logic [SLOTS-1:0]       join_pending;
+    logic [13:0]            slice_end_time;
+    logic [1:0]             end_step;
+    logic                   ending;
+
+    assign evaluating = (state == HITS) && !phase_apply && (hit_count != 3'd0);
+    assign ending = (state == SLICE_END);
+    assign slice_end_time = real_time({active_slice + 1'b1, 8'd0});
+    // the step to the slice end is registered, since no hit lands during the last evaluation
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            end_step <= 2'd3;
+        end else begin
+            end_step <= landing_reference_valid ? near_distance(landing_reference, slice_end_time) : 2'd3;
+        end
+    end
+
+    assign step = ending ? end_step : hit_step;
+
+    for (genvar s = 0; s < SLOTS; s++) begin : slot_step
+        assign slot_age_stepped[s] = add_age(slot_age[s], step);
+        assign closing[s] = slot_valid[s] && !slot_closed[s] && (slot_age_stepped[s] == 2'd3);
+    end
+
+    for (genvar y = 0; y < TOWERS; y++) begin : tower_step
+        assign tower_age_stepped[y] = add_age(tower_age[y], step);
+    end
+
+    assign tower_joined = neighbours(hit_channel);
+
+    always_comb begin
+        joined = '0;
+        for (int y = 0; y < TOWERS; y++) begin
+            for (int s = 0; s < SLOTS; s++) begin
+                if (tower_joined[y] && (tower_age_stepped[y] != 2'd3) && (tower_slot[y] == 5'(s))) begin
+                    joined[s] = 1'b1;
+                end
+            end
+        end
+        joined = joined & slot_valid & ~slot_closed & ~closing;
+    end
+
+    // application: merge joined clusters one per cycle into the one opened first, then add the hit
+    logic [SLOTS-1:0] write_members;
+    logic [SLOTS-1:0] write_oldest;
+    logic [SLOTS-1:0] write_select;
+    logic             writing;
+    logic [SLOTS-1:0] target;
+    logic [SLOTS-1:0] other;
+    logic [SLOTS-1:0] joined_oldest;
+    logic [SLOTS-1:0] next_other;
+    logic             merging;
+    logic             adding;
+    logic             opening;
+    logic             forcing;
+    logic [SLOTS-1:0] free_slot;
+    logic [4:0]       target_index;
+    logic [4:0]       other_index;
+    logic [4:0]       update_index;
+    cluster_t         target_value;
+    /* verilator lint_off UNUSEDSIGNAL */
+    cluster_t         other_value;
+    /* verilator lint_on UNUSEDSIGNAL */
+    cluster_t         update_value;
+    logic [SLOTS-1:0] update_enable;
+
+    assign applying = (state == HITS) && phase_apply;
+    // target and the next cluster to merge into it are chosen a cycle ahead; the newest joined
+    // cluster is merged first
+    assign joined_oldest = oldest(joined, opened_before);
+    assign next_other = newest(join_pending & ~other, opened_before) & ~target;
+    assign free_slot = lowest(~slot_valid);
+    assign target_index = slot_index(target);
+    assign other_index = slot_index(other);
+    assign target_value = select_slot(target, slot);
+    assign other_value = select_slot(merging ? other : write_select, slot);
+
+    assign merging = applying && (other != '0);
+    assign adding = applying && (other == '0) && (target != '0);
+    assign opening = applying && (join_pending == '0) && (free_slot != '0);
+    assign forcing = applying && (join_pending == '0) && (free_slot == '0)
+                  && ((write_oldest & ~slot_closed) != '0);
+    assign hit_pop = adding || opening;
+    assign update_index = opening ? slot_index(free_slot) : target_index;
+
+    // merged and updated values
+    logic [5:0]  merged_hits;
+    logic [24:0] merged_energy;
+    logic        other_seed;
+    logic [5:0]  added_hits;
+    logic [24:0] added_energy;
+    logic [8:0]  added_span;
+    logic        hit_seed;
+
+    assign merged_hits = {1'b0, target_value.hits} + {1'b0, other_value.hits};
+    assign merged_energy = {1'b0, target_value.energy} + {1'b0, other_value.energy};
+    assign other_seed = (other_value.seed_energy > target_value.seed_energy)
+                     || ((other_value.seed_energy == target_value.seed_energy)
+                         && earlier({other_value.seed_coarse, other_value.seed_fine, other_value.seed_channel},
+                                    {target_value.seed_coarse, target_value.seed_fine, target_value.seed_channel}));
+
+    assign added_hits = {1'b0, target_value.hits} + 6'd1;
+    assign added_energy = {1'b0, target_value.energy} + 25'(hit_energy);
+    assign added_span = {1'b0, target_value.span} + 9'(slot_age[target_index]);
+    assign hit_seed = (hit_energy > target_value.seed_energy);
+
+    always_comb begin
+        update_value = target_value;
+        if (merging) begin
+            update_value.hits = merged_hits[5] ? 5'd31 : merged_hits[4:0];
+            update_value.energy = merged_energy[24] ? 24'hFF_FFFF : merged_energy[23:0];
+            update_value.flags = target_value.flags | other_value.flags;
+            if (other_seed) begin
+                update_value.seed_channel = other_value.seed_channel;
+                update_value.seed_coarse = other_value.seed_coarse;
+                update_value.seed_fine = other_value.seed_fine;
+                update_value.seed_energy = other_value.seed_energy;
+            end
+        end else if (adding) begin
+            update_value.hits = added_hits[5] ? 5'd31 : added_hits[4:0];
+            update_value.energy = added_energy[24] ? 24'hFF_FFFF : added_energy[23:0];
+            update_value.flags = target_value.flags | hit_flags;
+            update_value.span = added_span[8] ? 8'hFF : added_span[7:0];
+            if (hit_seed) begin
+                update_value.seed_channel = hit_channel;
+                update_value.seed_coarse = hit_coarse;
+                update_value.seed_fine = hit_fine;
+                update_value.seed_energy = hit_energy;
+            end
+        end else begin
+            update_value.seed_channel = hit_channel;
+            update_value.seed_coarse = hit_coarse;
+            update_value.seed_fine = hit_fine;
+            update_value.seed_energy = hit_energy;
+            update_value.first_coarse = hit_coarse;
+            update_value.first_fine = hit_fine;
+            update_value.hits = 5'd1;
+            update_value.flags = hit_flags;
+            update_value.energy = 24'(hit_energy);
+            update_value.span = '0;
+        end
+    end
+
+    assign update_enable = (merging || adding) ? target : (opening ? free_slot : '0);
+
+    // write-out of closed clusters in the order they were opened; during a slice the oldest
+    // cluster must be closed before any is written, at the end of a slice every closed one goes
+
+    // the write-out shares its slot multiplexer with the merge, so it waits while clusters merge.
+    // its choice is registered and made again after each write, so a cluster leaves every
+    // other cycle at most
+    assign write_members = (state == FLUSH) ? (slot_valid & slot_closed) : slot_valid;
+    assign write_oldest = oldest(write_members, opened_before);
+    assign writing = ((state == HITS) || (state == FLUSH)) && (write_select != '0) && !ring_full && !merging;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_select <= '0;
+        end else if (writing || ((state != HITS) && (state != FLUSH))) begin
+            write_select <= '0;
+        end else begin
+            write_select <= write_oldest & slot_closed;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cluster_valid <= 1'b0;
+            cluster_data <= '0;
+        end else begin
+            cluster_valid <= writing;
+            if (writing) begin
+                cluster_data <= cluster_words(other_value);
+            end
+        end
+    end
+
+    // slot contents, gated per slot
+    for (genvar s = 0; s < SLOTS; s++) begin : slot_storage
+        logic     slot_clk;
+        logic     slot_enable;
+        cluster_t slot_data;
+
+        assign slot_enable = update_enable[s];
+
+        cfe_clock_gate slot_gate (
+            .clk(clk),
+            .enable(slot_enable),
+            .scan_en(scan_en),
+            .gated_clk(slot_clk)
+        );
+
+        always_ff @(posedge slot_clk) begin
+            slot_data <= update_value;
+        end
+
+        assign slot[s] = slot_data;
+    end
+
+    // slot state
+    logic starting;
+    logic discontinuity;
+
+    assign starting = (state == START);
+    assign discontinuity = !previous_valid || (active_slice != previous_slice + 1'b1);
+
+    for (genvar s = 0; s < SLOTS; s++) begin : slot_state
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                slot_valid[s] <= 1'b0;
+                slot_closed[s] <= 1'b0;
+                slot_age[s] <= 2'd3;
+            end else begin
+                if (starting && discontinuity) begin
+                    slot_age[s] <= 2'd3;
+                    slot_closed[s] <= slot_closed[s] || slot_valid[s];
+                end else if (evaluating || ending) begin
+                    slot_age[s] <= slot_age_stepped[s];
+                    if (closing[s]) begin
+                        slot_closed[s] <= 1'b1;
+                    end
+                end else if (forcing && write_oldest[s]) begin
+                    slot_closed[s] <= 1'b1;
+                end else if (merging && other[s]) begin
+                    slot_valid[s] <= 1'b0;
+                end else if ((adding || opening) && update_enable[s]) begin
+                    slot_valid[s] <= 1'b1;
+                    slot_closed[s] <= 1'b0;
+                    slot_age[s] <= 2'd0;
+                end
+
+                if (writing && write_select[s]) begin
+                    slot_valid[s] <= 1'b0;
+                    slot_closed[s] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // allocation order
+    for (genvar i = 0; i < SLOTS; i++) begin : order_row
+        for (genvar j = 0; j < SLOTS; j++) begin : order_column
+            if (i < j) begin : pair
+                always_ff @(posedge clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        opened_before[i*SLOTS+j] <= 1'b0;
+                    end else if (opening && free_slot[j]) begin
+                        opened_before[i*SLOTS+j] <= 1'b1;
+                    end else if (opening && free_slot[i]) begin
+                        opened_before[i*SLOTS+j] <= 1'b0;
+                    end
+                end
+            end else begin : unused
+                assign opened_before[i*SLOTS+j] = 1'b0;
+            end
+        end
+    end
+
+    // tower state
+    logic [4:0] forced_index;
+
+    assign forced_index = slot_index(write_oldest);
+
+    for (genvar y = 0; y < TOWERS; y++) begin : tower_state
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                tower_age[y] <= 2'd3;
+                tower_slot[y] <= '0;
+            end else if (starting && discontinuity) begin
+                tower_age[y] <= 2'd3;
+            end else if (evaluating || ending) begin
+                tower_age[y] <= tower_age_stepped[y];
+            end else if (forcing && (tower_slot[y] == forced_index)) begin
+                tower_age[y] <= 2'd3;
+            end else if (merging && (tower_slot[y] == other_index)) begin
+                tower_slot[y] <= target_index;
+            end else if ((adding || opening) && hit_on_map && (hit_channel == 5'(y))) begin
+                tower_age[y] <= 2'd0;
+                tower_slot[y] <= update_index;
+            end
+        end
+    end
+
+    // hit sequencing
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase_apply <= 1'b0;
+            join_pending <= '0;
+            target <= '0;
+            other <= '0;
+        end else if (evaluating) begin
+            phase_apply <= 1'b1;
+            join_pending <= joined;
+            target <= joined_oldest;
+            other <= newest(joined, opened_before) & ~joined_oldest;
+        end else if (merging) begin
+            join_pending <= join_pending & ~other;
+            other <= next_other;
+        end else if (hit_pop) begin
+            phase_apply <= 1'b0;
+            join_pending <= '0;
+            target <= '0;
+            other <= '0;
+        end
+    end
+
+    // slice sequencing
+    logic flush_done;
+
+    assign flush_done = ((slot_valid & slot_closed) == '0) && !cluster_valid && (write_select == '0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= IDLE;
+            active_buffer <= 1'b0;
+            hits_total <= '0;
+            issued <= '0;
+            consumed <= '0;
+            active_slice <= '0;
+            active_drops <= '0;
+            previous_slice <= '0;
+            previous_valid <= 1'b0;
+            landing_reference <= '0;
+            landing_reference_valid <= 1'b0;
+            cluster_count <= '0;
+            slice_done <= 1'b0;
+            frame_valid <= 1'b0;
+            frame_slice <= '0;
+            frame_clusters <= '0;
+            frame_hits <= '0;
+            frame_drops <= '0;
+        end else begin
+            slice_done <= 1'b0;
+            frame_valid <= 1'b0;
+
+            if (issue) begin
+                issued <= issued + 1'b1;
+            end
+            if (hit_pop) begin
+                consumed <= consumed + 1'b1;
+            end
+            if (landing2) begin
+                landing_reference <= landing_time;
+                landing_reference_valid <= 1'b1;
+            end
+            if (writing) begin
+                cluster_count <= cluster_count + 1'b1;
+            end
+
+            case (state)
+                IDLE: begin
+                    if (slice_valid && !slice_done) begin
+                        state <= START;
+                        active_buffer <= slice_buffer;
+                        hits_total <= slice_hits;
+                        active_slice <= slice_number;
+                        active_drops <= slice_drops;
+                    end
+                end
+                START: begin
+                    state <= HITS;
+                    issued <= '0;
+                    consumed <= '0;
+                    cluster_count <= '0;
+                    previous_slice <= active_slice;
+                    previous_valid <= 1'b1;
+                    if (discontinuity) begin
+                        landing_reference_valid <= 1'b0;
+                    end
+                end
+                HITS: begin
+                    if ((consumed == hits_total) && !phase_apply) begin
+                        state <= SLICE_END;
+                    end
+                end
+                SLICE_END: begin
+                    state <= FLUSH;
+                    slice_done <= 1'b1;
+                    landing_reference <= slice_end_time;
+                    landing_reference_valid <= 1'b1;
+                end
+                FLUSH: begin
+                    if (flush_done && !writing) begin
+                        state <= FRAME;
+                    end
+                end
+                default: begin
+                    if (frame_ready) begin
+                        state <= IDLE;
+                        frame_valid <= 1'b1;
+                        frame_slice <= active_slice;
+                        frame_clusters <= cluster_count;
+                        frame_hits <= hits_total;
+                        frame_drops <= active_drops;
+                    end
+                end
+            endcase
+        end
+    end
+
+endmodule

@@ -1,0 +1,257 @@
+module cfe_merge (
+    input  logic             clk,
+    input  logic             rst_n,
+
+    input  logic [3:0]       group_enable,
+    input  logic [3:0]       group_stopped,
+    input  logic [3:0]       group_aligned,
+    input  logic [3:0]       group_clear,
+
+    input  logic [3:0]       prefetch_valid,
+    input  logic [3:0]       prefetch_record,
+    input  logic [3:0][47:0] prefetch_data,
+    input  logic [3:0][13:0] prefetch_wm,
+    output logic [3:0]       prefetch_pop,
+
+    output logic             write_valid,
+    output logic             write_buffer,
+    output logic [7:0]       write_addr,
+    output logic [47:0]      write_data,
+
+    output logic             slice_valid,
+    output logic             slice_buffer,
+    output logic [5:0]       slice_number,
+    output logic [8:0]       slice_hits,
+    output logic [15:0]      slice_drops,
+    input  logic             slice_done
+);
+
+    // signed differences
+    function automatic logic time_below(input logic [13:0] first, input logic [13:0] second);
+        return ((first - second) & 14'h2000) != 14'd0;
+    endfunction
+
+    function automatic logic key_below(input logic [23:0] first, input logic [23:0] second);
+        return ((first - second) & 24'h80_0000) != 24'd0;
+    endfunction
+
+    // head registers
+    logic [3:0]       head_record;
+    logic [3:0][47:0] head_data;
+    logic [3:0][13:0] head_wm;
+    logic [3:0]       rejoin_wait;
+    logic [3:0]       included;
+    logic [3:0]       pop;
+    logic [3:0]       load;
+
+    for (genvar i = 0; i < 4; i++) begin : head
+        logic included_base;
+
+        assign included_base = group_enable[i] && !group_stopped[i] && group_aligned[i];
+        assign included[i] = included_base && !rejoin_wait[i];
+        assign load[i] = prefetch_valid[i] && (!head_record[i] || pop[i]);
+
+        // an input that becomes included takes part from the first entry that reaches its head
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                head_record[i] <= 1'b0;
+                head_data[i] <= '0;
+                head_wm[i] <= '0;
+                rejoin_wait[i] <= 1'b1;
+            end else if (group_clear[i]) begin
+                head_record[i] <= 1'b0;
+                rejoin_wait[i] <= 1'b1;
+            end else begin
+                if (load[i]) begin
+                    head_record[i] <= prefetch_record[i];
+                    head_wm[i] <= prefetch_wm[i];
+                end else if (pop[i]) begin
+                    head_record[i] <= 1'b0;
+                end
+                if (load[i] && prefetch_record[i]) begin
+                    head_data[i] <= prefetch_data[i];
+                end
+                if (!included_base) begin
+                    rejoin_wait[i] <= 1'b1;
+                end else if (load[i]) begin
+                    rejoin_wait[i] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    assign prefetch_pop = load;
+
+    // keys and head times
+    logic [3:0][23:0] key;
+    logic [3:0][13:0] coarse;
+    logic [3:0][13:0] head_time;
+
+    for (genvar i = 0; i < 4; i++) begin : keys
+        assign coarse[i] = head_data[i][42:29];
+        assign key[i] = {head_data[i][42:29], head_data[i][28:24], head_data[i][47:43]};
+        assign head_time[i] = head_record[i] ? coarse[i] : head_wm[i];
+    end
+
+    // open slice
+    logic        holding;
+    logic [5:0]  open_slice;
+    logic        open_buffer;
+    logic [8:0]  hit_count;
+    logic [13:0] slice_start;
+    logic [13:0] slice_end;
+    logic        slice_full;
+
+    assign slice_start = {open_slice, 8'd0};
+    assign slice_end = {open_slice + 1'b1, 8'd0};
+    assign slice_full = hit_count[8];
+
+    // compare and pop
+    // every comparison is made in parallel from the head registers, so only and-or logic
+    // follows them in the pop loop
+    logic [3:0][3:0] precedes;
+    logic [3:0][3:0] waits_on;
+    logic [3:0]      candidate;
+    logic [3:0]      late;
+    logic [3:0]      beyond;
+    logic [3:0]      past;
+    logic [3:0]      merge_pop;
+    logic [3:0]      drop_pop;
+    logic [3:0]      record_included;
+
+    assign record_included = head_record & included;
+
+    for (genvar i = 0; i < 4; i++) begin : compare
+        for (genvar j = 0; j < 4; j++) begin : pair
+            assign precedes[i][j] = (i == j) || key_below(key[i], key[j]);
+            assign waits_on[i][j] = (i != j) && included[j] && !head_record[j] && time_below(head_wm[j], coarse[i]);
+        end
+
+        assign candidate[i] = record_included[i] && ((precedes[i] | ~record_included) == 4'hF);
+
+        assign late[i] = time_below(coarse[i], slice_start);
+        assign beyond[i] = !time_below(coarse[i], slice_end);
+        assign past[i] = !time_below(head_time[i], slice_end);
+
+        assign merge_pop[i] = candidate[i] && !holding && (waits_on[i] == 4'd0) && (late[i] || !beyond[i]);
+        assign drop_pop[i] = head_record[i] && !included[i];
+    end
+
+    assign pop = merge_pop | drop_pop;
+
+    // popped record
+    // the pop loop only registers what it popped; writing or dropping it is decided one cycle later
+    logic        merge_any;
+    logic [47:0] merge_data;
+    logic        popped_valid;
+    logic        popped_late;
+    logic [47:0] popped_data;
+    logic        popped_drop;
+
+    assign merge_any = (merge_pop != 4'd0);
+
+    always_comb begin
+        merge_data = '0;
+        for (int i = 0; i < 4; i++) begin
+            if (merge_pop[i]) begin
+                merge_data = head_data[i];
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            popped_valid <= 1'b0;
+            popped_late <= 1'b0;
+            popped_data <= '0;
+        end else begin
+            popped_valid <= merge_any;
+            if (merge_any) begin
+                popped_late <= ((merge_pop & late) != 4'd0);
+                popped_data <= merge_data;
+            end
+        end
+    end
+
+    // slice write
+    assign write_valid = popped_valid && !popped_late && !slice_full;
+    assign write_buffer = open_buffer;
+    assign write_addr = hit_count[7:0];
+    assign write_data = popped_data;
+    assign popped_drop = popped_valid && (popped_late || slice_full);
+
+    // drop count
+    // drops reach the count two cycles after their pop, so one in the cycle before a close is
+    // counted with the next slice
+    logic [2:0]  drop_pending;
+    logic [16:0] drop_sum;
+    logic [15:0] drop_count;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drop_pending <= '0;
+        end else begin
+            drop_pending <= 3'(drop_pop[0]) + 3'(drop_pop[1]) + 3'(drop_pop[2]) + 3'(drop_pop[3]);
+        end
+    end
+
+    assign drop_sum = {1'b0, drop_count} + 17'(drop_pending) + 17'(popped_drop);
+
+    // slice closing
+    // with no input included the open slice closes once and the merge holds, then takes the
+    // slice number from the watermark of the first input included again
+    logic       any_included;
+    logic       close_ready;
+    logic       close;
+    logic [5:0] rejoin_slice;
+
+    assign any_included = (included != 4'd0);
+    assign close_ready = any_included ? ((past | ~included) == 4'hF) : 1'b1;
+    assign close = !holding && close_ready && !slice_valid && !popped_valid;
+
+    assign rejoin_slice = included[0] ? head_wm[0][13:8]
+                        : included[1] ? head_wm[1][13:8]
+                        : included[2] ? head_wm[2][13:8]
+                        : head_wm[3][13:8];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            holding <= 1'b1;
+            open_slice <= '0;
+            open_buffer <= 1'b0;
+            hit_count <= '0;
+            drop_count <= '0;
+            slice_valid <= 1'b0;
+            slice_buffer <= 1'b0;
+            slice_number <= '0;
+            slice_hits <= '0;
+            slice_drops <= '0;
+        end else begin
+            if (close) begin
+                open_slice <= open_slice + 1'b1;
+                open_buffer <= !open_buffer;
+                hit_count <= '0;
+                drop_count <= 16'(drop_pending);
+                holding <= !any_included;
+                slice_valid <= 1'b1;
+                slice_buffer <= open_buffer;
+                slice_number <= open_slice;
+                slice_hits <= hit_count;
+                slice_drops <= drop_count;
+            end else begin
+                if (holding && any_included) begin
+                    holding <= 1'b0;
+                    open_slice <= rejoin_slice;
+                end
+                if (write_valid) begin
+                    hit_count <= hit_count + 1'b1;
+                end
+                drop_count <= drop_sum[16] ? 16'hFFFF : drop_sum[15:0];
+                if (slice_done) begin
+                    slice_valid <= 1'b0;
+                end
+            end
+        end
+    end
+
+endmodule
