@@ -120,8 +120,10 @@ Watermark
 ---------
 
 Every entry carries ``hit_wm``, the coarse time below which the partition
-will send no further record. It equals the coarse time of the sample that
-the lanes accepted most recently, less 80. An entry without a record
+will send no further record. It is the coarse time of the sample that the
+lanes accepted most recently, less 80 samples of real time. That is
+``t - 80`` when ``t[11:0] >= 80`` and ``t - 612`` otherwise, so that the
+532 counts that an orbit skips are not counted. An entry without a record
 (``hit_record`` = 0) is sent only when the partition's output queue is
 empty and the watermark has moved since the last entry. A watermark never
 passes a record that is still queued behind it.
@@ -216,22 +218,36 @@ For channel ``k`` and sample ``n`` with sample code ``s[n]``:
 * ``c[n] = ((y[n] * F) >>> 3) - y[n-D]``, the CFD signal.
 
 Samples before a history clear read as 0 (``x[n-M]`` until M samples
-have been written, ``d[n-L]`` until L). A channel is armed when ``y[n]``
-exceeds ``THRESHOLD``. An armed channel crosses at sample ``n`` when
-``c[n-1] > 0`` and ``c[n] <= 0``. Then ``coarse`` is the time of sample
-``n - 1`` and ``fine = floor(32 * c[n-1] / (c[n-1] - c[n]))``, 0 to 31.
-The channel then holds a peak window of L samples starting with sample
-``n``. ``energy`` is the largest ``y`` in the window, shifted right by
-``ENERGY_SHIFT``, clipped to 0 to 262,143. A crossing inside an open
-window sets ``pileup`` on the open hit and starts no new one. The hit is
-released after the window's last sample. The channel disarms at the
-crossing and rearms when ``y`` falls below ``THRESHOLD`` and rises above
-it again. A channel gives no hit until M + L samples have been accepted
-after the last history clear.
+have been written, ``d[n-L]`` until L, and ``y[n-D]`` until D). Samples
+are numbered from 0 at the last history clear. A channel arms after a
+sample whose ``y`` exceeds ``THRESHOLD`` (unsigned compare of a positive
+``y``), so the arming sample itself cannot cross. An armed channel crosses
+at sample ``n`` when ``n >= M + L``, ``c[n-1] > 0`` and ``c[n] <= 0``.
+Then ``coarse`` is the time of sample ``n - 1`` and
+``fine = min(31, floor(32 * c[n-1] / (c[n-1] - c[n])))``. The ``gain``
+flag is the gain bit of sample ``n``. The channel then holds a peak window
+of L samples, ``n`` to ``n + L - 1``. ``energy`` is the largest ``y`` in
+the window, shifted right by ``ENERGY_SHIFT``, clipped to 0 to 262,143.
+``parity`` and ``saturated`` are ORed over the raw samples of the window.
+A crossing inside an open window sets ``pileup`` on the open hit and
+starts no new one. The hit is released after the window's last sample.
+The channel disarms at the crossing and rearms after a sample whose ``y``
+is below ``THRESHOLD`` followed by one that exceeds it. ``start`` is set on
+the first hit that the channel forms after a history clear, whether or
+not the queue later drops it. A channel whose ``CHANNEL_ENABLE`` bit is 0
+starts no hit.
 
 A history clear happens on the start marker (the first sample after a
-reset of either side or a restart) and on a window write. It discards open
-windows.
+reset of either side or a restart, or after a sample lost to a full
+FIFO) and on a window write. It discards open windows. A reset of the
+sample side also discards every hit not yet written into the output
+queue, so records whose windows ended within a few samples before the
+reset can be lost.
+
+The sample-side pedestals are cleared by the sample-side reset. Once the
+core side sees the sample side out of reset, it sends the staged
+pedestals again. Samples captured before they arrive, at most 9 after the
+release, are subtracted with a pedestal of 0.
 
 Uplink frame
 ------------

@@ -1,0 +1,48 @@
+SIGNOFF_RUN ?= signoff run
+CI_OUT ?= build/ci
+CI_GROUP_FLOORPLAN ?= build/cfe_group/floorplan.odb
+CI_GROUP_PLACED ?= build/cfe_group/place.odb
+CI_TOP_NETLIST ?= build/noyon_cfe/synth.v
+FLOORPLAN_CHECK = FLOORPLAN_DB=$(CI_GROUP_FLOORPLAN) PLACED_DB=$(CI_GROUP_PLACED) openroad -no_init -exit scripts/check_floorplan.tcl
+
+.PHONY: ci ci-function ci-early check-floorplan check-floorplan-negative
+
+CI_STEPS = ci-function ci-flow ci-early check-floorplan check-floorplan-negative
+
+# every step runs, the placed database's checks fail on their own when the flow stopped early
+ci:
+	@start=$$(date +%s); passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); echo "ci: $$step passed"; \
+		else \
+			failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+		fi; \
+	done; \
+	echo "ci: $$(( $$(date +%s) - start )) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	$(SIGNOFF_RUN) signoff/cfe_group.toml --only lock,design,bench --out $(CI_OUT)/cfe_group.function
+	$(SIGNOFF_RUN) signoff/noyon_cfe.toml --only lock,design,bench --out $(CI_OUT)/noyon_cfe.function
+
+# the partition on its placed database, the top on its netlist
+ci-early:
+	$(SIGNOFF_RUN) signoff/cfe_group.toml --early $(CI_GROUP_PLACED) --out $(CI_OUT)/cfe_group.early
+	$(MAKE) --no-print-directory synth-noyon_cfe
+	$(SIGNOFF_RUN) signoff/noyon_cfe.toml --early $(CI_TOP_NETLIST) --out $(CI_OUT)/noyon_cfe.early
+
+check-floorplan:
+	SETTINGS=flow/cfe_group.mk $(FLOORPLAN_CHECK)
+
+# the check must fail on settings that route the partition on TopMetal1
+check-floorplan-negative:
+	@mkdir -p $(CI_OUT)
+	@if SETTINGS="flow/cfe_group.mk tests/cases/floorplan_wrong_layer.mk" $(FLOORPLAN_CHECK) \
+		> $(CI_OUT)/floorplan_negative.log 2>&1; then \
+		cat $(CI_OUT)/floorplan_negative.log; echo "check-floorplan-negative: the check passed a wrong layer"; exit 1; \
+	fi
+	@grep -E "^FAIL routing-layers .*MAX_ROUTING_LAYER is TopMetal1" $(CI_OUT)/floorplan_negative.log \
+		|| { cat $(CI_OUT)/floorplan_negative.log; echo "check-floorplan-negative: failed for another reason"; exit 1; }
+	@echo "check-floorplan-negative: the wrong layer was caught"

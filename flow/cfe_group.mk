@@ -1,0 +1,47 @@
+export TOP = cfe_group
+export THREADS = 6
+
+# synthesis
+export RTL_FILES = $(wildcard rtl/common/*.sv) $(wildcard rtl/group/*.sv)
+export SYNTH_BLACKBOXES =
+export MACRO_NAMES = RM_IHPSG13_2P_256x32_c2_bm_bist
+export ABC_PERIOD_PS = 7500
+
+# floorplan
+export FLOORPLAN_PLAN = $(FLOW_DIR)/floorplan_cfe_group.tcl
+export SCAN_EXCLUDE = *stage1_reg*
+export CORE_UTILIZATION = 0.53
+export CORE_ASPECT = 2.0
+export CORE_MARGIN = 10
+export MACRO_HALO = 20
+export DELAY_LINE_MASTER = RM_IHPSG13_2P_256x32_c2_bm_bist
+export DELAY_LINE_WEST = *raw*
+export DELAY_LINE_EAST = *filt*
+export DELAY_LINE_BIT0 = A_DIN[0]
+export DELAY_LINE_BIT31 = A_DIN[31]
+export PINS_SOUTH = adc_data* smp_* ped_req
+export PINS_NORTH = core_clk core_rst_n reg_* hit_* scan_* test_mode
+export PINS_EAST =
+export PINS_WEST =
+export PIN_LAYER_HORIZONTAL = Metal3
+export PIN_LAYER_VERTICAL = Metal2
+export PIN_MIN_DISTANCE = 2
+export MAX_ROUTING_LAYER = Metal5
+
+# power grid
+export PDN_PLAN = $(FLOW_DIR)/pdn_cfe_group.tcl
+export PDN_TM1_WIDTH = 2.2
+export PDN_TM1_PITCH = 50.0
+export PDN_TM1_OFFSET = 25.0
+
+# placement
+export PLACE_DENSITY = 0.62
+export PLACE_PAD = 0
+export DETAIL_MAX_DISPLACEMENT = 500 100
+export SCAN_ENABLE = scan_en
+export SCAN_IN = scan_in
+export SCAN_OUT = scan_out
+export SCAN_CHAINS = core_clk:0,1,2,3,4,5 smp_clk:6,7
+
+# private constraints until the level's own exist
+PRIVATE_CLOCKS = core_clk:7.5 smp_clk:25.0

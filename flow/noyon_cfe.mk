@@ -1,0 +1,57 @@
+export TOP = noyon_cfe
+export THREADS = 6
+
+# synthesis, with the partition as a black box
+export RTL_FILES = $(wildcard rtl/common/*.sv) $(wildcard rtl/group/*.sv) $(wildcard rtl/top/*.sv)
+export SYNTH_BLACKBOXES = cfe_group
+export MACRO_NAMES = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export ABC_PERIOD_PS = 7500
+
+# partition views from its placed database
+export PARTITION_LEFS = $(ROOT)/build/cfe_group/cfe_group.lef
+export PARTITION_LIBS = $(ROOT)/build/cfe_group/cfe_group_slow.lib
+
+# floorplan
+export FLOORPLAN_PLAN = $(FLOW_DIR)/floorplan_noyon_cfe.tcl
+export SCAN_EXCLUDE = *stage1_reg*
+export TOP_UTILIZATION = 0.50
+export CORE_MARGIN = 20
+export PARTITION_MASTER = cfe_group
+export PARTITIONS = u_group0 u_group1 u_group2 u_group3
+export PARTITION_CHANNEL = 50
+export SOUTH_STRIP = 40
+export GROUP_CLOCK_UNITS = group_clock?0?.* group_clock?1?.* group_clock?2?.* group_clock?3?.*
+export MACRO_HALO = 20
+export SLICE_MASTER = RM_IHPSG13_1P_256x48_c2_bm_bist
+export CLUSTER_MASTER = RM_IHPSG13_1P_256x64_c2_bm_bist
+export CLOCK_ENTRY_GAP = 40
+export PINS_UNDER_PARTITIONS = adc%_data* smp_clk% smp_rst_n%
+export PINS_NORTH_CENTRE = core_clk core_rst_n
+export PINS_SOUTH =
+export PINS_NORTH = scan_* test_mode
+export PINS_EAST = cfg_* up_*
+export PINS_WEST =
+export PIN_LAYER_HORIZONTAL = Metal3
+export PIN_LAYER_VERTICAL = Metal2
+export PIN_MIN_DISTANCE = 2
+export MAX_ROUTING_LAYER = TopMetal2
+
+# power grid
+export PDN_PLAN = $(FLOW_DIR)/pdn_noyon_cfe.tcl
+export PDN_TM1_WIDTH = 2.2
+export PDN_TM1_PITCH = 50.0
+export PDN_TM1_OFFSET = 25.0
+export PDN_TM2_WIDTH = 4.0
+export PDN_TM2_PITCH = 60.0
+export PDN_TM2_OFFSET = 30.0
+
+# placement
+export PLACE_DENSITY = 0.55
+export PLACE_PAD = 0
+# repair buffers over a partition move to the rows beside it
+export DETAIL_MAX_DISPLACEMENT = 2000 500
+export SCAN_ENABLE = scan_en
+export SCAN_IN = scan_in
+export SCAN_OUT = scan_out
+# the top has four chains for six clocks: the four sample clocks share chain 35 until the ports grow
+export SCAN_CHAINS = core_clk:32,33 cfg_clk:34 smp_clk0+smp_clk1+smp_clk2+smp_clk3:35

@@ -1,0 +1,98 @@
+CHECKS_OUT ?= build/checks
+PYTHON ?= python3
+STA ?= sta -no_init -exit
+OPENROAD_CHECK ?= openroad -no_init -exit
+
+.PHONY: checks checks-negative four-state-sim four-state-sim-negative scan-shift-sim scan-shift-sim-negative \
+	flat-timing flat-timing-dry flat-timing-negative clock-skew clock-skew-dry clock-skew-negative \
+	ir-share ir-share-negative channel-width channel-width-negative
+
+checks: four-state-sim scan-shift-sim flat-timing clock-skew ir-share channel-width
+checks-negative: four-state-sim-negative scan-shift-sim-negative flat-timing-negative clock-skew-negative \
+	ir-share-negative channel-width-negative
+
+# runs a check on a bad input and passes only when it fails with the expected line
+define expect_failure
+	@mkdir -p $(CHECKS_OUT)
+	@if $(1) > $(CHECKS_OUT)/$@.log 2>&1; then \
+		cat $(CHECKS_OUT)/$@.log; echo "$@: the check passed a bad input"; exit 1; \
+	fi
+	@grep -E "$(2)" $(CHECKS_OUT)/$@.log || { cat $(CHECKS_OUT)/$@.log; echo "$@: failed for another reason"; exit 1; }
+	@echo "$@: the bad input was caught"
+endef
+
+four-state-sim:
+	$(PYTHON) scripts/four_state_sim.py cfe_group --rtl
+	$(PYTHON) scripts/four_state_sim.py cfe_group
+	$(PYTHON) scripts/four_state_sim.py noyon_cfe --rtl
+	$(PYTHON) scripts/four_state_sim.py noyon_cfe --cycles 400
+
+# a partition netlist whose hit_valid flop is never reset
+four-state-sim-negative:
+	$(call expect_failure,$(PYTHON) scripts/four_state_sim.py cfe_group --netlist tests/cases/four_state_unknown_valid.v \
+		--cycles 50 --out $(CHECKS_OUT)/four_state_negative,^unknown hit_valid=x)
+
+scan-shift-sim:
+	$(PYTHON) scripts/scan_shift_sim.py cfe_group
+	$(PYTHON) scripts/scan_shift_sim.py noyon_cfe
+
+# a chain with one flop whose scan enable is tied low
+scan-shift-sim-negative:
+	$(call expect_failure,$(PYTHON) scripts/scan_shift_sim.py scan_case --netlist tests/cases/scan_chain_stuck.v \
+		--out $(CHECKS_OUT)/scan_shift_negative,^FAIL chain 1: .* 5 wrong)
+
+# one corner per session
+flat-timing:
+	@status=0; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			MODE=$$mode CORNER=$$corner $(STA) scripts/flat_timing.tcl || status=1; \
+		done; \
+	done; \
+	exit $$status
+
+flat-timing-dry:
+	@status=0; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			MODE=$$mode CORNER=$$corner STAGE=synth DRY_RUN=1 OUTPUT=$(CHECKS_OUT)/flat_timing/dry.$$mode.$$corner.txt \
+				$(STA) scripts/flat_timing.tcl || status=1; \
+		done; \
+	done; \
+	exit $$status
+
+# extracted parasitics are required outside a dry run
+flat-timing-negative:
+	$(call expect_failure,STAGE=synth TOP_SPEF=tests/cases/absent.spef OUTPUT=$(CHECKS_OUT)/flat_timing/negative.txt \
+		$(STA) scripts/flat_timing.tcl,^FAIL parasitics missing)
+
+clock-skew:
+	@status=0; \
+	for mode in func shift; do \
+		MODE=$$mode $(STA) scripts/clock_skew.tcl || status=1; \
+	done; \
+	exit $$status
+
+clock-skew-dry:
+	STAGE=synth DRY_RUN=1 OUTPUT=$(CHECKS_OUT)/clock_skew/dry.func.txt $(STA) scripts/clock_skew.tcl
+
+clock-skew-negative:
+	$(call expect_failure,STAGE=synth TOP_SPEF=tests/cases/absent.spef OUTPUT=$(CHECKS_OUT)/clock_skew/negative.txt \
+		$(STA) scripts/clock_skew.tcl,^FAIL parasitics missing)
+
+ir-share:
+	$(PYTHON) scripts/ir_share.py
+
+# partition VDD at 2.4% and the sum at 3.1%
+ir-share-negative:
+	$(call expect_failure,$(PYTHON) scripts/ir_share.py --reports tests/cases/ir_share_over,^FAIL ir drop cfe_group VDD: 2.400)
+
+channel-width:
+	$(OPENROAD_CHECK) scripts/channel_width.tcl
+
+# the floorplan with u_group1 moved 20 um east
+channel-width-negative:
+	@mkdir -p $(CHECKS_OUT)
+	INPUT=build/noyon_cfe/floorplan.odb OUTPUT=$(CHECKS_OUT)/channel_moved.odb $(OPENROAD_CHECK) tests/cases/channel_width_moved.tcl \
+		> $(CHECKS_OUT)/channel_moved.log 2>&1
+	$(call expect_failure,DATABASE=$(CHECKS_OUT)/channel_moved.odb $(OPENROAD_CHECK) scripts/channel_width.tcl,^FAIL channel u_group0 to u_group1: 69.92)

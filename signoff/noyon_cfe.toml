@@ -1,0 +1,96 @@
+include = "signoff/noyon_cfe.limits.toml"
+design = "designs/noyon_cfe.json"
+patience = 3
+
+[files]
+synth = "build/noyon_cfe/synth.v"
+odb = "build/noyon_cfe/final.odb"
+gds = "build/noyon_cfe/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/noyon_cfe.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/noyon_cfe.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "cfe_group"
+lef = "build/cfe_group/cfe_group.lef"
+gds = "build/cfe_group/final.gds"
+lib = { slow = "build/cfe_group/cfe_group_slow.lib", typical = "build/cfe_group/cfe_group_typ.lib", fast = "build/cfe_group/cfe_group_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains by the layout flow of each level"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["group_clock[*].unit.clock_toggle", "group_clock[*].unit.time_reset_toggle", "group_clock[*].unit.run_state"]
+reason = "each group's clock toggle, applied time-counter resets and run state reach the core as single-bit levels and toggles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["group_clock[*].unit.command_sync.d", "group_clock[*].unit.run_pulse", "group_clock[*].unit.run_value", "group_clock[0].unit.time_pulse"]
+reason = "stop, restart and time-counter reset commands are levels held for 4 cfg cycles, and their payloads settle a cfg cycle before the pulse rises"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.write_fifo.write_gray", "u_config.write_fifo.read_gray"]
+reason = "gray-coded pointers of the config fifo, one bit changes per step, three stages each"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_group*.ped_req"]
+reason = "pedestal request toggle from each partition, synchronized on the free-running sample clock so that it waits out a stop"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.write_fifo.rows"]
+gated_by = ["u_config.write_fifo.write_gray"]
+reason = "config fifo words are read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "static"
+from = ["u_group*.hit_data[46]", "u_group*.hit_data[47]"]
+reason = "each partition ties the two top bits of the record's channel field to 0, the top fills them with the group"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n", "smp_rst_n*"]
+to = ["core_reset_sync.*", "u_config.reset_sync.*", "group_clock[*].unit.group_reset_sync.*", "group_clock[*].unit.partition_reset_sync.*"]
+modes = ["func"]
+reason = "every reset port asserts asynchronously and is released by its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["group_clock[*].unit.group_reset_sync.stage2_reg", "u_config.reset_sync.stage2_reg", "core_reset_sync.stage2_reg"]
+to = ["u_control.group_sync.*", "u_config.write_fifo.read_peer_sync.*", "u_config.write_fifo.write_peer_sync.*"]
+modes = ["func"]
+reason = "a synchronized reset reaches the far side of its crossing only through that side's own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_reset_sync.stage2_reg", "group_clock[*].unit.partition_reset_sync.stage2_reg"]
+to = ["u_group*.core_rst_n", "u_group*.smp_rst_n"]
+modes = ["func"]
+reason = "the partition's reset pins also feed its own fifo peer synchronizers on the other clock, which the partition's own crossing check covers"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n", "smp_rst_n*"]
+modes = ["shift"]
+reason = "in test mode every reset comes straight from its port through the bypass muxes, and the resets are held inactive while the chains shift"
