@@ -202,7 +202,7 @@ to the block is outside this budget.
 Scan
 ----
 
-The block has full scan, with 36 chains shifted at 20 MHz with
+The block has full scan, with 39 chains shifted at 20 MHz with
 ``scan_en`` and ``test_mode`` at 1.
 
 .. list-table::
@@ -215,15 +215,18 @@ The block has full scan, with 36 chains shifted at 20 MHz with
    * - ``8N`` to ``8N+5``
      - ``core_clk``
      - core domain of partition N
-   * - ``8N+6``
-     - ``smp_clkN``
-     - group clock unit N at the top, then the sample side of partition N
-   * - ``8N+7``
+   * - ``8N+6``, ``8N+7``
      - ``smp_clkN``
      - sample side of partition N
-   * - 32 to 35
-     - ``core_clk``, ``cfg_clk``
-     - top core and configuration domains, one domain per chain
+   * - 32, 33
+     - ``core_clk``
+     - top core domain
+   * - 34
+     - ``cfg_clk``
+     - configuration unit
+   * - 35 to 38
+     - ``smp_clk0`` to ``smp_clk3``
+     - group clock units 0 to 3
 
 No chain mixes clock domains, and there are no lockup latches. Each chain
 shifts on one clock, driven at 20 MHz from its own pin. The first stages

@@ -691,12 +691,10 @@ Scan and clock gating
 Every flop is a scan flop except the first stage of each synchronizer, on
 which no chain ends. Chains never mix clock domains, so no lockup latches
 are needed, and they are balanced within a domain. Each partition has
-eight chains, six on ``core_clk`` and two on ``smp_clk``, and the top has
-four, 36 in all. The top has six domains of its own (``core_clk``,
-``cfg_clk`` and the four free-running sample clocks), more than its four
-chains. The flops of group clock unit N shift on ``smp_clkN`` and
-therefore come first on sample chain 6 of partition N. The four top
-chains carry the ``core_clk`` and ``cfg_clk`` flops. In ``shift`` every clock runs at 20 MHz from its own
+eight chains, six on ``core_clk`` and two on ``smp_clk``. The top adds
+seven chains of its own, two on ``core_clk``, one on ``cfg_clk`` and one
+for each group clock unit on its free-running ``smp_clkN``, 39 in all.
+In ``shift`` every clock runs at 20 MHz from its own
 port, and the scan ports are timed at 40% of that period.
 
 Register banks with an enable (FIFO rows, queue entries, configuration

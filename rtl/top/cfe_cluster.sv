@@ -164,10 +164,11 @@ module cfe_cluster (
     logic        landing_reference_valid;
     logic [13:0] landing_time;
     logic [1:0]  landing_step;
-    logic [46:0] landing_entry;
+    logic [70:0] landing_entry;
     logic [1:0]  hit_write_pointer;
     logic [1:0]  hit_read_pointer;
-    logic [3:0][46:0] hit_rows;
+    logic [3:0][70:0] hit_rows;
+    logic [TOWERS-1:0] hit_neighbours;
     logic [1:0]  hit_step;
     logic [4:0]  hit_channel;
     logic [13:0] hit_coarse;
@@ -182,12 +183,13 @@ module cfe_cluster (
     assign landing_data = active_buffer ? read_data1 : read_data0;
     assign landing_time = real_time(landing_data[42:29]);
     assign landing_step = landing_reference_valid ? near_distance(landing_reference, landing_time) : 2'd3;
-    assign landing_entry = {landing_step, landing_data[47:6], landing_data[5], landing_data[4], landing_data[2]};
+    // the tower neighbourhood is decoded as the hit lands, ahead of its evaluation
+    assign landing_entry = {neighbours(landing_data[47:43]), landing_step, landing_data[47:6], landing_data[5], landing_data[4], landing_data[2]};
 
     for (genvar row = 0; row < 4; row++) begin : hit_storage
         logic        row_clk;
         logic        row_enable;
-        logic [46:0] row_data;
+        logic [70:0] row_data;
 
         assign row_enable = landing2 && (hit_write_pointer == row);
 
@@ -205,7 +207,7 @@ module cfe_cluster (
         assign hit_rows[row] = row_data;
     end
 
-    assign {hit_step, hit_channel, hit_coarse, hit_fine, hit_energy, hit_flags} = hit_rows[hit_read_pointer];
+    assign {hit_neighbours, hit_step, hit_channel, hit_coarse, hit_fine, hit_energy, hit_flags} = hit_rows[hit_read_pointer];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -345,7 +347,7 @@ module cfe_cluster (
         assign tower_age_stepped[y] = add_age(tower_age[y], step);
     end
 
-    assign tower_joined = neighbours(hit_channel);
+    assign tower_joined = hit_neighbours;
 
     always_comb begin
         joined = '0;
@@ -359,7 +361,9 @@ module cfe_cluster (
         joined = joined & slot_valid & ~slot_closed & ~closing;
     end
 
-    // application: merge joined clusters one per cycle into the one opened first, then add the hit
+    // application: merge joined clusters into the one opened first, then add the hit
+    // each step selects its slots in one cycle, which also updates the slot and tower state,
+    // and writes the new value in the next; the next hit is evaluated during that write
     logic [SLOTS-1:0] write_members;
     logic [SLOTS-1:0] write_oldest;
     logic [SLOTS-1:0] write_select;
@@ -380,10 +384,10 @@ module cfe_cluster (
     /* verilator lint_off UNUSEDSIGNAL */
     cluster_t         other_value;
     /* verilator lint_on UNUSEDSIGNAL */
-    cluster_t         update_value;
-    logic [SLOTS-1:0] update_enable;
+    logic [SLOTS-1:0] select_enable;
+    logic             update_valid;
 
-    assign applying = (state == HITS) && phase_apply;
+    assign applying = (state == HITS) && phase_apply && !update_valid;
     // target and the next cluster to merge into it are chosen a cycle ahead; the newest joined
     // cluster is merged first
     assign joined_oldest = oldest(joined, opened_before);
@@ -401,6 +405,78 @@ module cfe_cluster (
                   && ((write_oldest & ~slot_closed) != '0);
     assign hit_pop = adding || opening;
     assign update_index = opening ? slot_index(free_slot) : target_index;
+    assign select_enable = (merging || adding) ? target : (opening ? free_slot : '0);
+
+    // selected values
+    logic [SLOTS-1:0] update_slots;
+    logic             update_merge;
+    logic             update_add;
+    cluster_t         kept_value;
+    /* verilator lint_off UNUSEDSIGNAL */
+    cluster_t         joined_value;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [1:0]       added_step;
+    logic [4:0]       added_channel;
+    logic [13:0]      added_coarse;
+    logic [4:0]       added_fine;
+    logic [17:0]      added_energy_in;
+    logic [2:0]       added_flags;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            update_valid <= 1'b0;
+            update_slots <= '0;
+            update_merge <= 1'b0;
+            update_add <= 1'b0;
+        end else begin
+            update_valid <= merging || adding || opening;
+            update_slots <= select_enable;
+            update_merge <= merging;
+            update_add <= adding;
+        end
+    end
+
+    logic kept_clk;
+    logic joined_clk;
+    logic added_clk;
+
+    cfe_clock_gate kept_gate (
+        .clk(clk),
+        .enable(merging || adding),
+        .scan_en(scan_en),
+        .gated_clk(kept_clk)
+    );
+
+    cfe_clock_gate joined_gate (
+        .clk(clk),
+        .enable(merging),
+        .scan_en(scan_en),
+        .gated_clk(joined_clk)
+    );
+
+    cfe_clock_gate added_gate (
+        .clk(clk),
+        .enable(hit_pop),
+        .scan_en(scan_en),
+        .gated_clk(added_clk)
+    );
+
+    always_ff @(posedge kept_clk) begin
+        kept_value <= target_value;
+    end
+
+    always_ff @(posedge joined_clk) begin
+        joined_value <= other_value;
+    end
+
+    always_ff @(posedge added_clk) begin
+        added_step <= slot_age[target_index];
+        added_channel <= hit_channel;
+        added_coarse <= hit_coarse;
+        added_fine <= hit_fine;
+        added_energy_in <= hit_energy;
+        added_flags <= hit_flags;
+    end
 
     // merged and updated values
     logic [5:0]  merged_hits;
@@ -410,57 +486,56 @@ module cfe_cluster (
     logic [24:0] added_energy;
     logic [8:0]  added_span;
     logic        hit_seed;
+    cluster_t    update_value;
 
-    assign merged_hits = {1'b0, target_value.hits} + {1'b0, other_value.hits};
-    assign merged_energy = {1'b0, target_value.energy} + {1'b0, other_value.energy};
-    assign other_seed = (other_value.seed_energy > target_value.seed_energy)
-                     || ((other_value.seed_energy == target_value.seed_energy)
-                         && earlier({other_value.seed_coarse, other_value.seed_fine, other_value.seed_channel},
-                                    {target_value.seed_coarse, target_value.seed_fine, target_value.seed_channel}));
+    assign merged_hits = {1'b0, kept_value.hits} + {1'b0, joined_value.hits};
+    assign merged_energy = {1'b0, kept_value.energy} + {1'b0, joined_value.energy};
+    assign other_seed = (joined_value.seed_energy > kept_value.seed_energy)
+                     || ((joined_value.seed_energy == kept_value.seed_energy)
+                         && earlier({joined_value.seed_coarse, joined_value.seed_fine, joined_value.seed_channel},
+                                    {kept_value.seed_coarse, kept_value.seed_fine, kept_value.seed_channel}));
 
-    assign added_hits = {1'b0, target_value.hits} + 6'd1;
-    assign added_energy = {1'b0, target_value.energy} + 25'(hit_energy);
-    assign added_span = {1'b0, target_value.span} + 9'(slot_age[target_index]);
-    assign hit_seed = (hit_energy > target_value.seed_energy);
+    assign added_hits = {1'b0, kept_value.hits} + 6'd1;
+    assign added_energy = {1'b0, kept_value.energy} + 25'(added_energy_in);
+    assign added_span = {1'b0, kept_value.span} + 9'(added_step);
+    assign hit_seed = (added_energy_in > kept_value.seed_energy);
 
     always_comb begin
-        update_value = target_value;
-        if (merging) begin
+        update_value = kept_value;
+        if (update_merge) begin
             update_value.hits = merged_hits[5] ? 5'd31 : merged_hits[4:0];
             update_value.energy = merged_energy[24] ? 24'hFF_FFFF : merged_energy[23:0];
-            update_value.flags = target_value.flags | other_value.flags;
+            update_value.flags = kept_value.flags | joined_value.flags;
             if (other_seed) begin
-                update_value.seed_channel = other_value.seed_channel;
-                update_value.seed_coarse = other_value.seed_coarse;
-                update_value.seed_fine = other_value.seed_fine;
-                update_value.seed_energy = other_value.seed_energy;
+                update_value.seed_channel = joined_value.seed_channel;
+                update_value.seed_coarse = joined_value.seed_coarse;
+                update_value.seed_fine = joined_value.seed_fine;
+                update_value.seed_energy = joined_value.seed_energy;
             end
-        end else if (adding) begin
+        end else if (update_add) begin
             update_value.hits = added_hits[5] ? 5'd31 : added_hits[4:0];
             update_value.energy = added_energy[24] ? 24'hFF_FFFF : added_energy[23:0];
-            update_value.flags = target_value.flags | hit_flags;
+            update_value.flags = kept_value.flags | added_flags;
             update_value.span = added_span[8] ? 8'hFF : added_span[7:0];
             if (hit_seed) begin
-                update_value.seed_channel = hit_channel;
-                update_value.seed_coarse = hit_coarse;
-                update_value.seed_fine = hit_fine;
-                update_value.seed_energy = hit_energy;
+                update_value.seed_channel = added_channel;
+                update_value.seed_coarse = added_coarse;
+                update_value.seed_fine = added_fine;
+                update_value.seed_energy = added_energy_in;
             end
         end else begin
-            update_value.seed_channel = hit_channel;
-            update_value.seed_coarse = hit_coarse;
-            update_value.seed_fine = hit_fine;
-            update_value.seed_energy = hit_energy;
-            update_value.first_coarse = hit_coarse;
-            update_value.first_fine = hit_fine;
+            update_value.seed_channel = added_channel;
+            update_value.seed_coarse = added_coarse;
+            update_value.seed_fine = added_fine;
+            update_value.seed_energy = added_energy_in;
+            update_value.first_coarse = added_coarse;
+            update_value.first_fine = added_fine;
             update_value.hits = 5'd1;
-            update_value.flags = hit_flags;
-            update_value.energy = 24'(hit_energy);
+            update_value.flags = added_flags;
+            update_value.energy = 24'(added_energy_in);
             update_value.span = '0;
         end
     end
-
-    assign update_enable = (merging || adding) ? target : (opening ? free_slot : '0);
 
     // write-out of closed clusters in the order they were opened; during a slice the oldest
     // cluster must be closed before any is written, at the end of a slice every closed one goes
@@ -500,7 +575,7 @@ module cfe_cluster (
         logic     slot_enable;
         cluster_t slot_data;
 
-        assign slot_enable = update_enable[s];
+        assign slot_enable = update_valid && update_slots[s];
 
         cfe_clock_gate slot_gate (
             .clk(clk),
@@ -542,7 +617,7 @@ module cfe_cluster (
                     slot_closed[s] <= 1'b1;
                 end else if (merging && other[s]) begin
                     slot_valid[s] <= 1'b0;
-                end else if ((adding || opening) && update_enable[s]) begin
+                end else if ((adding || opening) && select_enable[s]) begin
                     slot_valid[s] <= 1'b1;
                     slot_closed[s] <= 1'b0;
                     slot_age[s] <= 2'd0;
@@ -601,25 +676,31 @@ module cfe_cluster (
     end
 
     // hit sequencing
+    // the newest joined cluster is registered unmasked and the target taken out of it afterwards,
+    // which keeps the mask off the evaluation path
+    logic [SLOTS-1:0] other_newest;
+
+    assign other = other_newest & ~target;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase_apply <= 1'b0;
             join_pending <= '0;
             target <= '0;
-            other <= '0;
+            other_newest <= '0;
         end else if (evaluating) begin
             phase_apply <= 1'b1;
             join_pending <= joined;
             target <= joined_oldest;
-            other <= newest(joined, opened_before) & ~joined_oldest;
+            other_newest <= newest(joined, opened_before);
         end else if (merging) begin
             join_pending <= join_pending & ~other;
-            other <= next_other;
+            other_newest <= next_other;
         end else if (hit_pop) begin
             phase_apply <= 1'b0;
             join_pending <= '0;
             target <= '0;
-            other <= '0;
+            other_newest <= '0;
         end
     end
 

@@ -26,11 +26,7 @@ module cfe_merge (
     input  logic             slice_done
 );
 
-    // signed differences
-    function automatic logic time_below(input logic [13:0] first, input logic [13:0] second);
-        return ((first - second) & 14'h2000) != 14'd0;
-    endfunction
-
+    // signed difference
     function automatic logic key_below(input logic [23:0] first, input logic [23:0] second);
         return ((first - second) & 24'h80_0000) != 24'd0;
     endfunction
@@ -82,58 +78,102 @@ module cfe_merge (
 
     assign prefetch_pop = load;
 
-    // keys and head times
-    logic [3:0][23:0] key;
+    // head times and order keys
+    // a head without a record takes its watermark with all low bits set, so that it ranks after
+    // every record of an earlier coarse time and ahead of every record of a later one
     logic [3:0][13:0] coarse;
     logic [3:0][13:0] head_time;
+    logic [3:0][23:0] head_key;
+    logic [3:0][23:0] next_key;
+    logic [3:0][23:0] prefetch_key;
+    logic [3:0]       change;
 
     for (genvar i = 0; i < 4; i++) begin : keys
         assign coarse[i] = head_data[i][42:29];
-        assign key[i] = {head_data[i][42:29], head_data[i][28:24], head_data[i][47:43]};
         assign head_time[i] = head_record[i] ? coarse[i] : head_wm[i];
+        assign head_key[i] = head_record[i] ? {coarse[i], head_data[i][28:24], head_data[i][47:43]} : {head_wm[i], 10'h3FF};
+        assign prefetch_key[i] = prefetch_record[i] ? {prefetch_data[i][42:29], prefetch_data[i][28:24], prefetch_data[i][47:43]} : {prefetch_wm[i], 10'h3FF};
+        assign next_key[i] = prefetch_valid[i] ? prefetch_key[i] : {head_wm[i], 10'h3FF};
+        assign change[i] = load[i] || pop[i];
+    end
+
+    // pairwise order, registered
+    // each pair is compared for every combination of kept and changed heads while the pop is
+    // decided, and the pop selects the result, so the loop itself sees only registered order bits
+    logic [3:0][3:0] ahead;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [3:0][3:0] ordered;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    for (genvar i = 0; i < 4; i++) begin : order_row
+        for (genvar j = 0; j < 4; j++) begin : order_column
+            if (i < j) begin : pair
+                logic both_changed;
+                logic first_changed;
+                logic second_changed;
+
+                assign both_changed = key_below(next_key[i], next_key[j]);
+                assign first_changed = key_below(next_key[i], head_key[j]);
+                assign second_changed = key_below(head_key[i], next_key[j]);
+
+                always_ff @(posedge clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        ordered[i][j] <= 1'b0;
+                    end else if (change[i] && change[j]) begin
+                        ordered[i][j] <= both_changed;
+                    end else if (change[i]) begin
+                        ordered[i][j] <= first_changed;
+                    end else if (change[j]) begin
+                        ordered[i][j] <= second_changed;
+                    end
+                end
+
+                assign ahead[i][j] = ordered[i][j];
+            end else if (i > j) begin : mirror
+                assign ordered[i][j] = 1'b0;
+                assign ahead[i][j] = !ordered[j][i];
+            end else begin : self
+                assign ordered[i][j] = 1'b0;
+                assign ahead[i][j] = 1'b1;
+            end
+        end
     end
 
     // open slice
     logic        holding;
     logic [5:0]  open_slice;
+    logic [5:0]  next_slice;
     logic        open_buffer;
     logic [8:0]  hit_count;
-    logic [13:0] slice_start;
-    logic [13:0] slice_end;
     logic        slice_full;
 
-    assign slice_start = {open_slice, 8'd0};
-    assign slice_end = {open_slice + 1'b1, 8'd0};
+    assign next_slice = open_slice + 1'b1;
     assign slice_full = hit_count[8];
 
     // compare and pop
-    // every comparison is made in parallel from the head registers, so only and-or logic
-    // follows them in the pop loop
-    logic [3:0][3:0] precedes;
-    logic [3:0][3:0] waits_on;
+    // the slice tests need only the upper six bits of each time, since a slice starts at a
+    // multiple of 256
     logic [3:0]      candidate;
+    logic [3:0][5:0] start_offset;
+    logic [3:0][5:0] end_offset;
+    logic [3:0][5:0] time_end_offset;
     logic [3:0]      late;
     logic [3:0]      beyond;
     logic [3:0]      past;
     logic [3:0]      merge_pop;
     logic [3:0]      drop_pop;
-    logic [3:0]      record_included;
-
-    assign record_included = head_record & included;
 
     for (genvar i = 0; i < 4; i++) begin : compare
-        for (genvar j = 0; j < 4; j++) begin : pair
-            assign precedes[i][j] = (i == j) || key_below(key[i], key[j]);
-            assign waits_on[i][j] = (i != j) && included[j] && !head_record[j] && time_below(head_wm[j], coarse[i]);
-        end
+        assign candidate[i] = head_record[i] && included[i] && ((ahead[i] | ~included) == 4'hF);
 
-        assign candidate[i] = record_included[i] && ((precedes[i] | ~record_included) == 4'hF);
+        assign start_offset[i] = coarse[i][13:8] - open_slice;
+        assign end_offset[i] = coarse[i][13:8] - next_slice;
+        assign time_end_offset[i] = head_time[i][13:8] - next_slice;
+        assign late[i] = start_offset[i][5];
+        assign beyond[i] = !end_offset[i][5];
+        assign past[i] = !time_end_offset[i][5];
 
-        assign late[i] = time_below(coarse[i], slice_start);
-        assign beyond[i] = !time_below(coarse[i], slice_end);
-        assign past[i] = !time_below(head_time[i], slice_end);
-
-        assign merge_pop[i] = candidate[i] && !holding && (waits_on[i] == 4'd0) && (late[i] || !beyond[i]);
+        assign merge_pop[i] = candidate[i] && !holding && (late[i] || !beyond[i]);
         assign drop_pop[i] = head_record[i] && !included[i];
     end
 

@@ -1,6 +1,7 @@
 module cfe_uplink_queue (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        push,
     input  logic [31:0] push_word,
@@ -11,51 +12,79 @@ module cfe_uplink_queue (
     input  logic        up_ready
 );
 
-    // up_ready selects between two next values prepared from registers, so it passes one mux
-    // on its way to every register of the queue
-    logic [3:0][31:0] words;
-    logic [2:0]       count;
-    logic             pop;
+    // three rows behind the output register, written by push alone
+    logic [2:0][31:0] rows;
+    logic [1:0]       write_pointer;
+    logic [1:0]       read_pointer;
+    logic [1:0]       count;
+    logic [31:0]      head;
+    logic             stored;
 
-    assign pop = up_ready && up_valid;
-    assign up_data = words[0];
-    assign space = (count != 3'd4);
+    assign head = rows[read_pointer];
+    assign stored = (count != 2'd0);
+    assign space = (count != 2'd3);
 
-    for (genvar k = 0; k < 4; k++) begin : slot
-        logic [31:0] shifted;
-        logic [31:0] held;
+    for (genvar row = 0; row < 3; row++) begin : storage
+        logic        row_clk;
+        logic        row_enable;
+        logic [31:0] row_data;
 
-        if (k < 3) begin : inner
-            assign shifted = (count > 3'(k + 1)) ? words[k+1]
-                           : ((push && (count == 3'(k + 1))) ? push_word : words[k]);
-        end else begin : last
-            assign shifted = words[k];
+        assign row_enable = push && (write_pointer == 2'(row));
+
+        cfe_clock_gate row_gate (
+            .clk(clk),
+            .enable(row_enable),
+            .scan_en(scan_en),
+            .gated_clk(row_clk)
+        );
+
+        always_ff @(posedge row_clk) begin
+            row_data <= push_word;
         end
 
-        assign held = (push && (count == 3'(k))) ? push_word : words[k];
-
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                words[k] <= '0;
-            end else begin
-                words[k] <= pop ? shifted : held;
-            end
-        end
+        assign rows[row] = row_data;
     end
 
-    logic [2:0] count_pushed;
-    logic [2:0] count_popped;
+    // next values with and without up_ready, so up_ready only selects between registered choices
+    logic        refill_ready;
+    logic        refill_idle;
+    logic [31:0] data_ready;
+    logic [31:0] data_idle;
+    logic        valid_ready;
+    logic        valid_idle;
+    logic [1:0]  read_next;
+    logic [1:0]  count_pushed;
+    logic [1:0]  count_popped;
 
-    assign count_pushed = count + 3'(push);
+    assign refill_ready = stored;
+    assign refill_idle = stored && !up_valid;
+    assign data_ready = stored ? head : up_data;
+    assign data_idle = up_valid ? up_data : head;
+    assign valid_ready = stored;
+    assign valid_idle = stored || up_valid;
+    assign read_next = (read_pointer == 2'd2) ? 2'd0 : read_pointer + 1'b1;
+    assign count_pushed = count + 2'(push);
     assign count_popped = count_pushed - 1'b1;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            count <= '0;
+            up_data <= '0;
             up_valid <= 1'b0;
+            read_pointer <= '0;
+            count <= '0;
         end else begin
-            count <= pop ? count_popped : count_pushed;
-            up_valid <= pop ? (count_popped != 3'd0) : (count_pushed != 3'd0);
+            up_data <= up_ready ? data_ready : data_idle;
+            up_valid <= up_ready ? valid_ready : valid_idle;
+            read_pointer <= (up_ready ? refill_ready : refill_idle) ? read_next : read_pointer;
+            count <= (up_ready ? refill_ready : refill_idle) ? count_popped : count_pushed;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pointer <= '0;
+        end else if (push) begin
+            write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 1'b1;
         end
     end
 

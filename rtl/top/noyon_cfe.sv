@@ -26,11 +26,11 @@ module noyon_cfe (
 
     input  logic        scan_en,
     input  logic        test_mode,
-    // chains 32 to 35 are stitched through the top by the scan insertion
+    // chains 32 to 38 are stitched through the top by the scan insertion
     /* verilator lint_off UNUSEDSIGNAL */
-    input  logic [35:0] scan_in,
+    input  logic [38:0] scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output logic [35:0] scan_out
+    output logic [38:0] scan_out
 );
 
     // core reset, one synchronizer for the top and all four partitions
@@ -250,7 +250,7 @@ module noyon_cfe (
         .scan_out(scan_out[31:24])
     );
 
-    assign scan_out[35:32] = 4'd0;
+    assign scan_out[38:32] = 7'd0;
 
     // input queues above each partition and prefetch beside the merge
     logic [3:0]       wire_valid;
@@ -420,6 +420,7 @@ module noyon_cfe (
     cfe_uplink_queue u_uplink (
         .clk(core_clk),
         .rst_n(core_sync_rst_n),
+        .scan_en(scan_en),
         .push(uplink_push),
         .push_word(uplink_word),
         .space(uplink_space),
