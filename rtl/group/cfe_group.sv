@@ -91,6 +91,18 @@ module cfe_group #(
 
     assign flush = !sample_up;
 
+    // each unit registers its clear from its own stage of this chain, so that synthesis keeps one
+    // copy per unit and no single flop drives every clear; the output queue is cleared first
+    logic [2:0] flush_stage;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            flush_stage <= '1;
+        end else begin
+            flush_stage <= {flush_stage[1:0], flush};
+        end
+    end
+
     // register file
     logic [5:0]  decon_window;
     logic [5:0]  avg_window;
@@ -225,7 +237,7 @@ module cfe_group #(
             .clk(core_clk),
             .rst_n(core_rst_n),
             .scan_en(scan_en),
-            .flush(flush),
+            .flush(flush_stage[1]),
             .issue_valid(issue_valid),
             .issue_slot(issue_slot),
             .issue_first(issue_first),
@@ -271,7 +283,7 @@ module cfe_group #(
         .clk(core_clk),
         .rst_n(core_rst_n),
         .scan_en(scan_en),
-        .flush(flush),
+        .flush(flush_stage[2]),
         .slot(hit_slot_lane[0]),
         .hit_valid(hit_valid_lane),
         .hit_coarse(hit_coarse_lane),
@@ -286,7 +298,7 @@ module cfe_group #(
         .clk(core_clk),
         .rst_n(core_rst_n),
         .scan_en(scan_en),
-        .flush(flush),
+        .flush(flush_stage[0]),
         .write_valid(queue_write_valid),
         .write_record(queue_write_record),
         .accepted_time(accepted_time),

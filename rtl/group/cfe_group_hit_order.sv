@@ -19,128 +19,208 @@ module cfe_group_hit_order #(
 
     localparam int HITS = 3 * LANES;
 
-    // records as they leave the lanes, overflow bit still clear
-    logic [LANES-1:0][47:0] incoming;
+    // local clear and slot
+    // the lanes' slot runs freely in the rotation, so the slot of the next cycle is known one cycle ahead
+    logic       clear;
+    logic [2:0] slot_now;
 
-    for (genvar lane = 0; lane < LANES; lane++) begin : record
-        logic [4:0] channel;
-        assign channel = 5'(3 * lane) + {3'd0, slot};
-        assign incoming[lane] = {channel, hit_coarse[lane], hit_fine[lane], hit_energy[lane], hit_flags[lane], 1'b0};
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clear <= 1'b0;
+            slot_now <= 3'b001;
+        end else begin
+            clear <= flush;
+            slot_now <= {slot == 2'd1, slot == 2'd0, slot == 2'd2};
+        end
     end
 
-    // collect slots 0 and 1 of the rotation
-    logic [1:0]                    collect_clk;
-    logic [1:0][LANES-1:0]         collect_valid;
-    logic [1:0][LANES-1:0][47:0]   collect_record;
+    // candidates
+    // candidate 3 lane + slot is the channel number, so the candidate index breaks ties
+    logic [LANES-1:0][41:0] incoming;
+    logic [HITS-1:0]        arriving;
+    logic [HITS-1:0]        held;
+    logic [HITS-1:0]        present;
+    logic [4:0]             fine [HITS];
+    logic [41:0]            held_record [HITS];
+    logic [HITS-1:0]        held_valid;
+    logic [4:0]             held_fine [HITS];
 
-    for (genvar s = 0; s < 2; s++) begin : collect
-        cfe_clock_gate gate (
-            .clk(clk),
-            .enable(slot == 2'(s)),
-            .scan_en(scan_en),
-            .gated_clk(collect_clk[s])
-        );
+    for (genvar lane = 0; lane < LANES; lane++) begin : incoming_lane
+        assign incoming[lane] = {hit_coarse[lane], hit_fine[lane], hit_energy[lane], hit_flags[lane]};
+    end
 
-        logic [LANES-1:0]       slot_valid;
-        logic [LANES-1:0][47:0] slot_record;
+    for (genvar i = 0; i < HITS; i++) begin : candidate
+        localparam int LANE = i / 3;
+        localparam int SLOT = i % 3;
 
-        always_ff @(posedge collect_clk[s] or negedge rst_n) begin
-            if (!rst_n) begin
-                slot_valid <= '0;
-                slot_record <= '0;
-            end else begin
-                slot_valid <= hit_valid & {LANES{!flush}};
-                slot_record <= incoming;
-            end
+        assign arriving[i] = slot_now[SLOT] && hit_valid[LANE] && !clear;
+
+        if (SLOT == 0) begin : older_two
+            assign held[i] = (slot_now[1] || slot_now[2]) && held_valid[i];
+        end else if (SLOT == 1) begin : older_one
+            assign held[i] = slot_now[2] && held_valid[i];
+        end else begin : newest
+            assign held[i] = 1'b0;
         end
 
-        assign collect_valid[s] = slot_valid;
-        assign collect_record[s] = slot_record;
+        assign present[i] = arriving[i] || held[i];
+
+        if (SLOT == 2) begin : direct
+            assign fine[i] = hit_fine[LANE];
+            assign held_valid[i] = 1'b0;
+            assign held_fine[i] = '0;
+            assign held_record[i] = '0;
+        end else begin : collected
+            logic        collect_clk;
+            logic        collect_valid;
+            logic [41:0] collect_record;
+
+            assign fine[i] = slot_now[SLOT] ? hit_fine[LANE] : collect_record[27:23];
+
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    collect_valid <= 1'b0;
+                end else if (slot_now[SLOT]) begin
+                    collect_valid <= arriving[i];
+                end
+            end
+
+            // record rows hold data only behind their valid bit
+            cfe_clock_gate collect_gate (
+                .clk(clk),
+                .enable(slot_now[SLOT] && hit_valid[LANE]),
+                .scan_en(scan_en),
+                .gated_clk(collect_clk)
+            );
+
+            always_ff @(posedge collect_clk) begin
+                collect_record <= incoming[LANE];
+            end
+
+            assign held_valid[i] = collect_valid;
+            assign held_fine[i] = collect_record[27:23];
+            assign held_record[i] = collect_record;
+        end
     end
 
-    // rank sort by fine time, then channel
-    // all hits of one rotation share the coarse time, so fine time and channel order them;
-    // candidate 3 lane + slot is the channel number, which breaks ties
-    logic [HITS-1:0]        candidate_valid;
-    logic [HITS-1:0][47:0]  candidate_record;
-    logic [HITS-1:0][3:0]   rank;
-    logic [4:0]             candidate_fine [HITS];
+    // rank insertion
+    // each arriving hit counts the present hits ahead of it, and each held hit adds the arrivals ahead of it,
+    // so the ranks are complete when the last slot of the rotation arrives
+    logic [HITS-1:0]           ahead [HITS];
+    logic [2:0]                rank [HITS];
+    logic [2:0]                rank_next [HITS];
 
-    for (genvar lane = 0; lane < LANES; lane++) begin : candidate
-        assign candidate_valid[3*lane] = collect_valid[0][lane];
-        assign candidate_valid[3*lane+1] = collect_valid[1][lane];
-        assign candidate_valid[3*lane+2] = hit_valid[lane];
-        assign candidate_record[3*lane] = collect_record[0][lane];
-        assign candidate_record[3*lane+1] = collect_record[1][lane];
-        assign candidate_record[3*lane+2] = incoming[lane];
-        assign candidate_fine[3*lane] = collect_record[0][lane][28:24];
-        assign candidate_fine[3*lane+1] = collect_record[1][lane][28:24];
-        assign candidate_fine[3*lane+2] = hit_fine[lane];
+    always_comb begin
+        for (int i = 0; i < HITS; i++) begin
+            for (int j = 0; j < HITS; j++) begin
+                if (j < i) begin
+                    ahead[i][j] = fine[j] <= fine[i];
+                end else begin
+                    ahead[i][j] = fine[j] < fine[i];
+                end
+            end
+        end
     end
 
     always_comb begin
         for (int i = 0; i < HITS; i++) begin
-            rank[i] = '0;
+            if (arriving[i]) begin
+                rank_next[i] = '0;
+            end else begin
+                rank_next[i] = rank[i];
+            end
             for (int j = 0; j < HITS; j++) begin
-                if (j != i && candidate_valid[j]) begin
-                    if (candidate_fine[j] < candidate_fine[i]) begin
-                        rank[i] = rank[i] + 4'd1;
-                    end else if (candidate_fine[j] == candidate_fine[i] && j < i) begin
-                        rank[i] = rank[i] + 4'd1;
-                    end
+                if (j != i && ahead[i][j] && (arriving[j] || (arriving[i] && held[j]))) begin
+                    rank_next[i] = rank_next[i] + 3'd1;
                 end
             end
         end
     end
 
-    logic [HITS-1:0]        placed_valid;
-    logic [HITS-1:0][47:0]  placed_record;
-
-    always_comb begin
-        placed_valid = '0;
-        placed_record = '0;
-        for (int position = 0; position < HITS; position++) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             for (int i = 0; i < HITS; i++) begin
-                if (candidate_valid[i] && rank[i] == 4'(position)) begin
-                    placed_valid[position] = 1'b1;
-                    placed_record[position] = placed_record[position] | candidate_record[i];
-                end
+                rank[i] <= '0;
+            end
+        end else begin
+            for (int i = 0; i < HITS; i++) begin
+                rank[i] <= rank_next[i];
             end
         end
     end
 
-    // sorted batch, written to the queue over the next rotation, LANES records a cycle
-    logic                   sorted_clk;
-    logic [HITS-1:0]        sorted_valid;
-    logic [HITS-1:0][47:0]  sorted_record;
+    // sorted batch
+    // the rotation's records are kept in candidate order with a one-hot choice per output position,
+    // and leave over the next rotation, LANES a cycle
+    logic                      batch_clk;
+    logic [41:0]               batch_record [HITS];
+    logic [HITS-1:0]           batch_choice [HITS];
 
-    cfe_clock_gate sorted_gate (
+    cfe_clock_gate batch_gate (
         .clk(clk),
-        .enable(slot == 2'd2),
+        .enable(slot_now[2]),
         .scan_en(scan_en),
-        .gated_clk(sorted_clk)
+        .gated_clk(batch_clk)
     );
 
-    always_ff @(posedge sorted_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            sorted_valid <= '0;
-            sorted_record <= '0;
-        end else begin
-            sorted_valid <= placed_valid & {HITS{!flush}};
-            sorted_record <= placed_record;
+    always_ff @(posedge batch_clk) begin
+        for (int i = 0; i < HITS; i++) begin
+            if (i % 3 == 2) begin
+                batch_record[i] <= incoming[i / 3];
+            end else begin
+                batch_record[i] <= held_record[i];
+            end
         end
     end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int position = 0; position < HITS; position++) begin
+                batch_choice[position] <= '0;
+            end
+        end else if (clear) begin
+            for (int position = 0; position < HITS; position++) begin
+                batch_choice[position] <= '0;
+            end
+        end else if (slot_now[2]) begin
+            for (int position = 0; position < HITS; position++) begin
+                for (int i = 0; i < HITS; i++) begin
+                    batch_choice[position][i] <= present[i] && rank_next[i] == 3'(position);
+                end
+            end
+        end
+    end
+
+    // output registers
+    logic [HITS-1:0]            step_choice [LANES];
+    logic [LANES-1:0]           step_valid;
+    logic [LANES-1:0][47:0]     step_record;
 
     always_comb begin
         for (int port = 0; port < LANES; port++) begin
-            write_valid[port] = 1'b0;
-            write_record[port] = '0;
+            step_choice[port] = '0;
             for (int step = 0; step < 3; step++) begin
-                if (slot == 2'(step)) begin
-                    write_valid[port] = sorted_valid[step*LANES + port] && !flush;
-                    write_record[port] = sorted_record[step*LANES + port];
+                if (slot_now[step]) begin
+                    step_choice[port] = step_choice[port] | batch_choice[step*LANES + port];
                 end
             end
+            step_valid[port] = step_choice[port] != '0;
+            step_record[port] = '0;
+            for (int i = 0; i < HITS; i++) begin
+                if (step_choice[port][i]) begin
+                    step_record[port] = step_record[port] | {5'(i), batch_record[i], 1'b0};
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_valid <= '0;
+            write_record <= '0;
+        end else begin
+            write_valid <= step_valid & {LANES{!clear}};
+            write_record <= step_record;
         end
     end
 

@@ -19,6 +19,17 @@ module cfe_group_hit_queue #(
 
     localparam int DEPTH = 16;
 
+    // local clear
+    logic clear;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clear <= 1'b0;
+        end else begin
+            clear <= flush;
+        end
+    end
+
     // watermark
     // 80 samples back in real distance, so that the 532 unused counts at an orbit boundary
     // never lift the watermark above a record still in a peak window
@@ -68,12 +79,15 @@ module cfe_group_hit_queue #(
         logic [61:0]      row_data;
         logic [61:0]      row_value;
 
+        // the row clock runs only when a port writes it, so the data needs no default
         always_comb begin
             row_write = 1'b0;
-            row_data = '0;
+            row_data = {watermark, port_record[0], port_overflow[0]};
             for (int port = 0; port < PORTS; port++) begin
                 if (written[port] && tail + 4'(port) == 4'(row)) begin
                     row_write = 1'b1;
+                end
+                if (port > 0 && written[port] && tail + 4'(port) == 4'(row)) begin
                     row_data = {watermark, port_record[port], port_overflow[port]};
                 end
             end
@@ -99,16 +113,28 @@ module cfe_group_hit_queue #(
     logic        send;
     logic [61:0] head_entry;
     logic [13:0] last_watermark;
+    logic [4:0]  space_next;
 
-    assign empty = space == 5'(DEPTH);
     assign head_entry = rows[head];
-    assign send = ready_reg && !flush && (!empty || watermark != last_watermark);
+    assign send = ready_reg && !clear && (!empty || watermark != last_watermark);
 
+    always_comb begin
+        if (clear) begin
+            space_next = 5'(DEPTH);
+        end else if (send && !empty) begin
+            space_next = space - {2'd0, written_count} + 5'd1;
+        end else begin
+            space_next = space - {2'd0, written_count};
+        end
+    end
+
+    // the empty flag is kept as its own register, so the output registers do not wait on the count
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             head <= '0;
             tail <= '0;
             space <= 5'(DEPTH);
+            empty <= 1'b1;
             overflow_pending <= 1'b0;
             ready_reg <= 1'b0;
             last_watermark <= WATERMARK_RESET;
@@ -118,18 +144,16 @@ module cfe_group_hit_queue #(
             hit_wm <= '0;
         end else begin
             ready_reg <= hit_ready;
+            space <= space_next;
+            empty <= space_next == 5'(DEPTH);
 
-            if (flush) begin
+            if (clear) begin
                 head <= tail;
-                space <= 5'(DEPTH);
                 overflow_pending <= 1'b0;
             end else begin
                 tail <= tail + {1'b0, written_count};
                 if (send && !empty) begin
                     head <= head + 4'd1;
-                    space <= space - {2'd0, written_count} + 5'd1;
-                end else begin
-                    space <= space - {2'd0, written_count};
                 end
                 if ((write_valid & ~written) != '0) begin
                     overflow_pending <= 1'b1;

@@ -38,6 +38,17 @@ module cfe_group_lane (
     output logic [4:0]  hit_flags
 );
 
+    // local clear
+    logic clear;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clear <= 1'b0;
+        end else begin
+            clear <= flush;
+        end
+    end
+
     // control pipeline, stages 1 to 8 after issue
     logic [8:1]       valid;
     logic [8:1][1:0]  slot;
@@ -63,7 +74,7 @@ module cfe_group_lane (
             filtered_full <= '0;
             cfd_full <= '0;
         end else begin
-            valid <= {valid[7:1], issue_valid} & {8{!flush}};
+            valid <= {valid[7:1], issue_valid} & {8{!clear}};
             slot <= {slot[7:1], issue_slot};
             first <= {first[7:1], issue_first};
             gain <= {gain[7:1], issue_gain};
@@ -224,6 +235,8 @@ module cfe_group_lane (
     logic               above8;
     logic               below8;
     logic signed [22:0] cfd8;
+    logic               cfd8_low;
+    logic signed [22:0] cfd7;
     logic signed [21:0] tap;
     logic signed [21:0] taps [8];
     logic signed [24:0] fraction_terms [3];
@@ -233,6 +246,7 @@ module cfe_group_lane (
     end
 
     assign tap = taps[cfd_delay];
+    assign cfd7 = 23'(fraction7 >>> 3) - 23'(delayed7);
     assign fraction_terms[0] = cfd_fraction[0] ? 25'(average) : 25'sd0;
     assign fraction_terms[1] = cfd_fraction[1] ? (25'(average) <<< 1) : 25'sd0;
     assign fraction_terms[2] = cfd_fraction[2] ? (25'(average) <<< 2) : 25'sd0;
@@ -248,6 +262,7 @@ module cfe_group_lane (
             above8 <= 1'b0;
             below8 <= 1'b0;
             cfd8 <= '0;
+            cfd8_low <= 1'b0;
         end else begin
             fraction7 <= fraction_terms[0] + fraction_terms[1] + fraction_terms[2];
             delayed7 <= cfd_full[6] ? tap : 22'sd0;
@@ -257,13 +272,15 @@ module cfe_group_lane (
             average8 <= average7;
             above8 <= above7;
             below8 <= below7;
-            cfd8 <= 23'(fraction7 >>> 3) - 23'(delayed7);
+            cfd8 <= cfd7;
+            cfd8_low <= cfd7[22] || cfd7 == '0;
         end
     end
 
     // channel state ring
     typedef struct packed {
         logic signed [22:0] cfd_previous;
+        logic               cfd_positive;
         logic               armed;
         logic               waiting_low;
         logic               hit_seen;
@@ -289,15 +306,16 @@ module cfe_group_lane (
     logic           arming;
     logic           release_now;
 
-    assign base = first[8] ? CLEARED : state_ring[2];
-    assign crossing = eligible[8] && base.armed && !base.cfd_previous[22] && (base.cfd_previous != '0)
-                   && (cfd8[22] || cfd8 == '0);
+    // the state of a channel whose history clears is cleared as it enters stage 8
+    assign base = state_ring[2];
+    assign crossing = eligible[8] && base.armed && base.cfd_positive && cfd8_low;
     assign new_hit = crossing && !base.open && channel_enable[slot[8]];
     assign arming = eligible[8] && !base.armed && !base.waiting_low && above8;
 
     always_comb begin
         updated = base;
         updated.cfd_previous = cfd8;
+        updated.cfd_positive = !cfd8_low;
         release_now = 1'b0;
 
         if (crossing) begin
@@ -347,7 +365,11 @@ module cfe_group_lane (
                 window_length <= avg_window;
             end
             state_ring[1] <= state_ring[0];
-            state_ring[2] <= state_ring[1];
+            if (valid[7] && first[7]) begin
+                state_ring[2] <= CLEARED;
+            end else begin
+                state_ring[2] <= state_ring[1];
+            end
             if (valid[8]) begin
                 state_ring[0] <= updated;
             end else begin
@@ -372,7 +394,7 @@ module cfe_group_lane (
             remainder[0] <= '0;
             divisor[0] <= '0;
         end else begin
-            divide_valid[0] <= valid[8] && new_hit && !flush;
+            divide_valid[0] <= valid[8] && new_hit && !clear;
             divide_slot[0] <= slot[8];
             remainder[0] <= 24'(base.cfd_previous);
             divisor[0] <= 24'(base.cfd_previous) - 24'(cfd8);
@@ -399,7 +421,7 @@ module cfe_group_lane (
                 step_slot <= '0;
                 step_quotient <= '0;
             end else begin
-                step_valid <= divide_valid[step-1] && !flush;
+                step_valid <= divide_valid[step-1] && !clear;
                 step_slot <= divide_slot[step-1];
                 step_quotient <= {quotient[step-1][3:0], fits};
             end
@@ -463,7 +485,7 @@ module cfe_group_lane (
             release_peak <= '0;
             release_flags <= '0;
         end else begin
-            release_valid <= valid[8] && release_now && !flush;
+            release_valid <= valid[8] && release_now && !clear;
             release_slot <= slot[8];
             release_coarse <= updated.coarse;
             release_peak <= updated.peak;
@@ -485,7 +507,7 @@ module cfe_group_lane (
             delay_energy <= '0;
             delay_flags <= '0;
         end else begin
-            delay_valid <= {delay_valid[4:0], release_valid} & {6{!flush}};
+            delay_valid <= {delay_valid[4:0], release_valid} & {6{!clear}};
             delay_slot <= {delay_slot[4:0], release_slot};
             delay_coarse <= {delay_coarse[4:0], release_coarse};
             delay_energy <= {delay_energy[4:0], energy};

@@ -41,7 +41,62 @@ module cfe_group_scheduler #(
     output logic [13:0]             accepted_time
 );
 
-    // fifo word fields
+    // local clear
+    logic clear;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clear <= 1'b0;
+        end else begin
+            clear <= flush;
+        end
+    end
+
+    // rotation phase, binary for the slot number and one-hot for the controls
+    logic [1:0] phase;
+    logic [2:0] phase_hot;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase <= '0;
+            phase_hot <= 3'b001;
+        end else begin
+            if (phase == 2'd2) begin
+                phase <= '0;
+            end else begin
+                phase <= phase + 2'd1;
+            end
+            phase_hot <= {phase_hot[1:0], phase_hot[2]};
+        end
+    end
+
+    // fifo head word
+    // the head is registered at phase 2 and the word is popped at phase 1 of the rotation that takes it,
+    // so no logic sees the fifo row mux
+    logic         word_clk;
+    logic [122:0] word;
+    logic         word_ready;
+
+    cfe_clock_gate word_gate (
+        .clk(clk),
+        .enable(phase_hot[2]),
+        .scan_en(scan_en),
+        .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+        word <= read_data;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word_ready <= 1'b0;
+        end else if (phase_hot[2]) begin
+            word_ready <= !read_empty && !clear;
+        end
+    end
+
+    // word fields
     logic [5:0][14:0] word_sample;
     logic [5:0]       word_gain;
     logic [5:0]       word_parity_error;
@@ -49,41 +104,26 @@ module cfe_group_scheduler #(
     logic [13:0]      word_time;
     logic             word_start;
 
-    assign word_sample = read_data[89:0];
-    assign word_gain = read_data[95:90];
-    assign word_parity_error = read_data[101:96];
-    assign word_saturated = read_data[107:102];
-    assign word_time = read_data[121:108];
-    assign word_start = read_data[122];
-
-    // rotation phase
-    logic [1:0] phase;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            phase <= '0;
-        end else if (phase == 2'd2) begin
-            phase <= '0;
-        end else begin
-            phase <= phase + 2'd1;
-        end
-    end
+    assign word_sample = word[89:0];
+    assign word_gain = word[95:90];
+    assign word_parity_error = word[101:96];
+    assign word_saturated = word[107:102];
+    assign word_time = word[121:108];
+    assign word_start = word[122];
 
     // word acceptance
-    // a word is taken at phase 0 and stays at the fifo head until its last slot is issued;
-    // the fifo only turns empty under a word when the sample side resets, which aborts the rotation
+    // a word is taken at phase 0 and issued over the rotation; a clear aborts the rotation
     logic rotation_active;
     logic active;
     logic clear_pending;
     logic take_first;
 
-    assign active = (phase == 2'd0) ? !read_empty : rotation_active && !read_empty;
-    assign read_enable = active && phase == 2'd2;
+    assign active = phase_hot[0] ? word_ready && !clear : rotation_active && !clear;
+    assign read_enable = phase_hot[1] && rotation_active;
     assign take_first = word_start || clear_pending;
 
     // history position
-    // both outcomes of the start marker are prepared from registers, so the marker read
-    // through the fifo row mux only selects between them
+    // both outcomes of the start marker are prepared, so the marker only selects between them
     logic [5:0] write_index;
     logic [7:0] fill_count;
     logic [5:0] active_decon_window;
@@ -124,7 +164,7 @@ module cfe_group_scheduler #(
     logic [5:0] filtered_offset_now;
 
     always_comb begin
-        if (phase != 2'd0) begin
+        if (!phase_hot[0]) begin
             first_now = rotation_first;
             raw_full_now = rotation_raw_full;
             filtered_full_now = rotation_filtered_full;
@@ -174,17 +214,17 @@ module cfe_group_scheduler #(
             rotation_filtered_offset <= '0;
             rotation_count <= '0;
         end else begin
-            if (phase == 2'd0) begin
-                rotation_active <= !read_empty;
+            if (phase_hot[0]) begin
+                rotation_active <= active;
             end
 
-            if (flush || window_write) begin
+            if (clear || window_write) begin
                 clear_pending <= 1'b1;
-            end else if (phase == 2'd0 && active) begin
+            end else if (phase_hot[0] && active) begin
                 clear_pending <= 1'b0;
             end
 
-            if (phase == 2'd0 && active) begin
+            if (phase_hot[0] && active) begin
                 if (take_first) begin
                     active_decon_window <= decon_window;
                     active_avg_window <= avg_window;
@@ -199,7 +239,7 @@ module cfe_group_scheduler #(
                 rotation_count <= count_now;
             end
 
-            if (phase == 2'd2 && active) begin
+            if (phase_hot[2] && active) begin
                 write_index <= rotation_index + 6'd1;
                 if (rotation_count[7]) begin
                     fill_count <= rotation_count;
@@ -231,7 +271,7 @@ module cfe_group_scheduler #(
             issue_filtered_offset <= '0;
             raw_read_addr <= '0;
         end else begin
-            issue_valid <= active && !flush;
+            issue_valid <= active;
             issue_slot <= phase;
             issue_first <= first_now;
             issue_raw_full <= raw_full_now;
@@ -273,15 +313,15 @@ module cfe_group_scheduler #(
             filtered_write_enable <= 1'b0;
             filtered_write_addr <= '0;
         end else begin
-            raw_write_enable <= issue_valid && !flush;
+            raw_write_enable <= issue_valid && !clear;
             raw_write_addr <= {issue_slot, issue_index};
-            filtered_read_enable_stage <= issue_valid && !flush;
+            filtered_read_enable_stage <= issue_valid && !clear;
             filtered_read_addr_stage <= {issue_slot, issue_filtered_offset};
-            filtered_read_enable <= filtered_read_enable_stage && !flush;
+            filtered_read_enable <= filtered_read_enable_stage && !clear;
             filtered_read_addr <= filtered_read_addr_stage;
-            filtered_write_enable_stage <= {filtered_write_enable_stage[1:0], issue_valid && !flush};
+            filtered_write_enable_stage <= {filtered_write_enable_stage[1:0], issue_valid && !clear};
             filtered_write_addr_stage <= {filtered_write_addr_stage[1:0], {issue_slot, issue_index}};
-            filtered_write_enable <= filtered_write_enable_stage[2] && !flush;
+            filtered_write_enable <= filtered_write_enable_stage[2] && !clear;
             filtered_write_addr <= filtered_write_addr_stage[2];
         end
     end
@@ -296,7 +336,7 @@ module cfe_group_scheduler #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             accepted_time <= '0;
-        end else if (active && phase == 2'd2) begin
+        end else if (active && phase_hot[2]) begin
             accepted_time <= word_time;
         end
     end
@@ -305,7 +345,7 @@ module cfe_group_scheduler #(
 
     cfe_clock_gate history_gate (
         .clk(clk),
-        .enable(phase == 2'd2),
+        .enable(phase_hot[2]),
         .scan_en(scan_en),
         .gated_clk(history_clk)
     );
