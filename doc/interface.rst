@@ -191,9 +191,14 @@ history clear, which the write itself requests. A write to
 ``PEDESTAL0-5`` updates a staging copy on ``core_clk``. The staging copy
 is loaded into the sample side, all six words at once, through a request
 and acknowledge toggle pair. A write made while a request is outstanding
-is sent by the next request. While a group is stopped, the request is
-synchronized by the group clock unit on the free-running clock, so that
-the pedestals are loaded on the first gated edge after a restart.
+is sent by the next request. A write in traffic is in force at most 9
+samples after it. While a group is stopped, the request is synchronized
+by the group clock unit on the free-running clock, so the pedestals of a
+request made during the stop are loaded on the first gated edge after
+the restart. Writes made while that request is still outstanding follow
+with the next request, at most 9 samples after the restart, so all six
+pedestals are in force from the first sample only when they are written
+before the stop or as the first pedestal write during it.
 
 Top registers
 -------------
@@ -232,7 +237,8 @@ the window, shifted right by ``ENERGY_SHIFT``, clipped to 0 to 262,143.
 A crossing inside an open window sets ``pileup`` on the open hit and
 starts no new one. The hit is released after the window's last sample.
 The channel disarms at the crossing and rearms after a sample whose ``y``
-is below ``THRESHOLD`` followed by one that exceeds it. ``start`` is set on
+is below ``THRESHOLD`` (the crossing sample itself counts) followed by
+one that exceeds it. Arming does not wait for the windows to fill. ``start`` is set on
 the first hit that the channel forms after a history clear, whether or
 not the queue later drops it. A channel whose ``CHANNEL_ENABLE`` bit is 0
 starts no hit.
@@ -241,8 +247,11 @@ A history clear happens on the start marker (the first sample after a
 reset of either side or a restart, or after a sample lost to a full
 FIFO) and on a window write. It discards open windows. A reset of the
 sample side also discards every hit not yet written into the output
-queue, so records whose windows ended within a few samples before the
-reset can be lost.
+queue, so records whose windows ended within 8 samples before the reset
+can be lost. The FIFO's write side stays full for the first two sample
+edges after its own reset, so up to two samples after a sample-side
+reset are not written, and the start marker goes with the first sample
+that is.
 
 The sample-side pedestals are cleared by the sample-side reset. Once the
 core side sees the sample side out of reset, it sends the staged
@@ -342,9 +351,18 @@ time of its head record, or its watermark when it holds no record.
 
 Among the included inputs whose head holds a record, the merge pops the
 record with the smallest (coarse, fine, channel). It waits while any
-included input without a record has a head time below that record's
-coarse time. Records of inputs that are not included are popped and
-dropped as they arrive.
+included input without a record has a head time at or below that
+record's coarse time, because a watermark W still allows a later record
+at W on a lower channel. Records of inputs that are not included are
+popped and dropped as they arrive. After a pop, an input's head time is
+the larger of the popped entry's watermark and its record's coarse time.
+
+An input that becomes included again (after a restart, a realignment or
+a ``GROUP_ENABLE`` write) takes part from its first entry whose record
+key, or whose watermark when it carries no record, lies past the last
+record written into the open slice. Entries ahead of it are dropped and
+counted like those of an excluded input. This keeps a record formed before
+a stop from being written after later records.
 
 Slice ``s`` holds coarse times 256 s to 256 s + 255. The open slice
 closes when every included input has a head time past its end. With no

@@ -18,6 +18,7 @@ package cfe_group_model_pkg;
         int          pedestals[CHANNELS];
         int unsigned earliest;
         int unsigned latest;
+        bit          follower;
     } model_event_t;
 
     typedef struct {
@@ -123,6 +124,7 @@ package cfe_group_model_pkg;
         model_event_t pending[$];
         bit drop_gap;
         int unsigned drops;
+        bit start_carry;
 
         function new();
             reset_core();
@@ -130,6 +132,7 @@ package cfe_group_model_pkg;
             decon_window = decon_window_next;
             avg_window = avg_window_next;
             sample_index = 0;
+            start_carry = 0;
         endfunction
 
         function void reset_core();
@@ -221,7 +224,8 @@ package cfe_group_model_pkg;
             logic [47:0] released[$];
             bit detector_on;
 
-            if (start || clear_requested) history_clear();
+            if (start || start_carry || clear_requested) history_clear();
+            start_carry = 0;
             detector_on = filled >= decon_window + avg_window;
 
             for (int ch = 0; ch < CHANNELS; ch++) begin
@@ -264,54 +268,55 @@ package cfe_group_model_pkg;
                 y_history[ch][0] = y;
                 c = ((y * cfd_fraction) >>> 3) - y_delayed;
 
-                if (detector_on) begin
+                // peak window, samples n to n + L - 1
+                if (window_open[ch]) begin
+                    if (y > hit_peak[ch]) hit_peak[ch] = y;
+                    hit_parity[ch] |= parity_error;
+                    hit_saturated[ch] |= saturated;
+                end
+
+                // the arming state in force before this sample decides the crossing
+                crossing = detector_on && arm_state[ch] == ARMED && c_previous[ch] > 0 && c <= 0;
+                // the crossing sample itself may be the sample below the threshold that allows rearming
+                if (crossing) begin
+                    arm_state[ch] = (y < threshold) ? IDLE : WAIT_LOW;
                     if (window_open[ch]) begin
-                        if (y > hit_peak[ch]) hit_peak[ch] = y;
-                        hit_parity[ch] |= parity_error;
-                        hit_saturated[ch] |= saturated;
+                        hit_pileup[ch] = 1;
+                    end else if (channel_enable[ch]) begin
+                        longint numerator;
+                        longint denominator;
+                        numerator = 32 * longint'(c_previous[ch]);
+                        denominator = longint'(c_previous[ch]) - longint'(c);
+                        window_open[ch] = 1;
+                        window_left[ch] = avg_window;
+                        hit_coarse[ch] = previous_time;
+                        // c[n] = 0 gives 32, which is clipped to the 5-bit field
+                        hit_fine[ch] = int'((numerator / denominator > 31) ? 31 : numerator / denominator);
+                        hit_peak[ch] = y;
+                        hit_pileup[ch] = 0;
+                        hit_parity[ch] = parity_error;
+                        hit_gain[ch] = word[14];
+                        hit_saturated[ch] = saturated;
+                        hit_start[ch] = !had_hit[ch];
+                        had_hit[ch] = 1;
                     end
+                end else if (arm_state[ch] == IDLE && y > threshold) begin
+                    arm_state[ch] = ARMED;
+                end else if (arm_state[ch] == WAIT_LOW && y < threshold) begin
+                    arm_state[ch] = IDLE;
+                end
 
-                    // arming happens on the sample itself, so a crossing may fall on the arming sample
-                    if (arm_state[ch] == IDLE && y > threshold) arm_state[ch] = ARMED;
-                    else if (arm_state[ch] == WAIT_LOW && y < threshold) arm_state[ch] = IDLE;
-
-                    crossing = arm_state[ch] == ARMED && c_previous[ch] > 0 && c <= 0;
-                    if (crossing) begin
-                        arm_state[ch] = WAIT_LOW;
-                        if (window_open[ch]) begin
-                            hit_pileup[ch] = 1;
-                        end else if (channel_enable[ch]) begin
-                            longint numerator;
-                            longint denominator;
-                            numerator = 32 * longint'(c_previous[ch]);
-                            denominator = longint'(c_previous[ch]) - longint'(c);
-                            window_open[ch] = 1;
-                            window_left[ch] = avg_window;
-                            hit_coarse[ch] = previous_time;
-                            // c[n] = 0 gives 32, which is clipped to the 5-bit field
-                            hit_fine[ch] = int'((numerator / denominator > 31) ? 31 : numerator / denominator);
-                            hit_peak[ch] = y;
-                            hit_pileup[ch] = 0;
-                            hit_parity[ch] = parity_error;
-                            hit_gain[ch] = word[14];
-                            hit_saturated[ch] = saturated;
-                            hit_start[ch] = !had_hit[ch];
-                        end
-                    end
-
-                    if (window_open[ch]) begin
-                        window_left[ch]--;
-                        if (window_left[ch] == 0) begin
-                            int energy;
-                            energy = hit_peak[ch] >>> energy_shift;
-                            if (energy < 0) energy = 0;
-                            if (energy > ENERGY_MAX) energy = ENERGY_MAX;
-                            released.push_back(pack_record(ch, hit_coarse[ch], hit_fine[ch], energy, hit_pileup[ch],
-                                                           hit_parity[ch], hit_gain[ch], hit_saturated[ch],
-                                                           hit_start[ch], 1'b0));
-                            had_hit[ch] = 1;
-                            window_open[ch] = 0;
-                        end
+                if (window_open[ch]) begin
+                    window_left[ch]--;
+                    if (window_left[ch] == 0) begin
+                        int energy;
+                        energy = hit_peak[ch] >>> energy_shift;
+                        if (energy < 0) energy = 0;
+                        if (energy > ENERGY_MAX) energy = ENERGY_MAX;
+                        released.push_back(pack_record(ch, hit_coarse[ch], hit_fine[ch], energy, hit_pileup[ch],
+                                                       hit_parity[ch], hit_gain[ch], hit_saturated[ch],
+                                                       hit_start[ch], 1'b0));
+                        window_open[ch] = 0;
                     end
                 end
 
@@ -337,6 +342,12 @@ package cfe_group_model_pkg;
 
             if (filled < 2 * HISTORY) filled++;
             previous_time = sample_time;
+            sample_index++;
+        endfunction
+
+        // a sample captured but never written into the fifo passes its start marker on
+        function void skip_sample(bit start);
+            start_carry |= start;
             sample_index++;
         endfunction
 
@@ -381,6 +392,7 @@ package cfe_group_model_pkg;
             twin.pending = pending;
             twin.drop_gap = drop_gap;
             twin.drops = drops;
+            twin.start_carry = start_carry;
             return twin;
         endfunction
 
@@ -406,6 +418,7 @@ package cfe_group_model_pkg;
             if (channel_enable != other.channel_enable || clear_requested != other.clear_requested) return 0;
             if (decon_window != other.decon_window || avg_window != other.avg_window) return 0;
             if (filled != other.filled || previous_time != other.previous_time || drop_gap != other.drop_gap) return 0;
+            if (start_carry != other.start_carry) return 0;
             if (x_history != other.x_history || d_history != other.d_history || y_history != other.y_history) return 0;
             if (sum_s != other.sum_s || sum_t != other.sum_t || c_previous != other.c_previous) return 0;
             if (arm_state != other.arm_state || had_hit != other.had_hit) return 0;
@@ -422,6 +435,7 @@ package cfe_group_model_pkg;
                 if (pending[i].kind != other.pending[i].kind || pending[i].addr != other.pending[i].addr) return 0;
                 if (pending[i].data != other.pending[i].data || pending[i].pedestals != other.pending[i].pedestals) return 0;
                 if (pending[i].earliest != other.pending[i].earliest || pending[i].latest != other.pending[i].latest) return 0;
+                if (pending[i].follower != other.pending[i].follower) return 0;
             end
             return 1;
         endfunction
@@ -474,6 +488,7 @@ package cfe_group_model_pkg;
             logic [95:0] adc_data;
             logic [13:0] sample_time;
             bit          start;
+            bit          droppable;
         } lagged_sample_t;
 
         cfe_group_model hypotheses[$];
@@ -497,11 +512,12 @@ package cfe_group_model_pkg;
             failure = "";
         endfunction
 
-        function void push_sample(logic [95:0] adc_data, logic [13:0] sample_time, bit start);
+        function void push_sample(logic [95:0] adc_data, logic [13:0] sample_time, bit start, bit droppable = 0);
             lagged_sample_t entry;
             entry.adc_data = adc_data;
             entry.sample_time = sample_time;
             entry.start = start;
+            entry.droppable = droppable;
             lag.push_back(entry);
             next_index++;
             while (lag.size() > lag_depth) step_one();
@@ -520,19 +536,45 @@ package cfe_group_model_pkg;
             index = hypotheses[0].sample_index;
             foreach (hypotheses[h]) begin
                 cfe_group_model base;
-                int must;
-                int may;
+                model_event_t kind_queue[2][$];
+                int must[2];
+                int may[2];
                 base = hypotheses[h];
-                must = 0;
-                while (must < base.pending.size() && base.pending[must].latest <= index) must++;
-                may = must;
-                while (may < base.pending.size() && base.pending[may].earliest <= index) may++;
-                for (int count = may; count >= must; count--) begin
-                    cfe_group_model branch;
-                    branch = (count == must) ? base : base.copy();
-                    for (int i = 0; i < count; i++) branch.apply_event(branch.pending.pop_front());
-                    branch.sample(entry.adc_data, entry.sample_time, entry.start);
-                    stepped.push_back(branch);
+
+                // register writes and pedestal loads keep their own order, not each other's
+                foreach (base.pending[i]) kind_queue[base.pending[i].kind == EVENT_PEDESTAL_LOAD].push_back(base.pending[i]);
+                for (int k = 0; k < 2; k++) begin
+                    must[k] = 0;
+                    while (must[k] < kind_queue[k].size() && kind_queue[k][must[k]].latest <= index) must[k]++;
+                    may[k] = must[k];
+                    while (may[k] < kind_queue[k].size() && kind_queue[k][may[k]].earliest <= index) may[k]++;
+                end
+
+                for (int registers = may[0]; registers >= must[0]; registers--) begin
+                    for (int loads = may[1]; loads >= must[1]; loads--) begin
+                        cfe_group_model branch;
+                        // writes made while a pedestal request is outstanding all go with the next request
+                        if (loads > must[1] && loads < may[1] && kind_queue[1][loads].follower
+                            && kind_queue[1][loads-1].follower) continue;
+                        branch = (registers == must[0] && loads == must[1]) ? base : base.copy();
+                        branch.pending.delete();
+                        for (int i = 0; i < kind_queue[0].size(); i++) begin
+                            if (i < registers) branch.apply_event(kind_queue[0][i]);
+                            else branch.pending.push_back(kind_queue[0][i]);
+                        end
+                        for (int i = 0; i < kind_queue[1].size(); i++) begin
+                            if (i < loads) branch.apply_event(kind_queue[1][i]);
+                            else branch.pending.push_back(kind_queue[1][i]);
+                        end
+                        if (entry.droppable && (entry.start || branch.start_carry)) begin
+                            cfe_group_model skipped;
+                            skipped = branch.copy();
+                            skipped.skip_sample(entry.start);
+                            stepped.push_back(skipped);
+                        end
+                        branch.sample(entry.adc_data, entry.sample_time, entry.start);
+                        stepped.push_back(branch);
+                    end
                 end
             end
 
@@ -562,11 +604,30 @@ package cfe_group_model_pkg;
             item.data = data;
             item.earliest = earliest;
             item.latest = latest;
+            item.follower = 0;
             if (addr <= 8'h05) begin
+                foreach (hypotheses[h]) begin
+                    foreach (hypotheses[h].pending[i]) begin
+                        if (hypotheses[h].pending[i].kind == EVENT_PEDESTAL_LOAD) item.follower = 1;
+                    end
+                end
                 foreach (hypotheses[h]) hypotheses[h].write_register(addr, data);
                 item.kind = EVENT_PEDESTAL_LOAD;
                 item.pedestals = hypotheses[0].staging;
             end
+            foreach (hypotheses[h]) hypotheses[h].pending.push_back(item);
+        endfunction
+
+        // the staged pedestals reach the sample side again after its reset, at a sample within [earliest, latest]
+        function void reload_pedestals(int unsigned earliest, int unsigned latest);
+            model_event_t item;
+            item.kind = EVENT_PEDESTAL_LOAD;
+            item.addr = '0;
+            item.data = '0;
+            item.pedestals = hypotheses[0].staging;
+            item.earliest = earliest;
+            item.latest = latest;
+            item.follower = 0;
             foreach (hypotheses[h]) hypotheses[h].pending.push_back(item);
         endfunction
 

@@ -92,6 +92,7 @@ module cfe_group_tb;
     logic [1:0] orbit_number = '0;
     bit orbit_every_3564 = 0;
     bit need_start = 1;
+    int start_drops = 0;
     longint unsigned edge_count = 0;
     int unsigned accepted = 0;
     logic [13:0] last_time = '0;
@@ -111,7 +112,10 @@ module cfe_group_tb;
 
         // the partition captures what was driven for this edge
         if (gate_open && smp_run && smp_rst_n) begin
-            tracker.push_sample(adc_data, smp_time, need_start);
+            // the fifo's write side may drop the first samples after a sample-side reset, until its
+            // synchronizer of the far side's reset fills; the start marker moves to the first one written
+            tracker.push_sample(adc_data, smp_time, need_start, start_drops > 0);
+            if (start_drops > 0) start_drops--;
             if (need_start) begin
                 if (verbose) $display("start marker on sample %0d at time %0d", tracker.next_index, smp_time);
                 first_time_after_reset = smp_time;
@@ -131,6 +135,7 @@ module cfe_group_tb;
         if (!unit_reset_sync[1]) begin
             ped_sync = '0;
             need_start = 1;
+            start_drops = 2;
         end else begin
             ped_sync = {ped_sync[0], ped_req};
         end
@@ -248,6 +253,8 @@ module cfe_group_tb;
     endfunction
 
     // register bus
+    bit stop_pedestal_sent = 0;
+
     task automatic reg_write(logic [7:0] addr, logic [15:0] data);
         int unsigned next;
         @(posedge core_clk);
@@ -256,9 +263,13 @@ module cfe_group_tb;
         reg_addr = addr;
         reg_data = data;
         next = tracker.next_index;
-        if (!stream_live()) tracker.write_register(addr, data, next, next);
+        // in a stop, only the first pedestal request is loaded at the first gated edge; later writes
+        // wait behind it as outstanding and are sent by the next request after the restart
+        if (!stream_live() && addr <= 8'h05 && stop_pedestal_sent) tracker.write_register(addr, data, next, next + 9);
+        else if (!stream_live()) tracker.write_register(addr, data, next, next);
         else if (addr <= 8'h05) tracker.write_register(addr, data, next, next + 9);
         else tracker.write_register(addr, data, (next > 3) ? next - 3 : 0, next + 4);
+        if (!stream_live() && addr <= 8'h05) stop_pedestal_sent = 1;
     endtask
 
     task automatic reg_idle();
@@ -297,6 +308,12 @@ module cfe_group_tb;
         hit_ready = core_port_rst_n && (TOP_QUEUE - occupancy >= 4);
     endtask
 
+    // newest accepted time less 80 samples of real time, skipping the counts an orbit leaves out
+    function automatic logic [13:0] watermark_of(logic [13:0] sample_time);
+        if (sample_time[11:0] >= 12'd80) return sample_time - 14'd80;
+        return sample_time - 14'd612;
+    endfunction
+
     function automatic void wm_reset();
         wm_resync = 1;
         first_time_known = 0;
@@ -308,14 +325,14 @@ module cfe_group_tb;
         logic [13:0] newest_wm;
         logic [13:0] floor_wm;
         bit floor_known;
-        newest_wm = last_time - 14'd80;
+        newest_wm = watermark_of(last_time);
         floor_wm = wm_max;
         floor_known = !wm_resync && wm_seen;
         entries++;
 
         // watermark
         if (wm_resync) begin
-            if (first_time_known && time_diff(wm, first_time_after_reset - 14'd80) >= 0
+            if (first_time_known && time_diff(wm, watermark_of(first_time_after_reset)) >= 0
                 && time_diff(wm, newest_wm) <= 0) begin
                 wm_resync = 0;
                 wm_seen = 1;
@@ -368,6 +385,7 @@ module cfe_group_tb;
     endtask
 
     task automatic restart_group();
+        stop_pedestal_sent = 0;
         restart_request = 1;
         wait_samples(2);
     endtask
@@ -377,6 +395,8 @@ module cfe_group_tb;
         smp_port_rst_n = 0;
         smp_rst_n = 0;
         tracker.reset_sample((tracker.next_index > 8) ? tracker.next_index - 8 : 0);
+        // samples before the reload, at most 9 after the release, see a pedestal of 0
+        tracker.reload_pedestals(tracker.next_index, tracker.next_index + 9);
         wm_reset();
         wait_samples(edges);
         #1;
@@ -451,8 +471,8 @@ module cfe_group_tb;
             show_expected();
             fail(tracker.failure);
         end
-        if (!last_entry_known || last_entry_wm != last_time - 14'd80)
-            fail($sformatf("final watermark %0d, expected %0d", last_entry_wm, last_time - 14'd80));
+        if (!last_entry_known || last_entry_wm != watermark_of(last_time))
+            fail($sformatf("final watermark %0d, expected %0d", last_entry_wm, watermark_of(last_time)));
         $display("checked records %0d, watermark-only entries %0d, samples accepted %0d, overflow flags %0d",
                  tracker.checked, wm_entries, accepted, overflow_flags);
         $display("timing hypotheses at most %0d", tracker.peak_hypotheses);
@@ -473,13 +493,13 @@ module cfe_group_tb;
         wait_samples(200);
         window_start = edge_count;
         accepted_start = accepted;
-        window_start_ns = $realtime / 1000.0;
+        window_start_ns = $realtime;
         wait_samples(1800);
         // one sample per channel less at each edge of the window
         msps = (real'(accepted - accepted_start) - 2.0) * CHANNELS / ((edge_count - window_start) * SAMPLE_PERIOD / 1000.0);
         $display("FIGURE sample_rate_msps %0.2f", msps);
         $display("FIGURE workload_start_ns %0.1f", window_start_ns);
-        $display("FIGURE workload_end_ns %0.1f", $realtime / 1000.0);
+        $display("FIGURE workload_end_ns %0.1f", $realtime);
         finish_run();
     endtask
 
@@ -505,8 +525,7 @@ module cfe_group_tb;
     endtask
 
     task automatic run_smp_reset();
-        // the group reset clears the sample-side pedestals, so this run keeps them at zero
-        startup(16, 8, 20, 8'h23, 200, 0, 6'h3F, 0, 0);
+        startup(16, 8, 20, 8'h23, 200, 0, 6'h3F);
         wait_samples(300);
         group_reset(3);
         wait_samples(400);

@@ -310,7 +310,7 @@ module cfe_group_lane (
     assign base = state_ring[2];
     assign crossing = eligible[8] && base.armed && base.cfd_positive && cfd8_low;
     assign new_hit = crossing && !base.open && channel_enable[slot[8]];
-    assign arming = eligible[8] && !base.armed && !base.waiting_low && above8;
+    assign arming = !base.armed && !base.waiting_low && above8;
 
     always_comb begin
         updated = base;

@@ -27,51 +27,74 @@ module cfe_merge (
 );
 
     // signed difference
-    function automatic logic key_below(input logic [23:0] first, input logic [23:0] second);
-        return ((first - second) & 24'h80_0000) != 24'd0;
+    function automatic logic key_below(input logic [24:0] first, input logic [24:0] second);
+        return ((first - second) & 25'h100_0000) != 25'd0;
+    endfunction
+
+    function automatic logic time_below(input logic [13:0] first, input logic [13:0] second);
+        return ((first - second) & 14'h2000) != 14'd0;
     endfunction
 
     // head registers
     logic [3:0]       head_record;
     logic [3:0][47:0] head_data;
     logic [3:0][13:0] head_wm;
+    logic [3:0][13:0] head_pop_time;
     logic [3:0]       rejoin_wait;
+    logic [3:0]       rejoin_loaded;
+    logic [3:0]       rejoin_past;
     logic [3:0]       included;
     logic [3:0]       pop;
     logic [3:0]       load;
+    logic             close;
 
     for (genvar i = 0; i < 4; i++) begin : head
-        logic included_base;
+        logic        included_base;
+        logic [13:0] prefetch_coarse;
+        logic [13:0] prefetch_pop_time;
 
         assign included_base = group_enable[i] && !group_stopped[i] && group_aligned[i];
         assign included[i] = included_base && !rejoin_wait[i];
         assign load[i] = prefetch_valid[i] && (!head_record[i] || pop[i]);
 
-        // an input that becomes included takes part from the first entry that reaches its head
+        // a popped record leaves the later of its watermark and its coarse time
+        assign prefetch_coarse = prefetch_data[i][42:29];
+        assign prefetch_pop_time = (prefetch_record[i] && time_below(prefetch_wm[i], prefetch_coarse)) ? prefetch_coarse : prefetch_wm[i];
+
+        // an input included again takes part from the first entry it loads past the last record
+        // written into the open slice, and a slice close lets an entry it has already loaded in
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 head_record[i] <= 1'b0;
                 head_data[i] <= '0;
                 head_wm[i] <= '0;
+                head_pop_time[i] <= '0;
                 rejoin_wait[i] <= 1'b1;
+                rejoin_loaded[i] <= 1'b0;
             end else if (group_clear[i]) begin
                 head_record[i] <= 1'b0;
                 rejoin_wait[i] <= 1'b1;
+                rejoin_loaded[i] <= 1'b0;
             end else begin
                 if (load[i]) begin
                     head_record[i] <= prefetch_record[i];
                     head_wm[i] <= prefetch_wm[i];
+                    head_pop_time[i] <= prefetch_pop_time;
                 end else if (pop[i]) begin
                     head_record[i] <= 1'b0;
+                    head_wm[i] <= head_pop_time[i];
                 end
                 if (load[i] && prefetch_record[i]) begin
                     head_data[i] <= prefetch_data[i];
                 end
                 if (!included_base) begin
                     rejoin_wait[i] <= 1'b1;
-                end else if (load[i]) begin
+                end else if (load[i] && rejoin_past[i]) begin
+                    rejoin_wait[i] <= 1'b0;
+                end else if (close && (load[i] || rejoin_loaded[i])) begin
                     rejoin_wait[i] <= 1'b0;
                 end
+                rejoin_loaded[i] <= included_base && (load[i] || rejoin_loaded[i]);
             end
         end
     end
@@ -79,22 +102,37 @@ module cfe_merge (
     assign prefetch_pop = load;
 
     // head times and order keys
-    // a head without a record takes its watermark with all low bits set, so that it ranks after
-    // every record of an earlier coarse time and ahead of every record of a later one
+    // a record ranks by {coarse, fine, channel, 1} and a head without a record by {time, 0}, so a
+    // watermark W ranks ahead of every record at W and after every record of an earlier time
     logic [3:0][13:0] coarse;
     logic [3:0][13:0] head_time;
-    logic [3:0][23:0] head_key;
-    logic [3:0][23:0] next_key;
-    logic [3:0][23:0] prefetch_key;
+    logic [3:0][24:0] head_key;
+    logic [3:0][24:0] next_key;
+    logic [3:0][24:0] prefetch_key;
     logic [3:0]       change;
 
     for (genvar i = 0; i < 4; i++) begin : keys
         assign coarse[i] = head_data[i][42:29];
         assign head_time[i] = head_record[i] ? coarse[i] : head_wm[i];
-        assign head_key[i] = head_record[i] ? {coarse[i], head_data[i][28:24], head_data[i][47:43]} : {head_wm[i], 10'h3FF};
-        assign prefetch_key[i] = prefetch_record[i] ? {prefetch_data[i][42:29], prefetch_data[i][28:24], prefetch_data[i][47:43]} : {prefetch_wm[i], 10'h3FF};
-        assign next_key[i] = prefetch_valid[i] ? prefetch_key[i] : {head_wm[i], 10'h3FF};
+        assign head_key[i] = head_record[i] ? {coarse[i], head_data[i][28:24], head_data[i][47:43], 1'b1} : {head_wm[i], 11'd0};
+        assign prefetch_key[i] = prefetch_record[i] ? {prefetch_data[i][42:29], prefetch_data[i][28:24], prefetch_data[i][47:43], 1'b1} : {prefetch_wm[i], 11'd0};
+        assign next_key[i] = prefetch_valid[i] ? prefetch_key[i] : {head_pop_time[i], 11'd0};
         assign change[i] = load[i] || pop[i];
+    end
+
+    // head-load compares
+    // a changed head is compared with every kept head, which serves both the order bits and the
+    // come-back test against a record popped in the same cycle
+    logic [3:0][3:0] next_below_head;
+
+    for (genvar i = 0; i < 4; i++) begin : load_row
+        for (genvar j = 0; j < 4; j++) begin : load_column
+            if (i != j) begin : pair
+                assign next_below_head[i][j] = key_below(next_key[i], head_key[j]);
+            end else begin : self
+                assign next_below_head[i][j] = 1'b1;
+            end
+        end
     end
 
     // pairwise order, registered
@@ -109,22 +147,19 @@ module cfe_merge (
         for (genvar j = 0; j < 4; j++) begin : order_column
             if (i < j) begin : pair
                 logic both_changed;
-                logic first_changed;
-                logic second_changed;
 
                 assign both_changed = key_below(next_key[i], next_key[j]);
-                assign first_changed = key_below(next_key[i], head_key[j]);
-                assign second_changed = key_below(head_key[i], next_key[j]);
 
+                // two heads without a record may tie, and their order is never used
                 always_ff @(posedge clk or negedge rst_n) begin
                     if (!rst_n) begin
                         ordered[i][j] <= 1'b0;
                     end else if (change[i] && change[j]) begin
                         ordered[i][j] <= both_changed;
                     end else if (change[i]) begin
-                        ordered[i][j] <= first_changed;
+                        ordered[i][j] <= next_below_head[i][j];
                     end else if (change[j]) begin
-                        ordered[i][j] <= second_changed;
+                        ordered[i][j] <= !next_below_head[j][i];
                     end
                 end
 
@@ -213,6 +248,36 @@ module cfe_merge (
         end
     end
 
+    // last record written into the open slice
+    // a record popped in this cycle is compared through the head-load compares, an earlier one
+    // through its registered key. a record that then finds the slice full counts as written, which
+    // only delays a come-back within a slice that drops everything else anyway
+    logic [3:0]  written_pop;
+    logic        written_any;
+    logic [23:0] written_key;
+
+    assign written_pop = merge_pop & ~late;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            written_any <= 1'b0;
+            written_key <= '0;
+        end else if (close) begin
+            written_any <= 1'b0;
+        end else if (written_pop != 4'd0) begin
+            written_any <= 1'b1;
+            written_key <= {merge_data[42:29], merge_data[28:24], merge_data[47:43]};
+        end
+    end
+
+    // come-back test of a loaded entry
+    for (genvar i = 0; i < 4; i++) begin : come_back
+        logic next_past_written;
+
+        assign next_past_written = key_below({written_key, 1'b1}, next_key[i]);
+        assign rejoin_past[i] = (written_pop != 4'd0) ? ((written_pop & ~next_below_head[i]) != 4'd0) : (!written_any || next_past_written);
+    end
+
     // slice write
     assign write_valid = popped_valid && !popped_late && !slice_full;
     assign write_buffer = open_buffer;
@@ -242,7 +307,6 @@ module cfe_merge (
     // slice number from the watermark of the first input included again
     logic       any_included;
     logic       close_ready;
-    logic       close;
     logic [5:0] rejoin_slice;
 
     assign any_included = (included != 4'd0);
