@@ -10,5 +10,6 @@ them on the tower map and sends the clusters on a 32-bit uplink.
 
    specification
    interface
+   ordering_model
    design_review
    integration

@@ -1,0 +1,95 @@
+# Murphi model of hit ordering, run outside CI
+#
+# Each configuration overrides some constants of the model, generates the
+# verifier with rumur and runs it for at most five minutes. A timeout is a
+# failure. Configurations in MODEL_PASS must find no error. Those in
+# MODEL_FAIL take back one rule of the merge each and must fail with the
+# named property. Those in MODEL_OPEN hold the group reset, the ADC clock
+# stop and the stop of every group, which the merge as specified does not
+# survive, so model-open fails until the design closes those hazards.
+
+MODEL_DIR := $(abspath build/model)
+MODEL_SRC := model/hit_order.m
+RUMUR ?= rumur
+MODEL_CC ?= cc
+MODEL_THREADS ?= 4
+MODEL_TIMEOUT ?= 300
+
+# constant overrides per configuration
+MODEL_order := NL=2
+MODEL_progress := CHECK_PROGRESS=true
+MODEL_stop := USE_STOP=true MAXEV=1
+MODEL_wait_on_equal := NL=2 FIX_WAIT=false
+MODEL_come_back := USE_STOP=true MAXEV=1 FIX_REJOIN=false
+MODEL_reset := USE_RESET=true MAXEV=1
+MODEL_adc := USE_ADC=true MAXEV=1
+MODEL_stop_all := USE_STOP=true MAXEV=2 STOPMAX=2
+
+# one thread gives the shortest counterexample, the same on every run
+THREADS_wait_on_equal := 1
+THREADS_come_back := 1
+THREADS_reset := 1
+THREADS_adc := 1
+THREADS_stop_all := 1
+
+EXPECT_wait_on_equal := records leave the merge out of order
+EXPECT_come_back := included inputs stay within the compare window
+
+MODEL_PASS := order progress stop
+MODEL_FAIL := wait_on_equal come_back
+MODEL_OPEN := reset adc stop_all
+
+.PHONY: model model-open model-tools
+.SECONDARY: $(foreach config,$(MODEL_PASS) $(MODEL_FAIL) $(MODEL_OPEN),$(MODEL_DIR)/$(config).m $(MODEL_DIR)/$(config).bin)
+model: $(addprefix $(MODEL_DIR)/,$(addsuffix .pass,$(MODEL_PASS)) $(addsuffix .fail,$(MODEL_FAIL)))
+	@echo "model: all configurations gave the expected result"
+
+model-open: $(addprefix $(MODEL_DIR)/,$(addsuffix .open,$(MODEL_OPEN)))
+	@echo "model: the open configurations hold"
+
+model-tools:
+	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found (apt-get install rumur)"; exit 1; }
+	@command -v $(MODEL_CC) >/dev/null || { echo "model: $(MODEL_CC) not found"; exit 1; }
+
+$(MODEL_DIR)/%.m: $(MODEL_SRC) model/model.mk | model-tools
+	@mkdir -p $(MODEL_DIR)
+	@test -n "$(filter $*,$(MODEL_PASS) $(MODEL_FAIL) $(MODEL_OPEN))" || { echo "model: unknown configuration $*"; exit 1; }
+	@cp $(MODEL_SRC) $@.tmp; \
+	for setting in $(MODEL_$*); do \
+		name=$${setting%%=*}; \
+		value=$${setting#*=}; \
+		grep -q "^  $$name: " $@.tmp || { echo "model: no constant $$name"; rm -f $@.tmp; exit 1; }; \
+		sed -i "s/^  $$name: .*/  $$name: $$value;/" $@.tmp; \
+	done; \
+	mv $@.tmp $@
+
+$(MODEL_DIR)/%.bin: $(MODEL_DIR)/%.m
+	$(RUMUR) --threads $(or $(THREADS_$*),$(MODEL_THREADS)) --deadlock-detection stuck $< -o $(MODEL_DIR)/$*.c > /dev/null
+	$(MODEL_CC) -O2 -mcx16 -o $@ $(MODEL_DIR)/$*.c -lpthread
+
+# the verifier exits 0 only when it finds no error
+$(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.bin
+	@echo "model: $* must pass"
+	@timeout $(MODEL_TIMEOUT) $< > $(MODEL_DIR)/$*.log 2>&1; rc=$$?; \
+	grep -E "states, .* rules fired" $(MODEL_DIR)/$*.log | tail -1; \
+	if [ $$rc -ne 0 ]; then grep -A2 "error trace for the error" $(MODEL_DIR)/$*.log; echo "model: $* failed (exit $$rc)"; exit 1; fi
+	@touch $@
+
+$(MODEL_DIR)/%.fail: $(MODEL_DIR)/%.bin
+	@echo "model: $* must fail with: $(EXPECT_$*)"
+	@timeout $(MODEL_TIMEOUT) $< > $(MODEL_DIR)/$*.log 2>&1; rc=$$?; \
+	grep -E "states, .* rules fired" $(MODEL_DIR)/$*.log | tail -1; \
+	if [ $$rc -ne 1 ] || ! grep -q "$(EXPECT_$*)" $(MODEL_DIR)/$*.log; then echo "model: $* did not fail as expected (exit $$rc)"; exit 1; fi
+	@touch $@
+
+# an open hazard prints the failed property and its sequence of events
+$(MODEL_DIR)/%.open: $(MODEL_DIR)/%.bin
+	@echo "model: $* must pass (open hazard)"
+	@timeout $(MODEL_TIMEOUT) $< > $(MODEL_DIR)/$*.log 2>&1; rc=$$?; \
+	grep -E "states, .* rules fired" $(MODEL_DIR)/$*.log | tail -1; \
+	if [ $$rc -ne 0 ]; then \
+		grep -A2 "error trace for the error" $(MODEL_DIR)/$*.log | tail -1; \
+		grep -E "^Rule " $(MODEL_DIR)/$*.log | sed -e 's/^Rule /  /' -e 's/ fired\.$$//'; \
+		echo "model: $* failed (exit $$rc)"; exit 1; \
+	fi
+	@touch $@
