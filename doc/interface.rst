@@ -368,7 +368,10 @@ Slice ``s`` holds coarse times 256 s to 256 s + 255. The open slice
 closes when every included input has a head time past its end. With no
 input included, the open slice closes once and the merge then holds. The
 slice number is then loaded from the first watermark of an input that is
-included again. A record for a slice before the open one, or the 257th
+included again, but never at or before the slice that closed last: a
+watermark in that slice or earlier opens the slice after it. While no
+record has been written into the open slice, the come-back rule judges
+an entry against the end of the slice that closed last. A record for a slice before the open one, or the 257th
 record of a slice, is dropped and counted. A record for a slice after the
 open one waits until the open slice closes. The merge stalls while the
 next slice buffer is still being clustered.
