@@ -35,6 +35,11 @@ module cfe_merge (
         return ((first - second) & 14'h2000) != 14'd0;
     endfunction
 
+    // adding the inverted second number subtracts that number plus one
+    function automatic logic slice_at_or_before(input logic [5:0] first, input logic [5:0] second);
+        return ((first + ~second) & 6'h20) != 6'd0;
+    endfunction
+
     // head registers
     logic [3:0]       head_record;
     logic [3:0][47:0] head_data;
@@ -43,6 +48,7 @@ module cfe_merge (
     logic [3:0]       rejoin_wait;
     logic [3:0]       rejoin_loaded;
     logic [3:0]       rejoin_past;
+    logic [3:0]       rejoin_close_past;
     logic [3:0]       included;
     logic [3:0]       pop;
     logic [3:0]       load;
@@ -62,7 +68,8 @@ module cfe_merge (
         assign prefetch_pop_time = (prefetch_record[i] && time_below(prefetch_wm[i], prefetch_coarse)) ? prefetch_coarse : prefetch_wm[i];
 
         // an input included again takes part from the first entry it loads past the last record
-        // written into the open slice, and a slice close lets an entry it has already loaded in
+        // written into the open slice, and a slice close lets in an entry it has already loaded
+        // once that entry lies past the closing slice
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 head_record[i] <= 1'b0;
@@ -91,7 +98,7 @@ module cfe_merge (
                     rejoin_wait[i] <= 1'b1;
                 end else if (load[i] && rejoin_past[i]) begin
                     rejoin_wait[i] <= 1'b0;
-                end else if (close && (load[i] || rejoin_loaded[i])) begin
+                end else if (close && (load[i] || rejoin_loaded[i]) && rejoin_close_past[i]) begin
                     rejoin_wait[i] <= 1'b0;
                 end
                 rejoin_loaded[i] <= included_base && (load[i] || rejoin_loaded[i]);
@@ -271,11 +278,19 @@ module cfe_merge (
     end
 
     // come-back test of a loaded entry
+    // with no record written since a close, an entry must lie past the slice that closed last
+    logic slice_closed;
+
     for (genvar i = 0; i < 4; i++) begin : come_back
         logic next_past_written;
+        logic next_past_closed;
 
         assign next_past_written = key_below({written_key, 1'b1}, next_key[i]);
-        assign rejoin_past[i] = (written_pop != 4'd0) ? ((written_pop & ~next_below_head[i]) != 4'd0) : (!written_any || next_past_written);
+        assign next_past_closed = !slice_closed || !slice_at_or_before(next_key[i][24:19], slice_number);
+        assign rejoin_past[i] = (written_pop != 4'd0) ? ((written_pop & ~next_below_head[i]) != 4'd0) : (written_any ? next_past_written : next_past_closed);
+
+        // at a close the head after this edge must lie past the closing slice
+        assign rejoin_close_past[i] = change[i] ? !slice_at_or_before(next_key[i][24:19], open_slice) : past[i];
     end
 
     // slice write
@@ -304,10 +319,12 @@ module cfe_merge (
 
     // slice closing
     // with no input included the open slice closes once and the merge holds, then takes the
-    // slice number from the watermark of the first input included again
+    // slice number from the watermark of the first input included again. a watermark in the slice
+    // that closed last or earlier leaves the slice after it open, which the hold kept in open_slice
     logic       any_included;
     logic       close_ready;
     logic [5:0] rejoin_slice;
+    logic       rejoin_early;
 
     assign any_included = (included != 4'd0);
     assign close_ready = any_included ? ((past | ~included) == 4'hF) : 1'b1;
@@ -318,9 +335,12 @@ module cfe_merge (
                         : included[2] ? head_wm[2][13:8]
                         : head_wm[3][13:8];
 
+    assign rejoin_early = slice_closed && slice_at_or_before(rejoin_slice, slice_number);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             holding <= 1'b1;
+            slice_closed <= 1'b0;
             open_slice <= '0;
             open_buffer <= 1'b0;
             hit_count <= '0;
@@ -337,6 +357,7 @@ module cfe_merge (
                 hit_count <= '0;
                 drop_count <= 16'(drop_pending);
                 holding <= !any_included;
+                slice_closed <= 1'b1;
                 slice_valid <= 1'b1;
                 slice_buffer <= open_buffer;
                 slice_number <= open_slice;
@@ -345,7 +366,9 @@ module cfe_merge (
             end else begin
                 if (holding && any_included) begin
                     holding <= 1'b0;
-                    open_slice <= rejoin_slice;
+                    if (!rejoin_early) begin
+                        open_slice <= rejoin_slice;
+                    end
                 end
                 if (write_valid) begin
                     hit_count <= hit_count + 1'b1;
