@@ -91,6 +91,12 @@ necessary.
    are dropped and counted. A record formed before a stop could otherwise
    be written after later records. Until that entry arrives the input has
    no head time and takes no part in the wait and close rules.
+#. The slice number loaded after every input was left out is never at or
+   before the slice that closed last, and while no record has been
+   written into the open slice, rule 3 judges an entry against the end of
+   the slice that closed last. A record queued before a stop of every
+   group otherwise opens that slice again after its frame was closed. The
+   model starts as if the slice before slice 0 had closed.
 
 A further rule was proposed and not adopted. Each entry would carry an
 inclusion bit, set when it was formed while its group was aligned and
@@ -112,18 +118,25 @@ configuration   events                                      states        time  
 ==============  ==========================================  ============  =======  =============================
 order           traffic and time-counter resets             10,167,815    86 s     no error
 progress        as ``order`` with one channel, progress     379,413       14 s     no error, progress holds
-stop            one stop and restart of either group        16,174,003    122 s    no error
-wait_on_equal   ``order`` with rule 1 taken back            124,132       3 s      order fails, as expected
+stop            one stop and restart of either group        16,078,051    120 s    no error
+wait_on_equal   ``order`` with rule 1 taken back            124,132       2 s      order fails, as expected
 come_back       ``stop`` with rule 3 taken back             98,308        2 s      window fails, as expected
-reset           one group reset                             5,274         0 s      open hazard 1
-adc             one ADC clock stop                          40,821        1 s      open hazard 2
-stop_all        two stops, so both groups can be stopped    2,935,293     55 s     open hazard 3
+reset           one group reset                             6,604         0 s      open hazard 1
+adc             one ADC clock stop                          40,821        0 s      open hazard 2
+stop_all        two stops, so both groups can be stopped    5,393,260     101 s    open hazard 3
 ==============  ==========================================  ============  =======  =============================
 
 ``make model`` runs the first five and passes. ``make model-open`` runs
 the last three and fails until the design closes the hazards below.
 With rule 2 taken back, the ``order`` configuration found no error in
-6.7 million states before it was cut at 200 s on one thread.
+6.7 million states before it was cut at 200 s on one thread. With rule 4
+taken back, ``stop_all`` fails on the open slice window after 2,956,938
+states (52 s). Its sequence is the one that rule 4 closes. Group 0 forms
+a record at time 2, both groups are stopped, and the core sees group 0's
+restart before group 1's stop. Slice 0 closes with no input taking part,
+and the record (time 2, watermark 1) then loads slice 0 again at time 5.
+With rule 4 in place, ``stop_all`` still fails on the same property with
+hazard 3 below, so it stays with ``make model-open``.
 
 Open hazards
 ------------
@@ -132,14 +145,16 @@ Each sequence below is the counterexample of its configuration, told in
 the design's terms. Times are model counts.
 
 **1. Group reset with entries of the old time base in flight.** Both
-groups run to time 2. Group 0 is reset, so its counter restarts at 0 and
-the top clears its aligned flag and input queue. Group 0's partition
-sends a watermark-only entry of its new counter (watermark 15, one below
-0). The time-counter reset loads time 4 into every counter and group 0
+groups run to time 1. Group 0 is reset, so its counter restarts at 0 and
+the top clears its aligned flag and input queue. At time 2 group 0's
+partition sends a watermark-only entry of its new counter (watermark 0,
+one below 1). The time-counter reset loads time 4 into every counter and group 0
 becomes aligned. The core sees the aligned flag set before that entry
 reaches the merge. No record has yet been written into the open slice,
-so the entry qualifies as the come-back entry and group 0 takes part with
-a head time of 15, which is outside the compare window. In the design the
+so the entry is judged against the end of the slice that closed last
+(time 15, the slice before slice 0). It lies past that end, so it
+qualifies as the come-back entry and group 0 takes part with a head time
+of 0 at time 4, which is outside the compare window. In the design the
 counter of a reset group bears no relation to the others, so such a head
 time can compare as past the open slice and let the merge write other
 groups' records ahead of group 0's, or a record formed before the
@@ -154,24 +169,29 @@ aligned flag when the toggle stops. One sample is missed, the clock
 restarts and group 0's counter now runs one count behind (1 at time 2).
 Its partition sends a watermark-only entry of 0. The time-counter reset
 aligns the counter at time 4, the core sees the aligned flag set, and the
-old entry becomes the come-back entry because no record has been written
-into the open slice. Group 0 takes part with a head time of 0 at time 4,
+old entry becomes the come-back entry because it lies past the end of the
+slice that closed last. Group 0 takes part with a head time of 0 at time 4,
 outside the window. In the design the count slips by the length of the
 stop, so the same entry, or a record formed between the clock restart and
 the time-counter reset, carries a time that is wrong by that many
 samples.
 
-**3. Every group stopped with a record queued before the stop.** Group 0
-forms a record at time 2, which waits in its partition output queue.
-Stops are sent to both groups. The core sees group 0's stop, then its
-restart before the group clock unit applies the restart, then group 1's
-stop. With no input taking part, slice 0 closes once and the merge holds.
-Group 0's record (time 2, watermark 1) then reaches the merge. No record
-is written into the open slice, so it qualifies as the come-back entry,
-and the slice number is loaded from its watermark. Slice 0 opens again at
-time 5, after its frame was closed, and is outside the window. In the
-design the slice number goes back and a second frame is built for a slice
-already sent.
+**3. Every group left out for longer than the compare window.** Both
+groups run to time 4. Stops are sent to both groups and the core sees
+them before either group clock unit applies its stop. With no input
+taking part, slice 0 (times 0 and 1) closes and the merge holds. Time runs
+on to 10 while group 0's partition still runs. It forms a record at time 8
+and sends it with watermark 9. Its group clock unit then applies the stop,
+the restart follows and the core sees it. The record lies past the end of
+slice 0, so it is the come-back entry. Its watermark lies 8 counts after
+that end, which the signed compare reads as before it, so rule 4 opens
+slice 1 (times 2 and 3) at time 10, outside the window. The design
+compares times as signed 14-bit differences, so the same holds there. Once every group has been left out for about
+8,192 samples, an entry of a group included again reads as at or before
+the slice that closed last. The come-back rule then drops its entries for
+up to 8,192 more samples, or, when the watermark and the record time of
+one entry fall on either side of the boundary, the merge opens a slice
+that lies about 8,192 samples in the past.
 
 The following top-level tests would show the hazards. Each runs under
 full load and checks that the frames carry slice numbers in order, that
@@ -187,6 +207,8 @@ to an uninterrupted run.
   later.
 * Send stop bytes for every enabled group while records are queued in a
   partition, and the restart byte of one of them right after its stop.
+* Stop every enabled group for 8,192 to 16,384 samples and restart one of
+  them.
 
 Not modelled
 ------------
@@ -208,7 +230,9 @@ samples (``stop``), one group reset (``reset``) or one ADC clock stop
 one run. ``stop_all`` allows two stops of at most two samples each.
 Progress is checked only in ``progress``, because rumur's progress pass
 runs on one thread and takes longer than five minutes on the larger
-configurations. Deadlock is checked in every configuration. Stops longer
-than the compare window and repeated stops of one group are therefore not
-covered. The merge compares and pops in one cycle on its head registers,
+configurations. Deadlock is checked in every configuration. Repeated stops of one group
+are therefore not covered. A stop lasts at most its limit once the group
+clock unit has applied it, but the core can see a stop well before that,
+so in ``stop_all`` every input can be left out for longer than the
+compare window. The merge compares and pops in one cycle on its head registers,
 so no separate model of its pipeline is needed.

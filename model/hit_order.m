@@ -37,6 +37,8 @@ const
   FIX_HEAD: true;
   -- an input included again comes back past the last record written
   FIX_REJOIN: true;
+  -- the slice that closed last bounds the slice loaded and the come-back
+  FIX_CLOSED: true;
 
   USE_STOP: false;
   USE_RESET: false;
@@ -115,6 +117,7 @@ var
   coreCmd: array [part_t] of cmd_t;
   openValid: boolean;
   openSlice: slice_t;
+  closedSlice: slice_t;
   count: count_t;
   lastValid: boolean;
   lastT: time_t;
@@ -391,6 +394,8 @@ begin
   endfor;
   openValid := true;
   openSlice := 0;
+  -- as if the slice before slice 0 had closed
+  closedSlice := NS - 1;
   count := 0;
   lastValid := false;
   undefine lastT;
@@ -536,14 +541,21 @@ ruleset i: part_t do
     top[i].lqn := top[i].lqn - 1;
     undefine top[i].lq[top[i].lqn];
 
-    -- come back at the first entry past the last record written
+    -- come back at the first entry past the last record written, or past
+    -- the slice that closed last while the open slice holds no record
     if included(i) & top[i].rejoin then
-      if !lastValid then
+      if lastValid then
+        if e.isrec then
+          top[i].rejoin := !keyLess(lastT, lastCh, e.t, i * NL + e.ch);
+        else
+          top[i].rejoin := sdiff(e.wm, lastT) <= 0;
+        endif;
+      elsif !FIX_CLOSED then
         top[i].rejoin := false;
       elsif e.isrec then
-        top[i].rejoin := !keyLess(lastT, lastCh, e.t, i * NL + e.ch);
+        top[i].rejoin := sdiff(e.t, sliceEnd(closedSlice)) <= 0;
       else
-        top[i].rejoin := sdiff(e.wm, lastT) <= 0;
+        top[i].rejoin := sdiff(e.wm, sliceEnd(closedSlice)) <= 0;
       endif;
     endif;
 
@@ -561,9 +573,14 @@ ruleset i: part_t do
           top[i].wmTag := e.tag;
         endif;
       endif;
+      -- never reopen the slice that closed last or one before it
       if !openValid then
         openValid := true;
-        openSlice := sliceOf(e.wm);
+        if FIX_CLOSED & sdiff(e.wm, sliceEnd(closedSlice)) <= 0 then
+          openSlice := (closedSlice + 1) % NS;
+        else
+          openSlice := sliceOf(e.wm);
+        endif;
         count := 0;
       endif;
     endif;
@@ -647,6 +664,7 @@ begin
   endfor;
 
   clusterBusy := true;
+  closedSlice := openSlice;
   count := 0;
   lastValid := false;
   undefine lastT;
