@@ -26,12 +26,43 @@ pdn-%:
 	$(SUBMAKE) LEVEL=$* build/$*/pdn.odb
 place-%:
 	$(SUBMAKE) LEVEL=$* build/$*/place.odb
+cts-%:
+	$(SUBMAKE) LEVEL=$* build/$*/cts.odb
+route-%:
+	$(SUBMAKE) LEVEL=$* build/$*/final.odb
+gds-%:
+	$(SUBMAKE) LEVEL=$* build/$*/final.gds
+views-%:
+	$(SUBMAKE) LEVEL=$* views
 abstract-%:
 	$(SUBMAKE) LEVEL=$* build/$*/$*.lef
+ir-%:
+	$(SUBMAKE) LEVEL=$* ir
+
+# both levels to GDS with their views, collected for chip integration
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff:
+	$(SUBMAKE) LEVEL=cfe_group views build/cfe_group/final.gds
+	$(SUBMAKE) LEVEL=noyon_cfe views build/noyon_cfe/final.gds
+	@mkdir -p $(HANDOFF)
+	@for level in cfe_group noyon_cfe; do \
+		mkdir -p $(HANDOFF)/$$level; \
+		cp build/$$level/final.gds build/$$level/final.v build/$$level/final.def $(HANDOFF)/$$level/; \
+		cp build/$$level/$$level*.lib build/$$level/$$level.lef build/$$level/*.spef $(HANDOFF)/$$level/ 2>/dev/null || true; \
+		cp constraints/$$level.*.sdc $(HANDOFF)/$$level/; \
+	done
+	@for file in cfe_group/final.gds cfe_group/cfe_group.lef cfe_group/cfe_group_slow.lib cfe_group/cfe_group_typ.lib \
+		cfe_group/cfe_group_fast.lib cfe_group/final.v cfe_group/slow.spef cfe_group/typ.spef cfe_group/fast.spef \
+		cfe_group/cfe_group.func.sdc cfe_group/cfe_group.shift.sdc noyon_cfe/final.gds noyon_cfe/final.v \
+		noyon_cfe/slow.spef noyon_cfe/typ.spef noyon_cfe/fast.spef noyon_cfe/noyon_cfe.func.sdc noyon_cfe/noyon_cfe.shift.sdc; do \
+		test -s $(HANDOFF)/$$file || { echo "handoff: $$file missing"; exit 1; }; \
+	done
+	@ls -l $(HANDOFF)/*
 
 .PHONY: ci-flow
 ci-flow:
-	$(SUBMAKE) LEVEL=cfe_group build/cfe_group/pdn.odb
+	$(SUBMAKE) LEVEL=cfe_group build/cfe_group/place.odb
 	$(SUBMAKE) LEVEL=cfe_group ci-checks
 
 ifneq ($(LEVEL),)
@@ -42,6 +73,21 @@ export BUILD_DIR := $(ROOT)/$(B)
 export MACRO_LEFS := $(foreach macro,$(MACRO_NAMES),$(KIT)/sg13g2_sram/lef/$(macro).lef) $(PARTITION_LEFS)
 export MACRO_LIBS := $(foreach macro,$(MACRO_NAMES),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) $(PARTITION_LIBS)
 export SDC := $(firstword $(wildcard $(ROOT)/constraints/$(LEVEL).func.sdc) $(ROOT)/$(B)/private.sdc)
+
+# corners for the clock tree, repair and views; the kit's SRAM fast views are at -55 C
+LIB_DIR := $(KIT)/sg13g2_stdcell/lib
+SRAM_LIB_DIR := $(KIT)/sg13g2_sram/lib
+export LIBS_SLOW := $(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(MACRO_NAMES),$(SRAM_LIB_DIR)/$(macro)_slow_1p08V_125C.lib) $(PARTITION_LIBS)
+export LIBS_FAST := $(LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach macro,$(MACRO_NAMES),$(SRAM_LIB_DIR)/$(macro)_fast_1p32V_m55C.lib) $(PARTITION_LIBS:_slow.lib=_fast.lib)
+export LIBS_TYP := $(LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach macro,$(MACRO_NAMES),$(SRAM_LIB_DIR)/$(macro)_typ_1p20V_25C.lib) $(PARTITION_LIBS:_slow.lib=_typ.lib)
+export RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+export LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+STDCELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+MACRO_GDS := $(foreach macro,$(MACRO_NAMES),$(KIT)/sg13g2_sram/gds/$(macro).gds) $(PARTITION_GDS)
+REPAIR_CORNERS := slow fast
 
 # a stage reruns when the content of its inputs changes; each stamp is rewritten only then
 define stamp
@@ -78,16 +124,58 @@ $(B)/pdn.odb: $(B)/pdn.hash
 	$(call run,pdn,INPUT=$(B)/floorplan.odb OUTPUT=$@ $(OPENROAD) flow/pdn.tcl)
 
 $(B)/place.hash: $(B)/pdn.odb FORCE
-	$(call stamp,$< $(COMMON_INPUTS) flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl flow/report.tcl flow/image.py)
+	$(call stamp,$< $(COMMON_INPUTS) flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl flow/macro_edges.tcl flow/report.tcl flow/image.py)
 $(B)/place.odb: $(B)/place.hash
 	$(call run,place,INPUT=$(B)/pdn.odb OUTPUT=$@ $(OPENROAD) flow/place.tcl)
 	$(call run,image,INPUT_DEF=$(B)/place.def IMAGE=$(ROOT)/$(B)/place.png IMAGE_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)" QT_QPA_PLATFORM=offscreen klayout -zz -r flow/image.py)
 	@sed -n '/== worst slack by clock/,/== worst paths/p' $(B)/place.log
 
-$(B)/abstract.hash: $(B)/place.odb FORCE
-	$(call stamp,$< $(COMMON_INPUTS) flow/abstract.tcl)
-$(B)/$(LEVEL).lef: $(B)/abstract.hash
-	$(call run,abstract,INPUT=$(B)/place.odb $(OPENROAD) flow/abstract.tcl)
+$(B)/cts.hash: $(B)/place.odb $(PARTITION_LIBS) FORCE
+	$(call stamp,$< $(LIBS_FAST) $(COMMON_INPUTS) flow/cts.tcl flow/macro_edges.tcl flow/report_stage.tcl)
+$(B)/cts.odb: $(B)/cts.hash
+	$(call run,cts,CORNERS="$(REPAIR_CORNERS)" INPUT=$(B)/place.odb OUTPUT=$@ $(OPENROAD) flow/cts.tcl)
+	@sed -n '/== slack by corner/,/^tns min/p;/== clock arrival/,/^$$/p' $(B)/cts.log
+
+$(B)/route.hash: $(B)/cts.odb FORCE
+	$(call stamp,$< $(COMMON_INPUTS) flow/route.tcl flow/report_stage.tcl)
+$(B)/final.odb: $(B)/route.hash
+	$(call run,route,CORNERS="$(REPAIR_CORNERS)" INPUT=$(B)/cts.odb OUTPUT=$@ $(OPENROAD) flow/route.tcl)
+	@grep -E "^(route:|overflow|\[INFO DRT-0199\])" $(B)/route.log || true
+
+$(B)/gds.hash: $(B)/final.odb $(PARTITION_GDS) FORCE
+	$(call stamp,$(B)/final.def $(PARTITION_GDS) $(PARTITION_LEFS) flow/gds.py flow/route_image.py flow/$(LEVEL).mk)
+$(B)/final.gds: $(B)/gds.hash
+	$(call run,gds,INPUT_DEF=$(B)/final.def TOP_CELL=$(TOP) OUTPUT_GDS=$@ \
+		LEFS="$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)" GDS_FILES="$(STDCELL_GDS) $(MACRO_GDS)" \
+		QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds.py)
+	@grep -E "^gds:" $(B)/gds.log
+	$(call run,route_image,INPUT_DEF=$(B)/final.def IMAGE=$(ROOT)/$(B)/route.png \
+		IMAGE_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)" QT_QPA_PLATFORM=offscreen klayout -zz -r flow/route_image.py)
+	@cp $(B)/route.png runs/$(LEVEL)_route.png
+	@test $$(stat -c %s runs/$(LEVEL)_route.png) -lt 300000 || { echo "runs/$(LEVEL)_route.png is over 300 kB"; exit 1; }
+
+# views: the abstract from the routed database, a timing model and parasitics per corner, each in its own session
+VIEW_CORNERS := slow typ fast
+$(B)/views.hash: $(B)/final.odb FORCE
+	$(call stamp,$< $(COMMON_INPUTS) $(LIBS_SLOW) $(LIBS_TYP) $(LIBS_FAST) flow/views.tcl flow/spef.tcl)
+$(B)/views.done: $(B)/views.hash
+	$(call run,spef,INPUT=$(B)/final.odb $(OPENROAD) flow/spef.tcl)
+	@for corner in $(VIEW_CORNERS); do \
+		echo "$(LEVEL) view $$corner"; \
+		CORNERS=$$corner INPUT=$(B)/final.odb $(OPENROAD) flow/views.tcl > $(B)/views_$$corner.log 2>&1 \
+			|| { tail -30 $(B)/views_$$corner.log; exit 1; }; \
+	done
+	@touch $@
+.PHONY: views
+views: $(B)/views.done
+
+# static drop, a vectorless estimate at the typical corner
+.PHONY: ir
+ir: $(B)/views.done
+	$(call run,ir,INPUT=$(B)/final.odb $(OPENROAD) flow/ir.tcl)
+	@grep -E "Worstcase voltage|Average IR drop|Worstcase IR drop|Percentage drop|^Total" $(B)/ir.log
+
+$(B)/$(LEVEL).lef: $(B)/views.done
 
 .PHONY: ci-checks
 ci-checks:
@@ -97,3 +185,4 @@ endif
 
 include ci.mk
 include scripts/checks.mk
+include model/model.mk

@@ -45,3 +45,20 @@ export SCAN_CHAINS = core_clk:0,1,2,3,4,5 smp_clk:6,7
 
 # private constraints until the level's own exist
 PRIVATE_CLOCKS = core_clk:7.5 smp_clk:25.0
+
+# clock tree and repair, at the slow and fast corners
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 200
+export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CTS_ROOT_BUFFER = sg13g2_buf_16
+export SETUP_MARGIN = 0.0
+export HOLD_MARGIN = 0.05
+export SETUP_REPAIR_LIMITS = -max_passes 10 -repair_tns 20
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export LAYER_ADJUSTMENTS = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15 TopMetal1:0.15 TopMetal2:0.15
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_MARGIN = 30
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

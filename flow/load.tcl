@@ -10,8 +10,17 @@ if { [file extension $::env(INPUT)] eq ".odb" } {
         read_lef $lef
     }
 }
-foreach lib [concat $::env(STDCELL_LIB) $::env(MACRO_LIBS)] {
-    read_liberty $lib
+if { [info exists ::env(CORNERS)] } {
+    define_corners {*}$::env(CORNERS)
+    foreach corner $::env(CORNERS) {
+        foreach lib $::env(LIBS_[string toupper $corner]) {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib [concat $::env(STDCELL_LIB) $::env(MACRO_LIBS)] {
+        read_liberty $lib
+    }
 }
 if { [file extension $::env(INPUT)] ne ".odb" } {
     read_verilog $::env(INPUT)

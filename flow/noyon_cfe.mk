@@ -10,6 +10,7 @@ export ABC_PERIOD_PS = 7500
 # partition views from its placed database
 export PARTITION_LEFS = $(ROOT)/build/cfe_group/cfe_group.lef
 export PARTITION_LIBS = $(ROOT)/build/cfe_group/cfe_group_slow.lib
+PARTITION_GDS = $(ROOT)/build/cfe_group/final.gds
 
 # floorplan
 export FLOORPLAN_PLAN = $(FLOW_DIR)/floorplan_noyon_cfe.tcl
@@ -48,10 +49,28 @@ export PDN_TM2_OFFSET = 30.0
 # placement
 export PLACE_DENSITY = 0.55
 export PLACE_PAD = 0
-# repair buffers over a partition move to the rows beside it
-export DETAIL_MAX_DISPLACEMENT = 2000 500
+# repair and tree buffers over a partition move to the rows beside it; the strip under it
+# fills up, so the legalizer may take them up to the top region, 1,640 um away
+export DETAIL_MAX_DISPLACEMENT = 2000 2000
 export SCAN_ENABLE = scan_en
 export SCAN_IN = scan_in
 export SCAN_OUT = scan_out
-# the top has four chains for six clocks: the four sample clocks share chain 35 until the ports grow
-export SCAN_CHAINS = core_clk:32,33 cfg_clk:34 smp_clk0+smp_clk1+smp_clk2+smp_clk3:35
+export SCAN_CHAINS = core_clk:32,33 cfg_clk:34 smp_clk0:35 smp_clk1:36 smp_clk2:37 smp_clk3:38
+
+# clock tree and repair, at the slow and fast corners
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CTS_ROOT_BUFFER = sg13g2_buf_16
+export SETUP_MARGIN = 0.0
+export HOLD_MARGIN = 0.05
+# setup repair on the worst path only while the clustering registers are reworked
+export SETUP_REPAIR_LIMITS = -max_passes 1 -max_iterations 5 -repair_tns 0
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export LAYER_ADJUSTMENTS = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15 TopMetal1:0.15 TopMetal2:0.15
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_MARGIN = 30
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -28,9 +28,22 @@ proc pin_region { name } {
         }
     }
 
+    # east and west ports beside the top region, whose logic serves them, not beside the partitions
+    set side_range *
+    if { [info exists ::env(PARTITIONS)] } {
+        set top 0
+        foreach partition $::env(PARTITIONS) {
+            set top [expr { max($top, [[[$block findInst $partition] getBBox] yMax]) }]
+        }
+        set side_range "[expr { $top / $dbu }]-[expr { [[$block getDieArea] yMax] / $dbu }]"
+    }
+
     foreach {edge variable} {bottom PINS_SOUTH top PINS_NORTH right PINS_EAST left PINS_WEST} {
         foreach pattern $::env($variable) {
             if { [string match $pattern $name] } {
+                if { $edge in {right left} } {
+                    return "$edge:$side_range"
+                }
                 return "$edge:*"
             }
         }

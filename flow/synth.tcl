@@ -53,10 +53,11 @@ opt_clean -purge
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 insbuf -buf sg13g2_buf_1 A X
 
-# partition instances carry no parameters into the netlist
+# partition instances carry no parameters into the netlist, since the timer can't read them;
+# yosys dumps a signed one as 'parameter signed \NAME'
 foreach module $::env(SYNTH_BLACKBOXES) {
     set cells [tee -q -s result.string dump t:$module]
-    foreach name [lsort -unique [regexp -all -inline -line {^\s*parameter \\(\S+)} $cells]] {
+    foreach name [lsort -unique [regexp -all -inline -line {^\s*parameter (?:signed )?\\(\S+)} $cells]] {
         if { ![string match *parameter* $name] } {
             setparam -unset $name t:$module
         }

@@ -1,0 +1,130 @@
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/load.tcl
+set_propagated_clock [all_clocks]
+set build $::env(BUILD_DIR)
+
+# layers and capacity; Metal2 is kept clear for pin access
+set layers "$::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)"
+set_routing_layers -signal $layers -clock $layers
+set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+foreach adjustment $::env(LAYER_ADJUSTMENTS) {
+    lassign [split $adjustment :] layer value
+    if { [[$tech findLayer $layer] getRoutingLevel] <= $top_level } {
+        set_global_routing_layer_adjustment $layer $value
+    }
+}
+
+# a partition's abstract carries no antenna areas, so each net across its edge gets a diode
+# at the gate it drives: beside the partition's input pin, or beside the top's gate that it feeds
+if { [info exists ::env(PARTITION_MASTER)] } {
+    set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
+    set diodes 0
+    proc add_diode { block master net x y } {
+        global diodes
+        set diode [odb::dbInst_create $block $master "partition_diode_$diodes"]
+        [$diode findITerm A] connect $net
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        incr diodes
+    }
+    foreach inst [$block getInsts] {
+        if { [[$inst getMaster] getName] ne $::env(PARTITION_MASTER) } {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if { $net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK} || [$net getSigType] in {POWER GROUND} } {
+                continue
+            }
+            if { [$iterm isInputSignal] } {
+                set box [$iterm getBBox]
+                add_diode $block $diode_master $net [$box xMin] [$box yMin]
+            } else {
+                foreach load [$net getITerms] {
+                    if { [$load isInputSignal] && ![[[$load getInst] getMaster] isBlock] } {
+                        lassign [[$load getInst] getLocation] x y
+                        add_diode $block $diode_master $net $x $y
+                    }
+                }
+            }
+        }
+    }
+    puts "route: $diodes diodes at partition pins"
+    global_connect
+    detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
+}
+
+# global route; overflow stops the stage before detailed routing
+if { [catch { global_route -congestion_iterations 100 -congestion_report_file $build/route_congestion.rpt -verbose } message] } {
+    puts "route: global route failed: $message"
+    write_db $build/route_failed.odb
+    exit 1
+}
+puts "route: global route without overflow"
+
+estimate_parasitics -global_routing
+puts "\n== after global route"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+
+# fanout and hold on the routed wires; setup waits for the register changes
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+repair_design
+detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
+check_placement -verbose
+if { [catch { global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt } message] } {
+    puts "route: global route after repair failed: $message"
+    write_db $build/route_failed.odb
+    exit 1
+}
+estimate_parasitics -global_routing
+puts "\n== after repair at global route"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+
+# antenna diodes, with the router's incremental pass
+repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+check_placement -verbose
+
+# detailed route
+detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# rerouted nets can break the antenna rules again, so diodes and routing repeat a few rounds
+for { set round 1 } { $round <= 3 && [check_antennas] } { incr round } {
+    repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+    detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+# plain fill only: decap cells break M1.b
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+set antenna_report $build/route_antenna.rpt
+check_antennas -report_file $antenna_report
+set markers 0
+if { [file exists $build/route_drc.rpt] } {
+    set file [open $build/route_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+}
+puts "route: router violations $markers"
+
+# the database and DEF before any extraction, which drops the router's patches
+write_db $::env(OUTPUT)
+write_def $build/final.def
+write_verilog -remove_cells $::env(FILL_CELLS) $build/final.v
+
+# timing on the extracted wires
+define_process_corner -ext_model_index 0 typ
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build/route_nominal.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $build/route_nominal.spef
+}
+puts "\n== after detailed route, nominal extraction"
+source $::env(FLOW_DIR)/report_stage.tcl
