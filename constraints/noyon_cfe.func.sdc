@@ -57,8 +57,8 @@ set_output_delay {*}$core_side -min 0.0 [get_ports {up_data[*] up_valid}]
 set_input_delay {*}$core_side -max [expr {0.4 * [get_property [get_clocks core_clk] period]}] [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_side -min 0.0 [get_ports {scan_en test_mode}]
 
-# chain 8N+i runs through partition N, on core_clk for i up to 5 and on smp_clkN for 6 and 7; chains 32 to 35 run through the top
-set chain_clocks {32 core_clk 33 core_clk 34 cfg_clk 35 smp_clk0}
+# chain 8N+i runs through partition N, on core_clk for i up to 5 and on smp_clkN for 6 and 7; the top's own chains are 32 to 38
+set chain_clocks {32 core_clk 33 core_clk 34 cfg_clk 35 smp_clk0 36 smp_clk1 37 smp_clk2 38 smp_clk3}
 foreach group {0 1 2 3} {
     foreach chain {0 1 2 3 4 5 6 7} {
         lappend chain_clocks [expr {8 * $group + $chain}] [expr {$chain < 6 ? "core_clk" : "smp_clk$group"}]
