@@ -1,0 +1,372 @@
+package noyon_cfe_model_pkg;
+
+    localparam int ORBIT_SAMPLES = 3564;
+    localparam int SLICE_RECORDS = 256;
+    localparam int MAX_OPEN_CLUSTERS = 24;
+
+    // times are kept unwrapped: orbit * 4096 + count, with orbit counted from the first load
+    typedef struct {
+        int        group;
+        int        channel;
+        longint    time_ext;
+        bit [4:0]  fine;
+        bit [17:0] energy;
+        bit [5:0]  flags;
+        bit        included;
+        int        order;
+    } hit_t;
+
+    typedef struct {
+        int        first;
+        int        seed;
+        int        count;
+        longint    energy_sum;
+        longint    last_time;
+        bit [2:0]  flags;
+        int        members[$];
+    } cluster_t;
+
+    typedef struct {
+        bit [31:0] words[$];
+        int        hits;
+        int        clusters;
+        int        dropped;
+    } frame_t;
+
+    function automatic bit [15:0] crc16_word(bit [15:0] crc, bit [31:0] word);
+        for (int i = 31; i >= 0; i--) begin
+            bit feedback;
+            feedback = crc[15] ^ word[i];
+            crc = {crc[14:0], 1'b0};
+            if (feedback) begin
+                crc = crc ^ 16'h1021;
+            end
+        end
+        return crc;
+    endfunction
+
+    function automatic bit [15:0] crc16(bit [31:0] words[$]);
+        bit [15:0] crc;
+        crc = 16'hffff;
+        foreach (words[i]) begin
+            crc = crc16_word(crc, words[i]);
+        end
+        return crc;
+    endfunction
+
+    function automatic longint clip_count(longint time_ext);
+        longint count;
+        count = time_ext & 4095;
+        return (count > ORBIT_SAMPLES) ? ORBIT_SAMPLES : count;
+    endfunction
+
+    // real distance in samples, skipping the unused counts 3564 to 4095 of each orbit
+    function automatic longint real_distance(longint from_time, longint to_time);
+        return ORBIT_SAMPLES * ((to_time >> 12) - (from_time >> 12)) + clip_count(to_time) - clip_count(from_time);
+    endfunction
+
+    // 14-bit coarse time unwrapped against a reference within 8192 samples
+    function automatic longint unwrap_time(bit [13:0] coarse, longint reference);
+        bit [13:0] delta;
+        delta = coarse - reference[13:0];
+        return reference + longint'($signed(delta));
+    endfunction
+
+    function automatic bit towers_touch(int channel_a, int channel_b);
+        int row_a;
+        int row_b;
+        int column_a;
+        int column_b;
+        row_a = channel_a / 6;
+        row_b = channel_b / 6;
+        column_a = channel_a % 6;
+        column_b = channel_b % 6;
+        return (row_a - row_b <= 1) && (row_b - row_a <= 1) && (column_a - column_b <= 1) && (column_b - column_a <= 1);
+    endfunction
+
+    // group clock unit: coarse time counter, orbit loads and the aligned flag
+    class noyon_cfe_clock_unit;
+        bit [13:0] counter;
+        longint    time_ext;
+        bit        aligned;
+        bit        running;
+
+        function new();
+            counter = 0;
+            time_ext = 0;
+            aligned = 0;
+            running = 1;
+        endfunction
+
+        function void group_reset();
+            counter = 0;
+            aligned = 0;
+            running = 1;
+        endfunction
+
+        function void clock_lost();
+            aligned = 0;
+        endfunction
+
+        function void core_reset();
+            aligned = 0;
+        endfunction
+
+        function void stop();
+            running = 0;
+        endfunction
+
+        function void restart();
+            running = 1;
+        endfunction
+
+        // load {O, 0}; orbit_ext is the unwrapped orbit count, its low two bits are O
+        function void time_reset(longint orbit_ext);
+            counter = {orbit_ext[1:0], 12'd0};
+            time_ext = orbit_ext * 4096;
+            aligned = 1;
+        endfunction
+
+        function void advance();
+            counter = counter + 1'b1;
+            time_ext = time_ext + 1;
+        endfunction
+    endclass
+
+    class noyon_cfe_model;
+        hit_t     hits[$];
+        frame_t   frames[longint];
+        longint   first_slice;
+        longint   last_slice;
+        int       dropped_total;
+        int       most_open;
+        int       order_count;
+
+        function new();
+            order_count = 0;
+            first_slice = -1;
+            last_slice = -1;
+        endfunction
+
+        // a partition record as the top sees it; included is the input's state when the merge pops it
+        function void add_record(int group, bit [47:0] record, longint time_ext, bit included);
+            hit_t hit;
+            hit.group = group;
+            hit.channel = 6 * group + int'(record[47:43]);
+            hit.time_ext = time_ext;
+            hit.fine = record[28:24];
+            hit.energy = record[23:6];
+            hit.flags = record[5:0];
+            hit.included = included;
+            hit.order = 0;
+            hits.push_back(hit);
+        endfunction
+
+        // merge order, slice fill and drop rules, then clustering of each slice
+        function void build(longint from_slice, longint to_slice);
+            hit_t      merged[$];
+            hit_t      dropped_hits[$];
+            hit_t      slice_hits[$];
+            cluster_t  open[$];
+            longint    slice;
+            int        next;
+            int        fill;
+
+            frames.delete();
+            dropped_total = 0;
+            most_open = 0;
+            first_slice = from_slice;
+            last_slice = to_slice;
+
+            foreach (hits[i]) begin
+                if (hits[i].included) begin
+                    merged.push_back(hits[i]);
+                end else begin
+                    dropped_hits.push_back(hits[i]);
+                end
+            end
+            merged.sort() with (item.time_ext * 8192 + longint'(item.fine) * 64 + longint'(item.channel));
+
+            // records of inputs that are not included are counted in the slice of their time
+            for (slice = from_slice; slice <= to_slice; slice++) begin
+                frame_t frame;
+                frame.hits = 0;
+                frame.clusters = 0;
+                frame.dropped = 0;
+                frames[slice] = frame;
+            end
+            foreach (dropped_hits[i]) begin
+                slice = dropped_hits[i].time_ext >> 8;
+                if (frames.exists(slice)) begin
+                    frames[slice].dropped++;
+                end
+            end
+
+            next = 0;
+            while (next < merged.size() && (merged[next].time_ext >> 8) < from_slice) begin
+                next++;
+            end
+
+            for (slice = from_slice; slice <= to_slice; slice++) begin
+                cluster_t closed[$];
+                bit [31:0] body[$];
+                bit [31:0] header;
+
+                slice_hits.delete();
+                closed.delete();
+                body.delete();
+                fill = 0;
+                while (next < merged.size() && (merged[next].time_ext >> 8) == slice) begin
+                    if (fill < SLICE_RECORDS) begin
+                        merged[next].order = order_count;
+                        order_count++;
+                        slice_hits.push_back(merged[next]);
+                        fill++;
+                    end else begin
+                        frames[slice].dropped++;
+                    end
+                    next++;
+                end
+                frames[slice].hits = fill;
+
+                foreach (slice_hits[h]) begin
+                    hit_t hit;
+                    int   joined[$];
+                    hit = slice_hits[h];
+                    joined.delete();
+
+                    // clusters that no later hit can join
+                    for (int c = 0; c < open.size(); c++) begin
+                        if (real_distance(open[c].last_time, hit.time_ext) > 2) begin
+                            closed.push_back(open[c]);
+                            open.delete(c);
+                            c--;
+                        end
+                    end
+
+                    for (int c = 0; c < open.size(); c++) begin
+                        foreach (open[c].members[m]) begin
+                            hit_t member;
+                            member = remembered[open[c].members[m]];
+                            if (towers_touch(member.channel, hit.channel)
+                                && real_distance(member.time_ext, hit.time_ext) <= 2) begin
+                                joined.push_back(c);
+                                break;
+                            end
+                        end
+                    end
+
+                    if (joined.size() == 0) begin
+                        cluster_t fresh;
+                        fresh.members.delete();
+                        fresh.first = hit.order;
+                        fresh.seed = hit.order;
+                        fresh.count = 0;
+                        fresh.energy_sum = 0;
+                        fresh.flags = 0;
+                        fresh.last_time = hit.time_ext;
+                        open.push_back(fresh);
+                        joined.push_back(open.size() - 1);
+                    end
+
+                    // the cluster opened first takes the others
+                    for (int j = joined.size() - 1; j >= 1; j--) begin
+                        cluster_t other;
+                        other = open[joined[j]];
+                        open[joined[0]].count += other.count;
+                        open[joined[0]].energy_sum += other.energy_sum;
+                        open[joined[0]].flags |= other.flags;
+                        if (other.first < open[joined[0]].first) begin
+                            open[joined[0]].first = other.first;
+                        end
+                        if (seed_beats(other.seed, open[joined[0]].seed)) begin
+                            open[joined[0]].seed = other.seed;
+                        end
+                        if (other.last_time > open[joined[0]].last_time) begin
+                            open[joined[0]].last_time = other.last_time;
+                        end
+                        foreach (other.members[m]) begin
+                            open[joined[0]].members.push_back(other.members[m]);
+                        end
+                        open.delete(joined[j]);
+                    end
+
+                    begin
+                        int c;
+                        c = joined[0];
+                        open[c].members.push_back(hit.order);
+                        open[c].count++;
+                        open[c].energy_sum += hit.energy;
+                        open[c].flags |= {hit.flags[5], hit.flags[4], hit.flags[2]};
+                        if (hit.time_ext > open[c].last_time) begin
+                            open[c].last_time = hit.time_ext;
+                        end
+                        remember(hit);
+                        if (seed_beats(hit.order, open[c].seed)) begin
+                            open[c].seed = hit.order;
+                        end
+                    end
+
+                    if (open.size() > most_open) begin
+                        most_open = open.size();
+                    end
+                end
+
+                // clusters that the next slice cannot reach close in this one
+                for (int c = 0; c < open.size(); c++) begin
+                    if (real_distance(open[c].last_time, (slice + 1) * 256) > 2) begin
+                        closed.push_back(open[c]);
+                        open.delete(c);
+                        c--;
+                    end
+                end
+
+                closed.sort() with (item.first);
+                foreach (closed[c]) begin
+                    hit_t first;
+                    hit_t seed;
+                    hit_t last;
+                    longint span;
+                    longint energy;
+                    first = remembered[closed[c].first];
+                    seed = remembered[closed[c].seed];
+                    last = first;
+                    foreach (closed[c].members[m]) begin
+                        if (remembered[closed[c].members[m]].time_ext > last.time_ext) begin
+                            last = remembered[closed[c].members[m]];
+                        end
+                    end
+                    span = real_distance(first.time_ext, last.time_ext);
+                    if (span > 255) span = 255;
+                    // energy sum saturates at 24 bits
+                    energy = closed[c].energy_sum;
+                    if (energy > 24'hffffff) energy = 24'hffffff;
+                    body.push_back({5'(seed.channel), first.time_ext[13:0], first.fine,
+                                    5'((closed[c].count > 31) ? 31 : closed[c].count), closed[c].flags});
+                    body.push_back({energy[23:0], span[7:0]});
+                end
+
+                header = {8'hc5, 6'(slice), 9'(closed.size()), 9'(fill)};
+                body.push_front(header);
+                frames[slice].words = body;
+                frames[slice].clusters = closed.size();
+                dropped_total += frames[slice].dropped;
+            end
+        endfunction
+
+        hit_t remembered[int];
+
+        function void remember(hit_t hit);
+            remembered[hit.order] = hit;
+        endfunction
+
+        // highest energy, the earlier hit on a tie
+        function bit seed_beats(int candidate, int current);
+            if (remembered[candidate].energy != remembered[current].energy) begin
+                return remembered[candidate].energy > remembered[current].energy;
+            end
+            return candidate < current;
+        endfunction
+    endclass
+
+endpackage

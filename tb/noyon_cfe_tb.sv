@@ -1,0 +1,703 @@
+module noyon_cfe_tb;
+
+    import noyon_cfe_model_pkg::*;
+    import noyon_cfe_stimulus_pkg::*;
+
+    // ports
+    logic        core_clk = 0;
+    logic        core_rst_n = 1;
+    logic        cfg_clk = 0;
+    logic        cfg_rst_n = 1;
+    logic [7:0]  cfg_data = 0;
+    logic        cfg_frame = 0;
+    logic [3:0]  smp_clk = 0;
+    logic [3:0]  smp_rst_n = '1;
+    logic [95:0] adc_data [4];
+    logic [31:0] up_data;
+    logic        up_valid;
+    logic        up_ready = 1;
+    logic [35:0] scan_out;
+
+    noyon_cfe dut (
+        .core_clk(core_clk),
+        .core_rst_n(core_rst_n),
+        .smp_clk0(smp_clk[0]),
+        .smp_clk1(smp_clk[1]),
+        .smp_clk2(smp_clk[2]),
+        .smp_clk3(smp_clk[3]),
+        .smp_rst_n0(smp_rst_n[0]),
+        .smp_rst_n1(smp_rst_n[1]),
+        .smp_rst_n2(smp_rst_n[2]),
+        .smp_rst_n3(smp_rst_n[3]),
+        .adc0_data(adc_data[0]),
+        .adc1_data(adc_data[1]),
+        .adc2_data(adc_data[2]),
+        .adc3_data(adc_data[3]),
+        .cfg_clk(cfg_clk),
+        .cfg_rst_n(cfg_rst_n),
+        .cfg_data(cfg_data),
+        .cfg_frame(cfg_frame),
+        .up_data(up_data),
+        .up_valid(up_valid),
+        .up_ready(up_ready),
+        .scan_en(1'b0),
+        .test_mode(1'b0),
+        .scan_in(36'd0),
+        .scan_out(scan_out)
+    );
+
+    noyon_cfe_scenario scenario = new();
+
+    // every reset falls once, so that flops behind gated clocks see it
+    initial begin
+        #1.0;
+        core_rst_n = 0;
+        cfg_rst_n = 0;
+        smp_rst_n = '0;
+    end
+
+    string  test_name;
+    int     seed;
+    real    core_period;
+    real    smp_period = 25.0;
+    real    cfg_period = 25.0;
+    real    smp_phase [4];
+    real    cfg_phase;
+    bit     smp_running [4] = '{1, 1, 1, 1};
+    int     failures = 0;
+
+    function void fail(string reason);
+        failures++;
+        if (failures <= 20) begin
+            $display("BENCH FAIL at %0t ns: %s", $time, reason);
+        end
+    endfunction
+
+    // clocks
+    initial begin
+        if (!$value$plusargs("period_ns=%f", core_period)) core_period = 7.5;
+        forever begin
+            #(core_period / 2.0) core_clk = ~core_clk;
+        end
+    end
+
+    initial begin
+        #0.01;
+        #(cfg_phase);
+        forever begin
+            cfg_clk = 1;
+            #(cfg_period / 2.0);
+            cfg_clk = 0;
+            #(cfg_period / 2.0);
+        end
+    end
+
+    for (genvar g = 0; g < 4; g++) begin : sample_clock
+        initial begin
+            adc_data[g] = '0;
+            #0.01;
+            #(smp_phase[g]);
+            forever begin
+                if (smp_running[g]) begin
+                    smp_clk[g] = 1;
+                    scenario.sample_edge(g, $realtime);
+                    fork
+                        begin
+                            #5.0;
+                            adc_data[g] = scenario.next_word(g);
+                        end
+                    join_none
+                end
+                #(smp_period / 2.0);
+                smp_clk[g] = 0;
+                #(smp_period / 2.0);
+            end
+        end
+    end
+
+    // uplink collector and handshake checks
+    logic [31:0] held_data;
+    logic        held_valid = 0;
+    bit          core_in_reset = 1;
+
+    always @(posedge core_clk) begin
+        if ($isunknown(up_valid) && !core_in_reset) begin
+            fail("up_valid unknown after reset");
+        end
+        if (core_in_reset && up_valid === 1'b1) begin
+            fail("up_valid high while the core is in reset");
+        end
+        if (held_valid && !core_in_reset && (up_valid !== 1'b1 || up_data !== held_data)) begin
+            fail($sformatf("up_data changed while up_ready was low (%h to %h)", held_data, up_data));
+        end
+        held_valid = up_valid === 1'b1 && !up_ready && !core_in_reset;
+        held_data = up_data;
+        if (up_valid === 1'b1 && up_ready) begin
+            if ($isunknown(up_data)) begin
+                fail("up_data unknown in a transfer");
+            end else begin
+                scenario.take_word(up_data, $realtime);
+            end
+        end
+    end
+
+    // downlink
+    bit     cfg_busy = 0;
+    longint cfg_cycle = 0;
+    longint next_time_reset = -1;
+    longint orbit_ext = 0;
+
+    always @(posedge cfg_clk) cfg_cycle++;
+
+    task automatic send_packet(input byte unsigned bytes[$], input bit time_reset = 0, input int probe = -1);
+        while (cfg_busy || (!time_reset && next_time_reset >= 0 && next_time_reset - cfg_cycle < bytes.size() + 4)) begin
+            @(posedge cfg_clk);
+        end
+        cfg_busy = 1;
+        foreach (bytes[i]) begin
+            #2.0;
+            cfg_frame = (i == 0);
+            cfg_data = bytes[i];
+            @(posedge cfg_clk);
+        end
+        scenario.packet_taken(bytes, $realtime);
+        if (probe >= 0) scenario.schedule_probe(probe, $realtime);
+        #2.0;
+        cfg_frame = 0;
+        cfg_data = 8'h00;
+        cfg_busy = 0;
+    endtask
+
+    task automatic write_register(int target, int addr, int data);
+        send_packet('{8'h80 | byte'(target << 4), byte'(addr), byte'(data >> 8), byte'(data)});
+    endtask
+
+    task automatic command(int opcode, int arg);
+        send_packet('{byte'((opcode << 4) | arg)});
+    endtask
+
+    // the sender's bunch counter reset, once per orbit of 3,564 samples
+    initial begin
+        forever begin
+            @(posedge cfg_clk);
+            if (next_time_reset >= 0 && cfg_cycle == next_time_reset - 1) begin
+                next_time_reset = next_time_reset + ORBIT_SAMPLES;
+                send_packet('{byte'(8'h30 | orbit_ext[1:0])}, 1);
+                orbit_ext++;
+            end
+        end
+    end
+
+    // records released shortly before a load would reach the merge after the aligned flag is set, with
+    // times from before the load, so a group that is to realign is kept quiet across that load
+    bit unaligned [4] = '{0, 0, 0, 0};
+    bit held [4] = '{0, 0, 0, 0};
+
+    always @(posedge cfg_clk) begin
+        if (next_time_reset >= 0 && next_time_reset - cfg_cycle == 160) begin
+            for (int g = 0; g < 4; g++) begin
+                if (unaligned[g] && scenario.random_on[g]) begin
+                    scenario.random_on[g] = 0;
+                    held[g] = 1;
+                end
+            end
+        end
+        if (next_time_reset >= 0 && next_time_reset - cfg_cycle == ORBIT_SAMPLES - 30) begin
+            for (int g = 0; g < 4; g++) begin
+                if (held[g]) scenario.random_on[g] = 1;
+                held[g] = 0;
+                if (!scenario.clock_stopped[g] && !scenario.in_reset[g]) unaligned[g] = 0;
+            end
+        end
+    end
+
+    task automatic start_orbits(longint first_orbit);
+        orbit_ext = first_orbit;
+        scenario.first_orbit = first_orbit;
+        next_time_reset = cfg_cycle + 8;
+        wait (orbit_ext == first_orbit + 1);
+    endtask
+
+    task automatic samples(int count);
+        repeat (count) @(posedge smp_clk[0] or posedge smp_clk[1]);
+    endtask
+
+    task automatic wait_samples(int group, int count);
+        int target;
+        target = scenario.edge_count[group] + count;
+        wait (scenario.edge_count[group] >= target);
+    endtask
+
+    task automatic wait_time_ns(real ns);
+        #(ns);
+    endtask
+
+
+    // resets
+    task automatic reset_group(int group);
+        scenario.in_reset[group] = 1;
+        smp_rst_n[group] = 0;
+        #60.0;
+        smp_rst_n[group] = 1;
+        repeat (2) @(posedge smp_clk[group]);
+        scenario.group_event(group, EV_GROUP_RESET);
+        scenario.in_reset[group] = 0;
+        unaligned[group] = 1;
+    endtask
+
+    task automatic reset_core();
+        core_rst_n = 0;
+        core_in_reset = 1;
+        #100.0;
+        core_rst_n = 1;
+        repeat (2) @(posedge core_clk);
+        for (int g = 0; g < 4; g++) begin
+            scenario.group_event(g, EV_CORE_RESET);
+            unaligned[g] = 1;
+        end
+        @(posedge core_clk);
+        core_in_reset = 0;
+    endtask
+
+    // registers
+    task automatic write_pedestals(int group);
+        for (int k = 0; k < 6; k++) write_register(group, k, scenario.baseline[6 * group + k]);
+    endtask
+
+    task automatic configure(string kind);
+        for (int g = 0; g < 4; g++) write_pedestals(g);
+        if (kind == "fast") begin
+            write_register(7, 8'h08, 0);
+            write_register(7, 8'h09, 0);
+            write_register(7, 8'h0b, 6'h20);
+            scenario.random_shape = 1;
+        end else if (kind == "short") begin
+            write_register(7, 8'h08, 3);
+            write_register(7, 8'h09, 1);
+            write_register(7, 8'h0b, 6'h21);
+            scenario.random_shape = 1;
+        end else begin
+            write_register(7, 8'h0c, 150);
+        end
+    endtask
+
+    // the first load, then one pulse per group to find when each group loads its counter
+    int calibration_offset;
+
+    task automatic prologue(string kind, longint orbit);
+        int waited;
+        void'($urandom(seed));
+        for (int g = 0; g < 4; g++) smp_phase[g] = 0.37 + 24.0 * real'($urandom_range(1000)) / 1000.0;
+        cfg_phase = 0.71 + 24.0 * real'($urandom_range(1000)) / 1000.0;
+        $display("phases: smp %0.2f %0.2f %0.2f %0.2f ns, cfg %0.2f ns", smp_phase[0], smp_phase[1],
+                 smp_phase[2], smp_phase[3], cfg_phase);
+        // a first release lets every reset synchronizer output rise, so that the second reset is an edge at
+        // every flop, including those behind clock gates that do not toggle during reset
+        #40.0;
+        core_rst_n = 1;
+        cfg_rst_n = 1;
+        smp_rst_n = '1;
+        #200.0;
+        core_rst_n = 0;
+        cfg_rst_n = 0;
+        smp_rst_n = '0;
+        #40.0;
+        for (int g = 0; g < 4; g++) begin
+            smp_rst_n[g] = 1;
+            scenario.in_reset[g] = 0;
+            #7.0;
+        end
+        cfg_rst_n = 1;
+        #20.0;
+        core_rst_n = 1;
+        repeat (3) @(posedge core_clk);
+        core_in_reset = 0;
+        repeat (4) @(posedge cfg_clk);
+        configure(kind);
+        repeat (20) @(posedge cfg_clk);
+        start_orbits(orbit);
+        for (int g = 0; g < 4; g++) begin
+            longint index;
+            index = scenario.edge_count[g] + 120 + 40 * g;
+            scenario.calibration_index[g] = index - 1;
+            scenario.add_pulse(6 * g, index, 2500, scenario.random_shape, 40);
+        end
+        waited = 0;
+        while (waited < 200) begin
+            bit [31:0] word;
+            bit all;
+            all = 1;
+            for (int g = 0; g < 4; g++) if (!scenario.find_cluster(6 * g, word)) all = 0;
+            if (all) break;
+            repeat (10) @(posedge cfg_clk);
+            waited++;
+        end
+        if (!scenario.calibrate()) begin
+            conclude(-1);
+        end
+        calibration_offset = 0;
+        begin
+            group_record_t records[$];
+            scenario.replay_group(0, scenario.edge_count[0], records);
+            foreach (records[r]) begin
+                if (records[r].included && records[r].record[47:43] == 0) begin
+                    calibration_offset = int'(records[r].time_ext - scenario.time_at(0, scenario.calibration_index[0] + 1));
+                    break;
+                end
+            end
+        end
+        $display("time-counter load latency %0d %0d %0d %0d samples, pulse to hit %0d samples", scenario.latency[0],
+                 scenario.latency[1], scenario.latency[2], scenario.latency[3], calibration_offset);
+    endtask
+
+    task automatic traffic(bit on);
+        for (int g = 0; g < 4; g++) scenario.random_on[g] = on;
+    endtask
+
+    // a pulse whose hit lands on the given coarse time
+    task automatic place_hit(int channel, longint time_ext);
+        longint index;
+        index = scenario.index_for_time(channel / 6, time_ext) - calibration_offset;
+        scenario.add_pulse(channel, index, 2500, scenario.random_shape, 40);
+    endtask
+
+    task automatic wait_for_time(int group, longint time_ext);
+        while (scenario.time_now(group) < time_ext) @(posedge smp_clk[group]);
+    endtask
+
+    // end of a run: drain, compare every frame with the model
+    task automatic conclude(longint last_slice);
+        traffic(0);
+        if (last_slice >= 0) begin
+            repeat (700) @(posedge smp_clk[0]);
+            last_slice = ((scenario.time_now(0) - 450) >> 8);
+            scenario.finish(last_slice);
+        end
+        foreach (scenario.messages[m]) begin
+            if (m < 30) $display("%s", scenario.messages[m]);
+        end
+        $display("frames received %0d, compared %0d, model slices %0d to %0d, most clusters open %0d",
+                 scenario.frames.size(), scenario.compared, scenario.first_orbit * 16, scenario.final_slice,
+                 (scenario.model != null) ? scenario.model.most_open : 0);
+        if (scenario.failures == 0 && failures == 0 && last_slice >= 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL %s: %0d model mismatches, %0d port errors", test_name, scenario.failures, failures);
+        end
+        $finish;
+    endtask
+
+    // runs
+    task automatic run_workload();
+        real from_ns;
+        real to_ns;
+        int edges_from [4];
+        int edges_to [4];
+        longint accepted;
+        prologue("standard", 1);
+        traffic(1);
+        repeat (200) @(posedge smp_clk[0]);
+        from_ns = $realtime;
+        for (int g = 0; g < 4; g++) edges_from[g] = scenario.edge_count[g];
+        #50000.0;
+        to_ns = $realtime;
+        for (int g = 0; g < 4; g++) edges_to[g] = scenario.edge_count[g];
+        accepted = 0;
+        for (int g = 0; g < 4; g++) accepted += 6 * (edges_to[g] - edges_from[g] - 2);
+        // every sample in the window is checked as accepted by the frame comparison at the end
+        $display("FIGURE sample_rate_msps %0.1f", real'(accepted) / ((to_ns - from_ns) / 1000.0));
+        $display("FIGURE steady_from_ns %0.0f", from_ns);
+        $display("FIGURE steady_to_ns %0.0f", to_ns);
+        conclude(0);
+    endtask
+
+    task automatic stop_restart(int group, bit probe);
+        scenario.random_on[group] = 0;
+        repeat (150) @(posedge smp_clk[group]);
+        command(1, group);
+        repeat (100) @(posedge smp_clk[group]);
+        send_packet('{byte'(8'h20 | group)}, 0, probe ? group : -1);
+        repeat (40) @(posedge smp_clk[group]);
+        scenario.random_on[group] = 1;
+    endtask
+
+    task automatic run_restart();
+        prologue("fast", 1);
+        traffic(1);
+        repeat (300) @(posedge smp_clk[0]);
+
+        // each group alone under full load
+        for (int g = 0; g < 4; g++) begin
+            stop_restart(g, 1);
+            repeat (300) @(posedge smp_clk[0]);
+        end
+
+        // sample clock lost during a commanded stop: the group comes back unaligned
+        scenario.random_on[2] = 0;
+        repeat (150) @(posedge smp_clk[2]);
+        command(1, 2);
+        repeat (40) @(posedge smp_clk[2]);
+        smp_running[2] = 0;
+        scenario.clock_stopped[2] = 1;
+        scenario.group_event(2, EV_CLOCK_LOST);
+        unaligned[2] = 1;
+        #3000.0;
+        smp_running[2] = 1;
+        scenario.clock_stopped[2] = 0;
+        repeat (40) @(posedge smp_clk[2]);
+        command(2, 2);
+        repeat (40) @(posedge smp_clk[2]);
+        scenario.random_on[2] = 1;
+
+        // every group stopped, then restarted in the middle of a slice
+        while (next_time_reset - cfg_cycle > 40) @(posedge cfg_clk);
+        while (next_time_reset - cfg_cycle <= 40) @(posedge cfg_clk);
+        repeat (400) @(posedge smp_clk[0]);
+        traffic(0);
+        repeat (150) @(posedge smp_clk[0]);
+        begin
+            real stopped_at;
+            longint restart_time;
+            stopped_at = $realtime;
+            for (int g = 0; g < 4; g++) command(1, g);
+            repeat (200) @(posedge smp_clk[0]);
+            while ((scenario.time_now(0) & 255) != 120) @(posedge smp_clk[0]);
+            restart_time = scenario.time_now(0);
+            for (int g = 0; g < 4; g++) begin
+                send_packet('{byte'(8'h20 | g)}, 0, g);
+                repeat (20) @(posedge cfg_clk);
+            end
+            scenario.resyncs.push_back('{stopped_at, restart_time >> 8});
+        end
+        repeat (100) @(posedge smp_clk[0]);
+        traffic(1);
+        repeat (1200) @(posedge smp_clk[0]);
+        conclude(0);
+    endtask
+
+    task automatic reset_group_quietly(int group);
+        scenario.random_on[group] = 0;
+        repeat (150) @(posedge smp_clk[group]);
+        reset_group(group);
+        write_pedestals(group);
+        repeat (40) @(posedge smp_clk[group]);
+        scenario.random_on[group] = 1;
+        repeat (100) @(posedge smp_clk[0]);
+    endtask
+
+    task automatic next_orbit(int group, int count);
+        longint orbit;
+        orbit = scenario.first_orbit + scenario.loads_sent;
+        wait_for_time(group, orbit * 4096 + count);
+    endtask
+
+    task automatic run_resets();
+        longint orbit;
+        prologue("standard", 2);
+        traffic(1);
+        repeat (200) @(posedge smp_clk[0]);
+
+        // two groups reset alone, each with its pedestals written again; both rejoin at the next orbit
+        reset_group_quietly(0);
+        reset_group_quietly(1);
+
+        // configuration reset in the middle of a packet, then a write in the first cycle after it
+        scenario.random_on[1] = 0;
+        scenario.random_on[2] = 0;
+        repeat (150) @(posedge smp_clk[1]);
+        while (next_time_reset - cfg_cycle < 60) @(posedge cfg_clk);
+        while (cfg_busy) @(posedge cfg_clk);
+        cfg_busy = 1;
+        #2.0;
+        cfg_frame = 1;
+        cfg_data = 8'h90;
+        @(posedge cfg_clk);
+        #2.0;
+        cfg_frame = 0;
+        cfg_data = 8'h0d;
+        @(posedge cfg_clk);
+        #2.0;
+        cfg_rst_n = 0;
+        cfg_data = 8'h00;
+        #60.0;
+        cfg_rst_n = 1;
+        repeat (2) @(posedge cfg_clk);
+        cfg_busy = 0;
+        write_register(2, 8'h0d, 1);
+        repeat (40) @(posedge smp_clk[1]);
+        scenario.random_on[1] = 1;
+        scenario.random_on[2] = 1;
+
+        // neighbours at coarse 255 and 256 of the next orbit
+        next_orbit(0, 20);
+        orbit = scenario.first_orbit + scenario.loads_sent - 1;
+        traffic(0);
+        place_hit(8, orbit * 4096 + 255);
+        place_hit(9, orbit * 4096 + 256);
+        wait_for_time(0, orbit * 4096 + 400);
+        traffic(1);
+
+        // the other two groups: one reset alone, one whose sample clock the ADC stops
+        reset_group_quietly(2);
+        scenario.random_on[3] = 0;
+        repeat (150) @(posedge smp_clk[3]);
+        smp_running[3] = 0;
+        scenario.clock_stopped[3] = 1;
+        scenario.group_event(3, EV_CLOCK_LOST);
+        unaligned[3] = 1;
+        #3000.0;
+        smp_running[3] = 1;
+        scenario.clock_stopped[3] = 0;
+        repeat (20) @(posedge smp_clk[3]);
+        scenario.random_on[3] = 1;
+
+        // a cluster across the orbit boundary, 3,563 then 4,096, on two aligned groups
+        wait_for_time(0, orbit * 4096 + 3300);
+        traffic(0);
+        place_hit(4, orbit * 4096 + 3563);
+        place_hit(10, (orbit + 1) * 4096);
+        wait_for_time(0, (orbit + 1) * 4096 + 100);
+        traffic(1);
+
+        // core reset in traffic; every group realigns at the next orbit
+        repeat (400) @(posedge smp_clk[0]);
+        begin
+            real reset_at;
+            reset_at = $realtime;
+            reset_core();
+            repeat (4) @(posedge cfg_clk);
+            configure("standard");
+            scenario.resyncs.push_back('{reset_at, (scenario.first_orbit + scenario.loads_sent) * 16});
+        end
+        next_orbit(0, 600);
+        conclude(0);
+    endtask
+
+    task automatic run_review();
+        prologue("short", 2);
+        traffic(1);
+        repeat (200) @(posedge smp_clk[0]);
+
+        // a burst of same-sample hits at the last sample of a slice, other groups idle then busy
+        for (int busy = 0; busy < 2; busy++) begin
+            longint slice_end;
+            traffic(0);
+            scenario.random_on[0] = busy;
+            scenario.random_on[1] = busy;
+            repeat (100) @(posedge smp_clk[3]);
+            slice_end = ((scenario.time_now(3) >> 8) + 2) * 256 - 1;
+            for (int k = 0; k < 6; k++) place_hit(18 + k, slice_end);
+            wait_for_time(3, slice_end + 100);
+        end
+        traffic(1);
+
+        // full slices back to back
+        scenario.full_slices_wanted = 3;
+        scenario.pulse_gap = 8;
+        scenario.pulse_chance = 400;
+        repeat (1536) @(posedge smp_clk[0]);
+        scenario.pulse_gap = 24;
+        scenario.pulse_chance = 50;
+        repeat (300) @(posedge smp_clk[0]);
+
+        // uplink stalled for longer than every buffer
+        begin
+            real released_at;
+            up_ready = 0;
+            #20000.0;
+            traffic(0);
+            #5000.0;
+            up_ready = 1;
+            released_at = $realtime;
+            #10000.0;
+            scenario.resyncs.push_back('{released_at, (scenario.time_now(0) >> 8) + 1});
+            traffic(1);
+        end
+        repeat (1000) @(posedge smp_clk[0]);
+
+        // uplink back-pressure
+        fork
+            begin
+                repeat (3000) begin
+                    @(posedge core_clk);
+                    #0.5;
+                    up_ready = ($urandom_range(3) != 0);
+                end
+                up_ready = 1;
+            end
+        join
+        conclude(0);
+    endtask
+
+    // first time-counter reset at orbit 3, then traffic
+    task automatic run_startup();
+        prologue("standard", 3);
+        traffic(1);
+        repeat (1200) @(posedge smp_clk[0]);
+        conclude(0);
+    endtask
+
+    // every sample clock stopped by the ADC at once, so that no input is aligned until the next orbit
+    task automatic run_unaligned();
+        real stopped_at;
+        prologue("standard", 1);
+        traffic(1);
+        repeat (600) @(posedge smp_clk[0]);
+        stopped_at = $realtime;
+        for (int g = 0; g < 4; g++) begin
+            smp_running[g] = 0;
+            scenario.clock_stopped[g] = 1;
+            scenario.group_event(g, EV_CLOCK_LOST);
+            unaligned[g] = 1;
+        end
+        #2000.0;
+        for (int g = 0; g < 4; g++) begin
+            smp_running[g] = 1;
+            scenario.clock_stopped[g] = 0;
+        end
+        scenario.resyncs.push_back('{stopped_at, (scenario.first_orbit + scenario.loads_sent) * 16});
+        next_orbit(0, 600);
+        conclude(0);
+    endtask
+
+    // every group reset alone in turn, so that the merge holds with no input aligned until the next orbit
+    task automatic run_rejoin();
+        real held_at;
+        prologue("standard", 2);
+        traffic(1);
+        repeat (300) @(posedge smp_clk[0]);
+        held_at = $realtime;
+        for (int g = 0; g < 4; g++) reset_group_quietly(g);
+        scenario.resyncs.push_back('{held_at, (scenario.first_orbit + scenario.loads_sent) * 16});
+        next_orbit(0, 600);
+        conclude(0);
+    endtask
+
+    initial begin
+        if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+        if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        case (test_name)
+            "workload": run_workload();
+            "restart": run_restart();
+            "resets": run_resets();
+            "review": run_review();
+            "startup": run_startup();
+            "unaligned": run_unaligned();
+            "rejoin": run_rejoin();
+            default: begin
+                $display("BENCH FAIL unknown test %s", test_name);
+                $finish;
+            end
+        endcase
+    end
+
+    // watchdog
+    initial begin
+        real limit_ns;
+        if (!$value$plusargs("limit_us=%f", limit_ns)) limit_ns = 1500.0;
+        #(limit_ns * 1000.0);
+        $display("BENCH FAIL watchdog at %0t ns", $time);
+        $finish;
+    end
+
+endmodule
