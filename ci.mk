@@ -5,27 +5,52 @@ CI_GROUP_PLACED ?= build/cfe_group/place.odb
 CI_TOP_NETLIST ?= build/noyon_cfe/synth.v
 FLOORPLAN_CHECK = FLOORPLAN_DB=$(CI_GROUP_FLOORPLAN) PLACED_DB=$(CI_GROUP_PLACED) openroad -no_init -exit scripts/check_floorplan.tcl
 
-.PHONY: ci ci-function ci-early check-floorplan check-floorplan-negative
+.PHONY: ci ci-function ci-function-group ci-function-top ci-layout ci-early check-floorplan check-floorplan-negative
 
-CI_STEPS = ci-function ci-flow ci-early check-floorplan check-floorplan-negative
+# three independent lanes run side by side: each level's function checks, and the partition's layout checks
+CI_LANES = ci-function-group ci-function-top ci-layout
+CI_LAYOUT_STEPS = ci-flow ci-early check-floorplan check-floorplan-negative
 
-# every step runs, the placed database's checks fail on their own when the flow stopped early
 ci:
-	@start=$$(date +%s); passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-		if $(MAKE) --no-print-directory $$step; then \
-			passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	@mkdir -p $(CI_OUT)
+	@start=$$(date +%s); \
+	for lane in $(CI_LANES); do \
+		( $(MAKE) --no-print-directory $$lane > $(CI_OUT)/$$lane.log 2>&1; echo $$? > $(CI_OUT)/$$lane.status ) & \
+	done; \
+	wait; \
+	passed=0; failed=0; \
+	for lane in $(CI_LANES); do \
+		echo "== $$lane"; tail -25 $(CI_OUT)/$$lane.log; \
+		if [ "$$(cat $(CI_OUT)/$$lane.status)" = 0 ]; then \
+			passed=$$((passed + 1)); echo "ci: $$lane passed"; \
 		else \
-			failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+			failed=$$((failed + 1)); echo "ci: $$lane FAILED"; \
 		fi; \
 	done; \
 	echo "ci: $$(( $$(date +%s) - start )) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-function:
-	$(SIGNOFF_RUN) signoff/cfe_group.toml --only lock,design,bench --out $(CI_OUT)/cfe_group.function
+ci-function: ci-function-group ci-function-top
+
+# mutants run on the partition, whose bench passes; the top's bench still has listed misses
+ci-function-group:
+	$(SIGNOFF_RUN) signoff/cfe_group.toml --only lock,design,bench,mutants --out $(CI_OUT)/cfe_group.function
+
+ci-function-top:
 	$(SIGNOFF_RUN) signoff/noyon_cfe.toml --only lock,design,bench --out $(CI_OUT)/noyon_cfe.function
+
+# every layout step runs, and the placed database's checks fail on their own when the flow stopped early
+ci-layout:
+	@passed=0; failed=0; \
+	for step in $(CI_LAYOUT_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); echo "ci-layout: $$step passed"; \
+		else \
+			failed=$$((failed + 1)); echo "ci-layout: $$step FAILED"; \
+		fi; \
+	done; \
+	test $$failed -eq 0
 
 # the partition on its placed database, the top on its netlist
 ci-early:

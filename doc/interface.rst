@@ -365,7 +365,10 @@ counted like those of an excluded input. This keeps a record formed before
 a stop from being written after later records.
 
 Slice ``s`` holds coarse times 256 s to 256 s + 255. The open slice
-closes when every included input has a head time past its end. With no
+closes when every included input has a head time past its end. After
+reset the merge holds with no slice open and sends nothing until an input
+is included, and then loads the slice number from that input's first
+watermark. Once a slice has been opened, the rules below apply. With no
 input included, the open slice closes once and the merge then holds. The
 slice number is then loaded from the first watermark of an input that is
 included again, but never at or before the slice that closed last: a
