@@ -247,7 +247,7 @@ A history clear happens on the start marker (the first sample after a
 reset of either side or a restart, or after a sample lost to a full
 FIFO) and on a window write. It discards open windows. A reset of the
 sample side also discards every hit not yet written into the output
-queue, so records whose windows ended within 8 samples before the reset
+queue and empties the queue, so records whose windows ended within 8 samples before the reset
 can be lost. The FIFO's write side stays full for the first two sample
 edges after its own reset, so up to two samples after a sample-side
 reset are not written, and the start marker goes with the first sample
@@ -333,7 +333,10 @@ synchronized reset is replaced by its port.
 
 While a side is in reset, its ports accept nothing: ``hit_ready`` is low
 while the top core side is in reset, and a partition sends no entry while
-its core side is in reset or cleared.
+its core side is in reset or cleared. The clear follows ``smp_rst_n``
+through the two-flop synchronizer, so a partition sends nothing from 6
+core cycles after ``smp_rst_n`` falls. After a core reset the partition
+sends no entry, not even a watermark, until it has accepted a sample.
 
 A group is aligned from the first time-counter reset it applies after its
 own reset or after a loss of its free-running clock. Records of an

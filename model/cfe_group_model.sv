@@ -125,6 +125,7 @@ package cfe_group_model_pkg;
         bit drop_gap;
         int unsigned drops;
         bit start_carry;
+        bit released_now;
 
         function new();
             reset_core();
@@ -133,6 +134,7 @@ package cfe_group_model_pkg;
             avg_window = avg_window_next;
             sample_index = 0;
             start_carry = 0;
+            released_now = 0;
         endfunction
 
         function void reset_core();
@@ -332,6 +334,7 @@ package cfe_group_model_pkg;
                     released[j-1] = swap;
                 end
             end
+            released_now = released.size() > 0;
             foreach (released[i]) begin
                 expected_record_t entry;
                 entry.data = released[i];
@@ -347,6 +350,7 @@ package cfe_group_model_pkg;
 
         // a sample captured but never written into the fifo passes its start marker on
         function void skip_sample(bit start);
+            released_now = 0;
             start_carry |= start;
             sample_index++;
         endfunction
@@ -393,6 +397,7 @@ package cfe_group_model_pkg;
             twin.drop_gap = drop_gap;
             twin.drops = drops;
             twin.start_carry = start_carry;
+            twin.released_now = released_now;
             return twin;
         endfunction
 
@@ -640,6 +645,26 @@ package cfe_group_model_pkg;
                 end
                 hypotheses[h].reset_sample();
             end
+        endfunction
+
+        // records that the reset may have lost are known lost once the partition has cleared
+        function void discard_optional();
+            foreach (hypotheses[h]) begin
+                expected_record_t kept[$];
+                foreach (hypotheses[h].expected[i]) begin
+                    if (!hypotheses[h].expected[i].optional) kept.push_back(hypotheses[h].expected[i]);
+                end
+                hypotheses[h].expected = kept;
+            end
+        endfunction
+
+        // the newest sample, still lagging, would release a record; pending events are left out
+        function bit release_ahead();
+            cfe_group_model scratch;
+            if (lag.size() == 0) return 0;
+            scratch = hypotheses[0].copy();
+            foreach (lag[i]) scratch.sample(lag[i].adc_data, lag[i].sample_time, lag[i].start);
+            return scratch.released_now;
         endfunction
 
         function void reset_core();

@@ -77,6 +77,8 @@ module cfe_group_tb;
     end
 
     // group clock unit: ports the bench drives as the top would
+    bit ped_outstanding = 0;
+    logic ped_req_seen = 0;
     logic smp_port_rst_n = 0;
     logic core_port_rst_n = 0;
     logic [1:0] unit_reset_sync = '0;
@@ -109,6 +111,9 @@ module cfe_group_tb;
 
     task automatic sample_edge();
         logic [95:0] next_data;
+
+        // the partition acknowledges a pedestal request at a gated edge that sees it
+        if (gate_open && smp_rst_n && smp_ped_req == ped_req) ped_outstanding = 0;
 
         // the partition captures what was driven for this edge
         if (gate_open && smp_run && smp_rst_n) begin
@@ -293,11 +298,28 @@ module cfe_group_tb;
     int unsigned entries = 0;
     int unsigned wm_entries = 0;
     int unsigned overflow_flags = 0;
+    bit ready_hold = 0;
+    int sample_reset_cycles = 0;
+    bit core_wm_strict = 0;
 
     always @(posedge core_clk) core_edge();
 
     task automatic core_edge();
         if (hit_valid && !core_rst_n) fail("entry sent during core reset");
+        // the core side sees the sample-side reset through its synchronizer and sends nothing while cleared
+        if (hit_valid && core_rst_n && sample_reset_cycles >= 6) fail("entry sent while the sample side was in reset");
+        sample_reset_cycles = smp_rst_n ? 0 : sample_reset_cycles + 1;
+
+        // one pedestal request at a time
+        if (!core_rst_n) begin
+            ped_outstanding = 0;
+            ped_req_seen = ped_req;
+        end else if (ped_req !== ped_req_seen) begin
+            if (ped_outstanding) fail("pedestal request toggled before the previous one was acknowledged");
+            ped_outstanding = 1;
+            ped_req_seen = ped_req;
+        end
+
         if (hit_valid && core_rst_n) begin
             occupancy++;
             if (occupancy > TOP_QUEUE) fail("entry arrived more than three cycles after hit_ready fell");
@@ -305,7 +327,7 @@ module cfe_group_tb;
         end
         if (drain_enable && occupancy > 0 && $urandom_range(99) < drain_percent) occupancy--;
         #1;
-        hit_ready = core_port_rst_n && (TOP_QUEUE - occupancy >= 4);
+        hit_ready = core_port_rst_n && !ready_hold && (TOP_QUEUE - occupancy >= 4);
     endtask
 
     // newest accepted time less 80 samples of real time, skipping the counts an orbit leaves out
@@ -329,6 +351,13 @@ module cfe_group_tb;
         floor_wm = wm_max;
         floor_known = !wm_resync && wm_seen;
         entries++;
+
+        // a core reset clears the watermark, so the first entry after it follows a sample taken since
+        if (core_wm_strict) begin
+            if (!first_time_known || time_diff(wm, watermark_of(first_time_after_reset)) < 0)
+                fail($sformatf("entry with watermark %0d after the core reset, before any sample since", wm));
+            core_wm_strict = 0;
+        end
 
         // watermark
         if (wm_resync) begin
@@ -390,14 +419,34 @@ module cfe_group_tb;
         wait_samples(2);
     endtask
 
-    task automatic group_reset(int edges);
-        #($urandom_range(24000) / 1000.0);
+    task automatic group_reset(int edges, real delay_ns = -1.0, int ready_cycles = 0);
+        if (delay_ns < 0.0) #($urandom_range(24000) / 1000.0);
+        else #(delay_ns);
         smp_port_rst_n = 0;
         smp_rst_n = 0;
         tracker.reset_sample((tracker.next_index > 8) ? tracker.next_index - 8 : 0);
         // samples before the reload, at most 9 after the release, see a pedestal of 0
         tracker.reload_pedestals(tracker.next_index, tracker.next_index + 9);
         wm_reset();
+        fork
+            begin
+                // once the partition has cleared, a record the reset may have lost must stay lost
+                repeat (6) @(posedge core_clk);
+                #1;
+                if (verbose) begin
+                    foreach (tracker.hypotheses[0].expected[i])
+                        $display("sample reset drops %s", record_string(tracker.hypotheses[0].expected[i].data));
+                end
+                tracker.discard_optional();
+            end
+            begin
+                if (ready_cycles > 0) begin
+                    repeat (ready_cycles) @(posedge core_clk);
+                    #1;
+                    ready_hold = 0;
+                end
+            end
+        join_none
         wait_samples(edges);
         #1;
         smp_port_rst_n = 1;
@@ -411,6 +460,7 @@ module cfe_group_tb;
         hit_ready = 0;
         tracker.reset_core();
         wm_reset();
+        core_wm_strict = 1;
         repeat (cycles) @(posedge core_clk);
         occupancy = 0;
         #0.5;
@@ -536,6 +586,25 @@ module cfe_group_tb;
         wait_samples(10);
         group_reset(4);
         wait_samples(300);
+
+        // hit_ready rises inside the clear while the watermark has moved
+        random_pulses = 0;
+        wait_samples(300);
+        ready_hold = 1;
+        wait_samples(3);
+        group_reset(4, 2.0, 10);
+        random_pulses = 1;
+        pulse_rate = 0.05;
+        wait_samples(200);
+
+        // short resets while a released hit is still on its way to the output queue
+        for (int round = 0; round < 6; round++) begin
+            wait_samples(100);
+            do wait_samples(1); while (!tracker.release_ahead());
+            wait_samples(1);
+            group_reset(1, 10.0 + 2.0 * round);
+        end
+        wait_samples(200);
         finish_run();
     endtask
 
@@ -590,6 +659,7 @@ module cfe_group_tb;
         reg_write(8'h09, 16'd3);
         reg_idle();
         wait_samples(300);
+        window_clear_rounds();
         finish_run();
     endtask
 
@@ -686,6 +756,51 @@ module cfe_group_tb;
             wait_samples(110);
         end
         finish_run();
+    endtask
+
+    // crossing sample of a pulse starting at 40.5, from a scratch copy of the model
+    function automatic int crossing_sample(real amplitude, real tau);
+        cfe_group_model scratch;
+        scratch = tracker.hypotheses[0].copy();
+        scratch.expected.delete();
+        scratch.pending.delete();
+        scratch.pedestal = pedestal_value;
+        for (int k = 0; k < 120; k++) begin
+            logic [95:0] data;
+            for (int ch = 0; ch < CHANNELS; ch++) data[16*ch +: 16] = 16'(pedestal_value[ch]);
+            data[15:0] = 16'(baseline[0] + int'(amplitude * pulse_shape(real'(k) - 40.5, tau)));
+            data[15] = ^data[14:0];
+            scratch.sample(data, 14'(k), k == 0);
+        end
+        if (scratch.expected.size() == 0) return -1;
+        return int'(scratch.expected[0].data[42:29]) + 1;
+    endfunction
+
+    // window writes whose clear lands just after crossings on both lanes; the new L takes effect
+    // only at the clear, so the hits opened before it are discarded with their windows
+    task automatic window_clear_rounds();
+        int crossing_offset;
+        random_pulses = 0;
+        noise = 0.0;
+        parity_error_rate = 0;
+        for (int ch = 0; ch < CHANNELS; ch++) baseline[ch] = pedestal_value[ch];
+        wait_samples(400);
+        crossing_offset = crossing_sample(1500.0, 8.0);
+        if (crossing_offset < 0) fail("no crossing in the calibration");
+        crossing_offset -= 40;
+        for (int round = 0; round < 6; round++) begin
+            longint unsigned crossing;
+            crossing = edge_count + 40;
+            // slot s of each lane crosses at sample crossing + s
+            for (int ch = 0; ch < CHANNELS; ch++) add_pulse(ch, real'(crossing + ch % 3 - crossing_offset) + 0.5, 1500.0, 8.0);
+            wait (edge_count == crossing + 1 + round);
+            reg_write(8'h09, 16'd0);
+            reg_idle();
+            wait_samples(80);
+            reg_write(8'h09, 16'd3);
+            reg_idle();
+            wait_samples(80);
+        end
     endtask
 
     task automatic run_overflow();
