@@ -341,7 +341,16 @@ sends no entry, not even a watermark, until it has accepted a sample.
 A group is aligned from the first time-counter reset it applies after its
 own reset or after a loss of its free-running clock. Records of an
 unaligned group are dropped and counted, and an unaligned group never
-blocks the merge.
+blocks the merge. Entries formed before that load still arrive after the
+aligned flag sets, with times of the old count. So a group aligned by a
+load of orbit O takes part only from its first entry whose watermark
+``w`` lies in the new count, ``0 <= (w - {O, 12'd0}) mod 2^14 < 64``.
+Entries ahead of it are dropped and counted. A watermark of the new count
+means that the lanes have accepted 80 samples since the load, by which
+time every record of the old count has left the partition. A group whose
+count before the load lay within 64 samples above the new one cannot be
+told apart by its watermark, and its first records can then be out of
+order by that much.
 
 Merge and slices
 ----------------
@@ -369,9 +378,13 @@ a stop from being written after later records.
 
 Slice ``s`` holds coarse times 256 s to 256 s + 255. The open slice
 closes when every included input has a head time past its end. After
-reset the merge holds with no slice open and sends nothing until an input
-is included, and then loads the slice number from that input's first
-watermark. Once a slice has been opened, the rules below apply. With no
+reset no slice is open. The merge holds and sends nothing until an input
+is included, and then opens the slice that holds that input's first
+watermark, or the first watermark of the lowest-numbered input when
+several are included in the same cycle. The close with no input included,
+the floor on the reloaded slice number and the judgement of an entry
+against the slice that closed last apply only after a slice has been
+opened by an included input. With no
 input included, the open slice closes once and the merge then holds. The
 slice number is then loaded from the first watermark of an input that is
 included again, but never at or before the slice that closed last: a
