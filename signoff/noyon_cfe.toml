@@ -64,6 +64,12 @@ gated_by = ["u_config.write_fifo.write_gray"]
 reason = "config fifo words are read only behind the synchronized write pointer"
 
 [[crossing]]
+scheme = "qualified"
+from = ["group_clock[*].unit.time_reset_orbit"]
+gated_by = ["group_clock[*].unit.time_reset_toggle"]
+reason = "the orbit of the last time-counter load is held from the load to the next one, and the core samples it only after the synchronized toggle"
+
+[[crossing]]
 scheme = "static"
 from = ["u_group*.hit_data[46]", "u_group*.hit_data[47]"]
 reason = "each partition ties the two top bits of the record's channel field to 0, the top fills them with the group"

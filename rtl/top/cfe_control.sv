@@ -16,11 +16,13 @@ module cfe_control (
     input  logic [3:0]       group_run,
     input  logic [3:0]       clock_toggle,
     input  logic [3:0]       time_reset_toggle,
+    input  logic [3:0][1:0]  time_reset_orbit,
 
     output logic [3:0]       group_enable,
     output logic [3:0]       group_stopped,
     output logic [3:0]       group_aligned,
-    output logic [3:0]       group_clear
+    output logic [3:0]       group_clear,
+    output logic [3:0][1:0]  group_orbit
 );
 
     localparam logic [2:0] TARGET_TOP = 3'd4;
@@ -113,6 +115,21 @@ module cfe_control (
                 end
             end
         end
+
+        // orbit of the aligning load
+        // qualified crossing: the orbit register in the group clock unit changes with the toggle
+        // and holds until the next load, so it has settled when the synchronized toggle moves
+        logic [1:0] aligned_orbit;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                aligned_orbit <= '0;
+            end else if (!group_aligned[group] && (time_synced[group] != time_last)) begin
+                aligned_orbit <= time_reset_orbit[group];
+            end
+        end
+
+        assign group_orbit[group] = aligned_orbit;
     end
 
 endmodule

@@ -19,7 +19,8 @@ module cfe_group_clock (
     output logic [13:0] smp_time,
     output logic        smp_ped_req,
     output logic        clock_toggle,
-    output logic        time_reset_toggle
+    output logic        time_reset_toggle,
+    output logic [1:0]  time_reset_orbit
 );
 
     // resets
@@ -88,11 +89,15 @@ module cfe_group_clock (
     assign smp_time = time_counter;
 
     // applied time-counter resets, as a toggle for the core domain
+    // the loaded orbit changes with the toggle and holds until the next load, so the core domain
+    // samples it unsynchronized once it has seen the synchronized toggle move
     always_ff @(posedge smp_clk or negedge group_rst_n) begin
         if (!group_rst_n) begin
             time_reset_toggle <= 1'b0;
+            time_reset_orbit <= '0;
         end else if (time_apply) begin
             time_reset_toggle <= !time_reset_toggle;
+            time_reset_orbit <= time_orbit_synced;
         end
     end
 

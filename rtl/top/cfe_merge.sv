@@ -6,6 +6,7 @@ module cfe_merge (
     input  logic [3:0]       group_stopped,
     input  logic [3:0]       group_aligned,
     input  logic [3:0]       group_clear,
+    input  logic [3:0][1:0]  group_orbit,
 
     input  logic [3:0]       prefetch_valid,
     input  logic [3:0]       prefetch_record,
@@ -49,6 +50,7 @@ module cfe_merge (
     logic [3:0]       rejoin_loaded;
     logic [3:0]       rejoin_past;
     logic [3:0]       rejoin_close_past;
+    logic [3:0]       count_seen;
     logic [3:0]       included;
     logic [3:0]       pop;
     logic [3:0]       load;
@@ -58,10 +60,27 @@ module cfe_merge (
         logic        included_base;
         logic [13:0] prefetch_coarse;
         logic [13:0] prefetch_pop_time;
+        logic        new_count;
+        logic        count_current;
 
         assign included_base = group_enable[i] && !group_stopped[i] && group_aligned[i];
         assign included[i] = included_base && !rejoin_wait[i];
         assign load[i] = prefetch_valid[i] && (!head_record[i] || pop[i]);
+
+        // entries formed before the aligning load still arrive with times of the old count, so an
+        // aligned input waits for a watermark within 64 counts from the start of the loaded orbit
+        assign new_count = (prefetch_wm[i][13:12] == group_orbit[i]) && (prefetch_wm[i][11:6] == 6'd0);
+        assign count_current = count_seen[i] || new_count;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                count_seen[i] <= 1'b0;
+            end else if (group_clear[i] || !group_aligned[i]) begin
+                count_seen[i] <= 1'b0;
+            end else if (load[i] && new_count) begin
+                count_seen[i] <= 1'b1;
+            end
+        end
 
         // a popped record leaves the later of its watermark and its coarse time
         assign prefetch_coarse = prefetch_data[i][42:29];
@@ -96,12 +115,12 @@ module cfe_merge (
                 end
                 if (!included_base) begin
                     rejoin_wait[i] <= 1'b1;
-                end else if (load[i] && rejoin_past[i]) begin
+                end else if (load[i] && count_current && rejoin_past[i]) begin
                     rejoin_wait[i] <= 1'b0;
-                end else if (close && (load[i] || rejoin_loaded[i]) && rejoin_close_past[i]) begin
+                end else if (close && ((load[i] && count_current) || rejoin_loaded[i]) && rejoin_close_past[i]) begin
                     rejoin_wait[i] <= 1'b0;
                 end
-                rejoin_loaded[i] <= included_base && (load[i] || rejoin_loaded[i]);
+                rejoin_loaded[i] <= included_base && ((load[i] && count_current) || rejoin_loaded[i]);
             end
         end
     end

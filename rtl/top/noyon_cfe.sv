@@ -87,6 +87,7 @@ module noyon_cfe (
     logic [3:0]       ped_req;
     logic [3:0]       clock_toggle;
     logic [3:0]       time_reset_toggle;
+    logic [3:0][1:0]  time_reset_orbit;
 
     assign smp_clk = {smp_clk3, smp_clk2, smp_clk1, smp_clk0};
     assign smp_rst_n = {smp_rst_n3, smp_rst_n2, smp_rst_n1, smp_rst_n0};
@@ -110,7 +111,8 @@ module noyon_cfe (
             .smp_time(smp_time[group]),
             .smp_ped_req(smp_ped_req[group]),
             .clock_toggle(clock_toggle[group]),
-            .time_reset_toggle(time_reset_toggle[group])
+            .time_reset_toggle(time_reset_toggle[group]),
+            .time_reset_orbit(time_reset_orbit[group])
         );
     end
 
@@ -122,6 +124,7 @@ module noyon_cfe (
     logic [3:0]       group_stopped;
     logic [3:0]       group_aligned;
     logic [3:0]       group_clear;
+    logic [3:0][1:0]  group_orbit;
 
     cfe_control u_control (
         .clk(core_clk),
@@ -138,10 +141,12 @@ module noyon_cfe (
         .group_run(smp_run),
         .clock_toggle(clock_toggle),
         .time_reset_toggle(time_reset_toggle),
+        .time_reset_orbit(time_reset_orbit),
         .group_enable(group_enable),
         .group_stopped(group_stopped),
         .group_aligned(group_aligned),
-        .group_clear(group_clear)
+        .group_clear(group_clear),
+        .group_orbit(group_orbit)
     );
 
     // partitions
@@ -319,6 +324,7 @@ module noyon_cfe (
         .group_stopped(group_stopped),
         .group_aligned(group_aligned),
         .group_clear(group_clear),
+        .group_orbit(group_orbit),
         .prefetch_valid(prefetch_valid),
         .prefetch_record(prefetch_record),
         .prefetch_data(prefetch_data),

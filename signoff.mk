@@ -1,0 +1,22 @@
+SIGNOFF_OUT ?= build/signoff
+
+.PHONY: signoff signoff-cfe_group signoff-noyon_cfe
+
+# every level from its RTL to GDS and views, then the sign-off of each level and the own checks;
+# each step runs, and the target fails when any of them failed
+signoff:
+	@failed=0; \
+	for step in handoff signoff-cfe_group signoff-noyon_cfe checks; do \
+		if $(MAKE) --no-print-directory $$step; then \
+			echo "signoff: $$step passed"; \
+		else \
+			failed=$$((failed + 1)); echo "signoff: $$step FAILED"; \
+		fi; \
+	done; \
+	test $$failed -eq 0
+
+signoff-cfe_group:
+	signoff run signoff/cfe_group.toml --out $(SIGNOFF_OUT)/cfe_group
+
+signoff-noyon_cfe:
+	signoff run signoff/noyon_cfe.toml --out $(SIGNOFF_OUT)/noyon_cfe
