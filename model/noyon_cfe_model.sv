@@ -84,32 +84,63 @@ package noyon_cfe_model_pkg;
         return (row_a - row_b <= 1) && (row_b - row_a <= 1) && (column_a - column_b <= 1) && (column_b - column_a <= 1);
     endfunction
 
-    // group clock unit: coarse time counter, orbit loads and the aligned flag
+    // watermark of an entry sent after the lanes accepted a sample of this time
+    function automatic bit [13:0] watermark_of(bit [13:0] sample_time);
+        return (sample_time[11:0] >= 12'd80) ? sample_time - 14'd80 : sample_time - 14'd612;
+    endfunction
+
+    // group clock unit: coarse time counter, orbit loads and the aligned flag, and the merge's
+    // qualification of a group that a load has aligned
     class noyon_cfe_clock_unit;
         bit [13:0] counter;
         longint    time_ext;
         bit        aligned;
         bit        running;
+        bit        qualified;
+        bit [13:0] load_base;
+        longint    qualified_index;
+        longint    qualified_watermark;
 
         function new();
             counter = 0;
             time_ext = 0;
             aligned = 0;
             running = 1;
+            qualified = 0;
+            load_base = 0;
+            qualified_index = -1;
+            qualified_watermark = -1;
+        endfunction
+
+        function noyon_cfe_clock_unit copy();
+            noyon_cfe_clock_unit twin;
+            twin = new();
+            twin.counter = counter;
+            twin.time_ext = time_ext;
+            twin.aligned = aligned;
+            twin.running = running;
+            twin.qualified = qualified;
+            twin.load_base = load_base;
+            twin.qualified_index = qualified_index;
+            twin.qualified_watermark = qualified_watermark;
+            return twin;
         endfunction
 
         function void group_reset();
             counter = 0;
             aligned = 0;
             running = 1;
+            qualified = 0;
         endfunction
 
         function void clock_lost();
             aligned = 0;
+            qualified = 0;
         endfunction
 
         function void core_reset();
             aligned = 0;
+            qualified = 0;
         endfunction
 
         function void stop();
@@ -122,6 +153,10 @@ package noyon_cfe_model_pkg;
 
         // load {O, 0}; orbit_ext is the unwrapped orbit count, its low two bits are O
         function void time_reset(longint orbit_ext);
+            if (!aligned) begin
+                qualified = 0;
+                load_base = {orbit_ext[1:0], 12'd0};
+            end
             counter = {orbit_ext[1:0], 12'd0};
             time_ext = orbit_ext * 4096;
             aligned = 1;
@@ -130,6 +165,31 @@ package noyon_cfe_model_pkg;
         function void advance();
             counter = counter + 1'b1;
             time_ext = time_ext + 1;
+        endfunction
+
+        // a watermark in the count of the aligning load, 0 <= (w - {O, 0}) mod 2^14 < 64
+        function bit new_count(bit [13:0] watermark);
+            bit [13:0] offset;
+            offset = watermark - load_base;
+            return offset < 14'd64;
+        endfunction
+
+        // the lanes accepted the sample of this edge; a record released at it or later is queued
+        // behind a watermark of at least this sample's, so the group takes part from this sample on
+        // once that watermark is of the new count. it returns 1 at the sample that qualifies the group
+        function bit accept(longint index);
+            bit [13:0] watermark;
+            if (!aligned || qualified) return 0;
+            watermark = watermark_of(counter);
+            if (!new_count(watermark)) return 0;
+            qualified = 1;
+            qualified_index = index;
+            qualified_watermark = time_ext - ((counter[11:0] >= 12'd80) ? 80 : 612);
+            return 1;
+        endfunction
+
+        function bit takes_part();
+            return aligned && qualified;
         endfunction
     endclass
 

@@ -41,9 +41,12 @@ package noyon_cfe_stimulus_pkg;
         longint    ext_slice;
     } rx_frame_t;
 
+    // frames after a time resume at a slice. an exact resync lets the open slice close first and
+    // then takes the target as the next slice, and any other skips frames until the target
     typedef struct {
         real    after_time;
         longint target;
+        bit     exact;
     } resync_t;
 
     typedef struct {
@@ -62,6 +65,8 @@ package noyon_cfe_stimulus_pkg;
         longint    index;
     } group_record_t;
 
+    localparam int BOUNDARY_SAMPLES = 8;
+
     // one group replayed sample by sample, so that a run can be continued from a copy
     class noyon_cfe_replay;
         int                  group;
@@ -73,6 +78,10 @@ package noyon_cfe_stimulus_pkg;
         bit                  enabled;
         int                  next;
         longint              index;
+        longint              qualified_at[$];
+        longint              qualified_watermark[$];
+        longint              waiting_records[$];
+        int                  boundary;
 
         function new();
             partition = new();
@@ -82,6 +91,7 @@ package noyon_cfe_stimulus_pkg;
             enabled = 1;
             next = 0;
             index = 1;
+            boundary = 0;
         endfunction
 
         function noyon_cfe_replay clone();
@@ -89,16 +99,17 @@ package noyon_cfe_stimulus_pkg;
             twin = new();
             twin.group = group;
             twin.partition = partition.copy();
-            twin.unit.counter = unit.counter;
-            twin.unit.time_ext = unit.time_ext;
-            twin.unit.aligned = unit.aligned;
-            twin.unit.running = unit.running;
+            twin.unit = unit.copy();
             twin.ordered = ordered;
             twin.accepting = accepting;
             twin.start = start;
             twin.enabled = enabled;
             twin.next = next;
             twin.index = index;
+            twin.qualified_at = qualified_at;
+            twin.qualified_watermark = qualified_watermark;
+            twin.waiting_records = waiting_records;
+            twin.boundary = boundary;
             return twin;
         endfunction
 
@@ -107,6 +118,18 @@ package noyon_cfe_stimulus_pkg;
                 if (ordered[e].order_number == order_number) ordered[e].index = first;
             end
             ordered.sort() with (item.index * 4096 + item.order_number);
+        endfunction
+
+        // a record carries the watermark of its last sample or of one up to BOUNDARY_SAMPLES later,
+        // as the lanes queue it some rotations after taking that sample. which side of the qualifying
+        // entry such a record falls on is left open, so the stimulus must leave none there
+        function void qualified(longint at);
+            foreach (waiting_records[r]) begin
+                if (waiting_records[r] >= at - BOUNDARY_SAMPLES) boundary++;
+            end
+            waiting_records.delete();
+            qualified_at.push_back(at);
+            qualified_watermark.push_back(unit.qualified_watermark);
         endfunction
 
         function void run(ref bit [95:0] stream[$], input longint last_index, ref group_record_t records[$]);
@@ -132,13 +155,18 @@ package noyon_cfe_stimulus_pkg;
                         end
                         EV_GROUP_RESET: begin
                             unit.group_reset();
+                            waiting_records.delete();
                             accepting = 1;
                             start = 1;
                             partition.reset_sample();
                         end
-                        EV_CLOCK_LOST: unit.clock_lost();
+                        EV_CLOCK_LOST: begin
+                            unit.clock_lost();
+                            waiting_records.delete();
+                        end
                         EV_CORE_RESET: begin
                             unit.core_reset();
+                            waiting_records.delete();
                             start = 1;
                             partition.reset_core();
                             partition.reset_sample();
@@ -155,6 +183,7 @@ package noyon_cfe_stimulus_pkg;
                 end
                 if (!loaded) unit.advance();
                 if (accepting) begin
+                    if (unit.accept(index)) qualified(index);
                     partition.sample(stream[index], unit.counter, start);
                     start = 0;
                     while (partition.expected.size() > 0) begin
@@ -164,8 +193,15 @@ package noyon_cfe_stimulus_pkg;
                         entry.record = partition.expected[0].data;
                         back = unit.counter - entry.record[42:29];
                         entry.time_ext = unit.time_ext - longint'(back);
-                        entry.included = unit.aligned && unit.running && enabled;
+                        entry.included = unit.takes_part() && unit.running && enabled;
                         entry.index = index;
+                        // a record ahead of the qualifying entry may carry a time of the old count. the
+                        // merge counts its drop when it arrives, in the slice that the watermarks of the
+                        // other groups hold open, so it is counted at the watermark of its release
+                        if (unit.aligned && !unit.qualified) begin
+                            entry.time_ext = unit.time_ext - ((unit.counter[11:0] >= 12'd80) ? 80 : 612);
+                            waiting_records.push_back(index);
+                        end
                         records.push_back(entry);
                         void'(partition.expected.pop_front());
                     end
@@ -188,6 +224,7 @@ package noyon_cfe_stimulus_pkg;
         longint    last_start[24];
         int        baseline[24];
         bit        random_on[4];
+        bit        quiet[4];
         int        pulse_gap;
         int        pulse_chance;
         int        amplitude_low;
@@ -225,6 +262,9 @@ package noyon_cfe_stimulus_pkg;
         group_record_t group_records[4][$];
         longint    final_slice;
         longint    compared;
+        int        boundary[4];
+        longint    first_watermark[4];
+        longint    opening_slice;
         int        full_slices_wanted;
 
         function new();
@@ -235,6 +275,7 @@ package noyon_cfe_stimulus_pkg;
                 clock_stopped[g] = 0;
                 in_reset[g] = 1;
                 random_on[g] = 0;
+                quiet[g] = 0;
                 latency[g] = 0;
             end
             for (int ch = 0; ch < 24; ch++) begin
@@ -300,7 +341,7 @@ package noyon_cfe_stimulus_pkg;
                 bit gain;
                 bit [15:0] sample;
                 channel = 6 * group + k;
-                if (random_on[group] && index - last_start[channel] >= pulse_gap
+                if (random_on[group] && !quiet[group] && index - last_start[channel] >= pulse_gap
                     && $urandom_range(999) < pulse_chance) begin
                     int amplitude;
                     amplitude = $urandom_range(amplitude_high, amplitude_low);
@@ -473,6 +514,22 @@ package noyon_cfe_stimulus_pkg;
             replay = start_replay(group);
             records.delete();
             replay.run(stream[group], last_index, records);
+            boundary[group] = replay.boundary;
+            first_watermark[group] = (replay.qualified_watermark.size() > 0) ? replay.qualified_watermark[0] : -1;
+        endfunction
+
+        // the merge opens the slice of the first watermark that qualifies an input
+        function void find_opening();
+            opening_slice = -1;
+            for (int g = 0; g < 4; g++) begin
+                if (first_watermark[g] >= 0 && (opening_slice < 0 || (first_watermark[g] >> 8) < opening_slice)) begin
+                    opening_slice = first_watermark[g] >> 8;
+                end
+            end
+            if (opening_slice < 0) begin
+                error("no input qualifies, so no slice opens");
+                opening_slice = first_orbit * 16;
+            end
         endfunction
 
         // sample index at which an event acts; commands wait for their synchronizers
@@ -536,29 +593,57 @@ package noyon_cfe_stimulus_pkg;
         function void align_frames();
             longint expected_slice;
             bit waiting;
+            bit jump;
+            bit opened;
             longint target;
             int next_resync;
             resync_t pending[$];
 
             pending = resyncs;
             pending.sort() with (item.after_time);
-            waiting = 1;
-            target = first_orbit * 16;
+
+            // no slice is open after reset, so the first frame is that of the opening slice
+            waiting = 0;
+            jump = 1;
+            opened = 0;
+            target = opening_slice;
             expected_slice = target;
             next_resync = 0;
             foreach (frames[f]) begin
                 while (next_resync < pending.size() && frames[f].at > pending[next_resync].after_time) begin
-                    waiting = 1;
                     target = pending[next_resync].target;
+                    waiting = !pending[next_resync].exact;
+                    jump = pending[next_resync].exact;
                     next_resync++;
                 end
                 if (waiting) begin
                     if (frames[f].slice == int'(target & 63)) begin
                         waiting = 0;
                         expected_slice = target;
+                        drop_resync.push_back(target);
                     end else begin
                         continue;
                     end
+                end else if (jump) begin
+                    // the slice that was open when every input left closes once, and the merge then
+                    // opens the target. which records that slice lost from the merge's heads depends on
+                    // how long the merge had held them, so its content is not compared
+                    if (opened && frames[f].slice == int'(expected_slice & 63) && expected_slice != target) begin
+                        expected_slice++;
+                        continue;
+                    end
+                    if (frames[f].slice != int'(target & 63)) begin
+                        error($sformatf("frame at %0.1f ns has slice %0d, expected %0d", frames[f].at,
+                                        frames[f].slice, target & 63));
+                        jump = 0;
+                        waiting = 1;
+                        target = expected_slice + 1;
+                        continue;
+                    end
+                    // a core reset clears the drop count, so the count is compared afresh
+                    jump = 0;
+                    expected_slice = target;
+                    drop_resync.push_back(target);
                 end
                 if (frames[f].slice != int'(expected_slice & 63)) begin
                     error($sformatf("frame at %0.1f ns has slice %0d, expected %0d", frames[f].at,
@@ -569,8 +654,9 @@ package noyon_cfe_stimulus_pkg;
                 end
                 frames[f].ext_slice = expected_slice;
                 expected_slice++;
+                opened = 1;
             end
-            if (waiting && next_resync > 0) begin
+            if ((waiting || jump) && next_resync > 0) begin
                 error($sformatf("frames did not resume at slice %0d", target & 63));
             end
             final_slice = expected_slice - 1;
@@ -808,10 +894,17 @@ package noyon_cfe_stimulus_pkg;
             if (format_errors > 0 || crc_errors > 0) begin
                 error($sformatf("%0d frame format errors, %0d CRC errors", format_errors, crc_errors));
             end
+            for (int g = 0; g < 4; g++) replay_group(g, stream[g].size(), group_records[g]);
+            find_opening();
             align_frames();
-            for (int g = 0; g < 4; g++) replay_group(g, stream[g].size(), group_records[g]);
             solve_restarts();
-            for (int g = 0; g < 4; g++) replay_group(g, stream[g].size(), group_records[g]);
+            for (int g = 0; g < 4; g++) begin
+                replay_group(g, stream[g].size(), group_records[g]);
+                if (boundary[g] > 0) begin
+                    error($sformatf("group %0d released %0d records within %0d samples ahead of its qualifying entry",
+                                    g, boundary[g], BOUNDARY_SAMPLES));
+                end
+            end
             build_model(first_orbit * 16, final_slice + 3);
             foreach (frames[f]) begin
                 if (frames[f].ext_slice >= 0) begin

@@ -188,26 +188,23 @@ module noyon_cfe_tb;
         end
     end
 
-    // records released shortly before a load would reach the merge after the aligned flag is set, with
-    // times from before the load, so a group that is to realign is kept quiet across that load
+    // a group that a load aligns takes part from its first entry with a watermark of the new count, 80
+    // samples after the load. the lanes queue a record some rotations after its last sample, so one
+    // released just ahead of that entry may carry either watermark. such a group starts no pulse from
+    // 35 to 105 samples after the load, and the model checks that gap
     bit unaligned [4] = '{0, 0, 0, 0};
-    bit held [4] = '{0, 0, 0, 0};
 
     always @(posedge cfg_clk) begin
-        if (next_time_reset >= 0 && next_time_reset - cfg_cycle == 160) begin
+        if (next_time_reset >= 0 && next_time_reset - cfg_cycle == ORBIT_SAMPLES - 35) begin
             for (int g = 0; g < 4; g++) begin
-                if (unaligned[g] && scenario.random_on[g]) begin
-                    scenario.random_on[g] = 0;
-                    held[g] = 1;
+                if (unaligned[g] && !scenario.clock_stopped[g] && !scenario.in_reset[g]) begin
+                    scenario.quiet[g] = 1;
+                    unaligned[g] = 0;
                 end
             end
         end
-        if (next_time_reset >= 0 && next_time_reset - cfg_cycle == ORBIT_SAMPLES - 30) begin
-            for (int g = 0; g < 4; g++) begin
-                if (held[g]) scenario.random_on[g] = 1;
-                held[g] = 0;
-                if (!scenario.clock_stopped[g] && !scenario.in_reset[g]) unaligned[g] = 0;
-            end
+        if (next_time_reset >= 0 && next_time_reset - cfg_cycle == ORBIT_SAMPLES - 105) begin
+            for (int g = 0; g < 4; g++) scenario.quiet[g] = 0;
         end
     end
 
@@ -467,7 +464,7 @@ module noyon_cfe_tb;
                 send_packet('{byte'(8'h20 | g)}, 0, g);
                 repeat (20) @(posedge cfg_clk);
             end
-            scenario.resyncs.push_back('{stopped_at, restart_time >> 8});
+            scenario.resyncs.push_back('{stopped_at, restart_time >> 8, 0});
         end
         repeat (100) @(posedge smp_clk[0]);
         traffic(1);
@@ -567,7 +564,7 @@ module noyon_cfe_tb;
             reset_core();
             repeat (4) @(posedge cfg_clk);
             configure("standard");
-            scenario.resyncs.push_back('{reset_at, (scenario.first_orbit + scenario.loads_sent) * 16});
+            scenario.resyncs.push_back('{reset_at, (scenario.first_orbit + scenario.loads_sent) * 16, 1});
         end
         next_orbit(0, 600);
         conclude(0);
@@ -610,7 +607,7 @@ module noyon_cfe_tb;
             up_ready = 1;
             released_at = $realtime;
             #10000.0;
-            scenario.resyncs.push_back('{released_at, (scenario.time_now(0) >> 8) + 1});
+            scenario.resyncs.push_back('{released_at, (scenario.time_now(0) >> 8) + 1, 0});
             traffic(1);
         end
         repeat (1000) @(posedge smp_clk[0]);
@@ -655,7 +652,7 @@ module noyon_cfe_tb;
             smp_running[g] = 1;
             scenario.clock_stopped[g] = 0;
         end
-        scenario.resyncs.push_back('{stopped_at, (scenario.first_orbit + scenario.loads_sent) * 16});
+        scenario.resyncs.push_back('{stopped_at, (scenario.first_orbit + scenario.loads_sent) * 16, 1});
         next_orbit(0, 600);
         conclude(0);
     endtask
@@ -668,7 +665,7 @@ module noyon_cfe_tb;
         repeat (300) @(posedge smp_clk[0]);
         held_at = $realtime;
         for (int g = 0; g < 4; g++) reset_group_quietly(g);
-        scenario.resyncs.push_back('{held_at, (scenario.first_orbit + scenario.loads_sent) * 16});
+        scenario.resyncs.push_back('{held_at, (scenario.first_orbit + scenario.loads_sent) * 16, 1});
         next_orbit(0, 600);
         conclude(0);
     endtask
