@@ -350,10 +350,10 @@ means that the lanes have accepted 80 samples since the load, by which
 time every record of the old count has left the partition. A group whose
 count before the load lay within 64 samples above the new one cannot be
 told apart by its watermark, and its first records can then be out of
-order by that much. The orbit is the one of the load that aligned the
-group. A group that is stopped by command before its first watermark of
-the new count therefore comes back only after its next realignment, and
-its records are dropped and counted until then.
+order by that much. The orbit is the one of the latest load. A group that is
+stopped by command before its first watermark of the new count therefore
+comes back only after the next time-counter reset, and its records are
+dropped and counted until then.
 
 Merge and slices
 ----------------

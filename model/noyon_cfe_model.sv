@@ -153,8 +153,7 @@ package noyon_cfe_model_pkg;
 
         // load {O, 0}; orbit_ext is the unwrapped orbit count, its low two bits are O
         function void time_reset(longint orbit_ext);
-            if (!aligned) begin
-                qualified = 0;
+            if (!qualified) begin
                 load_base = {orbit_ext[1:0], 12'd0};
             end
             counter = {orbit_ext[1:0], 12'd0};
@@ -167,7 +166,7 @@ package noyon_cfe_model_pkg;
             time_ext = time_ext + 1;
         endfunction
 
-        // a watermark in the count of the aligning load, 0 <= (w - {O, 0}) mod 2^14 < 64
+        // a watermark in the count of the latest load, 0 <= (w - {O, 0}) mod 2^14 < 64
         function bit new_count(bit [13:0] watermark);
             bit [13:0] offset;
             offset = watermark - load_base;

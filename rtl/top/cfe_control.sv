@@ -116,7 +116,7 @@ module cfe_control (
             end
         end
 
-        // orbit of the aligning load
+        // orbit of the latest load
         // qualified crossing: the orbit register in the group clock unit changes with the toggle
         // and holds until the next load, so it has settled when the synchronized toggle moves
         logic [1:0] aligned_orbit;
@@ -124,7 +124,7 @@ module cfe_control (
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 aligned_orbit <= '0;
-            end else if (!group_aligned[group] && (time_synced[group] != time_last)) begin
+            end else if (time_synced[group] != time_last) begin
                 aligned_orbit <= time_reset_orbit[group];
             end
         end
