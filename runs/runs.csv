@@ -9,3 +9,12 @@ noyon_cfe_cts_placed_views,noyon_cfe,working tree at a23202c,cts (stopped),-20.6
 noyon_cfe_cts_legalization,noyon_cfe,working tree at a23202c,cts (failed),,,,,,7770145,cfg_clk tree buffers over u_group3 found no site: east ports moved beside the top region and legalizer limit raised (noyon_cfe_cts_legalization.rst)
 noyon_cfe_cts,noyon_cfe,working tree at a23202c,cts,-12.529,-11298.2,-0.043,,,7770145,setup repair on the worst path only; 2432 hold buffers; core_clk insertion 4.74 ns and spread 1.12 ns at slow; cfg_clk spread 2.77 ns
 noyon_cfe_route_overflow,noyon_cfe,working tree at a23202c,global route (stopped),,,,31107,,7770145,overflow on Metal3 and Metal5 in the top region; stopped at extra iteration 12 of 100 (noyon_cfe_route_overflow.rst)
+cfe_group_eco_route,cfe_group,working tree at 433612b,eco (detailed route failed),0.063,0.0,0.050,,233932,1344176,stage-session figures after repair; detailed route stopped on DRT-1010 then DRT-1231 then collapsed; no eco.odb (cfe_group_eco_route.rst)
+noyon_cfe_floorplan_area,noyon_cfe,working tree at 3e1628f,place (global route probe),-3.505,-2995.6,-0.614,312,,8406609,top region sized at 35% of the scan netlist (691.7 um) and placement density 0.42; three-iteration probe 31107 to 312 (noyon_cfe_floorplan_area.rst)
+noyon_cfe_place_repair,noyon_cfe,working tree at 3e1628f,place,-3.328,-2844.4,-0.579,,,8406609,sg13g2_buf_1 left out of the top's repair and setup repair after legalization: -13.127 to -3.328 ns at placement (noyon_cfe_place_repair.rst)
+noyon_cfe_cts_unfenced,noyon_cfe,working tree at 3e1628f,cts,-3.073,-1036.5,0.038,659,,8406609,cfg_clk 0.85 ns; 48 group clock unit cells outside the strip put smp_clkN at up to 5.33 ns with 1.26 ns spread (noyon_cfe_cts_clocks.rst)
+noyon_cfe_cts_macro_diameter,noyon_cfe,working tree at 3e1628f,cts,-3.091,-1134.3,0.005,,,8406609,macro clustering within 200 um: core_clk 3.882 ns and 0.590 ns spread against 3.710 and 0.469 with the default; not kept (noyon_cfe_cts_clocks.rst)
+noyon_cfe_cts_resized,noyon_cfe,working tree at 3e1628f,cts,-3.064,-1064.6,0.035,,,8406609,region members moved back into the strip; core_clk pins 1.68 to 1.91 ns; top registers 3.24 to 3.71 ns; smp_clkN 1.85 to 2.01 ns; cfg_clk 0.85 ns (noyon_cfe_cts_clocks.rst)
+noyon_cfe_route_hold_legalize,noyon_cfe,working tree at 3e1628f,global route (failed),-3.494,-1086.7,-0.255,0,,8406609,DPL-0036 on a hold buffer legalized by the resizer within 100 rows during repair at global route (noyon_cfe_route.rst)
+noyon_cfe_route_wire_legalize,noyon_cfe,working tree at 3e1628f,global route (failed),-3.498,-1022.2,-0.090,0,,8406609,repair without incremental routing still legalized by the resizer: DPL-0036 on two wire buffers; the top now skips repair at global route (noyon_cfe_route.rst)
+cfe_group_eco_full_reroute,cfe_group,working tree at 583d6f1,eco (routed; sign-off fail),0.107,0.0,0.072,,0,1344176,every signal wire removed and routed again from the guides; sign-off slack and routing pass; net5924 antenna ratio 201.93 and B_DOUT capacitance 165.3 fF fail; no output in build/cfe_group (cfe_group_eco_route.rst)
