@@ -5,10 +5,11 @@ CI_GROUP_PLACED ?= build/cfe_group/place.odb
 CI_TOP_NETLIST ?= build/noyon_cfe/synth.v
 FLOORPLAN_CHECK = FLOORPLAN_DB=$(CI_GROUP_FLOORPLAN) PLACED_DB=$(CI_GROUP_PLACED) openroad -no_init -exit scripts/check_floorplan.tcl
 
-.PHONY: ci ci-function ci-function-group ci-function-top ci-layout ci-early check-floorplan check-floorplan-negative
+.PHONY: ci ci-function ci-function-group ci-function-top ci-coverage-top ci-mutants-top ci-layout ci-early check-floorplan check-floorplan-negative
 
-# three independent lanes run side by side: each level's function checks, and the partition's layout checks
-CI_LANES = ci-function-group ci-function-top ci-layout
+# independent lanes run side by side: each level's function checks, split at the top because its
+# bench, coverage and mutant runs each take ten to twenty minutes, and the partition's layout checks
+CI_LANES = ci-function-group ci-function-top ci-coverage-top ci-mutants-top ci-layout
 CI_LAYOUT_STEPS = ci-flow ci-early check-floorplan check-floorplan-negative
 
 ci:
@@ -31,14 +32,19 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-function: ci-function-group ci-function-top
+ci-function: ci-function-group ci-function-top ci-coverage-top ci-mutants-top
 
-# mutants run on the partition, whose bench passes; the top's bench still has listed misses
 ci-function-group:
-	$(SIGNOFF_RUN) signoff/cfe_group.toml --only lock,design,bench,mutants --out $(CI_OUT)/cfe_group.function
+	$(SIGNOFF_RUN) signoff/cfe_group.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/cfe_group.function
 
 ci-function-top:
 	$(SIGNOFF_RUN) signoff/noyon_cfe.toml --only lock,design,bench --out $(CI_OUT)/noyon_cfe.function
+
+ci-coverage-top:
+	$(SIGNOFF_RUN) signoff/noyon_cfe.toml --only coverage --out $(CI_OUT)/noyon_cfe.coverage
+
+ci-mutants-top:
+	$(SIGNOFF_RUN) signoff/noyon_cfe.toml --only mutants --out $(CI_OUT)/noyon_cfe.mutants
 
 # every layout step runs, and the placed database's checks fail on their own when the flow stopped early
 ci-layout:
