@@ -12,66 +12,119 @@ Specification.
 Hand-off views
 --------------
 
-All views are written into ``build/handoff/`` from the final routed
-database of each level. Nothing in that folder is kept in the repository.
+``make handoff`` builds both levels to GDS with their views and collects
+them in ``build/handoff/``, one folder per level. It fails when a file
+that chip integration needs is missing. Nothing in that folder is kept
+in the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 38 44
+   :widths: 16 44 40
 
    * - view
-     - files
+     - files in ``cfe_group/`` and ``noyon_cfe/``
      - content
    * - GDS
-     - ``noyon_cfe.gds``
-     - the whole block, partitions and SRAM macros merged
-   * - LEF
-     - ``noyon_cfe.lef``
-     - outline, pins and obstructions of the block
-   * - Liberty
-     - ``noyon_cfe_slow.lib``, ``noyon_cfe_typ.lib``,
-       ``noyon_cfe_fast.lib``
-     - timing model at slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
-       fast (1.32 V, -40 C), each written in a session with its corner
-       alone
+     - ``final.gds``
+     - the level with its cells and SRAM macros merged, and the partition
+       merged into the top
+   * - DEF
+     - ``final.def``
+     - the routed design of the level
    * - netlist
-     - ``noyon_cfe.v``, ``cfe_group.v``
-     - final scan-inserted netlists of the top and of the partition
+     - ``final.v``
+     - final scan-inserted netlist of the level
    * - SPEF
-     - ``noyon_cfe_<corner>.spef``, ``cfe_group_<corner>.spef``
+     - ``slow.spef``, ``typ.spef``, ``fast.spef``
      - parasitics per corner, with the partition file read once for each
        of ``u_group0`` to ``u_group3``
    * - SDC
-     - ``noyon_cfe.func.sdc``, ``noyon_cfe.shift.sdc``
-     - constraints of the block in both modes
+     - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - constraints of the level in both modes
+   * - LEF
+     - ``<level>.lef``
+     - outline, pins and obstructions of the level
+   * - Liberty
+     - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
+     - timing model at slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
+       fast (1.32 V, -40 C)
 
-A Liberty view written with several corners loaded takes the slow
-clock-to-output for every corner and hides hold misses at the chip level.
-Each view is therefore written on its own.
+The hand-off requires the LEF and Liberty views of the partition only.
+Those of the top are copied when its views stage has written them. A
+Liberty view written with several corners loaded takes the slow
+clock-to-output for every corner and hides hold misses at the chip
+level, so each corner is written in a session of its own.
+
+Make targets
+------------
+
+``LEVEL`` is ``cfe_group`` or ``noyon_cfe``. Each flow target builds the
+stages before it that are out of date, and a stage runs again only when
+the content of its inputs has changed. The outputs go to
+``build/LEVEL/``. The top reads the partition's views, so the partition
+is built first.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 16 54
 
    * - make target
-     - builds
+     - defined in
+     - builds or runs
+   * - ``make synth-LEVEL``
+     - ``Makefile``
+     - synthesis, ``synth.v``
+   * - ``make floorplan-LEVEL``
+     - ``Makefile``
+     - scan replacement, floorplan and pins, ``floorplan.odb``
+   * - ``make pdn-LEVEL``
+     - ``Makefile``
+     - power grid, ``pdn.odb``
+   * - ``make place-LEVEL``
+     - ``Makefile``
+     - placement and scan stitching, ``place.odb`` and a picture
+   * - ``make cts-LEVEL``
+     - ``Makefile``
+     - clock tree with repair at the slow and fast corners, ``cts.odb``
+   * - ``make route-LEVEL``
+     - ``Makefile``
+     - global and detailed routing, ``final.odb``
+   * - ``make gds-LEVEL``
+     - ``Makefile``
+     - ``final.gds`` and the picture ``runs/LEVEL_route.png``
+   * - ``make views-LEVEL``
+     - ``Makefile``
+     - SPEF, timing views per corner and the LEF abstract
+   * - ``make abstract-LEVEL``
+     - ``Makefile``
+     - the LEF abstract, through ``make views-LEVEL``
+   * - ``make ir-LEVEL``
+     - ``Makefile``
+     - vectorless static IR drop at the typical corner
    * - ``make handoff``
-     - every view below
-   * - ``make handoff-gds``
-     - GDS
-   * - ``make handoff-lef``
-     - LEF
-   * - ``make handoff-lib``
-     - Liberty at the three corners
-   * - ``make handoff-netlist``
-     - netlists
-   * - ``make handoff-spef``
-     - SPEF at the three corners
-   * - ``make handoff-sdc``
-     - SDC for ``func`` and ``shift``
-
-``make signoff`` rebuilds every level from a clean checkout to GDS and
-runs the sign-off of each level. The hand-off targets read its results.
+     - ``Makefile``
+     - both levels to GDS with their views, in ``build/handoff/``
+   * - ``make signoff``
+     - ``signoff.mk``
+     - ``make handoff``, the sign-off of each level
+       (``make signoff-cfe_group``, ``make signoff-noyon_cfe``) and
+       ``make checks``, each step run even when one before it failed
+   * - ``make checks``
+     - ``scripts/checks.mk``
+     - the project's own checks: four-state simulation, scan shift
+       simulation, flat timing, clock skew, IR share and channel width
+   * - ``make checks-negative``
+     - ``scripts/checks.mk``
+     - each own check on a bad input, passing only when it fails there
+   * - ``make model``
+     - ``model/model.mk``
+     - the Murphi model of hit ordering, outside CI
+       (``make model-open`` for the open hazards)
+   * - ``make ci``
+     - ``ci.mk``
+     - the CI lanes side by side: the function checks of both levels,
+       the partition through placement, the early sign-off of both
+       levels and the floorplan check
 
 Pins and port budgets
 ---------------------
@@ -103,7 +156,7 @@ The pins of each interface lie on the edge that faces its neighbour.
      - north, on the centre line
      -
    * - test
-     - ``scan_en``, ``test_mode``, ``scan_in[35:0]``, ``scan_out[35:0]``
+     - ``scan_en``, ``test_mode``, ``scan_in[38:0]``, ``scan_out[38:0]``
      - north
      - 40% of the shift clock, in every mode
 
@@ -238,7 +291,5 @@ Status
 ------
 
 The figures in this chapter are targets and budgets. The measured figures
-come from the runs listed in ``runs/``, and the README holds the current
-table of the targets that are closed and those that are still open. A
-target that is still missed is listed with its figure in
-``signoff/pending``.
+are in the README and in the run records in ``runs/``, and every target
+still missed has a row in ``signoff/pending``.

@@ -1,17 +1,15 @@
 Specification
 =============
 
-.. |partition_area| replace:: (pending first synthesis)
-.. |partition_core| replace:: (pending first synthesis)
-
 Noyon-CFE is the digital block of a calorimeter front-end ASIC in IHP
 SG13G2. It receives 24 ADC channels at 40 MS/s in four groups of six,
 filters every channel, finds pulses with their energy and time, orders the
 hits of all groups by time, joins neighbouring hits into clusters on the
 tower map and sends the clusters to the uplink serializer. The core runs at
-133 MHz. The block holds about 80,000 placed cells and 11 SRAM macros. It
-is built as one hardened partition, ``cfe_group``, placed four times under
-the top level ``noyon_cfe``.
+133 MHz. The block holds 11 SRAM macros. It is built as one hardened
+partition, ``cfe_group``, placed four times under the top level
+``noyon_cfe``. Its cell counts and areas are given under "Sizes and
+margins".
 
 The ports, registers, record, packet and frame formats are given in the
 chapter Interface, and are not repeated here.
@@ -32,22 +30,26 @@ Levels and units
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 26 16 10
+   :widths: 11 12 22 14 31 10
 
    * - level
      - module
      - instances
      - planned cells
+     - measured cells
      - macros
    * - top
      - ``noyon_cfe``
      - 1
      - 12,000 of its own
+     - 34,404 of its own from synthesis (``noyon_cfe_route_overflow``)
      - 3
    * - partition
      - ``cfe_group``
      - ``u_group0`` to ``u_group3``, all R0
      - 17,000 each
+     - 23,142 from synthesis and 33,933 placed, each
+       (``cfe_group_signoff_1``)
      - 2 each
 
 The sign-off names equal the module names. The partition has one
@@ -144,7 +146,8 @@ the six words is checked for even parity, and the pedestal of its channel
 is subtracted to give a signed 15-bit sample. One FIFO word per sample
 clock then carries the six samples, ``smp_time``, the six parity flags
 and the start marker. The start marker is set on the first word written
-after any reset of either side of the partition or any restart.
+after any reset of either side of the partition, any restart or a sample
+lost to a full FIFO.
 
 Pedestal writes go to a staging copy in the core domain. A request toggle
 (``ped_req``) asks the sample side to load all six values at once, and an
@@ -152,9 +155,17 @@ acknowledge toggle returns. The staging copy is held while a request is
 outstanding, so the crossing is a qualified one, and a write made during
 that time is sent by the next request. The request is synchronized by the
 group clock unit on the free-running clock and enters the partition as
-``smp_ped_req``. A request made while the clock is stopped is therefore
-already synchronized at restart, and the pedestals are loaded at the
-first gated edge, ahead of the first sample that uses them.
+``smp_ped_req``. The first request made while the clock is stopped is
+therefore already synchronized at restart, and its pedestals are loaded
+at the first gated edge, ahead of the first sample. Writes made while
+that request is outstanding follow with the next request, at most 9
+samples after the restart. The timing of each case is given in the
+chapter Interface under "Partition registers".
+
+A sample-side reset clears the sample-side pedestals. Once the core side
+sees the sample side out of reset it sends the staged pedestals again,
+and samples captured before they arrive, at most 9 after the release,
+are taken with a pedestal of 0.
 
 Sample FIFO
 ~~~~~~~~~~~
@@ -229,7 +240,9 @@ stall. The next record that leaves carries the overflow flag.
 
 Every entry sent to the top carries the watermark ``hit_wm``, the coarse
 time below which the partition will send no further record. It is the
-time of the sample that the lanes accepted last, less 80. The longest
+time of the sample that the lanes accepted last, less 80 samples of real
+time, so the counts that an orbit skips are not counted (chapter
+Interface, "Watermark"). The longest
 peak window is 64 samples, which leaves 16 samples for the lane pipeline
 and the sort. The watermark travels in order with the records, on each
 record and as a watermark-only entry when the queue is empty and the
@@ -283,42 +296,36 @@ pipelined outside the merge loop.
 Merge
 ~~~~~
 
-The merge pops at most one record per cycle. Its compare and pop close
-in one cycle on head registers placed beside it. The head time of an
-input is the coarse time of its head record, or its watermark when it
-holds no record.
+The merge pops at most one entry per cycle. Its compare and pop close
+in one cycle on head registers placed beside it.
 
-An input is included while its group is enabled in ``GROUP_ENABLE``, not
-stopped by command, and aligned. The merge pops the smallest (coarse,
-fine, channel) among the included inputs that hold a record, and waits
-only while an included input without a record has a head time below that
-record. Records of an input that is not included are popped and dropped
-as they arrive, so such an input never blocks the merge.
+The rules of the merge are those of the chapter Interface, section
+"Merge and slices". They set when an input is included, when the merge
+waits, what it pops and drops, how an input that is included again takes
+part, and how the slice number is loaded. The chapter Ordering model
+gives the cases that made each rule necessary.
 
-A group is left out from the core cycle in which its stop is seen until
-its first watermark after the restart. The commanded stop is taken from
-the run state of the group clock unit, synchronized to ``core_clk``. A
-group reset returns that run state to running, so it also ends a
-commanded exclusion.
+The commanded stop is taken from the run state of the group clock unit,
+synchronized to ``core_clk``. A group reset returns that run state to
+running, so it also ends a commanded exclusion.
 
 The aligned flag of each input is kept in the core domain. It is cleared
 by a reset of the group and by a loss of the free-running sample clock,
 seen when the divided toggle has not changed for 16 core cycles. This
 detection works whether or not the group is stopped by command. The flag
-is set when the group applies its next time-counter reset.
+is set when the group applies its next time-counter reset. The group then
+takes part only from its first entry whose watermark lies in the new
+count of the latest load, as the chapter Interface gives under "Resets".
 
 Slices
 ~~~~~~
 
 Slice s holds coarse times 256 s to 256 s + 255, which is 6.4 us. The
-merge writes into one slice buffer while clustering reads the other. The
-open slice closes when every included input has a head time past its
-end. With no input included, the open slice closes once and the merge
-then holds. The slice number is loaded again from the first watermark of
-an input that is included again, so the slice count never runs ahead
-without inputs. A record for a closed slice, or a 257th record in one
-slice, is dropped and counted. The merge stalls, and never drops, while
-its next buffer is still being clustered.
+merge writes into one slice buffer while clustering reads the other, and
+stalls, never drops, while its next buffer is still being clustered.
+When a slice opens and closes, including the start with no slice open,
+and which records are dropped, follow the chapter Interface, section
+"Merge and slices".
 
 Clustering
 ~~~~~~~~~~
@@ -330,7 +337,7 @@ hit on the same or a neighbouring tower within 2 samples of real distance
 (see Coarse time). Clusters still open at the end of a slice, and the
 tower state of its last 2 samples, are carried into the next slice. A
 cluster is sent in the frame of the slice in which it closes. At most 24
-clusters are open at once. The budget is 2 cycles per hit.
+clusters are open at once. Clustering takes 2 cycles per hit.
 
 Cluster buffer and framer
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -496,8 +503,9 @@ write side directly, a core reset shorter than a sample or ``cfg_clk``
 period is never missed by the slower side.
 
 After its own reset, or after a loss of its free-running clock, a group is
-unaligned until it applies a time-counter reset. Its records are dropped
-and counted in that time.
+unaligned until it applies a time-counter reset, and then takes part from
+its first watermark of the new count. Its records are dropped and counted
+in that time.
 
 Clock stop and restart
 ----------------------
@@ -543,13 +551,15 @@ cycles of both count alike.
 One sample clock of margin remains. No synchronizer sits on the gated
 clock in this path. The pedestal request and the combined sample-side
 reset are synchronized on the free-running clock, so neither adds edges
-after the gate opens, and the pedestals are in place at the first gated
-edge.
+after the gate opens. The pedestals of the first request made during the
+stop are in place at the first gated edge, and later writes follow within
+9 samples (see Capture and pedestals).
 
 A sample clock stopped by the ADC freezes the whole group, time counter
 included. The core domain sees the divided toggle stop and clears the
 aligned flag, whether the group was running or stopped by command. The
-group returns at its next time-counter reset.
+group returns after its next time-counter reset, from its first
+watermark of the new count.
 
 Coarse time
 -----------
@@ -574,12 +584,12 @@ apart.
 Floorplan
 ---------
 
-The block is a rectangle of about 3,300 by 1,800 um. Four partitions
-stand side by side along the south edge in group order from west to east,
+The block is a rectangle of 3,548.16 by 2,441.88 um (run
+``noyon_cfe_floorplan_area``). Four partitions stand side by side along the south edge in group order from west to east,
 with plain channels of 50 um between them. A strip of 40 um along the
 south edge holds the port buffers of the top and the four group clock
 units, each under its own partition. The top region runs along the north
-edge.
+edge and is 691.7 um high.
 
 The three top macros sit on the north edge with their pins facing south.
 The slice buffers lie on either side of the centre line, where
@@ -597,10 +607,15 @@ beside bits 15:0 of both macros, and lane 1 north of it beside bits
 31:16. Hit ordering, the register
 file and the north pins lie above the lanes. The FIFO read side lies in
 the south band, so ``ped_req`` leaves on the south edge beside the group
-clock unit that synchronizes it. Rotated, the Metal4 supply pins of the
-macros run across the partition, and a TopMetal1 macro grid joins them
-through Metal5. This orientation is to be confirmed at the first
-floorplan, and the floorplan check script holds the macro orientations.
+clock unit that synchronizes it. The floorplan check holds the macro
+orientations, R90 in the west and MXR90 in the east.
+
+The partition grid has Metal1 rails joined to TopMetal1 straps at a
+50 um pitch through via stacks, and no Metal5 straps. Metal5 runs
+horizontal on this kit, parallel to the rails, so it crosses no rail and
+gets no vias to them (run ``cfe_group_pdn_metal5``). The upright macros
+have their Metal4 supply pins running east to west, so the TopMetal1
+straps cross them and join them through Metal4 to TopMetal1 stacks.
 
 .. list-table::
    :header-rows: 1
@@ -611,7 +626,7 @@ floorplan, and the floorplan check script holds the macro orientations.
      - power grid
    * - partition
      - Metal1 to Metal5
-     - TopMetal1, with Metal5 straps over the macros
+     - Metal1 rails joined to TopMetal1 straps
    * - top
      - up to TopMetal2
      - TopMetal2, joined to the partition grids by a macro grid
@@ -709,25 +724,59 @@ Sizes and margins
 
 Partition size follows from a starting utilization of 53%, taken as the
 standard-cell area of the scan-inserted netlist before any repair, over
-the core area less the macros and their halos. The estimate is
+the core area less the macros and their halos. The plan estimated
 
 * about 6,000 scan flops of 63.5 um2 and 11,000 other cells of about
   9 um2, 480,000 um2 in all, which at 53% need 905,700 um2,
 * two upright macros of 136.97 by 702.83 um with halos of 20 um on their
   three inner sides, 116,700 um2 each.
 
-The sum of 1,139,000 um2 gives a core of about 755 by 1,510 um at the
-aspect ratio of 1:2. The trial synthesis replaces this estimate. The
-first synthesis gives a standard-cell area of |partition_area|, and the
-partition core that follows from it is |partition_core|.
+The sum of 1,139,000 um2 gave a core of about 755 by 1,510 um at the
+aspect ratio of 1:2. The synthesized partition replaced this estimate.
 
-Four partitions and three channels take 4 x 755 + 3 x 50 = 3,170 um of
-width, which leaves about 130 um for the block edges and the east port
-buffers in a width of about 3,300 um. The height is the 40 um south
-strip, 1,510 um of partition and about 250 um of top region, about
-1,800 um. The top region then has about 590,000 um2 beside its three
-macros (234,900 um2), and its 12,000 cells at the mean cell area of the
-partition (28 um2) fill about 57% of it before halos.
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - partition figure
+     - measured
+     - run
+   * - standard-cell area of the scan netlist
+     - 587,454 um2
+     - floorplan check (``make check-floorplan``)
+   * - core area outside the macros and halos
+     - 1,110,972 um2
+     - floorplan check (``make check-floorplan``)
+   * - starting utilization
+     - 52.9%
+     - floorplan check (``make check-floorplan``)
+   * - core
+     - 819.36 x 1,640.52 um
+     - ``cfe_group_signoff_1``
+   * - die
+     - 839.52 x 1,663.20 um
+     - ``cfe_group_signoff_1``
+   * - cells from synthesis
+     - 23,142
+     - ``cfe_group_signoff_1``
+   * - placed cells
+     - 33,933
+     - ``cfe_group_signoff_1``
+
+The partition is about twice its planned size with ``LANES`` = 2, the
+planned value, at 33,933 placed cells against the 17,000 of the plan.
+One lane would halve the channels of each group, so ``LANES`` stays 2
+and the larger size is accepted.
+
+Four partitions of 839.52 um and three channels of about 50 um take
+about 3,508 um of the block's width of 3,548.16 um. The top's own logic
+has 34,404 cells from synthesis against the 12,000 of the plan (run
+``noyon_cfe_route_overflow``). Its region, first sized for a starting
+utilization of 50% of the top's scan netlist, overflowed at global
+route. It is now sized for 35%, which makes it 691.7 um high and the die
+3,548.16 by 2,441.88 um, with a starting utilization of 32.7% over the
+top region and the south strip and a placement density of 0.42 (run
+``noyon_cfe_floorplan_area``).
 
 .. list-table::
    :header-rows: 1
