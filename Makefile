@@ -186,3 +186,4 @@ endif
 include ci.mk
 include scripts/checks.mk
 include model/model.mk
+include signoff.mk

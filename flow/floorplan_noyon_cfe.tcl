@@ -126,21 +126,32 @@ for { set index 0 } { $index < 3 } { incr index } {
 }
 
 # group clock units in the strip under their partitions
+# the config unit's command registers carry the unit's names after flattening, but run on cfg_clk:
+# only cells on the unit's own sample clock are kept in the strip, so the cfg_clk tree stays in the top region
 set index 0
-foreach pattern $::env(GROUP_CLOCK_UNITS) {
+foreach pattern $::env(GROUP_CLOCK_UNITS) port $::env(GROUP_CLOCK_PORTS) {
     set box [[lindex $partitions $index] getBBox]
     set region [odb::dbRegion_create $block "group_clock_$index"]
     odb::dbBox_create $region [$box xMin] [$core yMin] [$box xMax] [$box yMin]
+    set clock_net [[$block findBTerm $port] getNet]
     set members 0
+    set left_out 0
     foreach inst [$block getInsts] {
-        if { [string match $pattern [string map {\\ ""} [$inst getName]]] } {
-            $region addInst $inst
-            incr members
+        if { ![string match $pattern [string map {\\ ""} [$inst getName]]] } {
+            continue
         }
+        set clock_pin [$inst findITerm CLK]
+        if { $clock_pin ne "NULL" && [$clock_pin getNet] ne $clock_net } {
+            incr left_out
+            continue
+        }
+        $region addInst $inst
+        incr members
     }
     if { $members == 0 } {
         error "no cells match $pattern"
     }
-    puts "group clock unit $index: $members cells in the strip under [[lindex $partitions $index] getName]"
+    puts "group clock unit $index: $members cells in the strip under [[lindex $partitions $index] getName],\
+        $left_out on other clocks left out"
     incr index
 }

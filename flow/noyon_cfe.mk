@@ -4,6 +4,8 @@ export THREADS = 6
 # synthesis, with the partition as a black box
 export RTL_FILES = $(wildcard rtl/common/*.sv) $(wildcard rtl/group/*.sv) $(wildcard rtl/top/*.sv)
 export SYNTH_BLACKBOXES = cfe_group
+# buf_1 is too weak for the top's long wires: fanout trees of it cost about 1 ns a stage
+DONT_USE_CELLS += sg13g2_buf_1
 export MACRO_NAMES = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 export ABC_PERIOD_PS = 7500
 
@@ -15,13 +17,14 @@ PARTITION_GDS = $(ROOT)/build/cfe_group/final.gds
 # floorplan
 export FLOORPLAN_PLAN = $(FLOW_DIR)/floorplan_noyon_cfe.tcl
 export SCAN_EXCLUDE = *stage1_reg*
-export TOP_UTILIZATION = 0.50
+export TOP_UTILIZATION = 0.35
 export CORE_MARGIN = 20
 export PARTITION_MASTER = cfe_group
 export PARTITIONS = u_group0 u_group1 u_group2 u_group3
 export PARTITION_CHANNEL = 50
 export SOUTH_STRIP = 40
 export GROUP_CLOCK_UNITS = group_clock?0?.* group_clock?1?.* group_clock?2?.* group_clock?3?.*
+export GROUP_CLOCK_PORTS = smp_clk0 smp_clk1 smp_clk2 smp_clk3
 export MACRO_HALO = 20
 export SLICE_MASTER = RM_IHPSG13_1P_256x48_c2_bm_bist
 export CLUSTER_MASTER = RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -47,8 +50,10 @@ export PDN_TM2_PITCH = 60.0
 export PDN_TM2_OFFSET = 30.0
 
 # placement
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.42
 export PLACE_PAD = 0
+# setup repair after legalization, on half of the failing endpoints
+export PLACE_SETUP_REPAIR = -repair_tns 50 -max_passes 10
 # repair and tree buffers over a partition move to the rows beside it; the strip under it
 # fills up, so the legalizer may take them up to the top region, 1,640 um away
 export DETAIL_MAX_DISPLACEMENT = 2000 2000
@@ -65,8 +70,8 @@ export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CTS_ROOT_BUFFER = sg13g2_buf_16
 export SETUP_MARGIN = 0.0
 export HOLD_MARGIN = 0.05
-# setup repair on the worst path only while the clustering registers are reworked
-export SETUP_REPAIR_LIMITS = -max_passes 1 -max_iterations 5 -repair_tns 0
+# after the tree, setup repair on a fifth of the failing endpoints; most were repaired at placement
+export SETUP_REPAIR_LIMITS = -repair_tns 20 -max_passes 5
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

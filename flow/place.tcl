@@ -13,6 +13,68 @@ global_placement -skip_io -density $::env(PLACE_DENSITY) -pad_left $::env(PLACE_
 source $::env(FLOW_DIR)/pins.tcl
 global_placement -density $::env(PLACE_DENSITY) -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)
 
+# global placement does not hold region members to their region: move each one left outside to its nearest point inside
+set moved 0
+foreach inst [$block getInsts] {
+    set region [$inst getRegion]
+    if { $region eq "NULL" } {
+        continue
+    }
+    set box [lindex [$region getBoundaries] 0]
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set inside_x [expr { min(max($x, [$box xMin]), [$box xMax] - [$master getWidth]) }]
+    set inside_y [expr { min(max($y, [$box yMin]), [$box yMax] - [$master getHeight]) }]
+    if { $inside_x != $x || $inside_y != $y } {
+        $inst setLocation $inside_x $inside_y
+        incr moved
+    }
+}
+puts "moved $moved region members into their regions"
+
+# registers that capture a macro's read data directly sit at its pin, just outside the halo,
+# since the pin's capacitance limit leaves room for little wire
+if { [info exists ::env(PLACE_MACRO_CAPTURE)] } {
+    set core [$block getCoreArea]
+    set site [expr { round(0.48 * [$block getDbUnitsPerMicron]) }]
+    set row [expr { round(3.78 * [$block getDbUnitsPerMicron]) }]
+    set halo_dbu [expr { round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron]) }]
+    set captured 0
+    foreach macro [$block getInsts] {
+        if { ![[$macro getMaster] isBlock] } {
+            continue
+        }
+        set macro_box [$macro getBBox]
+        set macro_centre [expr { ([$macro_box xMin] + [$macro_box xMax]) / 2 }]
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if { $net eq "NULL" || ![$iterm isOutputSignal] || ![string match $::env(PLACE_MACRO_CAPTURE) [[$iterm getMTerm] getName]] } {
+                continue
+            }
+            set pin [$iterm getBBox]
+            set pin_y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+            foreach load [$net getITerms] {
+                set register [$load getInst]
+                set master [$register getMaster]
+                if { $load eq $iterm || ![$master isSequential] || [[$load getMTerm] getName] ne "D" } {
+                    continue
+                }
+                if { [$pin xMin] < $macro_centre } {
+                    set x [expr { [$macro_box xMin] - $halo_dbu - [$master getWidth] }]
+                    set x [expr { [$core xMin] + (($x - [$core xMin]) / $site) * $site }]
+                } else {
+                    set x [expr { [$macro_box xMax] + $halo_dbu }]
+                    set x [expr { [$core xMin] + (($x - [$core xMin] + $site - 1) / $site) * $site }]
+                }
+                set y [expr { [$core yMin] + round(double($pin_y - [$core yMin] - $row / 2) / $row) * $row }]
+                $register setLocation $x $y
+                incr captured
+            }
+        }
+    }
+    puts "placed $captured macro read data registers at their pins"
+}
+
 # scan chains by location
 stitch_scan_chains $block $::env(SCAN_CHAINS) $::env(SCAN_ENABLE) $::env(SCAN_IN) $::env(SCAN_OUT)
 
@@ -60,6 +122,16 @@ foreach bterm [$block getBTerms] {
 # the test controls are constants in the functional constraints, which repair would leave unbuffered
 set test_ports [get_ports [list $::env(SCAN_ENABLE) test_mode]]
 unset_case_analysis $test_ports
+
+# a buffer at each port, the test controls included while their case analysis is off
+if { [info exists ::env(PORT_BUFFER)] } {
+    buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+}
+
+# the smallest buffer strung into fanout trees gave slow chains: repair may leave it out
+if { [info exists ::env(REPAIR_DONT_USE)] } {
+    set_dont_use $::env(REPAIR_DONT_USE)
+}
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 $test_ports
@@ -70,6 +142,15 @@ if { [catch { detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMEN
     error $message
 }
 optimize_mirroring
+
+# setup repair on the legal placement, where the level asks for it
+if { [info exists ::env(PLACE_SETUP_REPAIR)] } {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(PLACE_SETUP_REPAIR)
+    move_off_macros $block
+    detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
+    optimize_mirroring
+}
 check_placement -verbose
 
 write_db $::env(OUTPUT)

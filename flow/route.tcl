@@ -69,16 +69,22 @@ report_tns -max -digits 3
 report_worst_slack -min -digits 3
 
 # fanout and hold on the routed wires; setup waits for the register changes
-global_route -start_incremental
-repair_design
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
-repair_design
-detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
-check_placement -verbose
-if { [catch { global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt } message] } {
-    puts "route: global route after repair failed: $message"
-    write_db $build/route_failed.odb
-    exit 1
+if { [info exists ::env(PARTITION_MASTER)] } {
+    # on the routed wires the resizer legalizes each new buffer within 100 rows, less than a partition's
+    # height (DPL-0036 on hold and wire buffers), so the top keeps the repairs of the clock tree stage
+    puts "route: no repair at global route"
+} else {
+    global_route -start_incremental
+    repair_design
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+    repair_design
+    detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
+    check_placement -verbose
+    if { [catch { global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt } message] } {
+        puts "route: global route after repair failed: $message"
+        write_db $build/route_failed.odb
+        exit 1
+    }
 }
 estimate_parasitics -global_routing
 puts "\n== after repair at global route"
@@ -96,6 +102,12 @@ detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
 # rerouted nets can break the antenna rules again, so diodes and routing repeat a few rounds
 for { set round 1 } { $round <= 3 && [check_antennas] } { incr round } {
     repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+    detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+# a net still over the ratio, such as a long one into a macro pin, gets a diode with a wider margin
+if { [info exists ::env(ANTENNA_LAST_MARGIN)] && [check_antennas] } {
+    repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_LAST_MARGIN) -diode_only
     detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
