@@ -20,3 +20,13 @@ signoff-cfe_group:
 
 signoff-noyon_cfe:
 	signoff run signoff/noyon_cfe.toml --out $(SIGNOFF_OUT)/noyon_cfe
+
+# layout pictures of both levels from their GDS, for the README and runs/
+LAYER_PROPS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+.PHONY: pictures
+pictures:
+	INPUT_GDS=build/cfe_group/final.gds LAYER_PROPS=$(LAYER_PROPS) IMAGE=runs/cfe_group_layout.png WIDTH=300 HEIGHT=600 \
+		QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds_image.py
+	INPUT_GDS=build/noyon_cfe/final.gds LAYER_PROPS=$(LAYER_PROPS) IMAGE=runs/noyon_cfe_layout.png WIDTH=900 HEIGHT=620 \
+		QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds_image.py
