@@ -42,6 +42,9 @@ export SCAN_ENABLE = scan_en
 export SCAN_IN = scan_in
 export SCAN_OUT = scan_out
 export SCAN_CHAINS = core_clk:0,1,2,3,4,5 smp_clk:6,7
+export PLACE_MACRO_CAPTURE = B_DOUT*
+export PORT_BUFFER = sg13g2_buf_2
+export REPAIR_DONT_USE = sg13g2_buf_1
 
 # private constraints until the level's own exist
 PRIVATE_CLOCKS = core_clk:7.5 smp_clk:25.0
@@ -52,13 +55,20 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 200
 export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CTS_ROOT_BUFFER = sg13g2_buf_16
-export SETUP_MARGIN = 0.0
+export CTS_SPLIT_FANOUT = 8
+# the routed and extracted setup read about 0.2 ns below the tree stage's estimate
+export SETUP_MARGIN = 0.3
 export HOLD_MARGIN = 0.05
 export SETUP_REPAIR_LIMITS = -max_passes 10 -repair_tns 20
+export MACRO_INPUT_BUFFER = sg13g2_buf_4
+export MACRO_INPUT_BUFFER_DISTANCE = 100
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export LAYER_ADJUSTMENTS = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15 TopMetal1:0.15 TopMetal2:0.15
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 30
+export ANTENNA_LAST_MARGIN = 60
+# a long register output read 0.31 pF against 0.30 once extracted, a few percent over its global route estimate
+export ROUTE_REPAIR_MARGINS = -slew_margin 20 -cap_margin 20
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

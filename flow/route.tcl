@@ -75,9 +75,13 @@ if { [info exists ::env(PARTITION_MASTER)] } {
     puts "route: no repair at global route"
 } else {
     global_route -start_incremental
-    repair_design
+    set margins {}
+    if { [info exists ::env(ROUTE_REPAIR_MARGINS)] } {
+        set margins $::env(ROUTE_REPAIR_MARGINS)
+    }
+    repair_design {*}$margins
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
-    repair_design
+    repair_design {*}$margins
     detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
     check_placement -verbose
     if { [catch { global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt } message] } {
