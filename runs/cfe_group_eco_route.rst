@@ -146,3 +146,10 @@ folder, and ``build/cfe_group`` has no ECO output. The next attempt keeps
 the full route of run 6, gives ``net5924`` a diode at the macro pin or a
 jumper to a higher layer, places the ``B_DOUT`` buffers against their
 pins, and leaves the port buffers to the partition's own flow.
+
+Outcome
+-------
+
+The ECO's repairs were moved into the partition's placement, clock-tree
+and route stages (cfe_group_flow_fixes.rst), which meet every limit on a
+clean rebuild. The ECO stage was then removed from the flow.
