@@ -261,6 +261,39 @@ module noyon_cfe_tb;
         for (int k = 0; k < 6; k++) write_register(group, k, scenario.baseline[6 * group + k]);
     endtask
 
+    // pedestal codes with every bit low in one variant and high in the other
+    task automatic set_baselines(int variant);
+        for (int ch = 0; ch < 24; ch++) begin
+            bit [12:0] code;
+            code = 13'(16'h0a5a ^ (ch * 16'h0377));
+            if (variant != 0) code = ~code;
+            scenario.baseline[ch] = int'(code);
+        end
+    endtask
+
+    // filter settings that differ per group and per run. runs that realign a group in traffic keep the
+    // average window short, so that a record is released well before the group qualifies
+    // {DECON_WINDOW, AVG_WINDOW, DECON_COEF, CFD, ENERGY_SHIFT} of each group
+    int varied_table [3][4][5] = '{
+        '{'{40, 23, 24, 8'o55, 1}, '{5, 2, 200, 8'o37, 2}, '{29, 30, 90, 8'o62, 0}, '{15, 7, 64, 8'o46, 0}},
+        '{'{63, 0, 150, 8'o70, 2}, '{20, 11, 40, 8'o23, 0}, '{17, 9, 120, 8'o54, 1}, '{40, 8, 30, 8'o61, 0}},
+        '{'{7, 5, 0, 8'o26, 0}, '{54, 9, 0, 8'o61, 1}, '{3, 1, 0, 8'o47, 0}, '{34, 8, 0, 8'o37, 2}}
+    };
+
+    // the coefficient makes a wrong pedestal visible. it is written once the pedestals are in force and
+    // the sums have emptied, and the window writes then clear the history, so that neither write lands
+    // on a non-zero state at an edge that the model cannot know
+    task automatic write_varied(int variant);
+        repeat (80) @(posedge cfg_clk);
+        for (int g = 0; g < 4; g++) begin
+            write_register(g, 8'h0a, varied_table[variant][g][2]);
+            write_register(g, 8'h0b, varied_table[variant][g][3]);
+            write_register(g, 8'h0d, varied_table[variant][g][4]);
+            write_register(g, 8'h09, varied_table[variant][g][1]);
+            write_register(g, 8'h08, varied_table[variant][g][0]);
+        end
+    endtask
+
     task automatic configure(string kind);
         for (int g = 0; g < 4; g++) write_pedestals(g);
         if (kind == "fast") begin
@@ -273,6 +306,9 @@ module noyon_cfe_tb;
             write_register(7, 8'h09, 1);
             write_register(7, 8'h0b, 6'h21);
             scenario.random_shape = 1;
+        end else if (kind.substr(0, 5) == "varied") begin
+            write_register(7, 8'h0c, 150);
+            write_varied(kind.substr(6, 6).atoi());
         end else begin
             write_register(7, 8'h0c, 150);
         end
@@ -391,7 +427,8 @@ module noyon_cfe_tb;
         int edges_from [4];
         int edges_to [4];
         longint accepted;
-        prologue("standard", 1);
+        set_baselines(1);
+        prologue("varied0", 1);
         traffic(1);
         repeat (200) @(posedge smp_clk[0]);
         from_ns = $realtime;
@@ -480,6 +517,52 @@ module noyon_cfe_tb;
         repeat (40) @(posedge smp_clk[group]);
         scenario.random_on[group] = 1;
         repeat (100) @(posedge smp_clk[0]);
+    endtask
+
+    // a group reset releases the run state to running, even after a stop command (sent twice here)
+    task automatic reset_group_stopped(int group);
+        scenario.random_on[group] = 0;
+        repeat (150) @(posedge smp_clk[group]);
+        command(1, group);
+        command(1, group);
+        repeat (60) @(posedge smp_clk[group]);
+        reset_group(group);
+        write_pedestals(group);
+        repeat (40) @(posedge smp_clk[group]);
+        scenario.random_on[group] = 1;
+        repeat (100) @(posedge smp_clk[0]);
+    endtask
+
+    // a 5 ns pulse at the group's port, one edge before the synchronized time-counter reset command
+    // ends. the reset synchronizer holds the counter past that end, so the group misses the load and
+    // stays unaligned for an orbit
+    task automatic reset_group_over_load(int group);
+        longint loads;
+        longint arrival;
+        scenario.random_on[group] = 0;
+        loads = scenario.loads_sent;
+        wait (scenario.loads_sent != loads);
+        arrival = -1;
+        foreach (scenario.events[group][e]) begin
+            if (scenario.events[group][e].kind == EV_LOAD) arrival = scenario.events[group][e].index + scenario.latency[group];
+        end
+        if (arrival < 0 || arrival - 1 <= scenario.edge_count[group]) begin
+            fail("no time-counter reset to cover with a group reset");
+            return;
+        end
+        wait (scenario.edge_count[group] >= arrival - 1);
+        #3.0;
+        scenario.in_reset[group] = 1;
+        smp_rst_n[group] = 0;
+        #5.0;
+        smp_rst_n[group] = 1;
+        wait (scenario.edge_count[group] >= arrival + 1);
+        scenario.group_event(group, EV_GROUP_RESET);
+        scenario.in_reset[group] = 0;
+        unaligned[group] = 1;
+        write_pedestals(group);
+        repeat (40) @(posedge smp_clk[group]);
+        scenario.random_on[group] = 1;
     endtask
 
     task automatic next_orbit(int group, int count);
@@ -623,21 +706,67 @@ module noyon_cfe_tb;
                 up_ready = 1;
             end
         join
+
+        // a cluster kept open by a chain of hits on six neighbouring towers, while isolated hits on
+        // towers apart from it close clusters that wait behind it, so that 23 of the 24 cluster slots fill
+        begin
+            int chain [6] = '{0, 6, 1, 7, 2, 8};
+            int apart [4] = '{18, 16, 20, 5};
+            longint first;
+            traffic(0);
+            repeat (100) @(posedge smp_clk[0]);
+            first = ((scenario.time_now(0) >> 8) + 2) * 256 + 40;
+            for (int k = 0; k < 40; k++) place_hit(chain[k % 6], first + 2 * k);
+            for (int m = 0; m < 22; m++) place_hit(apart[m % 4], first + 1 + 2 * m);
+            wait_for_time(0, first + 400);
+        end
         conclude(0);
     endtask
 
     // first time-counter reset at orbit 3, then traffic
     task automatic run_startup();
+        real reset_at;
+        set_baselines(0);
         prologue("standard", 3);
         traffic(1);
         repeat (1200) @(posedge smp_clk[0]);
+
+        // core reset with channel 4 of every group left at its cleared pedestal. its input falls to
+        // zero with the reset, so the cleared pedestal matches it and the coefficient shows any other
+        // the reset comes just after a frame, so that no frame is cut
+        traffic(0);
+        repeat (150) @(posedge smp_clk[0]);
+        wait (up_valid === 1'b1);
+        begin
+            int idle;
+            idle = 0;
+            while (idle < 20) begin
+                @(posedge core_clk);
+                idle = (up_valid === 1'b1) ? 0 : idle + 1;
+            end
+        end
+        reset_at = $realtime;
+        for (int g = 0; g < 4; g++) scenario.baseline[6 * g + 4] = 0;
+        reset_core();
+        repeat (4) @(posedge cfg_clk);
+        for (int g = 0; g < 4; g++) begin
+            for (int k = 0; k < 6; k++) begin
+                if (k != 4) write_register(g, k, scenario.baseline[6 * g + k]);
+            end
+        end
+        write_register(7, 8'h0c, 150);
+        write_varied(1);
+        scenario.resyncs.push_back('{reset_at, (scenario.first_orbit + scenario.loads_sent) * 16, 1});
+        repeat (40) @(posedge smp_clk[0]);
+        traffic(1);
+        next_orbit(0, 600);
         conclude(0);
     endtask
 
     // every sample clock stopped by the ADC at once, so that no input is aligned until the next orbit
     task automatic run_unaligned();
         real stopped_at;
-        prologue("standard", 1);
+        prologue("varied2", 1);
         traffic(1);
         repeat (600) @(posedge smp_clk[0]);
         stopped_at = $realtime;
@@ -660,13 +789,16 @@ module noyon_cfe_tb;
     // every group reset alone in turn, so that the merge holds with no input aligned until the next orbit
     task automatic run_rejoin();
         real held_at;
+        longint orbit;
         prologue("standard", 2);
         traffic(1);
         repeat (300) @(posedge smp_clk[0]);
         held_at = $realtime;
-        for (int g = 0; g < 4; g++) reset_group_quietly(g);
-        scenario.resyncs.push_back('{held_at, (scenario.first_orbit + scenario.loads_sent) * 16, 1});
-        next_orbit(0, 600);
+        for (int g = 0; g < 4; g++) reset_group_stopped(g);
+        orbit = scenario.first_orbit + scenario.loads_sent;
+        scenario.resyncs.push_back('{held_at, orbit * 16, 1});
+        reset_group_over_load(3);
+        wait_for_time(0, orbit * 4096 + 600);
         conclude(0);
     endtask
 
