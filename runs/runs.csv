@@ -21,3 +21,4 @@ cfe_group_eco_full_reroute,cfe_group,working tree at 583d6f1,eco (routed; sign-o
 cfe_group_signoff_1,cfe_group,3e1628f,signoff (full),-1.037,-27.67,0.012,0,0,1344176,SIGNOFF FAIL on slack and electrical only; DRC and LVS clean (cfe_group_signoff_1.rst)
 noyon_cfe_route,noyon_cfe,working tree at 3e1628f,gds,-4.415,-1866.7,-0.196,0,0,8406609,no repair at global route; 0 router violations and 0 antenna nets after two antenna rounds; fast corner setup 1.026 and hold -0.037; route stage 3061 s (noyon_cfe_route.rst)
 cfe_group_flow_fixes,cfe_group,working tree at efac49c,route (sign-off slack/electrical/routing/antenna pass),0.162,0.0,0.049,0,0,1344176,read data flops at the B_DOUT pins; port buffers; no sg13g2_buf_1 in repair; 0.3 ns cts margin; tree buffers split to fanout 8; buffers at far macro inputs; route repair margins (cfe_group_flow_fixes.rst)
+cfe_group_signoff_2,cfe_group,d228b85,signoff (full),0.162,0.0,0.049,0,0,1344176,SIGNOFF PASS (cfe_group_signoff_2.rst)

@@ -1,0 +1,124 @@
+# Noyon-CFE
+
+Noyon-CFE is the digital half of a calorimeter front-end ASIC in IHP
+SG13G2. It takes 24 ADC channels at 40 MS/s in four groups of six,
+subtracts pedestals, filters every channel (moving-window deconvolution,
+moving average, constant-fraction timing with a 5-bit interpolated
+crossing, peak and pile-up), orders the hits of all groups by time,
+clusters them on the 4 x 6 tower map and sends one framed slice of
+clusters every 6.4 us on a 32-bit uplink. The core runs at 133 MHz. The
+design is one hardened partition, `cfe_group`, placed four times under
+the top level `noyon_cfe`, with 11 SRAM macros in all.
+
+![noyon_cfe with its four cfe_group partitions along the south edge](runs/noyon_cfe_layout.png)
+
+## Status
+
+**The design is not signed off.** The partition `cfe_group` is signed
+off: its run `cfe_group_signoff_2`, on the layout built from commit d228b85,
+ends SIGNOFF PASS. The top `noyon_cfe` is routed with no router violation
+and no antenna net, but on the netlist from before the RTL freeze, with
+setup missed by 4.4 ns, and its sign-off has not been run. The RTL was
+frozen at commit c6fbd3d. The figures below come from the runs named in
+the last column, recorded in `runs/` and `runs/runs.csv`, at commit
+README_COMMIT.
+
+| target | requirement | measured | run |
+|---|---|---|---|
+| core clock at the slow corner with 5% OCV | 7.5 ns, slack >= 0 | partition +0.162 ns; top -4.415 ns (flow extraction) | cfe_group_signoff_2, noyon_cfe_route |
+| hold, fast corner | slack >= 0 | partition +0.049 ns; top -0.037 ns | cfe_group_signoff_2, noyon_cfe_route |
+| scan shift | 20 MHz on every domain | partition +0.835 ns setup at slow | cfe_group_signoff_2 |
+| recovery and removal, every reset pin | met at both corners and modes | partition met; flat check across levels not run | cfe_group_signoff_2 |
+| sample rate | 958.8 MS/s (24 channels at 40 MS/s) | 958.9 MS/s top, 239.73 MS/s per partition | top and partition benches, workload runs |
+| restart command to first sample | <= 10 sample clocks | 5.1 to 5.9 in 16 restarts | top bench, restart runs |
+| other groups during a stop and restart | bit-identical hit streams | identical in every restart run | top bench, restart runs |
+| core_clk skew in a partition | 0.5 ns | 0.446 ns | cfe_group_signoff_2 |
+| core_clk skew across the hierarchy | 0.8 ns | not measured; top registers about 0.3 ns ahead of the partitions' | noyon_cfe_cts_clocks |
+| core_clk insertion from the port | 5.1 ns | top registers 3.87 ns; partition pins 1.68 to 1.91 ns plus 1.90 ns inside | noyon_cfe_route, cfe_group_signoff_2 |
+| sample clock insertion | 4.6 ns | 0.89 to 1.00 ns to the partition pins plus 1.26 ns inside | noyon_cfe_cts_clocks, cfe_group_signoff_2 |
+| cfg_clk insertion | 2.7 ns | 0.83 ns, spread 0.02 ns | noyon_cfe_route |
+| partition starting utilization | 53% | 52.9% | floorplan check in CI |
+| channels between partitions | <= 50 um | 49.92 um | channel-width check |
+| static IR drop | 3% per rail, 2% partition, 1% top | partition 0.09%; top not run | cfe_group_signoff_2 |
+| DRC, LVS, antennas, routing | clean | partition clean; top routed clean, no DRC or LVS run | cfe_group_signoff_2, noyon_cfe_route |
+| partition size | about 17,000 placed cells | 23,142 synthesized, 34,213 placed | cfe_group_signoff_2 |
+| top size | about 12,000 cells | 34,404 synthesized | noyon_cfe_route_overflow |
+
+The partition is about twice its planned size with `LANES = 2`, the
+planned value, and the top's own logic almost three times its plan,
+mostly in clustering (24 open clusters with their tower state) and the
+input queues. One lane would halve the channels of each group, so the
+function was kept and the sizes are stated here. The top region was
+therefore resized (die 3,548 x 2,442 um against the plan's 3,300 x
+1,800 um).
+
+### Closed
+
+- Benches: all runs pass at both levels on the frozen RTL, with the
+  sample rates above. The partition's coverage is 99.7% of lines and
+  99.5% of branches, and its mutants 29 of 30 and 18 of 20.
+- The partition: `cfe_group_signoff_2` ends SIGNOFF PASS, with DRC and LVS clean.
+- The ordering protocol: the Murphi model's order, progress and stop
+  configurations pass (`make model`).
+
+### Open
+
+Each open item has a row in `signoff/pending`.
+
+- The top's timing: clustering and the merge's rejoin logic miss setup by
+  3.3 ns at placement and 4.4 ns after routing. The RTL is being pipelined
+  for it, which reopens the freeze.
+- The top's sign-off, flat timing across the hierarchy, top clock skew
+  and insertion, and the top's share of IR drop: they need the top rebuilt
+  on the frozen RTL and the passing partition's views.
+- Top mutants: 21 of 30 at the last sign-off count, 26 of 30 in the
+  project's own count after the last bench change.
+- Ordering hazards that `make model-open` still shows
+  (`doc/ordering_model.rst`).
+- The partition grid joins Metal1 rails straight to TopMetal1, because
+  Metal5 runs parallel to the rails on this kit
+  (`runs/cfe_group_pdn_metal5.rst`).
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/common`, `rtl/group`, `rtl/top` | SystemVerilog RTL: wrappers, partition, top |
+| `model/` | reference models used by the benches, and the Murphi model of hit ordering |
+| `tb/` | self-checking benches of both levels |
+| `constraints/` | SDC of each level for the `func` and `shift` modes |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and the settings of each level |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configurations, the specification's limits and the open items |
+| `doc/` | specification, interface, design review, ordering model, integration notes |
+| `runs/` | run table, run records and layout pictures |
+
+## Tools
+
+The flow needs OpenROAD, Yosys with `read_slang`, Verilator, Icarus
+Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`. The
+sign-off is the installed `signoff` command, configured in `signoff/`.
+Only its SIGNOFF PASS counts as signed off. `make model` needs Debian's
+`rumur`.
+
+## Use
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs the sign-off's lock, design, bench, coverage and mutant checks
+at both levels, the partition through global placement, the early
+sign-off of both levels and the floorplan and scan check, in parallel
+lanes. It takes about 20 minutes on 15 cores.
+
+| target | what it builds |
+|---|---|
+| `make place-cfe_group`, `make route-cfe_group` | the partition up to a stage |
+| `make views-cfe_group` | the partition's LEF, Liberty per corner, netlist and SPEF |
+| `make route-noyon_cfe` | the top on the partition's views |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make signoff` | every level from a clean checkout, the sign-off and the own checks |
+| `make pictures` | the layout pictures in `runs/` from both levels' GDS |
+| `make checks` | the own checks (four-state simulation, scan shift, flat timing, skew, IR share, channels) |
+| `make model`, `make model-open` | the Murphi model of hit ordering and its open hazards (outside CI) |
