@@ -20,8 +20,8 @@ ends SIGNOFF PASS. The top `noyon_cfe` is routed with no router violation
 and no antenna net, but on the netlist from before the RTL freeze, with
 setup missed by 4.4 ns, and its sign-off has not been run. The RTL was
 frozen at commit c6fbd3d. The figures below come from the runs named in
-the last column, recorded in `runs/` and `runs/runs.csv`, at commit
-README_COMMIT.
+the last column, recorded in `runs/`, and `runs/runs.csv` gives the
+commit of each run. They are current as of commit d6cd92b.
 
 | target | requirement | measured | run |
 |---|---|---|---|
