@@ -129,16 +129,18 @@ module cfe_cluster (
     logic       previous_valid;
     logic [8:0]  cluster_count;
 
-    // hit reads, two cycles from the address register to the macro's read register
+    // hit reads, two cycles from the address register to the macro's read register and one more
+    // into the landing register
     logic       landing1;
     logic       landing2;
+    logic       landing3;
     logic [2:0] hit_count;
-    logic [1:0] outstanding;
+    logic [2:0] outstanding;
     logic       issue;
     logic       hit_pop;
 
-    assign outstanding = 2'(read_valid) + 2'(landing1) + 2'(landing2);
-    assign issue = (state == HITS) && (issued != hits_total) && ((3'(outstanding) + hit_count) < 3'd4);
+    assign outstanding = 3'(read_valid) + 3'(landing1) + 3'(landing2) + 3'(landing3);
+    assign issue = (state == HITS) && (issued != hits_total) && ((4'(outstanding) + 4'(hit_count)) < 4'd4);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -147,6 +149,7 @@ module cfe_cluster (
             read_addr <= '0;
             landing1 <= 1'b0;
             landing2 <= 1'b0;
+            landing3 <= 1'b0;
         end else begin
             read_valid <= issue;
             if (issue) begin
@@ -155,6 +158,7 @@ module cfe_cluster (
             end
             landing1 <= read_valid;
             landing2 <= landing1;
+            landing3 <= landing2;
         end
     end
 
@@ -163,11 +167,12 @@ module cfe_cluster (
     logic [13:0] landing_reference;
     logic        landing_reference_valid;
     logic [13:0] landing_time;
+    logic [44:0] landed_data;
+    logic [13:0] landed_time;
     logic [1:0]  landing_step;
     logic [70:0] landing_entry;
-    logic [1:0]  hit_write_pointer;
-    logic [1:0]  hit_read_pointer;
-    logic [3:0][70:0] hit_rows;
+    logic [2:0]  hit_write_position;
+    logic [4:0][70:0] hit_rows;
     logic [TOWERS-1:0] hit_neighbours;
     logic [1:0]  hit_step;
     logic [4:0]  hit_channel;
@@ -182,16 +187,35 @@ module cfe_cluster (
 
     assign landing_data = active_buffer ? read_data1 : read_data0;
     assign landing_time = real_time(landing_data[42:29]);
-    assign landing_step = landing_reference_valid ? near_distance(landing_reference, landing_time) : 2'd3;
+
+    // landing register
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            landed_data <= '0;
+            landed_time <= '0;
+        end else if (landing2) begin
+            landed_data <= {landing_data[47:6], landing_data[5], landing_data[4], landing_data[2]};
+            landed_time <= landing_time;
+        end
+    end
+
+    assign landing_step = landing_reference_valid ? near_distance(landing_reference, landed_time) : 2'd3;
     // the tower neighbourhood is decoded as the hit lands, ahead of its evaluation
-    assign landing_entry = {neighbours(landing_data[47:43]), landing_step, landing_data[47:6], landing_data[5], landing_data[4], landing_data[2]};
+    assign landing_entry = {neighbours(landed_data[44:40]), landing_step, landed_data};
+
+    // the queue shifts towards row 0 on a pop, so the hit under evaluation comes straight
+    // from flops
+    assign hit_write_position = hit_count - 3'(hit_pop);
+    assign hit_rows[4] = landing_entry;
 
     for (genvar row = 0; row < 4; row++) begin : hit_storage
         logic        row_clk;
+        logic        row_write;
         logic        row_enable;
         logic [70:0] row_data;
 
-        assign row_enable = landing2 && (hit_write_pointer == row);
+        assign row_write = landing3 && (hit_write_position == 3'(row));
+        assign row_enable = row_write || hit_pop;
 
         cfe_clock_gate row_gate (
             .clk(clk),
@@ -201,27 +225,19 @@ module cfe_cluster (
         );
 
         always_ff @(posedge row_clk) begin
-            row_data <= landing_entry;
+            row_data <= row_write ? landing_entry : hit_rows[row + 1];
         end
 
         assign hit_rows[row] = row_data;
     end
 
-    assign {hit_neighbours, hit_step, hit_channel, hit_coarse, hit_fine, hit_energy, hit_flags} = hit_rows[hit_read_pointer];
+    assign {hit_neighbours, hit_step, hit_channel, hit_coarse, hit_fine, hit_energy, hit_flags} = hit_rows[0];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            hit_write_pointer <= '0;
-            hit_read_pointer <= '0;
             hit_count <= '0;
         end else begin
-            if (landing2) begin
-                hit_write_pointer <= hit_write_pointer + 1'b1;
-            end
-            if (hit_pop) begin
-                hit_read_pointer <= hit_read_pointer + 1'b1;
-            end
-            hit_count <= hit_count + 3'(landing2) - 3'(hit_pop);
+            hit_count <= hit_count + 3'(landing3) - 3'(hit_pop);
         end
     end
 
@@ -363,15 +379,17 @@ module cfe_cluster (
 
     // application: merge joined clusters into the one opened first, then add the hit
     // each step selects its slots in one cycle, which also updates the slot and tower state,
-    // and writes the new value in the next; the next hit is evaluated during that write
+    // forms the new value in the next and writes it in the one after. the next hit is evaluated
+    // meanwhile, and a step reads a value still on its way from the update or the store register
     logic [SLOTS-1:0] write_members;
     logic [SLOTS-1:0] write_oldest;
+    logic [SLOTS-1:0] force_oldest;
     logic [SLOTS-1:0] write_select;
     logic             writing;
     logic [SLOTS-1:0] target;
     logic [SLOTS-1:0] other;
-    logic [SLOTS-1:0] joined_oldest;
     logic [SLOTS-1:0] next_other;
+    logic             other_any;
     logic             merging;
     logic             adding;
     logic             opening;
@@ -386,23 +404,31 @@ module cfe_cluster (
     /* verilator lint_on UNUSEDSIGNAL */
     logic [SLOTS-1:0] select_enable;
     logic             update_valid;
+    logic             store_valid;
 
-    assign applying = (state == HITS) && phase_apply && !update_valid;
+    assign applying = (state == HITS) && phase_apply;
     // target and the next cluster to merge into it are chosen a cycle ahead; the newest joined
     // cluster is merged first
-    assign joined_oldest = oldest(joined, opened_before);
     assign next_other = newest(join_pending & ~other, opened_before) & ~target;
-    assign free_slot = lowest(~slot_valid);
+    // the free slot is chosen a cycle ahead, with a write-out in that cycle taken into account.
+    // no other slot is freed or taken in the cycle before an application
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            free_slot <= '0;
+        end else begin
+            free_slot <= lowest(~slot_valid | (writing ? write_select : '0));
+        end
+    end
     assign target_index = slot_index(target);
     assign other_index = slot_index(other);
     assign target_value = select_slot(target, slot);
     assign other_value = select_slot(merging ? other : write_select, slot);
 
-    assign merging = applying && (other != '0);
-    assign adding = applying && (other == '0) && (target != '0);
+    assign merging = applying && other_any;
+    assign adding = applying && !other_any && (target != '0);
     assign opening = applying && (join_pending == '0) && (free_slot != '0);
     assign forcing = applying && (join_pending == '0) && (free_slot == '0)
-                  && ((write_oldest & ~slot_closed) != '0);
+                  && ((force_oldest & ~slot_closed) != '0);
     assign hit_pop = adding || opening;
     assign update_index = opening ? slot_index(free_slot) : target_index;
     assign select_enable = (merging || adding) ? target : (opening ? free_slot : '0);
@@ -411,6 +437,11 @@ module cfe_cluster (
     logic [SLOTS-1:0] update_slots;
     logic             update_merge;
     logic             update_add;
+    cluster_t         update_value;
+    logic [SLOTS-1:0] store_slots;
+    cluster_t         store_value;
+    logic             store_target;
+    logic             store_other;
     cluster_t         kept_value;
     /* verilator lint_off UNUSEDSIGNAL */
     cluster_t         joined_value;
@@ -462,11 +493,17 @@ module cfe_cluster (
     );
 
     always_ff @(posedge kept_clk) begin
-        kept_value <= target_value;
+        if (update_merge) begin
+            kept_value <= update_value;
+        end else if (store_target) begin
+            kept_value <= store_value;
+        end else begin
+            kept_value <= target_value;
+        end
     end
 
     always_ff @(posedge joined_clk) begin
-        joined_value <= other_value;
+        joined_value <= store_other ? store_value : other_value;
     end
 
     always_ff @(posedge added_clk) begin
@@ -486,7 +523,6 @@ module cfe_cluster (
     logic [24:0] added_energy;
     logic [8:0]  added_span;
     logic        hit_seed;
-    cluster_t    update_value;
 
     assign merged_hits = {1'b0, kept_value.hits} + {1'b0, joined_value.hits};
     assign merged_energy = {1'b0, kept_value.energy} + {1'b0, joined_value.energy};
@@ -537,6 +573,25 @@ module cfe_cluster (
         end
     end
 
+    // store register
+    // the new value is registered once more before it fans out to the slots
+    assign store_target = store_valid && ((store_slots & target) != '0);
+    assign store_other = store_valid && ((store_slots & other) != '0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            store_valid <= 1'b0;
+            store_slots <= '0;
+            store_value <= '0;
+        end else begin
+            store_valid <= update_valid;
+            if (update_valid) begin
+                store_slots <= update_slots;
+                store_value <= update_value;
+            end
+        end
+    end
+
     // write-out of closed clusters in the order they were opened; during a slice the oldest
     // cluster must be closed before any is written, at the end of a slice every closed one goes
 
@@ -545,6 +600,15 @@ module cfe_cluster (
     // other cycle at most
     assign write_members = (state == FLUSH) ? (slot_valid & slot_closed) : slot_valid;
     assign write_oldest = oldest(write_members, opened_before);
+
+    // the cluster that a full map forces closed is chosen a cycle ahead like the free slot
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            force_oldest <= '0;
+        end else begin
+            force_oldest <= oldest(slot_valid & ~(writing ? write_select : '0), opened_before);
+        end
+    end
     assign writing = ((state == HITS) || (state == FLUSH)) && (write_select != '0) && !ring_full && !merging;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -575,7 +639,7 @@ module cfe_cluster (
         logic     slot_enable;
         cluster_t slot_data;
 
-        assign slot_enable = update_valid && update_slots[s];
+        assign slot_enable = store_valid && store_slots[s];
 
         cfe_clock_gate slot_gate (
             .clk(clk),
@@ -585,7 +649,7 @@ module cfe_cluster (
         );
 
         always_ff @(posedge slot_clk) begin
-            slot_data <= update_value;
+            slot_data <= store_value;
         end
 
         assign slot[s] = slot_data;
@@ -613,7 +677,7 @@ module cfe_cluster (
                     if (closing[s]) begin
                         slot_closed[s] <= 1'b1;
                     end
-                end else if (forcing && write_oldest[s]) begin
+                end else if (forcing && force_oldest[s]) begin
                     slot_closed[s] <= 1'b1;
                 end else if (merging && other[s]) begin
                     slot_valid[s] <= 1'b0;
@@ -653,7 +717,7 @@ module cfe_cluster (
     // tower state
     logic [4:0] forced_index;
 
-    assign forced_index = slot_index(write_oldest);
+    assign forced_index = slot_index(force_oldest);
 
     for (genvar y = 0; y < TOWERS; y++) begin : tower_state
         always_ff @(posedge clk or negedge rst_n) begin
@@ -682,6 +746,41 @@ module cfe_cluster (
 
     assign other = other_newest & ~target;
 
+    // a cluster is left to merge while two or more joined clusters remain, the target among them,
+    // and this is registered with them so that the merge decision starts from a flop
+    // pairs within each group of four, then pairs of groups, so that no chain runs through the slots
+    function automatic logic several(input logic [SLOTS-1:0] members);
+        logic [SLOTS/4-1:0] group_any;
+        logic               result;
+        result = 1'b0;
+        for (int g = 0; g < SLOTS / 4; g++) begin
+            group_any[g] = |members[4*g +: 4];
+            for (int i = 0; i < 4; i++) begin
+                for (int j = i + 1; j < 4; j++) begin
+                    result = result || (members[4*g+i] && members[4*g+j]);
+                end
+            end
+        end
+        for (int g = 0; g < SLOTS / 4; g++) begin
+            for (int h = g + 1; h < SLOTS / 4; h++) begin
+                result = result || (group_any[g] && group_any[h]);
+            end
+        end
+        return result;
+    endfunction
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            other_any <= 1'b0;
+        end else if (evaluating) begin
+            other_any <= several(joined);
+        end else if (merging) begin
+            other_any <= several(join_pending & ~other);
+        end else if (hit_pop) begin
+            other_any <= 1'b0;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase_apply <= 1'b0;
@@ -691,7 +790,7 @@ module cfe_cluster (
         end else if (evaluating) begin
             phase_apply <= 1'b1;
             join_pending <= joined;
-            target <= joined_oldest;
+            target <= oldest(joined, opened_before);
             other_newest <= newest(joined, opened_before);
         end else if (merging) begin
             join_pending <= join_pending & ~other;
@@ -739,8 +838,8 @@ module cfe_cluster (
             if (hit_pop) begin
                 consumed <= consumed + 1'b1;
             end
-            if (landing2) begin
-                landing_reference <= landing_time;
+            if (landing3) begin
+                landing_reference <= landed_time;
                 landing_reference_valid <= 1'b1;
             end
             if (writing) begin

@@ -190,6 +190,9 @@ module cfe_framer (
 
     state_t      state;
     logic [15:0] crc;
+    logic        crc_pending;
+    logic        crc_restart;
+    logic [31:0] crc_word;
     logic [31:0] header;
     logic        push_header;
     logic        push_cluster;
@@ -198,7 +201,8 @@ module cfe_framer (
     assign header = {HEADER_MARK, current_slice, current_clusters, current_hits};
     assign push_header = (state == IDLE) && (descriptor_count != 2'd0) && space;
     assign push_cluster = (state == BODY) && (staged_count != 2'd0) && space;
-    assign push_trailer = (state == TRAILER) && space;
+    // the crc takes each word a cycle after its push, so the trailer waits for the last one
+    assign push_trailer = (state == TRAILER) && space && !crc_pending;
     assign staged_pop = push_cluster && staged_half;
     assign descriptor_pop = push_trailer;
 
@@ -220,6 +224,9 @@ module cfe_framer (
         if (!rst_n) begin
             state <= IDLE;
             crc <= 16'hFFFF;
+            crc_pending <= 1'b0;
+            crc_restart <= 1'b0;
+            crc_word <= '0;
             staged_half <= 1'b0;
             to_read <= '0;
             to_push <= '0;
@@ -227,8 +234,13 @@ module cfe_framer (
             if (read_issue) begin
                 to_read <= to_read - 1'b1;
             end
+            crc_pending <= push_header || push_cluster;
             if (push_header || push_cluster) begin
-                crc <= crc_step(push_header ? 16'hFFFF : crc, push_word);
+                crc_restart <= push_header;
+                crc_word <= push_word;
+            end
+            if (crc_pending) begin
+                crc <= crc_step(crc_restart ? 16'hFFFF : crc, crc_word);
             end
             if (push_cluster) begin
                 staged_half <= !staged_half;

@@ -1,6 +1,7 @@
 module cfe_merge (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_en,
 
     input  logic [3:0]       group_enable,
     input  logic [3:0]       group_stopped,
@@ -82,6 +83,38 @@ module cfe_merge (
             end
         end
 
+        // the record and the time a pop leaves are read only after a load, so they need no reset.
+        // their clock gates keep the late load decision off the enables of their flops
+        logic        head_data_clk;
+        logic        head_pop_time_clk;
+        logic [47:0] head_data_row;
+        logic [13:0] head_pop_time_row;
+
+        cfe_clock_gate head_data_gate (
+            .clk(clk),
+            .enable(load[i] && prefetch_record[i] && !group_clear[i]),
+            .scan_en(scan_en),
+            .gated_clk(head_data_clk)
+        );
+
+        cfe_clock_gate head_pop_time_gate (
+            .clk(clk),
+            .enable(load[i] && !group_clear[i]),
+            .scan_en(scan_en),
+            .gated_clk(head_pop_time_clk)
+        );
+
+        always_ff @(posedge head_data_clk) begin
+            head_data_row <= prefetch_data[i];
+        end
+
+        always_ff @(posedge head_pop_time_clk) begin
+            head_pop_time_row <= prefetch_pop_time;
+        end
+
+        assign head_data[i] = head_data_row;
+        assign head_pop_time[i] = head_pop_time_row;
+
         // a popped record leaves the later of its watermark and its coarse time
         assign prefetch_coarse = prefetch_data[i][42:29];
         assign prefetch_pop_time = (prefetch_record[i] && time_below(prefetch_wm[i], prefetch_coarse)) ? prefetch_coarse : prefetch_wm[i];
@@ -92,9 +125,7 @@ module cfe_merge (
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 head_record[i] <= 1'b0;
-                head_data[i] <= '0;
                 head_wm[i] <= '0;
-                head_pop_time[i] <= '0;
                 rejoin_wait[i] <= 1'b1;
                 rejoin_loaded[i] <= 1'b0;
             end else if (group_clear[i]) begin
@@ -105,13 +136,9 @@ module cfe_merge (
                 if (load[i]) begin
                     head_record[i] <= prefetch_record[i];
                     head_wm[i] <= prefetch_wm[i];
-                    head_pop_time[i] <= prefetch_pop_time;
                 end else if (pop[i]) begin
                     head_record[i] <= 1'b0;
                     head_wm[i] <= head_pop_time[i];
-                end
-                if (load[i] && prefetch_record[i]) begin
-                    head_data[i] <= prefetch_data[i];
                 end
                 if (!included_base) begin
                     rejoin_wait[i] <= 1'b1;
@@ -208,7 +235,6 @@ module cfe_merge (
     logic [8:0]  hit_count;
     logic        slice_full;
 
-    assign next_slice = open_slice + 1'b1;
     assign slice_full = hit_count[8];
 
     // compare and pop
@@ -248,13 +274,16 @@ module cfe_merge (
     logic        popped_late;
     logic [47:0] popped_data;
     logic        popped_drop;
+    logic        popped_clk;
 
     assign merge_any = (merge_pop != 4'd0);
 
+    // at most one input is a candidate and a pop takes it, so the candidate selects the data
+    // ahead of the slice tests
     always_comb begin
         merge_data = '0;
         for (int i = 0; i < 4; i++) begin
-            if (merge_pop[i]) begin
+            if (candidate[i]) begin
                 merge_data = head_data[i];
             end
         end
@@ -264,14 +293,24 @@ module cfe_merge (
         if (!rst_n) begin
             popped_valid <= 1'b0;
             popped_late <= 1'b0;
-            popped_data <= '0;
         end else begin
             popped_valid <= merge_any;
             if (merge_any) begin
                 popped_late <= ((merge_pop & late) != 4'd0);
-                popped_data <= merge_data;
             end
         end
+    end
+
+    // the record is read only while popped_valid is set, so it needs no reset
+    cfe_clock_gate popped_gate (
+        .clk(clk),
+        .enable(merge_any),
+        .scan_en(scan_en),
+        .gated_clk(popped_clk)
+    );
+
+    always_ff @(posedge popped_clk) begin
+        popped_data <= merge_data;
     end
 
     // last record written into the open slice
@@ -281,19 +320,30 @@ module cfe_merge (
     logic [3:0]  written_pop;
     logic        written_any;
     logic [23:0] written_key;
+    logic        written_clk;
 
     assign written_pop = merge_pop & ~late;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             written_any <= 1'b0;
-            written_key <= '0;
         end else if (close) begin
             written_any <= 1'b0;
         end else if (written_pop != 4'd0) begin
             written_any <= 1'b1;
-            written_key <= {merge_data[42:29], merge_data[28:24], merge_data[47:43]};
         end
+    end
+
+    // the key is read only while written_any is set, so it needs no reset
+    cfe_clock_gate written_gate (
+        .clk(clk),
+        .enable(!close && (written_pop != 4'd0)),
+        .scan_en(scan_en),
+        .gated_clk(written_clk)
+    );
+
+    always_ff @(posedge written_clk) begin
+        written_key <= {merge_data[42:29], merge_data[28:24], merge_data[47:43]};
     end
 
     // come-back test of a loaded entry
@@ -356,37 +406,50 @@ module cfe_merge (
 
     assign rejoin_early = slice_closed && slice_at_or_before(rejoin_slice, slice_number);
 
+    // the closed slice is read only once slice_closed or slice_valid is set, so it needs no
+    // reset, and a clock gate keeps the close decision off its enables
+    logic slice_clk;
+
+    cfe_clock_gate slice_gate (
+        .clk(clk),
+        .enable(close),
+        .scan_en(scan_en),
+        .gated_clk(slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+        slice_buffer <= open_buffer;
+        slice_number <= open_slice;
+        slice_hits <= hit_count;
+        slice_drops <= drop_count;
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             holding <= 1'b1;
             slice_closed <= 1'b0;
             open_slice <= '0;
+            next_slice <= 6'd1;
             open_buffer <= 1'b0;
             hit_count <= '0;
             drop_count <= '0;
             slice_valid <= 1'b0;
-            slice_buffer <= 1'b0;
-            slice_number <= '0;
-            slice_hits <= '0;
-            slice_drops <= '0;
         end else begin
             if (close) begin
-                open_slice <= open_slice + 1'b1;
+                open_slice <= next_slice;
+                next_slice <= next_slice + 1'b1;
                 open_buffer <= !open_buffer;
                 hit_count <= '0;
                 drop_count <= 16'(drop_pending);
                 holding <= !any_included;
                 slice_closed <= 1'b1;
                 slice_valid <= 1'b1;
-                slice_buffer <= open_buffer;
-                slice_number <= open_slice;
-                slice_hits <= hit_count;
-                slice_drops <= drop_count;
             end else begin
                 if (holding && any_included) begin
                     holding <= 1'b0;
                     if (!rejoin_early) begin
                         open_slice <= rejoin_slice;
+                        next_slice <= rejoin_slice + 1'b1;
                     end
                 end
                 if (write_valid) begin

@@ -320,6 +320,7 @@ module noyon_cfe (
     cfe_merge u_merge (
         .clk(core_clk),
         .rst_n(core_sync_rst_n),
+        .scan_en(scan_en),
         .group_enable(group_enable),
         .group_stopped(group_stopped),
         .group_aligned(group_aligned),
