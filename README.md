@@ -19,7 +19,9 @@ off: its run `cfe_group_signoff_2`, on the layout built from commit d228b85,
 ends SIGNOFF PASS. The top `noyon_cfe` is routed with no router violation
 and no antenna net, but on the netlist from before the RTL freeze, with
 setup missed by 4.4 ns, and its sign-off has not been run. The RTL was
-frozen at commit c6fbd3d. The figures below come from the runs named in
+frozen at commit c6fbd3d. The top's RTL changed once after it, at
+commit e91dbe5, because the top's placement missed timing by 3.3 ns, and
+the partition's RTL is unchanged since the freeze. The figures below come from the runs named in
 the last column, recorded in `runs/`, and `runs/runs.csv` gives the
 commit of each run. They are current as of commit d6cd92b.
 
@@ -65,9 +67,11 @@ therefore resized (die 3,548 x 2,442 um against the plan's 3,300 x
 
 Each open item has a row in `signoff/pending`.
 
-- The top's timing: clustering and the merge's rejoin logic miss setup by
-  3.3 ns at placement and 4.4 ns after routing. The RTL is being pipelined
-  for it, which reopens the freeze.
+- The top's timing: clustering and the merge's rejoin logic missed setup
+  by 3.3 ns at placement and 4.4 ns after routing. The change at commit
+  e91dbe5 brings placement to -2.67 ns (target -0.375 ns). The next step
+  is to spread the clustering's hit evaluation over a third cycle, which
+  the 853-cycle slice budget allows.
 - The top's sign-off, flat timing across the hierarchy, top clock skew
   and insertion, and the top's share of IR drop: they need the top rebuilt
   on the frozen RTL and the passing partition's views.
