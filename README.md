@@ -76,6 +76,11 @@ Each open item has a row in `signoff/pending`.
 - The top's sign-off, flat timing across the hierarchy, top clock skew
   and insertion, and the top's share of IR drop: they need the top rebuilt
   on the frozen RTL and the passing partition's views.
+- Surviving mutants that pass the bars but have no test yet: at the top,
+  the partition queue's one-free-row boundary, the M+L fill boundary seen
+  from the top, two clustering slot-order conditions and the hit queue's
+  watermark register; in the partition three that are argued equivalent in
+  the design review.
 - Ordering hazards that `make model-open` still shows
   (`doc/ordering_model.rst`).
 - The partition grid joins Metal1 rails straight to TopMetal1, because
