@@ -39,6 +39,8 @@ commit of each run. They are current as of commit d6cd92b.
 | core_clk insertion from the port | 5.1 ns | top registers 3.87 ns; partition pins 1.68 to 1.91 ns plus 1.90 ns inside | noyon_cfe_route, cfe_group_signoff_2 |
 | sample clock insertion | 4.6 ns | 0.89 to 1.00 ns to the partition pins plus 1.26 ns inside | noyon_cfe_cts_clocks, cfe_group_signoff_2 |
 | cfg_clk insertion | 2.7 ns | 0.83 ns, spread 0.02 ns | noyon_cfe_route |
+| scan shift simulation through every chain | every chain delivers its pattern | partition 8 of 8 chains (6,924 flops) on its placed netlist; top not run | make scan-shift-sim, cfe_group only |
+| no unknown control output after reset (Icarus, four-state) | none | partition netlist and top RTL: 0 unknown in 2,000 core cycles | make four-state-sim, cfe_group netlist and noyon_cfe RTL |
 | partition starting utilization | 53% | 52.9% | floorplan check in CI |
 | channels between partitions | <= 50 um | 49.92 um | channel-width check |
 | static IR drop | 3% per rail, 2% partition, 1% top | partition 0.09%; top not run | cfe_group_signoff_2 |
