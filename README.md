@@ -21,9 +21,13 @@ and no antenna net, but on the netlist from before the RTL freeze, with
 setup missed by 4.4 ns, and its sign-off has not been run. The RTL was
 frozen at commit c6fbd3d. The top's RTL changed once after it, at
 commit e91dbe5, because the top's placement missed timing by 3.3 ns, and
-the partition's RTL is unchanged since the freeze. The figures below come from the runs named in
-the last column, recorded in `runs/`, and `runs/runs.csv` gives the
-commit of each run. They are current as of commit d6cd92b.
+the partition's RTL is unchanged since the freeze.
+
+The figures below come from the runs named in the last column, recorded
+in `runs/` with their commits in `runs/runs.csv`: the partition's from
+its layout at commit d228b85, the top's layout figures from run
+noyon_cfe_route (flow at commit 8e9633f, netlist from before the freeze),
+and the bench figures from commit e91dbe5.
 
 | target | requirement | measured | run |
 |---|---|---|---|
