@@ -72,7 +72,8 @@ therefore resized (die 3,548 x 2,442 um against the plan's 3,300 x
 
 ### Open
 
-Each open item has a row in `signoff/pending`.
+Each open item that fails a sign-off check or an own script has a row in
+`signoff/pending`.
 
 - The top's timing: clustering and the merge's rejoin logic missed setup
   by 3.3 ns at placement and 4.4 ns after routing. The change at commit
