@@ -387,6 +387,7 @@ module cfe_cluster (
     logic [SLOTS-1:0] write_select;
     logic             writing;
     logic [SLOTS-1:0] target;
+    logic             target_any;
     logic [SLOTS-1:0] other;
     logic [SLOTS-1:0] next_other;
     logic             other_any;
@@ -412,11 +413,16 @@ module cfe_cluster (
     assign next_other = newest(join_pending & ~other, opened_before) & ~target;
     // the free slot is chosen a cycle ahead, with a write-out in that cycle taken into account.
     // no other slot is freed or taken in the cycle before an application
+    // whether any slot is free is registered with the choice, so the pop decision starts from flops
+    logic             free_any;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             free_slot <= '0;
+            free_any <= 1'b0;
         end else begin
             free_slot <= lowest(~slot_valid | (writing ? write_select : '0));
+            free_any <= ((~slot_valid | (writing ? write_select : '0)) != '0);
         end
     end
     assign target_index = slot_index(target);
@@ -425,9 +431,11 @@ module cfe_cluster (
     assign other_value = select_slot(merging ? other : write_select, slot);
 
     assign merging = applying && other_any;
-    assign adding = applying && !other_any && (target != '0);
-    assign opening = applying && (join_pending == '0) && (free_slot != '0);
-    assign forcing = applying && (join_pending == '0) && (free_slot == '0)
+    // target_any is registered with the target, which stays among the joined clusters until the
+    // hit is popped, so no joined cluster is pending exactly when there is no target
+    assign adding = applying && !other_any && target_any;
+    assign opening = applying && !target_any && free_any;
+    assign forcing = applying && !target_any && !free_any
                   && ((force_oldest & ~slot_closed) != '0);
     assign hit_pop = adding || opening;
     assign update_index = opening ? slot_index(free_slot) : target_index;
@@ -786,11 +794,13 @@ module cfe_cluster (
             phase_apply <= 1'b0;
             join_pending <= '0;
             target <= '0;
+            target_any <= 1'b0;
             other_newest <= '0;
         end else if (evaluating) begin
             phase_apply <= 1'b1;
             join_pending <= joined;
             target <= oldest(joined, opened_before);
+            target_any <= (joined != '0);
             other_newest <= newest(joined, opened_before);
         end else if (merging) begin
             join_pending <= join_pending & ~other;
@@ -799,7 +809,17 @@ module cfe_cluster (
             phase_apply <= 1'b0;
             join_pending <= '0;
             target <= '0;
+            target_any <= 1'b0;
             other_newest <= '0;
+        end
+    end
+
+    // the registered flags stand for the vectors they summarize
+    always @(posedge clk) begin
+        if (rst_n) begin
+            target_flag: assert (target_any == (target != '0));
+            pending_flag: assert (target_any == (join_pending != '0));
+            free_flag: assert (free_any == (free_slot != '0));
         end
     end
 
