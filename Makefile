@@ -124,14 +124,14 @@ $(B)/pdn.odb: $(B)/pdn.hash
 	$(call run,pdn,INPUT=$(B)/floorplan.odb OUTPUT=$@ $(OPENROAD) flow/pdn.tcl)
 
 $(B)/place.hash: $(B)/pdn.odb FORCE
-	$(call stamp,$< $(COMMON_INPUTS) flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl flow/macro_edges.tcl flow/report.tcl flow/image.py)
+	$(call stamp,$< $(COMMON_INPUTS) flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl flow/macro_edges.tcl flow/buffer_chains.tcl flow/report.tcl flow/image.py)
 $(B)/place.odb: $(B)/place.hash
 	$(call run,place,INPUT=$(B)/pdn.odb OUTPUT=$@ $(OPENROAD) flow/place.tcl)
 	$(call run,image,INPUT_DEF=$(B)/place.def IMAGE=$(ROOT)/$(B)/place.png IMAGE_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)" QT_QPA_PLATFORM=offscreen klayout -zz -r flow/image.py)
 	@sed -n '/== worst slack by clock/,/== worst paths/p' $(B)/place.log
 
 $(B)/cts.hash: $(B)/place.odb $(PARTITION_LIBS) FORCE
-	$(call stamp,$< $(LIBS_FAST) $(COMMON_INPUTS) flow/cts.tcl flow/macro_edges.tcl flow/report_stage.tcl)
+	$(call stamp,$< $(LIBS_FAST) $(COMMON_INPUTS) flow/cts.tcl flow/macro_edges.tcl flow/buffer_chains.tcl flow/report_stage.tcl)
 $(B)/cts.odb: $(B)/cts.hash
 	$(call run,cts,CORNERS="$(REPAIR_CORNERS)" INPUT=$(B)/place.odb OUTPUT=$@ $(OPENROAD) flow/cts.tcl)
 	@sed -n '/== slack by corner/,/^tns min/p;/== clock arrival/,/^$$/p' $(B)/cts.log

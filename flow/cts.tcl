@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/macro_edges.tcl
+source $::env(FLOW_DIR)/buffer_chains.tcl
 
 # clock tree: the kit's fanout limit of 8 binds the leaf clusters and the trunk buffers
 # dummy loads are left off: with two corners loaded the builder finds no master for them (CTS-0118)
@@ -81,6 +82,10 @@ if { [info exists ::env(REPAIR_DONT_USE)] } {
 }
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(SETUP_REPAIR_LIMITS)
+if { [info exists ::env(REMOVE_BUFFER_CHAINS)] } {
+    remove_buffer_chains $block
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffering {*}$::env(SETUP_REPAIR_LIMITS)
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
 
 # a weak driver, such as a hold delay cell, over a long wire misses a macro input's slew limit

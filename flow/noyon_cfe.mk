@@ -52,8 +52,12 @@ export PDN_TM2_OFFSET = 30.0
 # placement
 export PLACE_DENSITY = 0.42
 export PLACE_PAD = 0
+# timing-driven global placement keeps the long top-level paths together
+export PLACE_TIMING_DRIVEN = 1
 # setup repair after legalization, on half of the failing endpoints
 export PLACE_SETUP_REPAIR = -repair_tns 50 -max_passes 10
+# repair strings rebuffer cells in series on side paths it cannot fix; those chains are taken out
+export REMOVE_BUFFER_CHAINS = 1
 # repair and tree buffers over a partition move to the rows beside it; the strip under it
 # fills up, so the legalizer may take them up to the top region, 1,640 um away
 export DETAIL_MAX_DISPLACEMENT = 2000 2000

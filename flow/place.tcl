@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl
 source $::env(FLOW_DIR)/macro_edges.tcl
+source $::env(FLOW_DIR)/buffer_chains.tcl
 
 # one tie cell per constant pin: the singleton tie nets reach thousands of reset and macro pins,
 # which repair leaves unbuffered as constants
@@ -11,7 +12,11 @@ repair_tie_fanout -separation 2 $library/sg13g2_tiehi/L_HI
 # global placement, not timing driven while the scan flops are unstitched
 global_placement -skip_io -density $::env(PLACE_DENSITY) -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)
 source $::env(FLOW_DIR)/pins.tcl
-global_placement -density $::env(PLACE_DENSITY) -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)
+set timing_driven {}
+if { [info exists ::env(PLACE_TIMING_DRIVEN)] } {
+    set timing_driven -timing_driven
+}
+global_placement -density $::env(PLACE_DENSITY) -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD) {*}$timing_driven
 
 # global placement does not hold region members to their region: move each one left outside to its nearest point inside
 set moved 0
@@ -147,6 +152,10 @@ optimize_mirroring
 if { [info exists ::env(PLACE_SETUP_REPAIR)] } {
     estimate_parasitics -placement
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(PLACE_SETUP_REPAIR)
+    if { [info exists ::env(REMOVE_BUFFER_CHAINS)] } {
+        remove_buffer_chains $block
+        repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_buffering {*}$::env(PLACE_SETUP_REPAIR)
+    }
     move_off_macros $block
     detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
     optimize_mirroring
