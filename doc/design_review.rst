@@ -221,7 +221,7 @@ sign-off.
      - Clustering had no stall rule or margin. The next buffer can be
        needed one slice time less a few cycles after a slice closes.
      - Moderate
-     - 2 cycles per hit (512 of 853 cycles), and the merge stalls, never
+     - 3 cycles per hit (768 of 853 cycles), and the merge stalls, never
        drops, while its next buffer is in use.
      - Top bench ``test=review,seed=5``, which fails unless at least
        three slices of 256 records follow back to back.

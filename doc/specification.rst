@@ -337,7 +337,8 @@ hit on the same or a neighbouring tower within 2 samples of real distance
 (see Coarse time). Clusters still open at the end of a slice, and the
 tower state of its last 2 samples, are carried into the next slice. A
 cluster is sent in the frame of the slice in which it closes. At most 24
-clusters are open at once. Clustering takes 2 cycles per hit.
+clusters are open at once. Clustering takes 3 cycles per hit (evaluate,
+choose the target, apply) and one more for each cluster merged.
 
 Cluster buffer and framer
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -792,9 +793,9 @@ top region and the south strip and a placement density of 0.42 (run
      - one word per three-cycle rotation, 44.4 M a second against 40 M
      - 11%
    * - clustering
-     - 2 cycles per hit, 512 cycles for a full slice against the 853
+     - 3 cycles per hit, 768 cycles for a full slice against the 853
        cycles of 6.4 us
-     - 341 cycles, and 275 in the 236-sample slice 13
+     - 85 cycles, and 19 in the 236-sample slice 13
    * - merge drain
      - one hit per cycle against at most 256 stored per 853 cycles
      - a factor of 3.3

@@ -329,6 +329,8 @@ module cfe_cluster (
     logic                   evaluating;
     logic                   applying;
     logic                   phase_apply;
+    logic                   choosing;
+    logic [SLOTS-1:0]       joined_found;
     logic [1:0]             step;
     logic [SLOTS-1:0][1:0]  slot_age_stepped;
     logic [TOWERS-1:0][1:0] tower_age_stepped;
@@ -340,7 +342,7 @@ module cfe_cluster (
     logic [1:0]             end_step;
     logic                   ending;
 
-    assign evaluating = (state == HITS) && !phase_apply && (hit_count != 3'd0);
+    assign evaluating = (state == HITS) && !phase_apply && !choosing && (hit_count != 3'd0);
     assign ending = (state == SLICE_END);
     assign slice_end_time = real_time({active_slice + 1'b1, 8'd0});
     // the step to the slice end is registered, since no hit lands during the last evaluation
@@ -412,7 +414,8 @@ module cfe_cluster (
     // cluster is merged first
     assign next_other = newest(join_pending & ~other, opened_before) & ~target;
     // the free slot is chosen a cycle ahead, with a write-out in that cycle taken into account.
-    // no other slot is freed or taken in the cycle before an application
+    // no other slot is freed or taken in the cycle before an application. both choices are formed
+    // and the late write-out decision selects one
     // whether any slot is free is registered with the choice, so the pop decision starts from flops
     logic             free_any;
 
@@ -421,8 +424,8 @@ module cfe_cluster (
             free_slot <= '0;
             free_any <= 1'b0;
         end else begin
-            free_slot <= lowest(~slot_valid | (writing ? write_select : '0));
-            free_any <= ((~slot_valid | (writing ? write_select : '0)) != '0);
+            free_slot <= writing ? lowest(~slot_valid | write_select) : lowest(~slot_valid);
+            free_any <= writing ? ((~slot_valid | write_select) != '0) : (~slot_valid != '0);
         end
     end
     assign target_index = slot_index(target);
@@ -614,7 +617,8 @@ module cfe_cluster (
         if (!rst_n) begin
             force_oldest <= '0;
         end else begin
-            force_oldest <= oldest(slot_valid & ~(writing ? write_select : '0), opened_before);
+            force_oldest <= writing ? oldest(slot_valid & ~write_select, opened_before)
+                                    : oldest(slot_valid, opened_before);
         end
     end
     assign writing = ((state == HITS) || (state == FLUSH)) && (write_select != '0) && !ring_full && !merging;
@@ -777,11 +781,25 @@ module cfe_cluster (
         return result;
     endfunction
 
+    // the clusters joined by a hit are registered as it is evaluated, and the target and the
+    // merge order are chosen from them in the next cycle
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            choosing <= 1'b0;
+            joined_found <= '0;
+        end else begin
+            choosing <= evaluating;
+            if (evaluating) begin
+                joined_found <= joined;
+            end
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             other_any <= 1'b0;
-        end else if (evaluating) begin
-            other_any <= several(joined);
+        end else if (choosing) begin
+            other_any <= several(joined_found);
         end else if (merging) begin
             other_any <= several(join_pending & ~other);
         end else if (hit_pop) begin
@@ -796,12 +814,12 @@ module cfe_cluster (
             target <= '0;
             target_any <= 1'b0;
             other_newest <= '0;
-        end else if (evaluating) begin
+        end else if (choosing) begin
             phase_apply <= 1'b1;
-            join_pending <= joined;
-            target <= oldest(joined, opened_before);
-            target_any <= (joined != '0);
-            other_newest <= newest(joined, opened_before);
+            join_pending <= joined_found;
+            target <= oldest(joined_found, opened_before);
+            target_any <= (joined_found != '0);
+            other_newest <= newest(joined_found, opened_before);
         end else if (merging) begin
             join_pending <= join_pending & ~other;
             other_newest <= next_other;
@@ -888,7 +906,7 @@ module cfe_cluster (
                     end
                 end
                 HITS: begin
-                    if ((consumed == hits_total) && !phase_apply) begin
+                    if ((consumed == hits_total) && !phase_apply && !choosing) begin
                         state <= SLICE_END;
                     end
                 end

@@ -57,6 +57,18 @@ module cfe_merge (
     logic [3:0]       load;
     logic             close;
 
+    // the enable register sits with the config unit at the east edge, far from the merge, so the
+    // merge works from its own copy; a write takes effect one cycle later
+    logic [3:0] enable;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enable <= 4'hF;
+        end else begin
+            enable <= group_enable;
+        end
+    end
+
     for (genvar i = 0; i < 4; i++) begin : head
         logic        included_base;
         logic [13:0] prefetch_coarse;
@@ -64,7 +76,7 @@ module cfe_merge (
         logic        new_count;
         logic        count_current;
 
-        assign included_base = group_enable[i] && !group_stopped[i] && group_aligned[i];
+        assign included_base = enable[i] && !group_stopped[i] && group_aligned[i];
         assign included[i] = included_base && !rejoin_wait[i];
         assign load[i] = prefetch_valid[i] && (!head_record[i] || pop[i]);
 
