@@ -37,18 +37,57 @@ for name in ("scan_in", "scan_out", "scan_en", "test_mode"):
 alias = {}
 
 
+# an escaped name keeps its characters and loses the backslash and the space that ends it
+def normal(name):
+    return name.strip().lstrip("\\").replace(" ", "")
+
+
 def canon(net):
     while net in alias:
         net = alias[net]
     return net
 
 
-for left, right in re.findall(r"^\s*assign\s+(.+?)\s*=\s*(.+?)\s*;", text, re.M):
-    if any(mark in left + right for mark in "{}:"):
-        fail(f"cannot parse the assignment {left} = {right}")
-    left, right = canon(left.lstrip("\\").strip()), canon(right.lstrip("\\").strip())
-    if left != right:
-        alias[left] = right
+# vector widths, to take whole vectors and concatenations apart bit by bit
+widths = {}
+for high, low, names in re.findall(r"^\s*(?:wire|input|output)\s+\[(\d+):(\d+)\]\s+([^;]+);", text, re.M):
+    for name in names.split(","):
+        widths[normal(name)] = (int(high), int(low))
+
+
+def bits(expression):
+    expression = expression.strip()
+    if expression.startswith("{"):
+        if not expression.endswith("}"):
+            fail(f"cannot parse the concatenation {expression}")
+        result = []
+        for item in expression[1:-1].split(","):
+            result += bits(item)
+        return result
+    constant = re.fullmatch(r"(\d+)'b([01]+)", expression)
+    if constant:
+        return [f"1'b{value}" for value in constant.group(2).zfill(int(constant.group(1)))]
+    part = re.fullmatch(r"(.+?)\s*\[(\d+):(\d+)\]", expression)
+    if part:
+        name, high, low = normal(part.group(1)), int(part.group(2)), int(part.group(3))
+        return [f"{name}[{index}]" for index in range(high, low - 1, -1)]
+    name = normal(expression)
+    if name in widths:
+        high, low = widths[name]
+        return [f"{name}[{index}]" for index in range(high, low - 1, -1)]
+    if any(mark in name for mark in "{}:'"):
+        fail(f"cannot parse the expression {expression}")
+    return [name]
+
+
+for left, right in re.findall(r"^\s*assign\s+(.+?)\s*=\s*(.+?)\s*;", text, re.M | re.S):
+    left_bits, right_bits = bits(left), bits(right)
+    if len(left_bits) != len(right_bits):
+        fail(f"cannot parse the assignment {left} = {right}: {len(left_bits)} and {len(right_bits)} bits")
+    for left_bit, right_bit in zip(left_bits, right_bits):
+        left_bit, right_bit = canon(left_bit), canon(right_bit)
+        if left_bit != right_bit:
+            alias[left_bit] = right_bit
 
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO"}
 cells = {}
@@ -58,7 +97,7 @@ for kind, name, body in re.findall(r"^\s*(sg13g2_\w+)\s+(\S+)\s*\((.*?)\);", tex
     for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body):
         if "{" in net or ":" in net:
             fail(f"cannot parse pin {name}/{pin} = {net}")
-        pins[pin] = canon(net.strip().lstrip("\\").strip())
+        pins[pin] = canon(normal(net))
         if pin not in OUTPUT_PINS:
             loads.setdefault(pins[pin], []).append((name, pin))
     cells[name] = (kind, pins)
