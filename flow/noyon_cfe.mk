@@ -54,6 +54,7 @@ export PLACE_DENSITY = 0.42
 export PLACE_PAD = 0
 # timing-driven global placement keeps the long top-level paths together
 export PLACE_TIMING_DRIVEN = 1
+export PLACE_ROUTABILITY_DRIVEN = 1
 # setup repair after legalization, on half of the failing endpoints
 export PLACE_SETUP_REPAIR = -repair_tns 50 -max_passes 10
 # repair strings rebuffer cells in series on side paths it cannot fix; those chains are taken out
@@ -74,12 +75,14 @@ export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CTS_ROOT_BUFFER = sg13g2_buf_16
 export SETUP_MARGIN = 0.0
 export HOLD_MARGIN = 0.05
-# after the tree, setup repair on a fifth of the failing endpoints; most were repaired at placement
-export SETUP_REPAIR_LIMITS = -repair_tns 20 -max_passes 5
+# after the tree, setup repair on every failing endpoint; clock gate enables lose the latency of the gated branch
+export SETUP_REPAIR_LIMITS = -repair_tns 100 -max_passes 20
 
 # routing
+# the timing-driven placement gathers the merge, clustering and queue paths in the middle of the
+# top region, which overflowed Metal3 and Metal5 there with the partition's adjustments
 export MIN_ROUTING_LAYER = Metal2
-export LAYER_ADJUSTMENTS = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15 TopMetal1:0.15 TopMetal2:0.15
+export LAYER_ADJUSTMENTS = Metal2:0.5 Metal3:0.3 Metal4:0.1 Metal5:0.05 TopMetal1:0.1 TopMetal2:0.1
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 30
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

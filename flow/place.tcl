@@ -12,11 +12,14 @@ repair_tie_fanout -separation 2 $library/sg13g2_tiehi/L_HI
 # global placement, not timing driven while the scan flops are unstitched
 global_placement -skip_io -density $::env(PLACE_DENSITY) -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)
 source $::env(FLOW_DIR)/pins.tcl
-set timing_driven {}
+set drivers {}
 if { [info exists ::env(PLACE_TIMING_DRIVEN)] } {
-    set timing_driven -timing_driven
+    lappend drivers -timing_driven
 }
-global_placement -density $::env(PLACE_DENSITY) -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD) {*}$timing_driven
+if { [info exists ::env(PLACE_ROUTABILITY_DRIVEN)] } {
+    lappend drivers -routability_driven
+}
+global_placement -density $::env(PLACE_DENSITY) -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD) {*}$drivers
 
 # global placement does not hold region members to their region: move each one left outside to its nearest point inside
 set moved 0

@@ -69,26 +69,67 @@ report_tns -max -digits 3
 report_worst_slack -min -digits 3
 
 # fanout and hold on the routed wires; setup waits for the register changes
+# on the routed wires the resizer legalizes each new buffer within 100 rows, less than a partition's
+# height (DPL-0036), so nets from the south strip over the partitions to the top region are left as
+# the clock tree stage repaired them
+set spanning {}
 if { [info exists ::env(PARTITION_MASTER)] } {
-    # on the routed wires the resizer legalizes each new buffer within 100 rows, less than a partition's
-    # height (DPL-0036 on hold and wire buffers), so the top keeps the repairs of the clock tree stage
-    puts "route: no repair at global route"
-} else {
-    global_route -start_incremental
-    set margins {}
-    if { [info exists ::env(ROUTE_REPAIR_MARGINS)] } {
-        set margins $::env(ROUTE_REPAIR_MARGINS)
+    set partition_bottom {}
+    set partition_top {}
+    foreach inst [$block getInsts] {
+        if { [[$inst getMaster] getName] eq $::env(PARTITION_MASTER) } {
+            set partition_bottom [[$inst getBBox] yMin]
+            set partition_top [[$inst getBBox] yMax]
+        }
     }
-    repair_design {*}$margins
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
-    repair_design {*}$margins
-    detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
-    check_placement -verbose
-    if { [catch { global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt } message] } {
-        puts "route: global route after repair failed: $message"
-        write_db $build/route_failed.odb
-        exit 1
+    foreach net [$block getNets] {
+        if { [$net getSigType] ne "SIGNAL" } {
+            continue
+        }
+        set heights {}
+        foreach iterm [$net getITerms] {
+            if { ![[[$iterm getInst] getMaster] isBlock] } {
+                lappend heights [lindex [[$iterm getInst] getLocation] 1]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lappend heights [[$bterm getBBox] yMin]
+        }
+        set below 0
+        set above 0
+        foreach y $heights {
+            if { $y < $partition_bottom } {
+                set below 1
+            } elseif { $y >= $partition_top } {
+                set above 1
+            }
+        }
+        if { $below && $above } {
+            lappend spanning $net
+        }
     }
+    puts "route: [llength $spanning] nets across the partitions kept out of repair"
+}
+foreach net $spanning {
+    $net setDoNotTouch true
+}
+global_route -start_incremental
+set margins {}
+if { [info exists ::env(ROUTE_REPAIR_MARGINS)] } {
+    set margins $::env(ROUTE_REPAIR_MARGINS)
+}
+repair_design {*}$margins
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+repair_design {*}$margins
+detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
+check_placement -verbose
+if { [catch { global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt } message] } {
+    puts "route: global route after repair failed: $message"
+    write_db $build/route_failed.odb
+    exit 1
+}
+foreach net $spanning {
+    $net setDoNotTouch false
 }
 estimate_parasitics -global_routing
 puts "\n== after repair at global route"
