@@ -22,7 +22,11 @@ cfe_group_signoff_1,cfe_group,3e1628f,signoff (full),-1.037,-27.67,0.012,0,0,134
 noyon_cfe_route,noyon_cfe,working tree at 3e1628f,gds,-4.415,-1866.7,-0.196,0,0,8406609,no repair at global route; 0 router violations and 0 antenna nets after two antenna rounds; fast corner setup 1.026 and hold -0.037; route stage 3061 s (noyon_cfe_route.rst)
 cfe_group_flow_fixes,cfe_group,working tree at efac49c,route (sign-off slack/electrical/routing/antenna pass),0.162,0.0,0.049,0,0,1344176,read data flops at the B_DOUT pins; port buffers; no sg13g2_buf_1 in repair; 0.3 ns cts margin; tree buffers split to fanout 8; buffers at far macro inputs; route repair margins (cfe_group_flow_fixes.rst)
 cfe_group_signoff_2,cfe_group,d228b85,signoff (full),0.162,0.0,0.049,0,0,1344176,SIGNOFF PASS (cfe_group_signoff_2.rst)
-noyon_cfe_place_start,noyon_cfe,bda4f7c,place,-2.704,-422.2,-0.569,,,8406609,rebuffer chains of 14 and 20 cells and 1.5 to 2 mm from group_enable through the merge to the prefetch heads (noyon_cfe_place_timing.rst)
-noyon_cfe_place_merge_region,noyon_cfe,working tree at bda4f7c,place,-3.002,-105.0,-0.575,,,8406609,merge copy of GROUP_ENABLE and a register region for the merge; clustering evaluation worst (noyon_cfe_place_timing.rst)
-noyon_cfe_place_cone_regions,noyon_cfe,working tree at bda4f7c,place (stopped),-26.158,-9773.1,,,,8406609,regions with their exclusive fan-in logic; 18202 cells moved after global placement; stopped in repair (noyon_cfe_place_timing.rst)
-noyon_cfe_place_timing_driven,noyon_cfe,working tree at bda4f7c,place,0.002,0.0,-0.495,,,8406609,timing-driven global placement without regions; clustering chooses its target a cycle after evaluation (noyon_cfe_place_timing.rst)
+noyon_cfe_place_start,noyon_cfe,bda4f7c,place,-2.704,-422.2,-0.569,,,8499426,rebuffer chains of 14 and 20 cells and 1.5 to 2 mm from group_enable through the merge to the prefetch heads (noyon_cfe_place_timing.rst)
+noyon_cfe_place_merge_region,noyon_cfe,working tree at bda4f7c,place,-3.002,-105.0,-0.575,,,8499426,merge copy of GROUP_ENABLE and a register region for the merge; clustering evaluation worst (noyon_cfe_place_timing.rst)
+noyon_cfe_place_cone_regions,noyon_cfe,working tree at bda4f7c,place (stopped),-26.158,-9773.1,,,,8499426,regions with their exclusive fan-in logic; 18202 cells moved after global placement; stopped in repair (noyon_cfe_place_timing.rst)
+noyon_cfe_place_timing_driven,noyon_cfe,working tree at bda4f7c,place,0.002,0.0,-0.495,,,8512686,timing-driven global placement without regions; clustering chooses its target a cycle after evaluation (noyon_cfe_place_timing.rst)
+noyon_cfe_route_congested,noyon_cfe,working tree at 36a3d03,global route (stopped),,,,5503,,8512686,timing-driven placement; 5503 overflow after three iterations (probe) and no convergence after 25 iterations in 55 minutes; stopped (noyon_cfe_route_2.rst)
+noyon_cfe_place_density,noyon_cfe,working tree at 36a3d03,place (global route probe),-1.227,,-0.610,9166,,8512686,placement density 0.32 with routability-driven placement: more overflow (9166) and worse slack; not kept (noyon_cfe_route_2.rst)
+noyon_cfe_cts_routability,noyon_cfe,d64a3da,cts,-1.214,-8.975,0.036,402,,8512686,routability-driven placement at +0.003 ns; clock gate enables of the prefetch rows worst after the tree; 402 overflow after three iterations with the top's lower layer adjustments (noyon_cfe_route_2.rst)
+cfe_group_signoff_3,cfe_group,b7d6736,signoff (full),0.162,0.0,0.049,0,0,1344176,SIGNOFF PASS on the layout rebuilt from b7d6736 (DEF LEF and Liberty equal to those of d228b85); not written to runs/signoff.csv

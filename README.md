@@ -15,50 +15,52 @@ the top level `noyon_cfe`, with 11 SRAM macros in all.
 ## Status
 
 **The design is not signed off.** The partition `cfe_group` is signed
-off: its run `cfe_group_signoff_2`, on the layout built from commit d228b85,
-ends SIGNOFF PASS. The top `noyon_cfe` is routed with no router violation
-and no antenna net, but on the netlist from before the RTL freeze, with
-setup missed by 4.4 ns, and its sign-off has not been run. The RTL was
-frozen at commit c6fbd3d. The top's RTL changed once after it, at
-commit e91dbe5, because the top's placement missed timing by 3.3 ns, and
-the partition's RTL is unchanged since the freeze.
+off: its run `cfe_group_signoff_2`, on the layout built from commit
+d228b85, ends SIGNOFF PASS, and the layout rebuilt from commit b7d6736
+is the same (DEF, LEF and Liberty equal) and passed a second full run
+(`cfe_group_signoff_3`). The top `noyon_cfe` now meets the slack target
+at placement (+0.003 ns against -0.375 ns) and routes globally without
+overflow, but it has no finished routed database at the current RTL and
+no sign-off run. The RTL was frozen at commit c6fbd3d. The top's RTL
+changed after it at commits e91dbe5, bda4f7c and 36a3d03, each for a
+placement timing report named in its message, and the partition's RTL is
+unchanged since the freeze.
 
 The figures below come from the runs named in the last column, recorded
 in `runs/` with their commits in `runs/runs.csv`: the partition's from
-its layout at commit d228b85, the top's layout figures from run
-noyon_cfe_route (flow at commit 8e9633f, netlist from before the freeze),
-and the bench figures from commit e91dbe5.
+its layout at commit d228b85, the top's from the runs of this README's
+commit, and the bench figures from commit 36a3d03.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at the slow corner with 5% OCV | 7.5 ns, slack >= 0 | partition +0.162 ns; top -4.415 ns (flow extraction) | cfe_group_signoff_2, noyon_cfe_route |
-| hold, fast corner | slack >= 0 | partition +0.049 ns; top -0.037 ns | cfe_group_signoff_2, noyon_cfe_route |
+| core clock at the slow corner with 5% OCV | 7.5 ns, slack >= 0 | partition +0.162 ns; top +0.003 ns at placement, -0.635 ns at global route after repair | cfe_group_signoff_2, noyon_cfe_cts_routability, noyon_cfe_route_2 |
+| placed slack of each level | >= -0.375 ns | partition met; top +0.003 ns | cfe_group_signoff_2, noyon_cfe_cts_routability |
+| hold, fast corner | slack >= 0 | partition +0.049 ns; top +0.033 ns at global route | cfe_group_signoff_2, noyon_cfe_route_2 |
 | scan shift | 20 MHz on every domain | partition +0.835 ns setup at slow | cfe_group_signoff_2 |
 | recovery and removal, every reset pin | met at both corners and modes | partition met; flat check across levels not run | cfe_group_signoff_2 |
 | sample rate | 958.8 MS/s (24 channels at 40 MS/s) | 958.9 MS/s top, 239.73 MS/s per partition | top and partition benches, workload runs |
 | restart command to first sample | <= 10 sample clocks | 5.1 to 5.9 in 16 restarts | top bench, restart runs |
 | other groups during a stop and restart | bit-identical hit streams | identical in every restart run | top bench, restart runs |
 | core_clk skew in a partition | 0.5 ns | 0.446 ns | cfe_group_signoff_2 |
-| core_clk skew across the hierarchy | 0.8 ns | not measured; top registers about 0.3 ns ahead of the partitions' | noyon_cfe_cts_clocks |
-| core_clk insertion from the port | 5.1 ns | top registers 3.87 ns; partition pins 1.68 to 1.91 ns plus 1.90 ns inside | noyon_cfe_route, cfe_group_signoff_2 |
-| sample clock insertion | 4.6 ns | 0.89 to 1.00 ns to the partition pins plus 1.26 ns inside | noyon_cfe_cts_clocks, cfe_group_signoff_2 |
-| cfg_clk insertion | 2.7 ns | 0.83 ns, spread 0.02 ns | noyon_cfe_route |
-| scan shift simulation through every chain | every chain delivers its pattern | partition 8 of 8 chains (6,924 flops) on its placed netlist; top not run | make scan-shift-sim, cfe_group only |
-| no unknown control output after reset (Icarus, four-state) | none | partition netlist and top RTL: 0 unknown in 2,000 core cycles | make four-state-sim, cfe_group netlist and noyon_cfe RTL |
+| core_clk skew across the hierarchy | 0.8 ns | not measured; top registers spread 0.660 ns after the tree | noyon_cfe_cts_routability |
+| core_clk insertion from the port | 5.1 ns | top registers 4.19 ns after the tree; partition 1.90 ns inside | noyon_cfe_cts_routability, cfe_group_signoff_2 |
+| sample clock insertion | 4.6 ns | top registers 1.96 to 2.09 ns; partition 1.26 ns inside | noyon_cfe_cts_routability, cfe_group_signoff_2 |
+| cfg_clk insertion | 2.7 ns | 0.99 ns, spread 0.06 ns | noyon_cfe_cts_routability |
+| scan shift simulation through every chain | every chain delivers its pattern | partition 8 of 8 chains (6,924 flops); top chains traced (39 chains, 36,104 flops), shift not finished in 50 minutes | make scan-shift-sim |
+| no unknown control output after reset (Icarus, four-state) | none | partition netlist, top netlist and top RTL: 0 unknown | make four-state-sim |
 | partition starting utilization | 53% | 52.9% | floorplan check in CI |
 | channels between partitions | <= 50 um | 49.92 um | channel-width check |
 | static IR drop | 3% per rail, 2% partition, 1% top | partition 0.09%; top not run | cfe_group_signoff_2 |
-| DRC, LVS, antennas, routing | clean | partition clean; top routed clean, no DRC or LVS run | cfe_group_signoff_2, noyon_cfe_route |
+| DRC, LVS, antennas, routing | clean | partition clean; top not yet routed at the current RTL | cfe_group_signoff_2 |
 | partition size | about 17,000 placed cells | 23,142 synthesized, 34,213 placed | cfe_group_signoff_2 |
-| top size | about 12,000 cells | 34,404 synthesized | noyon_cfe_route_overflow |
+| top size | about 12,000 cells (sign-off limit 36,000) | 36,341 synthesized, buffers and ties aside | signoff size check at commit 36a3d03 |
 
 The partition is about twice its planned size with `LANES = 2`, the
-planned value, and the top's own logic almost three times its plan,
-mostly in clustering (24 open clusters with their tower state) and the
-input queues. One lane would halve the channels of each group, so the
-function was kept and the sizes are stated here. The top region was
-therefore resized (die 3,548 x 2,442 um against the plan's 3,300 x
-1,800 um).
+planned value, and the top's own logic three times its plan, mostly in
+clustering (24 open clusters with their tower state) and the input
+queues. One lane would halve the channels of each group, so the function
+was kept and the sizes are stated here. The top region was therefore
+resized (die 3,548 x 2,472 um against the plan's 3,300 x 1,800 um).
 
 ### Closed
 
@@ -66,7 +68,12 @@ therefore resized (die 3,548 x 2,442 um against the plan's 3,300 x
   The partition's coverage is 99.7% of lines and 99.5% of branches, and
   its mutants 29 of 30 and 18 of 20. The top's coverage and mutants pass
   their bars in the sign-off runs that CI makes.
-- The partition: `cfe_group_signoff_2` ends SIGNOFF PASS, with DRC and LVS clean.
+- The partition: `cfe_group_signoff_2` ends SIGNOFF PASS, with DRC and
+  LVS clean, and so does `cfe_group_signoff_3` on the rebuilt layout.
+- The top's placed slack: +0.003 ns at the slow corner with scan flops,
+  clock gates, 5% OCV and uncertainty, after timing-driven placement and
+  three RTL changes to the merge and clustering
+  (`runs/noyon_cfe_place_timing.rst`).
 - The ordering protocol: the Murphi model's order, progress and stop
   configurations pass (`make model`).
 
@@ -75,14 +82,15 @@ therefore resized (die 3,548 x 2,442 um against the plan's 3,300 x
 Each open item that fails a sign-off check or an own script has a row in
 `signoff/pending`.
 
-- The top's timing: clustering and the merge's rejoin logic missed setup
-  by 3.3 ns at placement and 4.4 ns after routing. The change at commit
-  e91dbe5 brings placement to -2.67 ns (target -0.375 ns). The next step
-  is to spread the clustering's hit evaluation over a third cycle, which
-  the 853-cycle slice budget allows.
-- The top's sign-off, flat timing across the hierarchy, top clock skew
-  and insertion, and the top's share of IR drop: they need the top rebuilt
-  on the frozen RTL and the passing partition's views.
+- The top's detailed routing, its sign-off run, flat timing across the
+  hierarchy, top clock skew and insertion, and the top's share of IR
+  drop. The route of run noyon_cfe_route_2 reached detailed routing with
+  setup at -0.635 ns after repair at global route
+  (`runs/noyon_cfe_route_2.rst`); the worst paths end on the clock-gate
+  enables of the prefetch rows.
+- The top's size: 36,341 cells against the sign-off's limit of 36,000.
+- The top's scan shift simulation does not finish in Icarus within its
+  time limit.
 - Surviving mutants that pass the bars but have no test yet: at the top,
   the partition queue's one-free-row boundary, the M+L fill boundary seen
   from the top, two clustering slot-order conditions and the hit queue's
