@@ -49,6 +49,13 @@ package noyon_cfe_stimulus_pkg;
         bit     exact;
     } resync_t;
 
+    // the merge held with no input included opens the slice of the first watermark that includes an
+    // input again, so the first frame after that restart is this slice's
+    typedef struct {
+        real    after_time;
+        longint slice;
+    } rejoin_t;
+
     typedef struct {
         int     group;
         int     order;
@@ -255,6 +262,7 @@ package noyon_cfe_stimulus_pkg;
 
         // comparison
         resync_t   resyncs[$];
+        rejoin_t   rejoins[$];
         longint    drop_resync[$];
         int        failures;
         string     messages[$];
@@ -321,27 +329,41 @@ package noyon_cfe_stimulus_pkg;
             edge_time[group] = at;
         endfunction
 
+        // a channel's pulses are copied out of the array and back, because Verilator 5.046 keeps only the
+        // newest entry on a push_back into an element of this array of queues, and empties it on a delete
         function void add_pulse(int channel, longint start, int amplitude, int shape, int length);
             pulse_t pulse;
+            pulse_t channel_pulses[$];
             pulse.start = start;
             pulse.amplitude = amplitude;
             pulse.shape = shape;
             pulse.length = length;
-            pulses[channel].push_back(pulse);
+            channel_pulses = pulses[channel];
+            channel_pulses.push_back(pulse);
+            pulses[channel] = channel_pulses;
             last_start[channel] = start;
         endfunction
 
         function bit [95:0] next_word(int group);
             bit [95:0] word;
             longint index;
+            longint count;
+            bit near_orbit_start;
             index = stream[group].size();
+
+            // the records of a new orbit wait until slice 13 has closed, 80 samples into the orbit, and has
+            // been clustered, and the model has no partition queue to drop those that do not fit. no
+            // random pulse starts within 100 samples of an orbit start
+            count = time_now(group) & 4095;
+            near_orbit_start = count >= ORBIT_SAMPLES - 100 || count < 100;
             for (int k = 0; k < 6; k++) begin
                 int channel;
                 int value;
                 bit gain;
                 bit [15:0] sample;
+                pulse_t channel_pulses[$];
                 channel = 6 * group + k;
-                if (random_on[group] && !quiet[group] && index - last_start[channel] >= pulse_gap
+                if (random_on[group] && !quiet[group] && !near_orbit_start && index - last_start[channel] >= pulse_gap
                     && $urandom_range(999) < pulse_chance) begin
                     int amplitude;
                     amplitude = $urandom_range(amplitude_high, amplitude_low);
@@ -349,16 +371,18 @@ package noyon_cfe_stimulus_pkg;
                     add_pulse(channel, index, amplitude, random_shape, 40);
                 end
                 value = baseline[channel];
-                for (int p = 0; p < pulses[channel].size(); p++) begin
+                channel_pulses = pulses[channel];
+                for (int p = 0; p < channel_pulses.size(); p++) begin
                     longint age;
-                    age = index - pulses[channel][p].start;
-                    if (age >= pulses[channel][p].length) begin
-                        pulses[channel].delete(p);
+                    age = index - channel_pulses[p].start;
+                    if (age >= channel_pulses[p].length) begin
+                        channel_pulses.delete(p);
                         p--;
                     end else if (age >= 0) begin
-                        value += pulses[channel][p].amplitude * shape_table[pulses[channel][p].shape][age] / 1000;
+                        value += channel_pulses[p].amplitude * shape_table[channel_pulses[p].shape][age] / 1000;
                     end
                 end
+                pulses[channel] = channel_pulses;
                 if (value > 16383) value = 16383;
                 if (value < 0) value = 0;
                 gain = random_on[group] && ($urandom_range(99) == 0);
@@ -371,6 +395,28 @@ package noyon_cfe_stimulus_pkg;
             end
             stream[group].push_back(word);
             return word;
+        endfunction
+
+        // samples from the start of a pulse to its first crossing on a quiet channel, from the partition
+        // model with the given registers
+        function int crossing_delay(int decon_window, int avg_window, int cfd, int threshold, int shape, int length);
+            cfe_group_model lane;
+            lane = new();
+            lane.write_register(8'h08, 16'(decon_window - 1));
+            lane.write_register(8'h09, 16'(avg_window - 1));
+            lane.write_register(8'h0b, 16'(cfd));
+            lane.write_register(8'h0c, 16'(threshold));
+            for (int n = 0; n < 200; n++) begin
+                bit [15:0] sample;
+                int age;
+                age = n - 100;
+                sample = '0;
+                if (age >= 0 && age < length) sample[13:0] = 14'(2500 * shape_table[shape][age] / 1000);
+                sample[15] = ^sample[14:0];
+                lane.sample({80'd0, sample}, 14'(n), n == 0);
+                if (lane.expected.size() > 0) return int'(lane.expected[0].data[42:29]) + 1 - 100;
+            end
+            return -1;
         endfunction
 
         // downlink commands as taken at the cfg_clk edge
@@ -724,6 +770,22 @@ package noyon_cfe_stimulus_pkg;
             messages.push_back(line);
         endfunction
 
+        function void check_rejoins();
+            foreach (rejoins[r]) begin
+                int next;
+                next = -1;
+                foreach (frames[f]) begin
+                    if (next < 0 && frames[f].at > rejoins[r].after_time) next = f;
+                end
+                if (next < 0) begin
+                    error($sformatf("no frame after the rejoin at %0.1f ns", rejoins[r].after_time));
+                end else if (frames[next].slice != int'(rejoins[r].slice & 63)) begin
+                    error($sformatf("the first frame after the rejoin at %0.1f ns has slice %0d, expected %0d",
+                                    rejoins[r].after_time, frames[next].slice, rejoins[r].slice & 63));
+                end
+            end
+        endfunction
+
         // record drops: cumulative counts within two slices of the model's
         function void compare_drops();
             longint base;
@@ -913,6 +975,7 @@ package noyon_cfe_stimulus_pkg;
                 end
             end
             compare_drops();
+            check_rejoins();
             if (final_slice < last_slice) begin
                 error($sformatf("frames stop at slice %0d, slice %0d should have been sent", final_slice, last_slice));
             end

@@ -229,6 +229,15 @@ module noyon_cfe_tb;
         #(ns);
     endtask
 
+    task automatic wait_uplink_quiet(int cycles);
+        int idle;
+        idle = 0;
+        while (idle < cycles) begin
+            @(posedge core_clk);
+            idle = (up_valid === 1'b1) ? 0 : idle + 1;
+        end
+    endtask
+
 
     // resets
     task automatic reset_group(int group);
@@ -455,6 +464,50 @@ module noyon_cfe_tb;
         scenario.random_on[group] = 1;
     endtask
 
+    // a window write clears the history of group 2 in traffic, from windows of one sample to M = 1 and
+    // L = 8. lane 1 crosses on the sample before the write, so its one-sample window must still release
+    // the hit, and lane 0 crosses one and two samples short of M + L after it, too early for a hit. the
+    // clear lands on the sample of the edge that takes the write or on the next, the model's two samples
+    // later, and the crossings give the same hits for all three
+    task automatic window_write_in_traffic();
+        int old_delay;
+        int new_delay;
+        int lead;
+        longint sent;
+        longint taken;
+        scenario.random_on[2] = 0;
+        repeat (60) @(posedge smp_clk[2]);
+
+        // a time-counter reset would hold back the writes
+        while (next_time_reset - cfg_cycle < 300) @(posedge cfg_clk);
+
+        // edges from the sending edge to the one that takes a write, here of an unchanged threshold
+        @(posedge smp_clk[2]);
+        sent = scenario.edge_count[2];
+        write_register(2, 8'h0c, 200);
+        lead = int'(scenario.events[2][scenario.events[2].size() - 1].index - sent);
+
+        old_delay = scenario.crossing_delay(1, 1, 6'h20, 200, scenario.random_shape, 2);
+        new_delay = scenario.crossing_delay(1, 8, 6'h20, 200, scenario.random_shape, 40);
+        sent = scenario.edge_count[2] + 20;
+        taken = sent + lead;
+        for (int k = 3; k < 6; k++) scenario.add_pulse(12 + k, taken - 1 - old_delay, 2500, scenario.random_shape, 2);
+        scenario.add_pulse(12, taken + 8 - new_delay, 2500, scenario.random_shape, 40);
+        scenario.add_pulse(13, taken + 7 - new_delay, 2500, scenario.random_shape, 40);
+        wait (scenario.edge_count[2] == sent);
+        write_register(2, 8'h09, 7);
+        if (scenario.events[2][scenario.events[2].size() - 1].index != taken) begin
+            fail($sformatf("window write taken at edge %0d, planned %0d",
+                           scenario.events[2][scenario.events[2].size() - 1].index, taken));
+        end
+
+        // windows of one sample again, once the hits have left
+        repeat (80) @(posedge smp_clk[2]);
+        write_register(2, 8'h09, 0);
+        repeat (40) @(posedge smp_clk[2]);
+        scenario.random_on[2] = 1;
+    endtask
+
     task automatic run_restart();
         prologue("fast", 1);
         traffic(1);
@@ -506,6 +559,7 @@ module noyon_cfe_tb;
         repeat (100) @(posedge smp_clk[0]);
         traffic(1);
         repeat (1200) @(posedge smp_clk[0]);
+        window_write_in_traffic();
         conclude(0);
     endtask
 
@@ -680,17 +734,36 @@ module noyon_cfe_tb;
         scenario.pulse_chance = 50;
         repeat (300) @(posedge smp_clk[0]);
 
-        // uplink stalled for longer than every buffer
+        // uplink stalled for longer than every buffer. every group is stopped while the stall still holds
+        // the merge several slices behind the watermarks, and restarted once the uplink has drained,
+        // group 1 first. the merge must open the slice of that group's first watermark after the restart
         begin
             real released_at;
+            real restart_at;
+            longint restart_slice;
             up_ready = 0;
             #20000.0;
             traffic(0);
-            #5000.0;
+            repeat (150) @(posedge smp_clk[0]);
+            for (int g = 0; g < 4; g++) command(1, g);
+            repeat (50) @(posedge smp_clk[0]);
             up_ready = 1;
             released_at = $realtime;
-            #10000.0;
-            scenario.resyncs.push_back('{released_at, (scenario.time_now(0) >> 8) + 1, 0});
+            // longer than the clustering of a full slice
+            wait_uplink_quiet(1200);
+            repeat (100) @(posedge smp_clk[0]);
+            while ((scenario.time_now(0) & 255) != 120) @(posedge smp_clk[0]);
+            restart_at = $realtime;
+            restart_slice = scenario.time_now(0) >> 8;
+            for (int g = 1; g < 5; g++) begin
+                command(2, g % 4);
+                repeat (20) @(posedge cfg_clk);
+            end
+            // clusters still open when the merge stopped close in the first slice after the hold, so the
+            // frames are compared from the slice after it
+            scenario.resyncs.push_back('{released_at, restart_slice + 1, 0});
+            scenario.rejoins.push_back('{restart_at, restart_slice});
+            repeat (100) @(posedge smp_clk[0]);
             traffic(1);
         end
         repeat (1000) @(posedge smp_clk[0]);
@@ -707,15 +780,20 @@ module noyon_cfe_tb;
             end
         join
 
-        // a cluster kept open by a chain of hits on six neighbouring towers, while isolated hits on
-        // towers apart from it close clusters that wait behind it, so that 23 of the 24 cluster slots fill
+        // a cluster kept open by a chain of hits round a ring of six neighbouring towers in three groups,
+        // while isolated hits on towers apart from it close clusters that wait behind it, so that 23 of
+        // the 24 cluster slots fill. the chain ends on the last sample of a whole slice within the orbit,
+        // so the closed clusters are written at its end and the chain is carried into the next one
         begin
-            int chain [6] = '{0, 6, 1, 7, 2, 8};
-            int apart [4] = '{18, 16, 20, 5};
+            int chain [6] = '{1, 7, 13, 14, 8, 2};
+            int apart [4] = '{5, 23, 11, 22};
+            longint slice;
             longint first;
             traffic(0);
             repeat (100) @(posedge smp_clk[0]);
-            first = ((scenario.time_now(0) >> 8) + 2) * 256 + 40;
+            slice = (scenario.time_now(0) >> 8) + 2;
+            while ((slice & 15) == 0 || (slice & 15) > 12) slice++;
+            first = slice * 256 + 177;
             for (int k = 0; k < 40; k++) place_hit(chain[k % 6], first + 2 * k);
             for (int m = 0; m < 22; m++) place_hit(apart[m % 4], first + 1 + 2 * m);
             wait_for_time(0, first + 400);

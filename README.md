@@ -91,11 +91,21 @@ Each open item that fails a sign-off check or an own script has a row in
 - The top's size: 36,341 cells against the sign-off's limit of 36,000.
 - The top's scan shift simulation does not finish in Icarus within its
   time limit.
-- Surviving mutants that pass the bars but have no test yet: at the top,
-  the partition queue's one-free-row boundary, the M+L fill boundary seen
-  from the top, two clustering slot-order conditions and the hit queue's
-  watermark register; in the partition three that are argued equivalent in
-  the design review.
+- Surviving mutants at the top (27 of 30 caught, 20 of 20 in control
+  logic): the sample FIFO's empty flag stuck at 1, which no reachable
+  state can tell apart (a probe counted no read of an empty FIFO in all
+  eight runs; the tool's proof did not finish); the partition hit queue's
+  space test one row short, which needs the queue's depth in the
+  specification before a test can be written from it; and the forced
+  close of the oldest cluster when all 24 slots are held, which the
+  specification does not define. In the partition three survivors are
+  argued equivalent in the design review.
+- Throughput at each orbit start: records of a new orbit wait until the
+  short slice 13 has closed and been clustered, and under random traffic
+  they overflowed the partition hit queues. The reference model has no
+  partition queue drops, so the top bench's random pulses keep 100
+  samples away from orbit starts, and this case is not verified. Three
+  cycles per hit make it worse.
 - Ordering hazards that `make model-open` still shows
   (`doc/ordering_model.rst`).
 - The partition grid joins Metal1 rails straight to TopMetal1, because
