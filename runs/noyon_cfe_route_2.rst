@@ -52,3 +52,39 @@ hold WNS, ns                       0.036       -0.182        0.033
 The worst path after the tree ends on the clock-gate enable of a prefetch
 row (``input_path[3].prefetch.storage[2].row_gate``), whose gated branch
 gives the enable less time than a register would have.
+
+Detailed route
+--------------
+
+Antenna repair on the global routes inserted 457 diodes and 484 jumpers.
+Detailed routing went from 40,224 violations after its first iteration to
+0 after six more. The antenna check then found 109 nets; a first round of
+270 diodes and rerouting (5,403 violations, then 0) left 7 nets, and a
+second round of 12 diodes left none. The GDS (flow/gds.py) wrote 360
+cells with 0 errors.
+
+.. code-block:: text
+
+   slow  setup   -1.893 ns  hold    0.019 ns
+   fast  setup    1.158 ns  hold   -0.072 ns
+   tns max -89.682
+   core_clk   slow  registers  8144  insertion 4.327 ns  spread 0.659 ns
+   cfg_clk    slow  registers   174  insertion 0.953 ns  spread 0.040 ns
+
+=============================  ============  ==============
+flow extraction, nominal RC    repaired at   routed
+                               global route
+=============================  ============  ==============
+setup WNS slow, ns             -0.635        -1.893
+setup TNS slow, ns             -12.078       -89.682
+hold WNS, ns                   0.033         -0.072 (fast)
+router violations                            0
+antenna nets                                 0
+=============================  ============  ==============
+
+The stage took 8,258 s on 6 threads while CI and other runs shared the
+machine (global route 11 extra iterations, detailed route about 75
+minutes, two antenna rounds about 40 minutes). Setup lost 1.26 ns from
+global route to the routed wires, where the estimate had been optimistic
+at the crowded middle of the top region. No ECO stage was run on this
+database, so the routed misses stand in ``signoff/pending``.
