@@ -53,6 +53,11 @@ if { $parasitics } {
     }
 }
 
+# with the tree in the extraction, the port budgets count from the mean clock arrival at the registers,
+# as in the flow after the tree; without it they count from the ideal clock edge
+if { $parasitics } {
+    set ::clock_tree_built 1
+}
 read_sdc [require [setting SDC constraints/noyon_cfe.$mode.sdc]]
 if { $parasitics } {
     set_propagated_clock [all_clocks]
