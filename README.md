@@ -18,40 +18,46 @@ the top level `noyon_cfe`, with 11 SRAM macros in all.
 off: its run `cfe_group_signoff_2`, on the layout built from commit
 d228b85, ends SIGNOFF PASS, and the layout rebuilt from commit b7d6736
 is the same (DEF, LEF and Liberty equal) and passed a second full run
-(`cfe_group_signoff_3`). The top `noyon_cfe` now meets the slack target
-at placement (+0.003 ns against -0.375 ns) and routes globally without
-overflow, but it has no finished routed database at the current RTL and
-no sign-off run. The RTL was frozen at commit c6fbd3d. The top's RTL
+(`cfe_group_signoff_3`). The top `noyon_cfe` is routed on the current
+RTL with no router violation and no antenna net (run noyon_cfe_route_2,
+flow at commit d64a3da). Its first full sign-off run
+(`noyon_cfe_signoff_1`, commit 458d02c) fails: setup misses by 2.6 ns,
+and slew, capacitance, clock slew and size miss their limits, each
+listed in `signoff/pending`. Equivalence, RTL, LVS, routing, antennas,
+crossings, IR drop, gate-level simulation, bench, coverage and mutants
+pass there. Its DRC, with the kit's extra rules, was still running when
+this README was written, and the top has no row in `runs/signoff.csv`. The RTL was frozen at commit c6fbd3d. The top's RTL
 changed after it at commits e91dbe5, bda4f7c and 36a3d03, each for a
 placement timing report named in its message, and the partition's RTL is
 unchanged since the freeze.
 
 The figures below come from the runs named in the last column, recorded
 in `runs/` with their commits in `runs/runs.csv`: the partition's from
-its layout at commit d228b85, the top's from the runs of this README's
-commit, and the bench figures from commit 36a3d03.
+its layout at commit d228b85, the top's from the layout of run
+noyon_cfe_route_2, and the bench figures from commit 458d02c.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at the slow corner with 5% OCV | 7.5 ns, slack >= 0 | partition +0.162 ns; top +0.003 ns at placement, -0.635 ns at global route after repair | cfe_group_signoff_2, noyon_cfe_cts_routability, noyon_cfe_route_2 |
+| core clock at the slow corner with 5% OCV | 7.5 ns, slack >= 0 | partition +0.162 ns; top -2.646 ns (543 of 17,732 endpoints) | cfe_group_signoff_2, noyon_cfe_signoff_1 |
 | placed slack of each level | >= -0.375 ns | partition met; top +0.003 ns | cfe_group_signoff_2, noyon_cfe_cts_routability |
-| hold, fast corner | slack >= 0 | partition +0.049 ns; top +0.033 ns at global route | cfe_group_signoff_2, noyon_cfe_route_2 |
+| hold, fast corner | slack >= 0 | partition +0.049 ns; top -0.023 ns (4 endpoints) | cfe_group_signoff_2, noyon_cfe_signoff_1 |
 | scan shift | 20 MHz on every domain | partition +0.835 ns setup at slow | cfe_group_signoff_2 |
-| recovery and removal, every reset pin | met at both corners and modes | partition met; flat check across levels not run | cfe_group_signoff_2 |
+| recovery and removal, every reset pin | met at both corners and modes | partition met; top recovery -0.429 ns on 56 core reset pins | cfe_group_signoff_2, noyon_cfe_signoff_1 |
 | sample rate | 958.8 MS/s (24 channels at 40 MS/s) | 958.9 MS/s top, 239.73 MS/s per partition | top and partition benches, workload runs |
 | restart command to first sample | <= 10 sample clocks | 5.1 to 5.9 in 16 restarts | top bench, restart runs |
 | other groups during a stop and restart | bit-identical hit streams | identical in every restart run | top bench, restart runs |
+| flat timing across both levels (own script) | slack >= 0 at both corners and modes | setup -2.743 ns, hold -0.079 ns on core_clk, -0.028 ns on the sample clocks, core reset recovery -0.863 ns | make flat-timing on noyon_cfe_signoff_1 and cfe_group_signoff_3 |
 | core_clk skew in a partition | 0.5 ns | 0.446 ns | cfe_group_signoff_2 |
-| core_clk skew across the hierarchy | 0.8 ns | not measured; top registers spread 0.660 ns after the tree | noyon_cfe_cts_routability |
-| core_clk insertion from the port | 5.1 ns | top registers 4.19 ns after the tree; partition 1.90 ns inside | noyon_cfe_cts_routability, cfe_group_signoff_2 |
-| sample clock insertion | 4.6 ns | top registers 1.96 to 2.09 ns; partition 1.26 ns inside | noyon_cfe_cts_routability, cfe_group_signoff_2 |
-| cfg_clk insertion | 2.7 ns | 0.99 ns, spread 0.06 ns | noyon_cfe_cts_routability |
+| core_clk skew across the hierarchy | 0.8 ns | 1.683 ns; 0.612 ns within each partition in the flat view | make clock-skew on noyon_cfe_signoff_1 |
+| core_clk insertion from the port | 5.1 ns | 4.700 ns | make clock-skew on noyon_cfe_signoff_1 |
+| sample clock insertion | 4.6 ns | 2.394 to 2.542 ns, skew 0.528 to 0.553 ns against 0.5 ns | make clock-skew on noyon_cfe_signoff_1 |
+| cfg_clk insertion | 2.7 ns | 1.037 ns, skew 0.169 ns | make clock-skew on noyon_cfe_signoff_1 |
 | scan shift simulation through every chain | every chain delivers its pattern | partition 8 of 8 chains (6,924 flops); top chains traced (39 chains, 36,104 flops), shift not finished in 50 minutes | make scan-shift-sim |
 | no unknown control output after reset (Icarus, four-state) | none | partition netlist, top netlist and top RTL: 0 unknown | make four-state-sim |
 | partition starting utilization | 53% | 52.9% | floorplan check in CI |
 | channels between partitions | <= 50 um | 49.92 um | channel-width check |
-| static IR drop | 3% per rail, 2% partition, 1% top | partition 0.09%; top not run | cfe_group_signoff_2 |
-| DRC, LVS, antennas, routing | clean | partition clean; top not yet routed at the current RTL | cfe_group_signoff_2 |
+| static IR drop | 3% per rail, 2% partition, 1% top | partition 0.09%; top passes the sign-off's ir check | cfe_group_signoff_2, noyon_cfe_signoff_1 |
+| DRC, LVS, antennas, routing | clean | partition clean; top LVS, antennas and routing clean, DRC not finished | cfe_group_signoff_2, noyon_cfe_signoff_1 |
 | partition size | about 17,000 placed cells | 23,142 synthesized, 34,213 placed | cfe_group_signoff_2 |
 | top size | about 12,000 cells (sign-off limit 36,000) | 36,341 synthesized, buffers and ties aside | signoff size check at commit 36a3d03 |
 
@@ -74,6 +80,10 @@ resized (die 3,548 x 2,472 um against the plan's 3,300 x 1,800 um).
   clock gates, 5% OCV and uncertainty, after timing-driven placement and
   three RTL changes to the merge and clustering
   (`runs/noyon_cfe_place_timing.rst`).
+- The top's layout: routed with no router violation and no antenna net,
+  and in run noyon_cfe_signoff_1 its equivalence with the RTL, LVS,
+  crossings, IR drop, gate-level simulation, coverage and mutants pass
+  (`runs/noyon_cfe_signoff_1.rst`).
 - The ordering protocol: the Murphi model's order, progress and stop
   configurations pass (`make model`).
 
@@ -82,12 +92,18 @@ resized (die 3,548 x 2,472 um against the plan's 3,300 x 1,800 um).
 Each open item that fails a sign-off check or an own script has a row in
 `signoff/pending`.
 
-- The top's detailed routing, its sign-off run, flat timing across the
-  hierarchy, top clock skew and insertion, and the top's share of IR
-  drop. The route of run noyon_cfe_route_2 reached detailed routing with
-  setup at -0.635 ns after repair at global route
-  (`runs/noyon_cfe_route_2.rst`); the worst paths end on the clock-gate
-  enables of the prefetch rows.
+- The top's timing after routing: setup -2.646 ns on the clustering's
+  target choice and the merge, recovery -0.429 ns on the core reset tree
+  and hold -0.023 ns on four queue inputs (run noyon_cfe_signoff_1).
+  Setup read -0.635 ns after repair at global route and -1.893 ns on the
+  flow's own extraction (`runs/noyon_cfe_route_2.rst`); no ECO stage has
+  been run on the routed top.
+- The top's electrical limits: 35 pins over the slew limit, 46 over the
+  capacitance limit, 4 register clock pins over the clock slew limit at
+  the typical corner, and 498 ports that reach logic with no buffer.
+- Clock skew: 1.683 ns across the levels against 0.8 ns, 0.612 ns inside
+  each partition in the flat view against 0.5 ns, and 0.53 to 0.55 ns on
+  the sample clocks.
 - The top's size: 36,341 cells against the sign-off's limit of 36,000.
 - The top's scan shift simulation does not finish in Icarus within its
   time limit.
