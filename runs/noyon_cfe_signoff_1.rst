@@ -44,5 +44,8 @@ timing reads -2.743 ns setup and -0.079 ns hold on core_clk, -0.028 ns
 hold on the sample clocks and -0.863 ns recovery of the core reset in
 u_group0. Clock skew across the levels is 1.683 ns against 0.8 ns.
 
-Not finished when this record was written: drc (the kit's main and extra
-rules on the 3.5 x 2.5 mm die), levels, goals and record.
+Not finished when this record was written: drc, levels, goals and
+record. Of the DRC, the kit's main rules (front end, back end, wells,
+about 11 minutes each) and four of the six groups of extra rules had
+written their marker databases with no marker; two groups of extra rules
+had run for about 50 and 60 minutes and were still running.

@@ -25,8 +25,10 @@ flow at commit d64a3da). Its first full sign-off run
 and slew, capacitance, clock slew and size miss their limits, each
 listed in `signoff/pending`. Equivalence, RTL, LVS, routing, antennas,
 crossings, IR drop, gate-level simulation, bench, coverage and mutants
-pass there. Its DRC, with the kit's extra rules, was still running when
-this README was written, and the top has no row in `runs/signoff.csv`. The RTL was frozen at commit c6fbd3d. The top's RTL
+pass there. Its DRC had not ended when this README was written: the
+kit's main rules and four of the six groups of extra rules had written
+no marker, and two groups were still running. The top has no row in
+`runs/signoff.csv`. The RTL was frozen at commit c6fbd3d. The top's RTL
 changed after it at commits e91dbe5, bda4f7c and 36a3d03, each for a
 placement timing report named in its message, and the partition's RTL is
 unchanged since the freeze.
@@ -57,7 +59,7 @@ noyon_cfe_route_2, and the bench figures from commit 458d02c.
 | partition starting utilization | 53% | 52.9% | floorplan check in CI |
 | channels between partitions | <= 50 um | 49.92 um | channel-width check |
 | static IR drop | 3% per rail, 2% partition, 1% top | partition 0.09%; top passes the sign-off's ir check | cfe_group_signoff_2, noyon_cfe_signoff_1 |
-| DRC, LVS, antennas, routing | clean | partition clean; top LVS, antennas and routing clean, DRC not finished | cfe_group_signoff_2, noyon_cfe_signoff_1 |
+| DRC, LVS, antennas, routing | clean | partition clean; top LVS, antennas and routing clean; top DRC no marker in the main rules, not finished | cfe_group_signoff_2, noyon_cfe_signoff_1 |
 | partition size | about 17,000 placed cells | 23,142 synthesized, 34,213 placed | cfe_group_signoff_2 |
 | top size | about 12,000 cells (sign-off limit 36,000) | 36,341 synthesized, buffers and ties aside | signoff size check at commit 36a3d03 |
 
