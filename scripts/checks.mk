@@ -32,14 +32,15 @@ four-state-sim-negative:
 	$(call expect_failure,$(PYTHON) scripts/four_state_sim.py cfe_group --netlist tests/cases/four_state_unknown_valid.v \
 		--cycles 50 --out $(CHECKS_OUT)/four_state_negative,^unknown hit_valid=x)
 
+# Verilator, because Icarus does not finish the flat top within 50 minutes
 scan-shift-sim:
-	$(PYTHON) scripts/scan_shift_sim.py cfe_group
-	$(PYTHON) scripts/scan_shift_sim.py noyon_cfe
+	$(PYTHON) scripts/scan_shift_sim.py cfe_group --simulator verilator
+	$(PYTHON) scripts/scan_shift_sim.py noyon_cfe --simulator verilator
 
 # a chain with one flop whose scan enable is tied low
 scan-shift-sim-negative:
 	$(call expect_failure,$(PYTHON) scripts/scan_shift_sim.py scan_case --netlist tests/cases/scan_chain_stuck.v \
-		--out $(CHECKS_OUT)/scan_shift_negative,^FAIL chain 1: .* 5 wrong)
+		--simulator verilator --out $(CHECKS_OUT)/scan_shift_negative,^FAIL chain 1: .* 5 wrong)
 
 # one corner per session
 flat-timing:

@@ -102,6 +102,49 @@ def write_flop_delays(netlist, scope, sdf):
     return len(flops)
 
 
+# Yosys reads no function for the latch in the clock gates, so their models are written here.
+CLOCK_GATES = """
+module sg13g2_lgcp_1(GCLK, GATE, CLK);
+  output GCLK;
+  input GATE;
+  input CLK;
+  reg enable;
+  always_latch
+    if (!CLK) enable = GATE;
+  assign GCLK = CLK & enable;
+endmodule
+
+module sg13g2_slgcp_1(GCLK, GATE, CLK, SCE);
+  output GCLK;
+  input GATE;
+  input CLK;
+  input SCE;
+  reg enable;
+  always_latch
+    if (!CLK) enable = GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule
+"""
+
+
+# cells as plain logic from the liberty, and macros with their outputs tied low
+def write_cell_models(folder):
+    require([CELL_LIB] + SRAM_LIBS)
+    output = os.path.join(folder, "cells.v")
+    script = [f"read_liberty -ignore_miss_func {CELL_LIB}"]
+    script += [f"read_liberty -lib {lib}" for lib in SRAM_LIBS]
+    script += [
+        "setattr -mod -unset blackbox =RM_*",
+        "setundef -zero -undriven",
+        f"write_verilog -noattr {output}",
+    ]
+    run(["yosys", "-q", "-l", os.path.join(folder, "cells.log"), "-p", "; ".join(script)],
+        os.path.join(folder, "cells.yosys.log"))
+    with open(output, "a") as handle:
+        handle.write(CLOCK_GATES)
+    return output
+
+
 def compile_and_run(sources, tops, folder, name, plusargs=(), defines=()):
     require(sources)
     binary = os.path.join(folder, f"{name}.vvp")
@@ -112,5 +155,20 @@ def compile_and_run(sources, tops, folder, name, plusargs=(), defines=()):
     run(command, os.path.join(folder, f"{name}.iverilog.log"))
     log = os.path.join(folder, f"{name}.log")
     run(["vvp", "-n", binary] + list(plusargs), log)
+    with open(log) as handle:
+        return handle.read()
+
+
+# Four jobs at most, because the machine is shared with the flow. Dataflow and C++ optimization are switched
+# off, because they took five of the eight minutes on the flat top and the run itself takes under a second.
+def verilate_and_run(sources, top, folder, name, jobs=4):
+    require(sources)
+    build = os.path.join(folder, f"{name}.verilator")
+    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "--top-module", top,
+               "--Mdir", build, "-o", name, "--verilate-jobs", str(jobs), "--build-jobs", str(jobs), "-fno-dfg",
+               "-MAKEFLAGS", "OPT_FAST=-O0", "-MAKEFLAGS", "OPT_SLOW=-O0"] + sources
+    run(command, os.path.join(folder, f"{name}.verilator.log"))
+    log = os.path.join(folder, f"{name}.log")
+    run([os.path.join(build, name)], log)
     with open(log) as handle:
         return handle.read()

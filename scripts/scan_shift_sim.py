@@ -13,6 +13,7 @@ parser.add_argument("level")
 parser.add_argument("--netlist", action="append", help="scan netlists; default the flow's place.v of each level")
 parser.add_argument("--extra", type=int, default=8, help="bits shifted beyond the longest chain")
 parser.add_argument("--out", default="build/checks/scan_shift")
+parser.add_argument("--simulator", choices=["icarus", "verilator"], default="icarus")
 arguments = parser.parse_args()
 
 level = arguments.level
@@ -198,6 +199,10 @@ with open(os.path.join(folder, "patterns.mem"), "w") as handle:
     for step in range(length):
         handle.write("".join(str(patterns[index][step]) for index in reversed(range(chain_count))) + "\n")
 
+annotation = ""
+if arguments.simulator == "icarus":
+    annotation = f"    initial $sdf_annotate(\"{os.path.abspath(os.path.join(folder, level + '.sdf'))}\", dut);\n"
+
 connections = []
 for name, (direction, high) in sorted(ports.items()):
     if direction == "output":
@@ -220,8 +225,7 @@ module scan_shift_tb;
     {level} dut (
 {(","+chr(10)).join(connections)}
     );
-    initial $sdf_annotate("{os.path.abspath(os.path.join(folder, level + '.sdf'))}", dut);
-    initial begin
+{annotation}    initial begin
         $readmemb("{os.path.abspath(os.path.join(folder, 'patterns.mem'))}", patterns);
         for (int step = 0; step < {length}; step++) begin
             scan_in = patterns[step];
@@ -235,11 +239,18 @@ endmodule
 """
 with open(os.path.join(folder, "scan_shift_tb.sv"), "w") as handle:
     handle.write(bench)
-gate_netlist.write_flop_delays(flat, level, os.path.join(folder, f"{level}.sdf"))
-log = gate_netlist.compile_and_run([os.path.join(folder, "scan_shift_tb.sv"), flat] + gate_netlist.CELL_MODELS
-                                   + gate_netlist.SRAM_MODELS, ["scan_shift_tb"], folder, "scan_shift_tb")
-if "SDF ERROR" in log:
-    fail(f"the flop delays were not annotated, see {folder}/scan_shift_tb.log")
+
+if arguments.simulator == "icarus":
+    gate_netlist.write_flop_delays(flat, level, os.path.join(folder, f"{level}.sdf"))
+    log = gate_netlist.compile_and_run([os.path.join(folder, "scan_shift_tb.sv"), flat] + gate_netlist.CELL_MODELS
+                                       + gate_netlist.SRAM_MODELS, ["scan_shift_tb"], folder, "scan_shift_tb")
+    if "SDF ERROR" in log:
+        fail(f"the flop delays were not annotated, see {folder}/scan_shift_tb.log")
+else:
+    # Verilator evaluates the buffered and gated clocks before it updates any flop, so it needs no flop delays.
+    models = gate_netlist.write_cell_models(folder)
+    log = gate_netlist.verilate_and_run([os.path.join(folder, "scan_shift_tb.sv"), flat, models],
+                                        "scan_shift_tb", folder, "scan_shift_tb")
 outputs = {int(step): bits[::-1] for step, bits in re.findall(r"^shift (\d+) ([01xz]+)$", log, re.M)}
 if len(outputs) != length:
     fail(f"the simulation gave {len(outputs)} of {length} shift cycles, see {folder}/scan_shift_tb.log")

@@ -54,7 +54,7 @@ noyon_cfe_route_2, and the bench figures from commit 458d02c.
 | core_clk insertion from the port | 5.1 ns | 4.700 ns | make clock-skew on noyon_cfe_signoff_1 |
 | sample clock insertion | 4.6 ns | 2.394 to 2.542 ns, skew 0.528 to 0.553 ns against 0.5 ns | make clock-skew on noyon_cfe_signoff_1 |
 | cfg_clk insertion | 2.7 ns | 1.037 ns, skew 0.169 ns | make clock-skew on noyon_cfe_signoff_1 |
-| scan shift simulation through every chain | every chain delivers its pattern | partition 8 of 8 chains (6,924 flops); top chains traced (39 chains, 36,104 flops), shift not finished in 50 minutes | make scan-shift-sim |
+| scan shift simulation through every chain | every chain delivers its pattern | partition 8 of 8 chains (6,924 flops); top 39 of 39 chains (36,104 flops), in Verilator without delays | make scan-shift-sim on the placed netlists of both levels |
 | no unknown control output after reset (Icarus, four-state) | none | partition netlist, top netlist and top RTL: 0 unknown | make four-state-sim |
 | partition starting utilization | 53% | 52.9% | floorplan check in CI |
 | channels between partitions | <= 50 um | 49.92 um | channel-width check |
@@ -107,8 +107,11 @@ Each open item that fails a sign-off check or an own script has a row in
   each partition in the flat view against 0.5 ns, and 0.53 to 0.55 ns on
   the sample clocks.
 - The top's size: 36,341 cells against the sign-off's limit of 36,000.
-- The top's scan shift simulation does not finish in Icarus within its
-  time limit.
+- The scan shift simulation runs in Verilator, two-state and without
+  delays, on cell models that Yosys writes from the Liberty and own
+  models of the clock gates, because Icarus did not finish the top in 50
+  minutes. It shows every chain's order and length, but neither unknown
+  values nor races behind the clock trees, and capture is not simulated.
 - Surviving mutants at the top (27 of 30 caught, 20 of 20 in control
   logic): the sample FIFO's empty flag stuck at 1, which no reachable
   state can tell apart (a probe counted no read of an empty FIFO in all
