@@ -29,6 +29,8 @@ place-%:
 cts-%:
 	$(SUBMAKE) LEVEL=$* build/$*/cts.odb
 route-%:
+	$(SUBMAKE) LEVEL=$* build/$*/route.odb
+eco-%:
 	$(SUBMAKE) LEVEL=$* build/$*/final.odb
 gds-%:
 	$(SUBMAKE) LEVEL=$* build/$*/final.gds
@@ -136,11 +138,26 @@ $(B)/cts.odb: $(B)/cts.hash
 	$(call run,cts,CORNERS="$(REPAIR_CORNERS)" INPUT=$(B)/place.odb OUTPUT=$@ $(OPENROAD) flow/cts.tcl)
 	@sed -n '/== slack by corner/,/^tns min/p;/== clock arrival/,/^$$/p' $(B)/cts.log
 
+ROUTE_SCRIPTS := flow/route_layers.tcl flow/spanning_nets.tcl flow/detail_route.tcl flow/report_stage.tcl
 $(B)/route.hash: $(B)/cts.odb FORCE
-	$(call stamp,$< $(COMMON_INPUTS) flow/route.tcl flow/report_stage.tcl)
-$(B)/final.odb: $(B)/route.hash
+	$(call stamp,$< $(COMMON_INPUTS) flow/route.tcl $(ROUTE_SCRIPTS))
+$(B)/route.odb: $(B)/route.hash
 	$(call run,route,CORNERS="$(REPAIR_CORNERS)" INPUT=$(B)/cts.odb OUTPUT=$@ $(OPENROAD) flow/route.tcl)
 	@grep -E "^(route:|overflow|\[INFO DRT-0199\])" $(B)/route.log || true
+
+# the ECO repairs the routed database on its extraction; a level without one takes the route as it is
+ifeq ($(ECO),1)
+$(B)/eco.hash: $(B)/route.odb FORCE
+	$(call stamp,$< $(COMMON_INPUTS) flow/eco.tcl $(ROUTE_SCRIPTS))
+$(B)/final.odb: $(B)/eco.hash
+	$(call run,eco,CORNERS="$(REPAIR_CORNERS)" INPUT=$(B)/route.odb OUTPUT=$@ $(OPENROAD) flow/eco.tcl)
+	@grep -E "^(eco:|\[INFO DRT-0199\])" $(B)/eco.log || true
+else
+$(B)/final.odb: $(B)/route.odb
+	cp $(B)/route.def $(B)/final.def
+	cp $(B)/route.v $(B)/final.v
+	cp $< $@
+endif
 
 $(B)/gds.hash: $(B)/final.odb $(PARTITION_GDS) FORCE
 	$(call stamp,$(B)/final.def $(PARTITION_GDS) $(PARTITION_LEFS) flow/gds.py flow/route_image.py flow/$(LEVEL).mk)

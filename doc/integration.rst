@@ -88,7 +88,12 @@ is built first.
      - clock tree with repair at the slow and fast corners, ``cts.odb``
    * - ``make route-LEVEL``
      - ``Makefile``
-     - global and detailed routing, ``final.odb``
+     - global and detailed routing, ``route.odb``
+   * - ``make eco-LEVEL``
+     - ``Makefile``
+     - ``final.odb``: at the top, port buffers and repair on the routed
+       database with its extraction, then routing again; at the partition,
+       a copy of ``route.odb``
    * - ``make gds-LEVEL``
      - ``Makefile``
      - ``final.gds`` and the picture ``runs/LEVEL_route.png``

@@ -86,3 +86,12 @@ export LAYER_ADJUSTMENTS = Metal2:0.5 Metal3:0.3 Metal4:0.1 Metal5:0.05 TopMetal
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 30
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ECO on the routed database: port buffers, then slew, load, setup and hold repair
+# the extraction is scaled to the corners, so the margins are small
+export ECO = 1
+export ECO_PORT_BUFFER = sg13g2_buf_4
+export ECO_DESIGN_MARGIN = 10
+export ECO_SETUP_MARGIN = 0.1
+# leaf clock nets longer than this, half-perimeter in um, get a twin buffer
+export ECO_CLOCK_SPAN = 400

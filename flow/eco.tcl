@@ -1,0 +1,217 @@
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/load.tcl
+set_propagated_clock [all_clocks]
+set build $::env(BUILD_DIR)
+source $::env(FLOW_DIR)/spanning_nets.tcl
+
+# parasitics of the routed layout, the nominal extraction scaled to the corners as sign-off scales it;
+# the fast factor is applied after the slow one, and gives 0.88 or less whether adjust_rc compounds or not
+proc read_corner_parasitics { build name } {
+    define_process_corner -ext_model_index 0 typ
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    adjust_rc -res_factor 1.12 -cc_factor 1.12 -gndc_factor 1.12
+    write_spef $build/${name}_slow.spef
+    adjust_rc -res_factor 0.786 -cc_factor 0.786 -gndc_factor 0.786
+    write_spef $build/${name}_fast.spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $build/${name}_$corner.spef
+    }
+}
+
+# the extraction drops the router's patches, so every net is routed again below
+read_corner_parasitics $build eco_start
+
+# global routes of every net, which the router follows once the wires are taken off
+source $::env(FLOW_DIR)/route_layers.tcl
+remove_fillers
+if { [catch { global_route -congestion_iterations 100 -congestion_report_file $build/eco_congestion.rpt } message] } {
+    puts "eco: global route failed: $message"
+    exit 1
+}
+
+# changed nets are estimated from their Steiner trees, the rest keep the extraction;
+# estimates from the global routes stop repair_design on nets that buffer_ports has split (RSZ-0074)
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $build/eco_start_$corner.spef
+}
+puts "\n== before the ECO"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# what each cell was, to lock those that the repairs leave alone
+set before_cells {}
+foreach inst [$block getInsts] {
+    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set spanning {}
+if { [info exists ::env(PARTITION_MASTER)] } {
+    set spanning [spanning_nets $block $::env(PARTITION_MASTER)]
+    puts "eco: [llength $spanning] nets across the partitions kept out of repair"
+}
+foreach net $spanning {
+    $net setDoNotTouch true
+}
+global_route -start_incremental
+
+# the legalizer's rows, which the resizer needs to place each new buffer (an unset grid fails in buffer_ports)
+detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
+
+# a buffer at each port; the test controls lose their case analysis meanwhile, or they stay bare
+if { [info exists ::env(ECO_PORT_BUFFER)] } {
+    set test_ports [get_ports [list $::env(SCAN_ENABLE) test_mode]]
+    unset_case_analysis $test_ports
+    buffer_ports -inputs -outputs -buffer_cell $::env(ECO_PORT_BUFFER)
+    set_case_analysis 0 $test_ports
+}
+
+# slew and load, then setup and hold
+repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_passes 20
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+
+# a clock buffer whose registers lie far apart gets a twin on its input net, which takes the
+# farther half of them, so the clock slew stays within its limit at the same depth of the tree
+if { [info exists ::env(ECO_CLOCK_SPAN)] } {
+    set span [expr { $::env(ECO_CLOCK_SPAN) * [$block getDbUnitsPerMicron] }]
+    foreach net [$block getNets] {
+        if { [$net getSigType] ne "CLOCK" } {
+            continue
+        }
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if { [$iterm isOutputSignal] } {
+                set driver [$iterm getInst]
+            } elseif { [$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock] } {
+                lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
+            }
+        }
+        if { $driver eq "" || [$driver findITerm A] eq "NULL" || [$driver findITerm X] eq "NULL" || [llength $loads] < 2 } {
+            continue
+        }
+        set leaf 1
+        foreach load $loads {
+            if { [string match sg13g2_buf* [[[lindex $load 0] getInst] getMaster] getName]] } {
+                set leaf 0
+            }
+        }
+        if { !$leaf } {
+            continue
+        }
+        set xs [lsort -integer [lmap load $loads { lindex $load 1 }]]
+        set ys [lsort -integer [lmap load $loads { lindex $load 2 }]]
+        set width [expr { [lindex $xs end] - [lindex $xs 0] }]
+        set height [expr { [lindex $ys end] - [lindex $ys 0] }]
+        if { $width + $height <= $span } {
+            continue
+        }
+        set axis [expr { $width >= $height ? 1 : 2 }]
+        set loads [lsort -integer -index $axis $loads]
+        set half [expr { [llength $loads] / 2 }]
+        lassign [$driver getLocation] driver_x driver_y
+        set driver_position [expr { $axis == 1 ? $driver_x : $driver_y }]
+        set middle [lindex $loads $half $axis]
+        if { $driver_position < $middle } {
+            set moved [lrange $loads $half end]
+        } else {
+            set moved [lrange $loads 0 [expr { $half - 1 }]]
+        }
+        set input_net [[$driver findITerm A] getNet]
+        set fanout 0
+        foreach iterm [$input_net getITerms] {
+            if { [$iterm isInputSignal] } {
+                incr fanout
+            }
+        }
+        if { $fanout >= 8 } {
+            puts "eco: [$net getName] spans [expr { ($width + $height) / [$block getDbUnitsPerMicron] }] um, left as it is: its input net drives $fanout loads"
+            continue
+        }
+        set twin [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_twin"]
+        set twin_net [odb::dbNet_create $block "[$net getName]_twin"]
+        $twin_net setSigType CLOCK
+        [$twin findITerm A] connect $input_net
+        [$twin findITerm X] connect $twin_net
+        set x 0
+        set y 0
+        foreach load $moved {
+            lassign $load iterm load_x load_y
+            $iterm disconnect
+            $iterm connect $twin_net
+            incr x $load_x
+            incr y $load_y
+        }
+        $twin setLocation [expr { $x / [llength $moved] }] [expr { $y / [llength $moved] }]
+        $twin setPlacementStatus PLACED
+        puts "eco: [$net getName] spans [expr { ($width + $height) / [$block getDbUnitsPerMicron] }] um, [llength $moved] of [llength $loads] registers to [$twin getName]"
+    }
+}
+
+# only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells $name]
+         && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName] } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# every signal and clock wire is taken off, and the router starts again from the guides; with only
+# the changed nets taken off, the router stopped on off-grid patches it cannot read back (DRT-1010)
+# and on pins without access beside moved cells (DRT-1231)
+set rewired 0
+foreach net [$block getNets] {
+    if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr rewired
+    }
+}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before_cells $name] } {
+        incr added
+    } elseif { [lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName] } {
+        incr resized
+    }
+}
+puts "eco: $added cells added, $resized resized, $rewired wires taken off"
+
+if { [catch { global_route -end_incremental -congestion_report_file $build/eco_congestion_repair.rpt } message] } {
+    puts "eco: global route after repair failed: $message"
+    write_db $build/eco_failed.odb
+    exit 1
+}
+foreach net $spanning {
+    $net setDoNotTouch false
+}
+puts "\n== after the ECO at global route"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+
+set stage eco
+source $::env(FLOW_DIR)/detail_route.tcl
+
+# the database and DEF before any extraction, which drops the router's patches
+set layout [file rootname $::env(OUTPUT)]
+write_db $::env(OUTPUT)
+write_def $layout.def
+write_verilog -remove_cells $::env(FILL_CELLS) $layout.v
+
+# timing on the extracted wires
+read_corner_parasitics $build eco_end
+puts "\n== after the ECO, extraction scaled to the corners"
+source $::env(FLOW_DIR)/report_stage.tcl
+report_check_types -max_slew -max_capacitance -max_fanout -violators
