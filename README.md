@@ -20,15 +20,16 @@ d228b85, ends SIGNOFF PASS, and the layout rebuilt from commit b7d6736
 is the same (DEF, LEF and Liberty equal) and passed a second full run
 (`cfe_group_signoff_3`). The top `noyon_cfe` is routed on the current
 RTL with no router violation and no antenna net (run noyon_cfe_route_2,
-flow at commit d64a3da). Its first full sign-off run
-(`noyon_cfe_signoff_1`, commit 458d02c) fails: setup misses by 2.6 ns,
-and slew, capacitance, clock slew and size miss their limits, each
-listed in `signoff/pending`. Equivalence, RTL, LVS, routing, antennas,
-crossings, IR drop, gate-level simulation, bench, coverage and mutants
-pass there. Its DRC had not ended when this README was written: the
-kit's main rules and four of the six groups of extra rules had written
-no marker, and two groups were still running. The top has no row in
-`runs/signoff.csv`. The RTL was frozen at commit c6fbd3d. The top's RTL
+flow at commit d64a3da). Its second full sign-off run
+(`noyon_cfe_signoff_2`, commit cd78358, 8,679 s) ran to its end and
+fails: setup misses by 2.6 ns, and slew, capacitance, port buffers, clock
+slew and size miss their limits, each listed in `signoff/pending`. DRC
+(the kit's main rules and all extra rules) finds no marker, and
+equivalence, RTL, LVS, routing, antennas, crossings, IR drop, gate-level
+simulation, bench, coverage, mutants and the levels check pass there. Its
+figures are the top's rows in `runs/signoff.csv`. An ECO stage on the
+routed top, for the timing and electrical misses, has been added since
+(`runs/noyon_cfe_eco.rst`). The RTL was frozen at commit c6fbd3d. The top's RTL
 changed after it at commits e91dbe5, bda4f7c and 36a3d03, each for a
 placement timing report named in its message, and the partition's RTL is
 unchanged since the freeze.
@@ -58,8 +59,8 @@ noyon_cfe_route_2, and the bench figures from commit 458d02c.
 | no unknown control output after reset (Icarus, four-state) | none | partition netlist, top netlist and top RTL: 0 unknown | make four-state-sim |
 | partition starting utilization | 53% | 52.9% | floorplan check in CI |
 | channels between partitions | <= 50 um | 49.92 um | channel-width check |
-| static IR drop | 3% per rail, 2% partition, 1% top | partition 0.09%; top passes the sign-off's ir check | cfe_group_signoff_2, noyon_cfe_signoff_1 |
-| DRC, LVS, antennas, routing | clean | partition clean; top LVS, antennas and routing clean; top DRC no marker in the main rules, not finished | cfe_group_signoff_2, noyon_cfe_signoff_1 |
+| static IR drop | 3% per rail, 2% partition, 1% top | partition 0.070% VDD, 0.093% VSS; top 0.119% VDD, 0.105% VSS; sums 0.189% and 0.199% | ir-share on cfe_group_signoff_3 and noyon_cfe_signoff_2 |
+| DRC, LVS, antennas, routing | clean | partition clean; top clean, DRC with all extra rules | cfe_group_signoff_2, noyon_cfe_signoff_2 |
 | partition size | about 17,000 placed cells | 23,142 synthesized, 34,213 placed | cfe_group_signoff_2 |
 | top size | about 12,000 cells (sign-off limit 36,000) | 36,341 synthesized, buffers and ties aside | signoff size check at commit 36a3d03 |
 
