@@ -94,7 +94,7 @@ if { [info exists ::env(ECO_CLOCK_SPAN)] } {
         }
         set leaf 1
         foreach load $loads {
-            if { [string match sg13g2_buf* [[[lindex $load 0] getInst] getMaster] getName]] } {
+            if { [string match sg13g2_buf* [[[[lindex $load 0] getInst] getMaster] getName]] } {
                 set leaf 0
             }
         }
