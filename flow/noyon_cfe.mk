@@ -89,7 +89,7 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # ECO on the routed database: port buffers, then slew, load, setup and hold repair
 # the extraction is scaled to the corners, so the margins are small
-export ECO = 1
+export ECO = 0
 export ECO_PORT_BUFFER = sg13g2_buf_4
 export ECO_DESIGN_MARGIN = 10
 export ECO_SETUP_MARGIN = 0.1
