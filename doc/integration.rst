@@ -91,9 +91,10 @@ is built first.
      - global and detailed routing, ``route.odb``
    * - ``make eco-LEVEL``
      - ``Makefile``
-     - ``final.odb``: at the top, port buffers and repair on the routed
-       database with its extraction, then routing again; at the partition,
-       a copy of ``route.odb``
+     - ``final.odb``: with ``ECO = 1`` in the level's settings, port
+       buffers and repair on the routed database with its extraction, then
+       routing again; otherwise a copy of ``route.odb``. Both levels leave
+       it off at present.
    * - ``make gds-LEVEL``
      - ``Makefile``
      - ``final.gds`` and the picture ``runs/LEVEL_route.png``

@@ -172,7 +172,7 @@ lanes. It takes about 20 minutes on 15 cores.
 | `make place-cfe_group`, `make route-cfe_group` | the partition up to a stage |
 | `make views-cfe_group` | the partition's LEF, Liberty per corner, netlist and SPEF |
 | `make route-noyon_cfe` | the top on the partition's views |
-| `make eco-noyon_cfe` | the top's ECO on its routed database: port buffers, repair on the scaled extraction, routing again |
+| `make eco-noyon_cfe` | `final.odb`: the top's ECO on its routed database when its settings turn it on (off at present), else the route |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make signoff` | every level from a clean checkout, the sign-off and the own checks |
 | `make pictures` | the layout pictures in `runs/` from both levels' GDS |
