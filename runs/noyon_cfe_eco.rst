@@ -85,11 +85,26 @@ corner rose from 88 fF to 919 fF, and the flop's output slew from
 under 1 ns to 5.8 ns. The total wire length grew by only 2%
 (6,874,092 um to 7,004,206 um), so a few long nets carry the loss.
 
+Run 3 made the extraction in a session of its own and, after the same
+repairs, took off only the wires of the 1,752 nets whose pins changed or
+moved. Repair read the same figures as in run 2. The router's pin access
+found an access point for every pin, but its first pass stopped at 20%:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_merge.head_wm\[10\]$_DFFE_PN0P_/SCD does not have access point
+
+This is the stop that the partition's ECO met (``cfe_group_eco_route.rst``).
+Run 3 used a copy of the flow scripts with these two changes, which are
+not committed.
+
 Outcome
 -------
 
 The database of run 2 was not kept. The top's level settings leave the
 stage off (``ECO = 0``), so ``final.odb`` is the route again, the layout
-of run noyon_cfe_signoff_2. Routing only the changed nets again, with the
-extraction made in a session of its own so that the router's patches
-stay in the database, is the next attempt.
+of run noyon_cfe_signoff_2. Two ways remain. A new route of every net
+needs repair on the estimates of the new global routes, or guides that
+keep each unchanged net where it was. A new route of the changed nets
+needs the nets at the pins that lose their access taken off too, in
+rounds, as the partition's ECO and the kit notes describe.
