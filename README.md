@@ -28,8 +28,9 @@ slew and size miss their limits, each listed in `signoff/pending`. DRC
 equivalence, RTL, LVS, routing, antennas, crossings, IR drop, gate-level
 simulation, bench, coverage, mutants and the levels check pass there. Its
 figures are the top's rows in `runs/signoff.csv`. An ECO stage on the
-routed top, for the timing and electrical misses, has been added since
-(`runs/noyon_cfe_eco.rst`). The RTL was frozen at commit c6fbd3d. The top's RTL
+routed top repaired setup to -0.522 ns in its own session, but in three
+runs it gave no better routed database, so it is off and the top's layout
+is still that of run noyon_cfe_route_2 (`runs/noyon_cfe_eco.rst`). The RTL was frozen at commit c6fbd3d. The top's RTL
 changed after it at commits e91dbe5, bda4f7c and 36a3d03, each for a
 placement timing report named in its message, and the partition's RTL is
 unchanged since the freeze.
@@ -37,16 +38,18 @@ unchanged since the freeze.
 The figures below come from the runs named in the last column, recorded
 in `runs/` with their commits in `runs/runs.csv`: the partition's from
 its layout at commit d228b85, the top's from the layout of run
-noyon_cfe_route_2, and the bench figures from commit 458d02c.
+noyon_cfe_route_2 (flow at commit d64a3da), on which runs
+noyon_cfe_signoff_1 and noyon_cfe_signoff_2 read the same figures, and
+the bench figures from commit cd78358.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at the slow corner with 5% OCV | 7.5 ns, slack >= 0 | partition +0.162 ns; top -2.646 ns (543 of 17,732 endpoints) | cfe_group_signoff_2, noyon_cfe_signoff_1 |
+| core clock at the slow corner with 5% OCV | 7.5 ns, slack >= 0 | partition +0.162 ns; top -2.646 ns (543 of 17,732 endpoints) | cfe_group_signoff_2, noyon_cfe_signoff_2 |
 | placed slack of each level | >= -0.375 ns | partition met; top +0.003 ns | cfe_group_signoff_2, noyon_cfe_cts_routability |
-| hold, fast corner | slack >= 0 | partition +0.049 ns; top -0.023 ns (4 endpoints) | cfe_group_signoff_2, noyon_cfe_signoff_1 |
+| hold, fast corner | slack >= 0 | partition +0.049 ns; top -0.023 ns (4 endpoints) | cfe_group_signoff_2, noyon_cfe_signoff_2 |
 | scan shift | 20 MHz on every domain | partition +0.835 ns setup at slow | cfe_group_signoff_2 |
-| recovery and removal, every reset pin | met at both corners and modes | partition met; top recovery -0.429 ns on 56 core reset pins | cfe_group_signoff_2, noyon_cfe_signoff_1 |
-| sample rate | 958.8 MS/s (24 channels at 40 MS/s) | 958.9 MS/s top, 239.73 MS/s per partition | top and partition benches, workload runs |
+| recovery and removal, every reset pin | met at both corners and modes | partition met; top recovery -0.429 ns on 56 core reset pins | cfe_group_signoff_2, noyon_cfe_signoff_2 |
+| sample rate | 958.8 MS/s (24 channels at 40 MS/s) | 958.9 MS/s top, 239.73 MS/s per partition | noyon_cfe_signoff_2, cfe_group_signoff_2 |
 | restart command to first sample | <= 10 sample clocks | 5.1 to 5.9 in 16 restarts | top bench, restart runs |
 | other groups during a stop and restart | bit-identical hit streams | identical in every restart run | top bench, restart runs |
 | flat timing across both levels (own script) | slack >= 0 at both corners and modes | setup -2.743 ns, hold -0.079 ns on core_clk, -0.028 ns on the sample clocks, core reset recovery -0.863 ns | make flat-timing on noyon_cfe_signoff_1 and cfe_group_signoff_3 |
@@ -83,10 +86,13 @@ resized (die 3,548 x 2,472 um against the plan's 3,300 x 1,800 um).
   clock gates, 5% OCV and uncertainty, after timing-driven placement and
   three RTL changes to the merge and clustering
   (`runs/noyon_cfe_place_timing.rst`).
-- The top's layout: routed with no router violation and no antenna net,
-  and in run noyon_cfe_signoff_1 its equivalence with the RTL, LVS,
-  crossings, IR drop, gate-level simulation, coverage and mutants pass
-  (`runs/noyon_cfe_signoff_1.rst`).
+- The top's layout: routed with no router violation and no antenna net.
+  Its full sign-off run noyon_cfe_signoff_2 ran to its end, and DRC with
+  all extra rules, LVS, equivalence with the RTL, crossings, IR drop,
+  power, gate-level simulation, bench, coverage, mutants and the levels
+  check pass there (`runs/noyon_cfe_signoff_2.rst`).
+- Scan: all 39 chains of the top and 8 of the partition shift their
+  patterns in `make scan-shift-sim`.
 - The ordering protocol: the Murphi model's order, progress and stop
   configurations pass (`make model`).
 
@@ -97,13 +103,24 @@ Each open item that fails a sign-off check or an own script has a row in
 
 - The top's timing after routing: setup -2.646 ns on the clustering's
   target choice and the merge, recovery -0.429 ns on the core reset tree
-  and hold -0.023 ns on four queue inputs (run noyon_cfe_signoff_1).
-  Setup read -0.635 ns after repair at global route and -1.893 ns on the
-  flow's own extraction (`runs/noyon_cfe_route_2.rst`); no ECO stage has
-  been run on the routed top.
+  and hold -0.023 ns on four queue inputs (run noyon_cfe_signoff_2). The
+  worst paths run through single-drive gates on wires of 200 fF. The
+  route stage repairs slew, capacitance and hold at global route, but
+  setup only after the tree; setup read -0.635 ns after that repair and
+  -1.893 ns on the flow's extraction of the route
+  (`runs/noyon_cfe_route_2.rst`). Setup repair at global route is the
+  next change to the route stage.
+- The ECO stage (`flow/eco.tcl`, off): in its own session, port buffers,
+  repair and twin leaf clock buffers took the scaled extraction from
+  -2.756 to -0.522 ns, with five clock gate enables of the prefetch rows
+  left. A new route of every net then detoured unchanged nets (-4.487
+  ns), and a new route of the changed nets stopped on a pin without
+  access (DRT-1231), so no ECO database was kept
+  (`runs/noyon_cfe_eco.rst`).
 - The top's electrical limits: 35 pins over the slew limit, 46 over the
   capacitance limit, 4 register clock pins over the clock slew limit at
-  the typical corner, and 498 ports that reach logic with no buffer.
+  the typical corner (one leaf buffer whose registers lie 1,661 um
+  apart), and 498 ports that reach logic with no buffer.
 - Clock skew: 1.683 ns across the levels against 0.8 ns, 0.612 ns inside
   each partition in the flat view against 0.5 ns, and 0.53 to 0.55 ns on
   the sample clocks.
