@@ -108,8 +108,11 @@ Each open item that fails a sign-off check or an own script has a row in
   route stage repairs slew, capacitance and hold at global route, but
   setup only after the tree; setup read -0.635 ns after that repair and
   -1.893 ns on the flow's extraction of the route
-  (`runs/noyon_cfe_route_2.rst`). Setup repair at global route is the
-  next change to the route stage.
+  (`runs/noyon_cfe_route_2.rst`). A trial with setup repair at global
+  route met the internal paths in that repair, and then read -0.721 ns
+  on the `up_ready` input, which carries two hold delay cells of the
+  tree stage, after hold repair and the incremental global route
+  (`runs/noyon_cfe_route_setup_trial.rst`).
 - The ECO stage (`flow/eco.tcl`, off): in its own session, port buffers,
   repair and twin leaf clock buffers took the scaled extraction from
   -2.756 to -0.522 ns, with five clock gate enables of the prefetch rows
