@@ -32,10 +32,11 @@ four-state-sim-negative:
 	$(call expect_failure,$(PYTHON) scripts/four_state_sim.py cfe_group --netlist tests/cases/four_state_unknown_valid.v \
 		--cycles 50 --out $(CHECKS_OUT)/four_state_negative,^unknown hit_valid=x)
 
-# Verilator, because Icarus does not finish the flat top within 50 minutes
+# Verilator, because Icarus does not finish the flat top within 50 minutes; the routed netlists
 scan-shift-sim:
-	$(PYTHON) scripts/scan_shift_sim.py cfe_group --simulator verilator
-	$(PYTHON) scripts/scan_shift_sim.py noyon_cfe --simulator verilator
+	$(PYTHON) scripts/scan_shift_sim.py cfe_group --simulator verilator --netlist build/cfe_group/final.v
+	$(PYTHON) scripts/scan_shift_sim.py noyon_cfe --simulator verilator \
+		--netlist build/noyon_cfe/final.v --netlist build/cfe_group/final.v
 
 # a chain with one flop whose scan enable is tied low
 scan-shift-sim-negative:

@@ -58,7 +58,7 @@ the bench figures from commit cd78358.
 | core_clk insertion from the port | 5.1 ns | 4.700 ns | make clock-skew on noyon_cfe_signoff_1 |
 | sample clock insertion | 4.6 ns | 2.394 to 2.542 ns, skew 0.528 to 0.553 ns against 0.5 ns | make clock-skew on noyon_cfe_signoff_1 |
 | cfg_clk insertion | 2.7 ns | 1.037 ns, skew 0.169 ns | make clock-skew on noyon_cfe_signoff_1 |
-| scan shift simulation through every chain | every chain delivers its pattern | partition 8 of 8 chains (6,924 flops); top 39 of 39 chains (36,104 flops), in Verilator without delays | make scan-shift-sim on the placed netlists of both levels |
+| scan shift simulation through every chain | every chain delivers its pattern | partition 8 of 8 chains (6,924 flops); top 39 of 39 chains (36,104 flops), in Verilator without delays | make scan-shift-sim on the routed netlists of both levels (noyon_cfe_route_2 and the partition's at d228b85) |
 | no unknown control output after reset (Icarus, four-state) | none | partition netlist, top netlist and top RTL: 0 unknown | make four-state-sim |
 | partition starting utilization | 53% | 52.9% | floorplan check in CI |
 | channels between partitions | <= 50 um | 49.92 um | channel-width check |
