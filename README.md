@@ -126,10 +126,11 @@ Each open item that fails a sign-off check or an own script has a row in
   apart), and 498 ports that reach logic with no buffer.
 - Clock skew: 1.683 ns across the levels against 0.8 ns, 0.612 ns inside
   each partition in the flat view against 0.5 ns, and 0.53 to 0.55 ns on
-  the sample clocks. In the flat view at the slow corner the partitions'
-  registers see core_clk at 2.97 to 4.33 ns and the top's at 3.97 to
-  4.70 ns, the latest being the prefetch rows of one input path behind
-  their clock gates.
+  the sample clocks. A query on the flat view that `make clock-skew`
+  loads (extraction of runs noyon_cfe_signoff_1 and cfe_group_signoff_3,
+  slow corner) puts core_clk at the partitions' registers at 2.97 to
+  4.33 ns and at the top's at 3.97 to 4.70 ns, the latest being the
+  prefetch rows of one input path behind their clock gates.
 - The top's size: 36,341 cells against the sign-off's limit of 36,000.
 - The scan shift simulation runs in Verilator, two-state and without
   delays, on cell models that Yosys writes from the Liberty and own
