@@ -153,13 +153,36 @@ $(B)/route.odb: $(B)/route.hash
 	$(call run,route,CORNERS="$(REPAIR_CORNERS)" INPUT=$(B)/cts.odb OUTPUT=$@ $(OPENROAD) flow/route.tcl)
 	@grep -E "^(route:|overflow|\[INFO DRT-0199\])" $(B)/route.log || true
 
-# the ECO repairs the routed database on its extraction; a level without one takes the route as it is
+# the ECO repairs the routed database on its extraction, in sessions: the extraction, hold and
+# removal in scan shift, the functional repairs, and the router on the changed nets. A pin without
+# an access point stops the router (DRT-1231): the next round takes the wires off its net too.
+ECO_SCRIPTS := flow/eco_extract.tcl flow/eco_shift.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl
+ECO_ROUNDS := 4
 ifeq ($(ECO),1)
 $(B)/eco.hash: $(B)/route.odb FORCE
-	$(call stamp,$< $(COMMON_INPUTS) flow/eco.tcl flow/clock_twins.tcl $(ROUTE_SCRIPTS))
+	$(call stamp,$< $(COMMON_INPUTS) $(ECO_SCRIPTS) $(ROOT)/constraints/$(LEVEL).shift.sdc $(ROUTE_SCRIPTS))
 $(B)/final.odb: $(B)/eco.hash
-	$(call run,eco,CORNERS="$(REPAIR_CORNERS)" INPUT=$(B)/route.odb OUTPUT=$@ $(OPENROAD) flow/eco.tcl)
-	@grep -E "^(eco:|\[INFO DRT-0199\])" $(B)/eco.log || true
+	$(call run,eco_extract,INPUT=$(B)/route.odb $(OPENROAD) flow/eco_extract.tcl)
+	$(call run,eco_shift,CORNERS="$(REPAIR_CORNERS)" SDC=$(ROOT)/constraints/$(LEVEL).shift.sdc INPUT=$(B)/route.odb \
+		OUTPUT=$(B)/eco_shift.odb $(OPENROAD) flow/eco_shift.tcl)
+	@grep -E "^(eco:|== shift)" $(B)/eco_shift.log || true
+	$(call run,eco,CORNERS="$(REPAIR_CORNERS)" INPUT=$(B)/eco_shift.odb OUTPUT=$(B)/eco_placed.odb $(OPENROAD) flow/eco.tcl)
+	@grep -E "^(eco:|worst slack)" $(B)/eco.log || true
+	@rm -f $(B)/eco_access_pins.txt $(B)/eco_route_*.log $@
+	@for round in $$(seq 1 $(ECO_ROUNDS)); do \
+		echo "$(LEVEL) eco_route round $$round"; \
+		start=$$(date +%s); \
+		CORNERS="$(REPAIR_CORNERS)" INPUT=$(B)/eco_placed.odb OUTPUT=$@ $(OPENROAD) flow/eco_route.tcl > $(B)/eco_route_$$round.log 2>&1; \
+		status=$$?; \
+		echo "eco_route_$$round $$(( $$(date +%s) - start )) s" >> $(B)/times.txt; \
+		test $$status -eq 0 && break; \
+		rm -f $@; \
+		pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(B)/eco_route_$$round.log | sed 's/\\//g'); \
+		test -n "$$pins" || { tail -30 $(B)/eco_route_$$round.log; echo "$(LEVEL) eco_route failed, see $(B)/eco_route_$$round.log"; exit 1; }; \
+		echo "$$pins" | tee -a $(B)/eco_access_pins.txt; \
+	done; \
+	test -s $@ || { echo "$(LEVEL) eco_route: pins without access after $(ECO_ROUNDS) rounds"; exit 1; }
+	@grep -hE "^(eco:|\[INFO DRT-0199\])" $(B)/eco_route_*.log | tail -20 || true
 else
 $(B)/final.odb: $(B)/route.odb
 	cp $(B)/route.def $(B)/final.def

@@ -1,39 +1,27 @@
+# ECO on the routed database, second session: the functional repairs. The unchanged nets keep
+# their wires and their extraction, the changed nets are estimated from their Steiner trees, only
+# the new and resized cells are legalized, and only the changed nets lose their wires, for the
+# router session (eco_route.tcl).
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 set_propagated_clock [all_clocks]
 set build $::env(BUILD_DIR)
 source $::env(FLOW_DIR)/spanning_nets.tcl
-source $::env(FLOW_DIR)/clock_twins.tcl
-source $::env(FLOW_DIR)/corner_parasitics.tcl
+source $::env(FLOW_DIR)/eco_common.tcl
 
-# the extraction drops the router's patches, so every net is routed again below
-read_corner_parasitics $build/eco_start_
-
-# global routes of every net, which the router follows once the wires are taken off
-source $::env(FLOW_DIR)/route_layers.tcl
-remove_fillers
-if { [catch { global_route -congestion_iterations 100 -congestion_report_file $build/eco_congestion.rpt } message] } {
-    puts "eco: global route failed: $message"
-    exit 1
-}
-
-# changed nets are estimated from their Steiner trees, the rest keep the extraction;
-# estimates from the global routes stop repair_design on nets that buffer_ports has split (RSZ-0074)
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $build/eco_start_$corner.spef
-}
-puts "\n== before the ECO"
+# changed nets are estimated from their Steiner trees, the rest keep the extraction
+eco_prepare $build
+puts "\n== before the functional ECO"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# what each cell was, to lock those that the repairs leave alone
-set before_cells {}
-foreach inst [$block getInsts] {
-    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+# the state before any change; the shift session's changes count as changes too
+set route_nets [eco_read_list $build/eco_shift_nets.txt]
+set before_cells [eco_cell_state $block]
+set before_nets [eco_net_state $block]
+
 set spanning {}
 if { [info exists ::env(PARTITION_MASTER)] } {
     set spanning [spanning_nets $block $::env(PARTITION_MASTER)]
@@ -42,91 +30,155 @@ if { [info exists ::env(PARTITION_MASTER)] } {
 foreach net $spanning {
     $net setDoNotTouch true
 }
-global_route -start_incremental
-
-# the legalizer's rows, which the resizer needs to place each new buffer (an unset grid fails in buffer_ports)
-detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
-
-# a buffer at each port; the test controls lose their case analysis meanwhile, or they stay bare
-if { [info exists ::env(ECO_PORT_BUFFER)] } {
-    set test_ports [get_ports [list $::env(SCAN_ENABLE) test_mode]]
-    unset_case_analysis $test_ports
-    buffer_ports -inputs -outputs -buffer_cell $::env(ECO_PORT_BUFFER)
-    set_case_analysis 0 $test_ports
+# useful skew: a listed register whose launch paths miss setup takes its clock from higher up its
+# branch of the tree, at least the given time earlier at the slow corner. Each entry is a register
+# pattern and a time in ns; the reason for each stands beside the level's setting.
+proc clock_net_above { net } {
+    # the input net of the buffer that drives this clock net, or NULL at a port or a gate
+    foreach iterm [$net getITerms] {
+        if { ![$iterm isOutputSignal] } {
+            continue
+        }
+        set inst [$iterm getInst]
+        if { ![string match $::env(ECO_CLOCK_BUFFERS) [[$inst getMaster] getName]] } {
+            return NULL
+        }
+        foreach input [$inst getITerms] {
+            if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+                return [$input getNet]
+            }
+        }
+    }
+    return NULL
 }
+if { [info exists ::env(ECO_EARLY_CLOCK)] } {
+    foreach {pattern advance} $::env(ECO_EARLY_CLOCK) {
+        set cells [get_cells -quiet $pattern]
+        if { [llength $cells] == 0 } {
+            puts "eco: no register matches $pattern"
+            exit 1
+        }
+        foreach cell $cells {
+            set inst [sta::sta_to_db_inst $cell]
+            set clock_pin [get_pins [get_full_name $cell]/CLK]
+            set clock_iterm [$inst findITerm CLK]
+            set arrival [get_property $clock_pin arrival_max_rise]
+            # the register's own input loses what its clock gains
+            set input_slack [get_property [get_pins [get_full_name $cell]/D] slack_max]
+            if { $input_slack < $advance + $::env(ECO_SETUP_MARGIN) } {
+                puts [format "eco: %s keeps its clock: its input has %.3f ns of setup slack" [get_full_name $cell] $input_slack]
+                continue
+            }
+            set net [$clock_iterm getNet]
+            set chosen NULL
+            while { 1 } {
+                set above [clock_net_above $net]
+                if { $above eq "NULL" } {
+                    break
+                }
+                set net $above
+                # the arrival at the sinks of this net, from its driver's output
+                set driver_arrival {}
+                foreach iterm [$net getITerms] {
+                    if { [$iterm isInputSignal] } {
+                        set driver_arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+                        break
+                    }
+                }
+                if { $driver_arrival ne "" && $arrival - $driver_arrival >= $advance } {
+                    set chosen $net
+                    break
+                }
+            }
+            if { $chosen eq "NULL" } {
+                puts "eco: no clock net $advance ns before [get_full_name $cell]"
+                exit 1
+            }
+            $clock_iterm disconnect
+            $clock_iterm connect $chosen
+            puts [format "eco: %s clocked from %s, %.3f ns before its leaf" [get_full_name $cell] [$chosen getName] [expr { $arrival - $driver_arrival }]]
+        }
+    }
+}
+
+# hold delay cells on paths that miss setup come out; hold repair then puts back only what each
+# endpoint needs, on its own branch
+set hold_cells {}
+foreach end [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if { [llength $cell] == 1 && [string match $::env(ECO_HOLD_CELLS) [get_property $cell ref_name]] } {
+            set name [get_full_name $cell]
+            set net [[[sta::sta_to_db_inst $cell] findITerm X] getNet]
+            if { $name ni $hold_cells && ![$net isDoNotTouch] } {
+                lappend hold_cells $name
+            }
+        }
+    }
+}
+puts "eco: [llength $hold_cells] hold delay cells on paths that miss setup: $hold_cells"
+foreach name $hold_cells {
+    eco_remove_buffer $block $name
+}
+
+# the held nets across the partitions stay out of repair_design, so a driver of one that misses its
+# load or its load pins' slew limit is sized up to the largest buffer
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violations [sta::redirect_string_end]
+set sized {}
+foreach line [split $violations "\n"] {
+    if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name] } {
+        continue
+    }
+    set iterm [$block findITerm $pin_name]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![[$iterm getNet] isDoNotTouch] } {
+        continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+        set inst [$driver getInst]
+        if { [$driver isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]
+             && [[$inst getMaster] getName] ne $::env(ECO_HELD_DRIVER) && [$inst getName] ni $sized } {
+            puts "eco: [$inst getName] ([[$inst getMaster] getName]) on held net [[$iterm getNet] getName] sized up for $pin_name"
+            $inst swapMaster [[ord::get_db] findMaster $::env(ECO_HELD_DRIVER)]
+            lappend sized [$inst getName]
+        }
+    }
+}
+
+# edits outside the resizer leave nets for the estimator to update, and the resizer then refuses
+# to start (EST-0104): every net is estimated again and the extraction read back over it, which
+# leaves the edited nets with their old extraction until they are routed
+eco_start_parasitics $build
+report_worst_slack -max -digits 3
 
 # slew and load, then setup and hold
 repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_passes 20
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(SETUP_REPAIR_LIMITS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
-# twin buffers for leaf clock nets whose registers lie far apart
-if { [info exists ::env(ECO_CLOCK_SPAN)] } {
-    split_wide_clock_leaves $block $::env(ECO_CLOCK_SPAN) eco
-}
-
-# only new and resized cells move in legalization
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells $name]
-         && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName] } {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# every signal and clock wire is taken off, and the router starts again from the guides; with only
-# the changed nets taken off, the router stopped on off-grid patches it cannot read back (DRT-1010)
-# and on pins without access beside moved cells (DRT-1231)
-set rewired 0
-foreach net [$block getNets] {
-    if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        incr rewired
-    }
-}
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { ![dict exists $before_cells $name] } {
-        incr added
-    } elseif { [lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName] } {
-        incr resized
-    }
-}
-puts "eco: $added cells added, $resized resized, $rewired wires taken off"
-
-if { [catch { global_route -end_incremental -congestion_report_file $build/eco_congestion_repair.rpt } message] } {
-    puts "eco: global route after repair failed: $message"
-    write_db $build/eco_failed.odb
-    exit 1
-}
 foreach net $spanning {
     $net setDoNotTouch false
 }
-puts "\n== after the ECO at global route"
+eco_legalize $block $before_cells
+
+# the changed nets lose their wires; the router session routes them again
+set changed [lsort -unique [concat $route_nets [eco_changed_nets $block $before_nets]]]
+set taken 0
+foreach name $changed {
+    set net [$block findNet $name]
+    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr taken
+    }
+}
+puts "eco: [llength $changed] nets changed, $taken wires taken off"
+eco_write_list $build/eco_nets.txt $changed
+
+puts "\n== after the functional ECO, changed nets on Steiner estimates"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
-
-set stage eco
-source $::env(FLOW_DIR)/detail_route.tcl
-
-# the database and DEF before any extraction, which drops the router's patches
-set layout [file rootname $::env(OUTPUT)]
-write_db $::env(OUTPUT)
-write_def $layout.def
-write_verilog -remove_cells $::env(FILL_CELLS) $layout.v
-
-# timing on the extracted wires
-read_corner_parasitics $build/eco_end_
-puts "\n== after the ECO, extraction scaled to the corners"
-source $::env(FLOW_DIR)/report_stage.tcl
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_db $::env(OUTPUT)

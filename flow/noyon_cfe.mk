@@ -112,11 +112,21 @@ export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 30
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
-# ECO on the routed database: port buffers, then slew, load, setup and hold repair
+# ECO on the routed database: hold and removal in scan shift, then slew, load, setup and hold
 # the extraction is scaled to the corners, so the margins are small
-export ECO = 0
-export ECO_PORT_BUFFER = sg13g2_buf_4
+export ECO = 1
 export ECO_DESIGN_MARGIN = 10
 export ECO_SETUP_MARGIN = 0.1
-# leaf clock nets longer than this, half-perimeter in um, get a twin buffer
-export ECO_CLOCK_SPAN = 400
+# delay cells between a held net across the partitions and an endpoint that misses hold in shift
+export ECO_DELAY_CELL = sg13g2_dlygate4sd1_1
+# hold delay cells on paths that miss setup come out before repair, which puts back what hold needs
+export ECO_HOLD_CELLS = sg13g2_dlygate*
+# useful skew, register pattern and advance in ns. Group 3's run state (the last stage of its
+# synchronizer), enable and aligned flag meet in one gate that drives the enables of the prefetch
+# row clock gates, which are clocked 1.4 ns before the registers; these three registers take their
+# clock 1 ns earlier from their branch of the tree. Each has one short input path, whose setup
+# slack the stage checks before it moves the clock, and whose hold gains.
+export ECO_EARLY_CLOCK = u_control.group_sync.q?11?* 1.0 u_merge.enable?3?* 1.0 group_aligned?3?* 1.0
+export ECO_CLOCK_BUFFERS = sg13g2_buf_*
+# a buffer that drives a held net across the partitions over its limits takes this master
+export ECO_HELD_DRIVER = sg13g2_buf_16

@@ -98,10 +98,12 @@ flat-timing-negative:
 	$(call expect_failure,STAGE=synth TOP_SPEF=tests/cases/absent.spef OUTPUT=$(CHECKS_OUT)/flat_timing/negative.txt \
 		$(STA) scripts/flat_timing.tcl,^FAIL parasitics missing)
 
+# registers that the top's ECO clocks early on purpose, from its level settings
+USEFUL_SKEW := $(shell sed -n 's/^export ECO_EARLY_CLOCK = //p' flow/noyon_cfe.mk)
 clock-skew:
 	@status=0; \
 	for mode in func shift; do \
-		MODE=$$mode $(STA) scripts/clock_skew.tcl || status=1; \
+		MODE=$$mode USEFUL_SKEW="$(USEFUL_SKEW)" $(STA) scripts/clock_skew.tcl || status=1; \
 	done; \
 	exit $$status
 
@@ -111,6 +113,8 @@ clock-skew-dry:
 clock-skew-negative:
 	$(call expect_failure,STAGE=synth TOP_SPEF=tests/cases/absent.spef OUTPUT=$(CHECKS_OUT)/clock_skew/negative.txt \
 		$(STA) scripts/clock_skew.tcl,^FAIL parasitics missing)
+	$(call expect_failure,STAGE=synth DRY_RUN=1 USEFUL_SKEW="no_such_register 1.0" \
+		OUTPUT=$(CHECKS_OUT)/clock_skew/negative_useful.txt $(STA) scripts/clock_skew.tcl,^FAIL useful skew register)
 
 ir-share:
 	$(PYTHON) scripts/ir_share.py

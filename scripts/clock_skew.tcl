@@ -76,12 +76,35 @@ proc record { name value limit } {
     lappend figures [format "%s %.3f" $name $value]
 }
 
+# registers clocked early on purpose by the top's ECO (ECO_EARLY_CLOCK), each listed with its
+# arrival and left out of the skew, which measures the balance of the tree
+set useful_skew {}
+foreach {register advance} [setting USEFUL_SKEW ""] {
+    lappend useful_skew $register
+}
+set useful_skew_seen {}
 proc register_pins { clock pattern } {
+    global useful_skew useful_skew_seen
     set pins {}
     foreach pin [all_registers -rise_clock $clock -clock_pins] {
-        if { [string match $pattern [get_full_name $pin]] } {
-            lappend pins $pin
+        set name [get_full_name $pin]
+        if { ![string match $pattern $name] } {
+            continue
         }
+        set early 0
+        foreach register $useful_skew {
+            if { [string match $register/CLK $name] } {
+                set early 1
+            }
+        }
+        if { $early } {
+            if { $name ni $useful_skew_seen } {
+                lappend useful_skew_seen $name
+                puts [format "NOTE %s clocked early on purpose, left out of the skew: arrival %.3f ns" $name [get_property $pin arrival_max_rise]]
+            }
+            continue
+        }
+        lappend pins $pin
     }
     if { [llength $pins] < 2 } {
         fail "$clock has [llength $pins] register pins matching $pattern"
@@ -112,6 +135,13 @@ if { !$parasitics } {
         puts "NOTE $text, accepted as a dry run"
     } else {
         puts "FAIL $text"
+        incr missed
+    }
+}
+
+foreach register $useful_skew {
+    if { [lsearch -glob $useful_skew_seen $register/CLK] < 0 } {
+        puts "FAIL useful skew register $register matches no register"
         incr missed
     }
 }

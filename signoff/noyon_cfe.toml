@@ -2,10 +2,14 @@ include = "signoff/noyon_cfe.limits.toml"
 design = "designs/noyon_cfe.json"
 patience = 3
 
+# the layout's folder; a trial layout is judged with -D layout=FOLDER
+[vars]
+layout = "build/noyon_cfe"
+
 [files]
-synth = "build/noyon_cfe/synth.v"
-odb = "build/noyon_cfe/final.odb"
-gds = "build/noyon_cfe/final.gds"
+synth = "$layout/synth.v"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"

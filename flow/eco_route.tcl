@@ -1,0 +1,66 @@
+# ECO on the routed database, third session: the router on the changed nets. A global route gives
+# guides to the nets that lost their wires; every other net keeps its wires. A pin that
+# the router finds without an access point (DRT-1231) stops it: the Makefile's loop then names the
+# pin in eco_access_pins.txt, this session takes the wires off that pin's net as well, and the
+# router runs again.
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/load.tcl
+set_propagated_clock [all_clocks]
+set build $::env(BUILD_DIR)
+source $::env(FLOW_DIR)/eco_common.tcl
+source $::env(FLOW_DIR)/route_layers.tcl
+source $::env(FLOW_DIR)/corner_parasitics.tcl
+
+# the pins that stopped earlier rounds, with the cells around each, for the record
+set changed_cells {}
+foreach name [eco_read_list $build/eco_nets.txt] {
+    set net [$block findNet $name]
+    if { $net ne "NULL" } {
+        foreach iterm [$net getITerms] {
+            dict set changed_cells [[$iterm getInst] getName] 1
+        }
+    }
+}
+foreach pin_name [eco_read_list $build/eco_access_pins.txt] {
+    set iterm [$block findITerm $pin_name]
+    if { $iterm eq "NULL" } {
+        puts "eco: no pin $pin_name"
+        exit 1
+    }
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    lassign [$inst getLocation] x y
+    set neighbours {}
+    foreach other [$block getInsts] {
+        lassign [$other getLocation] ox oy
+        if { abs($ox - $x) < 10000 && abs($oy - $y) < 4000 && $other ne $inst
+             && [dict exists $changed_cells [$other getName]] } {
+            lappend neighbours [format "%s (%s) at %.2f %.2f" [$other getName] [[$other getMaster] getName] [expr { $ox / 1000.0 }] [expr { $oy / 1000.0 }]]
+        }
+    }
+    puts [format "eco: access: %s on net %s, cell %s at %.2f %.2f, on a changed net: %s; changed cells within 10 um in x and 4 um in y: %s" \
+        $pin_name [$net getName] [[$inst getMaster] getName] [expr { $x / 1000.0 }] [expr { $y / 1000.0 }] \
+        [dict exists $changed_cells [$inst getName]] [expr { [llength $neighbours] ? [join $neighbours {; }] : "none" }]]
+    if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+remove_fillers
+if { [catch { global_route -congestion_iterations 100 -congestion_report_file $build/eco_congestion.rpt } message] } {
+    puts "eco: global route failed: $message"
+    exit 1
+}
+set stage eco
+source $::env(FLOW_DIR)/detail_route.tcl
+
+set layout [file rootname $::env(OUTPUT)]
+write_db $::env(OUTPUT)
+write_def $layout.def
+write_verilog -remove_cells $::env(FILL_CELLS) $layout.v
+
+# timing on the extracted wires, after the database is written, since the extraction drops the router's patches
+read_corner_parasitics $build/eco_end_
+puts "\n== after the ECO, extraction scaled to the corners"
+source $::env(FLOW_DIR)/report_stage.tcl
+report_check_types -max_slew -max_capacitance -max_fanout -violators

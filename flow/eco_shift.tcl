@@ -1,0 +1,65 @@
+# ECO on the routed database, first session: hold and removal in scan shift, which the layout
+# stages repair with the functional constraints only. The shift constraints at both corners,
+# the routed extraction for unchanged nets and Steiner estimates for changed ones.
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/load.tcl
+set_propagated_clock [all_clocks]
+set build $::env(BUILD_DIR)
+source $::env(FLOW_DIR)/spanning_nets.tcl
+source $::env(FLOW_DIR)/eco_common.tcl
+
+eco_prepare $build
+
+set margin $::env(HOLD_MARGIN)
+set before_misses [eco_hold_misses fast $margin]
+puts "\n== shift mode before the ECO: [llength $before_misses] endpoints under $margin ns of hold or removal slack"
+foreach miss [lrange $before_misses 0 19] {
+    puts [format "  %-70s %7.3f" {*}$miss]
+}
+set before_cells [eco_cell_state $block]
+set before_nets [eco_net_state $block]
+
+# nets across the partitions are held (the legalizer cannot place a buffer beside them); an
+# endpoint on such a net gets a delay cell beside it, between the net and the endpoint
+set spanning {}
+if { [info exists ::env(PARTITION_MASTER)] } {
+    set spanning [spanning_nets $block $::env(PARTITION_MASTER)]
+}
+foreach net $spanning {
+    $net setDoNotTouch true
+}
+repair_timing -hold -hold_margin $margin
+
+set delay_cell $::env(ECO_DELAY_CELL)
+set inserted 0
+set held_loads {}
+foreach miss [eco_hold_misses fast $margin] {
+    set pin [get_pins [lindex $miss 0]]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if { [$net isDoNotTouch] } {
+        dict lappend held_loads [$net getName] [lindex $miss 0]
+    }
+}
+dict for {net_name loads} $held_loads {
+    set net [$block findNet $net_name]
+    $net setDoNotTouch false
+    insert_buffer -net $net_name -load_pins $loads -buffer_cell $delay_cell \
+        -buffer_name eco_shift_delay_$inserted -net_name eco_shift_delay_net_$inserted
+    $net setDoNotTouch true
+    puts "eco: delay cell on $net_name for [llength $loads] loads"
+    incr inserted
+}
+foreach net $spanning {
+    $net setDoNotTouch false
+}
+eco_legalize $block $before_cells
+
+set after_misses [eco_hold_misses fast $margin]
+puts "\n== shift mode after the ECO: [llength $after_misses] endpoints under $margin ns of hold or removal slack"
+foreach miss [lrange $after_misses 0 19] {
+    puts [format "  %-70s %7.3f" {*}$miss]
+}
+set changed [eco_changed_nets $block $before_nets]
+puts "eco: [llength $changed] nets changed in shift mode"
+eco_write_list $build/eco_shift_nets.txt $changed
+write_db $::env(OUTPUT)
