@@ -172,12 +172,13 @@ $(B)/final.odb: $(B)/eco.hash
 	@for round in $$(seq 1 $(ECO_ROUNDS)); do \
 		echo "$(LEVEL) eco_route round $$round"; \
 		start=$$(date +%s); \
-		CORNERS="$(REPAIR_CORNERS)" INPUT=$(B)/eco_placed.odb OUTPUT=$@ $(OPENROAD) flow/eco_route.tcl > $(B)/eco_route_$$round.log 2>&1; \
+		CORNERS="$(REPAIR_CORNERS)" ANTENNA_BEFORE_ROUTE=0 INPUT=$(B)/eco_placed.odb OUTPUT=$@ $(OPENROAD) flow/eco_route.tcl \
+			> $(B)/eco_route_$$round.log 2>&1; \
 		status=$$?; \
 		echo "eco_route_$$round $$(( $$(date +%s) - start )) s" >> $(B)/times.txt; \
 		test $$status -eq 0 && break; \
 		rm -f $@; \
-		pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(B)/eco_route_$$round.log | sed 's/\\//g'); \
+		pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(B)/eco_route_$$round.log); \
 		test -n "$$pins" || { tail -30 $(B)/eco_route_$$round.log; echo "$(LEVEL) eco_route failed, see $(B)/eco_route_$$round.log"; exit 1; }; \
 		echo "$$pins" | tee -a $(B)/eco_access_pins.txt; \
 	done; \

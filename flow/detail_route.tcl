@@ -1,5 +1,8 @@
-# antenna diodes, with the router's incremental pass
-repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+# antenna diodes on the global routes, with the router's incremental pass; the ECO leaves this to the
+# rounds after the router, since diodes legalized beside pins whose wires stay cost them their access (DRT-1231)
+if { ![info exists ::env(ANTENNA_BEFORE_ROUTE)] || $::env(ANTENNA_BEFORE_ROUTE) } {
+    repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+}
 check_placement -verbose
 
 # detailed route

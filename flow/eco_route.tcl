@@ -1,8 +1,8 @@
 # ECO on the routed database, third session: the router on the changed nets. A global route gives
 # guides to the nets that lost their wires; every other net keeps its wires. A pin that
 # the router finds without an access point (DRT-1231) stops it: the Makefile's loop then names the
-# pin in eco_access_pins.txt, this session takes the wires off that pin's net as well, and the
-# router runs again.
+# pin in eco_access_pins.txt, this session takes the wires off every net of that pin's cell as
+# well, and the router runs again.
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 set_propagated_clock [all_clocks]
@@ -41,8 +41,12 @@ foreach pin_name [eco_read_list $build/eco_access_pins.txt] {
     puts [format "eco: access: %s on net %s, cell %s at %.2f %.2f, on a changed net: %s; changed cells within 10 um in x and 4 um in y: %s" \
         $pin_name [$net getName] [[$inst getMaster] getName] [expr { $x / 1000.0 }] [expr { $y / 1000.0 }] \
         [dict exists $changed_cells [$inst getName]] [expr { [llength $neighbours] ? [join $neighbours {; }] : "none" }]]
-    if { [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
+    # every net on the pin's cell is routed again, so that the router may choose its access anew
+    foreach other [$inst getITerms] {
+        set other_net [$other getNet]
+        if { $other_net ne "NULL" && [$other_net getSigType] in {SIGNAL CLOCK} && [$other_net getWire] ne "NULL" } {
+            odb::dbWire_destroy [$other_net getWire]
+        }
     }
 }
 

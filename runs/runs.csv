@@ -46,3 +46,4 @@ cfe_group_signoff_4,cfe_group,cd660ba,signoff (full),0.629,0.0,0.061,0,0,1344176
 noyon_cfe_rejoin_reset_access,noyon_cfe,16b47f1,bench,,,,,,,11 of 11 runs pass; 958.9 MS/s; mutants 29 of 30 and 20 of 20; next_slice[4] patch fails the rejoin run (noyon_cfe_rejoin_reset_access.rst)
 noyon_cfe_route_3,noyon_cfe,cd660ba,route,-0.804,-18.327,-0.059,0,0,8512686,top rebuilt on the current RTL: reset tree at placement; port buffers; fitted wire values; critical nets first; setup repair at global route; flow extraction scaled as sign-off; route stage 9990 s (noyon_cfe_closure.rst)
 noyon_cfe_signoff_3,noyon_cfe,cd660ba,signoff (timing only),-0.638,-11.23,-0.005,0,,8512686,timing checks on the layout of noyon_cfe_route_3: recovery and clock checks pass; 43 setup endpoints; removal -0.010 in shift (noyon_cfe_signoff_3.rst)
+noyon_cfe_signoff_4,noyon_cfe,cd660ba,signoff (full),-0.638,-11.23,-0.010,0,0,8512686,full sign-off on the layout of noyon_cfe_route_3: DRC LVS equiv IR power bench gatesim pass; antenna 1 net (ratio 246 on Metal5); record row stale (noyon_cfe_signoff_4.rst)
