@@ -51,7 +51,12 @@ foreach pin_name [eco_read_list $build/eco_access_pins.txt] {
 }
 
 remove_fillers
-if { [catch { global_route -congestion_iterations 100 -congestion_report_file $build/eco_congestion.rpt } message] } {
+# as the route stage: critical nets first and long nets by resistance, where the level asks
+set route_args {}
+if { [info exists ::env(GLOBAL_ROUTE_ARGS)] } {
+    set route_args $::env(GLOBAL_ROUTE_ARGS)
+}
+if { [catch { global_route -congestion_iterations 100 -congestion_report_file $build/eco_congestion.rpt {*}$route_args } message] } {
     puts "eco: global route failed: $message"
     exit 1
 }

@@ -47,3 +47,6 @@ noyon_cfe_rejoin_reset_access,noyon_cfe,16b47f1,bench,,,,,,,11 of 11 runs pass; 
 noyon_cfe_route_3,noyon_cfe,cd660ba,route,-0.804,-18.327,-0.059,0,0,8512686,top rebuilt on the current RTL: reset tree at placement; port buffers; fitted wire values; critical nets first; setup repair at global route; flow extraction scaled as sign-off; route stage 9990 s (noyon_cfe_closure.rst)
 noyon_cfe_signoff_3,noyon_cfe,cd660ba,signoff (timing only),-0.638,-11.23,-0.005,0,,8512686,timing checks on the layout of noyon_cfe_route_3: recovery and clock checks pass; 43 setup endpoints; removal -0.010 in shift (noyon_cfe_signoff_3.rst)
 noyon_cfe_signoff_4,noyon_cfe,cd660ba,signoff (full),-0.638,-11.23,-0.010,0,0,8512686,full sign-off on the layout of noyon_cfe_route_3: DRC LVS equiv IR power bench gatesim pass; antenna 1 net (ratio 246 on Metal5); record row stale (noyon_cfe_signoff_4.rst)
+noyon_cfe_eco_4,noyon_cfe,working tree at 00e5a1f on the databases of noyon_cfe_route_3,eco (routed),-0.578,,0.008,0,0,8512686,ECO on the routed database: shift hold 277 to 2 endpoints under 0.05 ns; three early clocks; routed with 0 violations and 0 antenna nets; joined_found[5] overloaded by a fanout buffer (noyon_cfe_eco_4.rst)
+noyon_cfe_signoff_5,noyon_cfe,working tree at d1cc549 on the layout of noyon_cfe_eco_4,signoff (full; stopped in drc),-0.489,,,,0,8512686,machine shut down during DRC; antenna LVS equivalence hold removal recovery pass; setup 5 endpoints behind joined_found[5]; 20 slew and capacitance pins (noyon_cfe_eco_4.rst)
+noyon_cfe_eco_5,noyon_cfe,working tree at d1cc549 on the databases of noyon_cfe_route_3,eco (stopped in antenna round 1),0.106,,0.050,,,8512686,fanout-only nets held in repair_design: 79 cells added and 678 nets changed; Steiner figures before routing; first router session clean; machine shut down (noyon_cfe_eco_4.rst)
