@@ -1,5 +1,7 @@
 export TOP = noyon_cfe
-export THREADS = 6
+# pinned: the placer and router repeat their result only at the same thread count. Run
+# noyon_cfe_route_3 used 9 from the command line; from noyon_cfe_route_4 on, the top builds with this
+export THREADS = 8
 
 # synthesis, with the partition as a black box
 export RTL_FILES = $(wildcard rtl/common/*.sv) $(wildcard rtl/group/*.sv) $(wildcard rtl/top/*.sv)

@@ -23,21 +23,28 @@ and the two ordering hazards, with a core reset tree built at placement,
 wire values fitted to the kit's extraction, critical nets first at global
 route, setup repair at global route, a buffer at every port and the
 partition clock pins delayed to the top's registers (run
-noyon_cfe_route_3, flow and RTL of commit cd660ba). After the tree it
-read setup -0.792 ns, hold +0.039 ns and core reset recovery +3.711 ns
-on the placement estimate, and after repair at global route setup -0.638
-ns and hold +0.019 ns, where the earlier layout had read -0.635 ns there
-and -2.646 ns in sign-off. Routed with no router violation, it reads
-setup -0.804 ns (TNS -18.3 ns), hold -0.059 ns and core reset recovery
-+3.874 ns on the flow's own extraction, which extracts as the sign-off
-does. The sign-off's timing checks alone (run noyon_cfe_signoff_3, on
-this layout) read setup -0.638 ns on 43 of 17,795 endpoints, hold
--0.005 ns on one endpoint and, in shift, removal -0.010 ns on the 8 group
-reset synchronizer pins. Recovery and the clock checks pass, and 8 pins
-miss their slew or capacitance limits. These are the misses in
-`signoff/pending`. DRC, LVS and the other checks have not been run on the
-rebuilt top, so its rows in `runs/signoff.csv` are still those of the
-full run noyon_cfe_signoff_2 on the earlier layout and RTL.
+noyon_cfe_route_3, flow and RTL of commit cd660ba). Routed with no router
+violation, it read setup -0.804 ns, hold -0.059 ns and core reset
+recovery +3.874 ns on the flow's own extraction. Its full sign-off run
+noyon_cfe_signoff_4 passed DRC with all extra rules, LVS, equivalence,
+IR drop, power and the function checks, and missed setup by 0.638 ns on
+43 endpoints, hold by 0.005 ns, removal in shift by 0.010 ns, one
+antenna net and 8 slew and capacitance pins.
+
+The ECO stage on the routed database (`flow/eco*.tcl`, on for the top;
+`runs/noyon_cfe_eco_4.rst`) then repaired hold and removal in shift,
+clocked three registers of group 3 early for the prefetch clock gate
+enables, and routed only the changed nets (run noyon_cfe_eco_4). The
+sign-off run on that layout, noyon_cfe_signoff_5, was stopped in its DRC
+by a machine shutdown; by then hold, removal, recovery, antennas, LVS
+and equivalence passed, and setup missed by 0.489 ns on 5 endpoints
+behind one net (`u_cluster.joined_found[5]`) that the ECO's fanout
+buffer had overloaded, with 20 pins over their slew or capacitance
+limits. The ECO now leaves nets that miss only the fanout limit alone.
+These are the misses in `signoff/pending`. The rows in
+`runs/signoff.csv` are still those of the full run noyon_cfe_signoff_2
+on the earlier layout and RTL, since no later top run was made with
+`--record`.
 
 The RTL was frozen at commit c6fbd3d. The top's RTL changed after it at
 commits e91dbe5, bda4f7c and 36a3d03, each for a placement timing report
@@ -51,11 +58,11 @@ its commit in `runs/runs.csv`.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at the slow corner with 5% OCV | 7.5 ns, slack >= 0 | partition +0.629 ns; top -0.638 ns (43 of 17,795 endpoints), against -2.646 ns (543 endpoints) on the earlier layout | cfe_group_signoff_4, noyon_cfe_signoff_3, noyon_cfe_signoff_2 |
+| core clock at the slow corner with 5% OCV | 7.5 ns, slack >= 0 | partition +0.629 ns; top -0.489 ns on 5 endpoints after the ECO, -0.638 ns (43 of 17,795 endpoints) before it, -2.646 ns (543 endpoints) on the earlier layout | cfe_group_signoff_4, noyon_cfe_signoff_5 (stopped in DRC), noyon_cfe_signoff_4, noyon_cfe_signoff_2 |
 | placed slack of each level | >= -0.375 ns | partition met; top +0.102 ns with the fitted wire values | cfe_group_signoff_4, noyon_cfe_route_3 |
-| hold, fast corner | slack >= 0 | partition +0.061 ns; top -0.005 ns (1 endpoint, a slice buffer data input), against -0.023 ns on the earlier layout | cfe_group_signoff_4, noyon_cfe_signoff_3, noyon_cfe_signoff_2 |
+| hold, fast corner | slack >= 0 | partition +0.061 ns; top met after the ECO, -0.005 ns (1 endpoint, a slice buffer data input) before it, -0.023 ns on the earlier layout | cfe_group_signoff_4, noyon_cfe_signoff_5 (stopped in DRC), noyon_cfe_signoff_4, noyon_cfe_signoff_2 |
 | scan shift | 20 MHz on every domain | setup at slow: partition +5.851 ns; top +0.390 ns on the earlier layout | cfe_group_signoff_4, noyon_cfe_shift_resets |
-| recovery and removal, every reset pin | met at both corners and modes | partition met in both modes; top recovery met at both corners and modes, removal in shift -0.010 ns on the 8 group reset synchronizer pins; on the earlier layout recovery -0.429 ns in func and removal -0.065 ns | cfe_group_signoff_4, noyon_cfe_signoff_3, noyon_cfe_signoff_2, noyon_cfe_shift_resets |
+| recovery and removal, every reset pin | met at both corners and modes | partition met in both modes; top met at both corners and modes after the ECO; before it removal in shift -0.010 ns on the 8 group reset synchronizer pins; on the earlier layout recovery -0.429 ns in func and removal -0.065 ns | cfe_group_signoff_4, noyon_cfe_signoff_5 (stopped in DRC), noyon_cfe_signoff_4, noyon_cfe_signoff_2, noyon_cfe_shift_resets |
 | sample rate | 958.8 MS/s (24 channels at 40 MS/s) | 958.9 MS/s top, 239.73 MS/s per partition | top bench at commit a2f1293, cfe_group_signoff_4 |
 | restart command to first sample | <= 10 sample clocks | 5.13 to 5.94 in 16 restarts, RTL and routed netlists | make restart-sim on noyon_cfe_route_2 and cfe_group_signoff_2 |
 | other groups during a stop and restart | bit-identical hit streams | identical for a stop of each group, RTL and routed netlists | make restart-sim on noyon_cfe_route_2 and cfe_group_signoff_2 |
@@ -72,8 +79,8 @@ its commit in `runs/runs.csv`.
 | partition starting utilization | 53% | 52.9% | floorplan check in CI |
 | channels between partitions | <= 50 um | 49.92 um | channel-width check |
 | hand-off views read back (own script) | each mode and corner within 0.02 ns of the sign-off | within 0.001 ns at the top, with SPEF from the new `flow/spef.tcl`; the flow's earlier SPEF read setup 0.058 ns better | make handoff-check on noyon_cfe_shift_resets |
-| static IR drop | 3% per rail, 2% partition, 1% top | partition 0.08%; top 0.119% VDD, 0.105% VSS on the earlier layout; sums 0.189% and 0.199% there | cfe_group_signoff_4; ir-share on cfe_group_signoff_3 and noyon_cfe_signoff_2 |
-| DRC, LVS, antennas, routing | clean | partition clean; top clean on the earlier layout, DRC with all extra rules | cfe_group_signoff_4, noyon_cfe_signoff_2 |
+| static IR drop | 3% per rail, 2% partition, 1% top | partition 0.08%; top 0.118% VDD, 0.105% VSS before the ECO; sums with the partition 0.189% and 0.199% on the earlier layout | cfe_group_signoff_4, noyon_cfe_signoff_4; ir-share on cfe_group_signoff_3 and noyon_cfe_signoff_2 |
+| DRC, LVS, antennas, routing | clean | partition clean; top before the ECO: DRC with all extra rules, LVS and routing clean, one antenna net (ratio 246 against 200); after the ECO antennas, LVS and routing clean, DRC not finished | cfe_group_signoff_4, noyon_cfe_signoff_4, noyon_cfe_signoff_5 (stopped in DRC) |
 | partition size | about 17,000 placed cells | 23,142 synthesized, 30,824 placed | cfe_group_signoff_4 |
 | top size | about 12,000 cells, corrected at RTL freeze to 72,000 | 36,617 synthesized, buffers and ties aside | signoff size check at commit 5d314a0 |
 
@@ -144,38 +151,24 @@ resized (die 3,548 x 2,472 um against the plan's 3,300 x 1,800 um).
 Each open item that fails a sign-off check or an own script has a row in
 `signoff/pending`.
 
-- The top's timing after routing. The rebuilt top (run
-  noyon_cfe_route_3) read -0.970 ns at global route, setup repair there
-  with a margin of 0.3 ns reached -0.638 ns, and the routed layout reads
-  setup -0.804 ns and hold -0.059 ns on the flow's extraction, and
-  -0.638 ns and -0.005 ns in the sign-off's timing checks (run
-  noyon_cfe_signoff_3), with 43 endpoints missing setup. The worst setup
-  paths end at the clock gate enables of the prefetch rows, and the hold
-  miss at a data input of a slice buffer. The flow's antenna check still finds
-  one net (`u_cluster.opened_before[259]`) after three rounds. The
-  worst paths after the tree end at the clock gate enables of the
-  prefetch rows, whose gates are clocked about 1.4 ns before the
-  registers. No sign-off run has been made on this layout. The earlier
-  layout missed setup by 2.646 ns, recovery by 0.429 ns and hold by
-  0.023 ns in sign-off (run noyon_cfe_signoff_2). The `up_ready` path
-  still carries hold delay cells, because its capture registers arrive
-  about 0.37 ns before the mean at the slow corner and 0.26 ns after it
-  at the fast one (`runs/noyon_cfe_closure.rst`).
-- The ECO stage (`flow/eco.tcl`, off): in its own session, port buffers,
-  repair and twin leaf clock buffers took the scaled extraction from
-  -2.756 to -0.522 ns, with five clock gate enables of the prefetch rows
-  left. A new route of every net then detoured unchanged nets (-4.487
-  ns), and a new route of the changed nets stopped on a pin without
-  access (DRT-1231), so no ECO database was kept
-  (`runs/noyon_cfe_eco.rst`).
-- Removal in shift at the top: the two stages of each group reset
-  synchronizer miss by 0.010 ns at the fast corner (run
-  noyon_cfe_signoff_3; 0.054 and 0.065 ns on the earlier layout), because `smp_rst_nN` reaches them straight from its port
-  ahead of their clock. The flow repairs with the functional SDC, in which
-  these paths are asynchronous and cut for hold, so no stage sees them.
-  Flat timing, which takes each clock's mean arrival over both levels,
-  finds removal at the top's own `core_clk` reset pins -0.116 ns (slow)
-  and -0.130 ns (fast) as well (`runs/shift_reset_timing.rst`).
+- The top's setup after the ECO. On the layout of run noyon_cfe_eco_4
+  the sign-off (run noyon_cfe_signoff_5, stopped in DRC) reads setup
+  -0.489 ns on 5 endpoints, all from `u_cluster.joined_found[5]` to
+  `u_cluster.target[10]`: a fanout buffer that the ECO's `repair_design`
+  put on that net for the fanout limit alone made it 0.474 pF once
+  routed anew. Before the ECO the layout of noyon_cfe_route_3 missed by
+  0.638 ns on 43 endpoints, at the clock gate enables of the prefetch
+  rows, which the ECO's early clocks closed (`runs/noyon_cfe_eco_4.rst`).
+  The ECO now holds nets that miss only the fanout limit during
+  `repair_design` (run noyon_cfe_eco_5, stopped by the same shutdown
+  before its routed figures).
+- Hold, removal and recovery pass in noyon_cfe_signoff_5, shift mode
+  included, after the ECO's shift session put 256 hold buffers on the
+  endpoints under 0.05 ns (the group reset synchronizer pins that missed
+  removal by 0.010 ns among them). Flat timing has not been run on an
+  ECO layout: on the earlier layout it found removal at the top's own
+  `core_clk` reset pins -0.116 ns (slow) and -0.130 ns (fast) in shift
+  (`runs/shift_reset_timing.rst`).
 - The hand-off views of both levels are now written with the
   extraction that the sign-off makes, but `make handoff-check` compares
   them with the top's sign-off report, and no sign-off run has been made
@@ -184,12 +177,18 @@ Each open item that fails a sign-off check or an own script has a row in
   0.1.4), while the sign-off reads the flow platform's copy (revision
   0.1.3), which differs by 0.17 ns on the partition's worst path at the
   slow corner (`runs/handoff_readback.rst`).
-- The top's electrical limits: 3 pins over the slew limit (worst 2.727
-  ns against 2.507 ns) and 5 drivers over the capacitance limit (worst
-  724.7 fF against 600 fF) in run noyon_cfe_signoff_3. The earlier layout
-  had 35, 46, 4 clock pins over the clock slew limit and 498 ports with
-  no buffer; the rebuilt top has a buffer at every port and twin buffers
-  on wide leaf clock nets, and its clock checks pass.
+- The top's electrical limits in noyon_cfe_signoff_5: the overloaded
+  `u_cluster.joined_found[5]/Q` (425 to 472 fF against 300 fF) and
+  `input_path[2].prefetch.rows[39]/Q` (312 fF); the slice buffer's data
+  input `A_DIN[39]` at 0.4405 ns against the SRAM's 0.38 ns at the fast
+  corner and 0.520 ns against 0.476 ns at the typical corner in shift,
+  which the flow's repair, at the slow and fast corners, did not flag;
+  and 16 pins at the slow corner in shift (worst 2.997 ns against
+  2.507 ns), which the flow never times, since it repairs in the
+  functional mode. The earlier layout had 35 slew, 46 capacitance and 4
+  clock slew pins and 498 ports with no buffer; the rebuilt top has a
+  buffer at every port and twin buffers on wide leaf clock nets, and its
+  clock checks pass.
 - Clock skew, on the earlier layout: 1.683 ns across the levels against 0.8 ns, 0.612 ns inside
   each partition in the flat view against 0.5 ns, and 0.53 to 0.55 ns on
   the sample clocks. A query on the flat view that `make clock-skew`
@@ -272,7 +271,7 @@ lanes. It takes about 20 minutes on 15 cores.
 | `make place-cfe_group`, `make route-cfe_group` | the partition up to a stage |
 | `make views-cfe_group` | the partition's LEF, Liberty per corner, netlist and SPEF |
 | `make route-noyon_cfe` | the top on the partition's views |
-| `make eco-noyon_cfe` | `final.odb`: the top's ECO on its routed database when its settings turn it on (off at present), else the route |
+| `make eco-noyon_cfe` | `final.odb`: the top's ECO on its routed database (on for the top), else the route |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff`, each SDC standing alone |
 | `make signoff` | every level from a clean checkout, the sign-off and the own checks |
 | `make pictures` | the layout pictures in `runs/` from both levels' GDS |
