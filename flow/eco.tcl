@@ -153,31 +153,9 @@ foreach line [split $violations "\n"] {
 eco_start_parasitics $build
 report_worst_slack -max -digits 3
 
-# slew and load, then setup and hold. Nets over the fanout limit alone are held meanwhile: the
-# sign-off does not judge fanout, and a fanout buffer made every such net, routed anew, a detour
-# (runs/noyon_cfe_eco_4.rst)
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators
-set electrical [sta::redirect_string_end]
-sta::redirect_string_begin
-report_check_types -max_fanout -violators
-set fanout [sta::redirect_string_end]
-set fanout_held {}
-foreach line [split $fanout "\n"] {
-    if { [regexp {^(\S+)\s+\d+\s+\d+\s+-?\d+ \(VIOLATED\)} $line -> pin_name]
-         && [string first "$pin_name " $electrical] < 0 } {
-        set iterm [$block findITerm $pin_name]
-        if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isDoNotTouch] } {
-            [$iterm getNet] setDoNotTouch true
-            lappend fanout_held [$iterm getNet]
-        }
-    }
-}
-puts "eco: [llength $fanout_held] nets over the fanout limit alone held in repair_design"
-repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
-foreach net $fanout_held {
-    $net setDoNotTouch false
-}
+# slew and load, with the nets that miss only the fanout limit held (runs/noyon_cfe_eco_4.rst),
+# then setup and hold
+eco_repair_design $block
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(SETUP_REPAIR_LIMITS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 

@@ -150,3 +150,49 @@ proc eco_remove_buffer { block name } {
     odb::dbNet_destroy $output_net
     return 1
 }
+
+# slew and load repair with the ECO's margin. Nets over the fanout limit alone are held meanwhile:
+# the sign-off does not judge fanout, and a fanout buffer made every such net, routed anew, a
+# detour (runs/noyon_cfe_eco_4.rst)
+proc eco_repair_design { block } {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set electrical [sta::redirect_string_end]
+    sta::redirect_string_begin
+    report_check_types -max_fanout -violators
+    set fanout [sta::redirect_string_end]
+    set fanout_held {}
+    foreach line [split $fanout "\n"] {
+        if { [regexp {^(\S+)\s+\d+\s+\d+\s+-?\d+ \(VIOLATED\)} $line -> pin_name]
+             && [string first "$pin_name " $electrical] < 0 } {
+            set iterm [$block findITerm $pin_name]
+            if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isDoNotTouch] } {
+                [$iterm getNet] setDoNotTouch true
+                lappend fanout_held [$iterm getNet]
+            }
+        }
+    }
+    puts "eco: [llength $fanout_held] nets over the fanout limit alone held in repair_design"
+    repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
+    foreach net $fanout_held {
+        $net setDoNotTouch false
+    }
+}
+
+# pins over their slew or load limit at any loaded corner, in the mode of the session
+proc eco_electrical_misses { label } {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    set misses {}
+    foreach line [split $report "\n"] {
+        if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name] } {
+            lappend misses $line
+        }
+    }
+    puts "\n== $label: [llength $misses] pins over their slew or load limit"
+    foreach line [lrange $misses 0 19] {
+        puts "  $line"
+    }
+    return $misses
+}

@@ -1,5 +1,5 @@
-# ECO on the routed database, first session: hold and removal in scan shift, which the layout
-# stages repair with the functional constraints only. The shift constraints at both corners,
+# ECO on the routed database, first session: slew, load, hold and removal in scan shift, which the
+# layout stages repair with the functional constraints only. The shift constraints at both corners,
 # the routed extraction for unchanged nets and Steiner estimates for changed ones.
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
@@ -28,6 +28,10 @@ if { [info exists ::env(PARTITION_MASTER)] } {
 foreach net $spanning {
     $net setDoNotTouch true
 }
+# the nets that only shift drives (scan enable, the reset bypass) are never timed in the functional
+# mode; 16 pins missed their slew limit at the slow corner in shift in run noyon_cfe_signoff_5
+eco_electrical_misses "shift mode before the ECO"
+eco_repair_design $block
 repair_timing -hold -hold_margin $margin
 
 set delay_cell $::env(ECO_DELAY_CELL)
@@ -59,6 +63,7 @@ puts "\n== shift mode after the ECO: [llength $after_misses] endpoints under $ma
 foreach miss [lrange $after_misses 0 19] {
     puts [format "  %-70s %7.3f" {*}$miss]
 }
+eco_electrical_misses "shift mode after the ECO"
 set changed [eco_changed_nets $block $before_nets]
 puts "eco: [llength $changed] nets changed in shift mode"
 eco_write_list $build/eco_shift_nets.txt $changed
