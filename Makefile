@@ -158,21 +158,24 @@ $(B)/route.odb: $(B)/route.hash
 # an access point stops the router (DRT-1231): the next round takes the wires off its net too.
 ECO_SCRIPTS := flow/eco_extract.tcl flow/eco_shift.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl
 ECO_ROUNDS := 4
+# the sign-off judges slew and load at the typical corner too, where a slice buffer's data input
+# missed its limit in noyon_cfe_signoff_5, so the ECO's repairs see all three corners
+ECO_CORNERS := slow typ fast
 ifeq ($(ECO),1)
 $(B)/eco.hash: $(B)/route.odb FORCE
 	$(call stamp,$< $(COMMON_INPUTS) $(ECO_SCRIPTS) $(ROOT)/constraints/$(LEVEL).shift.sdc $(ROUTE_SCRIPTS))
 $(B)/final.odb: $(B)/eco.hash
 	$(call run,eco_extract,INPUT=$(B)/route.odb $(OPENROAD) flow/eco_extract.tcl)
-	$(call run,eco_shift,CORNERS="$(REPAIR_CORNERS)" SDC=$(ROOT)/constraints/$(LEVEL).shift.sdc INPUT=$(B)/route.odb \
+	$(call run,eco_shift,CORNERS="$(ECO_CORNERS)" SDC=$(ROOT)/constraints/$(LEVEL).shift.sdc INPUT=$(B)/route.odb \
 		OUTPUT=$(B)/eco_shift.odb $(OPENROAD) flow/eco_shift.tcl)
 	@grep -E "^(eco:|== shift)" $(B)/eco_shift.log || true
-	$(call run,eco,CORNERS="$(REPAIR_CORNERS)" INPUT=$(B)/eco_shift.odb OUTPUT=$(B)/eco_placed.odb $(OPENROAD) flow/eco.tcl)
+	$(call run,eco,CORNERS="$(ECO_CORNERS)" INPUT=$(B)/eco_shift.odb OUTPUT=$(B)/eco_placed.odb $(OPENROAD) flow/eco.tcl)
 	@grep -E "^(eco:|worst slack)" $(B)/eco.log || true
 	@rm -f $(B)/eco_access_pins.txt $(B)/eco_route_*.log $@
 	@for round in $$(seq 1 $(ECO_ROUNDS)); do \
 		echo "$(LEVEL) eco_route round $$round"; \
 		start=$$(date +%s); \
-		CORNERS="$(REPAIR_CORNERS)" ANTENNA_BEFORE_ROUTE=0 INPUT=$(B)/eco_placed.odb OUTPUT=$@ $(OPENROAD) flow/eco_route.tcl \
+		CORNERS="$(ECO_CORNERS)" ANTENNA_BEFORE_ROUTE=0 INPUT=$(B)/eco_placed.odb OUTPUT=$@ $(OPENROAD) flow/eco_route.tcl \
 			> $(B)/eco_route_$$round.log 2>&1; \
 		status=$$?; \
 		echo "eco_route_$$round $$(( $$(date +%s) - start )) s" >> $(B)/times.txt; \
