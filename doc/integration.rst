@@ -16,6 +16,13 @@ after it at commit 2c4ee48. Positions are given in um from the south-west
 corner of the die. Each measured figure names the run that gave it, and
 the records of those runs are in ``runs/``.
 
+The top has since been rebuilt on the current RTL (run noyon_cfe_route_3)
+and repaired by the ECO stage on its routed database (run
+noyon_cfe_eco_4). The pin edges, clocks, resets, scan chains and grid
+below are built by the same flow settings, but the positions, arrivals
+and chain lengths quoted here have not been measured again on those
+layouts.
+
 Pins
 ----
 
@@ -248,6 +255,20 @@ cfe_group_signoff_2.
 In the same flat view ``core_clk`` reaches the partitions' registers 2.97
 to 4.33 ns after the pin and the top's registers 3.97 to 4.70 ns after
 it. The skew misses stand in ``signoff/pending`` under ``top_clock_skew``.
+
+Useful skew. The ECO stage clocks three registers of the top on purpose
+earlier than the rest: the last synchronizer stage of group 3's run state
+(``u_control.group_sync.q[11]``), group 3's merge enable
+(``u_merge.enable[3]``) and its aligned flag (``group_aligned[3]``). They
+meet in the gate that drives the enables of the prefetch row clock
+gates, whose gated clocks arrive about 1.4 ns before the registers that
+launch those enables. Each takes its clock from a net higher up its
+branch of the tree, at least 1.0 ns earlier at the slow corner (1.09 to
+1.11 ns in run noyon_cfe_eco_4), and the stage moves a clock only where
+the register's own input path keeps its setup margin. The settings and
+their reason are ``ECO_EARLY_CLOCK`` in ``flow/noyon_cfe.mk``, and
+``make clock-skew`` leaves these registers out of the skew figures and
+lists them.
 
 The chip clock tree must clock the serializer frame register at the
 ``core_clk`` reference of the uplink budgets, 4.142 ns after the block's

@@ -50,3 +50,4 @@ noyon_cfe_signoff_4,noyon_cfe,cd660ba,signoff (full),-0.638,-11.23,-0.010,0,0,85
 noyon_cfe_eco_4,noyon_cfe,working tree at 00e5a1f on the databases of noyon_cfe_route_3,eco (routed),-0.578,,0.008,0,0,8512686,ECO on the routed database: shift hold 277 to 2 endpoints under 0.05 ns; three early clocks; routed with 0 violations and 0 antenna nets; joined_found[5] overloaded by a fanout buffer (noyon_cfe_eco_4.rst)
 noyon_cfe_signoff_5,noyon_cfe,working tree at d1cc549 on the layout of noyon_cfe_eco_4,signoff (full; stopped in drc),-0.489,,,,0,8512686,machine shut down during DRC; antenna LVS equivalence hold removal recovery pass; setup 5 endpoints behind joined_found[5]; 20 slew and capacitance pins (noyon_cfe_eco_4.rst)
 noyon_cfe_eco_5,noyon_cfe,working tree at d1cc549 on the databases of noyon_cfe_route_3,eco (stopped in antenna round 1),0.106,,0.050,,,8512686,fanout-only nets held in repair_design: 79 cells added and 678 nets changed; Steiner figures before routing; first router session clean; machine shut down (noyon_cfe_eco_4.rst)
+cfe_group_signoff_5,cfe_group,d1cc549 (partition flow and RTL as cd660ba),signoff (full),0.629,0.0,0.061,0,0,1344176,SIGNOFF PASS on the partition rebuilt from an empty build folder; every recorded figure equal to cfe_group_signoff_4 (clean_rebuild.rst)
