@@ -773,6 +773,15 @@ arrival at the top's registers of the same clock, at the slow corner
 (``flow/partition_clocks.tcl``). A pin that already arrives later is left
 as it is.
 
+One place uses skew on purpose. The enables of the prefetch row clock
+gates come from one gate fed by group 3's run state, merge enable and
+aligned flag, and the gated clocks arrive about 1.4 ns before the
+registers that launch those enables. The ECO stage on the routed top
+(``flow/eco.tcl``) clocks those three registers at least 1.0 ns early
+from a net higher up their branch, where each one's own input path keeps
+its setup margin (``ECO_EARLY_CLOCK`` in ``flow/noyon_cfe.mk``). The skew
+figures leave them out and the skew script lists them.
+
 The core reset must release about 25,000 flops in all four partitions
 within one cycle. From the 7.5 ns period are taken the setup uncertainty
 (0.225 ns), the matching between levels (0.3 ns), the clock OCV
