@@ -1,5 +1,5 @@
-# ECO on the routed database, first session: slew, load, hold and removal in scan shift, which the
-# layout stages repair with the functional constraints only. The shift constraints at both corners,
+# ECO on the routed database, first session: hold and removal in scan shift, which the layout
+# stages repair with the functional constraints only. The shift constraints at both corners,
 # the routed extraction for unchanged nets and Steiner estimates for changed ones.
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
@@ -28,10 +28,11 @@ if { [info exists ::env(PARTITION_MASTER)] } {
 foreach net $spanning {
     $net setDoNotTouch true
 }
-# the nets that only shift drives (scan enable, the reset bypass) are never timed in the functional
-# mode; 16 pins missed their slew limit at the slow corner in shift in run noyon_cfe_signoff_5
+# pins over their slew or load limit in shift, which the layout stages never time, are listed. They
+# are not repaired here: repair_design in this session (run noyon_cfe_eco_6) put 61 buffers on 45
+# nets, most for the fanout limit, and the functional repairs after it ended 0.32 ns worse in setup
+# (runs/clean_rebuild.rst)
 eco_electrical_misses "shift mode before the ECO"
-eco_repair_design $block
 repair_timing -hold -hold_margin $margin
 
 set delay_cell $::env(ECO_DELAY_CELL)
