@@ -50,7 +50,78 @@ resets 2 of 2 on the netlist, and on the top's RTL restart 12 of 12
 Top
 ---
 
-The top's placement and tree, on 8 threads, gave the figures of run
-noyon_cfe_route_3 to the last digit (placement +0.102 ns; after the
-tree setup -0.792 ns, TNS -7.701 ns, hold +0.039 ns), in 650 s and
-1,000 s.
+The top (run noyon_cfe_route_4) gave the figures of run
+noyon_cfe_route_3 to the last digit at every stage, on 8 threads where
+that run had 9:
+
+.. code-block:: text
+
+   stage                         figure                        time
+   synthesis                                                    106 s
+   placement                     setup +0.102 ns                650 s
+   tree                          setup -0.792 ns, TNS -7.701,  1,000 s
+                                 hold +0.039 ns
+   global route                  setup -0.970 ns, TNS -30.934
+   repair at global route        setup -0.638 ns, TNS -20.092,
+                                 hold +0.019 ns
+   routed, flow's extraction     setup -0.804 ns, TNS -18.327, 11,141 s
+                                 hold -0.059 ns; 0 router violations
+
+The route stage took 11,141 s against 9,990 s on 9 threads.
+
+ECO on the rebuilt top (run noyon_cfe_eco_6)
+--------------------------------------------
+
+The ECO stage then ran as committed at commit d8d83e1: the typical
+corner loaded beside the slow and fast ones in every ECO session, and
+``repair_design`` added to the shift session for the pins over their
+limits in shift.
+
+.. code-block:: text
+
+   == shift mode before the ECO: 277 endpoints under 0.05 ns of hold or removal slack
+   == shift mode before the ECO: 14 pins over their slew or load limit
+     wire25547/A                             2.51    2.73   -0.22 (VIOLATED)
+     u_slice_store.slice_buffer[0].memory.macro/A_DIN[39]    0.38    0.40   -0.02 (VIOLATED)
+     place24911/X                            0.60    0.73   -0.13 (VIOLATED)
+     input_path[2].prefetch.rows[39]$_DFF_P_/Q    0.30    0.31   -0.01 (VIOLATED)
+     ...
+   [INFO RSZ-0034] Found 6 slew violations.
+   [INFO RSZ-0035] Found 35 fanout violations.
+   [INFO RSZ-0036] Found 4 capacitance violations.
+   [INFO RSZ-0038] Inserted 61 buffers in 45 nets.
+   eco: 322 cells added, 0 resized, 0 other cells moved
+   == shift mode after the ECO: 0 endpoints under 0.05 ns of hold or removal slack
+   == shift mode after the ECO: 13 pins over their slew or load limit
+
+In shift, ``repair_design`` cleared only the slice buffer's ``A_DIN[39]``
+and buffered 35 nets for the fanout limit that the held set had not
+caught; the other 13 pins stayed. The functional session after it
+ended at setup -0.216 ns (``input_path[3].prefetch.head_gate`` enable,
+from ``u_merge.enable[1]`` through a ``nor2_2`` that drives 0.135 pF at
+0.88 ns of slew) and hold -0.111 ns (the scan data input of
+``input_path[3].queue.rows[309]``, driven by the early-clocked
+``u_control.group_sync.q[11]``; hold repair inserted nothing there,
+with the path's launch register on the failing setup path).
+
+Two trials on the same routed database told the causes apart, each
+through the functional session:
+
+.. code-block:: text
+
+   trial                                              setup     hold    cells  nets
+   eco_6 as run (shift repair_design, 3 corners)      -0.216   -0.111    12    691
+   A: eco_6's shift result, 2 corners                 -0.216   -0.099    12    691
+   B: shift session of f211dc6, 2 corners             +0.106   +0.050    79    678
+   C: the ECO as committed at 37aeb84, 3 corners      +0.108   +0.050    79    678
+
+Trial B repeats run noyon_cfe_eco_5 to the digit. The typical corner
+changes nothing in setup; ``repair_design`` in the shift session costs
+0.322 ns. It was taken out again (commit 37aeb84): the shift session now
+lists the pins over their limits and repairs only hold and removal.
+
+Trial C, the flow as it now stands, left the slice buffer's ``A_DIN[39]``
+within its limits after the functional repairs, where the typical and
+fast corners are loaded, and 6 queue row data inputs at their slew limit
+(2.51 ns, slack -0.00); it has not been routed. Each trial took about
+10 minutes a session on 3 or 4 threads beside the main run.

@@ -46,6 +46,18 @@ These are the misses in `signoff/pending`. The rows in
 on the earlier layout and RTL, since no later top run was made with
 `--record`.
 
+Both levels were then rebuilt with `make` from an empty build folder
+(`runs/clean_rebuild.rst`). The partition's full sign-off on the rebuilt
+layout, cfe_group_signoff_5, ends SIGNOFF PASS with every recorded figure
+equal to cfe_group_signoff_4, and the top's route (run noyon_cfe_route_4)
+repeats noyon_cfe_route_3 to the digit at every stage. The ECO of that
+rebuild (run noyon_cfe_eco_6) also repaired slew and load in shift, which
+cost 0.322 ns of setup in the functional repairs after it; that repair
+was taken out again. No sign-off has been run on a top layout of the
+ECO as it now stands. The figures in this README come from the runs that
+each one names, recorded in `runs/runs.csv` with their commits; the
+flow is that of the commit that carries this README.
+
 The RTL was frozen at commit c6fbd3d. The top's RTL changed after it at
 commits e91dbe5, bda4f7c and 36a3d03, each for a placement timing report
 named in its message, at commit 6ec8fad for a failing bench run at an
@@ -97,7 +109,8 @@ resized (die 3,548 x 2,472 um against the plan's 3,300 x 1,800 um).
   The partition's coverage is 99.7% of lines and 99.5% of branches, and
   its mutants 29 of 30 and 18 of 20. The top's coverage and mutants pass
   their bars in the sign-off runs that CI makes.
-- The partition: `cfe_group_signoff_4` ends SIGNOFF PASS on the layout
+- The partition: `cfe_group_signoff_5`, on the layout rebuilt from an
+  empty build folder, and `cfe_group_signoff_4` before it end SIGNOFF PASS on the layout
   rebuilt with shared tie cells and the fitted wire values, with DRC and
   LVS clean (`runs/cfe_group_signoff_4.rst`), as `cfe_group_signoff_2`
   and `cfe_group_signoff_3` did on the earlier layout.
@@ -264,7 +277,16 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off's lock, design, bench, coverage and mutant checks
 at both levels, the partition through global placement, the early
 sign-off of both levels and the floorplan and scan check, in parallel
-lanes. It takes about 20 minutes on 15 cores.
+lanes. It takes about 20 minutes on 15 cores (18 min 46 s from an empty
+home folder in a fresh clone, at commit f211dc6).
+
+The full build is long. From an empty build folder the partition took
+35 minutes to its views on 6 threads and its sign-off 63 minutes; the
+top took 3.6 hours to its route on 8 threads (11,141 s of it in the
+route stage) and its ECO about 1.5 hours more, and the top's last full
+sign-off took 2.1 hours (runs cfe_group_signoff_5, noyon_cfe_route_4,
+noyon_cfe_eco_4 and noyon_cfe_signoff_4). `make signoff`, which runs
+these one after the other, therefore takes about nine hours.
 
 | target | what it builds |
 |---|---|
