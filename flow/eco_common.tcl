@@ -161,12 +161,23 @@ proc eco_repair_design { block } {
     sta::redirect_string_begin
     report_check_types -max_fanout -violators
     set fanout [sta::redirect_string_end]
+    # a slew miss is reported at the load pins and a fanout miss at the driver, so the two are
+    # matched by net: a net with any pin over its slew or load limit is repaired in full
+    set electrical_nets {}
+    foreach line [split $electrical "\n"] {
+        if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name] } {
+            set iterm [$block findITerm $pin_name]
+            if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
+                dict set electrical_nets [[$iterm getNet] getName] 1
+            }
+        }
+    }
     set fanout_held {}
     foreach line [split $fanout "\n"] {
-        if { [regexp {^(\S+)\s+\d+\s+\d+\s+-?\d+ \(VIOLATED\)} $line -> pin_name]
-             && [string first "$pin_name " $electrical] < 0 } {
+        if { [regexp {^(\S+)\s+\d+\s+\d+\s+-?\d+ \(VIOLATED\)} $line -> pin_name] } {
             set iterm [$block findITerm $pin_name]
-            if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isDoNotTouch] } {
+            if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isDoNotTouch]
+                 && ![dict exists $electrical_nets [[$iterm getNet] getName]] } {
                 [$iterm getNet] setDoNotTouch true
                 lappend fanout_held [$iterm getNet]
             }

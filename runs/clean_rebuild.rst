@@ -104,6 +104,22 @@ from ``u_merge.enable[1]`` through a ``nor2_2`` that drives 0.135 pF at
 ``u_control.group_sync.q[11]``; hold repair inserted nothing there,
 with the path's launch register on the failing setup path).
 
+Its router session routed the changed nets with no violation and no
+antenna net left, in 3,178 s on 8 threads, and the flow's extraction of
+the result read:
+
+.. code-block:: text
+
+   slow  setup   -1.469 ns  hold   -0.032 ns
+   typ   setup    0.945 ns  hold   -0.022 ns
+   fast  setup    1.423 ns  hold   -0.044 ns
+   u_cluster.target[20]$_DFFE_PN0P_/D                  -1.469
+   input_path[3].prefetch.head_gate.gate_cell/GATE     -0.419
+   _49012_/A  slew 3.00 ns against 2.51 ns (slow)
+   input_path[3].queue.rows[376]$_DFF_P_/D and five more rows  2.57 ns
+
+This layout is not kept: its GDS was built, but no sign-off ran on it.
+
 Two trials on the same routed database told the causes apart, each
 through the functional session:
 
@@ -125,3 +141,13 @@ within its limits after the functional repairs, where the typical and
 fast corners are loaded, and 6 queue row data inputs at their slew limit
 (2.51 ns, slack -0.00); it has not been routed. Each trial took about
 10 minutes a session on 3 or 4 threads beside the main run.
+
+The held set of the ECO's ``repair_design`` matched a slew miss, which
+is reported at the load pins, against fanout misses, which are reported
+at the driver, by pin name, so a net with both could be held. It now
+matches them by net. Trial D, the functional session with that change on
+trial C's shift result, came out equal to trial C (+0.108 ns, +0.050
+ns, 79 cells, 678 nets): the six queue row inputs at their slew limit
+hang on nets driven by a partition's output pins, which the ECO holds,
+and two prefetch row outputs stay at 0.31 pF against 0.30 pF, for a
+reason not found.

@@ -52,5 +52,6 @@ noyon_cfe_signoff_5,noyon_cfe,working tree at d1cc549 on the layout of noyon_cfe
 noyon_cfe_eco_5,noyon_cfe,working tree at d1cc549 on the databases of noyon_cfe_route_3,eco (stopped in antenna round 1),0.106,,0.050,,,8512686,fanout-only nets held in repair_design: 79 cells added and 678 nets changed; Steiner figures before routing; first router session clean; machine shut down (noyon_cfe_eco_4.rst)
 cfe_group_signoff_5,cfe_group,d1cc549 (partition flow and RTL as cd660ba),signoff (full),0.629,0.0,0.061,0,0,1344176,SIGNOFF PASS on the partition rebuilt from an empty build folder; every recorded figure equal to cfe_group_signoff_4 (clean_rebuild.rst)
 noyon_cfe_route_4,noyon_cfe,d1cc549 with the top at 8 threads (8322556),route,-0.804,-18.327,-0.059,0,0,8512686,top rebuilt from an empty build folder: every stage equal to noyon_cfe_route_3 on 8 threads instead of 9; route stage 11141 s (clean_rebuild.rst)
-noyon_cfe_eco_6,noyon_cfe,d8d83e1 on the databases of noyon_cfe_route_4,eco (functional session; router running),-0.216,,-0.111,,,8512686,repair_design in the shift session and the typical corner in every session: setup -0.216 and hold -0.111 on Steiner estimates before routing; trials A B C place the cost on the shift repair (clean_rebuild.rst)
+noyon_cfe_eco_6,noyon_cfe,d8d83e1 on the databases of noyon_cfe_route_4,eco (routed; not kept),-1.469,-1.904,-0.044,0,0,8512686,repair_design in the shift session and the typical corner in every session: -0.216 and -0.111 on Steiner estimates before routing; trials A B C place the cost on the shift repair (clean_rebuild.rst)
 noyon_cfe_eco_trial_c,noyon_cfe,37aeb84 on the databases of noyon_cfe_route_4,eco (functional session only),0.108,0.0,0.050,,,8512686,the ECO as committed: shift hold repair only and three corners; 79 cells added and 678 nets changed; not routed (clean_rebuild.rst)
+noyon_cfe_eco_trial_d,noyon_cfe,working tree at 94f7b59 on the databases of noyon_cfe_route_4,eco (functional session only),0.108,0.0,0.050,,,8512686,held set matched by net: equal to trial C (clean_rebuild.rst)
