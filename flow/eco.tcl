@@ -156,7 +156,9 @@ report_worst_slack -max -digits 3
 # slew and load, with the nets that miss only the fanout limit held (runs/noyon_cfe_eco_4.rst),
 # then setup and hold
 eco_repair_design $block
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(SETUP_REPAIR_LIMITS)
+# no pin swaps: a swap changes two nets of a routed cell, and in trial C of runs/clean_rebuild.rst
+# the swapped nand4 input net (_21732_) was routed again with a detour to 0.153 pF, -1.469 ns
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap {*}$::env(SETUP_REPAIR_LIMITS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 foreach net $spanning {

@@ -151,3 +151,35 @@ ns, 79 cells, 678 nets): the six queue row inputs at their slew limit
 hang on nets driven by a partition's output pins, which the ECO holds,
 and two prefetch row outputs stay at 0.31 pF against 0.30 pF, for a
 reason not found.
+
+Trial C routed
+--------------
+
+Trial C's changed nets were routed in a session of its own (6 threads,
+about 75 minutes, no router violation, no antenna net left), and the
+flow's extraction read:
+
+.. code-block:: text
+
+   slow  setup   -1.469 ns  hold    0.111 ns
+   typ   setup    0.945 ns  hold    0.049 ns
+   fast  setup    1.421 ns  hold    0.005 ns
+   tns max -1.491
+   u_cluster.target[20]$_DFFE_PN0P_/D                          -1.469
+   input_path[3].prefetch.storage[0].row_gate.gate_cell/GATE   -0.022
+   _49008_/Y  slew 2.99 ns against 2.51 ns, 0.153 pF
+
+Hold is met at every corner, and the worst setup path is the same as in
+run noyon_cfe_eco_6. It runs from ``u_cluster.opened_before[92]``
+through ``_49008_`` (``a221oi_1``), whose output net ``_21732_`` carries
+0.153 pF to ``_49012_``, 239 um away, and takes 2.72 ns. Neither cell
+moved. In the routed database that net reached pin D of the ``nand4``
+``_49012_``; after the ECO it reaches pin A, and the net from
+``_49011_`` took pin D: setup repair swapped the two pins, both nets lost
+their wires, and ``_21732_`` was routed again with a detour. The ECO's
+setup repair now skips pin swaps (``-skip_pin_swap``).
+
+Trial E, the functional session with ``-skip_pin_swap`` on trial C's
+shift result (12 threads), read +0.099 ns and +0.050 ns before routing,
+with 92 cells added, 9 resized and 685 nets changed; it has not been
+routed.

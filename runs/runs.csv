@@ -55,3 +55,5 @@ noyon_cfe_route_4,noyon_cfe,d1cc549 with the top at 8 threads (8322556),route,-0
 noyon_cfe_eco_6,noyon_cfe,d8d83e1 on the databases of noyon_cfe_route_4,eco (routed; not kept),-1.469,-1.904,-0.044,0,0,8512686,repair_design in the shift session and the typical corner in every session: -0.216 and -0.111 on Steiner estimates before routing; trials A B C place the cost on the shift repair (clean_rebuild.rst)
 noyon_cfe_eco_trial_c,noyon_cfe,37aeb84 on the databases of noyon_cfe_route_4,eco (functional session only),0.108,0.0,0.050,,,8512686,the ECO as committed: shift hold repair only and three corners; 79 cells added and 678 nets changed; not routed (clean_rebuild.rst)
 noyon_cfe_eco_trial_d,noyon_cfe,working tree at 94f7b59 on the databases of noyon_cfe_route_4,eco (functional session only),0.108,0.0,0.050,,,8512686,held set matched by net: equal to trial C (clean_rebuild.rst)
+noyon_cfe_eco_trial_c_routed,noyon_cfe,37aeb84 on the databases of noyon_cfe_route_4,eco (routed; not kept),-1.469,-1.491,0.005,0,0,8512686,trial C routed: hold met; worst setup through a nand4 whose pins setup repair swapped so that a 239 um net was routed again at 0.153 pF (clean_rebuild.rst)
+noyon_cfe_eco_trial_e,noyon_cfe,working tree at 34d6531 on the databases of noyon_cfe_route_4,eco (functional session only),0.099,0.0,0.050,,,8512686,setup repair without pin swaps: 92 cells added and 685 nets changed; not routed (clean_rebuild.rst)

@@ -174,7 +174,13 @@ Each open item that fails a sign-off check or an own script has a row in
   rows, which the ECO's early clocks closed (`runs/noyon_cfe_eco_4.rst`).
   The ECO now holds nets that miss only the fanout limit during
   `repair_design` (run noyon_cfe_eco_5, stopped by the same shutdown
-  before its routed figures).
+  before its routed figures). On the rebuilt top that ECO read +0.108 ns
+  and +0.050 ns before routing and, routed, setup -1.469 ns on 2
+  endpoints and hold met at every corner on the flow's extraction (trial
+  C): setup repair had swapped two input pins of a `nand4`, and one of
+  the two nets, routed again, detoured to 0.153 pF. The ECO's setup
+  repair now skips pin swaps; that change has not been routed
+  (`runs/clean_rebuild.rst`).
 - Hold, removal and recovery pass in noyon_cfe_signoff_5, shift mode
   included, after the ECO's shift session put 256 hold buffers on the
   endpoints under 0.05 ns (the group reset synchronizer pins that missed
