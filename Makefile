@@ -162,8 +162,9 @@ ECO_ROUNDS := 4
 # missed its limit in noyon_cfe_signoff_5, so the ECO's repairs see all three corners
 ECO_CORNERS := slow typ fast
 ifeq ($(ECO),1)
+include flow/eco.mk
 $(B)/eco.hash: $(B)/route.odb FORCE
-	$(call stamp,$< $(COMMON_INPUTS) $(ECO_SCRIPTS) $(ROOT)/constraints/$(LEVEL).shift.sdc $(ROUTE_SCRIPTS))
+	$(call stamp,$< $(COMMON_INPUTS) $(ECO_SCRIPTS) flow/eco.mk $(ROOT)/constraints/$(LEVEL).shift.sdc $(ROUTE_SCRIPTS))
 $(B)/final.odb: $(B)/eco.hash
 	$(call run,eco_extract,INPUT=$(B)/route.odb $(OPENROAD) flow/eco_extract.tcl)
 	$(call run,eco_shift,CORNERS="$(ECO_CORNERS)" SDC=$(ROOT)/constraints/$(LEVEL).shift.sdc INPUT=$(B)/route.odb \

@@ -51,6 +51,7 @@ proc clock_net_above { net } {
     }
     return NULL
 }
+set early_clocked {}
 if { [info exists ::env(ECO_EARLY_CLOCK)] } {
     foreach {pattern advance} $::env(ECO_EARLY_CLOCK) {
         set cells [get_cells -quiet $pattern]
@@ -96,6 +97,7 @@ if { [info exists ::env(ECO_EARLY_CLOCK)] } {
             }
             $clock_iterm disconnect
             $clock_iterm connect $chosen
+            lappend early_clocked [get_full_name $cell]
             puts [format "eco: %s clocked from %s, %.3f ns before its leaf" [get_full_name $cell] [$chosen getName] [expr { $arrival - $driver_arrival }]]
         }
     }
@@ -132,7 +134,7 @@ foreach line [split $violations "\n"] {
     if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name] } {
         continue
     }
-    set iterm [$block findITerm $pin_name]
+    set iterm [eco_iterm $pin_name]
     if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![[$iterm getNet] isDoNotTouch] } {
         continue
     }
@@ -147,19 +149,37 @@ foreach line [split $violations "\n"] {
     }
 }
 
+eco_size_up_drivers $block
+
 # edits outside the resizer leave nets for the estimator to update, and the resizer then refuses
 # to start (EST-0104): every net is estimated again and the extraction read back over it, which
 # leaves the edited nets with their old extraction until they are routed
 eco_start_parasitics $build
 report_worst_slack -max -digits 3
 
-# slew and load, with the nets that miss only the fanout limit held (runs/noyon_cfe_eco_4.rst),
+# an early-clocked register takes its clock through a buffer of its own beside it: straight on the
+# tree net, its clock pin read 202.61 ps of slew at the typical corner against the sign-off's 150 ps
+# (run noyon_cfe_eco7_timing, runs/noyon_cfe_eco_7.rst)
+set index 0
+foreach name $early_clocked {
+    set clock_pin [get_pins $name/CLK]
+    lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] found x y
+    insert_buffer -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin -buffer_cell $::env(ECO_EARLY_CLOCK_BUFFER) \
+        -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] \
+        -buffer_name eco_early_clock_$index -net_name eco_early_clock_net_$index
+    puts "eco: $name takes its early clock through eco_early_clock_$index"
+    incr index
+}
+
+# slew and load, with the nets that their antenna diodes alone put over the fanout limit held
+# (runs/noyon_cfe_eco_4.rst, runs/noyon_cfe_eco_7.rst),
 # then setup and hold
 eco_repair_design $block
 # no pin swaps: a swap changes two nets of a routed cell, and in trial C of runs/clean_rebuild.rst
 # the swapped nand4 input net (_21732_) was routed again with a detour to 0.153 pF, -1.469 ns
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap {*}$::env(SETUP_REPAIR_LIMITS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+eco_hold_delay_cells fast $::env(HOLD_MARGIN) $::env(ECO_DELAY_CELL) 4
 
 foreach net $spanning {
     $net setDoNotTouch false

@@ -151,9 +151,34 @@ proc eco_remove_buffer { block name } {
     return 1
 }
 
-# slew and load repair with the ECO's margin. Nets over the fanout limit alone are held meanwhile:
-# the sign-off does not judge fanout, and a fanout buffer made every such net, routed anew, a
-# detour (runs/noyon_cfe_eco_4.rst)
+# the database pin of a pin name as the timer prints it, or NULL. The database's own lookup
+# (findITerm) finds no instance whose name holds brackets, since it stores them escaped.
+proc eco_iterm { pin_name } {
+    set pin [get_pins -quiet $pin_name]
+    if { [llength $pin] != 1 } {
+        return NULL
+    }
+    return [sta::sta_to_db_pin $pin]
+}
+
+# the nets of the pins that a report_check_types listing names as violators
+proc eco_violator_nets { report } {
+    set nets {}
+    foreach line [split $report "\n"] {
+        if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name] } {
+            set iterm [eco_iterm $pin_name]
+            if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
+                dict set nets [[$iterm getNet] getName] [$iterm getNet]
+            }
+        }
+    }
+    return [dict values $nets]
+}
+
+# slew and load repair with the ECO's margin. A net over the fanout limit alone is held meanwhile
+# when its loads, antenna diodes aside, are within the limit: the sign-off counts fanout without
+# the diodes, which the resizer counts, and a fanout buffer made every such net, routed anew, a
+# detour (runs/noyon_cfe_eco_4.rst). A net over the limit without its diodes is repaired.
 proc eco_repair_design { block } {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators
@@ -163,32 +188,208 @@ proc eco_repair_design { block } {
     set fanout [sta::redirect_string_end]
     # a slew miss is reported at the load pins and a fanout miss at the driver, so the two are
     # matched by net: a net with any pin over its slew or load limit is repaired in full
-    set electrical_nets {}
-    foreach line [split $electrical "\n"] {
-        if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name] } {
-            set iterm [$block findITerm $pin_name]
-            if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
-                dict set electrical_nets [[$iterm getNet] getName] 1
-            }
-        }
-    }
+    set electrical_nets [lmap net [eco_violator_nets $electrical] { $net getName }]
     set fanout_held {}
+    set fanout_repaired 0
     foreach line [split $fanout "\n"] {
-        if { [regexp {^(\S+)\s+\d+\s+\d+\s+-?\d+ \(VIOLATED\)} $line -> pin_name] } {
-            set iterm [$block findITerm $pin_name]
-            if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isDoNotTouch]
-                 && ![dict exists $electrical_nets [[$iterm getNet] getName]] } {
-                [$iterm getNet] setDoNotTouch true
-                lappend fanout_held [$iterm getNet]
+        # the slack column stays empty at -1
+        if { ![regexp {^(\S+)\s+(\d+)\s+(\d+)\s+(-\d+\s+)?\(VIOLATED\)} $line -> pin_name limit count] } {
+            continue
+        }
+        set iterm [eco_iterm $pin_name]
+        if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+            puts "eco: fanout violator $pin_name not found"
+            exit 1
+        }
+        set net [$iterm getNet]
+        if { [$net isDoNotTouch] || [$net getName] in $electrical_nets } {
+            continue
+        }
+        set loads [llength [$net getBTerms]]
+        foreach load [$net getITerms] {
+            if { [$load isInputSignal] && [[[$load getInst] getMaster] getName] ne $::env(ANTENNA_CELL) } {
+                incr loads
             }
         }
+        if { $loads <= $limit } {
+            $net setDoNotTouch true
+            lappend fanout_held $net
+        } else {
+            incr fanout_repaired
+        }
     }
-    puts "eco: [llength $fanout_held] nets over the fanout limit alone held in repair_design"
+    puts "eco: [llength $fanout_held] nets over the fanout limit only by their antenna diodes held in repair_design, $fanout_repaired over it without them repaired"
     repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
     foreach net $fanout_held {
         $net setDoNotTouch false
     }
 }
+
+# repair_design on the given nets alone, every other signal net held meanwhile
+proc eco_repair_nets { block nets } {
+    set names [lmap net $nets { $net getName }]
+    set held {}
+    foreach net [$block getNets] {
+        if { [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && [$net getName] ni $names } {
+            $net setDoNotTouch true
+            lappend held $net
+        }
+    }
+    repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
+    foreach net $held {
+        $net setDoNotTouch false
+    }
+}
+
+# a driver over its load limit, or whose load pins are over their slew limit, on a net that is not
+# held, takes the next drive strength of its function that the flow may use. Without a larger size,
+# a gate gets a buffer beside it for all its loads, and a buffer, whose wire is then too long,
+# gets one beside the load pins that miss. The resizer judges such nets on their Steiner estimate,
+# under the routed load, and left them: input_path[2].prefetch.rows[39] drives 0.31 pF routed
+# against its 0.30 pF, the sg13g2_xor2_1 on input_path[3].queue.global_data[47] gives its six loads
+# 2.51 ns against 2.507 ns in shift, and a slice buffer's A_DIN[39] reads 0.40 ns against 0.38 ns
+# at the end of a sg13g2_buf_16's 1.5 mm net (runs/noyon_cfe_eco_7.rst)
+proc eco_size_up_drivers { block } {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $report "\n"] {
+        if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name] } {
+            continue
+        }
+        set iterm [eco_iterm $pin_name]
+        if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isDoNotTouch] } {
+            continue
+        }
+        set net [$iterm getNet]
+        foreach driver [$net getITerms] {
+            if { [$driver isOutputSignal] } {
+                set name [[$driver getInst] getName]
+                if { ![dict exists $drivers $name] } {
+                    # the net as the timer names it, from the violating pin
+                    dict set drivers $name [list $driver $net [get_nets -of_objects [get_pins $pin_name]] {}]
+                }
+                if { ![$iterm isOutputSignal] } {
+                    set entry [dict get $drivers $name]
+                    dict set drivers $name [lreplace $entry 3 3 [concat [lindex $entry 3] [list $pin_name]]]
+                }
+            }
+        }
+    }
+    set swaps {}
+    dict for {name driver} $drivers {
+        lassign $driver iterm net sta_net loads
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if { [[$inst getMaster] isBlock] } {
+            continue
+        }
+        set larger NULL
+        if { [regexp {^(.*)_([0-9]+)$} $master -> stem size] } {
+            foreach step {2 4 8 16} {
+                set candidate [[ord::get_db] findMaster ${stem}_$step]
+                if { $step > $size && $candidate ne "NULL" && "${stem}_$step" ni $::env(DONT_USE_CELLS) } {
+                    set larger $candidate
+                    break
+                }
+            }
+        }
+        if { $larger ne "NULL" } {
+            lappend swaps $inst $larger
+            continue
+        }
+        # the buffers go in first: the resizer's own command, ahead of the swaps outside it
+        incr ::eco_driver_buffers
+        set buffer_name eco_driver_buffer_$::eco_driver_buffers
+        set net_name eco_driver_net_$::eco_driver_buffers
+        if { [string match sg13g2_buf_* $master] && [llength $loads] > 0 } {
+            lassign [[sta::sta_to_db_pin [get_pins [lindex $loads 0]]] getAvgXY] found x y
+            insert_buffer -net $sta_net -load_pins [get_pins $loads] -buffer_cell $::env(ECO_DRIVER_BUFFER) \
+                -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] -buffer_name $buffer_name -net_name $net_name
+            puts "eco: $name ($master) has no larger size: $buffer_name beside [join $loads {, }] drives them"
+        } else {
+            lassign [$iterm getAvgXY] found x y
+            insert_buffer -net $sta_net -buffer_cell $::env(ECO_DRIVER_BUFFER) \
+                -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] -buffer_name $buffer_name -net_name $net_name
+            puts "eco: $name ($master) has no larger size: $buffer_name beside it drives the loads of [$net getName]"
+        }
+    }
+    foreach {inst larger} $swaps {
+        puts "eco: [$inst getName] sized from [[$inst getMaster] getName] to [$larger getName] for its load"
+        $inst swapMaster $larger
+    }
+}
+set ::eco_driver_buffers 0
+
+# a macro input of the level's own whose driver lies farther away than the reach (um, sum of x and y)
+# gets a buffer beside it, for that pin alone. The sign-off's extraction read a slice buffer's
+# A_DIN[34], 817 um from its sg13g2_buf_16, at 0.385 ns against 0.38 ns at the fast corner, where
+# the flow's extraction read it under the limit (run noyon_cfe_eco7_timing, runs/noyon_cfe_eco_7.rst)
+proc eco_buffer_far_macro_pins { block reach cell } {
+    set count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if { ![$master isBlock] || ([info exists ::env(PARTITION_MASTER)] && [$master getName] eq $::env(PARTITION_MASTER)) } {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if { ![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] } {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            foreach driver [$net getITerms] {
+                if { ![$driver isOutputSignal] || [[[$driver getInst] getMaster] isBlock] } {
+                    continue
+                }
+                lassign [$driver getAvgXY] found driver_x driver_y
+                set distance [expr { (abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0 }]
+                if { $distance <= $reach } {
+                    continue
+                }
+                set pin [get_pins -quiet "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"]
+                if { [llength $pin] != 1 || [sta::sta_to_db_pin $pin] ne $iterm } {
+                    puts "eco: no timer pin for [$inst getName]/[[$iterm getMTerm] getName]"
+                    exit 1
+                }
+                insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $cell \
+                    -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] \
+                    -buffer_name eco_macro_pin_$count -net_name eco_macro_pin_net_$count
+                puts [format "eco: eco_macro_pin_%d beside %s, %.1f um from its driver %s" $count [get_full_name $pin] $distance [[$driver getInst] getName]]
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+# endpoints that repair_timing -hold leaves under the margin (RSZ-0064) take delay cells on their own
+# branch, one a round while any is left. In trial H of runs/noyon_cfe_eco_7.rst the hold repair
+# left the scan input of input_path[3].queue.rows[309], behind an early-clocked register, at -0.111 ns
+proc eco_hold_delay_cells { corner margin cell rounds } {
+    set inserted 0
+    for { set round 0 } { $round < $rounds } { incr round } {
+        set misses [eco_hold_misses $corner $margin]
+        if { [llength $misses] == 0 } {
+            break
+        }
+        foreach miss $misses {
+            set pin [get_pins [lindex $miss 0]]
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            set held [$net isDoNotTouch]
+            $net setDoNotTouch false
+            insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $cell \
+                -buffer_name eco_hold_delay_$::eco_hold_delays -net_name eco_hold_delay_net_$::eco_hold_delays
+            $net setDoNotTouch $held
+            puts [format "eco: delay cell eco_hold_delay_%d for %s at %.3f ns" $::eco_hold_delays [lindex $miss 0] [lindex $miss 1]]
+            incr ::eco_hold_delays
+            incr inserted
+        }
+    }
+    return $inserted
+}
+set ::eco_hold_delays 0
 
 # pins over their slew or load limit at any loaded corner, in the mode of the session
 proc eco_electrical_misses { label } {

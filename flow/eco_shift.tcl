@@ -28,11 +28,28 @@ if { [info exists ::env(PARTITION_MASTER)] } {
 foreach net $spanning {
     $net setDoNotTouch true
 }
-# pins over their slew or load limit in shift, which the layout stages never time, are listed. They
-# are not repaired here: repair_design in this session (run noyon_cfe_eco_6) put 61 buffers on 45
-# nets, most for the fanout limit, and the functional repairs after it ended 0.32 ns worse in setup
-# (runs/clean_rebuild.rst)
+# pins over their slew or load limit in shift, which the layout stages never time: a driver over
+# its load limit takes the next drive strength, and the nets that still miss are repaired alone,
+# every other net held. repair_design over the whole design in this session (run noyon_cfe_eco_6)
+# put 61 buffers on 45 nets, most for the fanout limit, and the functional repairs after it ended
+# 0.32 ns worse in setup (runs/clean_rebuild.rst)
 eco_electrical_misses "shift mode before the ECO"
+eco_buffer_far_macro_pins $block $::env(ECO_MACRO_PIN_REACH) $::env(ECO_DRIVER_BUFFER)
+eco_size_up_drivers $block
+# edits outside the resizer leave nets for the estimator to update (EST-0104): estimated again,
+# with the extraction read back over the unchanged nets
+eco_start_parasitics $build
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set shift_electrical [sta::redirect_string_end]
+set repaired {}
+foreach net [eco_violator_nets $shift_electrical] {
+    if { ![$net isDoNotTouch] } {
+        lappend repaired $net
+    }
+}
+puts "eco: [llength $repaired] nets over their slew or load limit in shift repaired alone: [lmap net $repaired { $net getName }]"
+eco_repair_nets $block $repaired
 repair_timing -hold -hold_margin $margin
 
 set delay_cell $::env(ECO_DELAY_CELL)

@@ -1,0 +1,13 @@
+# settings of the ECO sessions alone (flow/eco*.tcl). They live apart from the level's settings,
+# which every stage hashes, so that a change here reruns the ECO and nothing before it.
+
+# a buffer beside a driver that misses its load or its loads' slew limit and has no larger size
+export ECO_DRIVER_BUFFER = sg13g2_buf_4
+# a top SRAM input whose driver lies farther away than this (um, x and y summed) gets that buffer
+# beside it; the sign-off read a slice buffer's A_DIN[34] 817 um away over its fast-corner limit
+export ECO_MACRO_PIN_REACH = 700
+# the buffer beside each early-clocked register (ECO_EARLY_CLOCK), so that its clock pin keeps a
+# sharp edge: hung on the tree net itself, the pin read 202.61 ps against 150 ps at typical
+export ECO_EARLY_CLOCK_BUFFER = sg13g2_buf_8
+# the level's ECO_DELAY_CELL also goes on the branch of each endpoint that hold repair leaves
+# under its margin
