@@ -57,3 +57,8 @@ noyon_cfe_eco_trial_c,noyon_cfe,37aeb84 on the databases of noyon_cfe_route_4,ec
 noyon_cfe_eco_trial_d,noyon_cfe,working tree at 94f7b59 on the databases of noyon_cfe_route_4,eco (functional session only),0.108,0.0,0.050,,,8512686,held set matched by net: equal to trial C (clean_rebuild.rst)
 noyon_cfe_eco_trial_c_routed,noyon_cfe,37aeb84 on the databases of noyon_cfe_route_4,eco (routed; not kept),-1.469,-1.491,0.005,0,0,8512686,trial C routed: hold met; worst setup through a nand4 whose pins setup repair swapped so that a 239 um net was routed again at 0.153 pF (clean_rebuild.rst)
 noyon_cfe_eco_trial_e,noyon_cfe,working tree at 34d6531 on the databases of noyon_cfe_route_4,eco (functional session only),0.099,0.0,0.050,,,8512686,setup repair without pin swaps: 92 cells added and 685 nets changed; not routed (clean_rebuild.rst)
+noyon_cfe_eco_7,noyon_cfe,c406b68 on the databases of noyon_cfe_route_4,eco (routed),-0.045,-0.097,0.002,0,0,8512686,the ECO as committed at c406b68 (no pin swaps): 92 cells added and 685 nets changed; one router session with 0 violations; figures of the flow's extraction (noyon_cfe_eco_7.rst)
+noyon_cfe_eco7_timing,noyon_cfe,dc57682 (pending list) on the layout of noyon_cfe_eco_7,signoff (slack electrical clocks parasitics corners),0.129,,0.038,,,8512686,setup hold recovery removal met in both modes; 6 electrical items (queue rows slew; two prefetch rows 311 fF; A_DIN[34] 0.385 ns at fast); clock-pin slew 202.61 ps at the three early-clocked registers (noyon_cfe_eco_7.rst)
+noyon_cfe_eco_trial_h,noyon_cfe,working tree at c406b68 on the databases of noyon_cfe_route_4,eco (shift and functional sessions),0.099,0.0,-0.111,,,8512686,timer lookup; fanout held by loads without diodes; drivers sized up; hold repair left one scan input behind an early clock (noyon_cfe_eco_7.rst)
+noyon_cfe_eco_trial_i,noyon_cfe,working tree at c406b68 on the databases of noyon_cfe_route_4,eco (shift and functional sessions),0.099,0.0,0.050,,,8512686,as H with buffers beside drivers without a larger size and delay cells where hold repair stops (noyon_cfe_eco_7.rst)
+noyon_cfe_eco_trial_j,noyon_cfe,working tree at c406b68 on the databases of noyon_cfe_route_4,eco (shift and functional sessions),0.099,0.0,0.050,,,8512686,as I with the buffer beside the missing SRAM pin; 31 cells added and 602 nets changed (noyon_cfe_eco_7.rst)
