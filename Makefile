@@ -55,7 +55,8 @@ handoff-collect:
 	@for level in cfe_group noyon_cfe; do \
 		mkdir -p $(HANDOFF)/$$level; \
 		cp build/$$level/final.gds build/$$level/final.v build/$$level/final.def $(HANDOFF)/$$level/; \
-		cp build/$$level/$$level*.lib build/$$level/$$level.lef build/$$level/*.spef $(HANDOFF)/$$level/ 2>/dev/null || true; \
+		cp build/$$level/$$level*.lib build/$$level/$$level.lef build/$$level/slow.spef build/$$level/typ.spef \
+			build/$$level/fast.spef $(HANDOFF)/$$level/ 2>/dev/null || true; \
 		for mode in func shift; do \
 			echo "handoff: $$level.$$mode.sdc"; \
 			LEVEL=$$level MODE=$$mode OUTPUT=$(HANDOFF)/$$level/$$level.$$mode.sdc $(OPENROAD) scripts/handoff_sdc.tcl \

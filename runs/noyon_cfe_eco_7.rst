@@ -140,5 +140,25 @@ database). The ECO's own settings moved to ``flow/eco.mk``: the
 level's settings file is an input of every stage, and a first start
 with them there began to synthesise again and was stopped.
 
-The full sign-off of this layout (run noyon_cfe_signoff_6) and the
-figures of noyon_cfe_eco_8 follow.
+Full sign-off
+-------------
+
+Run noyon_cfe_signoff_6, ``signoff run signoff/noyon_cfe.toml -D
+layout=FOLDER`` on the copied layout of noyon_cfe_eco_7, with the
+pending rows for its electrical and clock-pin misses in place, reported
+every check but one before the kernel's out-of-memory killer stopped its
+main process (14 GB) at about 23:07 during DRC, while the ECO of the
+next run, a second sign-off run, the top's views and the netlist
+simulations ran beside it. It has no verdict.
+
+.. code-block:: text
+
+   PASS  lock, design, size, placement, structure, antenna, crossings, parasitics, grid
+   OPEN  electrical   13 of 19 items passed (the misses above, under their pending row)
+   PASS  slack        42 of 42 items passed
+   PASS  corners, equiv, coverage, macros, power
+   OPEN  clocks       38 of 40 items passed (the three early-clocked registers, under their pending row)
+   PASS  constrained, exceptions, sdc, bench, routing, rtl, ir, lvs, mutants, gatesim
+   drc   not finished
+
+The figures of noyon_cfe_eco_8 are in ``runs/noyon_cfe_eco_8.rst``.

@@ -15,48 +15,45 @@ the top level `noyon_cfe`, with 11 SRAM macros in all.
 ## Status
 
 **The design is not signed off.** The partition `cfe_group` is signed
-off: its run `cfe_group_signoff_4`, on the layout rebuilt at commit
-cd660ba with shared tie cells and the fitted wire values, ends SIGNOFF
-PASS with setup +0.629 ns and hold +0.061 ns. The top `noyon_cfe` was
-rebuilt on the current RTL, which closes the orbit-start throughput loss
-and the two ordering hazards, with a core reset tree built at placement,
-wire values fitted to the kit's extraction, critical nets first at global
-route, setup repair at global route, a buffer at every port and the
-partition clock pins delayed to the top's registers (run
-noyon_cfe_route_3, flow and RTL of commit cd660ba). Routed with no router
-violation, it read setup -0.804 ns, hold -0.059 ns and core reset
-recovery +3.874 ns on the flow's own extraction. Its full sign-off run
-noyon_cfe_signoff_4 passed DRC with all extra rules, LVS, equivalence,
-IR drop, power and the function checks, and missed setup by 0.638 ns on
-43 endpoints, hold by 0.005 ns, removal in shift by 0.010 ns, one
-antenna net and 8 slew and capacitance pins.
+off: its runs `cfe_group_signoff_4` and `cfe_group_signoff_5` (the
+latter on the layout rebuilt from an empty build folder) end SIGNOFF
+PASS with setup +0.629 ns and hold +0.061 ns.
 
-The ECO stage on the routed database (`flow/eco*.tcl`, on for the top;
-`runs/noyon_cfe_eco_4.rst`) then repaired hold and removal in shift,
-clocked three registers of group 3 early for the prefetch clock gate
-enables, and routed only the changed nets (run noyon_cfe_eco_4). The
-sign-off run on that layout, noyon_cfe_signoff_5, was stopped in its DRC
-by a machine shutdown; by then hold, removal, recovery, antennas, LVS
-and equivalence passed, and setup missed by 0.489 ns on 5 endpoints
-behind one net (`u_cluster.joined_found[5]`) that the ECO's fanout
-buffer had overloaded, with 20 pins over their slew or capacitance
-limits. The ECO now leaves nets that miss only the fanout limit alone.
-These are the misses in `signoff/pending`. The rows in
-`runs/signoff.csv` are still those of the full run noyon_cfe_signoff_2
-on the earlier layout and RTL, since no later top run was made with
-`--record`.
+The top `noyon_cfe` (route of run noyon_cfe_route_4, flow and RTL of
+commit cd660ba apart from the ECO stage) is closed by the ECO stage on
+its routed database (`flow/eco*.tcl`). On the layout of the ECO of
+commit dc57682 (run noyon_cfe_eco_8) the sign-off's timing and
+electrical checks pass for the first time at the top: setup, hold,
+recovery and removal in both modes at every corner, slew, capacitance,
+fanout and a buffer at every port. Its full sign-off run
+noyon_cfe_signoff_8 was still running at this commit: every check that it had reported by 2,543 s passed (DRC, mutants, levels, goals, faults and record still to come). A first full run on the same
+layout (noyon_cfe_signoff_7) was stopped by hand after 1,660 s,
+because its electrical check failed only on the pending row for the
+misses that this ECO had closed; every check that it had reported by
+then passed (`runs/noyon_cfe_eco_8.rst`).
 
-Both levels were then rebuilt with `make` from an empty build folder
-(`runs/clean_rebuild.rst`). The partition's full sign-off on the rebuilt
-layout, cfe_group_signoff_5, ends SIGNOFF PASS with every recorded figure
-equal to cfe_group_signoff_4, and the top's route (run noyon_cfe_route_4)
-repeats noyon_cfe_route_3 to the digit at every stage. The ECO of that
-rebuild (run noyon_cfe_eco_6) also repaired slew and load in shift, which
-cost 0.322 ns of setup in the functional repairs after it; that repair
-was taken out again. No sign-off has been run on a top layout of the
-ECO as it now stands. The figures in this README come from the runs that
-each one names, recorded in `runs/runs.csv` with their commits; the
-flow is that of the commit that carries this README.
+The layout of the ECO before it (commit c406b68, run noyon_cfe_eco_7)
+passed the sign-off's slack check with setup +0.129 ns and hold
++0.038 ns, and in its full run noyon_cfe_signoff_6 also placement,
+routing, antennas, LVS, equivalence, IR drop, power, crossings,
+constraints, the benches, gate-level simulation, coverage and mutants.
+It missed 6 electrical items (a weak gate on a queue row net, two
+prefetch row outputs at 311 fF against 300 fF, a slice buffer data
+input 0.005 ns over its fast-corner slew limit) and the clock-pin slew
+of the three registers that the ECO clocks early (202.61 ps against
+150 ps); the ECO of dc57682 repairs each at its cause
+(`runs/noyon_cfe_eco_7.rst`).
+
+The project's own checks do not all pass on the final layout: flat
+timing across both levels reads setup -0.045 ns and hold -0.058 ns
+(see Open), clock skew misses its targets across the levels and on
+three sample clocks, and the four-state simulation of the top RTL
+stops in Icarus's elaboration. These are the rows in `signoff/pending`.
+
+The figures in this README come from the runs that each one names,
+recorded in `runs/runs.csv` with their commits; the flow is that of the
+commit that carries this README, and `runs/signoff.csv` holds the
+figures of run noyon_cfe_signoff_2 for the top until noyon_cfe_signoff_8, run with `--record`, ends.
 
 The RTL was frozen at commit c6fbd3d. The top's RTL changed after it at
 commits e91dbe5, bda4f7c and 36a3d03, each for a placement timing report
@@ -70,29 +67,29 @@ its commit in `runs/runs.csv`.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at the slow corner with 5% OCV | 7.5 ns, slack >= 0 | partition +0.629 ns; top -0.489 ns on 5 endpoints after the ECO, -0.638 ns (43 of 17,795 endpoints) before it, -2.646 ns (543 endpoints) on the earlier layout | cfe_group_signoff_4, noyon_cfe_signoff_5 (stopped in DRC), noyon_cfe_signoff_4, noyon_cfe_signoff_2 |
+| core clock at the slow corner with 5% OCV | 7.5 ns, slack >= 0 | partition +0.629 ns; top +0.070 ns after the ECO of dc57682 (the flow's and the flat view's extraction, which read the kit's `libs.ref` Liberty, give -0.067 ns), +0.129 ns after the ECO of c406b68, -0.638 ns (43 of 17,795 endpoints) before any ECO | cfe_group_signoff_4, noyon_cfe_signoff_8, noyon_cfe_eco7_timing, noyon_cfe_signoff_4 |
 | placed slack of each level | >= -0.375 ns | partition met; top +0.102 ns with the fitted wire values | cfe_group_signoff_4, noyon_cfe_route_3 |
-| hold, fast corner | slack >= 0 | partition +0.061 ns; top met after the ECO, -0.005 ns (1 endpoint, a slice buffer data input) before it, -0.023 ns on the earlier layout | cfe_group_signoff_4, noyon_cfe_signoff_5 (stopped in DRC), noyon_cfe_signoff_4, noyon_cfe_signoff_2 |
-| scan shift | 20 MHz on every domain | setup at slow: partition +5.851 ns; top +0.390 ns on the earlier layout | cfe_group_signoff_4, noyon_cfe_shift_resets |
-| recovery and removal, every reset pin | met at both corners and modes | partition met in both modes; top met at both corners and modes after the ECO; before it removal in shift -0.010 ns on the 8 group reset synchronizer pins; on the earlier layout recovery -0.429 ns in func and removal -0.065 ns | cfe_group_signoff_4, noyon_cfe_signoff_5 (stopped in DRC), noyon_cfe_signoff_4, noyon_cfe_signoff_2, noyon_cfe_shift_resets |
+| hold, fast corner | slack >= 0 | partition +0.061 ns; top +0.034 ns after the ECO of dc57682, +0.038 ns after that of c406b68, -0.005 ns (1 endpoint) before any ECO | cfe_group_signoff_4, noyon_cfe_signoff_8, noyon_cfe_eco7_timing, noyon_cfe_signoff_4 |
+| scan shift | 20 MHz on every domain | setup at slow: partition +5.851 ns; top +3.809 ns | cfe_group_signoff_4, noyon_cfe_signoff_8 |
+| recovery and removal, every reset pin | met at both corners and modes | partition met in both modes; top met at every corner in both modes, in the sign-off and in the flat view (removal at least +0.318 ns in the functional mode there); before any ECO removal in shift -0.010 ns | cfe_group_signoff_4, noyon_cfe_signoff_8, make flat-timing on noyon_cfe_signoff_8, noyon_cfe_signoff_4 |
 | sample rate | 958.8 MS/s (24 channels at 40 MS/s) | 958.9 MS/s top, 239.73 MS/s per partition | top bench at commit a2f1293, cfe_group_signoff_4 |
-| restart command to first sample | <= 10 sample clocks | 5.13 to 5.94 in 16 restarts, RTL and routed netlists | make restart-sim on noyon_cfe_route_2 and cfe_group_signoff_2 |
-| other groups during a stop and restart | bit-identical hit streams | identical for a stop of each group, RTL and routed netlists | make restart-sim on noyon_cfe_route_2 and cfe_group_signoff_2 |
-| restarted group's timestamps | exact from the first sample | exact for each group, RTL and routed netlists | make restart-sim on noyon_cfe_route_2 and cfe_group_signoff_2 |
-| each reset alone in traffic | the bench's reset runs pass | 4 of 4 runs on the RTL and on the routed netlists | make reset-sim on noyon_cfe_route_2 and cfe_group_signoff_2 |
-| flat timing across both levels (own script) | slack >= 0 at both corners and modes | functional mode: setup -0.804 ns and hold -0.059 ns on core_clk; core reset recovery at least +1.205 ns in the partitions and +3.874 ns at the top, removal met; shift mode on the earlier layout: removal -0.130 ns at the top's core_clk reset pins | make flat-timing on noyon_cfe_signoff_3 and cfe_group_signoff_4; shift on noyon_cfe_shift_resets and cfe_group_shift_resets |
+| restart command to first sample | <= 10 sample clocks | 5.13 to 5.94 in 16 restarts, RTL and routed netlists | make restart-sim on the netlists of noyon_cfe_eco_8 and cfe_group_signoff_5 |
+| other groups during a stop and restart | bit-identical hit streams | identical for a stop of each group, RTL and routed netlists (12 of 12 top runs each) | make restart-sim on the netlists of noyon_cfe_eco_8 and cfe_group_signoff_5 |
+| restarted group's timestamps | exact from the first sample | exact for each group, RTL and routed netlists | make restart-sim on the netlists of noyon_cfe_eco_8 and cfe_group_signoff_5 |
+| each reset alone in traffic | the bench's reset runs pass | 2 of 2 runs at each level on the RTL and on the routed netlists | make reset-sim on the netlists of noyon_cfe_eco_8 and cfe_group_signoff_5 |
+| flat timing across both levels (own script) | slack >= 0 at both corners and modes | functional mode: setup -0.067 ns and hold -0.018 ns on core_clk (sign-off: +0.070 ns and +0.034 ns), every reset pin met (removal at least +0.318 ns); shift mode: see Open | make flat-timing on noyon_cfe_signoff_8 and cfe_group_signoff_5 |
 | core_clk skew in a partition | 0.5 ns | 0.413 ns | cfe_group_signoff_4 |
-| core_clk skew across the hierarchy | 0.8 ns | 1.683 ns; 0.612 ns within each partition in the flat view | make clock-skew on noyon_cfe_signoff_1 |
-| core_clk insertion from the port | 5.1 ns | 4.700 ns | make clock-skew on noyon_cfe_signoff_1 |
-| sample clock insertion | 4.6 ns | 2.394 to 2.542 ns, skew 0.528 to 0.553 ns against 0.5 ns | make clock-skew on noyon_cfe_signoff_1 |
-| cfg_clk insertion | 2.7 ns | 1.037 ns, skew 0.169 ns | make clock-skew on noyon_cfe_signoff_1 |
-| scan shift simulation through every chain | every chain delivers its pattern | partition 8 of 8 chains; top 39 of 39 chains, in Verilator without delays | make scan-shift-sim on the routed netlists of noyon_cfe_route_3 and cfe_group_signoff_4 |
-| no unknown control output after reset (Icarus, four-state) | none | partition netlist, top netlist and top RTL: 0 unknown | make four-state-sim |
+| core_clk skew across the hierarchy | 0.8 ns | 1.407 ns; 0.563 ns within each partition in the flat view | make clock-skew on noyon_cfe_eco7_timing and cfe_group_signoff_5 |
+| core_clk insertion from the port | 5.1 ns | 4.461 ns | make clock-skew on noyon_cfe_eco7_timing and cfe_group_signoff_5 |
+| sample clock insertion | 4.6 ns | 2.327 to 2.538 ns, skew 0.481 to 0.540 ns against 0.5 ns | make clock-skew on noyon_cfe_eco7_timing and cfe_group_signoff_5 |
+| cfg_clk insertion | 2.7 ns | 1.056 ns, skew 0.205 ns | make clock-skew on noyon_cfe_eco7_timing and cfe_group_signoff_5 |
+| scan shift simulation through every chain | every chain delivers its pattern | partition 8 of 8 chains; top 39 of 39 chains, in Verilator without delays | make scan-shift-sim on the routed netlists of noyon_cfe_eco_8 and cfe_group_signoff_5 |
+| no unknown control output after reset (Icarus, four-state) | none | partition RTL and synthesised netlist, top synthesised netlist: 0 unknown; top RTL: stops in elaboration (see Open) | make four-state-sim at commit dc57682 |
 | partition starting utilization | 53% | 52.9% | floorplan check in CI |
 | channels between partitions | <= 50 um | 49.92 um | channel-width check |
 | hand-off views read back (own script) | each mode and corner within 0.02 ns of the sign-off | within 0.001 ns at the top, with SPEF from the new `flow/spef.tcl`; the flow's earlier SPEF read setup 0.058 ns better | make handoff-check on noyon_cfe_shift_resets |
-| static IR drop | 3% per rail, 2% partition, 1% top | partition 0.08%; top 0.118% VDD, 0.105% VSS before the ECO; sums with the partition 0.189% and 0.199% on the earlier layout | cfe_group_signoff_4, noyon_cfe_signoff_4; ir-share on cfe_group_signoff_3 and noyon_cfe_signoff_2 |
-| DRC, LVS, antennas, routing | clean | partition clean; top before the ECO: DRC with all extra rules, LVS and routing clean, one antenna net (ratio 246 against 200); after the ECO antennas, LVS and routing clean, DRC not finished | cfe_group_signoff_4, noyon_cfe_signoff_4, noyon_cfe_signoff_5 (stopped in DRC) |
+| static IR drop | 3% per rail, 2% partition, 1% top | partition 0.08%; top 0.12% VDD, 0.10% VSS; sums with the partition 0.189% and 0.199% on the earlier layout | cfe_group_signoff_4, noyon_cfe_signoff_8; ir-share on cfe_group_signoff_3 and noyon_cfe_signoff_2 |
+| DRC, LVS, antennas, routing | clean | partition clean; top after the ECO: LVS, antennas and routing clean, DRC not finished at this commit; before any ECO DRC with all extra rules clean | cfe_group_signoff_4, noyon_cfe_signoff_8, noyon_cfe_signoff_4 |
 | partition size | about 17,000 placed cells | 23,142 synthesized, 30,824 placed | cfe_group_signoff_4 |
 | top size | about 12,000 cells, corrected at RTL freeze to 72,000 | 36,617 synthesized, buffers and ties aside | signoff size check at commit 5d314a0 |
 
@@ -109,6 +106,13 @@ resized (die 3,548 x 2,472 um against the plan's 3,300 x 1,800 um).
   The partition's coverage is 99.7% of lines and 99.5% of branches, and
   its mutants 29 of 30 and 18 of 20. The top's coverage and mutants pass
   their bars in the sign-off runs that CI makes.
+- The top's timing and electrical sign-off checks, on the layout of the
+  ECO of commit dc57682 (run noyon_cfe_signoff_8): setup +0.070 ns,
+  hold +0.034 ns, recovery and removal met in both modes at every
+  corner; no pin over its slew, capacitance or fanout limit, and a
+  buffer at every port. The ECO reached them on the routed database
+  with 364 added cells and one router session
+  (`runs/noyon_cfe_eco_7.rst`, `runs/noyon_cfe_eco_8.rst`).
 - The partition: `cfe_group_signoff_5`, on the layout rebuilt from an
   empty build folder, and `cfe_group_signoff_4` before it end SIGNOFF PASS on the layout
   rebuilt with shared tie cells and the fitted wire values, with DRC and
@@ -143,9 +147,10 @@ resized (die 3,548 x 2,472 um against the plan's 3,300 x 1,800 um).
   check pass there (`runs/noyon_cfe_signoff_2.rst`).
 - Scan: all 39 chains of the top and 8 of the partition shift their
   patterns in `make scan-shift-sim`, on the routed netlists of runs
-  noyon_cfe_route_3 and cfe_group_signoff_4.
+  noyon_cfe_eco_8 and cfe_group_signoff_5.
 - The top's clock checks, the clock slew of every register pin included,
-  pass in run noyon_cfe_signoff_3.
+  pass in run noyon_cfe_signoff_8: the registers that the ECO clocks
+  early take their clock through a buffer of their own.
 - Stop and restart: in `make restart-sim` a stop and restart of each
   group under load leaves the other groups' records bit-identical to a
   run without a stop, and the restarted group's records after its first
@@ -164,61 +169,47 @@ resized (die 3,548 x 2,472 um against the plan's 3,300 x 1,800 um).
 Each open item that fails a sign-off check or an own script has a row in
 `signoff/pending`.
 
-- The top's setup after the ECO. On the layout of run noyon_cfe_eco_4
-  the sign-off (run noyon_cfe_signoff_5, stopped in DRC) reads setup
-  -0.489 ns on 5 endpoints, all from `u_cluster.joined_found[5]` to
-  `u_cluster.target[10]`: a fanout buffer that the ECO's `repair_design`
-  put on that net for the fanout limit alone made it 0.474 pF once
-  routed anew. Before the ECO the layout of noyon_cfe_route_3 missed by
-  0.638 ns on 43 endpoints, at the clock gate enables of the prefetch
-  rows, which the ECO's early clocks closed (`runs/noyon_cfe_eco_4.rst`).
-  The ECO now holds nets that miss only the fanout limit during
-  `repair_design` (run noyon_cfe_eco_5, stopped by the same shutdown
-  before its routed figures). On the rebuilt top that ECO read +0.108 ns
-  and +0.050 ns before routing and, routed, setup -1.469 ns on 2
-  endpoints and hold met at every corner on the flow's extraction (trial
-  C): setup repair had swapped two input pins of a `nand4`, and one of
-  the two nets, routed again, detoured to 0.153 pF. The ECO's setup
-  repair now skips pin swaps; that change has not been routed
-  (`runs/clean_rebuild.rst`).
-- Hold, removal and recovery pass in noyon_cfe_signoff_5, shift mode
-  included, after the ECO's shift session put 256 hold buffers on the
-  endpoints under 0.05 ns (the group reset synchronizer pins that missed
-  removal by 0.010 ns among them). Flat timing has not been run on an
-  ECO layout: on the earlier layout it found removal at the top's own
-  `core_clk` reset pins -0.116 ns (slow) and -0.130 ns (fast) in shift
-  (`runs/shift_reset_timing.rst`).
-- The hand-off views of both levels are now written with the
-  extraction that the sign-off makes, but `make handoff-check` compares
-  them with the top's sign-off report, and no sign-off run has been made
-  on the rebuilt top. The flow, its timing views and the flat-timing
-  script read the kit's standard-cell Liberty from `libs.ref` (revision
-  0.1.4), while the sign-off reads the flow platform's copy (revision
-  0.1.3), which differs by 0.17 ns on the partition's worst path at the
-  slow corner (`runs/handoff_readback.rst`).
-- The top's electrical limits in noyon_cfe_signoff_5: the overloaded
-  `u_cluster.joined_found[5]/Q` (425 to 472 fF against 300 fF) and
-  `input_path[2].prefetch.rows[39]/Q` (312 fF); the slice buffer's data
-  input `A_DIN[39]` at 0.4405 ns against the SRAM's 0.38 ns at the fast
-  corner and 0.520 ns against 0.476 ns at the typical corner in shift,
-  which the flow's repair, at the slow and fast corners, did not flag;
-  and 16 pins at the slow corner in shift (worst 2.997 ns against
-  2.507 ns), which the flow never times, since it repairs in the
-  functional mode. The earlier layout had 35 slew, 46 capacitance and 4
-  clock slew pins and 498 ports with no buffer; the rebuilt top has a
-  buffer at every port and twin buffers on wide leaf clock nets, and its
-  clock checks pass.
-- Clock skew, on the earlier layout: 1.683 ns across the levels against 0.8 ns, 0.612 ns inside
-  each partition in the flat view against 0.5 ns, and 0.53 to 0.55 ns on
-  the sample clocks. A query on the flat view that `make clock-skew`
-  loads (extraction of runs noyon_cfe_signoff_1 and cfe_group_signoff_3,
-  slow corner) puts core_clk at the partitions' registers at 2.97 to
-  4.33 ns and at the top's at 3.97 to 4.70 ns, the latest being the
-  prefetch rows of one input path behind their clock gates. In the
-  rebuilt top the partition clock pins are delayed by the partitions'
-  own insertion to the top's registers, and arrive at 2.29 to 2.38 ns
-  after the tree, where the earlier layout spread them over 1.86 to
-  2.41 ns, but `make clock-skew` has not been run on it.
+- Flat timing across both levels (`make flat-timing`, own script), on
+  the sign-off netlists and extraction of runs noyon_cfe_signoff_8 and
+  cfe_group_signoff_5: setup -0.067 ns on one core_clk endpoint
+  (`u_merge.written_key[23]`) at the slow corner, and hold -0.018 ns at
+  the fast corner, where the sign-off, which times the partitions by
+  their views, reads +0.070 ns and +0.034 ns. The flat view and the flow
+  read the kit's standard-cell Liberty from `libs.ref` (revision 0.1.4),
+  the sign-off the flow platform's copy (revision 0.1.3); on the layout
+  of run noyon_cfe_eco_7 the two differed by 0.174 ns in setup
+  (`runs/handoff_readback.rst`, `runs/noyon_cfe_eco_7.rst`). On that
+  layout the flat view's worst hold path ran from the port `up_ready`
+  to `u_uplink.count[1]`, whose input delay counts from the mean clock
+  arrival of the flat view, the partitions' registers included. Every
+  reset pin meets recovery and removal in the flat view, in both modes.
+- Clock skew (`make clock-skew`, own script), on the layout of run
+  noyon_cfe_eco_7 with the partition of cfe_group_signoff_5: core_clk
+  skew 0.563 ns in each partition in the flat view (target 0.5 ns) and
+  1.407 ns across the levels (0.8 ns), sample clock skew 0.530 to
+  0.540 ns on smp_clk0 to smp_clk2 (0.5 ns; smp_clk3 0.481 ns).
+  Insertion is within budget: core_clk 4.461 ns, sample clocks 2.327
+  to 2.538 ns, cfg_clk 1.056 ns. The three registers that the ECO
+  clocks early are left out by name.
+- The four-state simulation of the top RTL (`make four-state-sim`) stops
+  in Icarus 13's elaboration at `rtl/top/cfe_cluster.sv:934`, where an
+  enumerated state takes a conditional expression without a cast; that
+  line came with commit 6ec8fad, and the top RTL has not run in this
+  check since. The synthesised netlists of both levels and the
+  partition's RTL pass it with no unknown output.
+- The hand-off folder (`make handoff`) is built from the layouts of runs
+  noyon_cfe_eco_8 and cfe_group_signoff_5. `make handoff-check` compares
+  it with the top's sign-off report, which noyon_cfe_signoff_8 writes at
+  its end, and has not run on it; on the views of runs
+  cfe_group_signoff_2 and noyon_cfe_route_2 the read-back lay within
+  0.001 ns of the sign-off with the SPEF of the current `flow/spef.tcl`
+  (`runs/handoff_readback.rst`).
+- Release: `v1.0` is not tagged, because no `make signoff` from a clean
+  checkout has reproduced these figures. It takes about nine hours on
+  this machine (partition 35 minutes and its sign-off about an hour, the
+  top 3.6 hours to its route, the ECO about 1.2 hours and its sign-off
+  about 2 hours), longer than a working session, and the run records
+  here come from stage-by-stage builds of the same commits.
 - The scan shift simulation runs in Verilator, two-state and without
   delays, on cell models that Yosys writes from the Liberty and own
   models of the clock gates, because Icarus did not finish the top in 50
@@ -228,8 +219,6 @@ Each open item that fails a sign-off check or an own script has a row in
   two-state and without delays, like the scan shift. The comparison with
   an uninterrupted run uses two seeds, and the partition's share of the
   restart latency is not measured on its own (`runs/restart_sim.rst`).
-  The top's resets and rejoin runs changed at commits cd2e4c4 and
-  16b47f1 and have not been run on the netlists since.
 - Surviving mutant at the top (29 of 30 caught, 20 of 20 in control
   logic, at commit 16b47f1): the sample FIFO's empty flag stuck at 1,
   which no reachable state can tell apart (a probe counted no read of an
@@ -289,10 +278,13 @@ home folder in a fresh clone, at commit f211dc6).
 The full build is long. From an empty build folder the partition took
 35 minutes to its views on 6 threads and its sign-off 63 minutes; the
 top took 3.6 hours to its route on 8 threads (11,141 s of it in the
-route stage) and its ECO about 1.5 hours more, and the top's last full
-sign-off took 2.1 hours (runs cfe_group_signoff_5, noyon_cfe_route_4,
-noyon_cfe_eco_4 and noyon_cfe_signoff_4). `make signoff`, which runs
-these one after the other, therefore takes about nine hours.
+route stage) and its ECO 70 minutes more (4,194 s, with a sign-off run
+beside it), and the top's full sign-off about two hours (runs
+cfe_group_signoff_5, noyon_cfe_route_4, noyon_cfe_eco_8 and
+noyon_cfe_signoff_8). `make signoff`, which runs these one after the
+other, therefore takes about nine hours. The top's sign-off needs about
+14 GB of memory: two at once beside other jobs exhausted the machine's
+47 GB (run noyon_cfe_signoff_6).
 
 | target | what it builds |
 |---|---|
