@@ -67,4 +67,19 @@ The rows for the electrical and clock-pin misses were taken out of
 ``signoff/pending`` and the full run started again as
 noyon_cfe_signoff_8.
 
-SIGNOFF_8_RESULT
+Run noyon_cfe_signoff_8, the same command on the same layout with the
+pending list as it now stands, had by 2,543 s reported every check but
+DRC, mutants, levels, goals, faults and record, all passing:
+
+.. code-block:: text
+
+   PASS  lock, design, size, placement, structure, antenna, crossings, equiv, grid
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  corners, lvs, bench, power, macros, routing, coverage, ir, rtl, gatesim
+   PASS  clocks       40 of 40 items passed
+   PASS  constrained, exceptions, sdc
+
+Its timing reports give setup +0.070 ns (functional mode, slow corner)
+and hold +0.034 ns (fast corner), and +3.809 ns of setup in shift.
