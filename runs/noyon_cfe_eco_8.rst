@@ -42,8 +42,12 @@ The flow's own extraction after routing:
 
 and no pin over its slew or capacitance limit. The flow reads the kit's
 standard-cell Liberty (``libs.ref``); the sign-off reads the flow
-platform's copy, which put the previous layout 0.174 ns better in setup
-(run noyon_cfe_eco7_timing against noyon_cfe_eco_7).
+platform's copy and times the partitions by their views. On the
+previous layout the sign-off read setup 0.174 ns better than the flow
+(run noyon_cfe_eco7_timing against noyon_cfe_eco_7), and the flat view
+on the sign-off's own extraction, with the kit's Liberty, gave the
+flow's figure to the digit (-0.045 ns), so the gap lies in the Liberty
+and the views, not in the extraction.
 
 Sign-off
 --------

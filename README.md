@@ -26,7 +26,7 @@ commit dc57682 (run noyon_cfe_eco_8) the sign-off's timing and
 electrical checks pass for the first time at the top: setup, hold,
 recovery and removal in both modes at every corner, slew, capacitance,
 fanout and a buffer at every port. Its full sign-off run
-noyon_cfe_signoff_8 was still running at this commit: every check that it had reported by 2,543 s passed (DRC, mutants, levels, goals, faults and record still to come). A first full run on the same
+noyon_cfe_signoff_8 was still in its DRC at this commit: every other check that it had reported passed, mutants included (levels, goals, faults and record come after DRC). A first full run on the same
 layout (noyon_cfe_signoff_7) was stopped by hand after 1,660 s,
 because its electrical check failed only on the pending row for the
 misses that this ECO had closed; every check that it had reported by
@@ -71,18 +71,18 @@ its commit in `runs/runs.csv`.
 | placed slack of each level | >= -0.375 ns | partition met; top +0.102 ns with the fitted wire values | cfe_group_signoff_4, noyon_cfe_route_3 |
 | hold, fast corner | slack >= 0 | partition +0.061 ns; top +0.034 ns after the ECO of dc57682, +0.038 ns after that of c406b68, -0.005 ns (1 endpoint) before any ECO | cfe_group_signoff_4, noyon_cfe_signoff_8, noyon_cfe_eco7_timing, noyon_cfe_signoff_4 |
 | scan shift | 20 MHz on every domain | setup at slow: partition +5.851 ns; top +3.809 ns | cfe_group_signoff_4, noyon_cfe_signoff_8 |
-| recovery and removal, every reset pin | met at both corners and modes | partition met in both modes; top met at every corner in both modes, in the sign-off and in the flat view (removal at least +0.318 ns in the functional mode there); before any ECO removal in shift -0.010 ns | cfe_group_signoff_4, noyon_cfe_signoff_8, make flat-timing on noyon_cfe_signoff_8, noyon_cfe_signoff_4 |
+| recovery and removal, every reset pin | met at both corners and modes | partition met in both modes; top met at every corner in both modes, in the sign-off and in the flat view (removal at least +0.120 ns there); before any ECO removal in shift -0.010 ns | cfe_group_signoff_4, noyon_cfe_signoff_8, make flat-timing on noyon_cfe_signoff_8, noyon_cfe_signoff_4 |
 | sample rate | 958.8 MS/s (24 channels at 40 MS/s) | 958.9 MS/s top, 239.73 MS/s per partition | top bench at commit a2f1293, cfe_group_signoff_4 |
 | restart command to first sample | <= 10 sample clocks | 5.13 to 5.94 in 16 restarts, RTL and routed netlists | make restart-sim on the netlists of noyon_cfe_eco_8 and cfe_group_signoff_5 |
 | other groups during a stop and restart | bit-identical hit streams | identical for a stop of each group, RTL and routed netlists (12 of 12 top runs each) | make restart-sim on the netlists of noyon_cfe_eco_8 and cfe_group_signoff_5 |
 | restarted group's timestamps | exact from the first sample | exact for each group, RTL and routed netlists | make restart-sim on the netlists of noyon_cfe_eco_8 and cfe_group_signoff_5 |
 | each reset alone in traffic | the bench's reset runs pass | 2 of 2 runs at each level on the RTL and on the routed netlists | make reset-sim on the netlists of noyon_cfe_eco_8 and cfe_group_signoff_5 |
-| flat timing across both levels (own script) | slack >= 0 at both corners and modes | functional mode: setup -0.067 ns and hold -0.018 ns on core_clk (sign-off: +0.070 ns and +0.034 ns), every reset pin met (removal at least +0.318 ns); shift mode: see Open | make flat-timing on noyon_cfe_signoff_8 and cfe_group_signoff_5 |
+| flat timing across both levels (own script) | slack >= 0 at both corners and modes | setup -0.067 ns on core_clk in the functional mode at the slow corner (sign-off: +0.070 ns), met in shift; hold -0.018 ns on core_clk at the fast corner in both modes (sign-off: +0.034 ns); every reset pin meets recovery and removal in both modes (removal at least +0.120 ns) | make flat-timing on noyon_cfe_signoff_8 and cfe_group_signoff_5 |
 | core_clk skew in a partition | 0.5 ns | 0.413 ns | cfe_group_signoff_4 |
-| core_clk skew across the hierarchy | 0.8 ns | 1.407 ns; 0.563 ns within each partition in the flat view | make clock-skew on noyon_cfe_eco7_timing and cfe_group_signoff_5 |
-| core_clk insertion from the port | 5.1 ns | 4.461 ns | make clock-skew on noyon_cfe_eco7_timing and cfe_group_signoff_5 |
-| sample clock insertion | 4.6 ns | 2.327 to 2.538 ns, skew 0.481 to 0.540 ns against 0.5 ns | make clock-skew on noyon_cfe_eco7_timing and cfe_group_signoff_5 |
-| cfg_clk insertion | 2.7 ns | 1.056 ns, skew 0.205 ns | make clock-skew on noyon_cfe_eco7_timing and cfe_group_signoff_5 |
+| core_clk skew across the hierarchy | 0.8 ns | 1.425 ns; 0.563 ns within each partition in the flat view | make clock-skew on noyon_cfe_signoff_8 and cfe_group_signoff_5 |
+| core_clk insertion from the port | 5.1 ns | 4.462 ns | make clock-skew on noyon_cfe_signoff_8 and cfe_group_signoff_5 |
+| sample clock insertion | 4.6 ns | 2.327 to 2.538 ns, skew 0.481 to 0.540 ns against 0.5 ns | make clock-skew on noyon_cfe_signoff_8 and cfe_group_signoff_5 |
+| cfg_clk insertion | 2.7 ns | 1.056 ns | make clock-skew on noyon_cfe_signoff_8 and cfe_group_signoff_5 |
 | scan shift simulation through every chain | every chain delivers its pattern | partition 8 of 8 chains; top 39 of 39 chains, in Verilator without delays | make scan-shift-sim on the routed netlists of noyon_cfe_eco_8 and cfe_group_signoff_5 |
 | no unknown control output after reset (Icarus, four-state) | none | partition RTL and synthesised netlist, top synthesised netlist: 0 unknown; top RTL: stops in elaboration (see Open) | make four-state-sim at commit dc57682 |
 | partition starting utilization | 53% | 52.9% | floorplan check in CI |
@@ -172,25 +172,30 @@ Each open item that fails a sign-off check or an own script has a row in
 - Flat timing across both levels (`make flat-timing`, own script), on
   the sign-off netlists and extraction of runs noyon_cfe_signoff_8 and
   cfe_group_signoff_5: setup -0.067 ns on one core_clk endpoint
-  (`u_merge.written_key[23]`) at the slow corner, and hold -0.018 ns at
-  the fast corner, where the sign-off, which times the partitions by
-  their views, reads +0.070 ns and +0.034 ns. The flat view and the flow
-  read the kit's standard-cell Liberty from `libs.ref` (revision 0.1.4),
-  the sign-off the flow platform's copy (revision 0.1.3); on the layout
-  of run noyon_cfe_eco_7 the two differed by 0.174 ns in setup
-  (`runs/handoff_readback.rst`, `runs/noyon_cfe_eco_7.rst`). On that
+  (`u_merge.written_key[23]`) at the slow corner in the functional
+  mode, and hold -0.018 ns at the fast corner in both modes, where the
+  sign-off, which times the partitions by their views, reads +0.070 ns
+  and +0.034 ns. The flat view and the flow read the kit's standard-cell
+  Liberty from `libs.ref` (revision 0.1.4), the sign-off the flow
+  platform's copy (revision 0.1.3), which an earlier comparison put
+  0.17 ns apart on the partition's worst path
+  (`runs/handoff_readback.rst`); on the layout of run noyon_cfe_eco_7
+  the flat view and the sign-off differed by 0.174 ns in setup
+  (`runs/noyon_cfe_eco_7.rst`). On that
   layout the flat view's worst hold path ran from the port `up_ready`
   to `u_uplink.count[1]`, whose input delay counts from the mean clock
   arrival of the flat view, the partitions' registers included. Every
   reset pin meets recovery and removal in the flat view, in both modes.
-- Clock skew (`make clock-skew`, own script), on the layout of run
-  noyon_cfe_eco_7 with the partition of cfe_group_signoff_5: core_clk
-  skew 0.563 ns in each partition in the flat view (target 0.5 ns) and
-  1.407 ns across the levels (0.8 ns), sample clock skew 0.530 to
-  0.540 ns on smp_clk0 to smp_clk2 (0.5 ns; smp_clk3 0.481 ns).
-  Insertion is within budget: core_clk 4.461 ns, sample clocks 2.327
-  to 2.538 ns, cfg_clk 1.056 ns. The three registers that the ECO
-  clocks early are left out by name.
+- Clock skew (`make clock-skew`, own script), on the sign-off netlists
+  and extraction of runs noyon_cfe_signoff_8 and cfe_group_signoff_5:
+  core_clk skew 0.563 ns in each partition in the flat view (target
+  0.5 ns) and 1.425 ns across the levels (0.8 ns), sample clock skew
+  0.530 to 0.540 ns on smp_clk0 to smp_clk2 (0.5 ns; smp_clk3
+  0.481 ns). Insertion is within budget: core_clk 4.462 ns, sample
+  clocks 2.327 to 2.538 ns, cfg_clk 1.056 ns. The three registers that
+  the ECO clocks early are left out by name. The sign-off's own clock
+  checks (clock-pin slew, registers on port paths near the mean arrival)
+  pass.
 - The four-state simulation of the top RTL (`make four-state-sim`) stops
   in Icarus 13's elaboration at `rtl/top/cfe_cluster.sv:934`, where an
   enumerated state takes a conditional expression without a cast; that
