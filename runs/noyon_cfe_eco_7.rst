@@ -149,7 +149,10 @@ pending rows for its electrical and clock-pin misses in place, reported
 every check but one before the kernel's out-of-memory killer stopped its
 main process (14 GB) at about 23:07 during DRC, while the ECO of the
 next run, a second sign-off run, the top's views and the netlist
-simulations ran beside it. It has no verdict.
+simulations ran beside it. It has no verdict. Its DRC decks ran on
+after the main process had stopped and wrote their reports, all nine
+without a marker; with no verdict, DRC is not counted as passed on
+this layout.
 
 .. code-block:: text
 

@@ -87,3 +87,28 @@ DRC, mutants, levels, goals, faults and record, all passing:
 
 Its timing reports give setup +0.070 ns (functional mode, slow corner)
 and hold +0.034 ns (fast corner), and +3.809 ns of setup in shift.
+Mutants passed too (2 of 2 items, at 2,497 s). At 01:11, 8 of its 9 DRC
+decks had written their reports without a marker and the ninth
+(``extra0``) had run for 88 minutes; levels, goals, faults and record
+come after DRC.
+
+Own checks on this layout
+-------------------------
+
+.. code-block:: text
+
+   make flat-timing   func slow: setup core_clk -0.067 ns (1 miss); func fast: hold core_clk -0.018 ns (1 miss)
+                      shift slow: 0 misses; shift fast: hold core_clk -0.018 ns (1 miss)
+                      every reset pin met, removal at least +0.120 ns (cfg_clk, shift, fast)
+   make clock-skew    core_clk 0.563 ns in each partition, 1.425 ns across the levels, insertion 4.462 ns
+                      smp_clk0 to smp_clk3 0.530, 0.536, 0.540, 0.481 ns; cfg_clk insertion 1.056 ns
+   make scan-shift-sim   39 of 39 top chains, 8 of 8 partition chains
+   make restart-sim   top 12 of 12 runs on the RTL and on the netlists, latency 5.13 to 5.94 sample clocks
+   make reset-sim     2 of 2 runs at each level on the RTL and on the netlists
+   make four-state-sim  partition RTL and netlist, top netlist: 0 unknown; top RTL: Icarus 13 stops in
+                      elaboration at rtl/top/cfe_cluster.sv:934 (an enumerated state from a conditional)
+   make channel-width 49.92 um between each pair of partitions
+
+On the previous layout the flat view's worst hold path ran from the port
+``up_ready`` to ``u_uplink.count[1]``, whose input delay counts from the
+mean clock arrival of the flat view, the partitions' registers included.

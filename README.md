@@ -26,7 +26,7 @@ commit dc57682 (run noyon_cfe_eco_8) the sign-off's timing and
 electrical checks pass for the first time at the top: setup, hold,
 recovery and removal in both modes at every corner, slew, capacitance,
 fanout and a buffer at every port. Its full sign-off run
-noyon_cfe_signoff_8 was still in its DRC at this commit: every other check that it had reported passed, mutants included (levels, goals, faults and record come after DRC). A first full run on the same
+noyon_cfe_signoff_8 was still in its DRC at this commit, with eight of the nine DRC decks finished and no marker in their reports: every other check that it had reported passed, mutants included (levels, goals, faults and record come after DRC), so the top has no verdict yet. A first full run on the same
 layout (noyon_cfe_signoff_7) was stopped by hand after 1,660 s,
 because its electrical check failed only on the pending row for the
 misses that this ECO had closed; every check that it had reported by
