@@ -87,10 +87,20 @@ DRC, mutants, levels, goals, faults and record, all passing:
 
 Its timing reports give setup +0.070 ns (functional mode, slow corner)
 and hold +0.034 ns (fast corner), and +3.809 ns of setup in shift.
-Mutants passed too (2 of 2 items, at 2,497 s). At 01:11, 8 of its 9 DRC
-decks had written their reports without a marker and the ninth
-(``extra0``) had run for 88 minutes; levels, goals, faults and record
-come after DRC.
+Mutants passed too (2 of 2 items, at 2,497 s), and the run ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6689 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: ... setup_slack_ns=0.069972 hold_slack_ns=0.034101 ... power_mw=292.79
+   SIGNOFF PASS noyon_cfe: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+With ``--record`` it renewed the top's rows of ``runs/signoff.csv``.
+``make ir-share`` on its report and that of cfe_group_signoff_5 reads
+0.195% (VDD) and 0.187% (VSS) for the partition and the top together,
+against 3%.
 
 Own checks on this layout
 -------------------------

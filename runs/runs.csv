@@ -65,3 +65,4 @@ noyon_cfe_eco_trial_j,noyon_cfe,working tree at c406b68 on the databases of noyo
 noyon_cfe_signoff_6,noyon_cfe,dc57682 (pending list) on the layout of noyon_cfe_eco_7,signoff (full; no verdict),0.129,,0.038,,,8512686,main process killed by the out-of-memory killer during DRC; every other check reported: slack LVS routing antenna equiv IR power bench gatesim mutants pass; electrical and clocks open under their rows (noyon_cfe_eco_7.rst)
 noyon_cfe_eco_8,noyon_cfe,dc57682 on the databases of noyon_cfe_route_4,eco (routed),-0.067,-0.068,-0.009,0,0,8512686,timer lookup; drivers sized or buffered; 12 far SRAM inputs buffered; early clocks through their own buffers; 85 cells added and 722 nets changed; one router session with 0 violations; figures of the flow's extraction (noyon_cfe_eco_8.rst)
 noyon_cfe_signoff_7,noyon_cfe,dc57682 on the layout of noyon_cfe_eco_8,signoff (full; stopped at 1660 s),,,,,,8512686,stopped by hand: electrical failed only on its stale pending row; every other check reported by then passed with slack 42 of 42 (noyon_cfe_eco_8.rst)
+noyon_cfe_signoff_8,noyon_cfe,ddd6d8c (pending list) on the layout of noyon_cfe_eco_8,signoff (full),0.070,,0.034,,0,8512686,SIGNOFF PASS noyon_cfe: 30 passed; not applicable: frozen rebuilt faults record; run with --record (noyon_cfe_eco_8.rst)

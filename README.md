@@ -14,23 +14,26 @@ the top level `noyon_cfe`, with 11 SRAM macros in all.
 
 ## Status
 
-**The design is not signed off.** The partition `cfe_group` is signed
-off: its runs `cfe_group_signoff_4` and `cfe_group_signoff_5` (the
-latter on the layout rebuilt from an empty build folder) end SIGNOFF
-PASS with setup +0.629 ns and hold +0.061 ns.
+**Both levels end SIGNOFF PASS; the project's own checks still miss
+in three places (below), and v1.0 is not tagged.** The partition
+`cfe_group` is signed off: its runs `cfe_group_signoff_4` and
+`cfe_group_signoff_5` (the latter on the layout rebuilt from an empty
+build folder) end SIGNOFF PASS with setup +0.629 ns and hold +0.061 ns.
 
 The top `noyon_cfe` (route of run noyon_cfe_route_4, flow and RTL of
 commit cd660ba apart from the ECO stage) is closed by the ECO stage on
 its routed database (`flow/eco*.tcl`). On the layout of the ECO of
-commit dc57682 (run noyon_cfe_eco_8) the sign-off's timing and
-electrical checks pass for the first time at the top: setup, hold,
-recovery and removal in both modes at every corner, slew, capacitance,
-fanout and a buffer at every port. Its full sign-off run
-noyon_cfe_signoff_8 was still in its DRC at this commit, with eight of the nine DRC decks finished and no marker in their reports: every other check that it had reported passed, mutants included (levels, goals, faults and record come after DRC), so the top has no verdict yet. A first full run on the same
-layout (noyon_cfe_signoff_7) was stopped by hand after 1,660 s,
-because its electrical check failed only on the pending row for the
-misses that this ECO had closed; every check that it had reported by
-then passed (`runs/noyon_cfe_eco_8.rst`).
+commit dc57682 (run noyon_cfe_eco_8) its full sign-off run
+noyon_cfe_signoff_8 (`signoff run signoff/noyon_cfe.toml --record`, at
+the pending list of commit ddd6d8c, about 6,700 s) ends **SIGNOFF PASS noyon_cfe:
+30 passed; not applicable: frozen, rebuilt, faults, record**: setup
++0.070 ns and hold +0.034 ns, recovery and removal in both modes at
+every corner, slew, capacitance and fanout, clocks, DRC with all extra
+rules, LVS, antennas, routing, equivalence, IR drop, power, crossings,
+benches, gate-level simulation, coverage and mutants. A first full run
+on the same layout (noyon_cfe_signoff_7) was stopped by hand after
+1,660 s, because its electrical check failed only on the pending row
+for the misses that this ECO had closed (`runs/noyon_cfe_eco_8.rst`).
 
 The layout of the ECO before it (commit c406b68, run noyon_cfe_eco_7)
 passed the sign-off's slack check with setup +0.129 ns and hold
@@ -45,7 +48,7 @@ of the three registers that the ECO clocks early (202.61 ps against
 (`runs/noyon_cfe_eco_7.rst`).
 
 The project's own checks do not all pass on the final layout: flat
-timing across both levels reads setup -0.045 ns and hold -0.058 ns
+timing across both levels reads setup -0.067 ns and hold -0.018 ns
 (see Open), clock skew misses its targets across the levels and on
 three sample clocks, and the four-state simulation of the top RTL
 stops in Icarus's elaboration. These are the rows in `signoff/pending`.
@@ -53,7 +56,7 @@ stops in Icarus's elaboration. These are the rows in `signoff/pending`.
 The figures in this README come from the runs that each one names,
 recorded in `runs/runs.csv` with their commits; the flow is that of the
 commit that carries this README, and `runs/signoff.csv` holds the
-figures of run noyon_cfe_signoff_2 for the top until noyon_cfe_signoff_8, run with `--record`, ends.
+figures of runs cfe_group_signoff_4 (equal in cfe_group_signoff_5) and noyon_cfe_signoff_8.
 
 The RTL was frozen at commit c6fbd3d. The top's RTL changed after it at
 commits e91dbe5, bda4f7c and 36a3d03, each for a placement timing report
@@ -88,8 +91,8 @@ its commit in `runs/runs.csv`.
 | partition starting utilization | 53% | 52.9% | floorplan check in CI |
 | channels between partitions | <= 50 um | 49.92 um | channel-width check |
 | hand-off views read back (own script) | each mode and corner within 0.02 ns of the sign-off | within 0.001 ns at the top, with SPEF from the new `flow/spef.tcl`; the flow's earlier SPEF read setup 0.058 ns better | make handoff-check on noyon_cfe_shift_resets |
-| static IR drop | 3% per rail, 2% partition, 1% top | partition 0.08%; top 0.12% VDD, 0.10% VSS; sums with the partition 0.189% and 0.199% on the earlier layout | cfe_group_signoff_4, noyon_cfe_signoff_8; ir-share on cfe_group_signoff_3 and noyon_cfe_signoff_2 |
-| DRC, LVS, antennas, routing | clean | partition clean; top after the ECO: LVS, antennas and routing clean, DRC not finished at this commit; before any ECO DRC with all extra rules clean | cfe_group_signoff_4, noyon_cfe_signoff_8, noyon_cfe_signoff_4 |
+| static IR drop | 3% per rail, 2% partition, 1% top | partition 0.08%; top 0.118% VDD, 0.105% VSS; sums with the partition 0.195% and 0.187% | cfe_group_signoff_4, noyon_cfe_signoff_8; make ir-share on cfe_group_signoff_5 and noyon_cfe_signoff_8 |
+| DRC, LVS, antennas, routing | clean | partition clean; top after the ECO: DRC with all extra rules, LVS, antennas and routing clean | cfe_group_signoff_4, noyon_cfe_signoff_8 |
 | partition size | about 17,000 placed cells | 23,142 synthesized, 30,824 placed | cfe_group_signoff_4 |
 | top size | about 12,000 cells, corrected at RTL freeze to 72,000 | 36,617 synthesized, buffers and ties aside | signoff size check at commit 5d314a0 |
 
@@ -106,11 +109,11 @@ resized (die 3,548 x 2,472 um against the plan's 3,300 x 1,800 um).
   The partition's coverage is 99.7% of lines and 99.5% of branches, and
   its mutants 29 of 30 and 18 of 20. The top's coverage and mutants pass
   their bars in the sign-off runs that CI makes.
-- The top's timing and electrical sign-off checks, on the layout of the
-  ECO of commit dc57682 (run noyon_cfe_signoff_8): setup +0.070 ns,
-  hold +0.034 ns, recovery and removal met in both modes at every
-  corner; no pin over its slew, capacitance or fanout limit, and a
-  buffer at every port. The ECO reached them on the routed database
+- The top's sign-off: SIGNOFF PASS in run noyon_cfe_signoff_8 on the
+  layout of the ECO of commit dc57682: setup +0.070 ns, hold +0.034 ns,
+  recovery and removal met in both modes at every corner; no pin over
+  its slew, capacitance or fanout limit, a buffer at every port, DRC
+  with all extra rules and LVS clean. The ECO reached them on the routed database
   with 364 added cells and one router session
   (`runs/noyon_cfe_eco_7.rst`, `runs/noyon_cfe_eco_8.rst`).
 - The partition: `cfe_group_signoff_5`, on the layout rebuilt from an
