@@ -16,12 +16,18 @@ after it at commit 2c4ee48. Positions are given in um from the south-west
 corner of the die. Each measured figure names the run that gave it, and
 the records of those runs are in ``runs/``.
 
-The top has since been rebuilt on the current RTL (run noyon_cfe_route_3)
-and repaired by the ECO stage on its routed database (run
-noyon_cfe_eco_4). The pin edges, clocks, resets, scan chains and grid
-below are built by the same flow settings, but the positions, arrivals
-and chain lengths quoted here have not been measured again on those
-layouts.
+The top has since been rebuilt on the current RTL (runs noyon_cfe_route_3
+and noyon_cfe_route_4) and repaired by the ECO stage on its routed
+database. The layout of the ECO of commit dc57682 (run noyon_cfe_eco_8)
+ends SIGNOFF PASS in run noyon_cfe_signoff_8, on the partition of run
+cfe_group_signoff_5; that is the layout that ``make handoff`` now
+collects. The pin edges, clocks, resets, scan chains and grid below are
+built by the same flow settings, but the positions, arrivals and chain
+lengths quoted in this chapter have not been measured again on it. The
+README's table gives the figures measured on it: sign-off slack, clock
+insertion and skew (``make clock-skew``), flat timing, IR drop and its
+share, the scan chains (39 of 39 shift their patterns) and the stop and
+restart runs.
 
 Pins
 ----
