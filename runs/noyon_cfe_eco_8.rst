@@ -118,6 +118,10 @@ Own checks on this layout
    make four-state-sim  partition RTL and netlist, top netlist: 0 unknown; top RTL: Icarus 13 stops in
                       elaboration at rtl/top/cfe_cluster.sv:934 (an enumerated state from a conditional)
    make channel-width 49.92 um between each pair of partitions
+   make handoff-check func and shift, slow and fast, setup and hold: within 0.003 ns of
+                      noyon_cfe_signoff_8, 0 misses (func slow setup 0.070 ns, func fast hold 0.034 ns)
+   make handoff-check-negative  the partition's slow view given as its fast one reads
+                      func fast hold -0.239 ns: caught
 
 On the previous layout the flat view's worst hold path ran from the port
 ``up_ready`` to ``u_uplink.count[1]``, whose input delay counts from the

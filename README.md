@@ -90,7 +90,7 @@ its commit in `runs/runs.csv`.
 | no unknown control output after reset (Icarus, four-state) | none | partition RTL and synthesised netlist, top synthesised netlist: 0 unknown; top RTL: stops in elaboration (see Open) | make four-state-sim at commit dc57682 |
 | partition starting utilization | 53% | 52.9% | floorplan check in CI |
 | channels between partitions | <= 50 um | 49.92 um | channel-width check |
-| hand-off views read back (own script) | each mode and corner within 0.02 ns of the sign-off | within 0.001 ns at the top, with SPEF from the new `flow/spef.tcl`; the flow's earlier SPEF read setup 0.058 ns better | make handoff-check on noyon_cfe_shift_resets |
+| hand-off views read back (own script) | each mode and corner within 0.02 ns of the sign-off | top setup and hold in both modes at the slow and fast corners within 0.003 ns of noyon_cfe_signoff_8 (0 misses) | make handoff-check on the hand-off of noyon_cfe_eco_8 and cfe_group_signoff_5 |
 | static IR drop | 3% per rail, 2% partition, 1% top | partition 0.08%; top 0.118% VDD, 0.105% VSS; sums with the partition 0.195% and 0.187% | cfe_group_signoff_4, noyon_cfe_signoff_8; make ir-share on cfe_group_signoff_5 and noyon_cfe_signoff_8 |
 | DRC, LVS, antennas, routing | clean | partition clean; top after the ECO: DRC with all extra rules, LVS, antennas and routing clean | cfe_group_signoff_4, noyon_cfe_signoff_8 |
 | partition size | about 17,000 placed cells | 23,142 synthesized, 30,824 placed | cfe_group_signoff_4 |
@@ -116,6 +116,11 @@ resized (die 3,548 x 2,472 um against the plan's 3,300 x 1,800 um).
   with all extra rules and LVS clean. The ECO reached them on the routed database
   with 364 added cells and one router session
   (`runs/noyon_cfe_eco_7.rst`, `runs/noyon_cfe_eco_8.rst`).
+- The hand-off: `make handoff` collects GDS, LEF, Liberty per corner,
+  netlist, SPEF per corner and a standing-alone SDC per mode of both
+  levels from the signed-off layouts, and `make handoff-check` reads
+  the top back from those views alone within 0.003 ns of run
+  noyon_cfe_signoff_8 in both modes at the slow and fast corners.
 - The partition: `cfe_group_signoff_5`, on the layout rebuilt from an
   empty build folder, and `cfe_group_signoff_4` before it end SIGNOFF PASS on the layout
   rebuilt with shared tie cells and the fitted wire values, with DRC and
@@ -205,13 +210,6 @@ Each open item that fails a sign-off check or an own script has a row in
   line came with commit 6ec8fad, and the top RTL has not run in this
   check since. The synthesised netlists of both levels and the
   partition's RTL pass it with no unknown output.
-- The hand-off folder (`make handoff`) is built from the layouts of runs
-  noyon_cfe_eco_8 and cfe_group_signoff_5. `make handoff-check` compares
-  it with the top's sign-off report, which noyon_cfe_signoff_8 writes at
-  its end, and has not run on it; on the views of runs
-  cfe_group_signoff_2 and noyon_cfe_route_2 the read-back lay within
-  0.001 ns of the sign-off with the SPEF of the current `flow/spef.tcl`
-  (`runs/handoff_readback.rst`).
 - Release: `v1.0` is not tagged, because no `make signoff` from a clean
   checkout has reproduced these figures. It takes about nine hours on
   this machine (partition 35 minutes and its sign-off about an hour, the
