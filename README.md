@@ -209,7 +209,11 @@ Each open item that fails a sign-off check or an own script has a row in
   enumerated state takes a conditional expression without a cast; that
   line came with commit 6ec8fad, and the top RTL has not run in this
   check since. The synthesised netlists of both levels and the
-  partition's RTL pass it with no unknown output.
+  partition's RTL pass it with no unknown output. Rewritten as an
+  `if`/`else`, the top RTL passes it (2,000 core cycles, 0 unknown), but
+  synthesis then gives 36,863 cells instead of 36,633, so the rewrite
+  waits for the next full rebuild of the top rather than going under the
+  signed-off layout (`runs/four_state_top_rtl.rst`).
 - Release: `v1.0` is not tagged, because no `make signoff` from a clean
   checkout has reproduced these figures. It takes about nine hours on
   this machine (partition 35 minutes and its sign-off about an hour, the
@@ -278,8 +282,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off's lock, design, bench, coverage and mutant checks
 at both levels, the partition through global placement, the early
 sign-off of both levels and the floorplan and scan check, in parallel
-lanes. It takes about 20 minutes on 15 cores (18 min 46 s from an empty
-home folder in a fresh clone, at commit f211dc6).
+lanes. From an empty home folder in a fresh clone on 15 cores it took
+18 min 46 s at commit f211dc6, and 7 minutes at commit 627d78b on a
+later machine (`make ci` 417 s of it; 5 lanes passed, 0 failed).
 
 The full build is long. From an empty build folder the partition took
 35 minutes to its views on 6 threads and its sign-off 63 minutes; the
