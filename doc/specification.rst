@@ -923,3 +923,51 @@ outlines.
    * - watermark lag
      - 80 samples against a peak window of up to 64
      - 16 samples
+
+Results as built
+----------------
+
+The layouts that ship are the partition of run ``cfe_group_signoff_5``
+(equal to ``cfe_group_signoff_4``) and the top of run
+``noyon_cfe_eco_8``. Their figures come from the sign-off runs named in
+the table and from the project's own checks on the same layouts; the
+records are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - measured
+     - run
+   * - partition setup and hold, worst over corners and modes
+     - +0.629 ns, +0.061 ns
+     - ``cfe_group_signoff_5``
+   * - partition power, IR drop
+     - 64.51 mW, 0.082%
+     - ``cfe_group_signoff_5``
+   * - top setup and hold, worst over corners, functional mode
+     - +0.070 ns, +0.034 ns
+     - ``noyon_cfe_signoff_8``
+   * - top setup in scan shift
+     - +3.809 ns
+     - ``noyon_cfe_signoff_8``
+   * - top power, IR drop (VDD, VSS)
+     - 292.79 mW, 0.118% and 0.105%
+     - ``noyon_cfe_signoff_8``
+   * - flat timing across both levels (own check)
+     - setup -0.067 ns, hold -0.018 ns; every reset pin met, removal
+       at least +0.120 ns
+     - ``make flat-timing`` on the layouts above
+   * - core_clk skew in a partition and across the levels (own check)
+     - 0.563 ns (target 0.5), 1.425 ns (target 0.8)
+     - ``make clock-skew`` on the layouts above
+   * - scan shift, chains flushed
+     - 39 of 39 at the top, 8 of 8 in the partition
+     - ``make scan-shift-sim`` on the final netlists
+   * - group stop and restart latency
+     - 12 of 12 restarts, 5.13 to 5.94 sample clocks against 10
+     - ``make restart-sim`` on the RTL and the final netlists
+
+The flat-timing and skew misses and the four-state simulation of the top
+RTL are open; the README lists each with its cause and the attempts made.
