@@ -940,13 +940,13 @@ records are in ``runs/``.
    * - figure
      - measured
      - run
-   * - partition setup and hold, worst over corners and modes
+   * - partition setup and hold, as the sign-off records them
      - +0.629 ns, +0.061 ns
      - ``cfe_group_signoff_5``
    * - partition power, IR drop
      - 64.51 mW, 0.082%
      - ``cfe_group_signoff_5``
-   * - top setup and hold, worst over corners, functional mode
+   * - top setup (functional mode, slow corner) and hold (fast corner)
      - +0.070 ns, +0.034 ns
      - ``noyon_cfe_signoff_8``
    * - top setup in scan shift
