@@ -43,11 +43,14 @@ ir-%:
 
 # both levels to GDS with their views, collected for chip integration
 HANDOFF := build/handoff
-.PHONY: handoff handoff-collect
-handoff:
-	$(SUBMAKE) LEVEL=cfe_group views build/cfe_group/final.gds
+.PHONY: handoff handoff-cfe_group handoff-collect
+handoff: handoff-cfe_group
 	$(SUBMAKE) LEVEL=noyon_cfe views build/noyon_cfe/final.gds
 	$(SUBMAKE) handoff-collect
+
+# the partition alone, whose views the top reads
+handoff-cfe_group:
+	$(SUBMAKE) LEVEL=cfe_group views build/cfe_group/final.gds
 
 # the views as built, and one SDC for each mode, resolved on the routed clock tree so that it stands alone
 handoff-collect:

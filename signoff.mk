@@ -3,10 +3,20 @@ SIGNOFF_OUT ?= build/signoff
 .PHONY: signoff signoff-cfe_group signoff-noyon_cfe
 
 # every level from its RTL to GDS and views, then the sign-off of each level and the own checks;
-# each step runs, and the target fails when any of them failed
+# each step runs, and the target fails when any of them failed. The partition's sign-off runs
+# beside the top's layout, which reads only the partition's views, and its output is printed
+# once both have ended.
 signoff:
 	@failed=0; \
-	for step in handoff signoff-cfe_group signoff-noyon_cfe checks; do \
+	if $(MAKE) --no-print-directory handoff-cfe_group; then echo "signoff: handoff-cfe_group passed"; \
+	else failed=$$((failed + 1)); echo "signoff: handoff-cfe_group FAILED"; fi; \
+	mkdir -p build; \
+	$(MAKE) --no-print-directory signoff-cfe_group > build/signoff-cfe_group.log 2>&1 & partition=$$!; \
+	if $(MAKE) --no-print-directory handoff; then echo "signoff: handoff passed"; \
+	else failed=$$((failed + 1)); echo "signoff: handoff FAILED"; fi; \
+	if wait $$partition; then cat build/signoff-cfe_group.log; echo "signoff: signoff-cfe_group passed"; \
+	else cat build/signoff-cfe_group.log; failed=$$((failed + 1)); echo "signoff: signoff-cfe_group FAILED"; fi; \
+	for step in signoff-noyon_cfe checks; do \
 		if $(MAKE) --no-print-directory $$step; then \
 			echo "signoff: $$step passed"; \
 		else \

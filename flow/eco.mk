@@ -11,3 +11,7 @@ export ECO_MACRO_PIN_REACH = 700
 export ECO_EARLY_CLOCK_BUFFER = sg13g2_buf_8
 # the level's ECO_DELAY_CELL also goes on the branch of each endpoint that hold repair leaves
 # under its margin
+# hold margin of the functional repairs on the routed extraction. With the level's 0.05 ns the
+# flow's own extraction still read -0.009 ns at the fast corner after routing and flat timing
+# -0.018 ns (runs/noyon_cfe_eco_8.rst), so the ECO keeps 0.08 ns
+export ECO_HOLD_MARGIN = 0.08

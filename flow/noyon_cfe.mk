@@ -118,7 +118,9 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # the extraction is scaled to the corners, so the margins are small
 export ECO = 1
 export ECO_DESIGN_MARGIN = 10
-export ECO_SETUP_MARGIN = 0.1
+# setup margin of the ECO's repair on Steiner estimates: run noyon_cfe_eco_8 read +0.099 ns there
+# and -0.067 ns on its routed extraction (runs/noyon_cfe_eco_8.rst), so the margin covers that gap
+export ECO_SETUP_MARGIN = 0.25
 # delay cells between a held net across the partitions and an endpoint that misses hold in shift
 export ECO_DELAY_CELL = sg13g2_dlygate4sd1_1
 # hold delay cells on paths that miss setup come out before repair, which puts back what hold needs

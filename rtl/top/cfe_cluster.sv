@@ -931,7 +931,11 @@ module cfe_cluster (
                 end
                 default: begin
                     if (frame_ready) begin
-                        state <= orbit_tail ? START : IDLE;
+                        if (orbit_tail) begin
+                            state <= START;
+                        end else begin
+                            state <= IDLE;
+                        end
                         frame_valid <= 1'b1;
                         frame_slice <= active_slice;
                         frame_clusters <= cluster_count;
