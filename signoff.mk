@@ -1,4 +1,8 @@
 SIGNOFF_OUT ?= build/signoff
+# e.g. --record, to write the figures of a release run to runs/signoff.csv
+SIGNOFF_ARGS ?=
+# the partition's sign-off shares the machine with the top's layout at 8 threads
+PARTITION_SIGNOFF_CORES ?= 6
 
 .PHONY: signoff signoff-cfe_group signoff-noyon_cfe
 
@@ -26,10 +30,10 @@ signoff:
 	test $$failed -eq 0
 
 signoff-cfe_group:
-	signoff run signoff/cfe_group.toml --out $(SIGNOFF_OUT)/cfe_group
+	signoff run $(SIGNOFF_ARGS) -j $(PARTITION_SIGNOFF_CORES) signoff/cfe_group.toml --out $(SIGNOFF_OUT)/cfe_group
 
 signoff-noyon_cfe:
-	signoff run signoff/noyon_cfe.toml --out $(SIGNOFF_OUT)/noyon_cfe
+	signoff run $(SIGNOFF_ARGS) signoff/noyon_cfe.toml --out $(SIGNOFF_OUT)/noyon_cfe
 
 # layout pictures of both levels from their GDS, for the README and runs/
 LAYER_PROPS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
