@@ -159,8 +159,10 @@ $(B)/route.odb: $(B)/route.hash
 
 # the ECO repairs the routed database on its extraction, in sessions: the extraction, hold and
 # removal in scan shift, the functional repairs, and the router on the changed nets. A pin without
-# an access point stops the router (DRT-1231): the next round takes the wires off its net too.
-ECO_SCRIPTS := flow/eco_extract.tcl flow/eco_shift.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl
+# an access point stops the router (DRT-1231): the next round takes the wires off its net too. A net
+# whose extraction leaves a pin unreached from its driver is routed again, in the first round when
+# the routed database has it, else in the next.
+ECO_SCRIPTS := flow/eco_extract.tcl flow/eco_shift.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/spef_opens.py
 ECO_ROUNDS := 4
 # the sign-off judges slew and load at the typical corner too, where a slice buffer's data input
 # missed its limit in noyon_cfe_signoff_5, so the ECO's repairs see all three corners
@@ -171,6 +173,7 @@ $(B)/eco.hash: $(B)/route.odb FORCE
 	$(call stamp,$< $(COMMON_INPUTS) $(ECO_SCRIPTS) flow/eco.mk $(ROOT)/constraints/$(LEVEL).shift.sdc $(ROUTE_SCRIPTS))
 $(B)/final.odb: $(B)/eco.hash
 	$(call run,eco_extract,INPUT=$(B)/route.odb $(OPENROAD) flow/eco_extract.tcl)
+	python3 flow/spef_opens.py $(B)/eco_start_slow.spef > $(B)/eco_open_nets.txt
 	$(call run,eco_shift,CORNERS="$(ECO_CORNERS)" SDC=$(ROOT)/constraints/$(LEVEL).shift.sdc INPUT=$(B)/route.odb \
 		OUTPUT=$(B)/eco_shift.odb $(OPENROAD) flow/eco_shift.tcl)
 	@grep -E "^(eco:|== shift)" $(B)/eco_shift.log || true
@@ -184,13 +187,19 @@ $(B)/final.odb: $(B)/eco.hash
 			> $(B)/eco_route_$$round.log 2>&1; \
 		status=$$?; \
 		echo "eco_route_$$round $$(( $$(date +%s) - start )) s" >> $(B)/times.txt; \
-		test $$status -eq 0 && break; \
+		if test $$status -eq 0; then \
+			python3 flow/spef_opens.py $(B)/eco_end_slow.spef > $(B)/eco_open_after.txt || exit 1; \
+			test -s $(B)/eco_open_after.txt || break; \
+			cat $(B)/eco_open_after.txt >> $(B)/eco_open_nets.txt; \
+			rm -f $@; \
+			continue; \
+		fi; \
 		rm -f $@; \
 		pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(B)/eco_route_$$round.log); \
 		test -n "$$pins" || { tail -30 $(B)/eco_route_$$round.log; echo "$(LEVEL) eco_route failed, see $(B)/eco_route_$$round.log"; exit 1; }; \
 		echo "$$pins" | tee -a $(B)/eco_access_pins.txt; \
 	done; \
-	test -s $@ || { echo "$(LEVEL) eco_route: pins without access after $(ECO_ROUNDS) rounds"; exit 1; }
+	test -s $@ || { echo "$(LEVEL) eco_route: pins without access or nets with open extraction after $(ECO_ROUNDS) rounds"; exit 1; }
 	@grep -hE "^(eco:|\[INFO DRT-0199\])" $(B)/eco_route_*.log | tail -20 || true
 else
 $(B)/final.odb: $(B)/route.odb

@@ -50,6 +50,21 @@ foreach pin_name [eco_read_list $build/eco_access_pins.txt] {
     }
 }
 
+# nets whose extraction leaves pins unreached from the driver, though the router closed them: a
+# clock net with five abutting antenna diodes came out of the route stage so (run noyon_cfe_route_5),
+# and the sign-off's parasitics check fails on it. They are routed again from a global route.
+foreach name [eco_read_list $build/eco_open_nets.txt] {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+        puts "eco: no net $name"
+        exit 1
+    }
+    if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: $name routed again for its open extraction"
+}
+
 remove_fillers
 # as the route stage: critical nets first and long nets by resistance, where the level asks
 set route_args {}
