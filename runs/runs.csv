@@ -66,3 +66,7 @@ noyon_cfe_signoff_6,noyon_cfe,dc57682 (pending list) on the layout of noyon_cfe_
 noyon_cfe_eco_8,noyon_cfe,dc57682 on the databases of noyon_cfe_route_4,eco (routed),-0.067,-0.068,-0.009,0,0,8512686,timer lookup; drivers sized or buffered; 12 far SRAM inputs buffered; early clocks through their own buffers; 85 cells added and 722 nets changed; one router session with 0 violations; figures of the flow's extraction (noyon_cfe_eco_8.rst)
 noyon_cfe_signoff_7,noyon_cfe,dc57682 on the layout of noyon_cfe_eco_8,signoff (full; stopped at 1660 s),,,,,,8512686,stopped by hand: electrical failed only on its stale pending row; every other check reported by then passed with slack 42 of 42 (noyon_cfe_eco_8.rst)
 noyon_cfe_signoff_8,noyon_cfe,ddd6d8c (pending list) on the layout of noyon_cfe_eco_8,signoff (full),0.070,,0.034,,0,8512686,SIGNOFF PASS noyon_cfe: 30 passed; not applicable: frozen rebuilt faults record; run with --record (noyon_cfe_eco_8.rst)
+cfe_group_signoff_6,cfe_group,7a49ddc (make signoff in a clean clone),signoff (full),0.629,0.0,0.061,0,0,1344176,SIGNOFF PASS cfe_group: 28 passed; partition built in 17 minutes on 6 threads and signed off in 20 minutes beside the top's layout; every figure of runs/signoff.csv equal to cfe_group_signoff_5 (release_1_0.rst)
+noyon_cfe_route_5,noyon_cfe,7a49ddc (make signoff in a clean clone),route,-0.255,-0.930,-0.076,0,0,8512686,top RTL with the if/else at cfe_cluster.sv:934 (36856 synthesized cells); placement +0.121 ns; tree -0.320 ns; global route -0.545 ns after repair; route stage 4340 s on 8 threads; one clock net with an open extraction (release_1_0.rst)
+noyon_cfe_eco_9,noyon_cfe,7a49ddc on the databases of noyon_cfe_route_5,eco (routed),0.048,,0.039,0,0,8512686,ECO margins 0.25 ns setup and 0.08 ns hold: 187 cells in shift and 520 in the functional session; +0.090 ns on Steiner estimates; one router session (1471 s) with 0 violations; figures of the flow's extraction (release_1_0.rst)
+noyon_cfe_signoff_9,noyon_cfe,7a49ddc on the layout of noyon_cfe_eco_9,signoff (full),0.223,,0.066,,0,8512686,SIGNOFF FAIL noyon_cfe: 28 passed; failed: parasitics (clknet_4_3_0_u_cluster.slot_storage[1].slot_clk: five antenna diode pins unreached in the extraction); run with --record (release_1_0.rst)

@@ -6,11 +6,12 @@ OPENROAD_CHECK ?= openroad -no_init -exit
 .PHONY: checks checks-negative four-state-sim four-state-sim-negative scan-shift-sim scan-shift-sim-negative \
 	restart-sim restart-sim-negative reset-sim reset-sim-negative flat-timing flat-timing-dry flat-timing-negative \
 	clock-skew clock-skew-dry clock-skew-negative ir-share ir-share-negative channel-width channel-width-negative \
-	handoff-check handoff-check-negative
+	handoff-check handoff-check-negative spef-opens-negative
 
 checks: four-state-sim scan-shift-sim restart-sim reset-sim flat-timing clock-skew ir-share channel-width handoff-check
 checks-negative: four-state-sim-negative scan-shift-sim-negative restart-sim-negative reset-sim-negative \
-	flat-timing-negative clock-skew-negative ir-share-negative channel-width-negative handoff-check-negative
+	flat-timing-negative clock-skew-negative ir-share-negative channel-width-negative handoff-check-negative \
+	spef-opens-negative
 
 # runs a check on a bad input and passes only when it fails with the expected line
 define expect_failure
@@ -146,3 +147,8 @@ handoff-check:
 handoff-check-negative:
 	$(call expect_failure,MODE=func HANDOFF=$(HANDOFF) SIGNOFF_REPORT=$(HANDOFF_REPORT) VIEWS=tests/cases/handoff_slow_as_fast.tcl \
 		$(OPENROAD_CHECK) scripts/handoff_readback.tcl,^FAIL func +fast +hold)
+
+# the ECO's test for nets with an open extraction, on a clock leaf whose antenna diode hangs apart
+spef-opens-negative:
+	$(call expect_failure,{ $(PYTHON) flow/spef_opens.py tests/cases/spef_open_net.spef > $(CHECKS_OUT)/spef_opens.txt \
+		&& test ! -s $(CHECKS_OUT)/spef_opens.txt; },^spef_opens: 1 pins unreached: antenna_a)
