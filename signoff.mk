@@ -7,9 +7,9 @@ PARTITION_SIGNOFF_CORES ?= 6
 .PHONY: signoff signoff-cfe_group signoff-noyon_cfe
 
 # every level from its RTL to GDS and views, then the sign-off of each level and the own checks;
-# each step runs, and the target fails when any of them failed. The partition's sign-off runs
-# beside the top's layout, which reads only the partition's views, and its output is printed
-# once both have ended.
+# each step runs, every own check too (-k), and the target fails when any of them failed. The
+# partition's sign-off runs beside the top's layout, which reads only the partition's views, and
+# its output is printed once both have ended.
 signoff:
 	@failed=0; \
 	if $(MAKE) --no-print-directory handoff-cfe_group; then echo "signoff: handoff-cfe_group passed"; \
@@ -21,7 +21,7 @@ signoff:
 	if wait $$partition; then cat build/signoff-cfe_group.log; echo "signoff: signoff-cfe_group passed"; \
 	else cat build/signoff-cfe_group.log; failed=$$((failed + 1)); echo "signoff: signoff-cfe_group FAILED"; fi; \
 	for step in signoff-noyon_cfe checks; do \
-		if $(MAKE) --no-print-directory $$step; then \
+		if $(MAKE) --no-print-directory -k $$step; then \
 			echo "signoff: $$step passed"; \
 		else \
 			failed=$$((failed + 1)); echo "signoff: $$step FAILED"; \

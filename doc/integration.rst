@@ -9,25 +9,22 @@ deserializer at its east edge. The ports and their transfers are specified
 in the chapter Interface, and the floorplan and the budgets between levels
 in the chapter Specification.
 
-The layout described here is that of run noyon_cfe_route_2, built on the
-partition of run cfe_group_signoff_2. It is not signed off. Its misses
-stand in ``signoff/pending`` and in the README, and the top RTL changed
-after it at commit 2c4ee48. Positions are given in um from the south-west
-corner of the die. Each measured figure names the run that gave it, and
-the records of those runs are in ``runs/``.
-
-The top has since been rebuilt on the current RTL (runs noyon_cfe_route_3
-and noyon_cfe_route_4) and repaired by the ECO stage on its routed
-database. The layout of the ECO of commit dc57682 (run noyon_cfe_eco_8)
-ends SIGNOFF PASS in run noyon_cfe_signoff_8, on the partition of run
-cfe_group_signoff_5; that is the layout that ``make handoff`` now
-collects. The pin edges, clocks, resets, scan chains and grid below are
-built by the same flow settings, but the positions, arrivals and chain
-lengths quoted in this chapter have not been measured again on it. The
-README's table gives the figures measured on it: sign-off slack, clock
-insertion and skew (``make clock-skew``), flat timing, IR drop and its
-share, the scan chains (39 of 39 shift their patterns) and the stop and
-restart runs.
+The layout described here is that of the release build of commit
+7a49ddc and of its ECO at commit eb4321b. The partition was laid out
+and signed off in run cfe_group_signoff_6. The top was routed in run
+noyon_cfe_route_5 and repaired on its routed database in run
+noyon_cfe_eco_9, whose sign-off noyon_cfe_signoff_9 failed only its
+parasitics check, on one clock net whose extraction left five antenna
+diodes apart from the driver. Run noyon_cfe_eco_10 repeats that ECO with
+the net routed again, and its sign-off, run noyon_cfe_signoff_10, ends
+SIGNOFF PASS with setup +0.222 ns and hold +0.067 ns. Both levels are
+therefore signed off. The LEF abstract and the placement of run
+noyon_cfe_eco_10 are those of run noyon_cfe_eco_9, so the positions
+below, read from noyon_cfe_eco_9, hold for the final layout. Timing
+figures named noyon_cfe_signoff_9 were read on the layout before that
+one net was routed again. Positions are given in um from the south-west
+corner of the die, and each measured figure names the run that gave it.
+Figures that are still those of an older layout say so where they stand.
 
 Pins
 ----
@@ -38,8 +35,9 @@ turns them into pin regions. The ADC pins of group N are held to the
 width of partition N, ``core_clk`` and ``core_rst_n`` to a window of
 40 um (``CLOCK_ENTRY_GAP``) on the north centre line, and the east pins
 to the height of the top region, above the partitions. No pin lies on
-the west edge. Pins are at least 2 um apart. The positions below are
-those of the LEF abstract of run noyon_cfe_route_2.
+the west edge. Pins are at least 2 um apart. The positions below are the
+pin centres in the LEF abstract of run noyon_cfe_eco_9, and the final DEF
+of the same run gives the same.
 
 .. list-table::
    :header-rows: 1
@@ -57,11 +55,11 @@ those of the LEF abstract of run noyon_cfe_route_2.
    * - ``smp_clk0`` to ``smp_clk3``
      - south
      - Metal2
-     - x = 35.52, 909.12, 1,799.52 and 2,692.32
+     - x = 30.72, 909.12, 1,799.52 and 2,692.32
    * - ``smp_rst_n0`` to ``smp_rst_n3``
      - south
      - Metal2
-     - x = 213.12, 976.32, 1,813.92 and 2,689.92
+     - x = 323.52, 983.52, 1,864.32 and 2,689.92
    * - ``core_clk``, ``core_rst_n``
      - north
      - Metal2
@@ -70,7 +68,7 @@ those of the LEF abstract of run noyon_cfe_route_2.
    * - ``scan_en``, ``test_mode``
      - north
      - Metal2
-     - x = 3,001.92 and 3,496.32
+     - x = 3,064.32 and 3,496.32
    * - ``scan_in[38:0]``, ``scan_out[38:0]``
      - north
      - Metal2
@@ -78,16 +76,16 @@ those of the LEF abstract of run noyon_cfe_route_2.
    * - ``cfg_clk``, ``cfg_rst_n``, ``cfg_data[7:0]``, ``cfg_frame``
      - east
      - Metal3
-     - y from 1,738.38 to 1,830.78
+     - y from 1,748.88 to 1,824.48
    * - ``up_data[31:0]``, ``up_valid``, ``up_ready``
      - east
      - Metal3
-     - y from 2,191.98 to 2,269.68
+     - y from 2,147.88 to 2,257.08
 
 The placement stage buffers each port with an ``sg13g2_buf_4``
 (``PORT_BUFFER``). The sign-off's port buffer check of run
-noyon_cfe_signoff_2 still finds 498 ports that reach logic with no buffer
-between, and this miss stands open.
+noyon_cfe_signoff_9 finds no port that meets logic without a buffer
+between.
 
 Port timing
 -----------
@@ -147,10 +145,10 @@ Each budget counts from the mean arrival of its clock at the registers of
 the top level, as the sign-off timing of the top measures it, and not
 from the clock pin.
 The hand-off SDC gives that point as a ``-reference_pin`` on the register
-nearest the mean. In the hand-off SDC that ``make handoff-collect`` wrote
-on the databases of runs noyon_cfe_route_2 and cfe_group_signoff_2
-(``runs/handoff_readback.rst``) the mean arrivals after the clock pins
-are these:
+nearest the mean. In the hand-off SDC of both modes that
+``make handoff-collect`` wrote on the databases of runs noyon_cfe_eco_9
+and cfe_group_signoff_6 the mean arrivals after the clock pins are
+these:
 
 .. list-table::
    :header-rows: 1
@@ -160,14 +158,14 @@ are these:
      - slow corner
      - fast corner
    * - ``core_clk``
-     - 4.142 ns
-     - 1.743 ns
+     - 3.875 ns
+     - 1.636 ns
    * - ``smp_clk0`` to ``smp_clk3``
-     - 1.991 to 2.142 ns
-     - 0.882 to 0.944 ns
+     - 1.964 to 2.225 ns
+     - 0.879 to 0.986 ns
    * - ``cfg_clk``
-     - 0.948 ns
-     - 0.405 ns
+     - 0.900 ns
+     - 0.376 ns
 
 The uplink is timed against ``core_clk`` at that reference, not at the
 ``core_clk`` pin of the block. The frame register of the serializer sits
@@ -211,74 +209,108 @@ until the next time-counter reset. In ``shift`` each clock is driven at
 reset and test inputs are timed against each of them from the same
 tester edge.
 
-The clock trees as delivered were measured by ``make clock-skew``, flat
-over both levels at the slow corner, on the extraction of run
-noyon_cfe_signoff_1 with that of run cfe_group_signoff_3, whose layout is
-that of run cfe_group_signoff_2. The partition alone was measured in run
-cfe_group_signoff_2.
+The clock arrivals of this layout were read from the sign-off's timing
+reports in the functional mode at the slow corner: those of the top's
+own registers in run noyon_cfe_signoff_9, and those of the partition
+alone in run cfe_group_signoff_6. The sign-off of the top times the
+partitions by their Liberty views, so it gives no skew across the
+levels. The flat figures over both levels come from ``make clock-skew``,
+which did not run on this layout, because ``make checks`` of the release
+stopped at the flat timing miss under "Resets" before it. The flat
+figures below are those of its last recorded run, on the extraction of
+runs noyon_cfe_signoff_8 and cfe_group_signoff_5
+(``runs/noyon_cfe_eco_8.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 18 18 38
+   :widths: 30 14 26 30
 
    * - figure
      - target
      - measured
      - run
-   * - ``core_clk`` insertion from the pin
+   * - ``core_clk`` insertion at the top's registers
      - 5.1 ns
-     - 4.700 ns
-     - ``make clock-skew`` on noyon_cfe_signoff_1
-   * - ``core_clk`` skew across both levels
-     - 0.8 ns
-     - 1.683 ns
-     - ``make clock-skew`` on noyon_cfe_signoff_1
-   * - ``core_clk`` skew in each partition, flat
-     - 0.5 ns
-     - 0.612 ns
-     - ``make clock-skew`` on noyon_cfe_signoff_1
+     - 4.142 ns, the earliest register at 3.305 ns
+     - noyon_cfe_signoff_9
    * - ``core_clk`` skew, partition alone
      - 0.5 ns
-     - 0.446 ns
-     - cfe_group_signoff_2
-   * - sample clock insertion
+     - 0.413 ns
+     - cfe_group_signoff_6
+   * - sample clock insertion at the group clock units
      - 4.6 ns
-     - 2.394 to 2.542 ns
-     - ``make clock-skew`` on noyon_cfe_signoff_1
-   * - sample clock skew
-     - 0.5 ns
-     - 0.528 to 0.553 ns
-     - ``make clock-skew`` on noyon_cfe_signoff_1
-   * - ``cfg_clk`` insertion
+     - 1.975 to 2.231 ns, with at most 0.023 ns between the registers
+       of one clock
+     - noyon_cfe_signoff_9
+   * - ``cfg_clk`` insertion at the top's registers
      - 2.7 ns
-     - 1.037 ns
-     - ``make clock-skew`` on noyon_cfe_signoff_1
-   * - ``cfg_clk`` skew
-     - none set
-     - 0.169 ns
-     - ``make clock-skew`` on noyon_cfe_signoff_1
+     - 0.929 ns, the earliest register at 0.867 ns
+     - noyon_cfe_signoff_9
+   * - ``core_clk`` insertion from the pin, flat
+     - 5.1 ns
+     - 4.462 ns
+     - ``make clock-skew`` on noyon_cfe_signoff_8
+   * - ``core_clk`` skew across both levels, flat
+     - 0.8 ns
+     - 1.425 ns
+     - ``make clock-skew`` on noyon_cfe_signoff_8
+   * - ``core_clk`` skew in each partition, flat
+     - 0.5 ns
+     - 0.563 ns
+     - ``make clock-skew`` on noyon_cfe_signoff_8
+   * - sample clock insertion, flat
+     - 4.6 ns
+     - 2.327 to 2.538 ns
+     - ``make clock-skew`` on noyon_cfe_signoff_8
+   * - sample clock skew, flat
+     - 0.5 ns
+     - 0.481 to 0.540 ns
+     - ``make clock-skew`` on noyon_cfe_signoff_8
+   * - ``cfg_clk`` insertion, flat
+     - 2.7 ns
+     - 1.056 ns
+     - ``make clock-skew`` on noyon_cfe_signoff_8
 
-In the same flat view ``core_clk`` reaches the partitions' registers 2.97
-to 4.33 ns after the pin and the top's registers 3.97 to 4.70 ns after
-it. The skew misses stand in ``signoff/pending`` under ``top_clock_skew``.
+The ``core_clk`` arrivals at the top's registers leave out the three
+registers that are clocked early on purpose, which the same reports put
+at 3.198 to 3.200 ns. The arrivals at the partitions' registers in the
+flat view were not measured on this layout. The skew misses of the flat
+view stand in ``signoff/pending`` under ``top_clock_skew``.
 
-Useful skew. The ECO stage clocks three registers of the top on purpose
-earlier than the rest: the last synchronizer stage of group 3's run state
-(``u_control.group_sync.q[11]``), group 3's merge enable
-(``u_merge.enable[3]``) and its aligned flag (``group_aligned[3]``). They
-meet in the gate that drives the enables of the prefetch row clock
-gates, whose gated clocks arrive about 1.4 ns before the registers that
-launch those enables. Each takes its clock from a net higher up its
-branch of the tree, at least 1.0 ns earlier at the slow corner (1.09 to
-1.11 ns in run noyon_cfe_eco_4), and the stage moves a clock only where
-the register's own input path keeps its setup margin. The settings and
-their reason are ``ECO_EARLY_CLOCK`` in ``flow/noyon_cfe.mk``, and
+The ECO stage clocks three registers of the top on purpose earlier than
+the rest of the tree (useful skew). They meet in the gate that drives
+the enables of the prefetch row clock gates, whose gated clocks arrive
+about 1.4 ns before the registers that launch those enables. Each takes
+its clock from a net higher up its branch of the tree, at least 1.0 ns
+ahead of its own leaf, through an ``sg13g2_buf_8`` of its own placed
+beside it (``ECO_EARLY_CLOCK_BUFFER`` in ``flow/eco.mk``). The stage
+moves a clock only where the register's input path has at least the
+advance plus ``ECO_SETUP_MARGIN`` (0.25 ns) of setup slack. The settings
+and their reason are ``ECO_EARLY_CLOCK`` in ``flow/noyon_cfe.mk``, and
 ``make clock-skew`` leaves these registers out of the skew figures and
-lists them.
+lists them. In run noyon_cfe_eco_9 all three were moved to the net
+``clknet_3_4_0_core_clk_regs``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 44 22
+
+   * - register
+     - function
+     - ahead of its leaf
+   * - ``u_control.group_sync.q[11]``
+     - last synchronizer stage of group 3's run state
+     - 1.076 ns
+   * - ``u_merge.enable[3]``
+     - group 3's merge enable
+     - 1.068 ns
+   * - ``group_aligned[3]``
+     - group 3's aligned flag
+     - 1.070 ns
 
 The chip clock tree must clock the serializer frame register at the
-``core_clk`` reference of the uplink budgets, 4.142 ns after the block's
-``core_clk`` pin at the slow corner and 1.743 ns at the fast corner. Any
+``core_clk`` reference of the uplink budgets, 3.875 ns after the block's
+``core_clk`` pin at the slow corner and 1.636 ns at the fast corner. Any
 difference from those arrivals comes out of the serializer's 4.9 ns on
 each path. The downlink bytes are valid 10 ns after ``cfg_clk`` rises, and
 the ADC words of group N 11.25 ns after ``smp_clkN`` rises, both counted
@@ -325,24 +357,41 @@ and ``test_mode`` must be held at 0.
      - worst slack
      - run
    * - recovery, ``func``, slow
-     - -0.429 ns, 56 core reset pins
-     - noyon_cfe_signoff_2
+     - +3.968 ns
+     - noyon_cfe_signoff_9
+   * - removal, ``func``, slow and fast
+     - +0.903 and +0.319 ns
+     - noyon_cfe_signoff_9
    * - recovery, ``shift``, slow
-     - +20.722 ns
-     - noyon_cfe_shift_resets
+     - +21.976 ns
+     - noyon_cfe_signoff_9
    * - removal, ``shift``, slow and fast
-     - -0.054 and -0.065 ns, 8 group reset synchronizer pins
-     - noyon_cfe_shift_resets
-   * - core reset recovery, flat, ``func``
-     - -0.863 ns in ``u_group0``
-     - ``make flat-timing`` on noyon_cfe_signoff_1 and cfe_group_signoff_3
-   * - removal at the top's ``core_clk`` reset pins, flat, ``shift``
-     - -0.116 ns slow, -0.130 ns fast
-     - ``make flat-timing`` on noyon_cfe_shift_resets and
-       cfe_group_shift_resets
+     - +0.342 and +0.084 ns, at the core reset synchronizer
+     - noyon_cfe_signoff_9
+   * - recovery and removal, flat, ``func``
+     - met at every reset pin, recovery at least +1.131 ns, removal at
+       least +0.312 ns
+     - ``make flat-timing`` on noyon_cfe_signoff_9 and
+       cfe_group_signoff_6
+   * - recovery, flat, ``shift``
+     - met at every reset pin, at least +21.707 ns
+     - ``make flat-timing`` on noyon_cfe_signoff_9 and
+       cfe_group_signoff_6
+   * - removal, flat, ``shift``, slow and fast
+     - +0.177 and -0.033 ns, at the top's ``core_clk`` reset pins
+     - ``make flat-timing`` on noyon_cfe_signoff_9 and
+       cfe_group_signoff_6
 
-The partition meets recovery and removal in both modes (run
-cfe_group_shift_resets). The misses of the top stand in
+The partition meets recovery and removal in both modes at all three
+corners in run cfe_group_signoff_6, with at least +0.629 ns of recovery
+and +0.176 ns of removal slack. The flat view over both levels misses
+removal at the top's ``core_clk`` reset pins in ``shift`` at the fast
+corner by 0.033 ns (run noyon_cfe_signoff_9), where the sign-off reads
++0.084 ns as the worst removal of the top. The miss lies at the two
+stages of the core reset synchronizer. The input delay of
+``core_rst_n`` counts from the mean clock arrival, which the flat view
+takes over the partitions' registers too (1.461 ns), while the
+synchronizer is clocked at 1.804 ns. The miss stands in
 ``signoff/pending``.
 
 Scan
@@ -357,10 +406,12 @@ opened by ``scan_en`` in shift. The stitching settings are
 two on ``smp_clk``) and in ``flow/noyon_cfe.mk`` (chains 32 to 38).
 
 The lengths below were traced from ``scan_in`` to ``scan_out`` through
-the scan data pins by the chain trace of ``scripts/scan_shift_sim.py``,
-on the routed netlists of runs noyon_cfe_route_2 and cfe_group_signoff_2
-together. ``make scan-shift-sim`` shifts a pattern through all chains of
-the same netlists (README).
+the scan data pins, buffers and inverters, as the chain trace of
+``scripts/scan_shift_sim.py`` does, on the final netlists of runs
+noyon_cfe_eco_9 and cfe_group_signoff_6 together. Each chain was found
+to hold flops of its own clock only, and neither netlist has a latch.
+``make scan-shift-sim`` on the same netlists traces the same lengths and
+shifts a pattern through all 39 chains, each of which delivers it.
 
 .. list-table::
    :header-rows: 1
@@ -381,19 +432,20 @@ the same netlists (README).
    * - 32, 33
      - ``core_clk``
      - the top's core domain
-     - 4,061, 4,062
+     - 4,077 each
    * - 34
      - ``cfg_clk``
-     - configuration unit
+     - configuration unit and the ``cfg_clk`` flops of the group clock
+       units
      - 169
    * - 35 to 38
      - ``smp_clk0`` to ``smp_clk3``
      - group clock units 0 to 3
      - 29 each
 
-The chains hold 36,104 flops, 6,924 in each partition, and all scan
+The chains hold 36,135 flops, 6,924 in each partition, and all scan
 flops of both netlists are on a chain. The longest chain sets a load of
-4,062 shift cycles, 203.1 us at 20 MHz.
+4,077 shift cycles, 203.85 us at 20 MHz.
 
 Power grid
 ----------
@@ -428,7 +480,7 @@ in ``flow/noyon_cfe.mk`` and ``flow/pdn_noyon_cfe.tcl``.
      - 50 um
      - 25 um from the partition's west core edge
 
-In the LEF abstract of run noyon_cfe_route_2 the TopMetal2 straps run
+In the LEF abstract of run noyon_cfe_eco_9 the TopMetal2 straps run
 from x = 20.16 to 3,528.0 um. VSS straps are centred at y = 52.68 um and
 every 60 um up to 2,392.68 um, and VDD straps at y = 82.68 um and every
 60 um up to 2,422.68 um, with one more VDD strap centred at y = 42.0 um.
@@ -453,23 +505,28 @@ part of this limit.
      - VSS
      - run
    * - partition grid
-     - 0.070%
-     - 0.093%
-     - cfe_group_signoff_3
+     - 0.077%
+     - 0.082%
+     - cfe_group_signoff_6
    * - top grid
-     - 0.119%
+     - 0.118%
      - 0.105%
-     - noyon_cfe_signoff_2
+     - noyon_cfe_signoff_9
    * - both levels
-     - 0.189%
-     - 0.199%
-     - ``make ir-share`` on the two runs
+     - 0.195%
+     - 0.187%
+     - sum of the two runs
 
 The figures are those of the sign-off's static IR check at the power of
-the workload run, and ``make ir-share`` adds the two levels. Of the
-block's 3% per rail, 2.81% on VDD and 2.80% on VSS are left. Whether the
-chip counts its own grid within that remainder is for chip integration
-to set.
+the workload run, with ideal supplies at the level's own straps (the 41
+VDD and 40 VSS TopMetal2 straps of the top, the 16 TopMetal1 straps of
+each net of the partition). ``make ir-share`` adds the two levels and
+checks each share. It did not run in the release, and the sums above
+were formed from the two sign-off reports by ``scripts/ir_share.py``,
+which passes them. Of the block's 3% per rail, 2.81% is left on each
+rail.
+Whether the chip counts its own grid within that remainder is for chip
+integration to set.
 
 Analog neighbours
 -----------------
@@ -486,17 +543,17 @@ group resets enter on Metal2 within the width of their partitions.
 Along the east edge the top region holds the config unit and the framer
 beside their ports, the uplink output queue and its port registers, and
 the cluster buffer SRAM in the north-east corner at x = 2,743.52 um. The
-east pins are on Metal3 between y = 1,738.38 and 2,269.68 um. Below
+east pins are on Metal3 between y = 1,748.88 and 2,257.08 um. Below
 them partition 3 ends 20.16 um from the east edge, as partition 0 does
 from the west edge.
 
 The block routes signals on all layers up to TopMetal2, and its
-TopMetal2 straps span its whole width. Its LEF abstract obstructs Metal1
-to TopMetal2 from x = 10.66 um to the east edge, over the full height.
-Chip signals and supplies must not pass over the block, the westmost
-10.66 um included, because nothing in the block's checks covers a chip
-wire there. Chip routing to the ADC groups and
-to the serializer and deserializer must end at the pins.
+TopMetal2 straps span its whole width. Its LEF abstract of run
+noyon_cfe_eco_9 obstructs Metal1 to TopMetal2 from x = 0.64 um to the
+east edge, over the full height. Chip signals and supplies must not pass
+over the block, the westmost 0.64 um included, because nothing in the
+block's checks covers a chip wire there. Chip routing to the ADC groups
+and to the serializer and deserializer must end at the pins.
 
 No keep-out distance or guard ring toward the analog blocks is specified,
 nor any shielding of the ADC, clock and uplink wires outside the block,
@@ -508,20 +565,23 @@ Partition
 
 ``cfe_group`` is placed four times in the top, always in R0, with its
 south-west corner at (20.16, 64.26), (909.6, 64.26), (1,799.04, 64.26)
-and (2,688.48, 64.26) in the routed DEF of run noyon_cfe_route_2. Its die
-is 839.52 by 1,663.20 um, and the channels between the partitions are
-49.92 um wide. Its signal pins are on Metal2, on the south edge toward
-its group clock unit and on the north edge toward the top region. Its
-supply pins are its TopMetal1 straps.
+and (2,688.48, 64.26) in the final DEF of run noyon_cfe_eco_9. Its
+die is 839.52 by 1,663.20 um, and the channels between the partitions
+are 49.92 um wide. In its abstract of run cfe_group_signoff_6 the signal
+pins are on Metal2, on the south edge toward its group clock unit and on
+the north edge toward the top region. Its supply pins are its TopMetal1
+straps, 16 for VDD and 16 for VSS.
 
 Its abstract ``cfe_group.lef`` is written from the routed database of
-the partition, with the layers that it uses obstructed over the outline
-(Metal1 to TopMetal1). Its Liberty views ``cfe_group_slow.lib``,
-``cfe_group_typ.lib`` and ``cfe_group_fast.lib`` are written from the
-same database and its functional constraints, with each corner's SPEF,
-each in an OpenROAD run of its own. A Liberty view written with several
-corners loaded takes the slow clock-to-output for every corner and hides
-hold misses at the chip level. The top's shift timing reads the same views.
+the partition, with the layers that it uses obstructed. In the abstract
+of run cfe_group_signoff_6 the obstructions cover Metal1 to TopMetal1
+over the full height, from x = 10.08 to 837.22 um. Its Liberty views
+``cfe_group_slow.lib``, ``cfe_group_typ.lib`` and ``cfe_group_fast.lib``
+are written from the same database and its functional constraints, with
+each corner's SPEF, each in an OpenROAD run of its own. A Liberty view
+written with several corners loaded takes the slow clock-to-output for
+every corner and hides hold misses at the chip level. The top's shift
+timing reads the same views.
 
 The partition's port budgets and clock arrivals are set for the place
 that the top gives it, between its group clock unit and the top region.
@@ -592,10 +652,11 @@ hold slack of each mode at both corners, and fails where one differs from
 the sign-off's figure by more than 0.02 ns. The sign-off figures are read
 from ``build/signoff/noyon_cfe/report.json``, or from the file that
 ``HANDOFF_REPORT`` names. The kit's standard-cell Liberty is taken from
-the flow platform, the copy that the sign-off reads. On views collected
-from runs noyon_cfe_route_2 and cfe_group_signoff_2 each figure of the
-top lay within 0.001 ns of run noyon_cfe_shift_resets
-(``runs/handoff_readback.rst``).
+the flow platform, the copy that the sign-off reads. The check did not
+run on the hand-off of this release, whose views are those of runs
+noyon_cfe_eco_9 and cfe_group_signoff_6. On the hand-off of runs
+noyon_cfe_eco_8 and cfe_group_signoff_5 each figure of the top lay
+within 0.003 ns of run noyon_cfe_signoff_8 (README).
 
 Make targets
 ------------
@@ -635,8 +696,8 @@ is built first.
      - ``Makefile``
      - ``final.odb``: with ``ECO = 1`` in the level's settings, port
        buffers and repair on the routed database with its extraction, then
-       routing again; otherwise a copy of ``route.odb``. Both levels leave
-       it off at present.
+       routing again; otherwise a copy of ``route.odb``. The top sets
+       ``ECO = 1``, and the partition leaves it off.
    * - ``make gds-LEVEL``
      - ``Makefile``
      - ``final.gds`` and the picture ``runs/LEVEL_route.png``
@@ -665,7 +726,8 @@ is built first.
      - ``scripts/checks.mk``
      - the project's own checks: four-state simulation, scan shift
        simulation, stop and restart, resets, flat timing, clock skew, IR
-       share, channel width and the hand-off read-back
+       share, channel width and the hand-off read-back, in that order,
+       stopping at the first that fails
    * - ``make checks-negative``
      - ``scripts/checks.mk``
      - each own check on a bad input, passing only when it fails there
@@ -682,15 +744,38 @@ is built first.
 What was run and what was not
 -----------------------------
 
-The figures in this chapter come from the runs that each one names. The
-pin positions, power straps and partition placements were read from the
-LEF abstract and the routed DEF of run noyon_cfe_route_2, and the chain
-lengths from its netlist with that of run cfe_group_signoff_2.
+The figures in this chapter come from the runs that each one names, all
+of the release build of commit 7a49ddc unless an older run is named. The
+pin positions, power straps and keep-outs were read from the LEF abstract
+of run noyon_cfe_eco_9, the partition placements from its final DEF, and
+the chain lengths from its final netlist with that of run
+cfe_group_signoff_6. The partition's pins and obstructions were read from
+its abstract of run cfe_group_signoff_6. The mean clock arrivals were
+read from the hand-off SDC, and the top's clock arrivals, reset slack and
+IR drop from the reports of run noyon_cfe_signoff_9.
+
+Run cfe_group_signoff_6 ends SIGNOFF PASS, with setup +0.629 ns and hold
++0.061 ns. Run noyon_cfe_signoff_9 ended SIGNOFF FAIL on its parasitics
+check alone, at the clock net ``clknet_4_3_0_u_cluster.slot_storage[1].slot_clk``.
+Run noyon_cfe_signoff_10, on the layout with that net routed again,
+ends SIGNOFF PASS with 29 checks passed, setup +0.222 ns and hold
++0.067 ns.
+
+Of the project's checks, the release ran the four-state simulation, the
+scan shift simulation, the stop and restart and the reset runs, all of
+which pass, and the flat timing. The flat timing meets setup and hold on
+every clock in both modes, the closest being ``core_clk`` with setup
++0.145 ns (``func``, slow) and hold +0.021 ns (fast), and misses removal
+in ``shift`` at the fast corner (see "Resets"). ``make checks`` stopped
+there, so the clock skew (``make clock-skew``), the IR share
+(``make ir-share``), the channel width (``make channel-width``) and the
+hand-off read-back (``make handoff-check``) were not run on this layout.
+The flat clock figures above are of the run that they name. The IR sums
+were formed from the two sign-off reports, and the channel width was
+read from the final DEF.
 
 No chip-level run was made. The block has not been timed, extracted or
 checked for DRC and LVS inside a chip, no IR drop was computed with a
 chip grid, and no noise or coupling toward the analog neighbours was
 analysed. Scan capture has no mode of its own in the constraints and was
-not simulated. The views of both levels must be written again with the
-current ``flow/spef.tcl`` before ``make handoff-check`` passes on a fresh
-build (README, "Open").
+not simulated.

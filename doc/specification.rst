@@ -927,11 +927,11 @@ outlines.
 Results as built
 ----------------
 
-The layouts that ship are the partition of run ``cfe_group_signoff_5``
-(equal to ``cfe_group_signoff_4``) and the top of run
-``noyon_cfe_eco_8``. Their figures come from the sign-off runs named in
-the table and from the project's own checks on the same layouts; the
-records are in ``runs/``.
+The layouts that ship are the partition of run ``cfe_group_signoff_6``
+and the top of run ``noyon_cfe_eco_10``, both from the release build
+(``runs/release_1_0.rst``). Their figures come from the sign-off runs
+named in the table and from the project's own checks on the same
+layouts.
 
 .. list-table::
    :header-rows: 1
@@ -942,26 +942,25 @@ records are in ``runs/``.
      - run
    * - partition setup and hold, as the sign-off records them
      - +0.629 ns, +0.061 ns
-     - ``cfe_group_signoff_5``
-   * - partition power, IR drop
-     - 64.51 mW, 0.082%
-     - ``cfe_group_signoff_5``
+     - ``cfe_group_signoff_6``
+   * - partition power
+     - 64.51 mW
+     - ``cfe_group_signoff_6``
    * - top setup (functional mode, slow corner) and hold (fast corner)
-     - +0.070 ns, +0.034 ns
-     - ``noyon_cfe_signoff_8``
+     - +0.222 ns, +0.067 ns
+     - ``noyon_cfe_signoff_10``
    * - top setup in scan shift
-     - +3.809 ns
-     - ``noyon_cfe_signoff_8``
-   * - top power, IR drop (VDD, VSS)
-     - 292.79 mW, 0.118% and 0.105%
-     - ``noyon_cfe_signoff_8``
-   * - flat timing across both levels (own check)
-     - setup -0.067 ns, hold -0.018 ns; every reset pin met, removal
-       at least +0.120 ns
+     - +3.770 ns
+     - ``noyon_cfe_signoff_10``
+   * - top power, IR drop of the worst rail
+     - 291.77 mW, 0.118%
+     - ``noyon_cfe_signoff_10``
+   * - flat timing across both levels (own check), functional mode
+     - setup +0.143 ns, hold +0.021 ns
      - ``make flat-timing`` on the layouts above
-   * - core_clk skew in a partition and across the levels (own check)
-     - 0.563 ns (target 0.5), 1.425 ns (target 0.8)
-     - ``make clock-skew`` on the layouts above
+   * - flat timing in scan shift, removal at the core reset synchronizer
+     - -0.033 ns at the fast corner
+     - ``make flat-timing`` on the layout of ``noyon_cfe_signoff_9``
    * - scan shift, chains flushed
      - 39 of 39 at the top, 8 of 8 in the partition
      - ``make scan-shift-sim`` on the final netlists
@@ -969,5 +968,5 @@ records are in ``runs/``.
      - 12 of 12 restarts, 5.13 to 5.94 sample clocks against 10
      - ``make restart-sim`` on the RTL and the final netlists
 
-The flat-timing and skew misses and the four-state simulation of the top
-RTL are open; the README lists each with its cause and the attempts made.
+The removal miss in the flat view and the clock skew misses are open;
+the README lists each with its cause.

@@ -70,3 +70,5 @@ cfe_group_signoff_6,cfe_group,7a49ddc (make signoff in a clean clone),signoff (f
 noyon_cfe_route_5,noyon_cfe,7a49ddc (make signoff in a clean clone),route,-0.255,-0.930,-0.076,0,0,8512686,top RTL with the if/else at cfe_cluster.sv:934 (36856 synthesized cells); placement +0.121 ns; tree -0.320 ns; global route -0.545 ns after repair; route stage 4340 s on 8 threads; one clock net with an open extraction (release_1_0.rst)
 noyon_cfe_eco_9,noyon_cfe,7a49ddc on the databases of noyon_cfe_route_5,eco (routed),0.048,,0.039,0,0,8512686,ECO margins 0.25 ns setup and 0.08 ns hold: 187 cells in shift and 520 in the functional session; +0.090 ns on Steiner estimates; one router session (1471 s) with 0 violations; figures of the flow's extraction (release_1_0.rst)
 noyon_cfe_signoff_9,noyon_cfe,7a49ddc on the layout of noyon_cfe_eco_9,signoff (full),0.223,,0.066,,0,8512686,SIGNOFF FAIL noyon_cfe: 28 passed; failed: parasitics (clknet_4_3_0_u_cluster.slot_storage[1].slot_clk: five antenna diode pins unreached in the extraction); run with --record (release_1_0.rst)
+noyon_cfe_eco_10,noyon_cfe,eb4321b on the databases of noyon_cfe_route_5 (same clone),eco (routed),0.047,,0.037,0,0,8512686,the ECO of noyon_cfe_eco_9 with the open clock net routed again: eco_placed.odb byte-equal to eco_9; one router session (1887 s) with 0 violations; no net with an open extraction after it (release_1_0.rst)
+noyon_cfe_signoff_10,noyon_cfe,eb4321b on the layout of noyon_cfe_eco_10,signoff (full),0.222,,0.067,,0,8512686,SIGNOFF PASS noyon_cfe: 29 passed; not applicable: lock frozen rebuilt faults record; 3159 s; run with --record (release_1_0.rst)

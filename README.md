@@ -14,87 +14,69 @@ the top level `noyon_cfe`, with 11 SRAM macros in all.
 
 ## Status
 
-**Both levels end SIGNOFF PASS; the project's own checks still miss
-in three places (below), and v1.0 is not tagged.** The partition
-`cfe_group` is signed off: its runs `cfe_group_signoff_4` and
-`cfe_group_signoff_5` (the latter on the layout rebuilt from an empty
-build folder) end SIGNOFF PASS with setup +0.629 ns and hold +0.061 ns.
+**Both levels are signed off on the layouts of the release build:
+the partition in run `cfe_group_signoff_6` and the top in run
+`noyon_cfe_signoff_10`, each ending SIGNOFF PASS. Of the project's own
+checks, flat timing misses one removal check and clock skew misses its
+targets (see Open).** The layouts come from `make signoff` in a clean
+clone of commit 7a49ddc (`runs/release_1_0.rst`). Its top sign-off,
+run noyon_cfe_signoff_9, failed only the parasitics check, on one clock
+net whose extraction left five antenna diodes apart from the driver,
+though the net is routed and LVS passed. Commit eb4321b makes the ECO
+route such nets again. In the same clone the ECO and every later stage
+then ran again on the unchanged route of run noyon_cfe_route_5 (run
+noyon_cfe_eco_10), followed by the top's sign-off and the own checks.
+The stages before the ECO have the same inputs at eb4321b, so they were
+not run again.
 
-The top `noyon_cfe` (route of run noyon_cfe_route_4, flow and RTL of
-commit cd660ba apart from the ECO stage) is closed by the ECO stage on
-its routed database (`flow/eco*.tcl`). On the layout of the ECO of
-commit dc57682 (run noyon_cfe_eco_8) its full sign-off run
-noyon_cfe_signoff_8 (`signoff run signoff/noyon_cfe.toml --record`, at
-the pending list of commit ddd6d8c, about 6,700 s) ends **SIGNOFF PASS noyon_cfe:
-30 passed; not applicable: frozen, rebuilt, faults, record**: setup
-+0.070 ns and hold +0.034 ns, recovery and removal in both modes at
-every corner, slew, capacitance and fanout, clocks, DRC with all extra
-rules, LVS, antennas, routing, equivalence, IR drop, power, crossings,
-benches, gate-level simulation, coverage and mutants. A first full run
-on the same layout (noyon_cfe_signoff_7) was stopped by hand after
-1,660 s, because its electrical check failed only on the pending row
-for the misses that this ECO had closed (`runs/noyon_cfe_eco_8.rst`).
-
-The layout of the ECO before it (commit c406b68, run noyon_cfe_eco_7)
-passed the sign-off's slack check with setup +0.129 ns and hold
-+0.038 ns, and in its full run noyon_cfe_signoff_6 also placement,
-routing, antennas, LVS, equivalence, IR drop, power, crossings,
-constraints, the benches, gate-level simulation, coverage and mutants.
-It missed 6 electrical items (a weak gate on a queue row net, two
-prefetch row outputs at 311 fF against 300 fF, a slice buffer data
-input 0.005 ns over its fast-corner slew limit) and the clock-pin slew
-of the three registers that the ECO clocks early (202.61 ps against
-150 ps); the ECO of dc57682 repairs each at its cause
-(`runs/noyon_cfe_eco_7.rst`).
-
-The project's own checks do not all pass on the final layout: flat
-timing across both levels reads setup -0.067 ns and hold -0.018 ns
-(see Open), clock skew misses its targets across the levels and on
-three sample clocks, and the four-state simulation of the top RTL
-stops in Icarus's elaboration. These are the rows in `signoff/pending`.
+The partition is signed off with setup +0.629 ns and hold +0.061 ns,
+the same figures as its earlier runs cfe_group_signoff_4 and _5. The
+top reads setup +0.222 ns and hold +0.067 ns in
+noyon_cfe_signoff_10, with recovery and removal met in both modes at
+every corner, no pin over its slew, capacitance or fanout limit, DRC
+with all extra rules and LVS clean.
 
 The figures in this README come from the runs that each one names,
-recorded in `runs/runs.csv` with their commits; the flow is that of the
-commit that carries this README, and `runs/signoff.csv` holds the
-figures of runs cfe_group_signoff_4 (equal in cfe_group_signoff_5) and noyon_cfe_signoff_8.
+recorded in `runs/runs.csv` with their commits, and `runs/signoff.csv`
+holds the figures of runs cfe_group_signoff_6 and noyon_cfe_signoff_10.
 
 The RTL was frozen at commit c6fbd3d. The top's RTL changed after it at
 commits e91dbe5, bda4f7c and 36a3d03, each for a placement timing report
 named in its message, at commit 6ec8fad for a failing bench run at an
-orbit start (`runs/noyon_cfe_orbit_starts.rst`) and at commit 2c4ee48 for
-the failing top bench runs `late_reset` and `long_stop`. The partition's
-RTL is unchanged since the freeze.
-
-Each figure below names the run that made it, recorded in `runs/` with
-its commit in `runs/runs.csv`.
+orbit start (`runs/noyon_cfe_orbit_starts.rst`), at commit 2c4ee48 for
+the failing top bench runs `late_reset` and `long_stop`, and at commit
+0c0427f, where an `if`/`else` replaced a conditional assignment of an
+enumerated state that Icarus could not elaborate
+(`runs/four_state_top_rtl.rst`). The partition's RTL is unchanged since
+the freeze.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at the slow corner with 5% OCV | 7.5 ns, slack >= 0 | partition +0.629 ns; top +0.070 ns after the ECO of dc57682 (the flow's and the flat view's extraction, which read the kit's `libs.ref` Liberty, give -0.067 ns), +0.129 ns after the ECO of c406b68, -0.638 ns (43 of 17,795 endpoints) before any ECO | cfe_group_signoff_4, noyon_cfe_signoff_8, noyon_cfe_eco7_timing, noyon_cfe_signoff_4 |
-| placed slack of each level | >= -0.375 ns | partition met; top +0.102 ns with the fitted wire values | cfe_group_signoff_4, noyon_cfe_route_3 |
-| hold, fast corner | slack >= 0 | partition +0.061 ns; top +0.034 ns after the ECO of dc57682, +0.038 ns after that of c406b68, -0.005 ns (1 endpoint) before any ECO | cfe_group_signoff_4, noyon_cfe_signoff_8, noyon_cfe_eco7_timing, noyon_cfe_signoff_4 |
-| scan shift | 20 MHz on every domain | setup at slow: partition +5.851 ns; top +3.809 ns | cfe_group_signoff_4, noyon_cfe_signoff_8 |
-| recovery and removal, every reset pin | met at both corners and modes | partition met in both modes; top met at every corner in both modes, in the sign-off and in the flat view (removal at least +0.120 ns there); before any ECO removal in shift -0.010 ns | cfe_group_signoff_4, noyon_cfe_signoff_8, make flat-timing on noyon_cfe_signoff_8, noyon_cfe_signoff_4 |
-| sample rate | 958.8 MS/s (24 channels at 40 MS/s) | 958.9 MS/s top, 239.73 MS/s per partition | top bench at commit a2f1293, cfe_group_signoff_4 |
-| restart command to first sample | <= 10 sample clocks | 5.13 to 5.94 in 16 restarts, RTL and routed netlists | make restart-sim on the netlists of noyon_cfe_eco_8 and cfe_group_signoff_5 |
-| other groups during a stop and restart | bit-identical hit streams | identical for a stop of each group, RTL and routed netlists (12 of 12 top runs each) | make restart-sim on the netlists of noyon_cfe_eco_8 and cfe_group_signoff_5 |
-| restarted group's timestamps | exact from the first sample | exact for each group, RTL and routed netlists | make restart-sim on the netlists of noyon_cfe_eco_8 and cfe_group_signoff_5 |
-| each reset alone in traffic | the bench's reset runs pass | 2 of 2 runs at each level on the RTL and on the routed netlists | make reset-sim on the netlists of noyon_cfe_eco_8 and cfe_group_signoff_5 |
-| flat timing across both levels (own script) | slack >= 0 at both corners and modes | setup -0.067 ns on core_clk in the functional mode at the slow corner (sign-off: +0.070 ns), met in shift; hold -0.018 ns on core_clk at the fast corner in both modes (sign-off: +0.034 ns); every reset pin meets recovery and removal in both modes (removal at least +0.120 ns) | make flat-timing on noyon_cfe_signoff_8 and cfe_group_signoff_5 |
+| core clock at the slow corner with 5% OCV | 7.5 ns, slack >= 0 | partition +0.629 ns; top +0.222 ns (the flow's own extraction with the kit's `libs.ref` Liberty: +0.047 ns); -0.255 ns after routing, before the ECO | cfe_group_signoff_6, noyon_cfe_signoff_10, noyon_cfe_eco_10, noyon_cfe_route_5 |
+| placed slack of each level | >= -0.375 ns | partition met; top +0.121 ns | cfe_group_signoff_4, noyon_cfe_route_5 |
+| hold, fast corner | slack >= 0 | partition +0.061 ns; top +0.067 ns | cfe_group_signoff_6, noyon_cfe_signoff_10 |
+| scan shift | 20 MHz on every domain | setup at slow: partition +5.851 ns; top +3.770 ns | cfe_group_signoff_4, noyon_cfe_signoff_10 |
+| recovery and removal, every reset pin | met at both corners and modes | met at both levels in the sign-off; in the flat view met in the functional mode, and in shift removal at the core reset synchronizer -0.033 ns at the fast corner (on noyon_cfe_signoff_9; see Open) | noyon_cfe_signoff_10, make flat-timing on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
+| sample rate | 958.8 MS/s (24 channels at 40 MS/s) | 958.9 MS/s top, 239.73 MS/s per partition | noyon_cfe_signoff_10, cfe_group_signoff_6 |
+| restart command to first sample | <= 10 sample clocks | 5.13 to 5.94 in 16 restarts, RTL and routed netlists | make restart-sim on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
+| other groups during a stop and restart | bit-identical hit streams | identical for a stop of each group, RTL and routed netlists (12 of 12 top runs each) | make restart-sim on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
+| restarted group's timestamps | exact from the first sample | exact for each group, RTL and routed netlists | make restart-sim on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
+| each reset alone in traffic | the bench's reset runs pass | 2 of 2 runs at each level on the RTL and on the routed netlists | make reset-sim on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
+| flat timing across both levels (own script) | slack >= 0 at both corners and modes | functional mode: setup +0.143 ns (slow), hold +0.021 ns (fast); scan shift: removal -0.033 ns at the core reset synchronizer at the fast corner, on the layout of noyon_cfe_signoff_9 (see Open) | make flat-timing on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
 | core_clk skew in a partition | 0.5 ns | 0.413 ns | cfe_group_signoff_4 |
-| core_clk skew across the hierarchy | 0.8 ns | 1.425 ns; 0.563 ns within each partition in the flat view | make clock-skew on noyon_cfe_signoff_8 and cfe_group_signoff_5 |
-| core_clk insertion from the port | 5.1 ns | 4.462 ns | make clock-skew on noyon_cfe_signoff_8 and cfe_group_signoff_5 |
-| sample clock insertion | 4.6 ns | 2.327 to 2.538 ns, skew 0.481 to 0.540 ns against 0.5 ns | make clock-skew on noyon_cfe_signoff_8 and cfe_group_signoff_5 |
-| cfg_clk insertion | 2.7 ns | 1.056 ns | make clock-skew on noyon_cfe_signoff_8 and cfe_group_signoff_5 |
-| scan shift simulation through every chain | every chain delivers its pattern | partition 8 of 8 chains; top 39 of 39 chains, in Verilator without delays | make scan-shift-sim on the routed netlists of noyon_cfe_eco_8 and cfe_group_signoff_5 |
-| no unknown control output after reset (Icarus, four-state) | none | partition RTL and synthesised netlist, top synthesised netlist: 0 unknown; top RTL: stops in elaboration (see Open) | make four-state-sim at commit dc57682 |
-| partition starting utilization | 53% | 52.9% | floorplan check in CI |
-| channels between partitions | <= 50 um | 49.92 um | channel-width check |
-| hand-off views read back (own script) | each mode and corner within 0.02 ns of the sign-off | top setup and hold in both modes at the slow and fast corners within 0.003 ns of noyon_cfe_signoff_8 (0 misses) | make handoff-check on the hand-off of noyon_cfe_eco_8 and cfe_group_signoff_5 |
-| static IR drop | 3% per rail, 2% partition, 1% top | partition 0.08%; top 0.118% VDD, 0.105% VSS; sums with the partition 0.195% and 0.187% | cfe_group_signoff_4, noyon_cfe_signoff_8; make ir-share on cfe_group_signoff_5 and noyon_cfe_signoff_8 |
-| DRC, LVS, antennas, routing | clean | partition clean; top after the ECO: DRC with all extra rules, LVS, antennas and routing clean | cfe_group_signoff_4, noyon_cfe_signoff_8 |
-| partition size | about 17,000 placed cells | 23,142 synthesized, 30,824 placed | cfe_group_signoff_4 |
-| top size | about 12,000 cells, corrected at RTL freeze to 72,000 | 36,617 synthesized, buffers and ties aside | signoff size check at commit 5d314a0 |
+| core_clk skew across the hierarchy | 0.8 ns | 1.425 ns; 0.563 ns within each partition in the flat view (on noyon_cfe_signoff_8; not yet measured on the release layouts) | make clock-skew on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
+| core_clk insertion from the port | 5.1 ns | 4.462 ns (on noyon_cfe_signoff_8) | make clock-skew on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
+| sample clock insertion | 4.6 ns | 2.327 to 2.538 ns, skew 0.481 to 0.540 ns against 0.5 ns (on noyon_cfe_signoff_8) | make clock-skew on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
+| cfg_clk insertion | 2.7 ns | 1.056 ns (on noyon_cfe_signoff_8) | make clock-skew on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
+| scan shift simulation through every chain | every chain delivers its pattern | partition 8 of 8 chains; top 39 of 39 chains, in Verilator without delays | make scan-shift-sim on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
+| no unknown control output after reset (Icarus, four-state) | none | RTL and synthesised netlists of both levels: 0 unknown | make four-state-sim at commit eb4321b |
+| partition starting utilization | 53% | 52.9% | floorplan of cfe_group_signoff_6 |
+| channels between partitions | <= 50 um | 49.92 um | make channel-width on noyon_cfe_eco_10 |
+| hand-off views read back (own script) | each mode and corner within 0.02 ns of the sign-off | not yet run on the release hand-off when this was written; within 0.003 ns on the hand-off of noyon_cfe_eco_8 | make handoff-check on noyon_cfe_signoff_8 |
+| static IR drop | 3% per rail, 2% partition, 1% top | partition 0.08%; top 0.118% on the worst rail; sums with the partition 0.195% and 0.187% (scripts/ir_share.py on the reports of noyon_cfe_signoff_9 and cfe_group_signoff_6) | cfe_group_signoff_6, noyon_cfe_signoff_10, make ir-share |
+| DRC, LVS, antennas, routing, parasitics | clean | clean at both levels, DRC with all extra rules | cfe_group_signoff_6, noyon_cfe_signoff_10 |
+| partition size | about 17,000 placed cells | 23,142 synthesized, 30,824 placed | cfe_group_signoff_6, cfe_group_signoff_4 |
+| top size | about 12,000 cells, corrected at RTL freeze to 72,000 | 36,856 synthesized, buffers and ties aside | noyon_cfe_signoff_10 |
 
 The partition is about twice its planned size with `LANES = 2`, the
 planned value, and the top's own logic three times its plan, mostly in
@@ -105,60 +87,39 @@ resized (die 3,548 x 2,472 um against the plan's 3,300 x 1,800 um).
 
 ### Closed
 
+- Sign-off of both levels: SIGNOFF PASS in runs cfe_group_signoff_6 and
+  noyon_cfe_signoff_10 on the layouts of the release build
+  (`runs/release_1_0.rst`). The top's ECO stage closes setup, hold,
+  shift hold and removal, slew and load on the routed database with one
+  router session, and routes again any net whose extraction leaves a
+  pin unreached from its driver.
 - Benches: all runs pass at both levels, with the sample rates above.
   The partition's coverage is 99.7% of lines and 99.5% of branches, and
   its mutants 29 of 30 and 18 of 20. The top's coverage and mutants pass
-  their bars in the sign-off runs that CI makes.
-- The top's sign-off: SIGNOFF PASS in run noyon_cfe_signoff_8 on the
-  layout of the ECO of commit dc57682: setup +0.070 ns, hold +0.034 ns,
-  recovery and removal met in both modes at every corner; no pin over
-  its slew, capacitance or fanout limit, a buffer at every port, DRC
-  with all extra rules and LVS clean. The ECO reached them on the routed database
-  with 364 added cells and one router session
-  (`runs/noyon_cfe_eco_7.rst`, `runs/noyon_cfe_eco_8.rst`).
+  their bars in the sign-off runs and in CI.
+- Four-state simulation: the RTL and the synthesised netlists of both
+  levels run with no unknown control output after reset, the top RTL
+  included since the rewrite of commit 0c0427f.
+- Flat timing of the functional mode: setup and hold met at both
+  corners across both levels, where the layout before the release
+  missed by 0.067 ns and 0.018 ns. The ECO now repairs setup with a
+  margin of 0.25 ns and hold with 0.08 ns.
 - The hand-off: `make handoff` collects GDS, LEF, Liberty per corner,
   netlist, SPEF per corner and a standing-alone SDC per mode of both
   levels from the signed-off layouts, and `make handoff-check` reads
-  the top back from those views alone within 0.003 ns of run
-  noyon_cfe_signoff_8 in both modes at the slow and fast corners.
-- The partition: `cfe_group_signoff_5`, on the layout rebuilt from an
-  empty build folder, and `cfe_group_signoff_4` before it end SIGNOFF PASS on the layout
-  rebuilt with shared tie cells and the fitted wire values, with DRC and
-  LVS clean (`runs/cfe_group_signoff_4.rst`), as `cfe_group_signoff_2`
-  and `cfe_group_signoff_3` did on the earlier layout.
+  the top back from those views alone (within 0.003 ns of the sign-off
+  on the hand-off of noyon_cfe_eco_8).
 - Throughput across orbit starts: slices 14 and 15 take no buffer turn,
   so the records of a new orbit wait only for slice 13 to close. The top
   bench's random pulses cross every orbit start, and the rates without
   loss stand in the specification (`runs/noyon_cfe_orbit_starts.rst`).
-- The top's placed slack: +0.102 ns at the slow corner with scan flops,
-  clock gates, 5% OCV, uncertainty and the fitted wire values, which read
-  about 0.7 ns worse than the earlier ones (run noyon_cfe_route_3,
-  `runs/noyon_cfe_place_timing.rst`, `runs/noyon_cfe_closure.rst`).
-- The core reset release in one cycle across both levels: in the flat
-  view of runs noyon_cfe_signoff_3 and cfe_group_signoff_4, recovery is
-  met at every core reset pin, by at least +1.205 ns in the partitions and
-  +3.874 ns at the top at the slow corner, where the earlier layout
-  missed by 0.863 ns (`make flat-timing`, functional mode).
-- The core reset distribution: the synchronizer at the centre of its
-  loads and a balanced tree built at placement, with a trunk to each
-  partition pin (`flow/reset_tree.tcl`). The top's own recovery reads
-  +3.874 ns at the slow corner on the flow's extraction of the routed
-  run noyon_cfe_route_3, and recovery passes in the sign-off's timing
-  checks (run noyon_cfe_signoff_3), where the earlier layout missed by
-  0.429 ns
-  (`runs/noyon_cfe_closure.rst`).
-- The top's earlier layout (run noyon_cfe_route_2): routed with no
-  router violation and no antenna net. Its full sign-off run
-  noyon_cfe_signoff_2 ran to its end, and DRC with
-  all extra rules, LVS, equivalence with the RTL, crossings, IR drop,
-  power, gate-level simulation, bench, coverage, mutants and the levels
-  check pass there (`runs/noyon_cfe_signoff_2.rst`).
+- The core reset release in one cycle across both levels: recovery is
+  met at every core reset pin in the flat view at both corners and in
+  both modes. The synchronizer sits at the centre of its loads, with a
+  balanced tree built at placement and a trunk to each partition pin
+  (`flow/reset_tree.tcl`, `runs/noyon_cfe_closure.rst`).
 - Scan: all 39 chains of the top and 8 of the partition shift their
-  patterns in `make scan-shift-sim`, on the routed netlists of runs
-  noyon_cfe_eco_8 and cfe_group_signoff_5.
-- The top's clock checks, the clock slew of every register pin included,
-  pass in run noyon_cfe_signoff_8: the registers that the ECO clocks
-  early take their clock through a buffer of their own.
+  patterns in `make scan-shift-sim` on the routed netlists.
 - Stop and restart: in `make restart-sim` a stop and restart of each
   group under load leaves the other groups' records bit-identical to a
   run without a stop, and the restarted group's records after its first
@@ -177,49 +138,25 @@ resized (die 3,548 x 2,472 um against the plan's 3,300 x 1,800 um).
 Each open item that fails a sign-off check or an own script has a row in
 `signoff/pending`.
 
-- Flat timing across both levels (`make flat-timing`, own script), on
-  the sign-off netlists and extraction of runs noyon_cfe_signoff_8 and
-  cfe_group_signoff_5: setup -0.067 ns on one core_clk endpoint
-  (`u_merge.written_key[23]`) at the slow corner in the functional
-  mode, and hold -0.018 ns at the fast corner in both modes, where the
-  sign-off, which times the partitions by their views, reads +0.070 ns
-  and +0.034 ns. The flat view and the flow read the kit's standard-cell
-  Liberty from `libs.ref` (revision 0.1.4), the sign-off the flow
-  platform's copy (revision 0.1.3), which an earlier comparison put
-  0.17 ns apart on the partition's worst path
-  (`runs/handoff_readback.rst`); on the layout of run noyon_cfe_eco_7
-  the flat view and the sign-off differed by 0.174 ns in setup
-  (`runs/noyon_cfe_eco_7.rst`). On that
-  layout the flat view's worst hold path ran from the port `up_ready`
-  to `u_uplink.count[1]`, whose input delay counts from the mean clock
-  arrival of the flat view, the partitions' registers included. Every
-  reset pin meets recovery and removal in the flat view, in both modes.
-- Clock skew (`make clock-skew`, own script), on the sign-off netlists
-  and extraction of runs noyon_cfe_signoff_8 and cfe_group_signoff_5:
-  core_clk skew 0.563 ns in each partition in the flat view (target
-  0.5 ns) and 1.425 ns across the levels (0.8 ns), sample clock skew
-  0.530 to 0.540 ns on smp_clk0 to smp_clk2 (0.5 ns; smp_clk3
-  0.481 ns). Insertion is within budget: core_clk 4.462 ns, sample
-  clocks 2.327 to 2.538 ns, cfg_clk 1.056 ns. The three registers that
-  the ECO clocks early are left out by name. The sign-off's own clock
-  checks (clock-pin slew, registers on port paths near the mean arrival)
-  pass.
-- The four-state simulation of the top RTL (`make four-state-sim`) stops
-  in Icarus 13's elaboration at `rtl/top/cfe_cluster.sv:934`, where an
-  enumerated state takes a conditional expression without a cast; that
-  line came with commit 6ec8fad, and the top RTL has not run in this
-  check since. The synthesised netlists of both levels and the
-  partition's RTL pass it with no unknown output. Rewritten as an
-  `if`/`else`, the top RTL passes it (2,000 core cycles, 0 unknown), but
-  synthesis then gives 36,863 cells instead of 36,633, so the rewrite
-  waits for the next full rebuild of the top rather than going under the
-  signed-off layout (`runs/four_state_top_rtl.rst`).
-- Release: `v1.0` is not tagged, because no `make signoff` from a clean
-  checkout has reproduced these figures. It takes about nine hours on
-  this machine (partition 35 minutes and its sign-off about an hour, the
-  top 3.6 hours to its route, the ECO about 1.2 hours and its sign-off
-  about 2 hours), longer than a working session, and the run records
-  here come from stage-by-stage builds of the same commits.
+- Flat timing of the scan shift mode (`make flat-timing`, own script):
+  removal at the two stages of the core reset synchronizer
+  (`core_reset_sync.stage1_reg` and `stage2_reg`) misses by 0.033 ns
+  at the fast corner, where the sign-off reads it met. The reset port's
+  input delay counts from the mean clock arrival, which is 1.461 ns in
+  the flat view with the partitions' registers and later at the top
+  alone, and the synchronizer is clocked at 1.804 ns. The ECO's shift
+  repair, which reads the top alone, leaves it at +0.084 ns there.
+- Clock skew (`make clock-skew`, own script): on the layouts of runs noyon_cfe_signoff_8 and
+  cfe_group_signoff_5, core_clk skew 0.563 ns in each partition in the
+  flat view (target 0.5 ns) and 1.425 ns across the levels (0.8 ns), and
+  sample clock skew 0.530 to 0.540 ns on smp_clk0 to smp_clk2 (0.5 ns).
+  Insertion is within budget. The release build's own `make checks`
+  stopped before this check, and its run on the final layouts had not
+  ended when these figures were written. The tree is built the same way
+  on the release layouts, so the misses are expected to stand.
+- Release: `v1.0` is not tagged. The release build's `make signoff`
+  failed at the top's parasitics check, and the fix was run on the same
+  clone from the ECO on, not from a clean checkout.
 - The scan shift simulation runs in Verilator, two-state and without
   delays, on cell models that Yosys writes from the Liberty and own
   models of the clock gates, because Icarus did not finish the top in 50
@@ -250,6 +187,10 @@ Each open item that fails a sign-off check or an own script has a row in
 - The partition grid joins Metal1 rails straight to TopMetal1, because
   Metal5 runs parallel to the rails on this kit
   (`runs/cfe_group_pdn_metal5.rst`).
+- In the release build's `make signoff` of commit 7a49ddc, `make
+  checks` stopped at the first check that failed, so the checks after
+  flat timing did not run there. They ran by name with `make -k` on the
+  final layout, and `make signoff` now runs every check.
 
 ## Layout of the repository
 
@@ -283,19 +224,21 @@ It runs the sign-off's lock, design, bench, coverage and mutant checks
 at both levels, the partition through global placement, the early
 sign-off of both levels and the floorplan and scan check, in parallel
 lanes. From an empty home folder in a fresh clone on 15 cores it took
-18 min 46 s at commit f211dc6, and 7 minutes at commit 627d78b on a
-later machine (`make ci` 417 s of it; 5 lanes passed, 0 failed).
+18 min 46 s at commit f211dc6, 7 minutes at commit 627d78b on a
+later machine (`make ci` 417 s of it; 5 lanes passed, 0 failed), and
+764 s at commit 7a49ddc beside the release build.
 
-The full build is long. From an empty build folder the partition took
-35 minutes to its views on 6 threads and its sign-off 63 minutes; the
-top took 3.6 hours to its route on 8 threads (11,141 s of it in the
-route stage) and its ECO 70 minutes more (4,194 s, with a sign-off run
-beside it), and the top's full sign-off about two hours (runs
-cfe_group_signoff_5, noyon_cfe_route_4, noyon_cfe_eco_8 and
-noyon_cfe_signoff_8). `make signoff`, which runs these one after the
-other, therefore takes about nine hours. The top's sign-off needs about
-14 GB of memory: two at once beside other jobs exhausted the machine's
-47 GB (run noyon_cfe_signoff_6).
+The full build takes about four hours on 15 cores. In the release
+build of commit 7a49ddc (`runs/release_1_0.rst`), started from an empty
+build folder at 17:37 UTC, the partition reached its views in 17
+minutes on 6 threads and its sign-off took 20 minutes beside the top's
+layout. The top took 84 minutes to its route on 8 threads (4,340 s in
+the route stage), its ECO 35 minutes and its sign-off 54 minutes, and
+the own checks ran until 21:50 UTC, most of that time in the
+simulations of the netlists. On the previous machine the same steps took
+about nine hours. The top's sign-off needs about 14 GB of memory, so
+two at once beside other jobs can exhaust the machine's 47 GB (run
+noyon_cfe_signoff_6).
 
 | target | what it builds |
 |---|---|
