@@ -960,7 +960,7 @@ layouts.
      - ``make flat-timing`` on the layouts above
    * - flat timing in scan shift, removal at the core reset synchronizer
      - -0.033 ns at the fast corner
-     - ``make flat-timing`` on the layout of ``noyon_cfe_signoff_9``
+     - ``make flat-timing`` on the layouts above
    * - scan shift, chains flushed
      - 39 of 39 at the top, 8 of 8 in the partition
      - ``make scan-shift-sim`` on the final netlists

@@ -167,11 +167,16 @@ beside the sign-off and the timing checks after it.
    channel-width     49.92 um between each pair of partitions
    flat-timing       func slow: setup +0.143 ns; func fast: hold +0.021 ns
 
-The timing checks after the sign-off, flat timing in scan shift, clock
-skew, IR share and the hand-off read-back, were still running on the
-final layout when this record was written. On the layout of
-noyon_cfe_eco_9 flat timing in scan shift read removal -0.033 ns at the
-fast corner at both stages of the core reset synchronizer:
+After the sign-off:
+
+.. code-block:: text
+
+   flat-timing       shift slow: 0 misses; shift fast: removal core_clk top -0.033 ns (1 miss)
+   clock-skew        func: core_clk 0.563 ns in each partition, 1.238 ns across the levels, insertion 4.393 ns
+                     smp_clk0 to smp_clk3 0.518, 0.540, 0.483, 0.495 ns; cfg_clk insertion 0.997 ns
+
+The same removal miss was read on the layout of noyon_cfe_eco_9, where
+the path is:
 
 .. code-block:: text
 

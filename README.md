@@ -56,18 +56,18 @@ the freeze.
 | placed slack of each level | >= -0.375 ns | partition met; top +0.121 ns | cfe_group_signoff_4, noyon_cfe_route_5 |
 | hold, fast corner | slack >= 0 | partition +0.061 ns; top +0.067 ns | cfe_group_signoff_6, noyon_cfe_signoff_10 |
 | scan shift | 20 MHz on every domain | setup at slow: partition +5.851 ns; top +3.770 ns | cfe_group_signoff_4, noyon_cfe_signoff_10 |
-| recovery and removal, every reset pin | met at both corners and modes | met at both levels in the sign-off; in the flat view met in the functional mode, and in shift removal at the core reset synchronizer -0.033 ns at the fast corner (on noyon_cfe_signoff_9; see Open) | noyon_cfe_signoff_10, make flat-timing on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
+| recovery and removal, every reset pin | met at both corners and modes | met at both levels in the sign-off; in the flat view met in the functional mode, and in shift removal at the core reset synchronizer -0.033 ns at the fast corner (see Open) | noyon_cfe_signoff_10, make flat-timing on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
 | sample rate | 958.8 MS/s (24 channels at 40 MS/s) | 958.9 MS/s top, 239.73 MS/s per partition | noyon_cfe_signoff_10, cfe_group_signoff_6 |
 | restart command to first sample | <= 10 sample clocks | 5.13 to 5.94 in 16 restarts, RTL and routed netlists | make restart-sim on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
 | other groups during a stop and restart | bit-identical hit streams | identical for a stop of each group, RTL and routed netlists (12 of 12 top runs each) | make restart-sim on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
 | restarted group's timestamps | exact from the first sample | exact for each group, RTL and routed netlists | make restart-sim on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
 | each reset alone in traffic | the bench's reset runs pass | 2 of 2 runs at each level on the RTL and on the routed netlists | make reset-sim on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
-| flat timing across both levels (own script) | slack >= 0 at both corners and modes | functional mode: setup +0.143 ns (slow), hold +0.021 ns (fast); scan shift: removal -0.033 ns at the core reset synchronizer at the fast corner, on the layout of noyon_cfe_signoff_9 (see Open) | make flat-timing on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
+| flat timing across both levels (own script) | slack >= 0 at both corners and modes | functional mode: setup +0.143 ns (slow), hold +0.021 ns (fast); scan shift: setup and hold met, removal -0.033 ns at the core reset synchronizer at the fast corner (see Open) | make flat-timing on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
 | core_clk skew in a partition | 0.5 ns | 0.413 ns | cfe_group_signoff_4 |
-| core_clk skew across the hierarchy | 0.8 ns | 1.425 ns; 0.563 ns within each partition in the flat view (on noyon_cfe_signoff_8; not yet measured on the release layouts) | make clock-skew on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
-| core_clk insertion from the port | 5.1 ns | 4.462 ns (on noyon_cfe_signoff_8) | make clock-skew on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
-| sample clock insertion | 4.6 ns | 2.327 to 2.538 ns, skew 0.481 to 0.540 ns against 0.5 ns (on noyon_cfe_signoff_8) | make clock-skew on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
-| cfg_clk insertion | 2.7 ns | 1.056 ns (on noyon_cfe_signoff_8) | make clock-skew on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
+| core_clk skew across the hierarchy | 0.8 ns | 1.238 ns; 0.563 ns within each partition in the flat view | make clock-skew on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
+| core_clk insertion from the port | 5.1 ns | 4.393 ns | make clock-skew on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
+| sample clock insertion | 4.6 ns | 2.337 to 2.599 ns, skew 0.483 to 0.540 ns against 0.5 ns | make clock-skew on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
+| cfg_clk insertion | 2.7 ns | 0.997 ns | make clock-skew on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
 | scan shift simulation through every chain | every chain delivers its pattern | partition 8 of 8 chains; top 39 of 39 chains, in Verilator without delays | make scan-shift-sim on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
 | no unknown control output after reset (Icarus, four-state) | none | RTL and synthesised netlists of both levels: 0 unknown | make four-state-sim at commit eb4321b |
 | partition starting utilization | 53% | 52.9% | floorplan of cfe_group_signoff_6 |
@@ -146,14 +146,15 @@ Each open item that fails a sign-off check or an own script has a row in
   the flat view with the partitions' registers and later at the top
   alone, and the synchronizer is clocked at 1.804 ns. The ECO's shift
   repair, which reads the top alone, leaves it at +0.084 ns there.
-- Clock skew (`make clock-skew`, own script): on the layouts of runs noyon_cfe_signoff_8 and
-  cfe_group_signoff_5, core_clk skew 0.563 ns in each partition in the
-  flat view (target 0.5 ns) and 1.425 ns across the levels (0.8 ns), and
-  sample clock skew 0.530 to 0.540 ns on smp_clk0 to smp_clk2 (0.5 ns).
-  Insertion is within budget. The release build's own `make checks`
-  stopped before this check, and its run on the final layouts had not
-  ended when these figures were written. The tree is built the same way
-  on the release layouts, so the misses are expected to stand.
+- Clock skew (`make clock-skew`, own script, functional mode), on the
+  layouts of runs noyon_cfe_eco_10 and cfe_group_signoff_6: core_clk
+  skew 0.563 ns in each partition in the flat view (target 0.5 ns) and
+  1.238 ns across the levels (0.8 ns), and sample clock skew 0.518 and
+  0.540 ns on smp_clk0 and smp_clk1 (0.5 ns; smp_clk2 and smp_clk3
+  0.483 and 0.495 ns). Insertion is within budget (core_clk 4.393 ns,
+  sample clocks 2.337 to 2.599 ns, cfg_clk 0.997 ns). The three
+  registers that the ECO clocks early are left out by name. The
+  sign-off's own clock checks pass.
 - Release: `v1.0` is not tagged. The release build's `make signoff`
   failed at the top's parasitics check, and the fix was run on the same
   clone from the ECO on, not from a clean checkout.
@@ -226,7 +227,8 @@ sign-off of both levels and the floorplan and scan check, in parallel
 lanes. From an empty home folder in a fresh clone on 15 cores it took
 18 min 46 s at commit f211dc6, 7 minutes at commit 627d78b on a
 later machine (`make ci` 417 s of it; 5 lanes passed, 0 failed), and
-764 s at commit 7a49ddc beside the release build.
+764 s at commit 7a49ddc and 666 s at commit 685150a, each beside the
+release build.
 
 The full build takes about four hours on 15 cores. In the release
 build of commit 7a49ddc (`runs/release_1_0.rst`), started from an empty
