@@ -174,6 +174,8 @@ After the sign-off:
    flat-timing       shift slow: 0 misses; shift fast: removal core_clk top -0.033 ns (1 miss)
    clock-skew        func: core_clk 0.563 ns in each partition, 1.238 ns across the levels, insertion 4.393 ns
                      smp_clk0 to smp_clk3 0.518, 0.540, 0.483, 0.495 ns; cfg_clk insertion 0.997 ns
+   ir-share          0.195% (VDD) and 0.187% (VSS) for both levels together, against 3%
+   handoff-check     func and shift, slow and fast, setup and hold: within 0.001 ns of noyon_cfe_signoff_10, 0 misses
 
 The same removal miss was read on the layout of noyon_cfe_eco_9, where
 the path is:

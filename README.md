@@ -72,8 +72,8 @@ the freeze.
 | no unknown control output after reset (Icarus, four-state) | none | RTL and synthesised netlists of both levels: 0 unknown | make four-state-sim at commit eb4321b |
 | partition starting utilization | 53% | 52.9% | floorplan of cfe_group_signoff_6 |
 | channels between partitions | <= 50 um | 49.92 um | make channel-width on noyon_cfe_eco_10 |
-| hand-off views read back (own script) | each mode and corner within 0.02 ns of the sign-off | not yet run on the release hand-off when this was written; within 0.003 ns on the hand-off of noyon_cfe_eco_8 | make handoff-check on noyon_cfe_signoff_8 |
-| static IR drop | 3% per rail, 2% partition, 1% top | partition 0.08%; top 0.118% on the worst rail; sums with the partition 0.195% and 0.187% (scripts/ir_share.py on the reports of noyon_cfe_signoff_9 and cfe_group_signoff_6) | cfe_group_signoff_6, noyon_cfe_signoff_10, make ir-share |
+| hand-off views read back (own script) | each mode and corner within 0.02 ns of the sign-off | both modes at the slow and fast corners within 0.001 ns of the sign-off, 0 misses | make handoff-check on the hand-off of noyon_cfe_eco_10 and cfe_group_signoff_6 against noyon_cfe_signoff_10 |
+| static IR drop | 3% per rail, 2% partition, 1% top | partition 0.08%; top 0.118% on the worst rail; sums with the partition 0.195% (VDD) and 0.187% (VSS) | cfe_group_signoff_6, noyon_cfe_signoff_10, make ir-share on both |
 | DRC, LVS, antennas, routing, parasitics | clean | clean at both levels, DRC with all extra rules | cfe_group_signoff_6, noyon_cfe_signoff_10 |
 | partition size | about 17,000 placed cells | 23,142 synthesized, 30,824 placed | cfe_group_signoff_6, cfe_group_signoff_4 |
 | top size | about 12,000 cells, corrected at RTL freeze to 72,000 | 36,856 synthesized, buffers and ties aside | noyon_cfe_signoff_10 |
@@ -107,8 +107,8 @@ resized (die 3,548 x 2,472 um against the plan's 3,300 x 1,800 um).
 - The hand-off: `make handoff` collects GDS, LEF, Liberty per corner,
   netlist, SPEF per corner and a standing-alone SDC per mode of both
   levels from the signed-off layouts, and `make handoff-check` reads
-  the top back from those views alone (within 0.003 ns of the sign-off
-  on the hand-off of noyon_cfe_eco_8).
+  the top back from those views alone within 0.001 ns of run
+  noyon_cfe_signoff_10 in both modes.
 - Throughput across orbit starts: slices 14 and 15 take no buffer turn,
   so the records of a new orbit wait only for slice 13 to close. The top
   bench's random pulses cross every orbit start, and the rates without
