@@ -72,3 +72,4 @@ noyon_cfe_eco_9,noyon_cfe,7a49ddc on the databases of noyon_cfe_route_5,eco (rou
 noyon_cfe_signoff_9,noyon_cfe,7a49ddc on the layout of noyon_cfe_eco_9,signoff (full),0.223,,0.066,,0,8512686,SIGNOFF FAIL noyon_cfe: 28 passed; failed: parasitics (clknet_4_3_0_u_cluster.slot_storage[1].slot_clk: five antenna diode pins unreached in the extraction); run with --record (release_1_0.rst)
 noyon_cfe_eco_10,noyon_cfe,eb4321b on the databases of noyon_cfe_route_5 (same clone),eco (routed),0.047,,0.037,0,0,8512686,the ECO of noyon_cfe_eco_9 with the open clock net routed again: eco_placed.odb byte-equal to eco_9; one router session (1887 s) with 0 violations; no net with an open extraction after it (release_1_0.rst)
 noyon_cfe_signoff_10,noyon_cfe,eb4321b on the layout of noyon_cfe_eco_10,signoff (full),0.222,,0.067,,0,8512686,SIGNOFF PASS noyon_cfe: 29 passed; not applicable: lock frozen rebuilt faults record; 3159 s; run with --record (release_1_0.rst)
+noyon_cfe_eco_11,noyon_cfe,d907058 on the databases of noyon_cfe_route_5 (scratch clone; 4 threads),eco (routed),0.046,,0.040,0,0,8512686,reset ports keep 0.20 ns removal margin in the shift ECO: 3 delay cells; one router session (2209 s) with 0 violations; flat timing 0 misses on the flow extraction (shift fast removal +0.136 ns) (noyon_cfe_eco_11.rst)
