@@ -20,3 +20,5 @@ export ECO_HOLD_MARGIN = 0.08
 # clock arrival over the partitions' registers too, read the core reset synchronizer worse than the top
 # alone on noyon_cfe_signoff_10 (-0.033 against +0.084 ns), rounded up
 export ECO_SHIFT_RESET_MARGIN = 0.20
+# nets routed again alone after the router session (flow/eco_route.tcl)
+export ECO_REROUTE_NETS = u_cluster.other_newest\[8\]

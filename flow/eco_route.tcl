@@ -78,6 +78,31 @@ if { [catch { global_route -congestion_iterations 100 -congestion_report_file $b
 set stage eco
 source $::env(FLOW_DIR)/detail_route.tcl
 
+# nets that the router left with two stacked top-metal vias 2 um apart, whose landing pads form a
+# notch under the spacing rule (the sign-off's routing check flagged u_cluster.other_newest[8] in
+# noyon_cfe_signoff_11, the router's own check did not): routed again alone, once every other net is
+# in place, so that the router meets a different neighbourhood
+if { [info exists ::env(ECO_REROUTE_NETS)] && [string trim $::env(ECO_REROUTE_NETS)] ne "" } {
+    remove_fillers
+    foreach name [split [string trim $::env(ECO_REROUTE_NETS)]] {
+        set net [$block findNet $name]
+        if { $net eq "NULL" } {
+            puts "eco: no net $name"
+            exit 1
+        }
+        if { [$net getWire] ne "NULL" } {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "eco: $name routed again alone"
+    }
+    if { [catch { global_route -congestion_iterations 100 {*}$route_args } message] } {
+        puts "eco: global route failed: $message"
+        exit 1
+    }
+    set stage eco_reroute
+    source $::env(FLOW_DIR)/detail_route.tcl
+}
+
 set layout [file rootname $::env(OUTPUT)]
 write_db $::env(OUTPUT)
 write_def $layout.def
