@@ -1,5 +1,5 @@
-Release build: make signoff from a clean clone
-==============================================
+Release build 1: make signoff from a clean clone of 7a49ddc
+===========================================================
 
 Commit 7a49ddc carries the top RTL with the ``if``/``else`` at
 ``rtl/top/cfe_cluster.sv:934`` (see ``runs/four_state_top_rtl.rst``), ECO

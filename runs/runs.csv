@@ -66,10 +66,13 @@ noyon_cfe_signoff_6,noyon_cfe,dc57682 (pending list) on the layout of noyon_cfe_
 noyon_cfe_eco_8,noyon_cfe,dc57682 on the databases of noyon_cfe_route_4,eco (routed),-0.067,-0.068,-0.009,0,0,8512686,timer lookup; drivers sized or buffered; 12 far SRAM inputs buffered; early clocks through their own buffers; 85 cells added and 722 nets changed; one router session with 0 violations; figures of the flow's extraction (noyon_cfe_eco_8.rst)
 noyon_cfe_signoff_7,noyon_cfe,dc57682 on the layout of noyon_cfe_eco_8,signoff (full; stopped at 1660 s),,,,,,8512686,stopped by hand: electrical failed only on its stale pending row; every other check reported by then passed with slack 42 of 42 (noyon_cfe_eco_8.rst)
 noyon_cfe_signoff_8,noyon_cfe,ddd6d8c (pending list) on the layout of noyon_cfe_eco_8,signoff (full),0.070,,0.034,,0,8512686,SIGNOFF PASS noyon_cfe: 30 passed; not applicable: frozen rebuilt faults record; run with --record (noyon_cfe_eco_8.rst)
-cfe_group_signoff_6,cfe_group,7a49ddc (make signoff in a clean clone),signoff (full),0.629,0.0,0.061,0,0,1344176,SIGNOFF PASS cfe_group: 28 passed; partition built in 17 minutes on 6 threads and signed off in 20 minutes beside the top's layout; every figure of runs/signoff.csv equal to cfe_group_signoff_5 (release_1_0.rst)
-noyon_cfe_route_5,noyon_cfe,7a49ddc (make signoff in a clean clone),route,-0.255,-0.930,-0.076,0,0,8512686,top RTL with the if/else at cfe_cluster.sv:934 (36856 synthesized cells); placement +0.121 ns; tree -0.320 ns; global route -0.545 ns after repair; route stage 4340 s on 8 threads; one clock net with an open extraction (release_1_0.rst)
-noyon_cfe_eco_9,noyon_cfe,7a49ddc on the databases of noyon_cfe_route_5,eco (routed),0.048,,0.039,0,0,8512686,ECO margins 0.25 ns setup and 0.08 ns hold: 187 cells in shift and 520 in the functional session; +0.090 ns on Steiner estimates; one router session (1471 s) with 0 violations; figures of the flow's extraction (release_1_0.rst)
-noyon_cfe_signoff_9,noyon_cfe,7a49ddc on the layout of noyon_cfe_eco_9,signoff (full),0.223,,0.066,,0,8512686,SIGNOFF FAIL noyon_cfe: 28 passed; failed: parasitics (clknet_4_3_0_u_cluster.slot_storage[1].slot_clk: five antenna diode pins unreached in the extraction); run with --record (release_1_0.rst)
-noyon_cfe_eco_10,noyon_cfe,eb4321b on the databases of noyon_cfe_route_5 (same clone),eco (routed),0.047,,0.037,0,0,8512686,the ECO of noyon_cfe_eco_9 with the open clock net routed again: eco_placed.odb byte-equal to eco_9; one router session (1887 s) with 0 violations; no net with an open extraction after it (release_1_0.rst)
-noyon_cfe_signoff_10,noyon_cfe,eb4321b on the layout of noyon_cfe_eco_10,signoff (full),0.222,,0.067,,0,8512686,SIGNOFF PASS noyon_cfe: 29 passed; not applicable: lock frozen rebuilt faults record; 3159 s; run with --record (release_1_0.rst)
+cfe_group_signoff_6,cfe_group,7a49ddc (make signoff in a clean clone),signoff (full),0.629,0.0,0.061,0,0,1344176,SIGNOFF PASS cfe_group: 28 passed; partition built in 17 minutes on 6 threads and signed off in 20 minutes beside the top's layout; every figure of runs/signoff.csv equal to cfe_group_signoff_5 (release_build_1.rst)
+noyon_cfe_route_5,noyon_cfe,7a49ddc (make signoff in a clean clone),route,-0.255,-0.930,-0.076,0,0,8512686,top RTL with the if/else at cfe_cluster.sv:934 (36856 synthesized cells); placement +0.121 ns; tree -0.320 ns; global route -0.545 ns after repair; route stage 4340 s on 8 threads; one clock net with an open extraction (release_build_1.rst)
+noyon_cfe_eco_9,noyon_cfe,7a49ddc on the databases of noyon_cfe_route_5,eco (routed),0.048,,0.039,0,0,8512686,ECO margins 0.25 ns setup and 0.08 ns hold: 187 cells in shift and 520 in the functional session; +0.090 ns on Steiner estimates; one router session (1471 s) with 0 violations; figures of the flow's extraction (release_build_1.rst)
+noyon_cfe_signoff_9,noyon_cfe,7a49ddc on the layout of noyon_cfe_eco_9,signoff (full),0.223,,0.066,,0,8512686,SIGNOFF FAIL noyon_cfe: 28 passed; failed: parasitics (clknet_4_3_0_u_cluster.slot_storage[1].slot_clk: five antenna diode pins unreached in the extraction); run with --record (release_build_1.rst)
+noyon_cfe_eco_10,noyon_cfe,eb4321b on the databases of noyon_cfe_route_5 (same clone),eco (routed),0.047,,0.037,0,0,8512686,the ECO of noyon_cfe_eco_9 with the open clock net routed again: eco_placed.odb byte-equal to eco_9; one router session (1887 s) with 0 violations; no net with an open extraction after it (release_build_1.rst)
+noyon_cfe_signoff_10,noyon_cfe,eb4321b on the layout of noyon_cfe_eco_10,signoff (full),0.222,,0.067,,0,8512686,SIGNOFF PASS noyon_cfe: 29 passed; not applicable: lock frozen rebuilt faults record; 3159 s; run with --record (release_build_1.rst)
 noyon_cfe_eco_11,noyon_cfe,d907058 on the databases of noyon_cfe_route_5 (scratch clone; 4 threads),eco (routed),0.046,,0.040,0,0,8512686,reset ports keep 0.20 ns removal margin in the shift ECO: 3 delay cells; one router session (2209 s) with 0 violations; flat timing 0 misses on the flow extraction (shift fast removal +0.136 ns) (noyon_cfe_eco_11.rst)
+noyon_cfe_cts_skew_1,noyon_cfe,working tree at d907058 on the placement of the release build,cts,-0.320,-6.369,0.039,,,8512686,partition clock pin buffers: sample clock skew 0.230 ns (smp_clk2 0.413) and 1.097 ns across the levels in the flat view (noyon_cfe_clock_skew.rst)
+noyon_cfe_cts_skew_2,noyon_cfe,working tree at d907058 on the placement of the release build,cts,-0.191,-0.191,0.038,,,8512686,gated branches balanced with the pin buffers: 0.987 ns across the levels and 0.230 ns on every sample clock in the flat view; the candidate for the next rebuild, not in the flow (noyon_cfe_clock_skew.rst)
+noyon_cfe_cts_skew_3,noyon_cfe,working tree at d907058 on the placement of the release build,cts,-0.191,-0.191,0.038,,,8512686,pin buffer sized to trim the pin arrival: 1.035 ns across the levels; not kept (noyon_cfe_clock_skew.rst)
