@@ -171,7 +171,7 @@ ifeq ($(ECO),1)
 include flow/eco.mk
 $(B)/eco.hash: $(B)/route.odb FORCE
 	$(call stamp,$< $(COMMON_INPUTS) $(ECO_SCRIPTS) flow/eco.mk $(ROOT)/constraints/$(LEVEL).shift.sdc $(ROUTE_SCRIPTS))
-$(B)/final.odb: $(B)/eco.hash
+$(B)/eco_routed.odb: $(B)/eco.hash
 	$(call run,eco_extract,INPUT=$(B)/route.odb $(OPENROAD) flow/eco_extract.tcl)
 	python3 flow/spef_opens.py $(B)/eco_start_slow.spef > $(B)/eco_open_nets.txt
 	$(call run,eco_shift,CORNERS="$(ECO_CORNERS)" SDC=$(ROOT)/constraints/$(LEVEL).shift.sdc INPUT=$(B)/route.odb \
@@ -201,6 +201,15 @@ $(B)/final.odb: $(B)/eco.hash
 	done; \
 	test -s $@ || { echo "$(LEVEL) eco_route: pins without access or nets with open extraction after $(ECO_ROUNDS) rounds"; exit 1; }
 	@grep -hE "^(eco:|\[INFO DRT-0199\])" $(B)/eco_route_*.log | tail -20 || true
+# notches between top-metal via pads of one net, which the router's check passes, filled on the routed database
+$(B)/notches.hash: $(B)/eco_routed.odb FORCE
+	$(call stamp,$< $(TECH_LEF) flow/top_via_notches.py flow/eco_notches.tcl)
+$(B)/final.odb: $(B)/notches.hash
+	python3 flow/top_via_notches.py $(TECH_LEF) $(B)/eco_routed.def > $(B)/eco_notches.txt
+	$(call run,eco_notches,NOTCHES=$(B)/eco_notches.txt INPUT=$(B)/eco_routed.odb OUTPUT=$@ $(OPENROAD) flow/eco_notches.tcl)
+	@grep -E "^eco_notches:" $(B)/eco_notches.log
+	python3 flow/top_via_notches.py $(TECH_LEF) $(B)/final.def > $(B)/eco_notches_after.txt
+	@test ! -s $(B)/eco_notches_after.txt || { cat $(B)/eco_notches_after.txt; echo "$(LEVEL): notches left after eco_notches"; rm -f $@; exit 1; }
 else
 $(B)/final.odb: $(B)/route.odb
 	cp $(B)/route.def $(B)/final.def

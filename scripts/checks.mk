@@ -6,12 +6,12 @@ OPENROAD_CHECK ?= openroad -no_init -exit
 .PHONY: checks checks-negative four-state-sim four-state-sim-negative scan-shift-sim scan-shift-sim-negative \
 	restart-sim restart-sim-negative reset-sim reset-sim-negative flat-timing flat-timing-dry flat-timing-negative \
 	clock-skew clock-skew-dry clock-skew-negative ir-share ir-share-negative channel-width channel-width-negative \
-	handoff-check handoff-check-negative spef-opens-negative
+	handoff-check handoff-check-negative spef-opens-negative top-via-notches-negative
 
 checks: four-state-sim scan-shift-sim restart-sim reset-sim flat-timing clock-skew ir-share channel-width handoff-check
 checks-negative: four-state-sim-negative scan-shift-sim-negative restart-sim-negative reset-sim-negative \
 	flat-timing-negative clock-skew-negative ir-share-negative channel-width-negative handoff-check-negative \
-	spef-opens-negative
+	spef-opens-negative top-via-notches-negative
 
 # runs a check on a bad input and passes only when it fails with the expected line
 define expect_failure
@@ -152,3 +152,8 @@ handoff-check-negative:
 spef-opens-negative:
 	$(call expect_failure,{ $(PYTHON) flow/spef_opens.py tests/cases/spef_open_net.spef > $(CHECKS_OUT)/spef_opens.txt \
 		&& test ! -s $(CHECKS_OUT)/spef_opens.txt; },^spef_opens: 1 pins unreached: antenna_a)
+
+# two TopVia2 pads 2 um apart on one TopMetal1 wire; the net with 4 um between them is clear
+top-via-notches-negative:
+	$(call expect_failure,{ $(PYTHON) flow/top_via_notches.py $(TECH_LEF) tests/cases/top_via_notch.def > $(CHECKS_OUT)/top_via_notches.txt \
+		&& cat $(CHECKS_OUT)/top_via_notches.txt && test ! -s $(CHECKS_OUT)/top_via_notches.txt; },^notch_a TopMetal1 9000 6000 -950 -950 950 2950$$)
