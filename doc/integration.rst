@@ -10,21 +10,21 @@ in the chapter Interface, and the floorplan and the budgets between levels
 in the chapter Specification.
 
 The layout described here is that of the release build of commit
-7a49ddc and of its ECO at commit eb4321b. The partition was laid out
-and signed off in run cfe_group_signoff_6. The top was routed in run
-noyon_cfe_route_5 and repaired on its routed database in run
-noyon_cfe_eco_9, whose sign-off noyon_cfe_signoff_9 failed only its
-parasitics check, on one clock net whose extraction left five antenna
-diodes apart from the driver. Run noyon_cfe_eco_10 repeats that ECO with
-the net routed again, and its sign-off, run noyon_cfe_signoff_10, ends
-SIGNOFF PASS with setup +0.222 ns and hold +0.067 ns. Both levels are
-therefore signed off. The LEF abstract and the placement of run
-noyon_cfe_eco_10 are those of run noyon_cfe_eco_9, so the positions
-below, read from noyon_cfe_eco_9, hold for the final layout. Timing
-figures named noyon_cfe_signoff_9 were read on the layout before that
-one net was routed again. Positions are given in um from the south-west
-corner of the die, and each measured figure names the run that gave it.
-Figures that are still those of an older layout say so where they stand.
+d907058 with the notch fill of commit c65c372. The partition was laid
+out and signed off in run cfe_group_signoff_7. The top was routed in run
+noyon_cfe_route_6, whose database is byte for byte that of run
+noyon_cfe_route_5, and repaired on its routed database in run
+noyon_cfe_eco_12. Its sign-off, noyon_cfe_signoff_11, failed only at one
+TopMetal1 notch between two via pads of one net. Run noyon_cfe_eco_13
+fills that notch, and its sign-off, run noyon_cfe_signoff_12, ends
+SIGNOFF PASS with setup +0.192 ns and hold +0.066 ns. Both levels are
+therefore signed off. The ECO of this build differs from that of run
+noyon_cfe_eco_9 of the earlier release build only by three delay cells
+on the reset inputs of two synchronizers, so its placement, pins and
+clock tree are those of noyon_cfe_eco_9, and positions and clock figures
+read on that run are named so where they stand. Positions are given in
+um from the south-west corner of the die, and each measured figure names
+the run that gave it.
 
 Pins
 ----
@@ -214,12 +214,9 @@ reports in the functional mode at the slow corner: those of the top's
 own registers in run noyon_cfe_signoff_9, and those of the partition
 alone in run cfe_group_signoff_6. The sign-off of the top times the
 partitions by their Liberty views, so it gives no skew across the
-levels. The flat figures over both levels come from ``make clock-skew``,
-which did not run on this layout, because ``make checks`` of the release
-stopped at the flat timing miss under "Resets" before it. The flat
-figures below are those of its last recorded run, on the extraction of
-runs noyon_cfe_signoff_8 and cfe_group_signoff_5
-(``runs/noyon_cfe_eco_8.rst``).
+levels. The flat figures over both levels come from ``make clock-skew``
+on the netlists and extraction of runs noyon_cfe_signoff_12 and
+cfe_group_signoff_7.
 
 .. list-table::
    :header-rows: 1
@@ -248,34 +245,35 @@ runs noyon_cfe_signoff_8 and cfe_group_signoff_5
      - noyon_cfe_signoff_9
    * - ``core_clk`` insertion from the pin, flat
      - 5.1 ns
-     - 4.462 ns
-     - ``make clock-skew`` on noyon_cfe_signoff_8
+     - 4.407 ns
+     - ``make clock-skew`` on noyon_cfe_signoff_12
    * - ``core_clk`` skew across both levels, flat
      - 0.8 ns
-     - 1.425 ns
-     - ``make clock-skew`` on noyon_cfe_signoff_8
+     - 1.247 ns
+     - ``make clock-skew`` on noyon_cfe_signoff_12
    * - ``core_clk`` skew in each partition, flat
      - 0.5 ns
      - 0.563 ns
-     - ``make clock-skew`` on noyon_cfe_signoff_8
+     - ``make clock-skew`` on noyon_cfe_signoff_12
    * - sample clock insertion, flat
      - 4.6 ns
-     - 2.327 to 2.538 ns
-     - ``make clock-skew`` on noyon_cfe_signoff_8
+     - 2.337 to 2.599 ns
+     - ``make clock-skew`` on noyon_cfe_signoff_12
    * - sample clock skew, flat
      - 0.5 ns
-     - 0.481 to 0.540 ns
-     - ``make clock-skew`` on noyon_cfe_signoff_8
+     - 0.483 to 0.540 ns
+     - ``make clock-skew`` on noyon_cfe_signoff_12
    * - ``cfg_clk`` insertion, flat
      - 2.7 ns
-     - 1.056 ns
-     - ``make clock-skew`` on noyon_cfe_signoff_8
+     - 0.997 ns
+     - ``make clock-skew`` on noyon_cfe_signoff_12
 
 The ``core_clk`` arrivals at the top's registers leave out the three
 registers that are clocked early on purpose, which the same reports put
-at 3.198 to 3.200 ns. The arrivals at the partitions' registers in the
-flat view were not measured on this layout. The skew misses of the flat
-view stand in ``signoff/pending`` under ``top_clock_skew``.
+at 3.198 to 3.200 ns. The skew misses of the flat view stand in
+``signoff/pending`` under ``top_clock_skew``, and
+``runs/noyon_cfe_clock_skew.rst`` gives their causes and three attempts
+at the tree stage.
 
 The ECO stage clocks three registers of the top on purpose earlier than
 the rest of the tree (useful skew). They meet in the gate that drives
@@ -357,42 +355,40 @@ and ``test_mode`` must be held at 0.
      - worst slack
      - run
    * - recovery, ``func``, slow
-     - +3.968 ns
-     - noyon_cfe_signoff_9
+     - +3.957 ns
+     - noyon_cfe_signoff_12
    * - removal, ``func``, slow and fast
      - +0.903 and +0.319 ns
-     - noyon_cfe_signoff_9
+     - noyon_cfe_signoff_12
    * - recovery, ``shift``, slow
-     - +21.976 ns
-     - noyon_cfe_signoff_9
+     - +21.962 ns
+     - noyon_cfe_signoff_12
    * - removal, ``shift``, slow and fast
-     - +0.342 and +0.084 ns, at the core reset synchronizer
-     - noyon_cfe_signoff_9
+     - +0.617 and +0.225 ns, at the synchronizer of group 0's reset
+     - noyon_cfe_signoff_12
    * - recovery and removal, flat, ``func``
-     - met at every reset pin, recovery at least +1.131 ns, removal at
+     - met at every reset pin, recovery at least +1.129 ns, removal at
        least +0.312 ns
-     - ``make flat-timing`` on noyon_cfe_signoff_9 and
-       cfe_group_signoff_6
+     - ``make flat-timing`` on noyon_cfe_signoff_12 and
+       cfe_group_signoff_7
    * - recovery, flat, ``shift``
-     - met at every reset pin, at least +21.707 ns
-     - ``make flat-timing`` on noyon_cfe_signoff_9 and
-       cfe_group_signoff_6
+     - met at every reset pin, at least +21.704 ns
+     - ``make flat-timing`` on noyon_cfe_signoff_12 and
+       cfe_group_signoff_7
    * - removal, flat, ``shift``, slow and fast
-     - +0.177 and -0.033 ns, at the top's ``core_clk`` reset pins
-     - ``make flat-timing`` on noyon_cfe_signoff_9 and
-       cfe_group_signoff_6
+     - met at every reset pin, at least +0.646 and +0.136 ns
+     - ``make flat-timing`` on noyon_cfe_signoff_12 and
+       cfe_group_signoff_7
 
 The partition meets recovery and removal in both modes at all three
-corners in run cfe_group_signoff_6, with at least +0.629 ns of recovery
-and +0.176 ns of removal slack. The flat view over both levels misses
-removal at the top's ``core_clk`` reset pins in ``shift`` at the fast
-corner by 0.033 ns (run noyon_cfe_signoff_9), where the sign-off reads
-+0.084 ns as the worst removal of the top. The miss lies at the two
-stages of the core reset synchronizer. The input delay of
-``core_rst_n`` counts from the mean clock arrival, which the flat view
-takes over the partitions' registers too (1.461 ns), while the
-synchronizer is clocked at 1.804 ns. The miss stands in
-``signoff/pending``.
+corners in run cfe_group_signoff_7, with at least +0.629 ns of recovery
+and +0.176 ns of removal slack. In ``shift`` the input delay of each
+reset pin counts from the mean clock arrival, which the flat view takes
+over the partitions' registers as well and the top's sign-off over the
+top's registers alone. The ECO therefore keeps 0.20 ns of removal at the
+pins that a reset pin drives, with a delay cell before the core reset
+synchronizer and before that of ``cfg_clk``, so that the flat view,
+0.117 ns stricter there, also meets removal (``runs/noyon_cfe_eco_11.rst``).
 
 Scan
 ----
@@ -652,11 +648,9 @@ hold slack of each mode at both corners, and fails where one differs from
 the sign-off's figure by more than 0.02 ns. The sign-off figures are read
 from ``build/signoff/noyon_cfe/report.json``, or from the file that
 ``HANDOFF_REPORT`` names. The kit's standard-cell Liberty is taken from
-the flow platform, the copy that the sign-off reads. The check did not
-run on the hand-off of this release, whose views are those of runs
-noyon_cfe_eco_9 and cfe_group_signoff_6. On the hand-off of runs
-noyon_cfe_eco_8 and cfe_group_signoff_5 each figure of the top lay
-within 0.003 ns of run noyon_cfe_signoff_8 (README).
+the flow platform, the copy that the sign-off reads. On the hand-off of runs
+noyon_cfe_eco_13 and cfe_group_signoff_7 each figure of the top lies
+within 0.001 ns of run noyon_cfe_signoff_12.
 
 Make targets
 ------------
@@ -727,7 +721,7 @@ is built first.
      - the project's own checks: four-state simulation, scan shift
        simulation, stop and restart, resets, flat timing, clock skew, IR
        share, channel width and the hand-off read-back, in that order,
-       stopping at the first that fails
+       each run to its end with ``make -k``, as ``make signoff`` does
    * - ``make checks-negative``
      - ``scripts/checks.mk``
      - each own check on a bad input, passing only when it fails there
@@ -744,35 +738,34 @@ is built first.
 What was run and what was not
 -----------------------------
 
-The figures in this chapter come from the runs that each one names, all
-of the release build of commit 7a49ddc unless an older run is named. The
-pin positions, power straps and keep-outs were read from the LEF abstract
-of run noyon_cfe_eco_9, the partition placements from its final DEF, and
-the chain lengths from its final netlist with that of run
-cfe_group_signoff_6. The partition's pins and obstructions were read from
-its abstract of run cfe_group_signoff_6. The mean clock arrivals were
-read from the hand-off SDC, and the top's clock arrivals, reset slack and
-IR drop from the reports of run noyon_cfe_signoff_9.
+The figures in this chapter come from the runs that each one names. The
+layout is that of the release build of commit d907058 with the notch
+fill of commit c65c372, and figures read on run noyon_cfe_eco_9 or
+noyon_cfe_signoff_9 of the release build of commit 7a49ddc hold for it
+as the introduction explains. The pin positions, power straps and
+keep-outs were read from the LEF abstract of run noyon_cfe_eco_9, the
+partition placements from its final DEF, and the chain lengths from its
+final netlist with that of run cfe_group_signoff_6. The partition's pins
+and obstructions were read from its abstract of run cfe_group_signoff_6.
+The mean clock arrivals were read from the hand-off SDC of that build,
+and the top's clock arrivals from the reports of run noyon_cfe_signoff_9.
 
-Run cfe_group_signoff_6 ends SIGNOFF PASS, with setup +0.629 ns and hold
-+0.061 ns. Run noyon_cfe_signoff_9 ended SIGNOFF FAIL on its parasitics
-check alone, at the clock net ``clknet_4_3_0_u_cluster.slot_storage[1].slot_clk``.
-Run noyon_cfe_signoff_10, on the layout with that net routed again,
-ends SIGNOFF PASS with 29 checks passed, setup +0.222 ns and hold
-+0.067 ns.
+Run cfe_group_signoff_7 ends SIGNOFF PASS, with setup +0.629 ns and hold
++0.061 ns. Run noyon_cfe_signoff_11 failed its routing and DRC checks at
+one TopMetal1 notch of ``u_cluster.other_newest[8]``. Run
+noyon_cfe_signoff_12, on the layout with that notch filled, ends SIGNOFF
+PASS with 29 checks passed, setup +0.192 ns and hold +0.066 ns, and its
+reset and IR figures are those given above.
 
-Of the project's checks, the release ran the four-state simulation, the
-scan shift simulation, the stop and restart and the reset runs, all of
-which pass, and the flat timing. The flat timing meets setup and hold on
-every clock in both modes, the closest being ``core_clk`` with setup
-+0.145 ns (``func``, slow) and hold +0.021 ns (fast), and misses removal
-in ``shift`` at the fast corner (see "Resets"). ``make checks`` stopped
-there, so the clock skew (``make clock-skew``), the IR share
-(``make ir-share``), the channel width (``make channel-width``) and the
-hand-off read-back (``make handoff-check``) were not run on this layout.
-The flat clock figures above are of the run that they name. The IR sums
-were formed from the two sign-off reports, and the channel width was
-read from the final DEF.
+Of the project's checks, the release build ran all of them on the
+layouts of runs noyon_cfe_eco_12 and cfe_group_signoff_7. Flat timing
+meets every check in both modes at both corners, the closest being
+``core_clk`` hold +0.021 ns (fast) and removal +0.136 ns in ``shift``
+(fast). Clock skew misses as given above. The IR share, the channel
+width and the hand-off read-back pass. On the layout of
+noyon_cfe_eco_13, whose netlist is unchanged, the checks that read the
+layout ran again with the same results, and flat setup of ``func`` at
+the slow corner reads +0.097 ns there.
 
 No chip-level run was made. The block has not been timed, extracted or
 checked for DRC and LVS inside a chip, no IR drop was computed with a

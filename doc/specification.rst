@@ -927,11 +927,12 @@ outlines.
 Results as built
 ----------------
 
-The layouts that ship are the partition of run ``cfe_group_signoff_6``
-and the top of run ``noyon_cfe_eco_10``, both from the release build
-(``runs/release_1_0.rst``). Their figures come from the sign-off runs
-named in the table and from the project's own checks on the same
-layouts.
+The layouts that ship are the partition of run ``cfe_group_signoff_7``
+and the top of run ``noyon_cfe_eco_13``. Both come from the release build
+of commit d907058 (``runs/release_build_2.rst``), the top with the notch
+fill of commit c65c372 run after its ECO (``runs/noyon_cfe_eco_13.rst``).
+Their figures come from the sign-off runs named in the table and from the
+project's own checks on the same layouts.
 
 .. list-table::
    :header-rows: 1
@@ -942,24 +943,22 @@ layouts.
      - run
    * - partition setup and hold, as the sign-off records them
      - +0.629 ns, +0.061 ns
-     - ``cfe_group_signoff_6``
+     - ``cfe_group_signoff_7``
    * - partition power
      - 64.51 mW
-     - ``cfe_group_signoff_6``
+     - ``cfe_group_signoff_7``
    * - top setup (functional mode, slow corner) and hold (fast corner)
-     - +0.222 ns, +0.067 ns
-     - ``noyon_cfe_signoff_10``
+     - +0.192 ns, +0.066 ns
+     - ``noyon_cfe_signoff_12``
    * - top setup in scan shift
      - +3.770 ns
-     - ``noyon_cfe_signoff_10``
+     - ``noyon_cfe_signoff_12``
    * - top power, IR drop of the worst rail
      - 291.77 mW, 0.118%
-     - ``noyon_cfe_signoff_10``
-   * - flat timing across both levels (own check), functional mode
-     - setup +0.143 ns, hold +0.021 ns
-     - ``make flat-timing`` on the layouts above
-   * - flat timing in scan shift, removal at the core reset synchronizer
-     - -0.033 ns at the fast corner
+     - ``noyon_cfe_signoff_12``
+   * - flat timing across both levels (own check)
+     - 0 misses; functional setup +0.097 ns, hold +0.021 ns; removal in
+       scan shift +0.136 ns
      - ``make flat-timing`` on the layouts above
    * - scan shift, chains flushed
      - 39 of 39 at the top, 8 of 8 in the partition
@@ -968,5 +967,5 @@ layouts.
      - 12 of 12 restarts, 5.13 to 5.94 sample clocks against 10
      - ``make restart-sim`` on the RTL and the final netlists
 
-The removal miss in the flat view and the clock skew misses are open;
-the README lists each with its cause.
+The clock skew misses are open; the README lists them with their cause
+and the attempts made.

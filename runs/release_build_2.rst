@@ -4,12 +4,12 @@ Release build 2: make signoff from a clean clone of d907058
 Commit d907058 adds the reset port margin to the ECO's shift session
 (``runs/noyon_cfe_eco_11.rst``). ``make signoff SIGNOFF_ARGS=--record``
 ran on it in a fresh clone with an empty build folder, the partition at
-6 threads and the top at 8, from 23:49 to about 05:00 UTC.
+6 threads and the top at 8, from 23:49 to 04:08 UTC.
 
 Partition, run cfe_group_signoff_7
 ----------------------------------
 
-The partition built in 15 minutes (placement 28 s, tree 126 s, route
+The partition built in 16 minutes (placement 28 s, tree 126 s, route
 742 s) and its sign-off ends SIGNOFF PASS with 28 checks passed. Every
 recorded figure equals that of cfe_group_signoff_6 (setup +0.629 ns,
 hold +0.061 ns, 64.51 mW).
@@ -56,7 +56,32 @@ landing pads are 1.9 um wide and stand 0.1 um apart, wider than the
 the 1.64 um rule. The router's own check ended with no violation; the
 sign-off's routing check and the kit's deck both flag it.
 
-Fix. The ECO's router session now routes the nets named in
-``ECO_REROUTE_NETS`` (``flow/eco.mk``) again alone, once every other net
-is in place (commit b09d093). The ECO and the stages after it ran again
-at that commit in a copy of this build (``runs/noyon_cfe_eco_13.rst``).
+Fix. Routing the net again alone after the router session (commit
+b09d093) gave it the same wires. A stage after the ECO now fills each
+such notch with a patch of the net's own metal (commit c65c372). It ran
+with the stages after it in a copy of this build folder
+(``runs/noyon_cfe_eco_13.rst``), and the top's sign-off on that layout
+is run noyon_cfe_signoff_12.
+
+Own checks
+----------
+
+``make checks`` ran after the sign-off on the layouts of noyon_cfe_eco_12
+and cfe_group_signoff_7, every check to its end (``-k``). It failed on
+clock skew alone.
+
+.. code-block:: text
+
+   four-state-sim    RTL and synthesised netlists of both levels: 0 unknown
+   scan-shift-sim    8 of 8 partition chains, 39 of 39 top chains
+   restart-sim       top 12 of 12 runs on the RTL and on the netlists, latency 5.13 to 5.94 sample clocks
+   reset-sim         2 of 2 runs at each level on the RTL and on the netlists
+   flat-timing       0 misses in both modes at both corners; removal core_clk top +0.136 ns (shift, fast)
+   clock-skew        core_clk 0.563 ns in each partition, 1.247 ns across the levels, insertion 4.407 ns
+                     smp_clk0 to smp_clk3 0.518, 0.540, 0.483, 0.495 ns (7 misses in each mode)
+   ir-share          0.195% (VDD) and 0.187% (VSS) for both levels together, against 3%
+   channel-width     49.92 um between each pair of partitions
+   handoff-check     func and shift, slow and fast, setup and hold: within 0.001 ns of noyon_cfe_signoff_11
+
+The flat removal at the core reset synchronizer, -0.033 ns in release
+build 1, now reads +0.136 ns.

@@ -76,3 +76,9 @@ noyon_cfe_eco_11,noyon_cfe,d907058 on the databases of noyon_cfe_route_5 (scratc
 noyon_cfe_cts_skew_1,noyon_cfe,working tree at d907058 on the placement of the release build,cts,-0.320,-6.369,0.039,,,8512686,partition clock pin buffers: sample clock skew 0.230 ns (smp_clk2 0.413) and 1.097 ns across the levels in the flat view (noyon_cfe_clock_skew.rst)
 noyon_cfe_cts_skew_2,noyon_cfe,working tree at d907058 on the placement of the release build,cts,-0.191,-0.191,0.038,,,8512686,gated branches balanced with the pin buffers: 0.987 ns across the levels and 0.230 ns on every sample clock in the flat view; the candidate for the next rebuild, not in the flow (noyon_cfe_clock_skew.rst)
 noyon_cfe_cts_skew_3,noyon_cfe,working tree at d907058 on the placement of the release build,cts,-0.191,-0.191,0.038,,,8512686,pin buffer sized to trim the pin arrival: 1.035 ns across the levels; not kept (noyon_cfe_clock_skew.rst)
+cfe_group_signoff_7,cfe_group,d907058 (make signoff in a clean clone),signoff (full),0.629,0.0,0.061,0,0,1344176,SIGNOFF PASS cfe_group: 28 passed; built in 16 minutes on 6 threads; every figure of runs/signoff.csv equal to cfe_group_signoff_6 (release_build_2.rst)
+noyon_cfe_route_6,noyon_cfe,d907058 (make signoff in a clean clone),route,-0.255,-0.930,-0.076,0,0,8512686,route.odb byte for byte that of noyon_cfe_route_5; route stage 4130 s on 8 threads (release_build_2.rst)
+noyon_cfe_eco_12,noyon_cfe,d907058 on the databases of noyon_cfe_route_6,eco (routed),0.046,,0.040,0,0,8512686,reset port margin: 3 delay cells in shift; eco_placed.odb byte for byte that of noyon_cfe_eco_11; one router session (1394 s) with 0 violations; one TopMetal1 notch between two TopVia2 pads of u_cluster.other_newest[8] left (release_build_2.rst)
+noyon_cfe_signoff_11,noyon_cfe,d907058 on the layout of noyon_cfe_eco_12,signoff (full),0.207,,0.066,,2,8512686,SIGNOFF FAIL noyon_cfe: 27 passed; failed: routing (Metal Spacing TopMetal1 on u_cluster.other_newest[8]) and drc (TM1.b at the same place); run with --record (release_build_2.rst)
+noyon_cfe_eco_13,noyon_cfe,b09d093 (ECO again on noyon_cfe_route_6) and c65c372 (notch fill) in a copy of the release build folder,eco (notch fill),0.046,,0.040,0,0,8512686,the rerouting pass of b09d093 gave u_cluster.other_newest[8] the same wires; the notch stage filled its TopMetal1 notch with one patch; 0 notches after it; routed netlist byte for byte that of noyon_cfe_eco_12 (noyon_cfe_eco_13.rst)
+noyon_cfe_signoff_12,noyon_cfe,c65c372 on the layout of noyon_cfe_eco_13,signoff (full),0.192,,0.066,,0,8512686,SIGNOFF PASS noyon_cfe: 29 passed; not applicable: lock frozen rebuilt faults record; DRC 3495 s; run with --record; flat timing 0 misses; clock skew 7 misses (noyon_cfe_eco_13.rst)

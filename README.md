@@ -14,31 +14,39 @@ the top level `noyon_cfe`, with 11 SRAM macros in all.
 
 ## Status
 
-**Both levels are signed off on the layouts of the release build:
-the partition in run `cfe_group_signoff_6` and the top in run
-`noyon_cfe_signoff_10`, each ending SIGNOFF PASS. Of the project's own
-checks, flat timing misses one removal check and clock skew misses its
-targets (see Open).** The layouts come from `make signoff` in a clean
-clone of commit 7a49ddc (`runs/release_1_0.rst`). Its top sign-off,
-run noyon_cfe_signoff_9, failed only the parasitics check, on one clock
-net whose extraction left five antenna diodes apart from the driver,
-though the net is routed and LVS passed. Commit eb4321b makes the ECO
-route such nets again. In the same clone the ECO and every later stage
-then ran again on the unchanged route of run noyon_cfe_route_5 (run
-noyon_cfe_eco_10), followed by the top's sign-off and the own checks.
-The stages before the ECO have the same inputs at eb4321b, so they were
-not run again.
+**Both levels are signed off: the partition in run `cfe_group_signoff_7`
+and the top in run `noyon_cfe_signoff_12`, each ending SIGNOFF PASS.
+Flat timing across both levels now passes in both modes at both corners.
+Of the project's own checks only clock skew misses its targets (see
+Open). `v1.0` is not tagged.** The layouts come from `make signoff` in a
+clean clone of commit d907058 (`runs/release_build_2.rst`). Its top
+sign-off, run noyon_cfe_signoff_11, failed only at one place, where the
+ECO's router left two TopMetal1 via pads of one net 0.1 um apart (the
+routing check and rule TM1.b). Commit c65c372 adds a stage after the
+ECO that fills such notches. In a copy of that build folder, on the
+unchanged route of run noyon_cfe_route_6, the ECO ran again at commit
+b09d093, which routes that net again alone and gave it the same wires,
+and then the new stage at commit c65c372, with the router's outputs
+copied by hand to the file names that its recipe reads
+(`runs/noyon_cfe_eco_13.rst`). The top's sign-off and the layout checks
+followed. The stages up to routing have the same inputs at c65c372.
+Because the final layout did not come from one `make signoff` of a
+clean checkout, the release is not tagged. The figures come from
+commits d907058, b09d093 and c65c372 as each run names, and the commits
+after c65c372 change only documents and records.
 
 The partition is signed off with setup +0.629 ns and hold +0.061 ns,
-the same figures as its earlier runs cfe_group_signoff_4 and _5. The
-top reads setup +0.222 ns and hold +0.067 ns in
-noyon_cfe_signoff_10, with recovery and removal met in both modes at
-every corner, no pin over its slew, capacitance or fanout limit, DRC
-with all extra rules and LVS clean.
+the same figures as its runs since cfe_group_signoff_4. The top reads
+setup +0.192 ns and hold +0.066 ns in noyon_cfe_signoff_12, with recovery
+and removal met in both modes at every corner, no pin over its slew,
+capacitance or fanout limit, DRC with all extra rules and LVS clean.
 
 The figures in this README come from the runs that each one names,
 recorded in `runs/runs.csv` with their commits, and `runs/signoff.csv`
-holds the figures of runs cfe_group_signoff_6 and noyon_cfe_signoff_10.
+holds the figures of runs cfe_group_signoff_7 and noyon_cfe_signoff_12.
+The own checks that simulate netlists ran in the release build on the
+netlists of runs noyon_cfe_eco_12 and cfe_group_signoff_7. The final
+top netlist is byte for byte the same, so they were not run again.
 
 The RTL was frozen at commit c6fbd3d. The top's RTL changed after it at
 commits e91dbe5, bda4f7c and 36a3d03, each for a placement timing report
@@ -52,31 +60,31 @@ the freeze.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at the slow corner with 5% OCV | 7.5 ns, slack >= 0 | partition +0.629 ns; top +0.222 ns (the flow's own extraction with the kit's `libs.ref` Liberty: +0.047 ns); -0.255 ns after routing, before the ECO | cfe_group_signoff_6, noyon_cfe_signoff_10, noyon_cfe_eco_10, noyon_cfe_route_5 |
-| placed slack of each level | >= -0.375 ns | partition met; top +0.121 ns | cfe_group_signoff_4, noyon_cfe_route_5 |
-| hold, fast corner | slack >= 0 | partition +0.061 ns; top +0.067 ns | cfe_group_signoff_6, noyon_cfe_signoff_10 |
-| scan shift | 20 MHz on every domain | setup at slow: partition +5.851 ns; top +3.770 ns | cfe_group_signoff_4, noyon_cfe_signoff_10 |
-| recovery and removal, every reset pin | met at both corners and modes | met at both levels in the sign-off; in the flat view met in the functional mode, and in shift removal at the core reset synchronizer -0.033 ns at the fast corner (see Open) | noyon_cfe_signoff_10, make flat-timing on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
-| sample rate | 958.8 MS/s (24 channels at 40 MS/s) | 958.9 MS/s top, 239.73 MS/s per partition | noyon_cfe_signoff_10, cfe_group_signoff_6 |
-| restart command to first sample | <= 10 sample clocks | 5.13 to 5.94 in 16 restarts, RTL and routed netlists | make restart-sim on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
-| other groups during a stop and restart | bit-identical hit streams | identical for a stop of each group, RTL and routed netlists (12 of 12 top runs each) | make restart-sim on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
-| restarted group's timestamps | exact from the first sample | exact for each group, RTL and routed netlists | make restart-sim on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
-| each reset alone in traffic | the bench's reset runs pass | 2 of 2 runs at each level on the RTL and on the routed netlists | make reset-sim on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
-| flat timing across both levels (own script) | slack >= 0 at both corners and modes | functional mode: setup +0.143 ns (slow), hold +0.021 ns (fast); scan shift: setup and hold met, removal -0.033 ns at the core reset synchronizer at the fast corner (see Open) | make flat-timing on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
+| core clock at the slow corner with 5% OCV | 7.5 ns, slack >= 0 | partition +0.629 ns; top +0.192 ns (the flow's own extraction with the kit's `libs.ref` Liberty: +0.046 ns); -0.255 ns after routing, before the ECO | cfe_group_signoff_7, noyon_cfe_signoff_12, noyon_cfe_eco_12, noyon_cfe_route_6 |
+| placed slack of each level | >= -0.375 ns | partition met; top +0.121 ns | cfe_group_signoff_4, noyon_cfe_route_6 |
+| hold, fast corner | slack >= 0 | partition +0.061 ns; top +0.066 ns | cfe_group_signoff_7, noyon_cfe_signoff_12 |
+| scan shift | 20 MHz on every domain | setup at slow: partition +5.851 ns; top +3.770 ns | cfe_group_signoff_4, noyon_cfe_signoff_12 |
+| recovery and removal, every reset pin | met at both corners and modes | met at both levels in the sign-off (top removal in shift at the fast corner +0.225 ns); met in the flat view in both modes, removal in shift at least +0.136 ns | noyon_cfe_signoff_12, make flat-timing on the layouts of noyon_cfe_signoff_12 and cfe_group_signoff_7 |
+| sample rate | 958.8 MS/s (24 channels at 40 MS/s) | 958.9 MS/s top, 239.73 MS/s per partition | noyon_cfe_signoff_12, cfe_group_signoff_7 |
+| restart command to first sample | <= 10 sample clocks | 5.13 to 5.94 in 16 restarts, RTL and routed netlists | make restart-sim on the netlists of noyon_cfe_eco_12 and cfe_group_signoff_7 |
+| other groups during a stop and restart | bit-identical hit streams | identical for a stop of each group, RTL and routed netlists (12 of 12 top runs each) | make restart-sim on the netlists of noyon_cfe_eco_12 and cfe_group_signoff_7 |
+| restarted group's timestamps | exact from the first sample | exact for each group, RTL and routed netlists | make restart-sim on the netlists of noyon_cfe_eco_12 and cfe_group_signoff_7 |
+| each reset alone in traffic | the bench's reset runs pass | 2 of 2 runs at each level on the RTL and on the routed netlists | make reset-sim on the netlists of noyon_cfe_eco_12 and cfe_group_signoff_7 |
+| flat timing across both levels (own script) | slack >= 0 at both corners and modes | 0 misses; functional mode setup +0.097 ns (slow), hold +0.021 ns (fast); scan shift removal +0.136 ns at the core reset synchronizer (fast) | make flat-timing on the layouts of noyon_cfe_signoff_12 and cfe_group_signoff_7 |
 | core_clk skew in a partition | 0.5 ns | 0.413 ns | cfe_group_signoff_4 |
-| core_clk skew across the hierarchy | 0.8 ns | 1.238 ns; 0.563 ns within each partition in the flat view | make clock-skew on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
-| core_clk insertion from the port | 5.1 ns | 4.393 ns | make clock-skew on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
-| sample clock insertion | 4.6 ns | 2.337 to 2.599 ns, skew 0.483 to 0.540 ns against 0.5 ns | make clock-skew on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
-| cfg_clk insertion | 2.7 ns | 0.997 ns | make clock-skew on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
-| scan shift simulation through every chain | every chain delivers its pattern | partition 8 of 8 chains; top 39 of 39 chains, in Verilator without delays | make scan-shift-sim on the layouts of noyon_cfe_eco_10 and cfe_group_signoff_6 |
-| no unknown control output after reset (Icarus, four-state) | none | RTL and synthesised netlists of both levels: 0 unknown | make four-state-sim at commit eb4321b |
-| partition starting utilization | 53% | 52.9% | floorplan of cfe_group_signoff_6 |
-| channels between partitions | <= 50 um | 49.92 um | make channel-width on noyon_cfe_eco_10 |
-| hand-off views read back (own script) | each mode and corner within 0.02 ns of the sign-off | both modes at the slow and fast corners within 0.001 ns of the sign-off, 0 misses | make handoff-check on the hand-off of noyon_cfe_eco_10 and cfe_group_signoff_6 against noyon_cfe_signoff_10 |
-| static IR drop | 3% per rail, 2% partition, 1% top | partition 0.08%; top 0.118% on the worst rail; sums with the partition 0.195% (VDD) and 0.187% (VSS) | cfe_group_signoff_6, noyon_cfe_signoff_10, make ir-share on both |
-| DRC, LVS, antennas, routing, parasitics | clean | clean at both levels, DRC with all extra rules | cfe_group_signoff_6, noyon_cfe_signoff_10 |
-| partition size | about 17,000 placed cells | 23,142 synthesized, 30,824 placed | cfe_group_signoff_6, cfe_group_signoff_4 |
-| top size | about 12,000 cells, corrected at RTL freeze to 72,000 | 36,856 synthesized, buffers and ties aside | noyon_cfe_signoff_10 |
+| core_clk skew across the hierarchy | 0.8 ns | 1.247 ns; 0.563 ns within each partition in the flat view | make clock-skew on the layouts of noyon_cfe_signoff_12 and cfe_group_signoff_7 |
+| core_clk insertion from the port | 5.1 ns | 4.407 ns | make clock-skew on the layouts of noyon_cfe_signoff_12 and cfe_group_signoff_7 |
+| sample clock insertion | 4.6 ns | 2.337 to 2.599 ns, skew 0.483 to 0.540 ns against 0.5 ns | make clock-skew on the layouts of noyon_cfe_signoff_12 and cfe_group_signoff_7 |
+| cfg_clk insertion | 2.7 ns | 0.997 ns | make clock-skew on the layouts of noyon_cfe_signoff_12 and cfe_group_signoff_7 |
+| scan shift simulation through every chain | every chain delivers its pattern | partition 8 of 8 chains; top 39 of 39 chains, in Verilator without delays | make scan-shift-sim on the netlists of noyon_cfe_eco_12 and cfe_group_signoff_7 |
+| no unknown control output after reset (Icarus, four-state) | none | RTL and synthesised netlists of both levels: 0 unknown | make four-state-sim in the release build of d907058 |
+| partition starting utilization | 53% | 52.9% | floorplan of cfe_group_signoff_7 |
+| channels between partitions | <= 50 um | 49.92 um | make channel-width on the placement of noyon_cfe_route_6 |
+| hand-off views read back (own script) | each mode and corner within 0.02 ns of the sign-off | both modes at the slow and fast corners within 0.001 ns of the sign-off, 0 misses | make handoff-check on the hand-off of noyon_cfe_eco_13 and cfe_group_signoff_7 against noyon_cfe_signoff_12 |
+| static IR drop | 3% per rail, 2% partition, 1% top | partition 0.08%; top 0.118% on the worst rail; sums with the partition 0.195% (VDD) and 0.187% (VSS) | cfe_group_signoff_7, noyon_cfe_signoff_12, make ir-share on both |
+| DRC, LVS, antennas, routing, parasitics | clean | clean at both levels, DRC with all extra rules | cfe_group_signoff_7, noyon_cfe_signoff_12 |
+| partition size | about 17,000 placed cells | 23,142 synthesized, 30,824 placed | cfe_group_signoff_7, cfe_group_signoff_4 |
+| top size | about 12,000 cells, corrected at RTL freeze to 72,000 | 36,856 synthesized, buffers and ties aside | noyon_cfe_signoff_12 |
 
 The partition is about twice its planned size with `LANES = 2`, the
 planned value, and the top's own logic three times its plan, mostly in
@@ -87,12 +95,13 @@ resized (die 3,548 x 2,472 um against the plan's 3,300 x 1,800 um).
 
 ### Closed
 
-- Sign-off of both levels: SIGNOFF PASS in runs cfe_group_signoff_6 and
-  noyon_cfe_signoff_10 on the layouts of the release build
-  (`runs/release_1_0.rst`). The top's ECO stage closes setup, hold,
+- Sign-off of both levels: SIGNOFF PASS in runs cfe_group_signoff_7 and
+  noyon_cfe_signoff_12 (`runs/release_build_2.rst`,
+  `runs/noyon_cfe_eco_13.rst`). The top's ECO stage closes setup, hold,
   shift hold and removal, slew and load on the routed database with one
-  router session, and routes again any net whose extraction leaves a
-  pin unreached from its driver.
+  router session, routes again any net whose extraction leaves a pin
+  unreached from its driver, and fills any notch between two top-metal
+  via pads of one net.
 - Benches: all runs pass at both levels, with the sample rates above.
   The partition's coverage is 99.7% of lines and 99.5% of branches, and
   its mutants 29 of 30 and 18 of 20. The top's coverage and mutants pass
@@ -100,15 +109,17 @@ resized (die 3,548 x 2,472 um against the plan's 3,300 x 1,800 um).
 - Four-state simulation: the RTL and the synthesised netlists of both
   levels run with no unknown control output after reset, the top RTL
   included since the rewrite of commit 0c0427f.
-- Flat timing of the functional mode: setup and hold met at both
-  corners across both levels, where the layout before the release
-  missed by 0.067 ns and 0.018 ns. The ECO now repairs setup with a
-  margin of 0.25 ns and hold with 0.08 ns.
+- Flat timing across both levels: setup, hold, recovery and removal
+  met at both corners in both modes. The ECO repairs setup with a margin
+  of 0.25 ns and hold with 0.08 ns, and keeps 0.20 ns of removal at the
+  pins that a reset port drives in shift, which covers the 0.117 ns by
+  which the flat view reads the core reset synchronizer worse than the
+  top alone (`runs/noyon_cfe_eco_11.rst`).
 - The hand-off: `make handoff` collects GDS, LEF, Liberty per corner,
   netlist, SPEF per corner and a standing-alone SDC per mode of both
   levels from the signed-off layouts, and `make handoff-check` reads
   the top back from those views alone within 0.001 ns of run
-  noyon_cfe_signoff_10 in both modes.
+  noyon_cfe_signoff_12 in both modes.
 - Throughput across orbit starts: slices 14 and 15 take no buffer turn,
   so the records of a new orbit wait only for slice 13 to close. The top
   bench's random pulses cross every orbit start, and the rates without
@@ -138,26 +149,42 @@ resized (die 3,548 x 2,472 um against the plan's 3,300 x 1,800 um).
 Each open item that fails a sign-off check or an own script has a row in
 `signoff/pending`.
 
-- Flat timing of the scan shift mode (`make flat-timing`, own script):
-  removal at the two stages of the core reset synchronizer
-  (`core_reset_sync.stage1_reg` and `stage2_reg`) misses by 0.033 ns
-  at the fast corner, where the sign-off reads it met. The reset port's
-  input delay counts from the mean clock arrival, which is 1.461 ns in
-  the flat view with the partitions' registers and later at the top
-  alone, and the synchronizer is clocked at 1.804 ns. The ECO's shift
-  repair, which reads the top alone, leaves it at +0.084 ns there.
-- Clock skew (`make clock-skew`, own script, functional mode), on the
-  layouts of runs noyon_cfe_eco_10 and cfe_group_signoff_6: core_clk
+- Clock skew (`make clock-skew`, own script, both modes), on the
+  layouts of runs noyon_cfe_signoff_12 and cfe_group_signoff_7: core_clk
   skew 0.563 ns in each partition in the flat view (target 0.5 ns) and
-  1.238 ns across the levels (0.8 ns), and sample clock skew 0.518 and
+  1.247 ns across the levels (0.8 ns), and sample clock skew 0.518 and
   0.540 ns on smp_clk0 and smp_clk1 (0.5 ns; smp_clk2 and smp_clk3
-  0.483 and 0.495 ns). Insertion is within budget (core_clk 4.393 ns,
-  sample clocks 2.337 to 2.599 ns, cfg_clk 0.997 ns). The three
-  registers that the ECO clocks early are left out by name. The
-  sign-off's own clock checks pass.
-- Release: `v1.0` is not tagged. The release build's `make signoff`
-  failed at the top's parasitics check, and the fix was run on the same
-  clone from the ECO on, not from a clean checkout.
+  0.483 and 0.495 ns). Insertion is within budget (core_clk 4.407 ns,
+  sample clocks 2.337 to 2.599 ns, cfg_clk 0.997 ns). The sign-off's
+  own clock checks pass. Across the levels both ends are the top's own
+  clock-gated registers, which the tree builder balances only coarsely
+  against the rest of the tree, and the 5% derates take about 0.4 ns of
+  any pair whose paths part near the root. On the sample clocks the
+  group clock gate alone drives each partition's pin, with a slow edge
+  that the partition's view does not assume. Three attempts were run at
+  the tree stage (`runs/noyon_cfe_clock_skew.rst`): buffers at the
+  partition pins (1.097 ns across, sample clocks 0.230 ns but smp_clk2
+  0.413 ns), those with the early gated branches delayed to the mean
+  (0.987 ns across, every sample clock 0.230 ns, setup -0.191 ns against
+  -0.320 ns at the tree), and a trim of the pin buffers (1.035 ns). The
+  second is kept as `runs/noyon_cfe_clock_skew.patch` for the next
+  rebuild. It was not routed, and it still misses 0.8 ns across the
+  levels. The in-partition figure needs fewer delay buffers in the
+  partition's tree, which was not tried.
+- Release: `v1.0` is not tagged. The final top layout comes from the
+  release build's routed database with the notch stage of commit c65c372
+  run on it in a copy of the build folder, not from one `make signoff`
+  of a clean checkout of one commit.
+- The ECO's router session routes the nets of `ECO_REROUTE_NETS` again
+  alone (commit b09d093). For the one net listed it gave the same wires,
+  so it changes nothing, and it stays only because the signed-off layout
+  was built with it (`runs/noyon_cfe_eco_13.rst`).
+- A stricter antenna reading of the top GDS, with the kit's deck
+  changed to give no credit to diodes, finds six gates over the ratio of
+  200, five of them at 200.02 to 201.82 and one at 221.87, at a register
+  of the framer near the east edge (`runs/noyon_cfe_antenna_strict.rst`,
+  on the layout of noyon_cfe_eco_12). The sign-off's antenna check
+  passes. Nothing was repaired for it, and it is not part of `make checks`.
 - The scan shift simulation runs in Verilator, two-state and without
   delays, on cell models that Yosys writes from the Liberty and own
   models of the clock gates, because Icarus did not finish the top in 50
@@ -188,11 +215,6 @@ Each open item that fails a sign-off check or an own script has a row in
 - The partition grid joins Metal1 rails straight to TopMetal1, because
   Metal5 runs parallel to the rails on this kit
   (`runs/cfe_group_pdn_metal5.rst`).
-- In the release build's `make signoff` of commit 7a49ddc, `make
-  checks` stopped at the first check that failed, so the checks after
-  flat timing did not run there. They ran by name with `make -k` on the
-  final layout, and `make signoff` now runs every check.
-
 ## Layout of the repository
 
 | folder | contents |
@@ -227,27 +249,26 @@ sign-off of both levels and the floorplan and scan check, in parallel
 lanes. From an empty home folder in a fresh clone on 15 cores it took
 18 min 46 s at commit f211dc6, 7 minutes at commit 627d78b on a
 later machine (`make ci` 417 s of it; 5 lanes passed, 0 failed), and
-764 s at commit 7a49ddc and 666 s at commit 685150a, each beside the
-release build.
+764 s at commit 7a49ddc, 666 s at commit 685150a and 852 s at commit
+b101159, each beside a release build.
 
-The full build takes about four hours on 15 cores. In the release
-build of commit 7a49ddc (`runs/release_1_0.rst`), started from an empty
-build folder at 17:37 UTC, the partition reached its views in 17
+The full build takes about five hours on 15 cores. In the release
+build of commit d907058 (`runs/release_build_2.rst`), started from an
+empty build folder at 23:49 UTC, the partition reached its views in 16
 minutes on 6 threads and its sign-off took 20 minutes beside the top's
-layout. The top took 84 minutes to its route on 8 threads (4,340 s in
-the route stage), its ECO 35 minutes and its sign-off 54 minutes, and
-the own checks ran until 21:50 UTC, most of that time in the
-simulations of the netlists. On the previous machine the same steps took
-about nine hours. The top's sign-off needs about 14 GB of memory, so
-two at once beside other jobs can exhaust the machine's 47 GB (run
-noyon_cfe_signoff_6).
+layout. The top took 78 minutes to its route on 8 threads (4,130 s in
+the route stage), its ECO 33 minutes and its sign-off 55 minutes, and
+the own checks ran until 04:08 UTC, most of that time in the
+simulations of the netlists. The top's sign-off needs about 14 GB of
+memory, so two at once beside other jobs can exhaust the machine's
+47 GB (run noyon_cfe_signoff_6).
 
 | target | what it builds |
 |---|---|
 | `make place-cfe_group`, `make route-cfe_group` | the partition up to a stage |
 | `make views-cfe_group` | the partition's LEF, Liberty per corner, netlist and SPEF |
 | `make route-noyon_cfe` | the top on the partition's views |
-| `make eco-noyon_cfe` | `final.odb`: the top's ECO on its routed database (on for the top), else the route |
+| `make eco-noyon_cfe` | `final.odb`: the top's ECO on its routed database and the notch fill after it (on for the top), else the route |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff`, each SDC standing alone |
 | `make signoff` | every level from a clean checkout, the sign-off and the own checks |
 | `make pictures` | the layout pictures in `runs/` from both levels' GDS |
