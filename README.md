@@ -249,8 +249,8 @@ sign-off of both levels and the floorplan and scan check, in parallel
 lanes. From an empty home folder in a fresh clone on 15 cores it took
 18 min 46 s at commit f211dc6, 7 minutes at commit 627d78b on a
 later machine (`make ci` 417 s of it; 5 lanes passed, 0 failed), and
-764 s at commit 7a49ddc, 666 s at commit 685150a and 852 s at commit
-b101159, each beside a release build.
+764 s at commit 7a49ddc, 666 s at commit 685150a, 852 s at commit
+b101159 beside a release build, and 739 s at commit a3f9eec.
 
 The full build takes about five hours on 15 cores. In the release
 build of commit d907058 (`runs/release_build_2.rst`), started from an
