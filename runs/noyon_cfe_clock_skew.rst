@@ -155,25 +155,201 @@ hold, slow and fast (stage)                 0.113,    0.113,     0.080,     0.08
                                             0.039     0.039      0.038      0.038
 ==============================  ==========  ========  =========  =========  =========
 
-Attempt 2 is the candidate for the next rebuild of the top. Its change
-(``flow/clock_branches.tcl``, ``flow/partition_clocks.tcl``,
-``CLOCK_BRANCH_BUFFER`` and ``PARTITION_PIN_BUFFER`` in
-``flow/noyon_cfe.mk``) stands in ``runs/noyon_cfe_clock_skew.patch``
-against commit b09d093 and is not in the flow, because it was not
-routed. Its 0.987 ns still misses 0.8 ns. With the
-registers' 4 ns of insertion the derates alone take about 0.4 ns of any
-pair that parts near the root, so the arrivals of the top and of all
-four partitions would have to lie within about 0.45 ns, and the
-partitions' own spread is 0.413 ns.
+Attempt 2 was the best of the first round. Its 0.987 ns still misses
+0.8 ns. With the registers' 4 ns of insertion the derates alone take
+about 0.4 ns of any pair that parts near the root, so the arrivals of
+the top and of all four partitions would have to lie within about
+0.45 ns, and the partitions' own spread is 0.413 ns. Its change is
+contained in that of attempt 6 below.
+
+Second round: leaf groups
+-------------------------
+
+The arrival spread that the first round left sat below the gated
+branches, in the leaf groups themselves. At the partition's tree stage
+(``cfe_group_cts_base``, the release build's) the ungated registers
+alone arrive from 2.062 to 2.366 ns (mean of early and late), the
+``lanes[0].filter.history_gate`` branch from 1.965 to 2.117 ns and the
+configuration gates 3 and 4 at 2.33 to 2.35 ns, and the latest pin is
+the raw delay line's ``B_CLK`` behind ten delay buffers at 2.366 ns. A
+leaf group here is the set of clock pins that one cell drives: a leaf
+buffer, a delay buffer or a clock gate.
+
+These attempts reran the tree stage of one level alone, the partition
+from the release build's placement and the top from a placement on the
+partition views of attempt 4 (the top's synthesis, floorplan and
+placement reran there because its level file had changed; placement
+read +0.146 ns). They ran at 4 threads in a scratch build, with the
+settings given in the environment. The partition was measured alone
+with the loading of ``scripts/clock_skew.tcl`` on its tree stage
+database, and the top with ``make clock-skew``'s script on its tree
+stage database written out as a netlist with estimated parasitics,
+beside the partition's routed netlist and the flow's own extraction of
+it (``build/cfe_group/slow.spef``). On the release layouts that pairing
+of the flow's partition extraction with the top's sign-off extraction
+gives every figure of ``make clock-skew`` to the picosecond (0.563,
+1.247, 0.518, 0.540, 0.483, 0.495 ns).
+
+4. Partition leaf groups (``flow/clock_leaves.tcl``). Every leaf group
+   of ``core_clk`` whose mean arrival lies more than 0.2 ns before the
+   latest group's gets a buffer between its driver and its own pins, of
+   the driver's size where the driver is a buffer (``buf_2`` behind a
+   gate); a further one only while the last one moved the group less
+   than twice its distance to the target, and one that takes its group
+   past the latest group comes out again. A first form, with the buffer
+   ahead of the driver, delayed every branch below that driver and read
+   0.567 ns; a second, with ``buf_2`` cells everywhere, 0.461 ns, the
+   latest pin then a register behind a ``buf_2`` that overshot. The
+   kept form put 273 buffers in. Tree stage: spread 0.387 to 0.182 ns,
+   setup -0.318 to -0.030 ns, the partition alone 0.546 to 0.352 ns.
+   It was routed at 4 threads in the scratch build: setup +0.819 ns and
+   hold +0.037 ns after routing, against +0.560 and +0.041 ns in the
+   release build's route, arrival spread 0.218 ns against 0.413 ns, and
+   a design area of 903,832 um2 against 897,580 um2 (0.7% more). With
+   that partition inside the release build's top (noyon_cfe_signoff_12's
+   netlist and extraction) the flat figures read 0.431 ns in each
+   partition, 0.447, 0.470, 0.261 and 0.422 ns on the sample clocks, and
+   still 1.247 ns across the levels, which the top's registers set.
+5. Top leaf groups, with attempts 2 and 4. The same leaf balancing at
+   the top on ``core_clk``, after the gated branches and before the
+   partition pins, the partitions left out: 1,295 buffers, but the top's
+   spread only fell to 0.369 ns and the figure across the levels to
+   0.846 ns. The partition pin buffers, put in after the balancing, took
+   the pins' load off nets of the top's tree and moved the cluster slot
+   branches on those nets from 3.697 to 3.509 ns (a report after each
+   step of the stage showed it).
+6. Pin buffers first, with attempts 2, 4 and 5
+   (``PARTITION_PINS_FIRST``). The pin buffers go in before any
+   balancing, and the pin delays after it. The top's spread fell to
+   0.219 ns and the figure across the levels to 0.830 ns, whose early
+   end was then the clock pin of the top's SRAM ``slice_buffer[1]``,
+   which the leaf step had left out with the partitions. With the top's
+   SRAMs taken into the leaf groups (only the partitions left out,
+   ``CLOCK_LEAF_SKIP = cfe_group``), 1,397 buffers went in and every
+   figure met its target at the tree stage:
+
+.. code-block:: text
+
+   PASS core_clk skew in u_group0              0.438 ns (at most 0.50)
+   PASS core_clk skew across levels            0.732 ns (at most 0.80)
+   PASS core_clk insertion                     4.180 ns (at most 5.10)
+   PASS smp_clk0 skew                          0.259 ns (at most 0.50)
+   PASS smp_clk1 skew                          0.259 ns (at most 0.50)
+   PASS smp_clk2 skew                          0.259 ns (at most 0.50)
+   PASS smp_clk3 skew                          0.259 ns (at most 0.50)
+   slow  setup   -0.367 ns  hold    0.120 ns   (tree stage)
+   fast  setup    1.261 ns  hold    0.037 ns
+
+==============================  ========  =========  =========  =========
+figure                          baseline  attempt 4  attempt 5  attempt 6
+                                          (release
+                                          top)
+==============================  ========  =========  =========  =========
+core_clk across the levels      1.084     1.247      0.846      0.732
+core_clk in each partition      0.563     0.431      0.438      0.438
+smp_clk0 to smp_clk3 (worst)    0.610     0.470      0.416      0.259
+core_clk insertion              4.352     4.407      4.144      4.180
+top core_clk spread (stage)     0.763               0.369      0.219
+setup, slow (stage)             -0.320              -0.367     -0.367
+==============================  ========  =========  =========  =========
+
+Attempt 4's column is the routed partition inside the release build's
+routed top; the others are tree stage figures of the top.
+
+Attempts 4 to 6 ran in a scratch build on a machine that was later shut
+down, and their code and logs went with it. The figures above were read
+from those logs while the runs went on. A sign-off of attempt 4's routed
+partition at 4 cores passed every check but ``record``, whose figures
+differ from the recorded ones as expected (power 66.54 against 64.51 mW,
+setup +0.912 against +0.629 ns).
+
+Attempt 6 routed
+----------------
+
+The top of attempt 6 was built past its tree stage in the same scratch
+build, at 8 threads, on attempt 4's partition. Global route after repair
+read -0.450 ns (-0.545 ns in the release build), detailed routing ended
+with 0 violations, and the routed extraction read setup -0.321 ns and
+hold +0.007 ns at the fast corner. The spread of the top's own
+``core_clk`` registers grew from 0.219 ns at the tree stage to 0.352 ns
+after routing, so the figure across the levels will lie above the tree
+stage's 0.732 ns on the routed layout, by how much was not measured. The
+ECO of that build was routing when the machine was shut down. No ECO
+result, sign-off, flat timing or skew check of that top exists.
+
+The code written again
+----------------------
+
+The change of attempts 2 to 6 was written again against commit 9842ad6
+and stands in ``runs/noyon_cfe_clock_skew.patch``, with the settings in
+the level files. It replaces the patch of attempt 2, which it contains.
+New files are ``flow/clock_leaves.tcl`` (the leaf groups),
+``flow/clock_branches.tcl`` (the gated branches of attempt 2) and
+``flow/clock_common.tcl`` (procedures that both share with
+``flow/partition_clocks.tcl``). It was run at 4 threads in a scratch
+clone of 9842ad6, the partition to its views and the top to its tree
+stage. On the partition it reproduces attempt 4's buffers and arrivals
+exactly, though not its tree stage setup:
+
+.. code-block:: text
+
+   clock leaves: core_clk latest group 2.371 ns, earliest from 1.971 to 2.174 ns, 261 of 962 groups delayed
+   clock leaves: 273 buffers, 0 taken out
+
+==============================  ==========  =============  ===============
+partition tree stage            baseline    attempt 4      written again
+==============================  ==========  =============  ===============
+leaf buffers                    0           273            273
+core_clk register spread        0.387       0.182          0.182
+core_clk skew, partition alone  0.546       0.352          0.352
+setup, slow                     -0.318      -0.030         -0.191
+hold, slow and fast             0.115,                     0.168,
+                                0.043                      0.046
+==============================  ==========  =============  ===============
+
+The top, placed on that partition's views, reached its tree stage with
+884 leaf buffers where attempt 6 had 1,397, and met every skew target
+there again, with the same figure across the levels. The measurement is
+that of the round, ``make clock-skew``'s script in ``func`` mode on the
+tree stage database written out with estimated parasitics, beside the
+partition's routed netlist and its own extraction:
+
+.. code-block:: text
+
+   clock leaves: core_clk latest group 4.072 ns, earliest from 3.741 to 3.872 ns, 868 of 1656 groups delayed
+   clock leaves: 884 buffers, 0 taken out
+   core_clk skew in u_group0 0.428
+   core_clk skew across levels 0.732
+   core_clk insertion 4.333
+   smp_clk0 skew 0.399
+   smp_clk1 skew 0.252
+
+==============================  ==========  ===============
+top tree stage                  attempt 6   written again
+==============================  ==========  ===============
+leaf buffers                    1,397       884
+core_clk across the levels      0.732       0.732
+core_clk in each partition      0.438       0.428
+smp_clk0 to smp_clk3            0.259       0.399, 0.252,
+                                            0.252, 0.252
+core_clk insertion              4.180       4.333
+setup, slow                     -0.367      -0.333
+hold, slow and fast             0.120,      0.174,
+                                0.037       0.038
+==============================  ==========  ===============
+
+The rewrite was not routed. Where it differs from the lost code is not
+known beyond these figures.
 
 Not run
 -------
 
-Nothing past the tree stage was run: no global route, routing, ECO or
-sign-off of attempt 2, so its figures on a routed extraction are not
-known. A change to ``flow/noyon_cfe.mk`` reruns every stage of the top.
-The register delay of attempt 1 did not act in the flow run, where every
+No ECO, sign-off or flat check of attempt 6's routed top was completed,
+so whether it meets 0.8 ns across the levels after routing is not known,
+and its routed spread says that the tree stage figure is optimistic. The
+register delay of attempt 1 did not act in the flow run, where every
 sample clock pin met its target after the pin buffer, and was tried only
-on the baseline tree database. The in-partition figure needs a change to
-the partition's tree, such as fewer delay buffers ahead of the raw delay
-line and the configuration gates, which was not tried.
+on the baseline tree database. The in-partition figure of the release
+layout needs the partition rebuilt with the leaf groups, which changes
+its sign-off figures and the top's views, so it waits for the next
+rebuild of both levels.

@@ -74,7 +74,7 @@ noyon_cfe_eco_10,noyon_cfe,eb4321b on the databases of noyon_cfe_route_5 (same c
 noyon_cfe_signoff_10,noyon_cfe,eb4321b on the layout of noyon_cfe_eco_10,signoff (full),0.222,,0.067,,0,8512686,SIGNOFF PASS noyon_cfe: 29 passed; not applicable: lock frozen rebuilt faults record; 3159 s; run with --record (release_build_1.rst)
 noyon_cfe_eco_11,noyon_cfe,d907058 on the databases of noyon_cfe_route_5 (scratch clone; 4 threads),eco (routed),0.046,,0.040,0,0,8512686,reset ports keep 0.20 ns removal margin in the shift ECO: 3 delay cells; one router session (2209 s) with 0 violations; flat timing 0 misses on the flow extraction (shift fast removal +0.136 ns) (noyon_cfe_eco_11.rst)
 noyon_cfe_cts_skew_1,noyon_cfe,working tree at d907058 on the placement of the release build,cts,-0.320,-6.369,0.039,,,8512686,partition clock pin buffers: sample clock skew 0.230 ns (smp_clk2 0.413) and 1.097 ns across the levels in the flat view (noyon_cfe_clock_skew.rst)
-noyon_cfe_cts_skew_2,noyon_cfe,working tree at d907058 on the placement of the release build,cts,-0.191,-0.191,0.038,,,8512686,gated branches balanced with the pin buffers: 0.987 ns across the levels and 0.230 ns on every sample clock in the flat view; the candidate for the next rebuild, not in the flow (noyon_cfe_clock_skew.rst)
+noyon_cfe_cts_skew_2,noyon_cfe,working tree at d907058 on the placement of the release build,cts,-0.191,-0.191,0.038,,,8512686,gated branches balanced with the pin buffers: 0.987 ns across the levels and 0.230 ns on every sample clock in the flat view; contained in the change of noyon_cfe_cts_skew_6 (noyon_cfe_clock_skew.rst)
 noyon_cfe_cts_skew_3,noyon_cfe,working tree at d907058 on the placement of the release build,cts,-0.191,-0.191,0.038,,,8512686,pin buffer sized to trim the pin arrival: 1.035 ns across the levels; not kept (noyon_cfe_clock_skew.rst)
 cfe_group_signoff_7,cfe_group,d907058 (make signoff in a clean clone),signoff (full),0.629,0.0,0.061,0,0,1344176,SIGNOFF PASS cfe_group: 28 passed; built in 16 minutes on 6 threads; every figure of runs/signoff.csv equal to cfe_group_signoff_6 (release_build_2.rst)
 noyon_cfe_route_6,noyon_cfe,d907058 (make signoff in a clean clone),route,-0.255,-0.930,-0.076,0,0,8512686,route.odb byte for byte that of noyon_cfe_route_5; route stage 4130 s on 8 threads (release_build_2.rst)
@@ -82,3 +82,17 @@ noyon_cfe_eco_12,noyon_cfe,d907058 on the databases of noyon_cfe_route_6,eco (ro
 noyon_cfe_signoff_11,noyon_cfe,d907058 on the layout of noyon_cfe_eco_12,signoff (full),0.207,,0.066,,2,8512686,SIGNOFF FAIL noyon_cfe: 27 passed; failed: routing (Metal Spacing TopMetal1 on u_cluster.other_newest[8]) and drc (TM1.b at the same place); run with --record (release_build_2.rst)
 noyon_cfe_eco_13,noyon_cfe,b09d093 (ECO again on noyon_cfe_route_6) and c65c372 (notch fill) in a copy of the release build folder,eco (notch fill),0.046,,0.040,0,0,8512686,the rerouting pass of b09d093 gave u_cluster.other_newest[8] the same wires; the notch stage filled its TopMetal1 notch with one patch; 0 notches after it; routed netlist byte for byte that of noyon_cfe_eco_12 (noyon_cfe_eco_13.rst)
 noyon_cfe_signoff_12,noyon_cfe,c65c372 on the layout of noyon_cfe_eco_13,signoff (full),0.192,,0.066,,0,8512686,SIGNOFF PASS noyon_cfe: 29 passed; not applicable: lock frozen rebuilt faults record; DRC 3495 s; run with --record; flat timing 0 misses; clock skew 7 misses (noyon_cfe_eco_13.rst)
+cfe_group_cts_skew_4,cfe_group,scratch build of b09d093 with the leaf groups (code lost with its machine),cts,-0.030,,,,,1344176,273 leaf buffers; core_clk register spread 0.387 to 0.182 ns; skew alone 0.546 to 0.352 ns (noyon_cfe_clock_skew.rst)
+cfe_group_route_skew_4,cfe_group,scratch build of b09d093 with the leaf groups (code lost with its machine),route,0.819,,0.037,0,0,1344176,spread 0.218 ns against 0.413 ns; design area 903832 um2 against 897580 um2; in the release top's flat view 0.431 ns in each partition and 1.247 ns across (noyon_cfe_clock_skew.rst)
+cfe_group_signoff_skew_4,cfe_group,scratch build on the layout of cfe_group_route_skew_4,signoff (full),0.912,,,,,1344176,every check passed but record (power 66.54 against 64.51 mW; setup 0.912 against 0.629 ns); not a release run (noyon_cfe_clock_skew.rst)
+noyon_cfe_cts_skew_5,noyon_cfe,scratch build of b09d093 with attempts 2 and 4 at the top (code lost with its machine),cts,-0.367,,,,,8512686,1295 leaf buffers after the gated branches; 0.846 ns across the levels at the tree stage (noyon_cfe_clock_skew.rst)
+noyon_cfe_cts_skew_6,noyon_cfe,scratch build of b09d093 with pin buffers first and the SRAMs in the leaf groups (code lost with its machine),cts,-0.367,,0.037,,,8512686,1397 leaf buffers; every skew target met at the tree stage: 0.732 ns across; 0.438 ns in each partition; 0.259 ns on each sample clock; insertion 4.180 ns (noyon_cfe_clock_skew.rst)
+noyon_cfe_route_skew_6,noyon_cfe,scratch build on noyon_cfe_cts_skew_6 (lost with its machine),route,-0.321,,0.007,0,0,8512686,global route after repair -0.450 ns; top core_clk spread 0.219 ns at the tree and 0.352 ns routed; ECO cut off; no sign-off (noyon_cfe_clock_skew.rst)
+cfe_group_signoff_8,cfe_group,9842ad6 (release build 3; make signoff in a clean clone),signoff (full),0.629,0.0,0.061,0,0,1344176,SIGNOFF PASS cfe_group: 28 passed; every recorded figure equal to cfe_group_signoff_7; build folder lost with its machine (release_build_3.rst)
+noyon_cfe_route_7,noyon_cfe,9842ad6 (release build 3),route,-0.255,,-0.076,0,0,8512686,route.odb byte for byte that of noyon_cfe_route_6; route stage 4883 s (release_build_3.rst)
+noyon_cfe_eco_14,noyon_cfe,9842ad6 (release build 3),eco (notch fill),0.046,,0.040,0,0,8512686,final.odb final.def and final.v byte for byte those of noyon_cfe_eco_13; 1 notch filled (release_build_3.rst)
+noyon_cfe_signoff_13,noyon_cfe,9842ad6 on the layout of noyon_cfe_eco_14,signoff (killed),,,,,,8512686,killed by the kernel for want of memory after design to grid had passed; a scratch build ran beside it (release_build_3.rst)
+noyon_cfe_signoff_14,noyon_cfe,9842ad6 on the layout of noyon_cfe_eco_14,signoff (cut off),,,,,,8512686,run again alone; lvs gatesim rtl and ir passed; cut off in drc when its machine was shut down (release_build_3.rst)
+cfe_group_signoff_9,cfe_group,9842ad6 (release build 4; make signoff in a clean clone),signoff (full),0.629,0.0,0.061,0,0,1344176,SIGNOFF PASS cfe_group: 28 passed; figures equal to cfe_group_signoff_8; route 1604 s and sign-off 2159 s on a slower machine (release_build_4.rst)
+cfe_group_cts_skew_7,cfe_group,9842ad6 with runs/noyon_cfe_clock_skew.patch (scratch clone; 4 threads),cts,-0.191,-0.478,0.046,,,1344176,leaf groups written again: 273 buffers; spread 0.387 to 0.182 ns and skew alone 0.546 to 0.352 ns as in cfe_group_cts_skew_4 (noyon_cfe_clock_skew.rst)
+noyon_cfe_cts_skew_7,noyon_cfe,9842ad6 with runs/noyon_cfe_clock_skew.patch on the views of cfe_group_cts_skew_7 routed (scratch clone; 4 threads),cts,-0.333,-2.155,0.038,,,8512686,884 leaf buffers; every skew target met at the tree stage: 0.732 ns across; 0.428 ns in each partition; 0.252 to 0.399 ns on the sample clocks; insertion 4.333 ns; not routed (noyon_cfe_clock_skew.rst)

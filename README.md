@@ -35,6 +35,19 @@ clean checkout, the release is not tagged. The figures come from
 commits d907058, b09d093 and c65c372 as each run names, and the commits
 after c65c372 change only documents and records.
 
+Release build 3, one `make signoff` of a clean clone of commit 9842ad6,
+rebuilt the partition to the same recorded figures (SIGNOFF PASS, run
+cfe_group_signoff_8) and the top's final database, DEF and netlist byte
+for byte those of run noyon_cfe_eco_13 (`runs/release_build_3.rst`).
+Its top sign-off was first killed for want of memory while a scratch
+build ran beside it, and its second was cut off when the machine was
+shut down, so that build did not end. Release build 4 of the same
+commit started at 09:18 UTC on a machine that runs each stage about 1.9
+times as long. Its partition ended SIGNOFF PASS again (run
+cfe_group_signoff_9, every figure as before), and its top was in detailed routing at 12:28 UTC, with global route
+reading as in build 3 (`runs/release_build_4.rst`).
+`v1.0` is tagged only on a build that ends.
+
 The partition is signed off with setup +0.629 ns and hold +0.061 ns,
 the same figures as its runs since cfe_group_signoff_4. The top reads
 setup +0.192 ns and hold +0.066 ns in noyon_cfe_signoff_12, with recovery
@@ -166,15 +179,29 @@ Each open item that fails a sign-off check or an own script has a row in
   partition pins (1.097 ns across, sample clocks 0.230 ns but smp_clk2
   0.413 ns), those with the early gated branches delayed to the mean
   (0.987 ns across, every sample clock 0.230 ns, setup -0.191 ns against
-  -0.320 ns at the tree), and a trim of the pin buffers (1.035 ns). The
-  second is kept as `runs/noyon_cfe_clock_skew.patch` for the next
-  rebuild. It was not routed, and it still misses 0.8 ns across the
-  levels. The in-partition figure needs fewer delay buffers in the
-  partition's tree, which was not tried.
+  -0.320 ns at the tree), and a trim of the pin buffers (1.035 ns). A
+  second round found the rest of the spread inside the leaf groups (the
+  pins that one buffer or gate drives) and delayed every group more than
+  0.2 ns early: in the partition (routed: spread 0.413 to 0.218 ns,
+  setup +0.819 ns; 0.431 ns in each partition in the flat view, but still
+  1.247 ns across), at the top after the gated branches (0.846 ns
+  across), and at the top with the pin buffers first and its SRAMs
+  included, which met every skew target at the tree stage (0.732 ns
+  across, 0.438 ns in each partition, 0.259 ns on each sample clock).
+  Routed, that top's own spread grew from 0.219 to 0.352 ns, and its ECO
+  and checks did not end, so the routed figures are not known. The
+  change stands in `runs/noyon_cfe_clock_skew.patch` against commit
+  9842ad6 for the next rebuild of both levels, which it changes.
 - Release: `v1.0` is not tagged. The final top layout comes from the
   release build's routed database with the notch stage of commit c65c372
   run on it in a copy of the build folder, not from one `make signoff`
-  of a clean checkout of one commit.
+  of a clean checkout of one commit. Release build 3 of commit 9842ad6
+  rebuilt that final database byte for byte from an empty build folder,
+  but its top sign-off did not end. Release build 4 runs on a slower
+  machine, where the whole build takes about eight hours.
+  Each stage is stamped by the content of its inputs, so a `make
+  signoff` that is started again in the same clone redoes only the
+  layout stages that had not ended, then the sign-offs and checks.
 - The ECO's router session routes the nets of `ECO_REROUTE_NETS` again
   alone (commit b09d093). For the one net listed it gave the same wires,
   so it changes nothing, and it stays only because the signed-off layout
