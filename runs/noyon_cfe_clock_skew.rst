@@ -307,6 +307,24 @@ hold, slow and fast             0.115,                     0.168,
                                 0.043                      0.046
 ==============================  ==========  =============  ===============
 
+The sample clock is not balanced by this step, but its skew alone rose
+from 0.237 to 0.310 ns, still inside 0.5 ns. The worst setup path at the
+tree stage ends at ``hit_queue.empty``, as at placement, and the
+difference from attempt 4's -0.030 ns was not traced.
+
+Routed at 4 threads in the same clone (route stage 2,404 s), the
+partition written again reads as attempt 4 did, against the release
+build's route (cfe_group_signoff_9's layout):
+
+==============================  ==========  =============  ===============
+partition routed                release     attempt 4      written again
+==============================  ==========  =============  ===============
+setup, slow                     +0.560      +0.819         +0.683
+hold, fast                      +0.041      +0.037         +0.041
+core_clk register spread, slow  0.413       0.218          0.212
+design area, um2                897,580     903,832        903,838
+==============================  ==========  =============  ===============
+
 The top, placed on that partition's views, reached its tree stage with
 884 leaf buffers where attempt 6 had 1,397, and met every skew target
 there again, with the same figure across the levels. The measurement is

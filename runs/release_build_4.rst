@@ -33,14 +33,20 @@ figure equals that of cfe_group_signoff_8 (setup +0.629 ns, hold
 Top
 ---
 
-=========  ==========  ==========
-stage      build 3     build 4
-=========  ==========  ==========
-synth      not read    92 s
-place      206 s       359 s
-cts        364 s       697 s
-=========  ==========  ==========
+=============  ==========  ==========
+stage          build 3     build 4
+=============  ==========  ==========
+synth          not read    92 s
+place          206 s       359 s
+cts            364 s       697 s
+route          4,883 s     8,514 s
+eco_extract    not read    64 s
+eco_shift      314 s       543 s
+eco            314 s       587 s
+=============  ==========  ==========
 
 Global route reads as in build 3, -0.527 ns before repair and -0.545 ns
-after it, with hold +0.016 ns. Detailed routing was running at 12:28
-UTC.
+after it, and the routed extraction too (setup -0.255 ns, TNS -0.930 ns,
+hold -0.076 ns). The ECO again added 520 cells and resized 23, and its
+placed database read setup +0.090 ns and hold +0.080 ns. Its router
+session was running at 13:05 UTC.

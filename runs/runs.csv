@@ -96,3 +96,4 @@ noyon_cfe_signoff_14,noyon_cfe,9842ad6 on the layout of noyon_cfe_eco_14,signoff
 cfe_group_signoff_9,cfe_group,9842ad6 (release build 4; make signoff in a clean clone),signoff (full),0.629,0.0,0.061,0,0,1344176,SIGNOFF PASS cfe_group: 28 passed; figures equal to cfe_group_signoff_8; route 1604 s and sign-off 2159 s on a slower machine (release_build_4.rst)
 cfe_group_cts_skew_7,cfe_group,9842ad6 with runs/noyon_cfe_clock_skew.patch (scratch clone; 4 threads),cts,-0.191,-0.478,0.046,,,1344176,leaf groups written again: 273 buffers; spread 0.387 to 0.182 ns and skew alone 0.546 to 0.352 ns as in cfe_group_cts_skew_4 (noyon_cfe_clock_skew.rst)
 noyon_cfe_cts_skew_7,noyon_cfe,9842ad6 with runs/noyon_cfe_clock_skew.patch on the views of cfe_group_cts_skew_7 routed (scratch clone; 4 threads),cts,-0.333,-2.155,0.038,,,8512686,884 leaf buffers; every skew target met at the tree stage: 0.732 ns across; 0.428 ns in each partition; 0.252 to 0.399 ns on the sample clocks; insertion 4.333 ns; not routed (noyon_cfe_clock_skew.rst)
+cfe_group_route_skew_7,cfe_group,9842ad6 with runs/noyon_cfe_clock_skew.patch (scratch clone; 4 threads),route,0.683,0.0,0.041,0,0,1344176,core_clk register spread 0.212 ns against 0.413 ns in the release route; design area 903838 um2; route stage 2404 s; not signed off (noyon_cfe_clock_skew.rst)

@@ -44,7 +44,7 @@ build ran beside it, and its second was cut off when the machine was
 shut down, so that build did not end. Release build 4 of the same
 commit started at 09:18 UTC on a machine that runs each stage about 1.9
 times as long. Its partition ended SIGNOFF PASS again (run
-cfe_group_signoff_9, every figure as before), and its top was in detailed routing at 12:28 UTC, with global route
+cfe_group_signoff_9, every figure as before), and its top's ECO was routing at 13:05 UTC, every stage before it
 reading as in build 3 (`runs/release_build_4.rst`).
 `v1.0` is tagged only on a build that ends.
 
@@ -197,8 +197,9 @@ Each open item that fails a sign-off check or an own script has a row in
   run on it in a copy of the build folder, not from one `make signoff`
   of a clean checkout of one commit. Release build 3 of commit 9842ad6
   rebuilt that final database byte for byte from an empty build folder,
-  but its top sign-off did not end. Release build 4 runs on a slower
-  machine, where the whole build takes about eight hours.
+  but its top sign-off did not end. Release build 4 runs on a machine
+  where each stage takes about 1.9 times as long, so the whole build
+  would take about eight hours there.
   Each stage is stamped by the content of its inputs, so a `make
   signoff` that is started again in the same clone redoes only the
   layout stages that had not ended, then the sign-offs and checks.
@@ -277,9 +278,11 @@ lanes. From an empty home folder in a fresh clone on 15 cores it took
 18 min 46 s at commit f211dc6, 7 minutes at commit 627d78b on a
 later machine (`make ci` 417 s of it; 5 lanes passed, 0 failed), and
 764 s at commit 7a49ddc, 666 s at commit 685150a, 852 s at commit
-b101159 beside a release build, and 739 s at commit a3f9eec.
+b101159 beside a release build, 739 s at commit a3f9eec, and 1,403 s
+at commit b394681 on a slower machine beside the ECO of a release build.
 
-The full build takes about five hours on 15 cores. In the release
+The full build takes about five hours on 15 cores, and on the slower
+machine of release build 4 each stage took about 1.9 times as long. In the release
 build of commit d907058 (`runs/release_build_2.rst`), started from an
 empty build folder at 23:49 UTC, the partition reached its views in 16
 minutes on 6 threads and its sign-off took 20 minutes beside the top's
