@@ -43,10 +43,27 @@ route          4,883 s     8,514 s
 eco_extract    not read    64 s
 eco_shift      314 s       543 s
 eco            314 s       587 s
+eco_route_1    1,844 s     3,441 s
+eco_notches    4 s         8 s
 =============  ==========  ==========
 
 Global route reads as in build 3, -0.527 ns before repair and -0.545 ns
 after it, and the routed extraction too (setup -0.255 ns, TNS -0.930 ns,
 hold -0.076 ns). The ECO again added 520 cells and resized 23, and its
 placed database read setup +0.090 ns and hold +0.080 ns. Its router
-session was running at 13:05 UTC.
+session ended with 0 violations, ``u_cluster.other_newest[8]`` was
+routed again alone, and the notch stage filled the same TopMetal1 notch
+at 1366.12 2050.0 um and found 0 left. The routed ECO reads as in build
+3:
+
+.. code-block:: text
+
+   slow  setup    0.046 ns  hold    0.219 ns
+   fast  setup    1.419 ns  hold    0.040 ns
+
+The top's GDS and views were written by 14:10 UTC, and its sign-off, run
+noyon_cfe_signoff_15, was running at 14:30 UTC. The four-state
+simulation (``make four-state-sim``) ran by hand in the same clone while
+the ECO routed, and passed on the RTL and synthesized netlists of both
+levels. The other netlist simulations were started by hand beside the
+top's sign-off, since the recipe runs them only after it.

@@ -44,8 +44,9 @@ build ran beside it, and its second was cut off when the machine was
 shut down, so that build did not end. Release build 4 of the same
 commit started at 09:18 UTC on a machine that runs each stage about 1.9
 times as long. Its partition ended SIGNOFF PASS again (run
-cfe_group_signoff_9, every figure as before), and its top's ECO was routing at 13:05 UTC, every stage before it
-reading as in build 3 (`runs/release_build_4.rst`).
+cfe_group_signoff_9, every figure as before), and its top's ECO, notch fill and GDS read as in build 3 (setup
++0.046 ns, hold +0.040 ns). The top's sign-off was running at 14:30 UTC
+(`runs/release_build_4.rst`).
 `v1.0` is tagged only on a build that ends.
 
 The partition is signed off with setup +0.629 ns and hold +0.061 ns,
