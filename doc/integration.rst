@@ -9,20 +9,19 @@ deserializer at its east edge. The ports and their transfers are specified
 in the chapter Interface, and the floorplan and the budgets between levels
 in the chapter Specification.
 
-The layout described here is that of the release build of commit
-d907058 with the notch fill of commit c65c372. The partition was laid
-out and signed off in run cfe_group_signoff_7. The top was routed in run
-noyon_cfe_route_6, whose database is byte for byte that of run
-noyon_cfe_route_5, and repaired on its routed database in run
-noyon_cfe_eco_12. Its sign-off, noyon_cfe_signoff_11, failed only at one
-TopMetal1 notch between two via pads of one net. Run noyon_cfe_eco_13
-fills that notch, and its sign-off, run noyon_cfe_signoff_12, ends
-SIGNOFF PASS with setup +0.192 ns and hold +0.066 ns. Both levels are
-therefore signed off. The ECO of this build differs from that of run
-noyon_cfe_eco_9 of the earlier release build only by three delay cells
-on the reset inputs of two synchronizers, so its placement, pins and
-clock tree are those of noyon_cfe_eco_9, and positions and clock figures
-read on that run are named so where they stand. Positions are given in
+The layout described here is that of release build 4, one ``make
+signoff`` of a clean clone of commit 9842ad6. The partition was laid out
+and signed off in run cfe_group_signoff_9. The top was routed in run
+noyon_cfe_route_8 and repaired on its routed database, with the notch
+fill after it, in run noyon_cfe_eco_15, which reads as the earlier run
+noyon_cfe_eco_13 and release build 3 rebuilt byte for byte. Its sign-off, run
+noyon_cfe_signoff_15, ends SIGNOFF PASS with setup +0.192 ns and hold
++0.066 ns. Both levels are therefore signed off. The ECO of this build
+differs from that of run noyon_cfe_eco_9 of an earlier release build
+only by three delay cells on the reset inputs of two synchronizers and
+one patch of TopMetal1, so its placement, pins and clock tree are those
+of noyon_cfe_eco_9, and positions and clock figures read on that run are
+named so where they stand. Positions are given in
 um from the south-west corner of the die, and each measured figure names
 the run that gave it.
 
@@ -215,8 +214,8 @@ own registers in run noyon_cfe_signoff_9, and those of the partition
 alone in run cfe_group_signoff_6. The sign-off of the top times the
 partitions by their Liberty views, so it gives no skew across the
 levels. The flat figures over both levels come from ``make clock-skew``
-on the netlists and extraction of runs noyon_cfe_signoff_12 and
-cfe_group_signoff_7.
+on the netlists and extraction of runs noyon_cfe_signoff_15 and
+cfe_group_signoff_9.
 
 .. list-table::
    :header-rows: 1
@@ -246,27 +245,27 @@ cfe_group_signoff_7.
    * - ``core_clk`` insertion from the pin, flat
      - 5.1 ns
      - 4.407 ns
-     - ``make clock-skew`` on noyon_cfe_signoff_12
+     - ``make clock-skew`` on noyon_cfe_signoff_15
    * - ``core_clk`` skew across both levels, flat
      - 0.8 ns
      - 1.247 ns
-     - ``make clock-skew`` on noyon_cfe_signoff_12
+     - ``make clock-skew`` on noyon_cfe_signoff_15
    * - ``core_clk`` skew in each partition, flat
      - 0.5 ns
      - 0.563 ns
-     - ``make clock-skew`` on noyon_cfe_signoff_12
+     - ``make clock-skew`` on noyon_cfe_signoff_15
    * - sample clock insertion, flat
      - 4.6 ns
      - 2.337 to 2.599 ns
-     - ``make clock-skew`` on noyon_cfe_signoff_12
+     - ``make clock-skew`` on noyon_cfe_signoff_15
    * - sample clock skew, flat
      - 0.5 ns
      - 0.483 to 0.540 ns
-     - ``make clock-skew`` on noyon_cfe_signoff_12
+     - ``make clock-skew`` on noyon_cfe_signoff_15
    * - ``cfg_clk`` insertion, flat
      - 2.7 ns
      - 0.997 ns
-     - ``make clock-skew`` on noyon_cfe_signoff_12
+     - ``make clock-skew`` on noyon_cfe_signoff_15
 
 The ``core_clk`` arrivals at the top's registers leave out the three
 registers that are clocked early on purpose, which the same reports put
@@ -356,32 +355,32 @@ and ``test_mode`` must be held at 0.
      - run
    * - recovery, ``func``, slow
      - +3.957 ns
-     - noyon_cfe_signoff_12
+     - noyon_cfe_signoff_15
    * - removal, ``func``, slow and fast
      - +0.903 and +0.319 ns
-     - noyon_cfe_signoff_12
+     - noyon_cfe_signoff_15
    * - recovery, ``shift``, slow
      - +21.962 ns
-     - noyon_cfe_signoff_12
+     - noyon_cfe_signoff_15
    * - removal, ``shift``, slow and fast
      - +0.617 and +0.225 ns, at the synchronizer of group 0's reset
-     - noyon_cfe_signoff_12
+     - noyon_cfe_signoff_15
    * - recovery and removal, flat, ``func``
      - met at every reset pin, recovery at least +1.129 ns, removal at
        least +0.312 ns
-     - ``make flat-timing`` on noyon_cfe_signoff_12 and
-       cfe_group_signoff_7
+     - ``make flat-timing`` on noyon_cfe_signoff_15 and
+       cfe_group_signoff_9
    * - recovery, flat, ``shift``
      - met at every reset pin, at least +21.704 ns
-     - ``make flat-timing`` on noyon_cfe_signoff_12 and
-       cfe_group_signoff_7
+     - ``make flat-timing`` on noyon_cfe_signoff_15 and
+       cfe_group_signoff_9
    * - removal, flat, ``shift``, slow and fast
      - met at every reset pin, at least +0.646 and +0.136 ns
-     - ``make flat-timing`` on noyon_cfe_signoff_12 and
-       cfe_group_signoff_7
+     - ``make flat-timing`` on noyon_cfe_signoff_15 and
+       cfe_group_signoff_9
 
 The partition meets recovery and removal in both modes at all three
-corners in run cfe_group_signoff_7, with at least +0.629 ns of recovery
+corners in run cfe_group_signoff_9, with at least +0.629 ns of recovery
 and +0.176 ns of removal slack. In ``shift`` the input delay of each
 reset pin counts from the mean clock arrival, which the flat view takes
 over the partitions' registers as well and the top's sign-off over the
@@ -649,8 +648,8 @@ the sign-off's figure by more than 0.02 ns. The sign-off figures are read
 from ``build/signoff/noyon_cfe/report.json``, or from the file that
 ``HANDOFF_REPORT`` names. The kit's standard-cell Liberty is taken from
 the flow platform, the copy that the sign-off reads. On the hand-off of runs
-noyon_cfe_eco_13 and cfe_group_signoff_7 each figure of the top lies
-within 0.001 ns of run noyon_cfe_signoff_12.
+noyon_cfe_eco_15 and cfe_group_signoff_9 each figure of the top lies
+within 0.001 ns of run noyon_cfe_signoff_15.
 
 Make targets
 ------------
@@ -739,33 +738,28 @@ What was run and what was not
 -----------------------------
 
 The figures in this chapter come from the runs that each one names. The
-layout is that of the release build of commit d907058 with the notch
-fill of commit c65c372, and figures read on run noyon_cfe_eco_9 or
-noyon_cfe_signoff_9 of the release build of commit 7a49ddc hold for it
-as the introduction explains. The pin positions, power straps and
-keep-outs were read from the LEF abstract of run noyon_cfe_eco_9, the
-partition placements from its final DEF, and the chain lengths from its
-final netlist with that of run cfe_group_signoff_6. The partition's pins
-and obstructions were read from its abstract of run cfe_group_signoff_6.
-The mean clock arrivals were read from the hand-off SDC of that build,
-and the top's clock arrivals from the reports of run noyon_cfe_signoff_9.
+layout is that of release build 4 (commit 9842ad6), and figures read on
+run noyon_cfe_eco_9 or noyon_cfe_signoff_9 of the release build of
+commit 7a49ddc hold for it as the introduction explains. The pin
+positions, power straps and keep-outs were read from the LEF abstract of
+run noyon_cfe_eco_9, the partition placements from its final DEF, and
+the chain lengths from its final netlist with that of run
+cfe_group_signoff_6. The partition's pins and obstructions were read from
+its abstract of run cfe_group_signoff_6. The mean clock arrivals were
+read from the hand-off SDC of that build, and the top's clock arrivals
+from the reports of run noyon_cfe_signoff_9.
 
-Run cfe_group_signoff_7 ends SIGNOFF PASS, with setup +0.629 ns and hold
-+0.061 ns. Run noyon_cfe_signoff_11 failed its routing and DRC checks at
-one TopMetal1 notch of ``u_cluster.other_newest[8]``. Run
-noyon_cfe_signoff_12, on the layout with that notch filled, ends SIGNOFF
-PASS with 29 checks passed, setup +0.192 ns and hold +0.066 ns, and its
-reset and IR figures are those given above.
+Run cfe_group_signoff_9 ends SIGNOFF PASS, with setup +0.629 ns and hold
++0.061 ns. Run noyon_cfe_signoff_15 ends SIGNOFF PASS with 29 checks
+passed, setup +0.192 ns and hold +0.066 ns, and its reset and IR figures
+are those given above.
 
 Of the project's checks, the release build ran all of them on the
-layouts of runs noyon_cfe_eco_12 and cfe_group_signoff_7. Flat timing
-meets every check in both modes at both corners, the closest being
-``core_clk`` hold +0.021 ns (fast) and removal +0.136 ns in ``shift``
-(fast). Clock skew misses as given above. The IR share, the channel
-width and the hand-off read-back pass. On the layout of
-noyon_cfe_eco_13, whose netlist is unchanged, the checks that read the
-layout ran again with the same results, and flat setup of ``func`` at
-the slow corner reads +0.097 ns there.
+layouts of runs noyon_cfe_eco_15 and cfe_group_signoff_9.
+Flat timing meets every check in both modes at both corners, the
+closest being ``core_clk`` hold +0.021 ns (fast) and removal +0.136 ns
+in ``shift`` (fast). Clock skew misses as given above. The IR share, the
+channel width and the hand-off read-back pass.
 
 No chip-level run was made. The block has not been timed, extracted or
 checked for DRC and LVS inside a chip, no IR drop was computed with a

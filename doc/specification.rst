@@ -927,10 +927,12 @@ outlines.
 Results as built
 ----------------
 
-The layouts that ship are the partition of run ``cfe_group_signoff_7``
-and the top of run ``noyon_cfe_eco_13``. Both come from the release build
-of commit d907058 (``runs/release_build_2.rst``), the top with the notch
-fill of commit c65c372 run after its ECO (``runs/noyon_cfe_eco_13.rst``).
+The layouts that ship are the partition of run ``cfe_group_signoff_9``
+and the top of run ``noyon_cfe_eco_15``, both from release build 4, one
+``make signoff`` of a clean clone of commit 9842ad6
+(``runs/release_build_4.rst``). The top's final database reads as that
+of the earlier run ``noyon_cfe_eco_13`` (``runs/noyon_cfe_eco_13.rst``),
+which release build 3 rebuilt byte for byte.
 Their figures come from the sign-off runs named in the table and from the
 project's own checks on the same layouts.
 
@@ -943,19 +945,19 @@ project's own checks on the same layouts.
      - run
    * - partition setup and hold, as the sign-off records them
      - +0.629 ns, +0.061 ns
-     - ``cfe_group_signoff_7``
+     - ``cfe_group_signoff_9``
    * - partition power
      - 64.51 mW
-     - ``cfe_group_signoff_7``
+     - ``cfe_group_signoff_9``
    * - top setup (functional mode, slow corner) and hold (fast corner)
      - +0.192 ns, +0.066 ns
-     - ``noyon_cfe_signoff_12``
+     - ``noyon_cfe_signoff_15``
    * - top setup in scan shift
      - +3.770 ns
-     - ``noyon_cfe_signoff_12``
+     - ``noyon_cfe_signoff_15``
    * - top power, IR drop of the worst rail
      - 291.77 mW, 0.118%
-     - ``noyon_cfe_signoff_12``
+     - ``noyon_cfe_signoff_15``
    * - flat timing across both levels (own check)
      - 0 misses; functional setup +0.097 ns, hold +0.021 ns; removal in
        scan shift +0.136 ns

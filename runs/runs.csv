@@ -97,3 +97,6 @@ cfe_group_signoff_9,cfe_group,9842ad6 (release build 4; make signoff in a clean 
 cfe_group_cts_skew_7,cfe_group,9842ad6 with runs/noyon_cfe_clock_skew.patch (scratch clone; 4 threads),cts,-0.191,-0.478,0.046,,,1344176,leaf groups written again: 273 buffers; spread 0.387 to 0.182 ns and skew alone 0.546 to 0.352 ns as in cfe_group_cts_skew_4 (noyon_cfe_clock_skew.rst)
 noyon_cfe_cts_skew_7,noyon_cfe,9842ad6 with runs/noyon_cfe_clock_skew.patch on the views of cfe_group_cts_skew_7 routed (scratch clone; 4 threads),cts,-0.333,-2.155,0.038,,,8512686,884 leaf buffers; every skew target met at the tree stage: 0.732 ns across; 0.428 ns in each partition; 0.252 to 0.399 ns on the sample clocks; insertion 4.333 ns; not routed (noyon_cfe_clock_skew.rst)
 cfe_group_route_skew_7,cfe_group,9842ad6 with runs/noyon_cfe_clock_skew.patch (scratch clone; 4 threads),route,0.683,0.0,0.041,0,0,1344176,core_clk register spread 0.212 ns against 0.413 ns in the release route; design area 903838 um2; route stage 2404 s; not signed off (noyon_cfe_clock_skew.rst)
+noyon_cfe_route_8,noyon_cfe,9842ad6 (release build 4; make signoff in a clean clone),route,-0.255,-0.930,-0.076,0,0,8512686,global route -0.527 ns and -0.545 ns after repair as in build 3; route stage 8514 s on 8 threads on a slower machine (release_build_4.rst)
+noyon_cfe_eco_15,noyon_cfe,9842ad6 (release build 4),eco (notch fill),0.046,,0.040,0,0,8512686,520 cells added and 23 resized; one router session (3441 s) with 0 violations; 1 notch filled and 0 left; figures as noyon_cfe_eco_13 and _14 (release_build_4.rst)
+noyon_cfe_signoff_15,noyon_cfe,9842ad6 on the layout of noyon_cfe_eco_15 (release build 4),signoff (full),0.192,,0.066,,0,8512686,SIGNOFF PASS noyon_cfe: 29 passed; not applicable: lock frozen rebuilt faults record; DRC 5812 s; run with --record and every figure as noyon_cfe_signoff_12 (release_build_4.rst)

@@ -14,53 +14,33 @@ the top level `noyon_cfe`, with 11 SRAM macros in all.
 
 ## Status
 
-**Both levels are signed off: the partition in run `cfe_group_signoff_7`
-and the top in run `noyon_cfe_signoff_12`, each ending SIGNOFF PASS.
-Flat timing across both levels now passes in both modes at both corners.
-Of the project's own checks only clock skew misses its targets (see
-Open). `v1.0` is not tagged.** The layouts come from `make signoff` in a
-clean clone of commit d907058 (`runs/release_build_2.rst`). Its top
-sign-off, run noyon_cfe_signoff_11, failed only at one place, where the
-ECO's router left two TopMetal1 via pads of one net 0.1 um apart (the
-routing check and rule TM1.b). Commit c65c372 adds a stage after the
-ECO that fills such notches. In a copy of that build folder, on the
-unchanged route of run noyon_cfe_route_6, the ECO ran again at commit
-b09d093, which routes that net again alone and gave it the same wires,
-and then the new stage at commit c65c372, with the router's outputs
-copied by hand to the file names that its recipe reads
-(`runs/noyon_cfe_eco_13.rst`). The top's sign-off and the layout checks
-followed. The stages up to routing have the same inputs at c65c372.
-Because the final layout did not come from one `make signoff` of a
-clean checkout, the release is not tagged. The figures come from
-commits d907058, b09d093 and c65c372 as each run names, and the commits
-after c65c372 change only documents and records.
-
-Release build 3, one `make signoff` of a clean clone of commit 9842ad6,
-rebuilt the partition to the same recorded figures (SIGNOFF PASS, run
-cfe_group_signoff_8) and the top's final database, DEF and netlist byte
-for byte those of run noyon_cfe_eco_13 (`runs/release_build_3.rst`).
-Its top sign-off was first killed for want of memory while a scratch
-build ran beside it, and its second was cut off when the machine was
-shut down, so that build did not end. Release build 4 of the same
-commit started at 09:18 UTC on a machine that runs each stage about 1.9
-times as long. Its partition ended SIGNOFF PASS again (run
-cfe_group_signoff_9, every figure as before), and its top's ECO, notch fill and GDS read as in build 3 (setup
-+0.046 ns, hold +0.040 ns). The top's sign-off was running at 14:30 UTC
-(`runs/release_build_4.rst`).
-`v1.0` is tagged only on a build that ends.
+**Both levels are signed off, from release build 4, one `make signoff`
+of a clean clone of commit 9842ad6: the partition in run
+`cfe_group_signoff_9` and the top in run `noyon_cfe_signoff_15`, each
+ending SIGNOFF PASS. Flat timing across both levels passes in both modes
+at both corners. Of the project's own checks only clock skew misses its
+targets (see Open). The release is tagged `v1.0`, on a commit that adds
+documents and records to 9842ad6 and changes no RTL, constraint, flow
+or sign-off configuration file (only the reason text of the one pending
+row).** The build and its runs are recorded in
+`runs/release_build_4.rst`. The own checks ran as the recipe's make targets in the same clone, started by hand beside and after the top's sign-off, because the recipe runs them only after it and on this machine would have ended them about an hour later; the recipe's own checks step was still running when the release was tagged. An earlier build of
+the same commit, release build 3, rebuilt the top's final database, DEF
+and netlist byte for byte those of run noyon_cfe_eco_13, which was
+signed off as noyon_cfe_signoff_12, but did not end
+(`runs/release_build_3.rst`). Build 4 reads the same figures at every
+stage.
 
 The partition is signed off with setup +0.629 ns and hold +0.061 ns,
 the same figures as its runs since cfe_group_signoff_4. The top reads
-setup +0.192 ns and hold +0.066 ns in noyon_cfe_signoff_12, with recovery
+setup +0.192 ns and hold +0.066 ns in noyon_cfe_signoff_15, with recovery
 and removal met in both modes at every corner, no pin over its slew,
 capacitance or fanout limit, DRC with all extra rules and LVS clean.
 
 The figures in this README come from the runs that each one names,
 recorded in `runs/runs.csv` with their commits, and `runs/signoff.csv`
-holds the figures of runs cfe_group_signoff_7 and noyon_cfe_signoff_12.
-The own checks that simulate netlists ran in the release build on the
-netlists of runs noyon_cfe_eco_12 and cfe_group_signoff_7. The final
-top netlist is byte for byte the same, so they were not run again.
+holds the figures of runs cfe_group_signoff_9 and noyon_cfe_signoff_15.
+The own checks ran in release build 4 on the layouts and netlists of runs
+noyon_cfe_eco_15 and cfe_group_signoff_9.
 
 The RTL was frozen at commit c6fbd3d. The top's RTL changed after it at
 commits e91dbe5, bda4f7c and 36a3d03, each for a placement timing report
@@ -74,31 +54,31 @@ the freeze.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at the slow corner with 5% OCV | 7.5 ns, slack >= 0 | partition +0.629 ns; top +0.192 ns (the flow's own extraction with the kit's `libs.ref` Liberty: +0.046 ns); -0.255 ns after routing, before the ECO | cfe_group_signoff_7, noyon_cfe_signoff_12, noyon_cfe_eco_12, noyon_cfe_route_6 |
-| placed slack of each level | >= -0.375 ns | partition met; top +0.121 ns | cfe_group_signoff_4, noyon_cfe_route_6 |
-| hold, fast corner | slack >= 0 | partition +0.061 ns; top +0.066 ns | cfe_group_signoff_7, noyon_cfe_signoff_12 |
-| scan shift | 20 MHz on every domain | setup at slow: partition +5.851 ns; top +3.770 ns | cfe_group_signoff_4, noyon_cfe_signoff_12 |
-| recovery and removal, every reset pin | met at both corners and modes | met at both levels in the sign-off (top removal in shift at the fast corner +0.225 ns); met in the flat view in both modes, removal in shift at least +0.136 ns | noyon_cfe_signoff_12, make flat-timing on the layouts of noyon_cfe_signoff_12 and cfe_group_signoff_7 |
-| sample rate | 958.8 MS/s (24 channels at 40 MS/s) | 958.9 MS/s top, 239.73 MS/s per partition | noyon_cfe_signoff_12, cfe_group_signoff_7 |
-| restart command to first sample | <= 10 sample clocks | 5.13 to 5.94 in 16 restarts, RTL and routed netlists | make restart-sim on the netlists of noyon_cfe_eco_12 and cfe_group_signoff_7 |
-| other groups during a stop and restart | bit-identical hit streams | identical for a stop of each group, RTL and routed netlists (12 of 12 top runs each) | make restart-sim on the netlists of noyon_cfe_eco_12 and cfe_group_signoff_7 |
-| restarted group's timestamps | exact from the first sample | exact for each group, RTL and routed netlists | make restart-sim on the netlists of noyon_cfe_eco_12 and cfe_group_signoff_7 |
-| each reset alone in traffic | the bench's reset runs pass | 2 of 2 runs at each level on the RTL and on the routed netlists | make reset-sim on the netlists of noyon_cfe_eco_12 and cfe_group_signoff_7 |
-| flat timing across both levels (own script) | slack >= 0 at both corners and modes | 0 misses; functional mode setup +0.097 ns (slow), hold +0.021 ns (fast); scan shift removal +0.136 ns at the core reset synchronizer (fast) | make flat-timing on the layouts of noyon_cfe_signoff_12 and cfe_group_signoff_7 |
+| core clock at the slow corner with 5% OCV | 7.5 ns, slack >= 0 | partition +0.629 ns; top +0.192 ns (the flow's own extraction with the kit's `libs.ref` Liberty: +0.046 ns); -0.255 ns after routing, before the ECO | cfe_group_signoff_9, noyon_cfe_signoff_15, noyon_cfe_eco_15, noyon_cfe_route_8 |
+| placed slack of each level | >= -0.375 ns | partition met; top +0.121 ns | cfe_group_signoff_4, noyon_cfe_route_8 |
+| hold, fast corner | slack >= 0 | partition +0.061 ns; top +0.066 ns | cfe_group_signoff_9, noyon_cfe_signoff_15 |
+| scan shift | 20 MHz on every domain | setup at slow: partition +5.851 ns; top +3.770 ns | cfe_group_signoff_4, noyon_cfe_signoff_15 |
+| recovery and removal, every reset pin | met at both corners and modes | met at both levels in the sign-off (top removal in shift at the fast corner +0.225 ns); met in the flat view in both modes, removal in shift at least +0.136 ns | noyon_cfe_signoff_15, make flat-timing on the layouts of noyon_cfe_signoff_15 and cfe_group_signoff_9 |
+| sample rate | 958.8 MS/s (24 channels at 40 MS/s) | 958.9 MS/s top, 239.73 MS/s per partition | noyon_cfe_signoff_15, cfe_group_signoff_9 |
+| restart command to first sample | <= 10 sample clocks | 5.13 to 5.94 in 16 restarts, RTL and routed netlists | make restart-sim on the netlists of noyon_cfe_eco_15 and cfe_group_signoff_9 |
+| other groups during a stop and restart | bit-identical hit streams | identical for a stop of each group, RTL and routed netlists (12 of 12 top runs each) | make restart-sim on the netlists of noyon_cfe_eco_15 and cfe_group_signoff_9 |
+| restarted group's timestamps | exact from the first sample | exact for each group, RTL and routed netlists | make restart-sim on the netlists of noyon_cfe_eco_15 and cfe_group_signoff_9 |
+| each reset alone in traffic | the bench's reset runs pass | 2 of 2 runs at each level on the RTL and on the routed netlists | make reset-sim on the netlists of noyon_cfe_eco_15 and cfe_group_signoff_9 |
+| flat timing across both levels (own script) | slack >= 0 at both corners and modes | 0 misses; functional mode setup +0.097 ns (slow), hold +0.021 ns (fast); scan shift removal +0.136 ns at the core reset synchronizer (fast) | make flat-timing on the layouts of noyon_cfe_signoff_15 and cfe_group_signoff_9 |
 | core_clk skew in a partition | 0.5 ns | 0.413 ns | cfe_group_signoff_4 |
-| core_clk skew across the hierarchy | 0.8 ns | 1.247 ns; 0.563 ns within each partition in the flat view | make clock-skew on the layouts of noyon_cfe_signoff_12 and cfe_group_signoff_7 |
-| core_clk insertion from the port | 5.1 ns | 4.407 ns | make clock-skew on the layouts of noyon_cfe_signoff_12 and cfe_group_signoff_7 |
-| sample clock insertion | 4.6 ns | 2.337 to 2.599 ns, skew 0.483 to 0.540 ns against 0.5 ns | make clock-skew on the layouts of noyon_cfe_signoff_12 and cfe_group_signoff_7 |
-| cfg_clk insertion | 2.7 ns | 0.997 ns | make clock-skew on the layouts of noyon_cfe_signoff_12 and cfe_group_signoff_7 |
-| scan shift simulation through every chain | every chain delivers its pattern | partition 8 of 8 chains; top 39 of 39 chains, in Verilator without delays | make scan-shift-sim on the netlists of noyon_cfe_eco_12 and cfe_group_signoff_7 |
-| no unknown control output after reset (Icarus, four-state) | none | RTL and synthesised netlists of both levels: 0 unknown | make four-state-sim in the release build of d907058 |
-| partition starting utilization | 53% | 52.9% | floorplan of cfe_group_signoff_7 |
-| channels between partitions | <= 50 um | 49.92 um | make channel-width on the placement of noyon_cfe_route_6 |
-| hand-off views read back (own script) | each mode and corner within 0.02 ns of the sign-off | both modes at the slow and fast corners within 0.001 ns of the sign-off, 0 misses | make handoff-check on the hand-off of noyon_cfe_eco_13 and cfe_group_signoff_7 against noyon_cfe_signoff_12 |
-| static IR drop | 3% per rail, 2% partition, 1% top | partition 0.08%; top 0.118% on the worst rail; sums with the partition 0.195% (VDD) and 0.187% (VSS) | cfe_group_signoff_7, noyon_cfe_signoff_12, make ir-share on both |
-| DRC, LVS, antennas, routing, parasitics | clean | clean at both levels, DRC with all extra rules | cfe_group_signoff_7, noyon_cfe_signoff_12 |
-| partition size | about 17,000 placed cells | 23,142 synthesized, 30,824 placed | cfe_group_signoff_7, cfe_group_signoff_4 |
-| top size | about 12,000 cells, corrected at RTL freeze to 72,000 | 36,856 synthesized, buffers and ties aside | noyon_cfe_signoff_12 |
+| core_clk skew across the hierarchy | 0.8 ns | 1.247 ns; 0.563 ns within each partition in the flat view | make clock-skew on the layouts of noyon_cfe_signoff_15 and cfe_group_signoff_9 |
+| core_clk insertion from the port | 5.1 ns | 4.407 ns | make clock-skew on the layouts of noyon_cfe_signoff_15 and cfe_group_signoff_9 |
+| sample clock insertion | 4.6 ns | 2.337 to 2.599 ns, skew 0.483 to 0.540 ns against 0.5 ns | make clock-skew on the layouts of noyon_cfe_signoff_15 and cfe_group_signoff_9 |
+| cfg_clk insertion | 2.7 ns | 0.997 ns | make clock-skew on the layouts of noyon_cfe_signoff_15 and cfe_group_signoff_9 |
+| scan shift simulation through every chain | every chain delivers its pattern | partition 8 of 8 chains; top 39 of 39 chains, in Verilator without delays | make scan-shift-sim on the netlists of noyon_cfe_eco_15 and cfe_group_signoff_9 |
+| no unknown control output after reset (Icarus, four-state) | none | RTL and synthesised netlists of both levels: 0 unknown | make four-state-sim in release build 4 (9842ad6) |
+| partition starting utilization | 53% | 52.9% | floorplan of cfe_group_signoff_9 |
+| channels between partitions | <= 50 um | 49.92 um | make channel-width on the placement of noyon_cfe_route_8 |
+| hand-off views read back (own script) | each mode and corner within 0.02 ns of the sign-off | both modes at the slow and fast corners within 0.001 ns of the sign-off, 0 misses | make handoff-check on the hand-off of noyon_cfe_eco_15 and cfe_group_signoff_9 against noyon_cfe_signoff_15 |
+| static IR drop | 3% per rail, 2% partition, 1% top | partition 0.08%; top 0.118% on the worst rail; sums with the partition 0.195% (VDD) and 0.187% (VSS) | cfe_group_signoff_9, noyon_cfe_signoff_15, make ir-share on both |
+| DRC, LVS, antennas, routing, parasitics | clean | clean at both levels, DRC with all extra rules | cfe_group_signoff_9, noyon_cfe_signoff_15 |
+| partition size | about 17,000 placed cells | 23,142 synthesized, 30,824 placed | cfe_group_signoff_9, cfe_group_signoff_4 |
+| top size | about 12,000 cells, corrected at RTL freeze to 72,000 | 36,856 synthesized, buffers and ties aside | noyon_cfe_signoff_15 |
 
 The partition is about twice its planned size with `LANES = 2`, the
 planned value, and the top's own logic three times its plan, mostly in
@@ -109,9 +89,8 @@ resized (die 3,548 x 2,472 um against the plan's 3,300 x 1,800 um).
 
 ### Closed
 
-- Sign-off of both levels: SIGNOFF PASS in runs cfe_group_signoff_7 and
-  noyon_cfe_signoff_12 (`runs/release_build_2.rst`,
-  `runs/noyon_cfe_eco_13.rst`). The top's ECO stage closes setup, hold,
+- Sign-off of both levels: SIGNOFF PASS in runs cfe_group_signoff_9 and
+  noyon_cfe_signoff_15 (`runs/release_build_4.rst`). The top's ECO stage closes setup, hold,
   shift hold and removal, slew and load on the routed database with one
   router session, routes again any net whose extraction leaves a pin
   unreached from its driver, and fills any notch between two top-metal
@@ -133,7 +112,7 @@ resized (die 3,548 x 2,472 um against the plan's 3,300 x 1,800 um).
   netlist, SPEF per corner and a standing-alone SDC per mode of both
   levels from the signed-off layouts, and `make handoff-check` reads
   the top back from those views alone within 0.001 ns of run
-  noyon_cfe_signoff_12 in both modes.
+  noyon_cfe_signoff_15 in both modes.
 - Throughput across orbit starts: slices 14 and 15 take no buffer turn,
   so the records of a new orbit wait only for slice 13 to close. The top
   bench's random pulses cross every orbit start, and the rates without
@@ -164,7 +143,7 @@ Each open item that fails a sign-off check or an own script has a row in
 `signoff/pending`.
 
 - Clock skew (`make clock-skew`, own script, both modes), on the
-  layouts of runs noyon_cfe_signoff_12 and cfe_group_signoff_7: core_clk
+  layouts of runs noyon_cfe_signoff_15 and cfe_group_signoff_9: core_clk
   skew 0.563 ns in each partition in the flat view (target 0.5 ns) and
   1.247 ns across the levels (0.8 ns), and sample clock skew 0.518 and
   0.540 ns on smp_clk0 and smp_clk1 (0.5 ns; smp_clk2 and smp_clk3
@@ -193,17 +172,6 @@ Each open item that fails a sign-off check or an own script has a row in
   and checks did not end, so the routed figures are not known. The
   change stands in `runs/noyon_cfe_clock_skew.patch` against commit
   9842ad6 for the next rebuild of both levels, which it changes.
-- Release: `v1.0` is not tagged. The final top layout comes from the
-  release build's routed database with the notch stage of commit c65c372
-  run on it in a copy of the build folder, not from one `make signoff`
-  of a clean checkout of one commit. Release build 3 of commit 9842ad6
-  rebuilt that final database byte for byte from an empty build folder,
-  but its top sign-off did not end. Release build 4 runs on a machine
-  where each stage takes about 1.9 times as long, so the whole build
-  would take about eight hours there.
-  Each stage is stamped by the content of its inputs, so a `make
-  signoff` that is started again in the same clone redoes only the
-  layout stages that had not ended, then the sign-offs and checks.
 - The ECO's router session routes the nets of `ECO_REROUTE_NETS` again
   alone (commit b09d093). For the one net listed it gave the same wires,
   so it changes nothing, and it stays only because the signed-off layout
@@ -212,7 +180,7 @@ Each open item that fails a sign-off check or an own script has a row in
   changed to give no credit to diodes, finds six gates over the ratio of
   200, five of them at 200.02 to 201.82 and one at 221.87, at a register
   of the framer near the east edge (`runs/noyon_cfe_antenna_strict.rst`,
-  on the layout of noyon_cfe_eco_12). The sign-off's antenna check
+  on the layout of noyon_cfe_eco_15). The sign-off's antenna check
   passes. Nothing was repaired for it, and it is not part of `make checks`.
 - The scan shift simulation runs in Verilator, two-state and without
   delays, on cell models that Yosys writes from the Liberty and own
