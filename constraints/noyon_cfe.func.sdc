@@ -30,22 +30,21 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 
-# port budgets count from the mean clock arrival at the registers
-source /opt/signoff/sdc.tcl
-set core_side [at_mean_arrival core_clk]
-set config_side [at_mean_arrival cfg_clk]
-
-# adc groups, valid 45% of the sample period after smp_clkN
+# adc groups, valid 45% of the sample period after smp_clkN rises at the pin. the ADC sends the
+# clock with its data and a word may change from that edge on, so both bounds count from the pin
 foreach group {0 1 2 3} {
-    set sample_side [at_mean_arrival smp_clk$group]
-    set_input_delay {*}$sample_side -max 11.25 [get_ports adc${group}_data[*]]
-    set_input_delay {*}$sample_side -min 0.0 [get_ports adc${group}_data[*]]
+    set_input_delay -clock smp_clk$group -max 11.25 [get_ports adc${group}_data[*]]
+    set_input_delay -clock smp_clk$group -min 0.0 [get_ports adc${group}_data[*]]
 }
 
-# downlink config, 40% of cfg_clk
+# downlink config, 40% of cfg_clk at the pin, which the deserializer recovers beside its bytes
 set config_inputs [get_ports {cfg_data[*] cfg_frame}]
-set_input_delay {*}$config_side -max 10.0 $config_inputs
-set_input_delay {*}$config_side -min 0.0 $config_inputs
+set_input_delay -clock cfg_clk -max 10.0 $config_inputs
+set_input_delay -clock cfg_clk -min 0.0 $config_inputs
+
+# the uplink and test ports count from the mean clock arrival at their registers
+source /opt/signoff/sdc.tcl
+set core_side [at_mean_arrival core_clk]
 
 # uplink, against core_clk at the port registers
 set_input_delay {*}$core_side -max 4.9 [get_ports up_ready]

@@ -41,17 +41,20 @@ name = ["up_ready"]
 modes = ["func"]
 input_ns = [0.0, 4.9]
 
-# ADC groups, valid 45% of the sample period after smp_clkN
+# ADC groups, valid 45% of the sample period after smp_clkN rises at the pin, which
+# arrives with the data; the word may change from that edge on
 [[timing.port]]
 name = ["adc0_data*", "adc1_data*", "adc2_data*", "adc3_data*"]
 modes = ["func"]
 input_pct = [0.0, 45.0]
+against = "pin"
 
-# downlink config, 40% of cfg_clk
+# downlink config, 40% of cfg_clk at the pin, which the deserializer sends with the bytes
 [[timing.port]]
 name = ["cfg_data*", "cfg_frame"]
 modes = ["func"]
 input_pct = [0.0, 40.0]
+against = "pin"
 
 # test access, in every mode
 [[timing.port]]
