@@ -201,12 +201,13 @@ Clocks
 The clocks are asynchronous to each other, and the block needs no phase
 relation between them in ``func``. Every crossing passes a synchronizer
 or is qualified by one.
-A sample clock may stop at any time for ADC calibration while the other
-clocks keep running, and the block then treats its group as unaligned
-until the next time-counter reset. In ``shift`` each clock is driven at
-20 MHz from its own pin, and the six clocks must be in phase, because the
-reset and test inputs are timed against each of them from the same
-tester edge.
+A sample clock may stop for ADC calibration while the other clocks keep
+running. Such a stop must last at least 5 sample periods, and a shorter
+stop is not allowed. The block then treats the group as unaligned until
+it realigns after the next time-counter reset.
+In ``shift`` each clock is driven at 20 MHz from its own pin, and the six
+clocks must be in phase, because the reset and test inputs are timed
+against each of them from the same tester edge.
 
 The clock arrivals of this layout were read from the sign-off's timing
 reports in the functional mode at the slow corner: those of the top's

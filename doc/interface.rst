@@ -146,6 +146,10 @@ lanes accepted most recently, less 80 samples of real time. That is
 empty and the watermark has moved since the last entry. A watermark never
 passes a record that is still queued behind it.
 
+The lanes accept a sample at most 4 sample clocks after its capture. The
+watermark that an entry takes as it is formed therefore lies at most 85
+samples of real time behind the newest sample captured.
+
 Coarse time
 -----------
 
@@ -154,9 +158,12 @@ The group clock unit counts sample clocks on the free-running
 within an orbit, and bits 13:12 count orbits. A time-counter reset
 command carries a 2-bit orbit number ``O``. Every running group that sees
 it loads ``{O, 12'd0}`` into its counter, so all groups agree on the orbit
-however long any of them was stopped or reset. The sender increments
-``O`` once per orbit of 3,564 samples, so counts 3,564 to 4,095 of each
-orbit never occur on a running group.
+however long any of them was stopped or reset. A group loads it at the
+fourth or fifth ``smp_clkN`` edge after the ``cfg_clk`` edge that takes the
+command byte, more than 3 and at most 5 sample clocks later, and the
+sample captured at the next edge carries ``{O, 12'd0}``. The sender
+increments ``O`` once per orbit of 3,564 samples, so counts 3,564 to 4,095
+of each orbit never occur on a running group.
 
 Times are compared as signed 14-bit differences. The real distance
 between two times ``a`` and ``b`` of orbits ``p`` and ``q`` is
@@ -205,18 +212,29 @@ address   name                 bits    reset     function
 ========  ===================  ======  ========  ==================================================
 
 A write to ``DECON_WINDOW`` or ``AVG_WINDOW`` takes effect at the next
-history clear, which the write itself requests. A write to
-``PEDESTAL0-5`` updates a staging copy on ``core_clk``. The staging copy
-is loaded into the sample side, all six words at once, through a request
-and acknowledge toggle pair. A write made while a request is outstanding
-is sent by the next request. A write in traffic is in force at most 9
-samples after it. While a group is stopped, the request is synchronized
-by the group clock unit on the free-running clock, so the pedestals of a
-request made during the stop are loaded on the first gated edge after
-the restart. Writes made while that request is still outstanding follow
-with the next request, at most 9 samples after the restart, so all six
-pedestals are in force from the first sample only when they are written
-before the stop or as the first pedestal write during it.
+history clear, which the write itself requests. The lanes read behind
+capture, so that clear lands on a sample captured in the 3 sample clocks
+before the write reaches the partition, or on the first sample after the
+restart when the group is stopped.
+
+A write to ``DECON_COEF``, ``CFD``, ``THRESHOLD``, ``ENERGY_SHIFT`` or
+``CHANNEL_ENABLE`` is in force for every sample captured after the write
+reaches the partition. It can also reach samples captured up to 7 sample
+clocks before, and the three channels of a lane may take it one sample
+apart. ``ENERGY_SHIFT`` applies to a hit at the last sample of its peak
+window.
+
+A write to ``PEDESTAL0-5`` updates a staging copy on ``core_clk``. The
+staging copy is loaded into the sample side, all six words at once,
+through a request and acknowledge toggle pair. A write made while a
+request is outstanding is sent by the next request. A write in traffic is
+in force at most 9 samples after it. While a group is stopped, the request
+is synchronized by the group clock unit on the free-running clock, so the
+pedestals of a request made during the stop are loaded on the first gated
+edge after the restart. Writes made while that request is still
+outstanding follow with the next request, at most 9 samples after the
+restart, so all six pedestals are in force from the first sample only when
+they are written before the stop or as the first pedestal write during it.
 
 Top registers
 -------------
@@ -255,16 +273,17 @@ the window, shifted right by ``ENERGY_SHIFT``, clipped to 0 to 262,143.
 A crossing inside an open window sets ``pileup`` on the open hit and
 starts no new one. The hit is released after the window's last sample.
 The channel disarms at the crossing and rearms after a sample whose ``y``
-is below ``THRESHOLD`` (the crossing sample itself counts) followed by
-one that exceeds it. Arming does not wait for the windows to fill. ``start`` is set on
-the first hit that the channel forms after a history clear, whether or
-not the queue later drops it. A channel whose ``CHANNEL_ENABLE`` bit is 0
-starts no hit.
+is below ``THRESHOLD`` (the crossing sample itself counts) followed, at
+any later sample, by one that exceeds it. Arming does not wait for the
+windows to fill. ``start`` is set on the first hit that the channel forms
+after a history clear, whether or not the queue later drops it. A channel
+whose ``CHANNEL_ENABLE`` bit is 0 starts no hit, but arms and disarms as
+an enabled channel does.
 
 A history clear happens on the start marker (the first sample after a
 reset of either side or a restart, or after a sample lost to a full
-FIFO) and on a window write. It discards open windows. A reset of the
-sample side also discards every hit not yet written into the output
+FIFO) and on a window write. It discards open windows and disarms every
+channel. A reset of the sample side also discards every hit not yet written into the output
 queue and empties the queue, so records whose windows ended within 8 samples before the reset
 can be lost. The FIFO's write side stays full for the first two sample
 edges after its own reset, so up to two samples after a sample-side
@@ -289,8 +308,8 @@ header       ``[31:24]`` 0xC5, ``[23:18]`` slice number, ``[17:9]`` clusters in 
 cluster 0    ``[31:27]`` seed channel, ``[26:13]`` coarse time of the first hit,
              ``[12:8]`` its fine time, ``[7:3]`` hits in the cluster (saturates at 31),
              ``[2]`` pileup, ``[1]`` parity, ``[0]`` saturated, ORed over the hits
-cluster 1    ``[31:8]`` energy sum, ``[7:0]`` real distance from the first to the last
-             hit, clipped to 255
+cluster 1    ``[31:8]`` energy sum (saturates), ``[7:0]`` real distance from the first
+             to the last hit, clipped to 255
 trailer      ``[31:16]`` records dropped since the previous trailer (saturates),
              ``[15:0]`` CRC-16
 ===========  =========================================================================
@@ -300,8 +319,8 @@ reflection, no final XOR) over the header and cluster words, most
 significant bit first.
 
 A word is transferred at each ``core_clk`` edge at which ``up_valid`` and
-``up_ready`` are both high. ``up_data`` is stable while ``up_valid`` is
-high and ``up_ready`` is low.
+``up_ready`` are both high. Once ``up_valid`` is high, it stays high and
+``up_data`` stays stable until the word is transferred.
 
 Clock stop and restart
 ----------------------
@@ -326,6 +345,11 @@ Each group clock unit divides the free-running ``smp_clkN`` by two and
 sends the result to the core domain. When that toggle has not changed
 for 16 core cycles, the group's aligned flag is cleared, whether the group
 is stopped by command or not.
+
+A stop of ``smp_clkN`` by the ADC must last at least 5 sample periods,
+and a shorter stop is not allowed. Such a stop always clears the aligned
+flag, and the group takes part again after the next time-counter reset,
+as given under "Resets".
 
 Resets
 ------
@@ -452,10 +476,12 @@ neighbours within a real distance of 2 samples. A hit that joins no
 cluster opens a new one. A hit that joins several merges them into the
 one opened first. The seed is the hit of highest energy (on a tie, the
 earlier one). A cluster closes when no hit can join it any longer, which
-is when the next hit, or the start of the next slice, lies more than 2
-samples (real distance) after its last hit. Closed clusters are written
-to the cluster buffer in order of their first hit. A cluster is sent in
-the frame of the slice in which it closes.
+is when the next hit, or the start of the next slice that the merge
+opens, lies more than 2 samples (real distance) after its last hit.
+Closed clusters are written to the cluster buffer in order of their first
+hit. A cluster is sent in the frame of the slice in which it closes, so a
+cluster carried out of the slice that closed before a hold is sent once,
+in the frame of the first slice after the hold.
 
 A cluster holds one of 24 slots from the hit that opens it until it is
 written. Within a slice, clusters are written in the order they were

@@ -59,6 +59,9 @@ assumes 2. Requirements accept 1 to 3 lanes after trial synthesis. The
 memory arrangement holds for 1 or 2 lanes only. Three lanes need a 48-bit
 delay-line word, which no two-port macro of the kit has, and a 6-bit
 channel field, so that choice reopens this specification and its review.
+With ``LANES`` = 1 the partition has channels 0 to 2, and ``adc_data``
+words 3 to 5, ``PEDESTAL3-5`` and bits 5:3 of ``CHANNEL_ENABLE`` are
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +205,7 @@ rotation at exactly three slots.
 A history clear restarts every channel of the partition from zero
 history. It happens on the start marker and on a write of
 ``DECON_WINDOW`` or ``AVG_WINDOW``, and a new window takes effect only at
-a clear. Open peak windows are discarded.
+a clear. Open peak windows are discarded and every channel is disarmed.
 
 Delay lines
 ~~~~~~~~~~~
@@ -421,6 +424,20 @@ as the merge does. It has no partition queue, because which records a
 full partition queue drops depends on the cycle in which each entry
 moves, so the testbench keeps its random traffic within the burst rate.
 
+The uplink must take the frames as fast as they are formed. At the
+sustained rate a slice gives up to 562 words, so ``up_ready`` must be
+high in at least 562 of every 853 cycles. A stall is taken up first by
+the four-word output queue, the two clusters read ahead and the free rows
+of the cluster buffer, and then by the margin of clustering. At the
+sustained rate, with every hit a cluster of its own, ``up_ready`` may stay
+low for at most 160 cycles (1.2 us) at a time. At the end of an orbit
+the frame of slice 14 takes the second of the framer's two frame
+descriptors, so clustering reaches slice 0 only once the frame of slice
+13 has been sent, and a long frame of slice 13 leaves no margin for a
+stall there. Beyond these limits clustering waits and the merge stalls
+at its next close. Records that then find a partition hit queue full are
+dropped there and counted in no trailer.
+
 Memories
 --------
 
@@ -638,6 +655,15 @@ included. The core domain sees the divided toggle stop and clears the
 aligned flag, whether the group was running or stopped by command. The
 group returns after its next time-counter reset, from its first
 watermark of the new count.
+
+The toggle of a stopped clock stays unchanged for one sample period more
+than the stop, and the detector needs 16 core cycles (120 ns) without a
+change. It therefore sees a stop of 5 sample periods or more, one of 4
+only in some phases of the core clock, and never one of 1 to 3 missing
+pulses. After a stop it does not see, the group stays aligned and its
+coarse times are late by the length of the stop until the next
+time-counter reset. A stop by the ADC must therefore last at least 5
+sample periods, and a shorter one is not allowed.
 
 Coarse time
 -----------
