@@ -368,9 +368,10 @@ module cfe_merge (
     logic [5:0] closed_slice;
 
     // slice floor
-    // while every input is left out, the slice that closed last is raised to the slice before the
-    // orbit of an aligned group's latest load. a hold longer than the signed compare window would
-    // otherwise leave a slice that reads as later than every new entry
+    // while the merge holds with no input taking part, the slice that closed last is raised to the
+    // slice before the orbit of an aligned group's latest load, and the first slice of that orbit
+    // opens next. a hold longer than the signed compare window would otherwise leave a slice that
+    // reads as later than every new entry
     logic [1:0] floor_orbit;
     logic [5:0] floor_slice;
     logic       floor_raise;
@@ -381,7 +382,7 @@ module cfe_merge (
                        : group_aligned[2] ? group_orbit[2]
                        : group_orbit[3];
     assign floor_slice = {floor_orbit - 2'd1, 4'hF};
-    assign floor_raise = holding && slice_closed && (group_aligned != 4'd0) && slice_before(closed_slice, floor_slice);
+    assign floor_raise = holding && (included == 4'd0) && slice_closed && (group_aligned != 4'd0) && slice_before(closed_slice, floor_slice);
 
     // read only once slice_closed is set, so it needs no reset
     cfe_clock_gate closed_gate (
@@ -434,7 +435,7 @@ module cfe_merge (
     // slice closing
     // with no input included the open slice closes once and the merge holds, then takes the
     // slice number from the watermark of the first input included again. a watermark in the slice
-    // that closed last or earlier leaves the slice after it open, which the hold kept in open_slice
+    // that closed last or earlier opens the slice that the close or the floor left in open_slice
     logic       any_included;
     logic       close_ready;
     logic       orbit_end;
@@ -501,6 +502,9 @@ module cfe_merge (
                         open_slice <= rejoin_slice;
                         next_slice <= rejoin_slice + 1'b1;
                     end
+                end else if (floor_raise) begin
+                    open_slice <= {floor_orbit, 4'h0};
+                    next_slice <= {floor_orbit, 4'h1};
                 end
                 if (write_valid) begin
                     hit_count <= hit_count + 1'b1;
