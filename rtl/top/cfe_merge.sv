@@ -52,10 +52,9 @@ module cfe_merge (
     logic [3:0][13:0] head_wm;
     logic [3:0][13:0] head_pop_time;
     logic [3:0]       rejoin_wait;
-    logic [3:0]       rejoin_loaded;
     logic [3:0]       rejoin_past;
-    logic [3:0]       rejoin_close_past;
     logic [3:0]       count_seen;
+    logic [3:0]       included_base;
     logic [3:0]       included;
     logic [3:0]       pop;
     logic [3:0]       load;
@@ -74,14 +73,13 @@ module cfe_merge (
     end
 
     for (genvar i = 0; i < 4; i++) begin : head
-        logic        included_base;
         logic [13:0] prefetch_coarse;
         logic [13:0] prefetch_pop_time;
         logic        new_count;
         logic        count_current;
 
-        assign included_base = enable[i] && !group_stopped[i] && group_aligned[i];
-        assign included[i] = included_base && !rejoin_wait[i];
+        assign included_base[i] = enable[i] && !group_stopped[i] && group_aligned[i];
+        assign included[i] = included_base[i] && !rejoin_wait[i];
         assign load[i] = prefetch_valid[i] && (!head_record[i] || pop[i]);
 
         // entries formed before the aligning load still arrive with times of the old count, so an
@@ -136,18 +134,15 @@ module cfe_merge (
         assign prefetch_pop_time = (prefetch_record[i] && time_below(prefetch_wm[i], prefetch_coarse)) ? prefetch_coarse : prefetch_wm[i];
 
         // an input included again takes part from the first entry it loads past the last record
-        // written into the open slice, and a slice close lets in an entry it has already loaded
-        // once that entry lies past the closing slice
+        // written into the open slice
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 head_record[i] <= 1'b0;
                 head_wm[i] <= '0;
                 rejoin_wait[i] <= 1'b1;
-                rejoin_loaded[i] <= 1'b0;
             end else if (group_clear[i]) begin
                 head_record[i] <= 1'b0;
                 rejoin_wait[i] <= 1'b1;
-                rejoin_loaded[i] <= 1'b0;
             end else begin
                 if (load[i]) begin
                     head_record[i] <= prefetch_record[i];
@@ -156,14 +151,11 @@ module cfe_merge (
                     head_record[i] <= 1'b0;
                     head_wm[i] <= head_pop_time[i];
                 end
-                if (!included_base) begin
+                if (!included_base[i]) begin
                     rejoin_wait[i] <= 1'b1;
                 end else if (load[i] && count_current && rejoin_past[i]) begin
                     rejoin_wait[i] <= 1'b0;
-                end else if (close && ((load[i] && count_current) || rejoin_loaded[i]) && rejoin_close_past[i]) begin
-                    rejoin_wait[i] <= 1'b0;
                 end
-                rejoin_loaded[i] <= included_base && ((load[i] && count_current) || rejoin_loaded[i]);
             end
         end
     end
@@ -403,9 +395,6 @@ module cfe_merge (
         assign next_past_written = key_below({written_key, 1'b1}, next_key[i]);
         assign next_past_closed = !slice_closed || !slice_at_or_before(next_key[i][24:19], closed_slice);
         assign rejoin_past[i] = (written_pop != 4'd0) ? ((written_pop & ~next_below_head[i]) != 4'd0) : (written_any ? next_past_written : next_past_closed);
-
-        // at a close the head after this edge must lie past the closing slice
-        assign rejoin_close_past[i] = change[i] ? !slice_at_or_before(next_key[i][24:19], open_slice) : past[i];
     end
 
     // slice write
@@ -433,17 +422,38 @@ module cfe_merge (
     assign drop_sum = {1'b0, drop_count} + 17'(drop_pending) + 17'(popped_drop);
 
     // slice closing
-    // with no input included the open slice closes once and the merge holds, then takes the
-    // slice number from the watermark of the first input included again. a watermark in the slice
-    // that closed last or earlier opens the slice that the close or the floor left in open_slice
-    logic       any_included;
-    logic       close_ready;
-    logic       orbit_end;
-    logic [5:0] rejoin_slice;
-    logic       rejoin_early;
+    // an included input that still waits for its come-back entry holds the close once it has seen
+    // the new count. with no such input the open slice closes after 1,024 cycles and the merge
+    // holds, then takes the slice number from the watermark of the first input that takes part
+    // again. a watermark in the slice that closed last or earlier opens the slice that the close or
+    // the floor left in open_slice
+    logic [3:0]  qualified;
+    logic        none_qualified;
+    logic        any_included;
+    logic [10:0] idle_cycles;
+    logic        close_ready;
+    logic        orbit_end;
+    logic [5:0]  rejoin_slice;
+    logic        rejoin_early;
 
+    // an input aligned again but still short of its first entry of the new count stays out of the
+    // close rule, because after a stop by command that entry may come only with the next load
+    assign qualified = included_base & count_seen;
+    assign none_qualified = (qualified == 4'd0);
     assign any_included = (included != 4'd0);
-    assign close_ready = any_included ? ((past | ~included) == 4'hF) : 1'b1;
+
+    // bit 10 sets after 1,024 cycles of an open slice with no qualified input
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            idle_cycles <= '0;
+        end else if (holding || !none_qualified) begin
+            idle_cycles <= '0;
+        end else if (!idle_cycles[10]) begin
+            idle_cycles <= idle_cycles + 1'b1;
+        end
+    end
+
+    assign close_ready = none_qualified ? idle_cycles[10] : (((past & ~rejoin_wait) | ~qualified) == 4'hF);
     assign close = !holding && close_ready && !slice_valid && !popped_valid;
 
     assign rejoin_slice = included[0] ? head_wm[0][13:8]
@@ -492,7 +502,7 @@ module cfe_merge (
                 open_buffer <= !open_buffer;
                 hit_count <= '0;
                 drop_count <= 16'(drop_pending);
-                holding <= !any_included;
+                holding <= none_qualified;
                 slice_closed <= 1'b1;
                 slice_valid <= 1'b1;
             end else begin
