@@ -14,9 +14,12 @@
 -- domain. A group aligned by a load takes part only from a watermark of the
 -- new count, one within NEWCOUNT counts of the loaded orbit's start (64 in
 -- the design), and the core sets the aligned flag SETTLE samples after the
--- load (32 in the design). While every input is left out, each load seen
--- on an aligned group raises the slice that closed last to the slice
--- before the loaded orbit. The tags on times (tag, wmTag, accTag) are not
+-- load (32 in the design). An included input that has seen the new count
+-- holds the close until it takes part. With no such input the open slice
+-- closes once it lies IDLE samples in the past, and the merge holds. While
+-- it holds, each load seen on an aligned group raises the slice that closed
+-- last to the slice before the loaded orbit, and the slice after it opens
+-- next. The tags on times (tag, wmTag, accTag) are not
 -- design state. They record whether a time was taken from a counter that
 -- agreed with the running groups, and only the properties and the pace of
 -- time read them.
@@ -51,12 +54,23 @@ const
   FIX_SETTLE: true;
   -- a load raises the slice that closed last while no input is included
   FIX_FLOOR: true;
+  -- an included input waiting for its come-back entry holds the close
+  FIX_HOLD: true;
   NEWCOUNT: 1;
   SETTLE: 1;
+  -- an open slice with no included input closes only once its end lies
+  -- IDLE samples in the past, which stands for the design's 1,024 cycles
+  FIX_IDLE: true;
+  IDLE: 1;
 
   USE_STOP: false;
   USE_RESET: false;
   USE_ADC: false;
+  -- GROUP_ENABLE writes, each setting any mask
+  USE_ENABLE: false;
+  -- group 1 starts left out (stopped by command, or disabled with
+  -- USE_ENABLE) while group 0 runs alone
+  HANDOVER: false;
   -- stop commands, group resets and ADC clock stops in one run, on the
   -- first EVGROUPS groups, and samples that a commanded stop may last
   MAXEV: 2;
@@ -124,6 +138,7 @@ type
     aligned: boolean;
     alignPending: boolean;
     stopSeen: boolean;
+    enabled: boolean;
     rejoin: boolean;
     contIncl: boolean;
   end;
@@ -186,13 +201,54 @@ end;
 -- enabled, not stopped by command, aligned
 function included(i: part_t): boolean;
 begin
-  return top[i].aligned & !top[i].stopSeen;
+  return top[i].enabled & top[i].aligned & !top[i].stopSeen;
 end;
 
 -- included and past its come-back entry
 function takesPart(i: part_t): boolean;
 begin
   return included(i) & !top[i].rejoin;
+end;
+
+-- included and past the new count, whether or not it takes part yet
+function qualified(i: part_t): boolean;
+begin
+  return included(i) & top[i].countSeen;
+end;
+
+-- inputs that the close waits for; one aligned again takes part only after
+-- an entry of the new count, so it counts from that entry on
+function member(i: part_t): boolean;
+begin
+  if FIX_HOLD then
+    return qualified(i);
+  else
+    return takesPart(i);
+  endif;
+end;
+
+function noMember(): boolean;
+begin
+  return forall i: part_t do !member(i) endforall;
+end;
+
+-- the lanes can still form a record at or before time e
+function formsBy(i: part_t; e: time_t): boolean;
+begin
+  if !producing(i) | !part[i].accTag then
+    return false;
+  endif;
+  if sdiff(part[i].lastT, e) > 0 | sdiff(tadd(part[i].acc, -1), e) > 0 then
+    return false;
+  endif;
+  -- the last count of an orbit takes no record on a running group
+  if part[i].synced & sdiff(tadd(part[i].acc, -1), e) = 0 & e % ORBIT = ORBIT - 1 then
+    return false;
+  endif;
+  if part[i].lastT = e & part[i].lastC = NL - 1 & sdiff(tadd(part[i].acc, -1), e) = 0 then
+    return false;
+  endif;
+  return true;
 end;
 
 -- head time past a given time; an input without any watermark yet never is
@@ -215,9 +271,41 @@ end;
 -- invariant on the inputs that take part, so an input that takes part with
 -- a time of another time base breaks it.
 
+function memberWaits(): boolean;
+begin
+  return exists i: part_t do member(i) & !takesPart(i) endexists;
+end;
+
+-- while the close waits for a come-back entry, which needs the input's
+-- next watermark, time may run two samples further ahead of the merge
+function paceLag(): 0..HALF;
+begin
+  if memberWaits() then
+    return MAXLAG + 2;
+  else
+    return MAXLAG;
+  endif;
+end;
+
 function inWindow(x: time_t; step: 0..2): boolean;
 begin
-  return sdiff(x, T) - step >= -MAXLAG & sdiff(x, T) <= 1;
+  return sdiff(x, T) - step >= -paceLag() & sdiff(x, T) <= 1;
+end;
+
+function headWithin(i: part_t): boolean;
+begin
+  if top[i].headValid & !(sdiff(top[i].head.t, T) >= -(MAXLAG + 2) & sdiff(top[i].head.t, T) <= 1) then
+    return false;
+  endif;
+  if top[i].wmValid & !(sdiff(top[i].wm, T) >= -(MAXLAG + 2) & sdiff(top[i].wm, T) <= 1) then
+    return false;
+  endif;
+  return true;
+end;
+
+function openInWindow(lag: 0..HALF; step: 0..2): boolean;
+begin
+  return sdiff(sliceEnd(openSlice), T) - step >= -lag & sdiff(sliceEnd(openSlice), T) <= 1;
 end;
 
 function headOk(i: part_t; step: 0..2): boolean;
@@ -310,6 +398,17 @@ begin
   return !(FIX_SETTLE & top[i].alignPending & top[i].settle = SETTLE - 1 & staleInFlight(i));
 end;
 
+function openLag(): 0..HALF;
+begin
+  if memberWaits() then
+    return MAXLAG + 2;
+  elsif noMember() then
+    return MAXLAG + 1;
+  else
+    return MAXLAG;
+  endif;
+end;
+
 function timeMayStep(step: 0..2): boolean;
 begin
   for i: part_t do
@@ -319,8 +418,16 @@ begin
     if takesPart(i) & !headOk(i, step) then
       return false;
     endif;
+    -- an input waiting for its come-back entry gets each entry within the
+    -- sample, as the design sends and drops them within a few cycles
+    if member(i) & !takesPart(i) & (wmToSend(i) | part[i].pqn > 0 | top[i].lqn > 0 | top[i].headValid) then
+      return false;
+    endif;
   endfor;
-  if openValid & !inWindow(sliceEnd(openSlice), step) then
+  -- the open slice may fall one sample further behind while no input holds
+  -- it, and two while an input waits for its come-back entry, which needs
+  -- its next watermark
+  if openValid & !openInWindow(openLag(), step) then
     return false;
   endif;
   return true;
@@ -473,12 +580,24 @@ begin
     top[i].aligned := true;
     top[i].alignPending := false;
     top[i].stopSeen := false;
+    top[i].enabled := true;
     top[i].rejoin := false;
     top[i].contIncl := true;
     cfgRun[i] := true;
     gcuCmd[i] := NONE;
     coreCmd[i] := NONE;
   endfor;
+  if HANDOVER then
+    if USE_ENABLE then
+      top[1].enabled := false;
+    else
+      cfgRun[1] := false;
+      part[1].run := false;
+      top[1].stopSeen := true;
+    endif;
+    top[1].rejoin := true;
+    top[1].contIncl := false;
+  endif;
   openValid := true;
   openSlice := 0;
   -- as if the slice before slice 0 had closed
@@ -569,11 +688,15 @@ ruleset i: part_t; c: lch_t; back: 0..MAXBACK do
 endruleset;
 
 -- partition: send one entry into the link
+--
+-- The first entry after a restart needs a sample to pass the FIFO and the
+-- lanes, far longer than the core takes to see the restart, so a partition
+-- sends nothing while its restart is not yet seen.
 
 ruleset i: part_t do
   -- a watermark never passes a record still queued behind it
   rule "partition sends record"
-    part[i].pqn > 0 & top[i].lqn < LQ
+    part[i].pqn > 0 & top[i].lqn < LQ & coreCmd[i] != RESTART
   ==>
   var e: entry_t;
   begin
@@ -601,7 +724,7 @@ ruleset i: part_t do
   end;
 
   rule "partition sends watermark"
-    part[i].pqn = 0 & top[i].lqn < LQ & wmToSend(i)
+    part[i].pqn = 0 & top[i].lqn < LQ & wmToSend(i) & coreCmd[i] != RESTART
   ==>
   var e: entry_t;
   begin
@@ -728,7 +851,8 @@ end;
 
 rule "slice closes"
   openValid & !clusterBusy
-  & forall i: part_t do !takesPart(i) | headPast(i, sliceEnd(openSlice)) endforall
+  & (noMember() & FIX_IDLE -> sdiff(T, sliceEnd(openSlice)) >= IDLE)
+  & forall i: part_t do !member(i) | (takesPart(i) & headPast(i, sliceEnd(openSlice))) endforall
 ==>
 var e: time_t;
     any: boolean;
@@ -758,6 +882,8 @@ begin
       if producing(i) & part[i].accTag then
         assert sdiff(tadd(part[i].acc, -1), e) > 0 | sdiff(part[i].lastT, e) > 0 "slice closes while an included partition can still form a record for it";
       endif;
+    elsif qualified(i) then
+      assert !formsBy(i, e) "slice closes while an included input waiting for its come-back entry can still form a record for it";
     endif;
     top[i].contIncl := takesPart(i);
   endfor;
@@ -823,13 +949,17 @@ ruleset i: part_t do
     gcuCmd[i] := NONE;
   end;
 
+  -- the core takes the stop from the run state of the group clock unit
   rule "core sees command"
-    coreCmd[i] != NONE
+    coreCmd[i] != NONE & gcuCmd[i] = NONE
   ==>
   begin
     top[i].stopSeen := coreCmd[i] = STOP;
     coreCmd[i] := NONE;
     noteExclusions();
+    if !openValid & qualified(i) then
+      assert !formsBy(i, sliceEnd(closedSlice)) "a group restarted while the merge holds can form a record for the slice that closed last";
+    endif;
   end;
 
   rule "core sees group aligned"
@@ -840,6 +970,24 @@ ruleset i: part_t do
     top[i].settle := 0;
     top[i].aligned := true;
     raiseFloor(top[i].base);
+    noteExclusions();
+  end;
+endruleset;
+
+-- GROUP_ENABLE writes
+
+ruleset mask: 0..3 do
+  rule "GROUP_ENABLE write"
+    USE_ENABLE & events < MAXEV
+  ==>
+  var rest: 0..3;
+  begin
+    events := events + 1;
+    rest := mask;
+    for i: part_t do
+      top[i].enabled := rest % 2 = 1;
+      rest := rest / 2;
+    endfor;
     noteExclusions();
   end;
 endruleset;
@@ -909,10 +1057,10 @@ endruleset;
 -- properties
 
 invariant "included inputs stay within the compare window"
-  forall i: part_t do !takesPart(i) | headOk(i, 0) endforall;
+  forall i: part_t do !takesPart(i) | headWithin(i) endforall;
 
 invariant "open slice within the compare window"
-  !openValid | inWindow(sliceEnd(openSlice), 0);
+  !openValid | openInWindow(MAXLAG + 2, 0);
 
 liveness "queues drain"
   !CHECK_PROGRESS | forall i: part_t do !top[i].headValid & top[i].lqn = 0 & part[i].pqn = 0 endforall;

@@ -26,6 +26,14 @@ MODEL_stop_all := NP=1 USE_STOP=true MAXEV=1 LONGSTOP=true
 MODEL_old_count := USE_RESET=true MAXEV=1 FIX_SETTLE=false
 MODEL_slipped_count := USE_ADC=true MAXEV=1 FIX_SETTLE=false
 MODEL_no_floor := NP=1 USE_STOP=true MAXEV=1 LONGSTOP=true FIX_FLOOR=false
+MODEL_handover := USE_STOP=true HANDOVER=true MAXEV=1
+MODEL_handover_enable := USE_ENABLE=true HANDOVER=true MAXEV=1
+MODEL_no_hold := USE_STOP=true HANDOVER=true MAXEV=1 FIX_HOLD=false
+MODEL_no_idle := USE_STOP=true HANDOVER=true MAXEV=1 FIX_IDLE=false
+
+# with rule 3 taken back a restarted input takes part with no head time, and
+# the pacing of time stops the run on a deadlock before the record out of order
+DEADLOCK_come_back := off
 
 # one thread gives the shortest counterexample, the same on every run
 THREADS_wait_on_equal := 1
@@ -33,15 +41,19 @@ THREADS_come_back := 1
 THREADS_old_count := 1
 THREADS_slipped_count := 1
 THREADS_no_floor := 1
+THREADS_no_hold := 1
+THREADS_no_idle := 1
 
 EXPECT_wait_on_equal := records leave the merge out of order
-EXPECT_come_back := included inputs stay within the compare window
+EXPECT_come_back := records leave the merge out of order
 EXPECT_old_count := included inputs stay within the compare window
 EXPECT_slipped_count := included inputs stay within the compare window
-EXPECT_no_floor := open slice within the compare window
+EXPECT_no_floor := a group restarted while the merge holds can form a record
+EXPECT_no_hold := slice closes while an included input waiting for its come-back entry
+EXPECT_no_idle := a group restarted while the merge holds can form a record
 
-MODEL_PASS := order progress stop reset adc stop_all
-MODEL_FAIL := wait_on_equal come_back old_count slipped_count no_floor
+MODEL_PASS := order progress stop reset adc stop_all handover handover_enable
+MODEL_FAIL := wait_on_equal come_back old_count slipped_count no_floor no_hold no_idle
 MODEL_OPEN :=
 
 .PHONY: model model-open model-tools
@@ -69,7 +81,7 @@ $(MODEL_DIR)/%.m: $(MODEL_SRC) model/model.mk | model-tools
 	mv $@.tmp $@
 
 $(MODEL_DIR)/%.bin: $(MODEL_DIR)/%.m
-	$(RUMUR) --threads $(or $(THREADS_$*),$(MODEL_THREADS)) --deadlock-detection stuck $< -o $(MODEL_DIR)/$*.c > /dev/null
+	$(RUMUR) --threads $(or $(THREADS_$*),$(MODEL_THREADS)) --deadlock-detection $(or $(DEADLOCK_$*),stuck) $< -o $(MODEL_DIR)/$*.c > /dev/null
 	$(MODEL_CC) -O2 -mcx16 -o $@ $(MODEL_DIR)/$*.c -lpthread
 
 # the verifier exits 0 only when it finds no error
