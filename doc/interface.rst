@@ -405,31 +405,45 @@ An input that becomes included again (after a restart, a realignment or
 a ``GROUP_ENABLE`` write) takes part from its first entry whose record
 key, or whose watermark when it carries no record, lies past the last
 record written into the open slice. Entries ahead of it are dropped and
-counted like those of an excluded input. This keeps a record formed before
-a stop from being written after later records.
+counted like those of an excluded input. Until that entry arrives, the
+input takes no part in the pop order and the merge does not wait for it.
+This keeps a record formed before a stop from being written after later
+records.
 
 Slice ``s`` holds coarse times 256 s to 256 s + 255. The open slice
-closes when every included input has a head time past its end. After
-reset no slice is open. The merge holds and sends nothing until an input
-is included, and then opens the slice that holds that input's first
+closes when every included input has a head time past its end. An input
+that still waits for its come-back entry has no such head time, so it
+holds the close until that entry has arrived. With no input included,
+the open slice stays open for 1,024 ``core_clk`` cycles (7.68 us) and
+then closes, and the merge holds. An input included again within that
+time continues the open slice under the come-back rule, so a stop of one
+group followed by a restart of another, or a ``GROUP_ENABLE`` change made
+in two writes, loses none of the new group's records of that slice. A
+group aligned by a load counts for these two rules only from its first
+entry of the new count (see "Resets"), because after a stop by command
+that entry may come only with the next load.
+
+After reset no slice is open. The merge holds and sends nothing until an
+input takes part, and then opens the slice that holds that input's first
 watermark, or the first watermark of the lowest-numbered input when
-several are included in the same cycle. The close with no input included,
+several take part from the same cycle. The close with no input included,
 the floor on the reloaded slice number and the judgement of an entry
 against the slice that closed last apply only after a slice has been
-opened by an included input. With no
-input included, the open slice closes once and the merge then holds. The
-slice number is then loaded from the first watermark of an input that is
-included again, but never at or before the slice that closed last: a
-watermark in that slice or earlier opens the slice after it. While no
-record has been written into the open slice, the come-back rule judges
-an entry against the end of the slice that closed last.
+opened by an included input. When the merge holds, the slice number is
+loaded from the first watermark of an input that takes part again, but
+never at or before the slice that closed last: a watermark in that slice
+or earlier opens the slice after it. While no record has been written
+into the open slice, the come-back rule judges an entry against the end
+of the slice that closed last.
 
-While the merge holds, the slice that closed last is raised to slice
-``{O - 1, 15}``, the last slice before orbit O, whenever an aligned group
-has loaded orbit O and that slice lies later. The merge can therefore
-hold for any length of time without its signed compare wrapping. An
-input included again whose first watermark still lies before orbit O
-opens slice ``{O, 0}``.
+While the merge holds, whenever an aligned group has loaded orbit O and
+the slice that closed last lies before slice ``{O - 1, 15}``, the last
+slice before orbit O, that slice is raised to ``{O - 1, 15}`` and the
+slice that opens next becomes ``{O, 0}``. The merge can therefore hold
+for any length of time without its signed compare wrapping. An input
+included again whose first watermark lies at or before ``{O - 1, 15}``
+opens ``{O, 0}``, and one whose first watermark lies later opens the
+slice of that watermark.
 
 A record for a slice before the open one, or the 257th
 record of a slice, is dropped and counted. A record for a slice after the
