@@ -8,8 +8,9 @@ merge and slice rules of the interface chapter (section "Merge and
 slices"). Inclusion comes from the command path and from the aligned flag
 in the core domain, as specified. ``make model`` generates a verifier with
 rumur for each configuration, compiles it with ``cc -O2 -mcx16``, runs it
-for at most five minutes on four threads and fails when a property fails,
-when a run times out, or when rumur or the compiler is missing.
+for at most five minutes on four threads (``MODEL_THREADS``) and fails
+when a property fails, when a run times out, or when rumur or the
+compiler is missing.
 ``make model-open`` runs the configurations that show open hazards of the
 design, and fails while any stands. None is listed at present. Neither
 target is part of CI.
@@ -19,8 +20,9 @@ Scope
 
 The model has two inputs, the smallest number at which records of
 different partitions meet in the merge, and one input in ``stop_all``,
-where stopping it leaves every input out. Sizes are scaled down as
-follows.
+where stopping it leaves every input out. In ``handover`` and
+``handover_enable`` group 1 starts left out while group 0 runs alone.
+Sizes are scaled down as follows.
 
 ========================  ==================  ==========================
 item                      design              model
@@ -37,6 +39,7 @@ partition output queue    deeper              1 record
 link and input queue      prefetch and queue  1 entry + head register
 new-count window          64 counts           1 count
 aligned flag after load   32 samples          1 sample
+close with no input       1,024 core cycles   open slice 1 sample past
 ========================  ==================  ==========================
 
 Each partition forms records in (coarse, channel) order and sends records
@@ -49,8 +52,19 @@ compare window. Time also does not end the wait of rule 6 below while an
 entry of the old count is still between the partition and the merge,
 which stands for the drain time that the rule is built on. Core-domain
 events (a command seen, the aligned flag set, the loss of the sample
-stream) complete within one sample period. Commands reach the group clock
-unit and the core domain in either order.
+stream) complete within one sample period. The core sees a stop or
+restart only after the group clock unit has applied it, because it takes
+the commanded stop from the unit's run state. Commands of different
+groups reach their units in any order. A restarted partition sends no
+entry before the core has seen the restart, because its first entry
+needs a sample to pass the FIFO and the lanes. While an included input
+waits for its come-back entry, which needs its next watermark, time may
+run two samples further ahead of the merge, and that input receives
+every entry its partition has sent within the sample.
+
+With no input included, the open slice closes only once its end lies at
+least one sample in the past, and at the latest when it lies four
+samples in the past, which stands for the count of 1,024 cycles.
 
 Times carry a tag that is not design state. It marks a time that was
 taken from a counter that agreed with the running groups, so the
@@ -70,6 +84,12 @@ slice close                          when a slice closes, no input that takes pa
                                      holds, queues or can still form a record for it
 no late drop                         a record of an input that took part since the
                                      last close is never dropped as late
+hand-over                            when a slice closes, no included input that
+                                     waits for its come-back entry can still form
+                                     a record for it
+restart in a hold                    a group whose restart the core sees while the
+                                     merge holds can form no record for the slice
+                                     that closed last
 compare window                       every time that an input taking part shows
                                      the merge lies within the compare window
 open slice                           the open slice lies within the compare window
@@ -97,8 +117,14 @@ necessary. Rule 5 was found without rule 6 in place.
    whose record key, or whose watermark when it carries no record, lies
    past the last record written into the open slice. Entries ahead of it
    are dropped and counted. A record formed before a stop could otherwise
-   be written after later records. Until that entry arrives the input has
-   no head time and takes no part in the wait and close rules.
+   be written after later records. Until that entry arrives the input
+   takes no part in the pop order and the merge does not wait for it, but
+   the open slice does not close until the input has loaded that entry
+   and has a head time past the slice's end. An input aligned by a load
+   counts for the close only from its first entry of the new count
+   (rule 5). Left out of the close, an input included in the cycle in
+   which the only other one leaves lets the open slice close at once, and
+   its records for that slice are dropped as late.
 #. The slice number loaded after every input was left out is never at or
    before the slice that closed last, and while no record has been
    written into the open slice, rule 3 judges an entry against the end of
@@ -118,10 +144,19 @@ necessary. Rule 5 was found without rule 6 in place.
    old count that ran 80 to 143 counts above the new one gives
    watermarks within the first 64 counts, and such an entry would be
    taken for the new count.
-#. While no input is included, the slice that closed last is raised to
-   the last slice before the orbit of an aligned group's latest load.
-   Without it a hold longer than the signed compare window leaves a
-   closed slice that reads as later than every new entry.
+#. While the merge holds, the slice that closed last is raised to the
+   last slice before the orbit of an aligned group's latest load, and
+   the first slice of that orbit opens next. Without the raise a hold
+   longer than the signed compare window leaves a closed slice that reads
+   as later than every new entry. The model takes the slice that opens
+   next from the slice that closed last. The design keeps the two in
+   separate registers and loads both at each raise.
+#. With no input included, the open slice stays open for 1,024 core
+   cycles, more than one slice plus the restart and synchronizer latency,
+   and then closes, and the merge holds. An input included again within
+   that time continues the open slice under rule 3. Closing at once drops
+   the records that a group restarted in the next packet forms for the
+   open slice.
 
 A further rule was proposed and not adopted. Each entry would carry an
 inclusion bit, set when it was formed while its group was aligned and
@@ -136,50 +171,64 @@ Configurations and results
 --------------------------
 
 All runs used rumur v2025.02.02 and ``cc -O2 -mcx16`` on a shared
-machine, through ``make model`` at commit 2c4ee48 and, for ``adc`` and
-``slipped_count``, at commit b577969. The configurations that
-must pass ran on four threads. Those that must fail ran on one thread,
-which gives the shortest counterexample and the same one on every run.
+machine, through ``make model MODEL_THREADS=3`` at commit 817d787, which
+took 11 min 50 s. The configurations that must pass ran on three threads.
+Those that must fail ran on one thread, which gives the shortest
+counterexample and the same one on every run.
 
-==============  ==============================================  ============  =======  ================================
-configuration   events                                          states        time     result
-==============  ==============================================  ============  =======  ================================
-order           traffic and time-counter resets                 10,167,815    113 s    no error
-progress        as ``order`` with one channel, progress         379,413       19 s     no error, progress holds
-stop            one stop and restart of either group            16,078,051    167 s    no error
-reset           one group reset                                 3,084,229     30 s     no error
-adc             one ADC clock stop of either group              7,008,309     65 s     no error
-stop_all        one input, one stop of any length               99,153        0 s      no error
-wait_on_equal   ``order`` with rule 1 taken back                124,132       4 s      order fails, as expected
-come_back       ``stop`` with rule 3 taken back                 98,308        2 s      window fails, as expected
-old_count       ``reset`` with rule 6 taken back                810,651       27 s     window fails, as expected
-slipped_count   ``adc`` with rule 6 taken back                  1,978,348     60 s     window fails, as expected
-no_floor        ``stop_all`` with rule 7 taken back             19,885        0 s      open slice fails, as expected
-==============  ==============================================  ============  =======  ================================
+===============  ==============================================  ============  =======  ================================
+configuration    events                                          states        time     result
+===============  ==============================================  ============  =======  ================================
+order            traffic and time-counter resets                 10,167,815    132 s    no error
+progress         as ``order`` with one channel, progress         379,413       19 s     no error, progress holds
+stop             one stop and restart of either group            8,707,023     95 s     no error
+reset            one group reset                                 2,796,485     32 s     no error
+adc              one ADC clock stop of either group              6,720,565     73 s     no error
+stop_all         one input, one stop of any length               70,915        0 s      no error
+handover         group 1 stopped at the start, one stop,         9,342,701     98 s     no error
+                 restarts of either group
+handover_enable  group 1 disabled at the start, one              2,978,499     32 s     no error
+                 ``GROUP_ENABLE`` write of any mask
+wait_on_equal    ``order`` with rule 1 taken back                124,132       3 s      order fails, as expected
+come_back        ``stop`` with rule 3 taken back                 290,072       6 s      order fails, as expected
+old_count        ``reset`` with rule 6 taken back                803,744       25 s     window fails, as expected
+slipped_count    ``adc`` with rule 6 taken back                  1,970,223     57 s     window fails, as expected
+no_floor         ``stop_all`` with rule 7 taken back             11,687        0 s      restart in a hold fails,
+                                                                                        as expected
+no_hold          ``handover`` with rule 3 left out of the close  10,214        0 s      hand-over fails, as expected
+no_idle          ``handover`` with rule 8 taken back             2,636         0 s      restart in a hold fails,
+                                                                                        as expected
+===============  ==============================================  ============  =======  ================================
 
 ``make model`` runs all of them and passes. ``make model-open`` has no
-configuration left. With rule 2 taken back, the ``order`` configuration
-found no error in 6.7 million states before it was cut at 200 s on one
-thread. With rule 4 taken back, the first form of ``stop_all`` (two
-inputs, two stops of at most two samples) failed on the open slice
-window after 2,956,938 states (52 s). Group 0 forms a record at time 2,
-both groups are stopped, and the core sees group 0's restart before
-group 1's stop. Slice 0 closes with no input taking part, and the record
-(time 2, watermark 1) then loads slice 0 again at time 5. With rules 4 to
-7 that form found no error in 38.8 million states, but did not finish
-within 300 s on four threads, nor with stops of one sample, so
-``stop_all`` now has one input. In the model rule 6 alone also passes
-``reset``, because the model's lanes form no record of the old count
-after the load. The design's lanes do for up to 80 samples, and rule 5
-keeps those records out.
+configuration left. With rule 3 taken back, a restarted input takes part
+at once with no head time, and the merge and the close wait for its next
+watermark while the model's pacing holds time, so ``come_back`` runs
+without deadlock detection and fails on the record that a stop left
+queued. Without rule 7, ``no_floor`` now fails first on the restart
+check, because the slice that closed at time 5 reads as later than the
+restarted group's records at time 10. With rule 2 taken back, the
+``order`` configuration found no error in 6.7 million states before it
+was cut at 200 s on one thread. With rule 4 taken back, a form of
+``stop_all`` with two inputs and two stops of at most two samples failed
+on the open slice window after 2,956,938 states (52 s). Group 0 forms a
+record at time 2, both groups are stopped, and the core sees group 0's
+restart before group 1's stop. Slice 0 closes with no input taking part,
+and the record (time 2, watermark 1) then loads slice 0 again at time 5.
+With rules 4 to 7 that form found no error in 38.8 million states, but
+did not finish within 300 s on four threads, nor with stops of one
+sample, so ``stop_all`` has one input. In the model rule 6 alone also
+passes ``reset``, because the model's lanes form no record of the old
+count after the load. The design's lanes do for up to 80 samples, and
+rule 5 keeps those records out.
 
 Hazards found and closed
 ------------------------
 
-The three sequences below were open hazards of the design, each shown by
+The four sequences below were open hazards of the design, each shown by
 a counterexample of the model. Rule 4 closed the short form of the third
-before. Rules 6 and 7 close the rest, and each sequence now has a run of
-the top testbench. Times in the sequences are model counts.
+before. Rules 3 and 6 to 8 close the rest, and each sequence now has a
+run of the top testbench. Times in the sequences are model counts.
 
 **1. Group reset with entries of the old count in flight.** Both groups
 run to time 1 and group 0 is reset, so its counter restarts at 0 and the
@@ -248,28 +297,68 @@ design before rule 7 the frames did not resume at the restart's slice,
 and no frame came after the restart at all. With rule 7 the frames
 resume at that slice and match the model.
 
+**4. Hand-over to a disjoint set of groups.** In ``handover`` group 0
+runs alone and group 1 is stopped by command. In ``no_hold``, where an
+input that waits for its come-back entry takes no part in the close,
+group 0 is stopped and group 1 restarted at time 0, and the core sees
+both. Group 1 is included but has not yet loaded its come-back entry, so
+no input takes part, and at time 2 slice 0 closes while group 1's lanes
+can still form a record at time 1. In ``no_idle``, where the open slice
+closes at once when no input is included, the core sees group 0's stop
+first, slice 0 closes at time 0, and the core then sees group 1's
+restart, whose lanes can form a record at time 1 in the closed slice.
+In the design the new group's records for the open slice were dropped
+as late and counted. Rules 3 and 8 close both sequences, and ``handover``
+and ``handover_enable`` pass. The run ``spikes`` of the top testbench
+hands over from group 0 to group 1 by one ``GROUP_ENABLE`` write and from
+group 0 to group 3 by a stop and a restart in the next packet, and
+requires every record of the new group in the open slice to be written.
+
+The design also kept the slice that opens after a hold in a register of
+its own, which the raise of rule 7 did not move. After a hold across a
+load it reopened the slice after the one that closed before the hold,
+and after a hold across two loads that slice read as more than 32 slices
+old, so every record was dropped as late. The model takes the slice that
+opens next from the slice that closed last and so cannot show this. The
+run ``long_stop`` restarts every group 10 samples after a load, once
+after a hold across one load and once across three, and requires the
+frame of ``{O, 0}`` after that of the slice open at the stop.
+
 Not modelled
 ------------
 
-The model leaves out ``GROUP_ENABLE`` writes, the fine time (it refines
+The model leaves out the fine time (it refines
 the coarse time and is compared the same way), the three-entry skid of
 ``hit_ready``, the partition's output-queue overflow (the lanes form no
 record while the queue is full), clustering (a closed buffer is released
 at an arbitrary later step), the slice buffer's address pipeline, and more
 than two inputs. A group reset clears the partition and the top queue in
-one step, so the reset synchronizers are not modelled.
+one step, so the reset synchronizers are not modelled. ``GROUP_ENABLE``
+writes appear only in ``handover_enable``, one per run, so a change made
+in two writes is covered only through ``handover``, where a stop of one
+group and a restart of the other take the same path.
+
+The count of 1,024 cycles is thus modelled by what it ensures. In the
+design it exceeds a slice plus the restart latency, so a group
+restarted after the close forms no record for the closed slice, and the
+model checks that case. It does not exceed a slice plus the 80 samples by
+which a running group's lanes reach back. After a ``GROUP_ENABLE`` write
+that comes later than the count, records of that group formed after the
+write can still fall into the closed slice, and they are dropped and
+counted. The model does not check that case.
 
 To finish within five minutes, the configurations are cut down further.
 The queues hold one entry, the lag of a time in flight is at most three
-samples, and only ``order`` has two channels per partition. Each run
-allows one event: one stop and its restart, lasting at most three
-samples (``stop``), one group reset (``reset``) or one ADC clock stop
-(``adc``). Stops, group resets and ADC clock stops are never combined in
-one run. An ADC clock stop misses one sample. ``stop_all`` has one input,
-whose stop can last any time and is applied by the group clock unit
-within a sample. Two inputs stopped together, with the core seeing the
-stops well before the group clock units apply them, are therefore not
-covered after rules 5 to 7. Progress is checked only in ``progress``,
+samples (five while an input waits for its come-back entry), and only
+``order`` has two channels per partition. Each run allows one event: one
+stop and its restart, lasting at most three samples (``stop``), one group
+reset (``reset``), one ADC clock stop (``adc``) or one ``GROUP_ENABLE``
+write (``handover_enable``). ``handover`` starts with group 1 stopped and
+allows one further stop. Stops, group resets and ADC clock stops are
+never combined in one run. An ADC clock stop misses one sample.
+``stop_all`` has one input, whose stop can last any time and is applied
+by the group clock unit within a sample. Two inputs stopped together are
+therefore not covered after rules 5 to 7. Progress is checked only in ``progress``,
 because rumur's progress pass runs on one thread and takes longer than
 five minutes on the larger configurations. Deadlock is checked in every
 configuration. Repeated stops of one group are not covered.
