@@ -2,14 +2,16 @@ module cfe_config (
     input  logic        cfg_clk,
     input  logic        cfg_rst_n,
     input  logic        core_rst_n,
+    input  logic [3:0]  smp_rst_n,
     input  logic        test_mode,
     input  logic        scan_en,
 
     input  logic [7:0]  cfg_data,
     input  logic        cfg_frame,
 
-    output logic [3:0]  run_pulse,
-    output logic [3:0]  run_value,
+    output logic [3:0]  run_request,
+    output logic [3:0]  run_target,
+    input  logic [3:0]  run_ready,
     output logic        time_pulse,
     output logic [1:0]  time_orbit,
 
@@ -86,29 +88,77 @@ module cfe_config (
         end
     end
 
-    // stop and restart pulses
-    // the value is set at the decode edge and the 4-cycle pulse starts one cycle later
+    // stop and restart requests
+    // each command waits as pending until the previous request of its group is acknowledged, and is then held
+    // as a request until the group clock unit acknowledges it on its free-running clock, so a sample clock held
+    // by the adc loses no command
     for (genvar group = 0; group < 4; group++) begin : run_command
-        logic [2:0] count;
-        logic       command;
+        logic group_rst_n;
+        logic pending_rst_n;
+        logic command;
+        logic pending;
+        logic pending_run;
+        logic ready_synced;
+        logic issue;
+        logic request;
+        logic target;
+
+        // the handshake follows the group reset alone, which clears both of its sides at once. a cfg or core
+        // reset that dropped a request could otherwise meet a late acknowledge of it and take that for the
+        // acknowledge of the next
+        cfe_reset_sync group_reset_sync (
+            .clk(cfg_clk),
+            .rst_n_in(smp_rst_n[group]),
+            .test_mode(test_mode),
+            .rst_n_out(group_rst_n)
+        );
+
+        cfe_reset_sync pending_reset_sync (
+            .clk(cfg_clk),
+            .rst_n_in(reset_in_n & smp_rst_n[group]),
+            .test_mode(test_mode),
+            .rst_n_out(pending_rst_n)
+        );
+
+        // acknowledge, low from the edge that applies a request until the request is seen low
+        cfe_sync #(.WIDTH(1)) ready_sync (
+            .clk(cfg_clk),
+            .rst_n(group_rst_n),
+            .d(run_ready[group]),
+            .q(ready_synced)
+        );
 
         assign command = (is_stop || is_restart) && (command_group == group);
+        assign issue = pending && !request && ready_synced;
 
-        always_ff @(posedge cfg_clk or negedge rst_n) begin
-            if (!rst_n) begin
-                count <= '0;
-                run_pulse[group] <= 1'b0;
-                run_value[group] <= 1'b1;
+        // a later command replaces a pending one, so the last command for a group wins
+        always_ff @(posedge cfg_clk or negedge pending_rst_n) begin
+            if (!pending_rst_n) begin
+                pending <= 1'b0;
+                pending_run <= 1'b1;
             end else if (command) begin
-                count <= 3'd4;
-                run_value[group] <= is_restart;
-            end else if (count != 3'd0) begin
-                count <= count - 1'b1;
-                run_pulse[group] <= 1'b1;
-            end else begin
-                run_pulse[group] <= 1'b0;
+                pending <= 1'b1;
+                pending_run <= is_restart;
+            end else if (issue) begin
+                pending <= 1'b0;
             end
         end
+
+        // the target is steady from the rise of the request until the acknowledge has returned
+        always_ff @(posedge cfg_clk or negedge group_rst_n) begin
+            if (!group_rst_n) begin
+                request <= 1'b0;
+                target <= 1'b1;
+            end else if (issue) begin
+                request <= 1'b1;
+                target <= pending_run;
+            end else if (!ready_synced) begin
+                request <= 1'b0;
+            end
+        end
+
+        assign run_request[group] = request;
+        assign run_target[group] = target;
     end
 
     // time-counter reset pulse

@@ -5,8 +5,8 @@ module cfe_group_clock (
     input  logic        test_mode,
     input  logic        scan_en,
 
-    input  logic        run_pulse,
-    input  logic        run_value,
+    input  logic        run_request,
+    input  logic        run_target,
     input  logic        time_pulse,
     input  logic [1:0]  time_orbit,
 
@@ -16,6 +16,7 @@ module cfe_group_clock (
     output logic        group_rst_n,
     output logic        partition_rst_n,
     output logic        smp_run,
+    output logic        run_ready,
     output logic [13:0] smp_time,
     output logic        smp_ped_req,
     output logic        clock_toggle,
@@ -45,18 +46,24 @@ module cfe_group_clock (
     );
 
     // command synchronizers
-    // the payloads settle one cfg cycle before their pulse rises, so they pass the same
-    // two stages without a skew hazard
-    logic       run_pulse_synced;
-    logic       run_value_synced;
+    // the orbit settles one cfg cycle before its pulse rises, so both pass the same two stages without a
+    // skew hazard
+    logic       run_request_synced;
     logic       time_pulse_synced;
     logic [1:0] time_orbit_synced;
 
-    cfe_sync #(.WIDTH(5)) command_sync (
+    cfe_sync #(.WIDTH(1)) request_sync (
         .clk(smp_clk),
         .rst_n(group_rst_n),
-        .d({run_pulse, run_value, time_pulse, time_orbit}),
-        .q({run_pulse_synced, run_value_synced, time_pulse_synced, time_orbit_synced})
+        .d(run_request),
+        .q(run_request_synced)
+    );
+
+    cfe_sync #(.WIDTH(3)) time_sync (
+        .clk(smp_clk),
+        .rst_n(group_rst_n),
+        .d({time_pulse, time_orbit}),
+        .q({time_pulse_synced, time_orbit_synced})
     );
 
     // time-counter reset edge
@@ -102,21 +109,25 @@ module cfe_group_clock (
     end
 
     // stop and restart sequencer
-    // the pulse is a level, so a run command is applied in every cycle that it is seen and the
-    // last command for a group wins
+    // a request is applied once, at the edge that lowers run_ready, and run_ready rises again once the
+    // request is seen low
+    logic apply;
     logic run_next;
     logic run_state;
     logic gate_enable;
 
-    assign run_next = run_pulse_synced ? run_value_synced : run_state;
+    assign apply = run_request_synced && run_ready;
+    assign run_next = apply ? run_target : run_state;
 
     always_ff @(posedge smp_clk or negedge group_rst_n) begin
         if (!group_rst_n) begin
             run_state <= 1'b1;
             gate_enable <= 1'b1;
+            run_ready <= 1'b1;
         end else begin
             run_state <= run_next;
             gate_enable <= run_next || run_state;
+            run_ready <= !run_request_synced;
         end
     end
 

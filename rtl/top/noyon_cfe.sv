@@ -44,8 +44,10 @@ module noyon_cfe (
     );
 
     // config unit
-    logic [3:0]  run_pulse;
-    logic [3:0]  run_value;
+    logic [3:0]  smp_rst_n;
+    logic [3:0]  run_request;
+    logic [3:0]  run_target;
+    logic [3:0]  run_ready;
     logic        time_pulse;
     logic [1:0]  time_orbit;
     logic        config_pop;
@@ -54,16 +56,20 @@ module noyon_cfe (
     logic [7:0]  config_addr;
     logic [15:0] config_data;
 
+    assign smp_rst_n = {smp_rst_n3, smp_rst_n2, smp_rst_n1, smp_rst_n0};
+
     cfe_config u_config (
         .cfg_clk(cfg_clk),
         .cfg_rst_n(cfg_rst_n),
         .core_rst_n(core_rst_n),
+        .smp_rst_n(smp_rst_n),
         .test_mode(test_mode),
         .scan_en(scan_en),
         .cfg_data(cfg_data),
         .cfg_frame(cfg_frame),
-        .run_pulse(run_pulse),
-        .run_value(run_value),
+        .run_request(run_request),
+        .run_target(run_target),
+        .run_ready(run_ready),
         .time_pulse(time_pulse),
         .time_orbit(time_orbit),
         .core_clk(core_clk),
@@ -77,7 +83,6 @@ module noyon_cfe (
 
     // group clock units
     logic [3:0]       smp_clk;
-    logic [3:0]       smp_rst_n;
     logic [3:0]       group_clk;
     logic [3:0]       group_rst_n;
     logic [3:0]       partition_rst_n;
@@ -90,7 +95,6 @@ module noyon_cfe (
     logic [3:0][1:0]  time_reset_orbit;
 
     assign smp_clk = {smp_clk3, smp_clk2, smp_clk1, smp_clk0};
-    assign smp_rst_n = {smp_rst_n3, smp_rst_n2, smp_rst_n1, smp_rst_n0};
 
     for (genvar group = 0; group < 4; group++) begin : group_clock
         cfe_group_clock unit (
@@ -99,8 +103,8 @@ module noyon_cfe (
             .core_rst_n(core_rst_n),
             .test_mode(test_mode),
             .scan_en(scan_en),
-            .run_pulse(run_pulse[group]),
-            .run_value(run_value[group]),
+            .run_request(run_request[group]),
+            .run_target(run_target[group]),
             .time_pulse(time_pulse),
             .time_orbit(time_orbit),
             .ped_req(ped_req[group]),
@@ -108,6 +112,7 @@ module noyon_cfe (
             .group_rst_n(group_rst_n[group]),
             .partition_rst_n(partition_rst_n[group]),
             .smp_run(smp_run[group]),
+            .run_ready(run_ready[group]),
             .smp_time(smp_time[group]),
             .smp_ped_req(smp_ped_req[group]),
             .clock_toggle(clock_toggle[group]),
