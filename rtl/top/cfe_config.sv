@@ -9,9 +9,7 @@ module cfe_config (
     input  logic [7:0]  cfg_data,
     input  logic        cfg_frame,
 
-    output logic [3:0]  run_request,
-    output logic [3:0]  run_target,
-    input  logic [3:0]  run_ready,
+    output logic [3:0]  run_stop,
     output logic        time_pulse,
     output logic [1:0]  time_orbit,
 
@@ -88,24 +86,16 @@ module cfe_config (
         end
     end
 
-    // stop and restart requests
-    // each command waits as pending until the previous request of its group is acknowledged, and is then held
-    // as a request until the group clock unit acknowledges it on its free-running clock, so a sample clock held
-    // by the adc loses no command
+    // stop and restart levels
+    // each group's run level holds the last command for it until the next one, so a group whose sample clock the
+    // adc holds takes that command when its clock runs again. the level follows the group reset alone, which sets
+    // it and the run state of the group clock unit to running at once
     for (genvar group = 0; group < 4; group++) begin : run_command
         logic group_rst_n;
-        logic pending_rst_n;
         logic command;
-        logic pending;
-        logic pending_run;
-        logic ready_synced;
-        logic issue;
-        logic request;
-        logic target;
+        logic command_taken;
+        logic command_stop;
 
-        // the handshake follows the group reset alone, which clears both of its sides at once. a cfg or core
-        // reset that dropped a request could otherwise meet a late acknowledge of it and take that for the
-        // acknowledge of the next
         cfe_reset_sync group_reset_sync (
             .clk(cfg_clk),
             .rst_n_in(smp_rst_n[group]),
@@ -113,52 +103,25 @@ module cfe_config (
             .rst_n_out(group_rst_n)
         );
 
-        cfe_reset_sync pending_reset_sync (
-            .clk(cfg_clk),
-            .rst_n_in(reset_in_n & smp_rst_n[group]),
-            .test_mode(test_mode),
-            .rst_n_out(pending_rst_n)
-        );
-
-        // acknowledge, low from the edge that applies a request until the request is seen low
-        cfe_sync #(.WIDTH(1)) ready_sync (
-            .clk(cfg_clk),
-            .rst_n(group_rst_n),
-            .d(run_ready[group]),
-            .q(ready_synced)
-        );
-
         assign command = (is_stop || is_restart) && (command_group == group);
-        assign issue = pending && !request && ready_synced;
 
-        // a later command replaces a pending one, so the last command for a group wins
-        always_ff @(posedge cfg_clk or negedge pending_rst_n) begin
-            if (!pending_rst_n) begin
-                pending <= 1'b0;
-                pending_run <= 1'b1;
-            end else if (command) begin
-                pending <= 1'b1;
-                pending_run <= is_restart;
-            end else if (issue) begin
-                pending <= 1'b0;
+        always_ff @(posedge cfg_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                command_taken <= 1'b0;
+                command_stop <= 1'b0;
+            end else begin
+                command_taken <= command;
+                command_stop <= is_stop;
             end
         end
 
-        // the target is steady from the rise of the request until the acknowledge has returned
         always_ff @(posedge cfg_clk or negedge group_rst_n) begin
             if (!group_rst_n) begin
-                request <= 1'b0;
-                target <= 1'b1;
-            end else if (issue) begin
-                request <= 1'b1;
-                target <= pending_run;
-            end else if (!ready_synced) begin
-                request <= 1'b0;
+                run_stop[group] <= 1'b0;
+            end else if (command_taken) begin
+                run_stop[group] <= command_stop;
             end
         end
-
-        assign run_request[group] = request;
-        assign run_target[group] = target;
     end
 
     // time-counter reset pulse

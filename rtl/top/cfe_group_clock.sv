@@ -5,8 +5,7 @@ module cfe_group_clock (
     input  logic        test_mode,
     input  logic        scan_en,
 
-    input  logic        run_request,
-    input  logic        run_target,
+    input  logic        run_stop,
     input  logic        time_pulse,
     input  logic [1:0]  time_orbit,
 
@@ -16,7 +15,6 @@ module cfe_group_clock (
     output logic        group_rst_n,
     output logic        partition_rst_n,
     output logic        smp_run,
-    output logic        run_ready,
     output logic [13:0] smp_time,
     output logic        smp_ped_req,
     output logic        clock_toggle,
@@ -48,15 +46,15 @@ module cfe_group_clock (
     // command synchronizers
     // the orbit settles one cfg cycle before its pulse rises, so both pass the same two stages without a
     // skew hazard
-    logic       run_request_synced;
+    logic       run_stop_synced;
     logic       time_pulse_synced;
     logic [1:0] time_orbit_synced;
 
-    cfe_sync #(.WIDTH(1)) request_sync (
+    cfe_sync #(.WIDTH(1)) stop_sync (
         .clk(smp_clk),
         .rst_n(group_rst_n),
-        .d(run_request),
-        .q(run_request_synced)
+        .d(run_stop),
+        .q(run_stop_synced)
     );
 
     cfe_sync #(.WIDTH(3)) time_sync (
@@ -109,25 +107,19 @@ module cfe_group_clock (
     end
 
     // stop and restart sequencer
-    // a request is applied once, at the edge that lowers run_ready, and run_ready rises again once the
-    // request is seen low
-    logic apply;
     logic run_next;
     logic run_state;
     logic gate_enable;
 
-    assign apply = run_request_synced && run_ready;
-    assign run_next = apply ? run_target : run_state;
+    assign run_next = !run_stop_synced;
 
     always_ff @(posedge smp_clk or negedge group_rst_n) begin
         if (!group_rst_n) begin
             run_state <= 1'b1;
             gate_enable <= 1'b1;
-            run_ready <= 1'b1;
         end else begin
             run_state <= run_next;
             gate_enable <= run_next || run_state;
-            run_ready <= !run_request_synced;
         end
     end
 

@@ -45,9 +45,7 @@ module noyon_cfe (
 
     // config unit
     logic [3:0]  smp_rst_n;
-    logic [3:0]  run_request;
-    logic [3:0]  run_target;
-    logic [3:0]  run_ready;
+    logic [3:0]  run_stop;
     logic        time_pulse;
     logic [1:0]  time_orbit;
     logic        config_pop;
@@ -67,9 +65,7 @@ module noyon_cfe (
         .scan_en(scan_en),
         .cfg_data(cfg_data),
         .cfg_frame(cfg_frame),
-        .run_request(run_request),
-        .run_target(run_target),
-        .run_ready(run_ready),
+        .run_stop(run_stop),
         .time_pulse(time_pulse),
         .time_orbit(time_orbit),
         .core_clk(core_clk),
@@ -103,8 +99,7 @@ module noyon_cfe (
             .core_rst_n(core_rst_n),
             .test_mode(test_mode),
             .scan_en(scan_en),
-            .run_request(run_request[group]),
-            .run_target(run_target[group]),
+            .run_stop(run_stop[group]),
             .time_pulse(time_pulse),
             .time_orbit(time_orbit),
             .ped_req(ped_req[group]),
@@ -112,7 +107,6 @@ module noyon_cfe (
             .group_rst_n(group_rst_n[group]),
             .partition_rst_n(partition_rst_n[group]),
             .smp_run(smp_run[group]),
-            .run_ready(run_ready[group]),
             .smp_time(smp_time[group]),
             .smp_ped_req(smp_ped_req[group]),
             .clock_toggle(clock_toggle[group]),
