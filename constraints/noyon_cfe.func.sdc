@@ -82,8 +82,8 @@ set_false_path -hold -from $reset_ports
 
 # crossings
 # all clocks are asynchronous. every crossing passes a synchronizer or is qualified by one (gray pointers,
-# command requests and acknowledges, pedestal toggles, config fifo words), so each is bounded to one core period
-# without clock latency
+# command levels and pulses, pedestal toggles, config fifo words), so each is bounded to one core period without
+# clock latency
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks {smp_clk0 smp_clk1 smp_clk2 smp_clk3 cfg_clk}] -to [get_clocks core_clk]
 # hold across asynchronous clocks means nothing
 set_false_path -hold -from [get_clocks {smp_clk0 smp_clk1 smp_clk2 smp_clk3 cfg_clk}] -to [get_clocks core_clk]
@@ -93,7 +93,7 @@ foreach group {0 1 2 3} {
     # hold across asynchronous clocks means nothing
     set_false_path -hold -from [get_clocks {core_clk cfg_clk}] -to [get_clocks smp_clk$group]
 }
-# the config fifo's read pointer and reset handshake, and each group's stop and restart acknowledge, back into cfg_clk
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks {core_clk smp_clk0 smp_clk1 smp_clk2 smp_clk3}] -to [get_clocks cfg_clk]
+# the config fifo's read pointer and reset handshake back into cfg_clk
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # hold across asynchronous clocks means nothing
-set_false_path -hold -from [get_clocks {core_clk smp_clk0 smp_clk1 smp_clk2 smp_clk3}] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]

@@ -92,7 +92,7 @@ foreach {port clocks} $reset_clocks {
 
 # crossings
 # all clocks are asynchronous. every crossing passes a synchronizer or is qualified by one (gray pointers,
-# command requests and acknowledges, pedestal toggles, config fifo words), so each path from a register is bounded
+# command levels and pulses, pedestal toggles, config fifo words), so each path from a register is bounded
 # to one core period without clock latency. the bounds start at register clock pins, because a reset port that
 # reaches a synchronizer on another clock carries the tester's 40% and is timed against the shift period
 # a partition has a clock pin for each of its clocks, and only the pin that a clock reaches starts its paths
@@ -120,7 +120,7 @@ foreach group {0 1 2 3} {
     # hold across asynchronous clocks means nothing
     set_false_path -hold -from [get_clocks {core_clk cfg_clk}] -to [get_clocks smp_clk$group]
 }
-# the config fifo's read pointer and reset handshake, and each group's stop and restart acknowledge, back into cfg_clk
-set_max_delay 7.5 -ignore_clock_latency -from [concat $core_starts $sample_starts] -to [get_clocks cfg_clk]
+# the config fifo's read pointer and reset handshake back into cfg_clk
+set_max_delay 7.5 -ignore_clock_latency -from $core_starts -to [get_clocks cfg_clk]
 # hold across asynchronous clocks means nothing
-set_false_path -hold -from [get_clocks {core_clk smp_clk0 smp_clk1 smp_clk2 smp_clk3}] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]

@@ -48,13 +48,8 @@ reason = "each group's clock toggle, applied time-counter resets and run state r
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["group_clock[*].unit.run_ready"]
-reason = "each group's stop and restart acknowledge reaches the config unit as a single-bit level, which stays low from the edge that applies a request until the request is seen low"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["group_clock[*].unit.request_sync.d"]
-reason = "each group's stop or restart request is a single-bit level held until its acknowledge returns, so the unit sees it however long the ADC holds the sample clock"
+from = ["group_clock[*].unit.stop_sync.d"]
+reason = "each group's run level is a single bit held from one stop or restart command to the next, so the unit takes it however long the ADC holds the sample clock"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -79,12 +74,6 @@ reason = "config fifo words are read only behind the synchronized write pointer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["group_clock[*].unit.run_target"]
-gated_by = ["group_clock[*].unit.request_sync.d"]
-reason = "the run target changes only at the edge that raises a request, after the previous acknowledge has returned, and the unit reads it only at the edge where the synchronized request first meets run_ready high"
-
-[[crossing]]
-scheme = "qualified"
 from = ["group_clock[*].unit.time_reset_orbit"]
 gated_by = ["group_clock[*].unit.time_reset_toggle"]
 reason = "the orbit of the last time-counter load is held from the load to the next one, and the core samples it only after the synchronized toggle"
@@ -97,7 +86,7 @@ reason = "each partition ties the two top bits of the record's channel field to 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n", "smp_rst_n*"]
-to = ["core_reset_sync.*", "u_config.reset_sync.*", "u_config.run_command[*].group_reset_sync.*", "u_config.run_command[*].pending_reset_sync.*", "group_clock[*].unit.group_reset_sync.*", "group_clock[*].unit.partition_reset_sync.*"]
+to = ["core_reset_sync.*", "u_config.reset_sync.*", "u_config.run_command[*].group_reset_sync.*", "group_clock[*].unit.group_reset_sync.*", "group_clock[*].unit.partition_reset_sync.*"]
 modes = ["func"]
 reason = "every reset port asserts asynchronously and is released by its own synchronizer"
 
