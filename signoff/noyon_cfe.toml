@@ -48,7 +48,7 @@ reason = "each group's clock toggle, applied time-counter resets and run state r
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["group_clock[*].unit.stop_sync.d"]
+from = ["group_clock[*].unit.run_stop"]
 reason = "each group's run level is a single bit held from one stop or restart command to the next, so the unit takes it however long the ADC holds the sample clock"
 
 [[crossing]]
