@@ -81,7 +81,8 @@ set_false_path -hold -from $reset_ports
 
 # crossings
 # all clocks are asynchronous. every crossing passes a synchronizer or is qualified by one (gray pointers,
-# command and pedestal toggles, config fifo words), so each is bounded to one core period without clock latency
+# command levels and pulses, pedestal toggles, config fifo words), so each is bounded to one core period without
+# clock latency
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks {smp_clk0 smp_clk1 smp_clk2 smp_clk3 cfg_clk}] -to [get_clocks core_clk]
 # hold across asynchronous clocks means nothing
 set_false_path -hold -from [get_clocks {smp_clk0 smp_clk1 smp_clk2 smp_clk3 cfg_clk}] -to [get_clocks core_clk]

@@ -76,10 +76,10 @@ foreach {chain clock} $chain_clocks {
 set reset_clocks {
     core_rst_n {core_clk smp_clk0 smp_clk1 smp_clk2 smp_clk3 cfg_clk}
     cfg_rst_n {cfg_clk}
-    smp_rst_n0 {smp_clk0}
-    smp_rst_n1 {smp_clk1}
-    smp_rst_n2 {smp_clk2}
-    smp_rst_n3 {smp_clk3}
+    smp_rst_n0 {smp_clk0 cfg_clk}
+    smp_rst_n1 {smp_clk1 cfg_clk}
+    smp_rst_n2 {smp_clk2 cfg_clk}
+    smp_rst_n3 {smp_clk3 cfg_clk}
 }
 foreach {port clocks} $reset_clocks {
     foreach clock $clocks {
@@ -92,9 +92,9 @@ foreach {port clocks} $reset_clocks {
 
 # crossings
 # all clocks are asynchronous. every crossing passes a synchronizer or is qualified by one (gray pointers,
-# command and pedestal toggles, config fifo words), so each path from a register is bounded to one core period
-# without clock latency. the bounds start at register clock pins, because a reset port that reaches a synchronizer
-# on another clock carries the tester's 40% and is timed against the shift period
+# command levels and pulses, pedestal toggles, config fifo words), so each path from a register is bounded
+# to one core period without clock latency. the bounds start at register clock pins, because a reset port that
+# reaches a synchronizer on another clock carries the tester's 40% and is timed against the shift period
 # a partition has a clock pin for each of its clocks, and only the pin that a clock reaches starts its paths
 proc register_starts { clocks } {
     set starts {}

@@ -48,8 +48,13 @@ reason = "each group's clock toggle, applied time-counter resets and run state r
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["group_clock[*].unit.command_sync.d", "group_clock[*].unit.run_pulse", "group_clock[*].unit.run_value", "group_clock[0].unit.time_pulse"]
-reason = "stop, restart and time-counter reset commands are levels held for 4 cfg cycles, and their payloads settle a cfg cycle before the pulse rises"
+from = ["group_clock[*].unit.run_stop"]
+reason = "each group's run level is a single bit held from one stop or restart command to the next, so the unit takes it however long the ADC holds the sample clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["group_clock[0].unit.time_pulse", "group_clock[0].unit.time_orbit"]
+reason = "the time-counter reset is a level held for 4 cfg cycles, and its orbit settles a cfg cycle before it rises"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -81,7 +86,7 @@ reason = "each partition ties the two top bits of the record's channel field to 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n", "smp_rst_n*"]
-to = ["core_reset_sync.*", "u_config.reset_sync.*", "group_clock[*].unit.group_reset_sync.*", "group_clock[*].unit.partition_reset_sync.*"]
+to = ["core_reset_sync.*", "u_config.reset_sync.*", "u_config.run_command[*].group_reset_sync.*", "group_clock[*].unit.group_reset_sync.*", "group_clock[*].unit.partition_reset_sync.*"]
 modes = ["func"]
 reason = "every reset port asserts asynchronously and is released by its own synchronizer"
 

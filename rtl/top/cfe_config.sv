@@ -2,14 +2,14 @@ module cfe_config (
     input  logic        cfg_clk,
     input  logic        cfg_rst_n,
     input  logic        core_rst_n,
+    input  logic [3:0]  smp_rst_n,
     input  logic        test_mode,
     input  logic        scan_en,
 
     input  logic [7:0]  cfg_data,
     input  logic        cfg_frame,
 
-    output logic [3:0]  run_pulse,
-    output logic [3:0]  run_value,
+    output logic [3:0]  run_stop,
     output logic        time_pulse,
     output logic [1:0]  time_orbit,
 
@@ -86,27 +86,40 @@ module cfe_config (
         end
     end
 
-    // stop and restart pulses
-    // the value is set at the decode edge and the 4-cycle pulse starts one cycle later
+    // stop and restart levels
+    // each group's run level holds the last command for it until the next one, so a group whose sample clock the
+    // adc holds takes that command when its clock runs again. the level follows the group reset alone, which sets
+    // it and the run state of the group clock unit to running at once
     for (genvar group = 0; group < 4; group++) begin : run_command
-        logic [2:0] count;
-        logic       command;
+        logic group_rst_n;
+        logic command;
+        logic command_taken;
+        logic command_stop;
+
+        cfe_reset_sync group_reset_sync (
+            .clk(cfg_clk),
+            .rst_n_in(smp_rst_n[group]),
+            .test_mode(test_mode),
+            .rst_n_out(group_rst_n)
+        );
 
         assign command = (is_stop || is_restart) && (command_group == group);
 
         always_ff @(posedge cfg_clk or negedge rst_n) begin
             if (!rst_n) begin
-                count <= '0;
-                run_pulse[group] <= 1'b0;
-                run_value[group] <= 1'b1;
-            end else if (command) begin
-                count <= 3'd4;
-                run_value[group] <= is_restart;
-            end else if (count != 3'd0) begin
-                count <= count - 1'b1;
-                run_pulse[group] <= 1'b1;
+                command_taken <= 1'b0;
+                command_stop <= 1'b0;
             end else begin
-                run_pulse[group] <= 1'b0;
+                command_taken <= command;
+                command_stop <= is_stop;
+            end
+        end
+
+        always_ff @(posedge cfg_clk or negedge group_rst_n) begin
+            if (!group_rst_n) begin
+                run_stop[group] <= 1'b0;
+            end else if (command_taken) begin
+                run_stop[group] <= command_stop;
             end
         end
     end

@@ -5,8 +5,7 @@ module cfe_group_clock (
     input  logic        test_mode,
     input  logic        scan_en,
 
-    input  logic        run_pulse,
-    input  logic        run_value,
+    input  logic        run_stop,
     input  logic        time_pulse,
     input  logic [1:0]  time_orbit,
 
@@ -45,18 +44,24 @@ module cfe_group_clock (
     );
 
     // command synchronizers
-    // the payloads settle one cfg cycle before their pulse rises, so they pass the same
-    // two stages without a skew hazard
-    logic       run_pulse_synced;
-    logic       run_value_synced;
+    // the orbit settles one cfg cycle before its pulse rises, so both pass the same two stages without a
+    // skew hazard
+    logic       run_stop_synced;
     logic       time_pulse_synced;
     logic [1:0] time_orbit_synced;
 
-    cfe_sync #(.WIDTH(5)) command_sync (
+    cfe_sync #(.WIDTH(1)) stop_sync (
         .clk(smp_clk),
         .rst_n(group_rst_n),
-        .d({run_pulse, run_value, time_pulse, time_orbit}),
-        .q({run_pulse_synced, run_value_synced, time_pulse_synced, time_orbit_synced})
+        .d(run_stop),
+        .q(run_stop_synced)
+    );
+
+    cfe_sync #(.WIDTH(3)) time_sync (
+        .clk(smp_clk),
+        .rst_n(group_rst_n),
+        .d({time_pulse, time_orbit}),
+        .q({time_pulse_synced, time_orbit_synced})
     );
 
     // time-counter reset edge
@@ -102,13 +107,11 @@ module cfe_group_clock (
     end
 
     // stop and restart sequencer
-    // the pulse is a level, so a run command is applied in every cycle that it is seen and the
-    // last command for a group wins
     logic run_next;
     logic run_state;
     logic gate_enable;
 
-    assign run_next = run_pulse_synced ? run_value_synced : run_state;
+    assign run_next = !run_stop_synced;
 
     always_ff @(posedge smp_clk or negedge group_rst_n) begin
         if (!group_rst_n) begin

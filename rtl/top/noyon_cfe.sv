@@ -44,8 +44,8 @@ module noyon_cfe (
     );
 
     // config unit
-    logic [3:0]  run_pulse;
-    logic [3:0]  run_value;
+    logic [3:0]  smp_rst_n;
+    logic [3:0]  run_stop;
     logic        time_pulse;
     logic [1:0]  time_orbit;
     logic        config_pop;
@@ -54,16 +54,18 @@ module noyon_cfe (
     logic [7:0]  config_addr;
     logic [15:0] config_data;
 
+    assign smp_rst_n = {smp_rst_n3, smp_rst_n2, smp_rst_n1, smp_rst_n0};
+
     cfe_config u_config (
         .cfg_clk(cfg_clk),
         .cfg_rst_n(cfg_rst_n),
         .core_rst_n(core_rst_n),
+        .smp_rst_n(smp_rst_n),
         .test_mode(test_mode),
         .scan_en(scan_en),
         .cfg_data(cfg_data),
         .cfg_frame(cfg_frame),
-        .run_pulse(run_pulse),
-        .run_value(run_value),
+        .run_stop(run_stop),
         .time_pulse(time_pulse),
         .time_orbit(time_orbit),
         .core_clk(core_clk),
@@ -77,7 +79,6 @@ module noyon_cfe (
 
     // group clock units
     logic [3:0]       smp_clk;
-    logic [3:0]       smp_rst_n;
     logic [3:0]       group_clk;
     logic [3:0]       group_rst_n;
     logic [3:0]       partition_rst_n;
@@ -90,7 +91,6 @@ module noyon_cfe (
     logic [3:0][1:0]  time_reset_orbit;
 
     assign smp_clk = {smp_clk3, smp_clk2, smp_clk1, smp_clk0};
-    assign smp_rst_n = {smp_rst_n3, smp_rst_n2, smp_rst_n1, smp_rst_n0};
 
     for (genvar group = 0; group < 4; group++) begin : group_clock
         cfe_group_clock unit (
@@ -99,8 +99,7 @@ module noyon_cfe (
             .core_rst_n(core_rst_n),
             .test_mode(test_mode),
             .scan_en(scan_en),
-            .run_pulse(run_pulse[group]),
-            .run_value(run_value[group]),
+            .run_stop(run_stop[group]),
             .time_pulse(time_pulse),
             .time_orbit(time_orbit),
             .ped_req(ped_req[group]),
