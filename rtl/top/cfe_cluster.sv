@@ -241,9 +241,32 @@ module cfe_cluster (
         end
     end
 
-    logic hit_on_map;
+    // the hit leaves the queue as it is evaluated and waits here until it is applied, so that the
+    // next hit can be evaluated in the cycle that applies it
+    logic        applied_clk;
+    logic [4:0]  applied_channel;
+    logic [13:0] applied_coarse;
+    logic [4:0]  applied_fine;
+    logic [17:0] applied_energy;
+    logic [2:0]  applied_flags;
+    logic        applied_on_map;
 
-    assign hit_on_map = (hit_channel < 5'(TOWERS));
+    cfe_clock_gate applied_gate (
+        .clk(clk),
+        .enable(hit_pop),
+        .scan_en(scan_en),
+        .gated_clk(applied_clk)
+    );
+
+    always_ff @(posedge applied_clk) begin
+        applied_channel <= hit_channel;
+        applied_coarse <= hit_coarse;
+        applied_fine <= hit_fine;
+        applied_energy <= hit_energy;
+        applied_flags <= hit_flags;
+    end
+
+    assign applied_on_map = (applied_channel < 5'(TOWERS));
 
     // slot and tower state
     logic [SLOTS-1:0]            slot_valid;
@@ -328,6 +351,7 @@ module cfe_cluster (
     // evaluation: age every slot and tower to the hit, close, find the clusters joined
     logic                   evaluating;
     logic                   applying;
+    logic                   hit_done;
     logic                   phase_apply;
     logic                   choosing;
     logic [SLOTS-1:0]       joined_found;
@@ -336,13 +360,14 @@ module cfe_cluster (
     logic [TOWERS-1:0][1:0] tower_age_stepped;
     logic [SLOTS-1:0]       closing;
     logic [TOWERS-1:0]      tower_joined;
+    logic [SLOTS-1:0]       joined_live;
     logic [SLOTS-1:0]       joined;
     logic [SLOTS-1:0]       join_pending;
     logic [13:0]            slice_end_time;
     logic [1:0]             end_step;
     logic                   ending;
 
-    assign evaluating = (state == HITS) && !phase_apply && !choosing && (hit_count != 3'd0);
+    assign evaluating = (state == HITS) && !choosing && (hit_count != 3'd0) && (!phase_apply || hit_done);
     assign ending = (state == SLICE_END);
     assign slice_end_time = real_time({active_slice + 1'b1, 8'd0});
     // the step to the slice end is registered, since no hit lands during the last evaluation
@@ -368,15 +393,14 @@ module cfe_cluster (
     assign tower_joined = hit_neighbours;
 
     always_comb begin
-        joined = '0;
+        joined_live = '0;
         for (int y = 0; y < TOWERS; y++) begin
             for (int s = 0; s < SLOTS; s++) begin
                 if (tower_joined[y] && (tower_age_stepped[y] != 2'd3) && (tower_slot[y] == 5'(s))) begin
-                    joined[s] = 1'b1;
+                    joined_live[s] = 1'b1;
                 end
             end
         end
-        joined = joined & slot_valid & ~slot_closed & ~closing;
     end
 
     // application: merge joined clusters into the one opened first, then add the hit
@@ -440,9 +464,21 @@ module cfe_cluster (
     assign opening = applying && !target_any && free_any;
     assign forcing = applying && !target_any && !free_any
                   && ((force_oldest & ~slot_closed) != '0);
-    assign hit_pop = adding || opening;
+    assign hit_done = adding || opening;
+    assign hit_pop = evaluating;
     assign update_index = opening ? slot_index(free_slot) : target_index;
     assign select_enable = (merging || adding) ? target : (opening ? free_slot : '0);
+
+    // a hit evaluated in the cycle that applies the one before it does not yet see that hit's
+    // tower and slot in the state, so the slot is joined here when the two hits touch, and its
+    // stale age does not close it
+    logic [SLOTS-1:0] refreshed;
+    logic             touches_applied;
+
+    assign refreshed = hit_done ? select_enable : '0;
+    assign touches_applied = applied_on_map && hit_neighbours[applied_channel] && (hit_step != 2'd3);
+    assign joined = (joined_live & slot_valid & ~slot_closed & ~(closing & ~refreshed))
+                  | (refreshed & {SLOTS{touches_applied}});
 
     // selected values
     logic [SLOTS-1:0] update_slots;
@@ -498,7 +534,7 @@ module cfe_cluster (
 
     cfe_clock_gate added_gate (
         .clk(clk),
-        .enable(hit_pop),
+        .enable(hit_done),
         .scan_en(scan_en),
         .gated_clk(added_clk)
     );
@@ -519,11 +555,11 @@ module cfe_cluster (
 
     always_ff @(posedge added_clk) begin
         added_step <= slot_age[target_index];
-        added_channel <= hit_channel;
-        added_coarse <= hit_coarse;
-        added_fine <= hit_fine;
-        added_energy_in <= hit_energy;
-        added_flags <= hit_flags;
+        added_channel <= applied_channel;
+        added_coarse <= applied_coarse;
+        added_fine <= applied_fine;
+        added_energy_in <= applied_energy;
+        added_flags <= applied_flags;
     end
 
     // merged and updated values
@@ -629,7 +665,9 @@ module cfe_cluster (
         end else if (writing || ((state != HITS) && (state != FLUSH))) begin
             write_select <= '0;
         end else begin
-            write_select <= write_oldest & slot_closed;
+            // a slot that closes as its last hit is applied is not chosen until the stored value
+            // has reached it
+            write_select <= write_oldest & slot_closed & ~update_slots;
         end
     end
 
@@ -684,6 +722,10 @@ module cfe_cluster (
                 if (starting && discontinuity) begin
                     slot_age[s] <= 2'd3;
                     slot_closed[s] <= slot_closed[s] || slot_valid[s];
+                end else if ((evaluating || ending) && refreshed[s]) begin
+                    slot_valid[s] <= 1'b1;
+                    slot_closed[s] <= (step == 2'd3);
+                    slot_age[s] <= step;
                 end else if (evaluating || ending) begin
                     slot_age[s] <= slot_age_stepped[s];
                     if (closing[s]) begin
@@ -693,7 +735,7 @@ module cfe_cluster (
                     slot_closed[s] <= 1'b1;
                 end else if (merging && other[s]) begin
                     slot_valid[s] <= 1'b0;
-                end else if ((adding || opening) && select_enable[s]) begin
+                end else if (refreshed[s]) begin
                     slot_valid[s] <= 1'b1;
                     slot_closed[s] <= 1'b0;
                     slot_age[s] <= 2'd0;
@@ -727,9 +769,14 @@ module cfe_cluster (
     end
 
     // tower state
-    logic [4:0] forced_index;
+    logic [4:0]        forced_index;
+    logic [TOWERS-1:0] added_tower;
 
     assign forced_index = slot_index(force_oldest);
+
+    for (genvar y = 0; y < TOWERS; y++) begin : tower_added
+        assign added_tower[y] = hit_done && applied_on_map && (applied_channel == 5'(y));
+    end
 
     for (genvar y = 0; y < TOWERS; y++) begin : tower_state
         always_ff @(posedge clk or negedge rst_n) begin
@@ -738,13 +785,16 @@ module cfe_cluster (
                 tower_slot[y] <= '0;
             end else if (starting && discontinuity) begin
                 tower_age[y] <= 2'd3;
+            end else if ((evaluating || ending) && added_tower[y]) begin
+                tower_age[y] <= step;
+                tower_slot[y] <= update_index;
             end else if (evaluating || ending) begin
                 tower_age[y] <= tower_age_stepped[y];
             end else if (forcing && (tower_slot[y] == forced_index)) begin
                 tower_age[y] <= 2'd3;
             end else if (merging && (tower_slot[y] == other_index)) begin
                 tower_slot[y] <= target_index;
-            end else if ((adding || opening) && hit_on_map && (hit_channel == 5'(y))) begin
+            end else if (added_tower[y]) begin
                 tower_age[y] <= 2'd0;
                 tower_slot[y] <= update_index;
             end
@@ -802,7 +852,7 @@ module cfe_cluster (
             other_any <= several(joined_found);
         end else if (merging) begin
             other_any <= several(join_pending & ~other);
-        end else if (hit_pop) begin
+        end else if (hit_done) begin
             other_any <= 1'b0;
         end
     end
@@ -823,7 +873,7 @@ module cfe_cluster (
         end else if (merging) begin
             join_pending <= join_pending & ~other;
             other_newest <= next_other;
-        end else if (hit_pop) begin
+        end else if (hit_done) begin
             phase_apply <= 1'b0;
             join_pending <= '0;
             target <= '0;
@@ -880,7 +930,7 @@ module cfe_cluster (
             if (issue) begin
                 issued <= issued + 1'b1;
             end
-            if (hit_pop) begin
+            if (hit_done) begin
                 consumed <= consumed + 1'b1;
             end
             if (landing3) begin
