@@ -171,7 +171,6 @@ module cfe_cluster (
     logic [13:0] landed_time;
     logic [1:0]  landing_step;
     logic [70:0] landing_entry;
-    logic [2:0]  hit_write_position;
     logic [4:0][70:0] hit_rows;
     logic [TOWERS-1:0] hit_neighbours;
     logic [1:0]  hit_step;
@@ -205,7 +204,6 @@ module cfe_cluster (
 
     // the queue shifts towards row 0 on a pop, so the hit under evaluation comes straight
     // from flops
-    assign hit_write_position = hit_count - 3'(hit_pop);
     assign hit_rows[4] = landing_entry;
 
     for (genvar row = 0; row < 4; row++) begin : hit_storage
@@ -214,7 +212,7 @@ module cfe_cluster (
         logic        row_enable;
         logic [70:0] row_data;
 
-        assign row_write = landing3 && (hit_write_position == 3'(row));
+        assign row_write = landing3 && (hit_pop ? (hit_count == 3'(row + 1)) : (hit_count == 3'(row)));
         assign row_enable = row_write || hit_pop;
 
         cfe_clock_gate row_gate (
@@ -477,7 +475,7 @@ module cfe_cluster (
 
     assign refreshed = hit_done ? select_enable : '0;
     assign touches_applied = applied_on_map && hit_neighbours[applied_channel] && (hit_step != 2'd3);
-    assign joined = (joined_live & slot_valid & ~slot_closed & ~(closing & ~refreshed))
+    assign joined = (joined_live & ((slot_valid & ~slot_closed & ~closing) | refreshed))
                   | (refreshed & {SLOTS{touches_applied}});
 
     // selected values
@@ -722,10 +720,10 @@ module cfe_cluster (
                 if (starting && discontinuity) begin
                     slot_age[s] <= 2'd3;
                     slot_closed[s] <= slot_closed[s] || slot_valid[s];
-                end else if ((evaluating || ending) && refreshed[s]) begin
+                end else if (evaluating && refreshed[s]) begin
                     slot_valid[s] <= 1'b1;
-                    slot_closed[s] <= (step == 2'd3);
-                    slot_age[s] <= step;
+                    slot_closed[s] <= (hit_step == 2'd3);
+                    slot_age[s] <= hit_step;
                 end else if (evaluating || ending) begin
                     slot_age[s] <= slot_age_stepped[s];
                     if (closing[s]) begin
@@ -785,8 +783,8 @@ module cfe_cluster (
                 tower_slot[y] <= '0;
             end else if (starting && discontinuity) begin
                 tower_age[y] <= 2'd3;
-            end else if ((evaluating || ending) && added_tower[y]) begin
-                tower_age[y] <= step;
+            end else if (evaluating && added_tower[y]) begin
+                tower_age[y] <= hit_step;
                 tower_slot[y] <= update_index;
             end else if (evaluating || ending) begin
                 tower_age[y] <= tower_age_stepped[y];
