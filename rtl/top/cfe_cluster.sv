@@ -641,9 +641,10 @@ module cfe_cluster (
     // cluster must be closed before any is written, at the end of a slice every closed one goes
 
     // the write-out shares its slot multiplexer with the merge, so it waits while clusters merge.
-    // its choice is registered and made again after each write, so a cluster leaves every
-    // other cycle at most
-    assign write_members = (state == FLUSH) ? (slot_valid & slot_closed) : slot_valid;
+    // its choice is registered and made again after each write, so during a slice a cluster
+    // leaves every other cycle at most. at the end of a slice the choice leaves out the cluster
+    // being written, so one leaves every cycle
+    assign write_members = (state == FLUSH) ? (slot_valid & slot_closed & ~write_select) : slot_valid;
     assign write_oldest = oldest(write_members, opened_before);
 
     // the cluster that a full map forces closed is chosen a cycle ahead like the free slot
@@ -660,7 +661,11 @@ module cfe_cluster (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_select <= '0;
-        end else if (writing || ((state != HITS) && (state != FLUSH))) begin
+        end else if (state == FLUSH) begin
+            if (writing || (write_select == '0)) begin
+                write_select <= write_oldest;
+            end
+        end else if (writing || (state != HITS)) begin
             write_select <= '0;
         end else begin
             // a slot that closes as its last hit is applied is not chosen until the stored value
