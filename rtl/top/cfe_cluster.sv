@@ -231,6 +231,23 @@ module cfe_cluster (
 
     assign {hit_neighbours, hit_step, hit_channel, hit_coarse, hit_fine, hit_energy, hit_flags} = hit_rows[0];
 
+    // a copy of row 0's step loads the ages of a refreshed slot and tower, which keeps their
+    // load off the step that starts every evaluation
+    logic       head_write;
+    logic [1:0] refresh_step;
+
+    assign head_write = landing3 && (hit_pop ? (hit_count == 3'd1) : (hit_count == 3'd0));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            refresh_step <= 2'd3;
+        end else if (head_write) begin
+            refresh_step <= landing_step;
+        end else if (hit_pop) begin
+            refresh_step <= hit_rows[1][46:45];
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             hit_count <= '0;
@@ -474,7 +491,7 @@ module cfe_cluster (
     logic             touches_applied;
 
     assign refreshed = hit_done ? select_enable : '0;
-    assign touches_applied = applied_on_map && hit_neighbours[applied_channel] && (hit_step != 2'd3);
+    assign touches_applied = applied_on_map && hit_neighbours[applied_channel] && (refresh_step != 2'd3);
     assign joined = (joined_live & ((slot_valid & ~slot_closed & ~closing) | refreshed))
                   | (refreshed & {SLOTS{touches_applied}});
 
@@ -727,8 +744,8 @@ module cfe_cluster (
                     slot_closed[s] <= slot_closed[s] || slot_valid[s];
                 end else if (evaluating && refreshed[s]) begin
                     slot_valid[s] <= 1'b1;
-                    slot_closed[s] <= (hit_step == 2'd3);
-                    slot_age[s] <= hit_step;
+                    slot_closed[s] <= (refresh_step == 2'd3);
+                    slot_age[s] <= refresh_step;
                 end else if (evaluating || ending) begin
                     slot_age[s] <= slot_age_stepped[s];
                     if (closing[s]) begin
@@ -789,7 +806,7 @@ module cfe_cluster (
             end else if (starting && discontinuity) begin
                 tower_age[y] <= 2'd3;
             end else if (evaluating && added_tower[y]) begin
-                tower_age[y] <= hit_step;
+                tower_age[y] <= refresh_step;
                 tower_slot[y] <= update_index;
             end else if (evaluating || ending) begin
                 tower_age[y] <= tower_age_stepped[y];
@@ -891,6 +908,7 @@ module cfe_cluster (
             target_flag: assert (target_any == (target != '0));
             pending_flag: assert (target_any == (join_pending != '0));
             free_flag: assert (free_any == (free_slot != '0));
+            step_copy: assert ((hit_count == 3'd0) || (refresh_step == hit_step));
         end
     end
 
