@@ -220,13 +220,20 @@ sign-off.
      - Not applicable.
    * - R15
      - Clustering had no stall rule or margin. The next buffer can be
-       needed one slice time less a few cycles after a slice closes.
+       needed one slice time less a few cycles after a slice closes. At
+       3 cycles per hit and one per merge, 255 records with 153 merges
+       take 918 cycles, more than the 853 of a slice.
      - Moderate
-     - 3 cycles per hit (768 of 853 cycles), and the merge stalls, never
-       drops, while its next buffer is in use.
+     - The next hit is evaluated while the one before is applied, so a
+       hit takes 2 cycles and a merge one more, and the clusters left
+       at the end of a slice are written one a cycle. A full slice takes
+       at most 742 of 853 cycles, and slice 13 at most 752 of 787. The
+       merge stalls, never drops, while its next buffer is in use.
      - Top bench ``test=review,seed=5``, which fails unless at least
-       three slices of 256 records follow back to back.
-     - Passes.
+       three slices of 256 records follow back to back, and
+       ``test=spikes,seed=12``, in which slices of 255 records with 153
+       merges must each be framed whole, 6.4 us apart.
+     - ``test=review,seed=5`` passes.
    * - R16
      - A write in the cycle of its own read collides at M = 64, and an
        offset that is a multiple of 3 collides at some window.

@@ -364,9 +364,12 @@ tower state of its last 2 samples, are carried into the next slice. A
 cluster is sent in the frame of the slice in which it closes. Clusters
 occupy 24 slots until they are written, and a hit that must open a
 cluster while every slot is held closes the oldest open one first
-(chapter Interface, "Clustering"). Clustering takes 3 cycles per hit
-(evaluate, choose the target, apply) and one more for each cluster
-merged.
+(chapter Interface, "Clustering"). A hit is evaluated against the tower
+state, its target and merge order are chosen in the next cycle, and each
+merge and then the hit itself are applied one a cycle. The next hit is
+evaluated in the cycle that applies the one before it, so clustering
+takes 2 cycles per hit and one more for each cluster merged. The closed
+clusters left at the end of a slice are written one a cycle.
 
 Cluster buffer and framer
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -392,10 +395,22 @@ No record is dropped while the hits stay within two rates.
    * - sustained
      - 256 records per slice, on average one record per sample clock for
        the whole block (40 M records a second)
-     - A slice buffer holds 256 records. Clustering takes 3 cycles per
-       hit and one more per merge, 768 cycles for a full slice, against
-       the 853 cycles of a slice and the 787 of slice 13, so a slice is
-       clustered before the next one is due to close.
+     - A slice buffer holds 256 records. A slice of N records with M
+       merges, which leaves W closed clusters to write after its last
+       hit, is clustered in at most 2N + M + W + 14 cycles, and slice 13
+       with the empty slices 14 and 15 in 10 more. The 14 cycles hold
+       the idle and start states, 7 cycles of slice buffer read latency
+       and of the last hit's choice and application, and the end, flush
+       and frame states. A hit merges at most 3 clusters, and the
+       clusters merged or left were opened in the slice or carried into
+       it, at most one per slot. A full slice therefore takes at most
+       734 cycles with 210 merges, or 742 with 192 merges and 24
+       clusters left, and slice 13 at most 752. That is within the 853
+       cycles of a slice and the 787 of slice 13, so a slice is
+       clustered before the next one is due to close. A hit that opens a
+       cluster while every slot is held waits for a write-out. At most 6
+       clusters are open at a time, so such a wait needs 18 closed
+       clusters held for writing.
    * - burst
      - 17 records of one group with coarse times in the first 80 samples
        of any slice, slice 0 of an orbit included
