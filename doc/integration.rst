@@ -105,11 +105,11 @@ and a load of 20 fF.
      - ``shift``
    * - ``adcN_data[95:0]``
      - ``smp_clkN``
-     - input 11.25 (45%)
+     - input 0 to 11.25 (45%), at the pin
      - input 20
    * - ``cfg_data[7:0]``, ``cfg_frame``
      - ``cfg_clk``
-     - input 10 (40%)
+     - input 0 to 10 (40%), at the pin
      - input 20
    * - ``up_ready``
      - ``core_clk``
@@ -140,9 +140,16 @@ and a load of 20 fF.
      - asynchronous
      - input 20
 
-Each budget counts from the mean arrival of its clock at the registers of
-the top level, as the sign-off timing of the top measures it, and not
-from the clock pin.
+The ADC and downlink budgets count from the clock edge at the block's
+pin. Each of those clocks arrives with its data, so a word is valid from
+its maximum delay after the edge and may change from the edge on
+(minimum 0 ns). The captures meet hold against that edge at both corners
+through delay cells on the input nets, because the clock reaches the
+capture registers 0.4 to 2.3 ns after the pin.
+
+Every other budget counts from the mean arrival of its clock at the
+registers of the top level, as the sign-off timing of the top measures
+it, and not from the clock pin.
 The hand-off SDC gives that point as a ``-reference_pin`` on the register
 nearest the mean. In the hand-off SDC of both modes that
 ``make handoff-collect`` wrote on the databases of runs noyon_cfe_eco_9
@@ -312,8 +319,9 @@ The chip clock tree must clock the serializer frame register at the
 difference from those arrivals comes out of the serializer's 4.9 ns on
 each path. The downlink bytes are valid 10 ns after ``cfg_clk`` rises, and
 the ADC words of group N 11.25 ns after ``smp_clkN`` rises, both counted
-from the mean arrivals above. Both clocks arrive with their data from the
-neighbouring analog block, so the chip tree does not drive them.
+from the edge at the block's pin, and either may change from that edge
+on. Both clocks arrive with their data from the neighbouring analog
+block, so the chip tree does not drive them.
 
 Resets
 ------
