@@ -8,8 +8,9 @@ load, at limits, errors and mode changes, and in the budgets between
 levels and corners. A finding was kept only with a case that fails. The
 plan was then corrected, and a second reading of the corrected plan found
 the cases S1 to S6. The Murphi model of hit ordering (chapter Ordering
-model) found the cases M1 to M6, and the top bench found the case B1
-once its random pulses crossed orbit starts. Findings raised more than
+model) found the cases M1 to M6, the top bench found the case B1 once
+its random pulses crossed orbit starts, and top-level simulation after
+the first release found the cases B2 to B4 and the rate case of R15. Findings raised more than
 once are listed once.
 
 Each row gives the failing case, its severity, the fix or the reason for
@@ -17,7 +18,7 @@ none, the run that covers it and the result of that run. Bench runs
 belong to the partition bench ``tb/cfe_group_tb.sv`` or the top bench
 ``tb/noyon_cfe_tb.sv`` and are named by their plusargs, as listed in
 ``designs/cfe_group.json`` and ``designs/noyon_cfe.json``. Every one of
-the eleven partition runs and eleven top runs passes. A bench run passes
+the eleven partition runs and twelve top runs passes. A bench run passes
 only when every record or frame matches the model of its level and no
 port check fails. Sign-off figures of the partition come from the
 sign-off run ``cfe_group_signoff_1``. The top has not yet been through
@@ -233,7 +234,7 @@ sign-off.
        three slices of 256 records follow back to back, and
        ``test=spikes,seed=12``, in which slices of 255 records with 153
        merges must each be framed whole, 6.4 us apart.
-     - ``test=review,seed=5`` passes.
+     - Passes.
    * - R16
      - A write in the cycle of its own read collides at M = 64, and an
        offset that is a multiple of 3 collides at some window.
@@ -321,10 +322,11 @@ sign-off.
      - With every input stopped or disabled, every slice meets the close
        rule at once, and slices close without limit.
      - Moderate
-     - With no input included, the open slice closes once and the merge
-       holds. The slice number is loaded from the first watermark of an
-       input that is included again, never at or before the slice that
-       closed last (M3).
+     - With no input included, the open slice stays open for 1,024 core
+       cycles, then closes once, and the merge holds (B3). The slice
+       number is loaded from the first watermark of an input that is
+       included again, never at or before the slice that closed last
+       (M3).
      - Top bench ``test=restart,seed=2`` and ``test=restart,seed=3``,
        every group stopped and then restarted one by one in the middle
        of a slice, and ``test=unaligned,seed=7`` and
@@ -462,7 +464,8 @@ sign-off.
      - Serious
      - While the merge holds, the slice that closed last is raised to
        the last slice before the orbit of an aligned group's latest load,
-       so it never lags the present by more than an orbit.
+       so it never lags the present by more than an orbit, and the
+       first slice of that orbit opens next (B2).
      - Top bench ``test=long_stop,seed=10``, every group stopped for
        9,000 samples. It failed on the design without the rule. Murphi
        configuration ``stop_all`` passes, and ``no_floor`` fails without
@@ -480,4 +483,51 @@ sign-off.
        that of slice 13 (``runs/noyon_cfe_orbit_starts.rst``).
      - Top bench runs with random pulses across orbit starts,
        ``test=restart``, ``test=resets`` and ``test=review,seed=5``.
+     - Passes.
+   * - B2
+     - Every group is stopped late in orbit O - 1 and restarted 5 to 30
+       samples after the load of orbit O. The raise of M6 moved only the
+       slice that closed last, and the merge reopened the slice after
+       the one that closed before the hold, so the frames of slices 24
+       to 31 followed that of slice 23. With the hold across two loads
+       that slice read as more than 32 slices old, and every record after
+       the restart was dropped as late.
+     - Serious
+     - Each raise also makes {O, 0} the slice that opens next. An input
+       whose first watermark lies at or before {O - 1, 15} opens
+       {O, 0}, and a later one opens the slice of its watermark.
+     - Top bench ``test=long_stop,seed=11``, every group restarted 10
+       samples after a load, after a hold across one load and across
+       three. The ordering model takes the next slice from the slice
+       that closed last, so it holds this rule by construction.
+     - Passes.
+   * - B3
+     - ``GROUP_ENABLE`` goes from 0x1 to 0x2 in one write, or the only
+       running group is stopped and another is restarted in the next
+       packet. The incoming input, still waiting for its come-back
+       entry, took no part in the close, so the open slice closed at
+       once and that input's records for it were dropped as late and
+       counted.
+     - Serious
+     - An included input that waits for its come-back entry holds the
+       close, counted from its first entry of the new count after a
+       load. With no input included, the open slice stays open for
+       1,024 core cycles before the merge holds.
+     - Top bench ``test=spikes,seed=12``, both hand-overs with the new
+       group's records in the open slice. Murphi configurations
+       ``handover`` and ``handover_enable`` pass, and ``no_hold`` and
+       ``no_idle`` fail without the rule.
+     - Passes.
+   * - B4
+     - A stop or restart command arrives while the ADC holds the group's
+       sample clock low. The command was a pulse of four ``cfg_clk``
+       cycles, sampled only through a synchronizer on that clock, so it
+       ended unseen and the group stayed stopped, or ran on.
+     - Serious
+     - The config unit keeps each group's last command as a run level
+       until the next command or a group reset, and the group clock unit
+       follows that level on its free-running clock, so a command sent
+       during a hold is applied when the clock resumes.
+     - Top bench ``test=spikes,seed=12``, a restart and a stop each sent
+       while the ADC holds the clock for 20 to 220 periods.
      - Passes.

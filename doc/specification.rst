@@ -332,11 +332,25 @@ merge head). The merge drops them at one per core cycle while the group
 is not aligned, which takes under 9 samples. The first watermark of the
 new count is sent 80 samples after the load.
 
-While no input is included, the merge raises the slice that closed last
-to the slice before the orbit of an aligned group's latest load, so its
-come-back test stays within one orbit of the present however long the
-hold lasts. Every group can therefore stay stopped by command for any
-time, as long as the sender keeps up its time-counter resets.
+While the merge holds, it raises the slice that closed last to the slice
+before the orbit of an aligned group's latest load and makes the first
+slice of that orbit the one that opens next, so its come-back test stays
+within one orbit of the present however long the hold lasts. Every group
+can therefore stay stopped by command for any time, as long as the sender
+keeps up its time-counter resets.
+
+An included input that waits for its come-back entry holds the close, so
+a hand-over from one set of groups to another keeps the open slice for
+the groups that come in. With no input included, the merge keeps the
+open slice for 1,024 core cycles before it closes it and holds. The count
+is 7.68 us, longer than one slice of 6.4 us plus the restart latency of
+at most 10 sample clocks (250 ns) and the synchronizers, so a group
+restarted in the next packet after the last group stopped still finds the
+slice open, and a group restarted after the close forms no record for the
+slice that closed. A group whose ``GROUP_ENABLE`` bit is set again after
+the close keeps running throughout, and its lanes can still release
+records up to 80 samples old, which can fall into the closed slice and
+are dropped and counted.
 
 Slices
 ~~~~~~
@@ -945,9 +959,9 @@ outlines.
      - one word per three-cycle rotation, 44.4 M a second against 40 M
      - 11%
    * - clustering
-     - 3 cycles per hit, 768 cycles for a full slice against the 853
-       cycles of 6.4 us
-     - 85 cycles, and 19 in the 236-sample slice 13
+     - 2 cycles per hit and one per merge, at most 742 cycles for a full
+       slice against the 853 cycles of 6.4 us
+     - 111 cycles, and 35 in the 236-sample slice 13
    * - merge drain
      - one hit per cycle against at most 256 stored per 853 cycles
      - a factor of 3.3
