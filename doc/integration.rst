@@ -132,9 +132,9 @@ and a load of 20 fF.
      - asynchronous
      - input 20 against each clock
    * - ``smp_rst_nN``
-     - ``smp_clkN``
+     - ``smp_clkN``, ``cfg_clk``
      - asynchronous
-     - input 20
+     - input 20 against each clock
    * - ``cfg_rst_n``
      - ``cfg_clk``
      - asynchronous
@@ -211,7 +211,8 @@ or is qualified by one.
 A sample clock may stop for ADC calibration while the other clocks keep
 running. Such a stop must last at least 5 sample periods, and a shorter
 stop is not allowed. The block then treats the group as unaligned until
-it realigns after the next time-counter reset.
+it realigns after the next time-counter reset. A stop or restart command
+sent while the clock is stopped takes effect when it runs again.
 In ``shift`` each clock is driven at 20 MHz from its own pin, and the six
 clocks must be in phase, because the reset and test inputs are timed
 against each of them from the same tester edge.
@@ -350,8 +351,8 @@ drives its flops directly, so the tester controls the resets like the
 other test inputs. Each reset pin is then timed at 40% of the 50 ns shift
 period against every clock whose reset pins it reaches: ``core_rst_n``
 against all six clocks, ``smp_rst_nN`` against ``smp_clkN`` and
-``cfg_rst_n`` against ``cfg_clk``. The tester must move a reset no
-earlier than a clock edge and no later than 20 ns after it
+``cfg_clk``, and ``cfg_rst_n`` against ``cfg_clk``. The tester must move
+a reset no earlier than a clock edge and no later than 20 ns after it
 (``runs/shift_reset_timing.rst``). In functional operation ``scan_en``
 and ``test_mode`` must be held at 0.
 

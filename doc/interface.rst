@@ -325,15 +325,21 @@ A word is transferred at each ``core_clk`` edge at which ``up_valid`` and
 Clock stop and restart
 ----------------------
 
-A stop command drops ``smp_run`` of its group at the next free-running
-edge after its synchronizer, and the gate closes one edge later, while the
-clock is low. The group's coarse time counter keeps running. A restart
-command raises ``smp_run`` together with the gate enable. The first sample
-captured after a restart carries the start marker and the counter value of
-its own edge. The time from the ``cfg_clk`` edge that takes the restart
-byte to the ``smp_clk`` edge that writes the first sample into the
-partition FIFO is at most 10 sample clocks. A stop of a stopped group and
-a restart of a running group do nothing.
+The config unit holds a run level for each group. A stop command sets it
+to stopped and a restart command to running, one ``cfg_clk`` edge after
+the edge that takes the byte. The level holds until the next command for
+that group or a reset of the group, so the last command for a group
+decides its run state. The group clock unit synchronizes the level on the
+free-running ``smp_clkN``. A stop drops ``smp_run`` of its group at the
+next free-running edge after that synchronizer, and the gate closes one
+edge later, while the clock is low. The group's coarse time counter keeps
+running. A restart raises ``smp_run`` together with the gate enable. The
+first sample captured after a restart carries the start marker and the
+counter value of its own edge. While ``smp_clkN`` runs, the time from the
+``cfg_clk`` edge that takes the restart byte to the ``smp_clk`` edge that
+writes the first sample into the partition FIFO is at most 10 sample
+clocks. A stop of a stopped group and a restart of a running group do
+nothing.
 
 The merge leaves a group out from the core cycle in which its stop is
 seen until its first watermark after the restart. A stop may last any
@@ -349,7 +355,10 @@ is stopped by command or not.
 A stop of ``smp_clkN`` by the ADC must last at least 5 sample periods,
 and a shorter stop is not allowed. Such a stop always clears the aligned
 flag, and the group takes part again after the next time-counter reset,
-as given under "Resets".
+as given under "Resets". A stop or restart sent while the ADC holds
+``smp_clkN`` changes ``smp_run`` at the third free-running edge after the
+clock resumes, and of several commands sent in that time only the last
+counts.
 
 Resets
 ------
@@ -366,17 +375,18 @@ synchronized reset is replaced by its port.
   the packet decoder and the configuration FIFO's write side, through the
   config unit's synchronizer on ``cfg_clk``. A command that arrives during
   a core reset or at the first two ``cfg_clk`` edges after it is lost. It
-  does not clear the coarse time counters.
+  does not clear the coarse time counters or the run levels of the groups.
 * ``smp_rst_nN`` clears group N's clock unit (counter to 0, run state to
-  running) and the sample side of partition N. Inside the partition the
-  core side sees it through a two-flop synchronizer on ``core_clk`` and
-  uses it as a synchronous clear of the FIFO read side and of the lane
-  history of that partition. The top clears the group's aligned flag and
+  running), the group's run level in the config unit (to running) and the
+  sample side of partition N. Inside the partition the core side sees it
+  through a two-flop synchronizer on ``core_clk`` and uses it as a
+  synchronous clear of the FIFO read side and of the lane history of that
+  partition. The top clears the group's aligned flag and
   its input queue in the same way. Other groups are unaffected.
 * ``cfg_rst_n`` clears the packet decoder and the write side of the
   configuration FIFO. The core side sees it through a two-flop
-  synchronizer and clears its read side synchronously. Registers keep
-  their values.
+  synchronizer and clears its read side synchronously. Registers and the
+  run levels of the groups keep their values.
 
 While a side is in reset, its ports accept nothing: ``hit_ready`` is low
 while the top core side is in reset, and a partition sends no entry while
@@ -391,6 +401,15 @@ second ``cfg_clk`` edge after ``core_rst_n`` or ``cfg_rst_n`` rises, or
 at the third when the port rises within the synchronizer's recovery time
 of an edge. A write packet whose first byte is taken at the next edge
 after that release, or later, is kept.
+
+The same applies to stop and restart commands. A command taken at the
+last ``cfg_clk`` edge before ``core_rst_n`` or ``cfg_rst_n`` falls can
+also be lost. The run level of group N is released by its own
+synchronizer of ``smp_rst_nN`` on ``cfg_clk``, at the second ``cfg_clk``
+edge after the port rises, or at the third when the port rises within
+the synchronizer's recovery time of an edge. A stop or restart of group N
+taken at that edge or later is kept, and one taken earlier has no effect
+after the reset.
 
 A group is aligned 32 samples after the first time-counter reset it
 applies after its own reset or after a loss of its free-running clock.

@@ -263,7 +263,7 @@ the strip under its partition. It contains:
 
 * the reset synchronizer of ``smp_rst_nN``, combined with the core reset,
   which drives the partition pin ``smp_rst_n`` directly,
-* the synchronizers of the stop, restart and time-counter reset commands
+* the synchronizers of the group's run level, of the time-counter reset
   and of the pedestal request,
 * the 14-bit coarse time counter, sent as ``smp_time[13:0]``,
 * the stop and restart sequencer, which drives ``smp_run``,
@@ -280,10 +280,13 @@ on its first byte and is decoded at the edge that takes its last byte.
 Register writes cross into the core domain through a small async FIFO to
 the control registers, which hold the top register and drive the register
 bus of each partition. Stop, restart and time-counter reset go from the
-config unit straight to the group clock units. The time-counter reset is
-a level pulse of four ``cfg_clk`` cycles. A running sample clock sees it
-and applies it once, and a stopped sample clock misses it, so it is never
-applied late.
+config unit straight to the group clock units. Stop and restart set a run
+level for their group, which the config unit holds until the next command
+for that group or a reset of the group. A sample clock that the ADC holds
+therefore takes the last command when it runs again. The time-counter
+reset is a level pulse of four ``cfg_clk`` cycles. A running sample clock
+sees it and applies it once, and a stopped sample clock misses it, so it
+is never applied late.
 
 Input queues
 ~~~~~~~~~~~~
@@ -590,18 +593,23 @@ in both modes. No reset passes through a port register.
        write side of the configuration FIFO through the config unit's
        synchronizer on ``cfg_clk``, so a command that arrives during a core
        reset or at the first two ``cfg_clk`` edges after it is lost. The
-       coarse time counters keep running.
+       run levels of the groups are kept. The coarse time counters keep
+       running.
    * - ``smp_rst_nN``
-     - in group clock unit N, on the free-running ``smp_clkN``
+     - in group clock unit N, on the free-running ``smp_clkN``, and in the
+       config unit, on ``cfg_clk``
      - Clears group clock unit N (counter to 0, run state to running) and
-       the sample side of partition N. The core side of partition N clears
-       its FIFO read side and its lane history, and the top clears the
-       aligned flag and the input queue of group N. Other groups and the
-       core keep running unchanged.
+       the sample side of partition N, and sets the group's run level in
+       the config unit to running, so no stop sent before the reset acts
+       after it. The core side of partition N clears its FIFO read side
+       and its lane history, and the top clears the aligned flag and the
+       input queue of group N. Other groups and the core keep running
+       unchanged.
    * - ``cfg_rst_n``
      - in the config unit, on ``cfg_clk``
      - Clears the packet decoder and the write side of the configuration
-       FIFO. The core side clears the read side. Register values are kept.
+       FIFO. The core side clears the read side. Register values and the
+       run levels are kept.
 
 The core synchronizer output drives every core flop of the top and of the
 four partitions. The group synchronizer output drives the ``smp_rst_n``
@@ -634,15 +642,16 @@ dropped and counted in that time.
 Clock stop and restart
 ----------------------
 
-A stop command drops ``smp_run`` at the first free-running edge after its
-synchronizer, so the capture pipeline empties, and the gate closes one
-edge later while the clock is low. The coarse time counter keeps running
-on the free-running clock, so the group stays aligned and applies every
-time-counter reset during the stop. A restart command raises ``smp_run``
-together with the gate enable. The first sample captured carries the
-start marker and the counter value of its own edge, and the lanes
-process it from zero history. A stop of a stopped group and a restart of a
-running group do nothing.
+A stop command sets the group's run level in the config unit, and the
+group clock unit drops ``smp_run`` at the first free-running edge after
+its synchronizer of that level, so the capture pipeline empties. The gate
+closes one edge later while the clock is low. The coarse time counter
+keeps running on the free-running clock, so the group stays aligned and
+applies every time-counter reset during the stop. A restart command
+raises ``smp_run`` together with the gate enable. The first sample
+captured carries the start marker and the counter value of its own edge,
+and the lanes process it from zero history. A stop of a stopped group
+and a restart of a running group do nothing.
 
 The budget from the ``cfg_clk`` edge that takes the restart byte to the
 ``smp_clk`` edge that writes the first sample into the partition FIFO is
@@ -659,7 +668,7 @@ cycles of both count alike.
      - 1
    * - phase of ``smp_clkN`` against ``cfg_clk``
      - up to 1
-   * - command synchronizer, with one edge for a missed setup window
+   * - run level synchronizer, with one edge for a missed setup window
      - 3
    * - sequencer, raising ``smp_run`` with the gate enable
      - 1
@@ -683,7 +692,9 @@ A sample clock stopped by the ADC freezes the whole group, time counter
 included. The core domain sees the divided toggle stop and clears the
 aligned flag, whether the group was running or stopped by command. The
 group returns after its next time-counter reset, from its first
-watermark of the new count.
+watermark of the new count. A stop or restart sent during such a stop
+changes only the run level, and the group clock unit applies it at the
+third edge after the clock resumes.
 
 The toggle of a stopped clock stays unchanged for one sample period more
 than the stop, and the detector needs 16 core cycles (120 ns) without a
