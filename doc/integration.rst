@@ -333,7 +333,8 @@ any of them at any time, with or without its clock, and assertion clears
 the domain at once. Release may also come at any time. It passes a
 two-flop synchronizer on the clock of the domain, so it takes effect at
 the second edge of that clock after the pin rises, and the clock must run
-for it to complete. Each reset can be used alone while the other domains
+for it to complete. ``smp_rst_nN`` also passes a synchronizer on
+``cfg_clk``, which releases the group's run level in the config unit. Each reset can be used alone while the other domains
 keep running. What each one clears is given in the chapter Specification
 under "Resets". No minimum pulse width is specified for the reset pins.
 

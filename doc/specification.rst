@@ -261,7 +261,8 @@ Group clock units
 One group clock unit per group runs on the free-running ``smp_clkN`` in
 the strip under its partition. It contains:
 
-* the reset synchronizer of ``smp_rst_nN``, combined with the core reset,
+* two reset synchronizers, one of ``smp_rst_nN`` alone for the unit's
+  own flops, and one of ``smp_rst_nN`` combined with the core reset,
   which drives the partition pin ``smp_rst_n`` directly,
 * the synchronizers of the group's run level, of the time-counter reset
   and of the pedestal request,
