@@ -93,7 +93,8 @@
       "+test=rejoin +seed=8",
       "+test=capacity +seed=9",
       "+test=late_reset +seed=10",
-      "+test=long_stop +seed=11"
+      "+test=long_stop +seed=11",
+      "+test=spikes +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,6 +4,9 @@ package noyon_cfe_model_pkg;
     localparam int SLICE_RECORDS = 256;
     localparam int MAX_OPEN_CLUSTERS = 24;
 
+    // core cycles for which the open slice waits with no input included before it closes
+    localparam int IDLE_CLOSE_CYCLES = 1024;
+
     // times are kept unwrapped: orbit * 4096 + count, with orbit counted from the first load
     typedef struct {
         int        group;
@@ -87,6 +90,33 @@ package noyon_cfe_model_pkg;
     // watermark of an entry sent after the lanes accepted a sample of this time
     function automatic bit [13:0] watermark_of(bit [13:0] sample_time);
         return (sample_time[11:0] >= 12'd80) ? sample_time - 14'd80 : sample_time - 14'd612;
+    endfunction
+
+    // watermark of an entry sent after the lanes accepted a sample of this unwrapped time
+    function automatic longint watermark_ext(longint time_ext);
+        return time_ext - (((time_ext & 4095) >= 80) ? 80 : 612);
+    endfunction
+
+    // slices 14 and 15 of an orbit are never open, so slice 13 is followed by slice 0 of the next orbit
+    function automatic longint slice_after(longint slice);
+        return ((slice & 15) >= 13) ? (slice | 15) + 1 : slice + 1;
+    endfunction
+
+    // the merge keeps the open slice while an included input still waits for its come-back entry, and
+    // with no input included for this long, so that an input included again continues it
+    function automatic bit idle_closes(longint idle_cycles);
+        return idle_cycles >= IDLE_CLOSE_CYCLES;
+    endfunction
+
+    // the slice that a held merge opens for the first input included again. a load of orbit O during the
+    // hold raises the slice that closed last to {O - 1, 15}, so a first watermark at or before it opens
+    // the slice after it, {O, 0}, and a later one opens its own slice
+    function automatic longint reopened_slice(longint closed_slice, longint loaded_orbit, longint first_watermark);
+        longint floor;
+        floor = closed_slice;
+        if (loaded_orbit * 16 - 1 > floor) floor = loaded_orbit * 16 - 1;
+        if ((first_watermark >> 8) > floor) return first_watermark >> 8;
+        return slice_after(floor);
     endfunction
 
     // group clock unit: coarse time counter, orbit loads and the aligned flag, and the merge's

@@ -572,7 +572,8 @@ package noyon_cfe_stimulus_pkg;
             end
         endfunction
 
-        // sample index at which an event acts; commands wait for their synchronizers
+        // sample index at which an event acts; commands wait for their synchronizers. the edge count
+        // stands still while the ADC holds the clock, so a command sent then acts once the clock resumes
         function longint effective_index(int group, bench_event_t item);
             case (item.kind)
                 EV_LOAD: return item.index + latency[group];

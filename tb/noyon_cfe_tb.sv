@@ -321,6 +321,12 @@ module noyon_cfe_tb;
             write_register(7, 8'h09, 0);
             write_register(7, 8'h0b, 6'h20);
             scenario.random_shape = 1;
+        end else if (kind == "spikes") begin
+            write_register(7, 8'h08, 0);
+            write_register(7, 8'h09, 0);
+            write_register(7, 8'h0b, 6'h20);
+            write_register(7, 8'h0c, 100);
+            scenario.random_shape = 1;
         end else if (kind == "short") begin
             write_register(7, 8'h08, 3);
             write_register(7, 8'h09, 1);
@@ -417,6 +423,37 @@ module noyon_cfe_tb;
     task automatic wait_for_time(int group, longint time_ext);
         while (scenario.time_now(group) < time_ext) @(posedge smp_clk[group]);
     endtask
+
+    // a sample at the given offset of a slice that is followed by one within the orbit
+    task automatic wait_slice_offset(int group, int offset, output longint now);
+        now = scenario.time_now(group);
+        while ((now & 255) != offset || ((now >> 8) & 15) == 0 || ((now >> 8) & 15) > 11) begin
+            @(posedge smp_clk[group]);
+            now = scenario.time_now(group);
+        end
+    endtask
+
+    // a cluster seeded by the channel whose first hit has the given coarse time, in a frame sent after a time
+    function automatic bit hit_sent(int channel, longint time_ext, real after);
+        foreach (scenario.frames[f]) begin
+            if (scenario.frames[f].at > after) begin
+                for (int c = 0; c < int'(scenario.frames[f].words[0][17:9]); c++) begin
+                    bit [31:0] word;
+                    word = scenario.frames[f].words[1 + 2 * c];
+                    if (word[31:27] == 5'(channel) && word[26:13] == time_ext[13:0]) return 1;
+                end
+            end
+        end
+        return 0;
+    endfunction
+
+    // the first frame of a slice sent after a time, or -1
+    function automatic int frame_of(longint slice, real after);
+        foreach (scenario.frames[f]) begin
+            if (scenario.frames[f].at > after && scenario.frames[f].slice == int'(slice & 63)) return f;
+        end
+        return -1;
+    endfunction
 
     // end of a run: drain, compare every frame with the model
     task automatic conclude(longint last_slice);
@@ -1073,6 +1110,281 @@ module noyon_cfe_tb;
         conclude(0);
     endtask
 
+    // GROUP_ENABLE hands the merge from group 0 to group 1 in one write. the slice open at the write
+    // must wait for group 1, so that its three records formed after the write are written there
+    task automatic hand_over_enable();
+        real    written_at;
+        longint now;
+        longint record_time [3];
+        traffic(0);
+        repeat (150) @(posedge smp_clk[0]);
+        write_register(4, 8'h00, 16'h1);
+        place_hit(2, scenario.time_now(0) + 60);
+        repeat (300) @(posedge smp_clk[0]);
+        wait_slice_offset(1, 110, now);
+        write_register(4, 8'h00, 16'h2);
+        written_at = $realtime;
+        for (int k = 0; k < 3; k++) begin
+            record_time[k] = now + 50 + 20 * k;
+            place_hit(6 + k, record_time[k]);
+        end
+        wait_for_time(1, ((now >> 8) + 1) * 256 + 250);
+        for (int k = 0; k < 3; k++) begin
+            if (!hit_sent(6 + k, record_time[k], written_at)) begin
+                fail($sformatf("GROUP_ENABLE 0x1 to 0x2: the record of channel %0d at coarse %0d in slice %0d, formed after the write, is missing",
+                               6 + k, record_time[k] & 16383, (record_time[k] >> 8) & 63));
+            end
+        end
+        write_register(4, 8'h00, 16'hf);
+        repeat (100) @(posedge smp_clk[0]);
+    endtask
+
+    // group 0 runs alone. the downlink stops it and restarts group 3 in the next packet, well within the
+    // time for which the open slice waits with no input included, so group 3 continues that slice and
+    // its four records formed after the restart are written there
+    task automatic hand_over_restart();
+        real    restarted_at;
+        real    stopped_at;
+        longint now;
+        longint record_time [4];
+        traffic(0);
+        repeat (150) @(posedge smp_clk[0]);
+        for (int g = 1; g < 4; g++) command(1, g);
+        repeat (200) @(posedge smp_clk[0]);
+        wait_slice_offset(3, 110, now);
+        command(1, 0);
+        stopped_at = $realtime;
+        command(2, 3);
+        restarted_at = $realtime;
+        if (idle_closes(longint'((restarted_at - stopped_at) / core_period))) begin
+            fail("the restart of group 3 came too late to continue the open slice");
+        end
+        for (int k = 0; k < 4; k++) begin
+            record_time[k] = now + 50 + 15 * k;
+            place_hit(18 + k, record_time[k]);
+        end
+        wait_for_time(3, ((now >> 8) + 1) * 256 + 250);
+        for (int k = 0; k < 4; k++) begin
+            if (!hit_sent(18 + k, record_time[k], restarted_at)) begin
+                fail($sformatf("stop of group 0, restart of group 3 in the next packet: the record of channel %0d at coarse %0d in slice %0d is missing",
+                               18 + k, record_time[k] & 16383, (record_time[k] >> 8) & 63));
+            end
+        end
+        for (int g = 0; g < 3; g++) begin
+            command(2, g);
+            repeat (20) @(posedge cfg_clk);
+        end
+        repeat (100) @(posedge smp_clk[0]);
+    endtask
+
+    // group 1 is stopped by command, then the ADC holds the clocks of groups 1 and 2 low for 120 periods.
+    // the restart of group 1 and the stop of group 2 are sent during the hold. group 2 must stay stopped,
+    // so the pulses on it form no record, which the merge would drop and count while it is unaligned.
+    // once restarted, both groups take part after the next load
+    task automatic commands_in_clock_hold();
+        real    resumed_at;
+        longint orbit;
+        int     dropped;
+        traffic(0);
+        while (next_time_reset - cfg_cycle < 1300) @(posedge cfg_clk);
+        repeat (150) @(posedge smp_clk[1]);
+        command(1, 1);
+        repeat (40) @(posedge smp_clk[1]);
+        for (int g = 1; g < 3; g++) begin
+            smp_running[g] = 0;
+            scenario.clock_stopped[g] = 1;
+            scenario.group_event(g, EV_CLOCK_LOST);
+            unaligned[g] = 1;
+        end
+        #(30.0 * smp_period);
+        command(2, 1);
+        command(1, 2);
+        #(90.0 * smp_period);
+        for (int g = 1; g < 3; g++) begin
+            smp_running[g] = 1;
+            scenario.clock_stopped[g] = 0;
+        end
+        resumed_at = $realtime;
+
+        repeat (40) @(posedge smp_clk[2]);
+        for (int k = 0; k < 6; k++) scenario.add_pulse(12 + k, scenario.edge_count[2] + 20 + 10 * k, 2500, scenario.random_shape, 40);
+        repeat (700) @(posedge smp_clk[2]);
+        dropped = 0;
+        foreach (scenario.frames[f]) begin
+            if (scenario.frames[f].at > resumed_at) dropped += scenario.frames[f].dropped;
+        end
+        if (dropped != 0) begin
+            fail($sformatf("group 2, stopped while the ADC held its clock, ran on: %0d records counted as dropped after the clock resumed",
+                           dropped));
+        end
+        command(2, 2);
+
+        orbit = scenario.first_orbit + scenario.loads_sent;
+        wait_for_time(0, orbit * 4096 + 120);
+        place_hit(6, orbit * 4096 + 150);
+        place_hit(13, orbit * 4096 + 160);
+        wait_for_time(0, orbit * 4096 + 600);
+        if (!hit_sent(6, orbit * 4096 + 150, resumed_at)) begin
+            fail("group 1, restarted while the ADC held its clock, wrote no record after the next load");
+        end
+        if (!hit_sent(13, orbit * 4096 + 160, resumed_at)) begin
+            fail("group 2, restarted after a stop sent while the ADC held its clock, wrote no record after the next load");
+        end
+    endtask
+
+    // 51 patterns of five hits in each of slices 4 to 12 of an orbit. each has the four corners of a
+    // 3 x 3 block of towers at one sample and its centre one sample later, which joins the four clusters
+    // and so merges three. the first 10 patterns are 8 samples apart and the other 41 are 4 apart, so a
+    // slice holds 255 records with 153 merges, and no group has more than 15 records in its first 80
+    // samples. every frame must hold 255 hits with no drop, and the frames must keep the slice rate
+    task automatic merges_at_rate();
+        longint orbit;
+        real    started_at;
+        real    first_at;
+        real    last_at;
+        int     dropped;
+        traffic(0);
+        orbit = scenario.time_now(0) >> 12;
+        if ((scenario.time_now(0) & 4095) > 850) orbit++;
+        started_at = $realtime;
+        for (int s = 4; s <= 12; s++) begin
+            longint slice_start;
+            slice_start = (orbit * 16 + s) * 256;
+            wait_for_time(0, slice_start - 100);
+            for (int k = 0; k < 51; k++) begin
+                longint at;
+                int     row;
+                int     column;
+                at = slice_start + ((k < 10) ? 2 + 8 * k : 82 + 4 * (k - 10));
+                row = 1 + (k & 1);
+                column = 1 + ((k >> 1) & 3);
+                place_hit(6 * (row - 1) + column - 1, at);
+                place_hit(6 * (row - 1) + column + 1, at);
+                place_hit(6 * (row + 1) + column - 1, at);
+                place_hit(6 * (row + 1) + column + 1, at);
+                place_hit(6 * row + column, at + 1);
+            end
+        end
+        wait_for_time(0, (orbit + 1) * 4096 + 300);
+
+        first_at = 0.0;
+        last_at = 0.0;
+        for (int s = 4; s <= 12; s++) begin
+            int f;
+            f = frame_of(orbit * 16 + s, started_at);
+            if (f < 0) begin
+                fail($sformatf("merges at the full rate: no frame of slice %0d", (orbit * 16 + s) & 63));
+                continue;
+            end
+            if (scenario.frames[f].words[0][8:0] != 9'd255 || scenario.frames[f].dropped != 0) begin
+                fail($sformatf("merges at the full rate: the frame of slice %0d holds %0d hits and counts %0d dropped, expected 255 and 0",
+                               (orbit * 16 + s) & 63, scenario.frames[f].words[0][8:0], scenario.frames[f].dropped));
+            end
+            if (s == 4) first_at = scenario.frames[f].at;
+            if (s == 12) last_at = scenario.frames[f].at;
+        end
+        if (first_at > 0.0 && last_at > 0.0 && last_at - first_at > 8 * 6400.0 + 1000.0) begin
+            fail($sformatf("merges at the full rate: frames of slices 4 to 12 come %0.2f us apart on average, expected 6.4 us",
+                           (last_at - first_at) / 8000.0));
+        end
+        dropped = 0;
+        foreach (scenario.frames[f]) begin
+            if (scenario.frames[f].at > started_at) dropped += scenario.frames[f].dropped;
+        end
+        if (dropped != 0) fail($sformatf("merges at the full rate: %0d records counted as dropped", dropped));
+    endtask
+
+    // single-sample spikes: merges at the full record rate, a hand-over by GROUP_ENABLE, commands sent
+    // while the ADC holds a clock and a hand-over by stop and restart
+    task automatic run_spikes();
+        prologue("spikes", 1);
+        merges_at_rate();
+        traffic(1);
+        repeat (200) @(posedge smp_clk[0]);
+        hand_over_enable();
+        traffic(1);
+        repeat (200) @(posedge smp_clk[0]);
+        commands_in_clock_hold();
+        hand_over_restart();
+        traffic(1);
+        repeat (200) @(posedge smp_clk[0]);
+        conclude(0);
+    endtask
+
+    // every group stopped 1,900 samples into an orbit, once slice 7 is open, so that the merge holds over
+    // the given number of loads, and restarted 10 samples after the last of them. the first watermarks
+    // after the restart lie before that orbit, so the frame after that of slice 7 is slice {O, 0}, and it
+    // holds one record of each group placed 40 samples after the restart. traffic follows if asked
+    task automatic hold_over_loads(int loads, int traffic_samples);
+        real    stopped_at;
+        real    restart_at;
+        longint orbit;
+        longint open_slice;
+        longint restart_time;
+        longint target;
+        longint record_time [4];
+        int     next;
+        string  hold;
+        hold = $sformatf("hold over %0d load%s", loads, (loads == 1) ? "" : "s");
+        orbit = scenario.time_now(0) >> 12;
+        if ((scenario.time_now(0) & 4095) > 1700) orbit++;
+        wait_for_time(0, orbit * 4096 + 1750);
+        traffic(0);
+        wait_for_time(0, orbit * 4096 + 1900);
+        stopped_at = $realtime;
+        open_slice = orbit * 16 + 7;
+        for (int g = 0; g < 4; g++) command(1, g);
+
+        wait_for_time(0, (orbit + loads) * 4096 + 10);
+        restart_at = $realtime;
+        restart_time = scenario.time_now(0);
+        for (int g = 0; g < 4; g++) command(2, g);
+        target = reopened_slice(open_slice, orbit + loads, watermark_ext(restart_time));
+        scenario.resyncs.push_back('{stopped_at, target, 1});
+        for (int g = 0; g < 4; g++) begin
+            record_time[g] = restart_time + 40 + 6 * g;
+            place_hit(7 * g, record_time[g]);
+        end
+        if (traffic_samples > 0) begin
+            wait_for_time(0, restart_time + 60);
+            traffic(1);
+            repeat (traffic_samples) @(posedge smp_clk[0]);
+            traffic(0);
+        end
+        wait_for_time(0, restart_time + traffic_samples + 600);
+
+        next = frame_of(open_slice, stopped_at);
+        if (next < 0) begin
+            fail($sformatf("%s: no frame of slice %0d, open at the stop", hold, open_slice & 63));
+            return;
+        end
+        next++;
+        if (next >= scenario.frames.size()) begin
+            fail($sformatf("%s: no frame after that of slice %0d, %0d samples after the restart",
+                           hold, open_slice & 63, scenario.time_now(0) - restart_time));
+            return;
+        end
+        if (scenario.frames[next].slice != int'(target & 63)) begin
+            fail($sformatf("%s, restart %0d samples after the load: the frame after slice %0d is slice %0d, expected %0d",
+                           hold, restart_time & 4095, open_slice & 63, scenario.frames[next].slice, target & 63));
+            return;
+        end
+        if (traffic_samples == 0) begin
+            for (int g = 0; g < 4; g++) begin
+                if (!hit_sent(7 * g, record_time[g], restart_at)) begin
+                    fail($sformatf("%s: the record of channel %0d at coarse %0d after the restart is missing",
+                                   hold, 7 * g, record_time[g] & 16383));
+                end
+            end
+        end
+        for (int f = next; f < next + 5 && f < scenario.frames.size(); f++) begin
+            if (scenario.frames[f].dropped != 0) begin
+                fail($sformatf("%s: the frame of slice %0d counts %0d records dropped after the restart",
+                               hold, scenario.frames[f].slice, scenario.frames[f].dropped));
+            end
+        end
+    endtask
+
     // every group stopped for 9,000 samples, which moves the coarse time by more than the signed compare
     // window, and restarted in the middle of a slice, group 2 first
     task automatic run_long_stop();
@@ -1099,6 +1411,8 @@ module noyon_cfe_tb;
         repeat (100) @(posedge smp_clk[0]);
         traffic(1);
         repeat (1200) @(posedge smp_clk[0]);
+        hold_over_loads(1, 0);
+        hold_over_loads(3, 1400);
         conclude(0);
     endtask
 
@@ -1116,6 +1430,7 @@ module noyon_cfe_tb;
             "capacity": run_capacity();
             "late_reset": run_late_reset();
             "long_stop": run_long_stop();
+            "spikes": run_spikes();
             default: begin
                 $display("BENCH FAIL unknown test %s", test_name);
                 $finish;
