@@ -934,11 +934,11 @@ module noyon_cfe_tb;
         conclude(0);
     endtask
 
-    // every group stopped 120 samples into a slice, once the empty slice before it has closed, so the
-    // stop closes the open slice with no input included. group 0 comes back before that slice ends, and
-    // its first record lies in the next slice but carries a watermark in the closed one, so the merge
-    // keeps open the slice after the closed one. an even orbit keeps bit 4 of the slice numbers clear,
-    // so a wrong orbit bit in the slice after it shows
+    // every group stopped 120 samples into a slice, once the empty slice before it has closed. group 0
+    // comes back before that slice ends, within the time for which the open slice waits with no input
+    // included, and its first record lies in the next slice but carries a watermark in the open one, so
+    // the merge continues that slice and then opens the next. an even orbit keeps bit 4 of the slice
+    // numbers clear, so a wrong orbit bit in the slice after it shows
     task automatic rejoin_on_old_watermark();
         real    stopped_at;
         longint now;
@@ -1236,12 +1236,12 @@ module noyon_cfe_tb;
     // 3 x 3 block of towers at one sample and its centre one sample later, which joins the four clusters
     // and so merges three. the first 10 patterns are 8 samples apart and the other 41 are 4 apart, so a
     // slice holds 255 records with 153 merges, and no group has more than 15 records in its first 80
-    // samples. every frame must hold 255 hits with no drop, and the frames must keep the slice rate
+    // samples. every frame must hold 255 hits with no drop, and each must follow the one before it by
+    // one slice
     task automatic merges_at_rate();
         longint orbit;
         real    started_at;
-        real    first_at;
-        real    last_at;
+        real    previous_at;
         int     dropped;
         traffic(0);
         orbit = scenario.time_now(0) >> 12;
@@ -1267,25 +1267,25 @@ module noyon_cfe_tb;
         end
         wait_for_time(0, (orbit + 1) * 4096 + 300);
 
-        first_at = 0.0;
-        last_at = 0.0;
+        previous_at = 0.0;
         for (int s = 4; s <= 12; s++) begin
             int f;
             f = frame_of(orbit * 16 + s, started_at);
             if (f < 0) begin
                 fail($sformatf("merges at the full rate: no frame of slice %0d", (orbit * 16 + s) & 63));
+                previous_at = 0.0;
                 continue;
             end
             if (scenario.frames[f].words[0][8:0] != 9'd255 || scenario.frames[f].dropped != 0) begin
                 fail($sformatf("merges at the full rate: the frame of slice %0d holds %0d hits and counts %0d dropped, expected 255 and 0",
                                (orbit * 16 + s) & 63, scenario.frames[f].words[0][8:0], scenario.frames[f].dropped));
             end
-            if (s == 4) first_at = scenario.frames[f].at;
-            if (s == 12) last_at = scenario.frames[f].at;
-        end
-        if (first_at > 0.0 && last_at > 0.0 && last_at - first_at > 8 * 6400.0 + 1000.0) begin
-            fail($sformatf("merges at the full rate: frames of slices 4 to 12 come %0.2f us apart on average, expected 6.4 us",
-                           (last_at - first_at) / 8000.0));
+            // the frame of slice 12 is left out of the rate, since the short slice 13 follows it
+            if (s <= 11 && previous_at > 0.0 && scenario.frames[f].at - previous_at > 6400.0 + 250.0) begin
+                fail($sformatf("merges at the full rate: the frame of slice %0d completes %0.2f us after that of slice %0d, expected 6.4 us",
+                               (orbit * 16 + s) & 63, (scenario.frames[f].at - previous_at) / 1000.0, (orbit * 16 + s - 1) & 63));
+            end
+            previous_at = scenario.frames[f].at;
         end
         dropped = 0;
         foreach (scenario.frames[f]) begin
@@ -1325,7 +1325,7 @@ module noyon_cfe_tb;
         longint record_time [4];
         int     next;
         string  hold;
-        hold = $sformatf("hold over %0d load%s", loads, (loads == 1) ? "" : "s");
+        hold = (loads == 1) ? "hold over 1 load" : $sformatf("hold over %0d loads", loads);
         orbit = scenario.time_now(0) >> 12;
         if ((scenario.time_now(0) & 4095) > 1700) orbit++;
         wait_for_time(0, orbit * 4096 + 1750);
