@@ -102,8 +102,8 @@ package noyon_cfe_model_pkg;
         return ((slice & 15) >= 13) ? (slice | 15) + 1 : slice + 1;
     endfunction
 
-    // the merge keeps the open slice while an included input still waits for its come-back entry, and
-    // with no input included for this long, so that an input included again continues it
+    // an included input that still waits for its come-back entry keeps the open slice open. with no input
+    // included the slice closes after IDLE_CLOSE_CYCLES, and an input included again before then continues it
     function automatic bit idle_closes(longint idle_cycles);
         return idle_cycles >= IDLE_CLOSE_CYCLES;
     endfunction
