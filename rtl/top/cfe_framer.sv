@@ -34,9 +34,11 @@ module cfe_framer (
     endfunction
 
     // frame descriptors
-    logic [1:0][39:0] descriptors;
-    logic             descriptor_write;
-    logic             descriptor_read;
+    // three rows, so that the frames of slices 13, 14 and 15 can wait together and slice 0 of the
+    // next orbit is clustered from its close
+    logic [2:0][39:0] descriptors;
+    logic [1:0]       descriptor_write;
+    logic [1:0]       descriptor_read;
     logic [1:0]       descriptor_count;
     logic             descriptor_pop;
     logic [5:0]       current_slice;
@@ -44,15 +46,15 @@ module cfe_framer (
     logic [8:0]       current_hits;
     logic [15:0]      current_drops;
 
-    assign frame_ready = (descriptor_count != 2'd2);
+    assign frame_ready = (descriptor_count != 2'd3);
     assign {current_slice, current_clusters, current_hits, current_drops} = descriptors[descriptor_read];
 
-    for (genvar row = 0; row < 2; row++) begin : descriptor_storage
+    for (genvar row = 0; row < 3; row++) begin : descriptor_storage
         logic        row_clk;
         logic        row_enable;
         logic [39:0] row_data;
 
-        assign row_enable = frame_valid && (descriptor_write == row);
+        assign row_enable = frame_valid && (descriptor_write == 2'(row));
 
         cfe_clock_gate row_gate (
             .clk(clk),
@@ -70,15 +72,15 @@ module cfe_framer (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            descriptor_write <= 1'b0;
-            descriptor_read <= 1'b0;
+            descriptor_write <= '0;
+            descriptor_read <= '0;
             descriptor_count <= '0;
         end else begin
             if (frame_valid) begin
-                descriptor_write <= !descriptor_write;
+                descriptor_write <= (descriptor_write == 2'd2) ? 2'd0 : descriptor_write + 1'b1;
             end
             if (descriptor_pop) begin
-                descriptor_read <= !descriptor_read;
+                descriptor_read <= (descriptor_read == 2'd2) ? 2'd0 : descriptor_read + 1'b1;
             end
             descriptor_count <= descriptor_count + 2'(frame_valid) - 2'(descriptor_pop);
         end
