@@ -19,6 +19,7 @@ module cfe_cluster (
     output logic        cluster_valid,
     output logic [63:0] cluster_data,
     input  logic        ring_full,
+    input  logic        ring_almost_full,
 
     output logic        frame_valid,
     output logic [5:0]  frame_slice,
@@ -128,6 +129,7 @@ module cfe_cluster (
     logic [5:0] previous_slice;
     logic       previous_valid;
     logic [8:0]  cluster_count;
+    logic        frame_full;
 
     // hit reads, two cycles from the address register to the macro's read register and one more
     // into the landing register
@@ -673,7 +675,10 @@ module cfe_cluster (
                                     : oldest(slot_valid, opened_before);
         end
     end
-    assign writing = ((state == HITS) || (state == FLUSH)) && (write_select != '0) && !ring_full && !merging;
+    // a frame holds at most 256 clusters, the size of the cluster buffer. the closed clusters
+    // beyond that keep their slots and are written first into the next frame
+    assign writing = ((state == HITS) || (state == FLUSH)) && (write_select != '0) && !merging
+                  && !ring_full && !(ring_almost_full && cluster_valid) && !frame_full;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -937,6 +942,7 @@ module cfe_cluster (
             landing_reference <= '0;
             landing_reference_valid <= 1'b0;
             cluster_count <= '0;
+            frame_full <= 1'b0;
             filling <= 1'b0;
             slice_done <= 1'b0;
             frame_valid <= 1'b0;
@@ -961,6 +967,9 @@ module cfe_cluster (
             if (writing) begin
                 cluster_count <= cluster_count + 1'b1;
             end
+            if (writing && (cluster_count == 9'd255)) begin
+                frame_full <= 1'b1;
+            end
 
             case (state)
                 IDLE: begin
@@ -978,6 +987,7 @@ module cfe_cluster (
                     issued <= '0;
                     consumed <= '0;
                     cluster_count <= '0;
+                    frame_full <= 1'b0;
                     previous_slice <= active_slice;
                     previous_valid <= 1'b1;
                     if (discontinuity) begin
@@ -996,7 +1006,7 @@ module cfe_cluster (
                     landing_reference_valid <= 1'b1;
                 end
                 FLUSH: begin
-                    if (flush_done && !writing) begin
+                    if ((flush_done || frame_full) && !writing) begin
                         state <= FRAME;
                     end
                 end

@@ -6,6 +6,7 @@ module cfe_framer (
     input  logic        cluster_valid,
     input  logic [63:0] cluster_data,
     output logic        ring_full,
+    output logic        ring_almost_full,
 
     input  logic        frame_valid,
     input  logic [5:0]  frame_slice,
@@ -103,7 +104,8 @@ module cfe_framer (
         .read_data(macro_data)
     );
 
-    // two clusters can be on their way when the flag rises
+    // clustering decides a write a cycle before it arrives, so it takes the last free row only
+    // while no other write is on its way
     assign ring_used_next = (ring_write + 9'(cluster_valid)) - (ring_read + 9'(read_issue));
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -111,6 +113,7 @@ module cfe_framer (
             ring_write <= '0;
             ring_read <= '0;
             ring_full <= 1'b0;
+            ring_almost_full <= 1'b0;
             read_data <= '0;
         end else begin
             if (cluster_valid) begin
@@ -119,8 +122,16 @@ module cfe_framer (
             if (read_issue) begin
                 ring_read <= ring_read + 1'b1;
             end
-            ring_full <= (ring_used_next >= 9'd254);
+            ring_full <= (ring_used_next == 9'd256);
+            ring_almost_full <= (ring_used_next == 9'd255);
             read_data <= macro_data;
+        end
+    end
+
+    // no write lands on a full ring
+    always @(posedge clk) begin
+        if (rst_n) begin
+            ring_room: assert (!cluster_valid || ((ring_write - ring_read) != 9'd256));
         end
     end
 

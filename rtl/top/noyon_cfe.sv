@@ -367,6 +367,7 @@ module noyon_cfe (
     logic        cluster_valid;
     logic [63:0] cluster_data;
     logic        ring_full;
+    logic        ring_almost_full;
     logic        frame_valid;
     logic [5:0]  frame_slice;
     logic [8:0]  frame_clusters;
@@ -392,6 +393,7 @@ module noyon_cfe (
         .cluster_valid(cluster_valid),
         .cluster_data(cluster_data),
         .ring_full(ring_full),
+        .ring_almost_full(ring_almost_full),
         .frame_valid(frame_valid),
         .frame_slice(frame_slice),
         .frame_clusters(frame_clusters),
@@ -412,6 +414,7 @@ module noyon_cfe (
         .cluster_valid(cluster_valid),
         .cluster_data(cluster_data),
         .ring_full(ring_full),
+        .ring_almost_full(ring_almost_full),
         .frame_valid(frame_valid),
         .frame_slice(frame_slice),
         .frame_clusters(frame_clusters),
