@@ -987,7 +987,9 @@ module cfe_cluster (
                     issued <= '0;
                     consumed <= '0;
                     cluster_count <= '0;
-                    frame_full <= 1'b0;
+                    // the empty slices 14 and 15 write no cluster, so a cluster left over from the
+                    // frame of slice 13 waits for the frame of the next slice that holds hits
+                    frame_full <= filling;
                     previous_slice <= active_slice;
                     previous_valid <= 1'b1;
                     if (discontinuity) begin
