@@ -299,6 +299,7 @@ Uplink frame
 ------------
 
 One frame is sent for each slice of 256 coarse times, in slice order.
+Which clusters each frame holds is given under "Clustering".
 
 ===========  =========================================================================
 word         content
@@ -512,15 +513,22 @@ earlier one). A cluster closes when no hit can join it any longer, which
 is when the next hit, or the start of the next slice that the merge
 opens, lies more than 2 samples (real distance) after its last hit.
 Closed clusters are written to the cluster buffer in order of their first
-hit. A cluster is sent in the frame of the slice in which it closes, so a
-cluster carried out of the slice that closed before a hold is sent once,
-in the frame of the first slice after the hold.
+hit. A frame holds at most 256 clusters. The frame of each of slices 0 to
+13 takes the clusters left over from earlier frames and the clusters that
+close in its slice, in order of their first hit, up to 256 of them. The
+clusters beyond the 256th are left over for the frame of the next slice
+from 0 to 13 that is sent. Within the rates of the chapter Specification,
+"Rates without loss", at most 6 clusters are left over from a frame, so
+each is sent in the next frame of a slice from 0 to 13. A cluster carried
+out of the slice that closed before a hold closes at the start of the
+first slice after the hold, and so counts as closing in that slice.
 
 A cluster holds one of 24 slots from the hit that opens it until it is
 written. Within a slice, clusters are written in the order they were
 opened, so a closed cluster keeps its slot while an older one is still
-open. At the end of a slice every closed cluster is written. A hit that
-opens a cluster while all 24 slots are held first closes the oldest open
-cluster, which is sent in the frame of the current slice. A later hit
-within 2 samples on a neighbouring tower does not join it and opens a new
-cluster.
+open. At the end of a slice every closed cluster is written, up to the
+256th of the frame, and a left-over cluster keeps its slot until it is
+written in a later slice. A hit that opens a cluster while all 24 slots
+are held first closes the oldest open cluster, which then counts as
+closing in the current slice. A later hit within 2 samples on a
+neighbouring tower does not join it and opens a new cluster.
