@@ -397,9 +397,42 @@ Cluster buffer and framer
 
 Closed clusters are written into the cluster buffer, used as a ring
 across slices. The framer sends one frame per slice, with a header, two
-words per cluster and a trailer with the CRC-16. The cluster buffer is
-read ahead into a four-word output queue at the east edge, and
-``up_ready`` drives only the register enables of that queue.
+words per cluster and a trailer with the CRC-16. The header carries the
+cluster count, so the framer reads the clusters of a frame only after
+clustering has handed the frame over, and a frame must fit in the buffer
+whole. A frame therefore holds at most 256 clusters. Clustering counts
+the clusters written for the current frame, and a registered flag set by
+the 256th write stops further writes. The flush then hands the frame
+over, and the closed clusters left over keep their slots until the next
+slice from 0 to 13, in which they are the oldest and are written first.
+Slices 14 and 15 write no cluster.
+
+Within the rates given below, 262 clusters can fall to one frame, 256
+records that each form a cluster of its own and 6 clusters carried in.
+At most 6 clusters are open at a time, because the last hits of two open
+clusters lie within 2 samples of each other and therefore on towers that
+do not touch, and the 4 by 6 map has at most 6 such towers. If the
+clusters left over from a frame and the clusters open at the end of its
+slice are at most 6 together, the next frame takes from at most 6 + 256
+clusters, less those still open at the end of its slice, so the same
+holds again. Every left-over cluster is therefore sent in the next
+frame, and from the 256th write of a frame to the end of its slice at
+most 6 slots are held, far from the 24 at which a hit has to wait.
+
+The full flag of the ring is exact, so that one frame can take all 256
+rows. Clustering decides each write a cycle before it reaches the
+buffer, and the framer registers two flags from the rows in use after
+the current cycle, ``ring_full`` at 256 and ``ring_almost_full`` at 255.
+A write is decided only with neither flag set, or with
+``ring_almost_full`` alone while no other write is on its way. Every
+term of the write decision is a flop, so the cap and the flags add no
+logic to the slot selection.
+
+The framer holds three frame descriptors, so the frames of slices 13, 14
+and 15 can all wait while that of slice 13 is sent, and clustering takes
+slice 0 of the next orbit at its close. The cluster buffer is read ahead
+into a four-word output queue at the east edge, and ``up_ready`` drives
+only the register enables of that queue.
 
 Rates without loss
 ~~~~~~~~~~~~~~~~~~
@@ -457,19 +490,28 @@ as the merge does. It has no partition queue, because which records a
 full partition queue drops depends on the cycle in which each entry
 moves, so the testbench keeps its random traffic within the burst rate.
 
-The uplink must take the frames as fast as they are formed. At the
-sustained rate a slice gives up to 562 words, so ``up_ready`` must be
-high in at least 562 of every 853 cycles. A stall is taken up first by
-the four-word output queue, the two clusters read ahead and the free rows
-of the cluster buffer, and then by the margin of clustering. At the
-sustained rate, with every hit a cluster of its own, ``up_ready`` may stay
-low for at most 160 cycles (1.2 us) at a time. At the end of an orbit
-the frame of slice 14 takes the second of the framer's two frame
-descriptors, so clustering reaches slice 0 only once the frame of slice
-13 has been sent, and a long frame of slice 13 leaves no margin for a
-stall there. Beyond these limits clustering waits and the merge stalls
-at its next close. Records that then find a partition hit queue full are
-dropped there and counted in no trailer.
+The uplink must take the frames as fast as they are formed. A frame
+holds at most 256 clusters, so a slice gives at most 2 + 2 x 256 = 514
+words, and the frames of slices 13, 14 and 15 together 518. ``up_ready``
+must therefore be high in at least 514 of every 853 cycles, and 518 of
+the 787 cycles of slice 13, on average. A stall is taken up first by the
+four-word output queue, the two clusters read ahead and the free rows of
+the cluster buffer. Clustering then goes on with its closed clusters
+held in the slots, and the merge is delayed only when clustering has not
+read the whole of a slice by the next close. At the sustained rate
+``up_ready`` may stay low for at most 468 cycles (3.5 us) at a time in
+mid-orbit, and 404 cycles (3.0 us) around the end of an orbit, where
+slice 13 is 66 cycles shorter. These are the longest stalls that delayed
+no close, started at every 20th cycle of a slice (every 25th around the
+end of an orbit), in a simulation of clustering, the framer and the
+output queue fed with full slices that close on time. The slices held
+254 to 256 records, each a cluster of its own, also with 6 clusters
+carried from one slice into the next, or in groups of five hits that
+form one cluster with three merges, or in such groups in one slice of
+each orbit and as clusters of their own in the others. Beyond these
+limits clustering waits and the merge stalls at its next close. Records
+that then find a partition hit queue full are dropped there and counted
+in no trailer.
 
 Memories
 --------
@@ -977,9 +1019,18 @@ outlines.
    * - merge drain
      - one hit per cycle against at most 256 stored per 853 cycles
      - a factor of 3.3
+   * - clusters per frame
+     - at most 256, the rows of the cluster buffer, against up to 262
+       due within the rates
+     - at most 6 clusters left over, so 18 of the 24 slots are free at
+       the start of a slice
    * - uplink words
-     - at most 2 + 2 x (256 + 24) = 562 words per slice
-     - 291 of 853 cycles with ``up_ready`` high
+     - at most 2 + 2 x 256 = 514 words per slice
+     - 339 of 853 cycles with ``up_ready`` low
+   * - uplink stall
+     - output queue, read-ahead, free rows of the cluster buffer and the
+       clustering margin, by simulation
+     - 468 cycles in mid-orbit, 404 around the end of an orbit
    * - uplink ports
      - 7.5 - 4.9 - 0.225 ns for ``up_ready`` to the queue enables, and
        for clock to output
