@@ -6,6 +6,7 @@ module cfe_framer (
     input  logic        cluster_valid,
     input  logic [63:0] cluster_data,
     output logic        ring_full,
+    output logic        ring_almost_full,
 
     input  logic        frame_valid,
     input  logic [5:0]  frame_slice,
@@ -34,9 +35,11 @@ module cfe_framer (
     endfunction
 
     // frame descriptors
-    logic [1:0][39:0] descriptors;
-    logic             descriptor_write;
-    logic             descriptor_read;
+    // three rows, so that the frames of slices 13, 14 and 15 can wait together and slice 0 of the
+    // next orbit is clustered from its close
+    logic [2:0][39:0] descriptors;
+    logic [1:0]       descriptor_write;
+    logic [1:0]       descriptor_read;
     logic [1:0]       descriptor_count;
     logic             descriptor_pop;
     logic [5:0]       current_slice;
@@ -44,15 +47,15 @@ module cfe_framer (
     logic [8:0]       current_hits;
     logic [15:0]      current_drops;
 
-    assign frame_ready = (descriptor_count != 2'd2);
+    assign frame_ready = (descriptor_count != 2'd3);
     assign {current_slice, current_clusters, current_hits, current_drops} = descriptors[descriptor_read];
 
-    for (genvar row = 0; row < 2; row++) begin : descriptor_storage
+    for (genvar row = 0; row < 3; row++) begin : descriptor_storage
         logic        row_clk;
         logic        row_enable;
         logic [39:0] row_data;
 
-        assign row_enable = frame_valid && (descriptor_write == row);
+        assign row_enable = frame_valid && (descriptor_write == 2'(row));
 
         cfe_clock_gate row_gate (
             .clk(clk),
@@ -70,15 +73,15 @@ module cfe_framer (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            descriptor_write <= 1'b0;
-            descriptor_read <= 1'b0;
+            descriptor_write <= '0;
+            descriptor_read <= '0;
             descriptor_count <= '0;
         end else begin
             if (frame_valid) begin
-                descriptor_write <= !descriptor_write;
+                descriptor_write <= (descriptor_write == 2'd2) ? 2'd0 : descriptor_write + 1'b1;
             end
             if (descriptor_pop) begin
-                descriptor_read <= !descriptor_read;
+                descriptor_read <= (descriptor_read == 2'd2) ? 2'd0 : descriptor_read + 1'b1;
             end
             descriptor_count <= descriptor_count + 2'(frame_valid) - 2'(descriptor_pop);
         end
@@ -101,7 +104,8 @@ module cfe_framer (
         .read_data(macro_data)
     );
 
-    // two clusters can be on their way when the flag rises
+    // clustering decides a write a cycle before it arrives, so it takes the last free row only
+    // while no other write is on its way
     assign ring_used_next = (ring_write + 9'(cluster_valid)) - (ring_read + 9'(read_issue));
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -109,6 +113,7 @@ module cfe_framer (
             ring_write <= '0;
             ring_read <= '0;
             ring_full <= 1'b0;
+            ring_almost_full <= 1'b0;
             read_data <= '0;
         end else begin
             if (cluster_valid) begin
@@ -117,8 +122,16 @@ module cfe_framer (
             if (read_issue) begin
                 ring_read <= ring_read + 1'b1;
             end
-            ring_full <= (ring_used_next >= 9'd254);
+            ring_full <= (ring_used_next == 9'd256);
+            ring_almost_full <= (ring_used_next == 9'd255);
             read_data <= macro_data;
+        end
+    end
+
+    // no write lands on a full ring
+    always @(posedge clk) begin
+        if (rst_n) begin
+            ring_room: assert (!cluster_valid || ((ring_write - ring_read) != 9'd256));
         end
     end
 
