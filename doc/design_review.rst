@@ -10,7 +10,8 @@ plan was then corrected, and a second reading of the corrected plan found
 the cases S1 to S6. The Murphi model of hit ordering (chapter Ordering
 model) found the cases M1 to M6, the top bench found the case B1 once
 its random pulses crossed orbit starts, and top-level simulation after
-the first release found the cases B2 to B4 and the rate case of R15. Findings raised more than
+the first release found the cases B2 to B4 and the rate case of R15, and simulation of the clustering and framing
+units alone found the cases B5 and B6. Findings raised more than
 once are listed once.
 
 Each row gives the failing case, its severity, the fix or the reason for
@@ -74,7 +75,8 @@ sign-off.
      - Serious
      - Open clusters and the tower state of the last 2 samples of a slice
        are carried into the next slice. A cluster is sent in the frame of
-       the slice in which it closes.
+       the slice in which it closes, or in the next one when that frame
+       already holds 256 clusters (B5).
      - Top bench ``test=resets,seed=4``, hits on channels 8 and 9 at
        counts 255 and 256 of one orbit. A cluster across the edges of
        three slices is not covered by a bench run.
@@ -531,3 +533,32 @@ sign-off.
      - Top bench ``test=spikes,seed=12``, a restart and a stop each sent
        while the ADC holds the clock for 20 to 220 periods.
      - Passes.
+   * - B5
+     - A slice of 256 records that each form a cluster of their own, or
+       about 250 with clusters carried in, gives a frame of more than 254
+       clusters. The cluster buffer signalled full at 254 rows and the
+       framer reads a frame only once it is handed over, so clustering
+       stopped for good and the merge stalled at its next close until a
+       core reset.
+     - Serious
+     - The full flag is exact, so one frame can use all 256 rows, and a
+       frame holds at most 256 clusters. The clusters left over, at most
+       6, keep their slots and go first into the frame of the next slice
+       from 0 to 13.
+     - Top bench ``test=spikes,seed=12``, a slice of 256 isolated
+       records and one with clusters carried in.
+     - See the bench record.
+   * - B6
+     - With a long frame of slice 13, the empty frame of slice 14 took
+       the second of the framer's two frame descriptors, so slice 0 of
+       the next orbit was clustered only once the frame of slice 13 had
+       been sent. With 153 merges in slice 0 the close of slice 1 came
+       142 cycles late, and a group at the burst rate lost records in
+       its partition hit queue.
+     - Serious
+     - The framer holds three frame descriptors, so the frames of slices
+       13, 14 and 15 can all wait while the frame of slice 13 is sent,
+       and slice 0 is clustered from its close.
+     - Top bench ``test=spikes,seed=12``, a frame of slice 13 with about
+       254 clusters followed by a slice 0 full of merges.
+     - See the bench record.

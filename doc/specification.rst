@@ -382,7 +382,8 @@ group, with 8 neighbours per tower. A hit joins a cluster that holds a
 hit on the same or a neighbouring tower within 2 samples of real distance
 (see Coarse time). Clusters still open at the end of a slice, and the
 tower state of its last 2 samples, are carried into the next slice. A
-cluster is sent in the frame of the slice in which it closes. Clusters
+cluster is sent in the frame of the slice in which it closes, unless that
+frame already holds 256 clusters (see Cluster buffer and framer). Clusters
 occupy 24 slots until they are written, and a hit that must open a
 cluster while every slot is held closes the oldest open one first
 (chapter Interface, "Clustering"). A hit is evaluated against the tower

@@ -100,3 +100,5 @@ cfe_group_route_skew_7,cfe_group,9842ad6 with runs/noyon_cfe_clock_skew.patch (s
 noyon_cfe_route_8,noyon_cfe,9842ad6 (release build 4; make signoff in a clean clone),route,-0.255,-0.930,-0.076,0,0,8512686,global route -0.527 ns and -0.545 ns after repair as in build 3; route stage 8514 s on 8 threads on a slower machine (release_build_4.rst)
 noyon_cfe_eco_15,noyon_cfe,9842ad6 (release build 4),eco (notch fill),0.046,,0.040,0,0,8512686,520 cells added and 23 resized; one router session (3441 s) with 0 violations; 1 notch filled and 0 left; figures as noyon_cfe_eco_13 and _14 (release_build_4.rst)
 noyon_cfe_signoff_15,noyon_cfe,9842ad6 on the layout of noyon_cfe_eco_15 (release build 4),signoff (full),0.192,,0.066,,0,8512686,SIGNOFF PASS noyon_cfe: 29 passed; not applicable: lock frozen rebuilt faults record; DRC 5812 s; run with --record and every figure as noyon_cfe_signoff_12 (release_build_4.rst)
+cfe_group_signoff_10,cfe_group,3299068 (release build 5; partition inputs as 9842ad6),signoff (full),0.629,0.0,0.061,0,0,1344176,SIGNOFF PASS cfe_group: 28 passed; every figure as cfe_group_signoff_9; partition to views 17 min and sign-off 22 min on 6 threads (release_build_5.rst)
+noyon_cfe_route_pin_1,noyon_cfe,3299068 (ADC and downlink inputs timed at the pin; RTL of 9842ad6; scratch clone; 8 threads),route (global route only),-0.331,,0.015,0,,8512686,cts: 3075 hold buffers (1467 before) and setup -0.320 ns hold +0.039 ns; global route -0.523 ns and -0.331 ns after repair; stopped before detailed routing (release_build_5.rst)
