@@ -4,6 +4,9 @@ package noyon_cfe_model_pkg;
     localparam int SLICE_RECORDS = 256;
     localparam int MAX_OPEN_CLUSTERS = 24;
 
+    // a frame holds at most one cluster buffer of clusters
+    localparam int FRAME_CLUSTERS = 256;
+
     // core cycles for which the open slice waits with no input included before it closes
     localparam int IDLE_CLOSE_CYCLES = 1024;
 
@@ -258,6 +261,7 @@ package noyon_cfe_model_pkg;
             hit_t      dropped_hits[$];
             hit_t      slice_hits[$];
             cluster_t  open[$];
+            cluster_t  leftover[$];
             longint    slice;
             int        next;
             int        fill;
@@ -306,6 +310,12 @@ package noyon_cfe_model_pkg;
                 slice_hits.delete();
                 closed.delete();
                 body.delete();
+
+                // clusters beyond the cap of the frame before come first in the next frame of slices 0 to 13
+                if ((slice & 15) <= 13) begin
+                    closed = leftover;
+                    leftover.delete();
+                end
                 fill = 0;
                 while (next < merged.size() && (merged[next].time_ext >> 8) == slice) begin
                     if (fill < SLICE_RECORDS) begin
@@ -420,6 +430,9 @@ package noyon_cfe_model_pkg;
                 end
 
                 closed.sort() with (item.first);
+                while (closed.size() > FRAME_CLUSTERS) begin
+                    leftover.push_front(closed.pop_back());
+                end
                 foreach (closed[c]) begin
                     hit_t first;
                     hit_t seed;
