@@ -1232,38 +1232,77 @@ module noyon_cfe_tb;
         end
     endtask
 
-    // 51 patterns of five hits in each of slices 4 to 12 of an orbit. each has the four corners of a
-    // 3 x 3 block of towers at one sample and its centre one sample later, which joins the four clusters
-    // and so merges three. the first 10 patterns are 8 samples apart and the other 41 are 4 apart, so a
-    // slice holds 255 records with 153 merges, and no group has more than 15 records in its first 80
-    // samples. every frame must hold 255 hits with no drop, and each must follow the one before it by
-    // one slice
-    task automatic merges_at_rate();
-        longint orbit;
+    // 51 patterns of five hits in one slice. each has the four corners of a 3 x 3 block of towers at one
+    // sample and its centre one sample later, which joins the four clusters and so merges three. the first
+    // 10 patterns are 8 samples apart and the other 41 are 4 apart, so the slice holds 255 records with 153
+    // merges in 51 clusters, and no group has more than 15 records in its first 80 samples. with
+    // upper_first the first 8 patterns are 10 samples apart in rows 0 to 2, and group 3 has no record in
+    // the first 80 samples
+    task automatic place_merges(longint slice_start, bit upper_first = 0);
+        for (int k = 0; k < 51; k++) begin
+            longint at;
+            int     row;
+            int     column;
+            at = slice_start + ((k < 10) ? 2 + 8 * k : 82 + 4 * (k - 10));
+            row = 1 + (k & 1);
+            column = 1 + ((k >> 1) & 3);
+            if (upper_first) begin
+                at = slice_start + ((k < 8) ? 2 + 10 * k : 82 + 4 * (k - 8));
+                row = (k < 8) ? 1 : 1 + (k & 1);
+                column = 1 + (((k < 8) ? k : k >> 1) & 3);
+            end
+            place_hit(6 * (row - 1) + column - 1, at);
+            place_hit(6 * (row - 1) + column + 1, at);
+            place_hit(6 * (row + 1) + column - 1, at);
+            place_hit(6 * (row + 1) + column + 1, at);
+            place_hit(6 * row + column, at + 1);
+        end
+    endtask
+
+    // groups 0 to 2 at their burst limit, 17 records each in the first 80 samples, and then a record on
+    // each channel every 10 samples from sample 125 to 163, 123 records in all. group 3 stays quiet, so
+    // the slice before closes only when its watermark passes the end, 80 samples into this slice. the
+    // later records start once the queues have drained after a close in time, and pile up behind a late one
+    task automatic place_burst(longint slice_start);
+        for (int g = 0; g < 3; g++) begin
+            for (int n = 0; n < 17; n++) place_hit(6 * g + n % 6, slice_start + (n * 80) / 17 + g);
+            for (int n = 0; n < 24; n++) place_hit(6 * g + n % 6, slice_start + 125 + (n * 10) / 6);
+        end
+    endtask
+
+    // start of each slice as group 0 reaches it
+    real slice_start_at [longint];
+
+    // waits until group 0 is 100 samples ahead of a slice, in time to place its hits
+    task automatic approach_slice(longint slice);
+        longint slice_start;
+        longint ahead;
+        slice_start = slice * 256;
+        ahead = ((slice & 15) == 0) ? slice_start - 4096 + ORBIT_SAMPLES - 100 : slice_start - 100;
+        wait_for_time(0, ahead);
+        slice_start_at[slice] = $realtime + 100.0 * smp_period;
+    endtask
+
+    // time from the start of a slice to the end of its frame
+    function automatic real frame_lag(int f, longint slice);
+        return scenario.frames[f].at - slice_start_at[slice];
+    endfunction
+
+    function automatic void frame_counts(int f, output int clusters, output int hits);
+        clusters = int'(scenario.frames[f].words[0][17:9]);
+        hits = int'(scenario.frames[f].words[0][8:0]);
+    endfunction
+
+    // merge patterns in each of slices 4 to 12 of an orbit. every frame must hold 255 hits with no drop,
+    // and each must follow the one before it by one slice
+    task automatic merges_at_rate(longint orbit);
         real    started_at;
         real    previous_at;
         int     dropped;
-        traffic(0);
-        orbit = scenario.time_now(0) >> 12;
-        if ((scenario.time_now(0) & 4095) > 850) orbit++;
         started_at = $realtime;
         for (int s = 4; s <= 12; s++) begin
-            longint slice_start;
-            slice_start = (orbit * 16 + s) * 256;
-            wait_for_time(0, slice_start - 100);
-            for (int k = 0; k < 51; k++) begin
-                longint at;
-                int     row;
-                int     column;
-                at = slice_start + ((k < 10) ? 2 + 8 * k : 82 + 4 * (k - 10));
-                row = 1 + (k & 1);
-                column = 1 + ((k >> 1) & 3);
-                place_hit(6 * (row - 1) + column - 1, at);
-                place_hit(6 * (row - 1) + column + 1, at);
-                place_hit(6 * (row + 1) + column - 1, at);
-                place_hit(6 * (row + 1) + column + 1, at);
-                place_hit(6 * row + column, at + 1);
-            end
+            approach_slice(orbit * 16 + s);
+            place_merges((orbit * 16 + s) * 256);
         end
         wait_for_time(0, (orbit + 1) * 4096 + 300);
 
@@ -1294,11 +1333,245 @@ module noyon_cfe_tb;
         if (dropped != 0) fail($sformatf("merges at the full rate: %0d records counted as dropped", dropped));
     endtask
 
-    // single-sample spikes: merges at the full record rate, a hand-over by GROUP_ENABLE, commands sent
-    // while the ADC holds a clock and a hand-over by stop and restart
+    // records planned one by one, each on the next tower that touches no planned record within 2 samples and
+    // whose channel has rested for CHANNEL_REST samples, so that every record is a cluster of its own
+    localparam int CHANNEL_REST = 10;
+
+    longint tower_last [24];
+    int     planned_channel [$];
+    longint planned_time [$];
+    int     planned_rotation;
+
+    function automatic void clear_plan();
+        for (int tower = 0; tower < 24; tower++) tower_last[tower] = -1000;
+        planned_channel.delete();
+        planned_time.delete();
+        planned_rotation = 0;
+    endfunction
+
+    function automatic bit tower_free(int tower, longint at);
+        for (int other = 0; other < 24; other++) begin
+            if (towers_touch(tower, other) && tower_last[other] >= at - 2) return 0;
+        end
+        return tower_last[tower] <= at - CHANNEL_REST;
+    endfunction
+
+    function automatic void plan_record(int tower, longint at);
+        planned_channel.push_back(tower);
+        planned_time.push_back(at);
+        tower_last[tower] = at;
+    endfunction
+
+    // count isolated records of the given groups in a slice, at most 17 of a group in its first 80 samples
+    // and the rest spread up to 3 samples before the end. a tail of up to 6 of them goes on the last two
+    // samples, on towers that touch none of each other, so that they stay open into the next slice
+    function automatic bit plan_isolated(longint slice_start, int count, int tail, int length, bit [3:0] groups);
+        int tail_towers [6] = '{0, 2, 4, 12, 14, 16};
+        int early;
+        int body;
+        int last_body;
+        int quota [4];
+        int at;
+        early = 17 * $countones(groups);
+        if (early > count - tail) early = count - tail;
+        body = count - tail - early;
+        last_body = length - ((tail > 0) ? 5 : 3);
+        for (int g = 0; g < 4; g++) quota[g] = 0;
+        at = 0;
+        for (int i = 0; i < count - tail; i++) begin
+            int chosen;
+            at = (i < early) ? (i * 80) / early : 80 + ((i - early) * (last_body - 79)) / ((body > 0) ? body : 1);
+            if (i > 0 && planned_time[planned_time.size() - 1] - slice_start > at) begin
+                at = int'(planned_time[planned_time.size() - 1] - slice_start);
+            end
+            chosen = -1;
+            while (chosen < 0 && at <= last_body) begin
+                for (int c = 0; c < 24 && chosen < 0; c++) begin
+                    int tower;
+                    tower = (planned_rotation + c) % 24;
+                    if (groups[tower / 6] && !(at < 80 && quota[tower / 6] >= 17)
+                        && !(tail > 0 && at > length - 2 - CHANNEL_REST && tower inside {tail_towers})
+                        && tower_free(tower, slice_start + at)) begin
+                        chosen = tower;
+                    end
+                end
+                if (chosen < 0) at++;
+            end
+            if (chosen < 0) begin
+                fail($sformatf("isolated records: no free tower for record %0d of slice %0d", i, (slice_start >> 8) & 63));
+                return 0;
+            end
+            if (at < 80) quota[chosen / 6]++;
+            plan_record(chosen, slice_start + at);
+            planned_rotation = (chosen + 7) % 24;
+        end
+        for (int k = 0; k < tail; k++) begin
+            at = length - 2 + (2 * k) / tail;
+            if (!tower_free(tail_towers[k], slice_start + at)) begin
+                fail($sformatf("isolated records: tail tower %0d of slice %0d is not free", tail_towers[k], (slice_start >> 8) & 63));
+                return 0;
+            end
+            plan_record(tail_towers[k], slice_start + at);
+        end
+        return 1;
+    endfunction
+
+    task automatic place_planned(int from);
+        for (int p = from; p < planned_channel.size(); p++) place_hit(planned_channel[p], planned_time[p]);
+    endtask
+
+    // planned records whose cluster is in no frame after a time
+    function automatic int unsent_records(longint slice, real after);
+        bit seeds [longint];
+        int missing;
+        foreach (scenario.frames[f]) begin
+            if (scenario.frames[f].at > after) begin
+                for (int c = 0; c < int'(scenario.frames[f].words[0][17:9]); c++) begin
+                    seeds[longint'(scenario.frames[f].words[1 + 2 * c][31:13])] = 1;
+                end
+            end
+        end
+        missing = 0;
+        foreach (planned_channel[p]) begin
+            if ((planned_time[p] >> 8) == slice && !seeds.exists({planned_channel[p][4:0], planned_time[p][13:0]})) missing++;
+        end
+        return missing;
+    endfunction
+
+    // a frame of a slice sent after a time, with the given clusters and hits and no drop, or a failure
+    function automatic int expect_frame(string test, longint slice, real after, int clusters, int hits);
+        int f;
+        int got_clusters;
+        int got_hits;
+        f = frame_of(slice, after);
+        if (f < 0) begin
+            fail($sformatf("%s: no frame of slice %0d", test, slice & 63));
+            return -1;
+        end
+        frame_counts(f, got_clusters, got_hits);
+        if (got_clusters != clusters || got_hits != hits || scenario.frames[f].dropped != 0) begin
+            fail($sformatf("%s: the frame of slice %0d holds %0d clusters and %0d hits and counts %0d dropped, expected %0d, %0d and 0",
+                           test, slice & 63, got_clusters, got_hits, scenario.frames[f].dropped, clusters, hits));
+        end
+        return f;
+    endfunction
+
+    // slice 13 of an orbit holds 254 isolated records, so that its frame is among the longest that the
+    // rates allow, and slice 0 of the next orbit the merge patterns with group 3 quiet for 80 samples, so
+    // that slice 13 closes as late as it can. slices 1 to 3 then hold the burst of groups 0 to 2. slice 0
+    // must be clustered while the frame of slice 13 is sent, so that slice 1 closes in time. a late close
+    // shows in the frame of slice 1, and keeps the burst of slice 2 waiting in the partition hit queues,
+    // which then lose records
+    task automatic long_frame_at_orbit_end(longint orbit);
+        string  test;
+        real    started_at;
+        longint next;
+        int     burst_frame [4];
+        test = "long frame of slice 13";
+        started_at = $realtime;
+        next = (orbit + 1) * 16;
+
+        // the records of slice 13 end 12 samples ahead of the merge patterns, so that each channel has
+        // rested by then
+        clear_plan();
+        approach_slice(orbit * 16 + 13);
+        void'(plan_isolated((orbit * 16 + 13) * 256, 254, 0, 229, 4'hf));
+        place_planned(0);
+        approach_slice(next);
+        place_merges(next * 256, 1);
+        for (int s = 1; s <= 3; s++) begin
+            approach_slice(next + s);
+            place_burst((next + s) * 256);
+        end
+        wait_for_time(0, (next + 4) * 256 + 250);
+
+        void'(expect_frame(test, orbit * 16 + 13, started_at, 254, 254));
+        for (int s = 14; s <= 15; s++) void'(expect_frame(test, orbit * 16 + s, started_at, 0, 0));
+        void'(expect_frame(test, next, started_at, 51, 255));
+        for (int s = 1; s <= 3; s++) begin
+            int f;
+            f = frame_of(next + s, started_at);
+            burst_frame[s] = f;
+            if (f < 0) begin
+                fail($sformatf("%s: no frame of slice %0d", test, (next + s) & 63));
+            end else if (scenario.frames[f].words[0][8:0] != 9'd123 || scenario.frames[f].dropped != 0) begin
+                fail($sformatf("%s: the frame of slice %0d holds %0d hits and counts %0d dropped, expected 123 and 0",
+                               test, (next + s) & 63, scenario.frames[f].words[0][8:0], scenario.frames[f].dropped));
+            end
+        end
+
+        // slices 1 to 3 hold the same burst and the slice after each has group 3 quiet, so their frames end
+        // equally long after their slices start
+        for (int s = 1; s <= 2; s++) begin
+            if (burst_frame[s] >= 0 && burst_frame[3] >= 0
+                && frame_lag(burst_frame[s], next + s) > frame_lag(burst_frame[3], next + 3) + 250.0) begin
+                fail($sformatf("%s: the frame of slice %0d ends %0.2f us after the slice starts, %0.2f us later than that of slice %0d",
+                               test, (next + s) & 63, frame_lag(burst_frame[s], next + s) / 1000.0,
+                               (frame_lag(burst_frame[s], next + s) - frame_lag(burst_frame[3], next + 3)) / 1000.0,
+                               (next + 3) & 63));
+            end
+        end
+    endtask
+
+    // every record a cluster of its own at the full record rate, 17 of each group in the first 80 samples
+    // of a slice. slice 6 holds 256 records, a frame of exactly one cluster buffer. slice 7 holds 256 with
+    // its last 6 on its last two samples, which are carried into slice 8. slice 8 holds 256 more, so 262
+    // clusters close there. its frame holds the 256 opened first, and the last 6 go first into the frame of
+    // slice 9, which holds 250 records of its own. slice 10 holds only the 68 records of its first 80
+    // samples, so that slice 9 closes as early as the others. frames 6 to 9 must follow each other by
+    // 6.4 us with no drop
+    task automatic isolated_at_rate(longint orbit);
+        string  test;
+        real    started_at;
+        real    previous_at;
+        int     clusters [5] = '{256, 250, 256, 256, 68};
+        int     hits [5] = '{256, 256, 256, 250, 68};
+        int     tails [5] = '{0, 6, 0, 0, 0};
+        int     placed;
+        test = "isolated records at the full rate";
+        started_at = $realtime;
+        clear_plan();
+        for (int s = 6; s <= 10; s++) begin
+            placed = planned_channel.size();
+            approach_slice(orbit * 16 + s);
+            void'(plan_isolated((orbit * 16 + s) * 256, hits[s - 6], tails[s - 6], 256, 4'hf));
+            place_planned(placed);
+        end
+        wait_for_time(0, (orbit * 16 + 11) * 256 + 150);
+
+        previous_at = 0.0;
+        for (int s = 6; s <= 9; s++) begin
+            int f;
+            int missing;
+            f = expect_frame(test, orbit * 16 + s, started_at, clusters[s - 6], hits[s - 6]);
+            if (f >= 0 && previous_at > 0.0 && scenario.frames[f].at - previous_at > 6400.0 + 250.0) begin
+                fail($sformatf("%s: the frame of slice %0d completes %0.2f us after that of slice %0d, expected 6.4 us",
+                               test, (orbit * 16 + s) & 63, (scenario.frames[f].at - previous_at) / 1000.0,
+                               (orbit * 16 + s - 1) & 63));
+            end
+            previous_at = (f >= 0) ? scenario.frames[f].at : 0.0;
+            missing = unsent_records(orbit * 16 + s, started_at);
+            if (missing != 0) begin
+                fail($sformatf("%s: %0d of the %0d records of slice %0d are in no cluster sent",
+                               test, missing, hits[s - 6], (orbit * 16 + s) & 63));
+            end
+        end
+    endtask
+
+    // single-sample spikes: merges at the full record rate, a long frame at the end of the orbit, isolated
+    // records at the full rate, a hand-over by GROUP_ENABLE, commands sent while the ADC holds a clock and
+    // a hand-over by stop and restart
     task automatic run_spikes();
+        longint orbit;
         prologue("spikes", 1);
-        merges_at_rate();
+        traffic(0);
+        orbit = scenario.time_now(0) >> 12;
+        if ((scenario.time_now(0) & 4095) > 850) orbit++;
+        fork
+            merges_at_rate(orbit);
+            long_frame_at_orbit_end(orbit);
+        join
+        isolated_at_rate(orbit + 1);
         traffic(1);
         repeat (200) @(posedge smp_clk[0]);
         hand_over_enable();
