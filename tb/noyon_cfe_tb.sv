@@ -1259,14 +1259,13 @@ module noyon_cfe_tb;
         end
     endtask
 
-    // groups 0 to 2 at their burst limit, 17 records each in the first 80 samples, and then a record on
-    // each channel every 10 samples from sample 125 to 163, 123 records in all. group 3 stays quiet, so
-    // the slice before closes only when its watermark passes the end, 80 samples into this slice. the
-    // later records start once the queues have drained after a close in time, and pile up behind a late one
+    // groups 0 to 2 at their burst limit, 17 records each in the first 80 samples and none after, 51 in
+    // all. group 3 stays quiet, so the slice before closes only when its watermark passes the end, 80
+    // samples into this slice. its watermark also holds every record for 80 samples, so no group may
+    // have more than 17 records in any 80 samples
     task automatic place_burst(longint slice_start);
         for (int g = 0; g < 3; g++) begin
             for (int n = 0; n < 17; n++) place_hit(6 * g + n % 6, slice_start + (n * 80) / 17 + g);
-            for (int n = 0; n < 24; n++) place_hit(6 * g + n % 6, slice_start + 125 + (n * 10) / 6);
         end
     endtask
 
@@ -1460,8 +1459,7 @@ module noyon_cfe_tb;
     // rates allow, and slice 0 of the next orbit the merge patterns with group 3 quiet for 80 samples, so
     // that slice 13 closes as late as it can. slices 1 to 3 then hold the burst of groups 0 to 2. slice 0
     // must be clustered while the frame of slice 13 is sent, so that slice 1 closes in time. a late close
-    // shows in the frame of slice 1, and keeps the burst of slice 2 waiting in the partition hit queues,
-    // which then lose records
+    // shows in the frame of slice 1, and keeps the burst of slice 2 waiting longer in the queues
     task automatic long_frame_at_orbit_end(longint orbit);
         string  test;
         real    started_at;
@@ -1494,8 +1492,8 @@ module noyon_cfe_tb;
             burst_frame[s] = f;
             if (f < 0) begin
                 fail($sformatf("%s: no frame of slice %0d", test, (next + s) & 63));
-            end else if (scenario.frames[f].words[0][8:0] != 9'd123 || scenario.frames[f].dropped != 0) begin
-                fail($sformatf("%s: the frame of slice %0d holds %0d hits and counts %0d dropped, expected 123 and 0",
+            end else if (scenario.frames[f].words[0][8:0] != 9'd51 || scenario.frames[f].dropped != 0) begin
+                fail($sformatf("%s: the frame of slice %0d holds %0d hits and counts %0d dropped, expected 51 and 0",
                                test, (next + s) & 63, scenario.frames[f].words[0][8:0], scenario.frames[f].dropped));
             end
         end
