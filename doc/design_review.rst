@@ -547,7 +547,7 @@ sign-off.
        from 0 to 13.
      - Top bench ``test=spikes,seed=12``, a slice of 256 isolated
        records and one with clusters carried in.
-     - See the bench record.
+     - Passes.
    * - B6
      - With a long frame of slice 13, the empty frame of slice 14 took
        the second of the framer's two frame descriptors, so slice 0 of
@@ -561,4 +561,4 @@ sign-off.
        and slice 0 is clustered from its close.
      - Top bench ``test=spikes,seed=12``, a frame of slice 13 with about
        254 clusters followed by a slice 0 full of merges.
-     - See the bench record.
+     - Passes.

@@ -477,9 +477,15 @@ No record is dropped while the hits stay within two rates.
        input queue and prefetch rows can be taken by watermark-only
        entries.
 
-The burst limit holds whatever the other groups do. When every included
-group has records, the slice before closes sooner and more records are
-carried. Beyond the sustained rate, the 257th and later records of a
+When every included group has records, the slice before closes sooner
+and more records are carried. A quiet input's watermark holds back the
+records of the other groups in the same way inside a slice, and the
+burst rate does not cover that case. In a simulation with one group quiet,
+another group with 17 records in the first 80 samples of each slice and
+24 more at samples 80 to 118 lost 21 to 23 records of each such slice in
+its partition hit queue. More than 17 records of one group within 80
+samples anywhere in a slice can therefore be lost while another included
+group is quiet. Beyond the sustained rate, the 257th and later records of a
 slice are dropped by the merge and counted in the trailer of that
 slice's frame. Beyond the burst rate, a record that finds its partition
 hit queue full is dropped in the partition. It is not counted in any
