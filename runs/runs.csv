@@ -102,3 +102,5 @@ noyon_cfe_eco_15,noyon_cfe,9842ad6 (release build 4),eco (notch fill),0.046,,0.0
 noyon_cfe_signoff_15,noyon_cfe,9842ad6 on the layout of noyon_cfe_eco_15 (release build 4),signoff (full),0.192,,0.066,,0,8512686,SIGNOFF PASS noyon_cfe: 29 passed; not applicable: lock frozen rebuilt faults record; DRC 5812 s; run with --record and every figure as noyon_cfe_signoff_12 (release_build_4.rst)
 cfe_group_signoff_10,cfe_group,3299068 (release build 5; partition inputs as 9842ad6),signoff (full),0.629,0.0,0.061,0,0,1344176,SIGNOFF PASS cfe_group: 28 passed; every figure as cfe_group_signoff_9; partition to views 17 min and sign-off 22 min on 6 threads (release_build_5.rst)
 noyon_cfe_route_pin_1,noyon_cfe,3299068 (ADC and downlink inputs timed at the pin; RTL of 9842ad6; scratch clone; 8 threads),route (global route only),-0.331,,0.015,0,,8512686,cts: 3075 hold buffers (1467 before) and setup -0.320 ns hold +0.039 ns; global route -0.523 ns and -0.331 ns after repair; stopped before detailed routing (release_build_5.rst)
+noyon_cfe_route_9,noyon_cfe,1d814b3 (release build 5; clean clone; 8 threads),route,-1.193,-2.702,-0.075,0,0,8512686,placed -0.267 ns on u_cluster.joined_found to u_cluster.target; cts 3002 hold buffers and -0.926 ns; global route -1.632 ns and -1.564 ns after repair; route stage 5870 s (release_build_5.rst)
+noyon_cfe_eco_16,noyon_cfe,1d814b3 (release build 5),eco (notch fill),-0.011,-0.011,0.035,0,0,8512686,2 hold delay cells on failing setup paths taken out; 24 resized and 22 buffers; placed +0.023 ns and hold +0.080 ns; one router session (2996 s) with 0 violations; 0 notches; worst u_cluster.store_value[66] in the flow's own extraction (release_build_5.rst)

@@ -14,21 +14,33 @@ the top level `noyon_cfe`, with 11 SRAM macros in all.
 
 ## Status
 
-**Both levels are signed off, from release build 4, one `make signoff`
-of a clean clone of commit 9842ad6: the partition in run
-`cfe_group_signoff_9` and the top in run `noyon_cfe_signoff_15`, each
-ending SIGNOFF PASS. Flat timing across both levels passes in both modes
-at both corners. Of the project's own checks only clock skew misses its
-targets (see Open). The release is tagged `v1.0`, on a commit that adds
-documents and records to 9842ad6 and changes no RTL, constraint, flow
-or sign-off configuration file (only the reason text of the one pending
-row).** The build and its runs are recorded in
-`runs/release_build_4.rst`. The own checks ran as the recipe's make targets in the same clone, started by hand beside and after the top's sign-off, because the recipe runs them only after it and on this machine would have ended them about an hour later; the recipe's own checks step was still running when the release was tagged. An earlier build of
-the same commit, release build 3, rebuilt the top's final database, DEF
-and netlist byte for byte those of run noyon_cfe_eco_13, which was
-signed off as noyon_cfe_signoff_12, but did not end
-(`runs/release_build_3.rst`). Build 4 reads the same figures at every
-stage.
+**Release 1.0 (tag `v1.0`, commit c8b460d) is the last design signed
+off at both levels, in release build 4 (`runs/release_build_4.rst`).
+Since then the RTL has been repaired for six functional defects, the
+ADC and downlink inputs are timed against their clock at the pin
+(commit 3299068), and the documents were completed. Release build 5
+(`runs/release_build_5.rst`) laid out commit 1d814b3, which holds the
+pin timing and the first four repairs. Its partition ends SIGNOFF PASS
+(run cfe_group_signoff_10), and the sign-off of its top was still running
+at this commit. The last two
+repairs (frame size and frame descriptors, commit c537f3c) came after
+that layout had started, so the RTL at the head of main has no laid-out
+or signed-off layout yet.**
+
+| review row | defect | repair | bench run that fails before and passes after |
+|---|---|---|---|
+| R15 | clustering took 3 cycles per hit and one per merge, 918 cycles for a slice of 255 records with 153 merges against the 853 of a slice, and the partition hit queues dropped records that no trailer counts | the next hit is evaluated while the one before is applied: 2 cycles per hit and one per merge, at most 742 cycles for a full slice and 752 for slice 13 | `test=spikes,seed=12` |
+| B2 | a hold across orbit loads reopened the slice after the one closed before the hold | each raise of the slice floor also makes {O, 0} the slice that opens next | `test=long_stop,seed=11` |
+| B3 | a hand-over to a disjoint set of groups closed the open slice at once and dropped the new group's records | an included input waiting for its come-back entry holds the close, and with no input included the open slice stays open for 1,024 cycles | `test=spikes,seed=12` |
+| B4 | a stop or restart sent while the ADC holds the sample clock was lost | the config unit holds each group's run level until the next command or a group reset | `test=spikes,seed=12` |
+| B5 | a frame of more than 254 clusters stopped clustering until a core reset | exact full flag, at most 256 clusters per frame, the rest first in the next frame | `test=spikes,seed=12` |
+| B6 | slice 0 of an orbit was clustered only after the frame of slice 13 had been sent | three frame descriptors in the framer | `test=spikes,seed=12` |
+
+The ordering model (`make model`) was run with the repaired merge rules,
+and every configuration gives its expected result
+(`doc/ordering_model.rst`). With all six repairs the top bench's 12 runs
+pass, its coverage is 99.50% of lines and 98.32% of branches and its
+mutants 28 of 30 and 20 of 20 in control logic (CI at commit 4b737e1).
 
 The partition is signed off with setup +0.629 ns and hold +0.061 ns,
 the same figures as its runs since cfe_group_signoff_4. The top reads
@@ -49,13 +61,20 @@ orbit start (`runs/noyon_cfe_orbit_starts.rst`), at commit 2c4ee48 for
 the failing top bench runs `late_reset` and `long_stop`, and at commit
 0c0427f, where an `if`/`else` replaced a conditional assignment of an
 enumerated state that Icarus could not elaborate
-(`runs/four_state_top_rtl.rst`). The partition's RTL is unchanged since
-the freeze.
+(`runs/four_state_top_rtl.rst`). After release 1.0 it changed for the
+six defects above, merged at commits bac4b1f, 1cd8816 and 1d814b3 (B2 to
+B4 and R15) and c537f3c (B5 and B6). The partition's RTL is unchanged
+since the freeze.
+
+The table gives the figures of release 1.0 (release build 4, commit
+9842ad6) where a row names only runs of that build, and those of release
+build 5 (commit 1d814b3) where it names runs cfe_group_signoff_10 or
+noyon_cfe_route_9 and later.
 
 | target | requirement | measured | run |
 |---|---|---|---|
 | core clock at the slow corner with 5% OCV | 7.5 ns, slack >= 0 | partition +0.629 ns; top +0.192 ns (the flow's own extraction with the kit's `libs.ref` Liberty: +0.046 ns); -0.255 ns after routing, before the ECO | cfe_group_signoff_9, noyon_cfe_signoff_15, noyon_cfe_eco_15, noyon_cfe_route_8 |
-| placed slack of each level | >= -0.375 ns | partition met; top +0.121 ns | cfe_group_signoff_4, noyon_cfe_route_8 |
+| placed slack of each level | >= -0.375 ns | partition met; top +0.121 ns in release build 4 and -0.267 ns in release build 5 | cfe_group_signoff_4, noyon_cfe_route_8, noyon_cfe_route_9 |
 | hold, fast corner | slack >= 0 | partition +0.061 ns; top +0.066 ns | cfe_group_signoff_9, noyon_cfe_signoff_15 |
 | scan shift | 20 MHz on every domain | setup at slow: partition +5.851 ns; top +3.770 ns | cfe_group_signoff_4, noyon_cfe_signoff_15 |
 | recovery and removal, every reset pin | met at both corners and modes | met at both levels in the sign-off (top removal in shift at the fast corner +0.225 ns); met in the flat view in both modes, removal in shift at least +0.136 ns | noyon_cfe_signoff_15, make flat-timing on the layouts of noyon_cfe_signoff_15 and cfe_group_signoff_9 |
@@ -142,6 +161,25 @@ resized (die 3,548 x 2,472 um against the plan's 3,300 x 1,800 um).
 Each open item that fails a sign-off check or an own script has a row in
 `signoff/pending`.
 
+- The head of main has no layout. Release build 5 laid out commit
+  1d814b3, before the frame repairs B5 and B6, which change the framer and
+  the cluster unit. The next release build must lay out both levels
+  again from the head of main and run `make signoff` on it.
+- The burst rate of the specification counts only the first 80 samples
+  of a slice. A quiet group's watermark holds back the records of the
+  other groups inside a slice as well, and a bench probe with 17 records
+  of one group in the first 80 samples and 24 more at samples 80 to 118
+  lost 21 to 23 records of each such slice in the partition hit queue,
+  counted in no trailer, on the released and the repaired RTL. The
+  specification states the gap. Neither the rate nor the design has
+  been changed for it, and no bench run covers it.
+- The top's placement and tree stages read the selection of the oldest
+  joined cluster in the cluster unit (`u_cluster.joined_found` to
+  `u_cluster.target`) as the worst path: -0.267 ns placed and -1.193 ns
+  routed in release build 5, through a weak gate on a long wire, which
+  the ECO repaired by resizing (`runs/release_build_5.rst`). The path is
+  unchanged RTL; its cells are spread over about 550 by 210 um.
+
 - Clock skew (`make clock-skew`, own script, both modes), on the
   layouts of runs noyon_cfe_signoff_15 and cfe_group_signoff_9: core_clk
   skew 0.563 ns in each partition in the flat view (target 0.5 ns) and
@@ -191,13 +229,17 @@ Each open item that fails a sign-off check or an own script has a row in
   two-state and without delays, like the scan shift. The comparison with
   an uninterrupted run uses two seeds, and the partition's share of the
   restart latency is not measured on its own (`runs/restart_sim.rst`).
-- Surviving mutant at the top (29 of 30 caught, 20 of 20 in control
-  logic, at commit 16b47f1): the sample FIFO's empty flag stuck at 1,
-  which no reachable state can tell apart (a probe counted no read of an
-  empty FIFO in all eight runs; the tool's proof did not finish). The
-  earlier survivor `next_slice[4]` stuck at 1 in the merge is no longer
-  drawn, and the rejoin run fails with it applied as a patch
-  (`runs/noyon_cfe_rejoin_reset_access.rst`). In the partition three
+- Surviving mutants at the top (28 of 30 caught, 20 of 20 in control
+  logic, in CI at commit 4b737e1): the sample FIFO's empty flag stuck at
+  1, which no reachable state can tell apart (a probe counted no read of
+  an empty FIFO in all eight runs; the tool's proof did not finish), and
+  in the cluster unit the tower-state term of `joined_live` stuck at 0
+  (`cfe_cluster.sv:416`), which needs a hit that joins a cluster only
+  through a tower hit two or more hits before it. The earlier survivor
+  `next_slice[4]` stuck at 1 in the merge is no longer drawn. Applied as
+  a patch (`tests/cases/merge_rejoin_next_slice.diff`) it now fails the
+  run `long_stop` and no longer the run `rejoin`, which restarts its
+  group within the 1,024 cycles of an open slice with no input. In the partition three
   survivors are argued equivalent in the design review.
 - A core reset also clears the packet decoder, as the RTL does and the
   specification now says, so a command sent during a core reset or at
