@@ -116,3 +116,7 @@ the same clone, beside the top's views and its sign-off, and passed:
 
 These netlists hold the repairs of B2 to B4 and R15, and not those of B5
 and B6.
+
+The picture ``runs/noyon_cfe_layout_build5.png`` was drawn from the
+top's GDS of this build by ``flow/gds_image.py`` with the settings of
+``make pictures``. The partition's layout is that of release build 4.

@@ -21,8 +21,13 @@ ADC and downlink inputs are timed against their clock at the pin
 (commit 3299068), and the documents were completed. Release build 5
 (`runs/release_build_5.rst`) laid out commit 1d814b3, which holds the
 pin timing and the first four repairs. Its partition ends SIGNOFF PASS
-(run cfe_group_signoff_10), and the sign-off of its top was still running
-at this commit. The last two
+(run cfe_group_signoff_10, figures as release 1.0). Its top's sign-off,
+run noyon_cfe_signoff_16, passes every check but one, including slack
+at every corner, LVS and antennas: the clock check finds 16 register
+clock pins with a slew of up to 242 ps at the typical corner against
+150 ps, on one leaf net of the cluster unit, and the own flat timing
+check misses by -0.011 ns of setup and -0.024 ns of hold. Both stand
+in `signoff/pending`, so the build is not signed off. The last two
 repairs (frame size and frame descriptors, commit c537f3c) came after
 that layout had started, so the RTL at the head of main has no laid-out
 or signed-off layout yet.**
@@ -108,8 +113,17 @@ resized (die 3,548 x 2,472 um against the plan's 3,300 x 1,800 um).
 
 ### Closed
 
-- Sign-off of both levels: SIGNOFF PASS in runs cfe_group_signoff_9 and
-  noyon_cfe_signoff_15 (`runs/release_build_4.rst`). The top's ECO stage closes setup, hold,
+- The six functional repairs in the table above, each with a bench run
+  that fails on release 1.0 and passes on the head of main (CI at commit
+  4b737e1, 12 of 12 top runs), and the ordering model run with the
+  repaired merge rules.
+- The ADC and downlink inputs are timed against their clock at the pin.
+  In release build 5 the tree stage added the hold delay cells that this
+  needs (3,002 hold buffers in all), and the sign-off's slack check and
+  the flat view meet hold on those captures at both corners.
+- Release 1.0, sign-off of both levels: SIGNOFF PASS in runs
+  cfe_group_signoff_9 and noyon_cfe_signoff_15
+  (`runs/release_build_4.rst`). The top's ECO stage closes setup, hold,
   shift hold and removal, slew and load on the routed database with one
   router session, routes again any net whose extraction leaves a pin
   unreached from its driver, and fills any notch between two top-metal
@@ -161,6 +175,17 @@ resized (die 3,548 x 2,472 um against the plan's 3,300 x 1,800 um).
 Each open item that fails a sign-off check or an own script has a row in
 `signoff/pending`.
 
+- Release build 5 (layout of commit 1d814b3) is not signed off. Its
+  top's clock check fails on clock-pin slew at the typical corner:
+  242.38 ps against 150 ps on 16 of 8,540 pins, the worst at
+  `u_cluster.added_coarse[11]`, where one `sg13g2_buf_8` of the leaf net
+  `clknet_3_1_1_u_cluster.added_clk` drives 9 flops spread over 670 um.
+  `make flat-timing` on that layout misses by -0.011 ns of setup at the
+  slow corner and -0.024 ns of hold at the fast corner (core_clk), while
+  the sign-off's slack check of the top alone passes. The ADC and
+  downlink captures, now timed at the pin, hold in the flat view with
+  +0.079 ns and +0.115 ns at the fast corner. No ECO was run for these
+  misses.
 - The head of main has no layout. Release build 5 laid out commit
   1d814b3, before the frame repairs B5 and B6, which change the framer and
   the cluster unit. The next release build must lay out both levels
