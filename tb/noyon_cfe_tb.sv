@@ -1535,6 +1535,8 @@ module noyon_cfe_tb;
             void'(plan_isolated((orbit * 16 + s) * 256, hits[s - 6], tails[s - 6], 256, 4'hf));
             place_planned(placed);
         end
+        approach_slice(orbit * 16 + 11);
+        place_late_join((orbit * 16 + 11) * 256 + 20);
         wait_for_time(0, (orbit * 16 + 11) * 256 + 150);
 
         previous_at = 0.0;
@@ -1556,11 +1558,45 @@ module noyon_cfe_tb;
         end
     endtask
 
+    // towers 0 and 3 at one time and tower 1 a sample later. tower 1 touches tower 0 only, so its hit joins
+    // the cluster of a hit two records back, through the tower state and not the path from the record just
+    // before it
+    task automatic place_late_join(longint at);
+        place_hit(0, at);
+        place_hit(3, at);
+        place_hit(1, at + 1);
+    endtask
+
+    // a cluster of towers 0 and 1 and one of tower 3 alone, both first hit at the given time
+    function automatic void check_late_join(longint at, real after);
+        int  f;
+        bit  joined;
+        bit  alone;
+        f = frame_of(at >> 8, after);
+        if (f < 0) begin
+            fail($sformatf("late join: no frame of slice %0d", (at >> 8) & 63));
+            return;
+        end
+        joined = 0;
+        alone = 0;
+        for (int c = 0; c < int'(scenario.frames[f].words[0][17:9]); c++) begin
+            bit [31:0] word;
+            word = scenario.frames[f].words[1 + 2 * c];
+            if (word[26:13] == at[13:0] && word[31:27] inside {5'd0, 5'd1} && word[7:3] == 5'd2) joined = 1;
+            if (word[26:13] == at[13:0] && word[31:27] == 5'd3 && word[7:3] == 5'd1) alone = 1;
+        end
+        if (!joined || !alone) begin
+            fail($sformatf("late join: the frame of slice %0d holds %0s cluster of towers 0 and 1 and %0s cluster of tower 3 alone at time %0d",
+                           (at >> 8) & 63, joined ? "a" : "no", alone ? "a" : "no", at & 16383));
+        end
+    endfunction
+
     // single-sample spikes: merges at the full record rate, a long frame at the end of the orbit, isolated
     // records at the full rate, a hand-over by GROUP_ENABLE, commands sent while the ADC holds a clock and
     // a hand-over by stop and restart
     task automatic run_spikes();
         longint orbit;
+        real    late_join_after;
         prologue("spikes", 1);
         traffic(0);
         orbit = scenario.time_now(0) >> 12;
@@ -1569,6 +1605,7 @@ module noyon_cfe_tb;
             merges_at_rate(orbit);
             long_frame_at_orbit_end(orbit);
         join
+        late_join_after = $realtime;
         isolated_at_rate(orbit + 1);
         traffic(1);
         repeat (200) @(posedge smp_clk[0]);
@@ -1579,6 +1616,7 @@ module noyon_cfe_tb;
         hand_over_restart();
         traffic(1);
         repeat (200) @(posedge smp_clk[0]);
+        check_late_join(((orbit + 1) * 16 + 11) * 256 + 20, late_join_after);
         conclude(0);
     endtask
 
