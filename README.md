@@ -205,8 +205,13 @@ Each open item that fails a sign-off check or an own script has a row in
   the ECO repaired by resizing (`runs/release_build_5.rst`). The path is
   unchanged RTL; its cells are spread over about 550 by 210 um.
 
-- Clock skew (`make clock-skew`, own script, both modes), on the
-  layouts of runs noyon_cfe_signoff_15 and cfe_group_signoff_9: core_clk
+- Clock skew (`make clock-skew`, own script). On the layout of release
+  build 5 (runs noyon_cfe_signoff_16 and cfe_group_signoff_10, func mode)
+  it reads 0.563 ns in each partition, 1.223 ns across the levels, and
+  0.540 and 0.521 ns on smp_clk0 and smp_clk2, with insertion within
+  budget (core_clk 4.417 ns, sample clocks 2.338 to 2.423 ns, cfg_clk
+  1.494 ns). On the layouts of runs noyon_cfe_signoff_15 and
+  cfe_group_signoff_9, both modes: core_clk
   skew 0.563 ns in each partition in the flat view (target 0.5 ns) and
   1.247 ns across the levels (0.8 ns), and sample clock skew 0.518 and
   0.540 ns on smp_clk0 and smp_clk1 (0.5 ns; smp_clk2 and smp_clk3
