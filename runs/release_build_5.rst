@@ -120,3 +120,48 @@ and B6.
 The picture ``runs/noyon_cfe_layout_build5.png`` was drawn from the
 top's GDS of this build by ``flow/gds_image.py`` with the settings of
 ``make pictures``. The partition's layout is that of release build 4.
+
+Sign-off of the top, run noyon_cfe_signoff_16
+---------------------------------------------
+
+The top's sign-off ran with ``--record`` from 07:04 UTC at the machine's
+default cores. Every check passed but the clock check:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 367 s
+   PASS  lvs          12 of 12 items passed, 1090 s
+   FAIL  clocks       38 of 40 items passed, 1100 s
+           fail slew/func/typ_1p20V_25C: 242.38 ps (at most 150), u_cluster.added_coarse[11]$_DFF_P_/CLK; 16 of 8540 pins over
+           fail slew/shift/typ_1p20V_25C: 242.38 ps (at most 150), u_cluster.added_coarse[11]$_DFF_P_/CLK; 16 of 8540 pins over
+
+The worst pin sits on the leaf net ``clknet_3_1_1_u_cluster.added_clk``,
+whose ``sg13g2_buf_8`` at 1522, 2226 um drives 9 flops placed from x =
+854 to 1522 um. The tree stage left that leaf of the cluster unit's
+gated clock whole. No ECO was run for it in this build, and the item
+stands in ``signoff/pending``. The mutant check of this run found the
+survivors 7 (sample FIFO empty flag), 32 (cluster unit, tower-state join
+term) and 110 (group time counter without reset) on the bench of commit
+1d814b3, which had none of the later spikes checks.
+
+Checks that read the sign-off's extraction
+------------------------------------------
+
+Flat timing ran by hand, two corners at a time beside the sign-off's
+DRC, and clock skew after it:
+
+.. code-block:: text
+
+   flat timing func slow: 1 misses, setup core_clk -0.011 ns
+   flat timing func fast: 1 misses, hold core_clk -0.024 ns
+   flat timing shift slow: 0 misses
+   flat timing shift fast: 1 misses, hold core_clk -0.024 ns
+   hold smp_clk0 to smp_clk3 +0.079 ns, cfg_clk +0.115 ns (fast, inputs timed at the pin)
+   FAIL core_clk skew across levels            1.223 ns (at most 0.80)
+   FAIL core_clk skew in u_group0              0.563 ns (at most 0.50)
+   FAIL smp_clk0 skew                          0.540 ns (at most 0.50)
+   FAIL smp_clk2 skew                          0.521 ns (at most 0.50)
+   PASS core_clk insertion                     4.417 ns (at most 5.10)
+   PASS cfg_clk insertion                      1.494 ns (at most 2.70)
+
+The IR share and the hand-off read-back were not run on this build.
