@@ -319,10 +319,15 @@ lanes. From an empty home folder in a fresh clone on 15 cores it took
 18 min 46 s at commit f211dc6, 7 minutes at commit 627d78b on a
 later machine (`make ci` 417 s of it; 5 lanes passed, 0 failed), and
 764 s at commit 7a49ddc, 666 s at commit 685150a, 852 s at commit
-b101159 beside a release build, 739 s at commit a3f9eec, and 1,403 s
-at commit b394681 on a slower machine beside the ECO of a release build.
+b101159 beside a release build, 739 s at commit a3f9eec, 1,403 s
+at commit b394681 on a slower machine beside the ECO of a release build,
+and 1,165 s at commit 8c8e6cc and 967 s at commit 4b737e1 beside the top's
+layout of release build 5.
 
-The full build takes about five hours on 15 cores, and on the slower
+In release build 5 the partition reached its views in 17 minutes and
+its sign-off took 22 minutes on 6 threads, and the top took 2 h 58 min
+from synthesis to its hand-off views on 8 threads (route stage 5,870 s,
+ECO router session 2,996 s). The full build takes about five hours on 15 cores, and on the slower
 machine of release build 4 each stage took about 1.9 times as long. In the release
 build of commit d907058 (`runs/release_build_2.rst`), started from an
 empty build folder at 23:49 UTC, the partition reached its views in 16
