@@ -264,8 +264,12 @@ Each open item that fails a sign-off check or an own script has a row in
   1, which no reachable state can tell apart (a probe counted no read of
   an empty FIFO in all eight runs; the tool's proof did not finish), and
   in the cluster unit the tower-state term of `joined_live` stuck at 0
-  (`cfe_cluster.sv:416`), which needs a hit that joins a cluster only
-  through a tower hit two or more hits before it. The earlier survivor
+  (`cfe_cluster.sv:416`). The run `spikes` has a direct check for a hit
+  that joins a cluster only through a tower hit two hits before it, which
+  fails on a copy of the RTL with that term replaced by 0, built by hand
+  with the bench's own Verilator command. The sign-off's mutant run still
+  counts the mutant as a survivor (CI at commit f350ac7), and why the two
+  differ was not found. The earlier survivor
   `next_slice[4]` stuck at 1 in the merge is no longer drawn. Applied as
   a patch (`tests/cases/merge_rejoin_next_slice.diff`) it now fails the
   run `long_stop` and no longer the run `rejoin`, which restarts its
@@ -321,8 +325,8 @@ later machine (`make ci` 417 s of it; 5 lanes passed, 0 failed), and
 764 s at commit 7a49ddc, 666 s at commit 685150a, 852 s at commit
 b101159 beside a release build, 739 s at commit a3f9eec, 1,403 s
 at commit b394681 on a slower machine beside the ECO of a release build,
-and 1,165 s at commit 8c8e6cc and 967 s at commit 4b737e1 beside the top's
-layout of release build 5.
+and 1,165 s at commit 8c8e6cc, 967 s at commit 4b737e1 and 982 s at
+commit f350ac7 beside the top's layout and sign-off of release build 5.
 
 In release build 5 the partition reached its views in 17 minutes and
 its sign-off took 22 minutes on 6 threads, and the top took 2 h 58 min
