@@ -125,7 +125,8 @@ Sign-off of the top, run noyon_cfe_signoff_16
 ---------------------------------------------
 
 The top's sign-off ran with ``--record`` from 07:04 UTC at the machine's
-default cores. Every check passed but the clock check:
+default cores. Every check that had ended by 07:57 UTC passed but the
+clock check, and DRC was still running then:
 
 .. code-block:: text
 
