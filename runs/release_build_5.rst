@@ -125,13 +125,16 @@ Sign-off of the top, run noyon_cfe_signoff_16
 ---------------------------------------------
 
 The top's sign-off ran with ``--record`` from 07:04 UTC at the machine's
-default cores. Every check that had ended by 07:57 UTC passed but the
-clock check, and DRC was still running then:
+default cores, and took 3,252 s, most of it in DRC. Every check passed
+but the clock check:
 
 .. code-block:: text
 
    PASS  slack        42 of 42 items passed, 367 s
    PASS  lvs          12 of 12 items passed, 1090 s
+   PASS  drc          3 of 3 items passed, 3252 s
+   figures: ... synth_cells=37430 ... power_mw=292.65 period_ns=7.5 setup_slack_ns=0.1412 hold_slack_ns=0.070357 ...
+   SIGNOFF FAIL noyon_cfe (not signed off): 28 passed; failed: clocks; not applicable: lock, frozen, rebuilt, faults, record
    FAIL  clocks       38 of 40 items passed, 1100 s
            fail slew/func/typ_1p20V_25C: 242.38 ps (at most 150), u_cluster.added_coarse[11]$_DFF_P_/CLK; 16 of 8540 pins over
            fail slew/shift/typ_1p20V_25C: 242.38 ps (at most 150), u_cluster.added_coarse[11]$_DFF_P_/CLK; 16 of 8540 pins over
@@ -140,7 +143,9 @@ The worst pin sits on the leaf net ``clknet_3_1_1_u_cluster.added_clk``,
 whose ``sg13g2_buf_8`` at 1522, 2226 um drives 9 flops placed from x =
 854 to 1522 um. The tree stage left that leaf of the cluster unit's
 gated clock whole. No ECO was run for it in this build, and the item
-stands in ``signoff/pending``. The mutant check of this run found the
+stands in ``signoff/pending``. The run wrote its figures into its clone's
+``runs/signoff.csv``, which was not copied, so that file still holds the
+figures of release 1.0. The mutant check of this run found the
 survivors 7 (sample FIFO empty flag), 32 (cluster unit, tower-state join
 term) and 110 (group time counter without reset) on the bench of commit
 1d814b3, which had none of the later spikes checks.

@@ -104,4 +104,4 @@ cfe_group_signoff_10,cfe_group,3299068 (release build 5; partition inputs as 984
 noyon_cfe_route_pin_1,noyon_cfe,3299068 (ADC and downlink inputs timed at the pin; RTL of 9842ad6; scratch clone; 8 threads),route (global route only),-0.331,,0.015,0,,8512686,cts: 3075 hold buffers (1467 before) and setup -0.320 ns hold +0.039 ns; global route -0.523 ns and -0.331 ns after repair; stopped before detailed routing (release_build_5.rst)
 noyon_cfe_route_9,noyon_cfe,1d814b3 (release build 5; clean clone; 8 threads),route,-1.193,-2.702,-0.075,0,0,8512686,placed -0.267 ns on u_cluster.joined_found to u_cluster.target; cts 3002 hold buffers and -0.926 ns; global route -1.632 ns and -1.564 ns after repair; route stage 5870 s (release_build_5.rst)
 noyon_cfe_eco_16,noyon_cfe,1d814b3 (release build 5),eco (notch fill),-0.011,-0.011,0.035,0,0,8512686,2 hold delay cells on failing setup paths taken out; 24 resized and 22 buffers; placed +0.023 ns and hold +0.080 ns; one router session (2996 s) with 0 violations; 0 notches; worst u_cluster.store_value[66] in the flow's own extraction (release_build_5.rst)
-noyon_cfe_signoff_16,noyon_cfe,1d814b3 on the layout of noyon_cfe_eco_16 (release build 5),signoff (full),,,,,,8512686,slack 42 of 42 passed; clocks fail on clock-pin slew at typical 242.38 ps (150) on 16 pins of the leaf net clknet_3_1_1_u_cluster.added_clk; LVS passed; run with --record (release_build_5.rst)
+noyon_cfe_signoff_16,noyon_cfe,1d814b3 on the layout of noyon_cfe_eco_16 (release build 5),signoff (full),0.141,,0.070,,0,8512686,SIGNOFF FAIL noyon_cfe: 28 passed; slack 42 of 42 passed; DRC 3252 s passed; clocks fail on clock-pin slew at typical 242.38 ps (150) on 16 pins of the leaf net clknet_3_1_1_u_cluster.added_clk; LVS passed; run with --record (release_build_5.rst)

@@ -22,9 +22,9 @@ ADC and downlink inputs are timed against their clock at the pin
 (`runs/release_build_5.rst`) laid out commit 1d814b3, which holds the
 pin timing and the first four repairs. Its partition ends SIGNOFF PASS
 (run cfe_group_signoff_10, figures as release 1.0). Its top's sign-off,
-run noyon_cfe_signoff_16, passed every check that had ended when this
-was written, including slack at every corner, LVS and antennas, but one
-(DRC was still running): the clock check finds 16 register
+run noyon_cfe_signoff_16, passes 28 checks, among them slack at every
+corner (setup +0.141 ns, hold +0.070 ns), DRC with all extra rules, LVS
+and antennas, and fails one: the clock check finds 16 register
 clock pins with a slew of up to 242 ps at the typical corner against
 150 ps, on one leaf net of the cluster unit, and the own flat timing
 check misses by -0.011 ns of setup and -0.024 ns of hold. Both stand
