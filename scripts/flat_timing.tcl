@@ -15,6 +15,7 @@ proc worst { delay args } {
 
 set figures {}
 set missed 0
+set missed_names {}
 proc record { name slack clock } {
     global figures missed
     if { $slack eq "" } {
@@ -25,6 +26,7 @@ proc record { name slack clock } {
     set verdict [expr { $slack >= 0 ? "PASS" : "FAIL" }]
     if { $slack < 0 } {
         incr missed
+        lappend ::missed_names $name
     }
     puts [format "%-4s %-34s %8.3f ns (%s)" $verdict $name $slack $clock]
     lappend figures [format "%s %.3f %s" $name $slack $clock]
@@ -53,6 +55,14 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
         } elseif { $clock eq "core_clk" } {
             fail "no core_clk reset pins found in $level"
         }
+    }
+}
+
+foreach name $missed_names {
+    if { [regexp {^(setup|hold) (\S+)$} $name -> check clock] } {
+        puts "\n== worst $check path of $clock"
+        report_checks -path_delay [expr { $check eq "setup" ? "max" : "min" }] -path_group $clock \
+            -format full_clock_expanded -fields {slew cap fanout} -digits 3
     }
 }
 
