@@ -15,7 +15,7 @@ export ECO_EARLY_CLOCK_BUFFER = sg13g2_buf_8
 # flow's own extraction still read -0.009 ns at the fast corner after routing and flat timing
 # -0.018 ns (runs/noyon_cfe_eco_8.rst), so the ECO keeps 0.08 ns
 export ECO_HOLD_MARGIN = 0.08
-# removal margin of the pins that a reset port drives, in shift at the fast corner (flow/eco_shift.tcl):
+# removal and hold margin of the pins that a reset or scan input port drives, in shift at the fast corner (flow/eco_shift.tcl):
 # the level's hold margin and the 0.117 ns by which flat timing, whose port budgets count from the mean
 # clock arrival over the partitions' registers too, read the core reset synchronizer worse than the top
 # alone on noyon_cfe_signoff_10 (-0.033 against +0.084 ns), rounded up

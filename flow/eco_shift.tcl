@@ -76,9 +76,11 @@ dict for {net_name loads} $held_loads {
 # mean over its own registers; the flat view takes it over the partitions' registers too, which the
 # tree reaches earlier. On noyon_cfe_signoff_10 the core reset synchronizer read +0.084 ns of removal
 # at the fast corner here and -0.033 ns in flat timing, so these pins keep a margin that covers the
-# gap (0.117 ns) on top of the level's: a delay cell between the port's net and the pins under it
+# gap (0.117 ns) on top of the level's: a delay cell between the port's net and the pins under it.
+# The scan inputs count from the same mean, and keep the same margin: on release build 5 the first
+# register of chain 33 read +0.070 ns of hold in the sign-off and -0.024 ns in flat timing
 set reset_margin $::env(ECO_SHIFT_RESET_MARGIN)
-set reset_ports [get_ports {core_rst_n cfg_rst_n smp_rst_n0 smp_rst_n1 smp_rst_n2 smp_rst_n3}]
+set reset_ports [get_ports {core_rst_n cfg_rst_n smp_rst_n0 smp_rst_n1 smp_rst_n2 smp_rst_n3 scan_in[*]}]
 for { set round 0 } { $round < 2 } { incr round } {
     set reset_loads {}
     foreach end [find_timing_paths -path_delay min -corner fast -from $reset_ports -group_path_count 100000 \
@@ -86,7 +88,7 @@ for { set round 0 } { $round < 2 } { incr round } {
         set pin [get_property $end endpoint]
         set net [[sta::sta_to_db_pin $pin] getNet]
         dict lappend reset_loads [$net getName] [get_full_name $pin]
-        puts [format "eco: removal %.3f ns at %s, under the reset ports' margin of %.2f ns" \
+        puts [format "eco: removal or hold %.3f ns at %s, under the reset and scan ports' margin of %.2f ns" \
                   [get_property $end slack] [get_full_name $pin] $reset_margin]
     }
     if { [dict size $reset_loads] == 0 } {
@@ -99,13 +101,13 @@ for { set round 0 } { $round < 2 } { incr round } {
         insert_buffer -net $net_name -load_pins $loads -buffer_cell $delay_cell \
             -buffer_name eco_shift_delay_$inserted -net_name eco_shift_delay_net_$inserted
         $net setDoNotTouch $held
-        puts "eco: delay cell eco_shift_delay_$inserted on $net_name for [llength $loads] reset loads"
+        puts "eco: delay cell eco_shift_delay_$inserted on $net_name for [llength $loads] reset or scan loads"
         incr inserted
     }
 }
 set reset_after [find_timing_paths -path_delay min -corner fast -from $reset_ports -group_path_count 100000 \
                      -endpoint_path_count 1 -slack_max $reset_margin]
-puts "eco: [llength $reset_after] pins driven by reset ports under $reset_margin ns of removal or hold slack after the delay cells"
+puts "eco: [llength $reset_after] pins driven by reset or scan ports under $reset_margin ns of removal or hold slack after the delay cells"
 
 foreach net $spanning {
     $net setDoNotTouch false
