@@ -1591,12 +1591,56 @@ module noyon_cfe_tb;
         end
     endfunction
 
+    // first sample of the cluster of towers 0 and 1 in each slot of the sweep
+    function automatic int sweep_time(int s);
+        return (s == 0) ? 240 : 10 * s - 6;
+    endfunction
+
+    // tower 0 opens a cluster in every slot and tower 1 joins it two samples later, with a hit of another
+    // cluster between the two, so the join goes through the tower state. a chain round columns 4 and 5 opens
+    // first and stays open until sample 227, so it holds slot 0 and keeps every closed cluster after it in
+    // its slot, and each tower 0 hit takes the next slot. the last one finds every slot held and waits for
+    // the chain to be written, so it takes slot 0. group 0 has 16 records in the first 80 samples
+    task automatic place_slot_sweep(longint slice_start);
+        int chain [6] = '{10, 11, 17, 23, 22, 16};
+        for (int k = 0; k < 114; k++) place_hit(chain[k % 6], slice_start + 1 + 2 * k);
+        for (int s = 0; s < 24; s++) begin
+            place_hit(0, slice_start + sweep_time(s));
+            place_hit(1, slice_start + sweep_time(s) + 2);
+        end
+        place_hit(3, slice_start + sweep_time(0) + 1);
+    endtask
+
+    // a frame of the chain, 24 clusters of towers 0 and 1 and tower 3 alone
+    function automatic void check_slot_sweep(longint slice_start, real after);
+        int f;
+        f = expect_frame("tower-state join in every slot", slice_start >> 8, after, 26, 163);
+        if (f < 0) return;
+        for (int s = 0; s < 24; s++) begin
+            longint at;
+            bit     joined;
+            at = slice_start + sweep_time(s);
+            joined = 0;
+            for (int c = 0; c < int'(scenario.frames[f].words[0][17:9]); c++) begin
+                bit [31:0] word;
+                word = scenario.frames[f].words[1 + 2 * c];
+                if (word[26:13] == at[13:0] && word[31:27] inside {5'd0, 5'd1} && word[7:3] == 5'd2) joined = 1;
+            end
+            if (!joined) begin
+                fail($sformatf("tower-state join in slot %0d: the frame of slice %0d holds no cluster of towers 0 and 1 at time %0d",
+                               s, (slice_start >> 8) & 63, at & 16383));
+            end
+        end
+    endfunction
+
     // single-sample spikes: merges at the full record rate, a long frame at the end of the orbit, isolated
-    // records at the full rate, a hand-over by GROUP_ENABLE, commands sent while the ADC holds a clock and
-    // a hand-over by stop and restart
+    // records at the full rate, the tower-state join in every slot, a hand-over by GROUP_ENABLE, commands sent
+    // while the ADC holds a clock and a hand-over by stop and restart
     task automatic run_spikes();
         longint orbit;
+        longint sweep_start;
         real    late_join_after;
+        real    sweep_after;
         prologue("spikes", 1);
         traffic(0);
         orbit = scenario.time_now(0) >> 12;
@@ -1607,6 +1651,11 @@ module noyon_cfe_tb;
         join
         late_join_after = $realtime;
         isolated_at_rate(orbit + 1);
+        sweep_after = $realtime;
+        sweep_start = ((orbit + 1) * 16 + 12) * 256;
+        approach_slice(sweep_start >> 8);
+        place_slot_sweep(sweep_start);
+        wait_for_time(0, sweep_start + 256 + 20);
         traffic(1);
         repeat (200) @(posedge smp_clk[0]);
         hand_over_enable();
@@ -1617,6 +1666,7 @@ module noyon_cfe_tb;
         traffic(1);
         repeat (200) @(posedge smp_clk[0]);
         check_late_join(((orbit + 1) * 16 + 11) * 256 + 20, late_join_after);
+        check_slot_sweep(sweep_start, sweep_after);
         conclude(0);
     endtask
 
