@@ -46,7 +46,7 @@ The ordering model (`make model`) was run with the repaired merge rules,
 and every configuration gives its expected result
 (`doc/ordering_model.rst`). With all six repairs the top bench's 12 runs
 pass, its coverage is 99.50% of lines and 98.32% of branches and its
-mutants 28 of 30 and 20 of 20 in control logic (CI at commit 4b737e1).
+mutants 29 of 30 and 20 of 20 in control logic (CI at commit c0a1dc6).
 
 The partition is signed off with setup +0.629 ns and hold +0.061 ns,
 the same figures as its runs since cfe_group_signoff_4. The top reads
@@ -260,21 +260,20 @@ Each open item that fails a sign-off check or an own script has a row in
   two-state and without delays, like the scan shift. The comparison with
   an uninterrupted run uses two seeds, and the partition's share of the
   restart latency is not measured on its own (`runs/restart_sim.rst`).
-- Surviving mutants at the top (28 of 30 caught, 20 of 20 in control
-  logic, in CI at commit 4b737e1): the sample FIFO's empty flag stuck at
+- Surviving mutant at the top (29 of 30 caught, 20 of 20 in control
+  logic, in CI at commit c0a1dc6): the sample FIFO's empty flag stuck at
   1, which no reachable state can tell apart (a probe counted no read of
-  an empty FIFO in all eight runs; the tool's proof did not finish), and
-  in the cluster unit the tower-state term of `joined_live` stuck at 0
-  (`cfe_cluster.sv:416`). The run `spikes` has a direct check for a hit
-  that joins a cluster only through a tower hit two hits before it, which
-  fails on a copy of the RTL with that term replaced by 0, built by hand
-  with the bench's own Verilator command. The sign-off's mutant run still
-  counts the mutant as a survivor (CI at commit f350ac7), and why the two
-  differ was not found. The earlier survivor
-  `next_slice[4]` stuck at 1 in the merge is no longer drawn. Applied as
-  a patch (`tests/cases/merge_rejoin_next_slice.diff`) it now fails the
-  run `long_stop` and no longer the run `rejoin`, which restarts its
-  group within the 1,024 cycles of an open slice with no input. In the partition three
+  an empty FIFO in all eight runs; the tool's proof did not finish). The
+  cluster unit's tower-state join (`cfe_cluster.sv:416`), drawn for
+  tower 0 in slot 19 only, survived until the run `spikes` swept that
+  join through every cluster slot (commit c0a1dc6). A copy of the RTL
+  with only that instance removed fails the run, and the unchanged RTL
+  passes all 12 top runs. Only tower 0 is swept through every slot. The
+  earlier survivor `next_slice[4]` stuck at 1 in the merge is no longer
+  drawn. Applied as a patch (`tests/cases/merge_rejoin_next_slice.diff`)
+  it now fails the run `long_stop` and no longer the run `rejoin`, which
+  restarts its group within the 1,024 cycles of an open slice with no
+  input. In the partition three
   survivors are argued equivalent in the design review.
 - A core reset also clears the packet decoder, as the RTL does and the
   specification now says, so a command sent during a core reset or at
@@ -327,7 +326,8 @@ later machine (`make ci` 417 s of it; 5 lanes passed, 0 failed), and
 b101159 beside a release build, 739 s at commit a3f9eec, 1,403 s
 at commit b394681 on a slower machine beside the ECO of a release build,
 and 1,165 s at commit 8c8e6cc, 967 s at commit 4b737e1 and 982 s at
-commit f350ac7 beside the top's layout and sign-off of release build 5.
+commit f350ac7 beside the top's layout and sign-off of release build 5,
+and 1,171 s at commit c0a1dc6 beside the top's route of release build 6.
 
 In release build 5 the partition reached its views in 17 minutes and
 its sign-off took 22 minutes on 6 threads, and the top took 2 h 58 min
