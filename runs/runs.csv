@@ -105,3 +105,6 @@ noyon_cfe_route_pin_1,noyon_cfe,3299068 (ADC and downlink inputs timed at the pi
 noyon_cfe_route_9,noyon_cfe,1d814b3 (release build 5; clean clone; 8 threads),route,-1.193,-2.702,-0.075,0,0,8512686,placed -0.267 ns on u_cluster.joined_found to u_cluster.target; cts 3002 hold buffers and -0.926 ns; global route -1.632 ns and -1.564 ns after repair; route stage 5870 s (release_build_5.rst)
 noyon_cfe_eco_16,noyon_cfe,1d814b3 (release build 5),eco (notch fill),-0.011,-0.011,0.035,0,0,8512686,2 hold delay cells on failing setup paths taken out; 24 resized and 22 buffers; placed +0.023 ns and hold +0.080 ns; one router session (2996 s) with 0 violations; 0 notches; worst u_cluster.store_value[66] in the flow's own extraction (release_build_5.rst)
 noyon_cfe_signoff_16,noyon_cfe,1d814b3 on the layout of noyon_cfe_eco_16 (release build 5),signoff (full),0.141,,0.070,,0,8512686,SIGNOFF FAIL noyon_cfe: 28 passed; slack 42 of 42 passed; DRC 3252 s passed; clocks fail on clock-pin slew at typical 242.38 ps (150) on 16 pins of the leaf net clknet_3_1_1_u_cluster.added_clk; LVS passed; run with --record (release_build_5.rst)
+cfe_group_signoff_11,cfe_group,c17a25b (release build 6; clean clone; partition inputs as 9842ad6),signoff (full),0.629,0.0,0.061,0,0,1344176,SIGNOFF PASS cfe_group: 28 passed; views and DEF identical to cfe_group_signoff_10; route 1508 s and sign-off 2358 s on 6 threads on a slower machine (release_build_6.rst)
+noyon_cfe_route_10,noyon_cfe,c17a25b (release build 6; clean clone; 8 threads),route,-0.853,-0.970,-0.015,0,0,8512686,placed -0.506 ns on u_cluster.ending to u_cluster.joined_found; cts split 85+6+2 leaf clock nets and 2891 hold buffers and -0.500 ns; global route -0.917 ns and -0.280 ns after repair; route stage 8255 s (release_build_6.rst)
+noyon_cfe_eco_17,noyon_cfe,c17a25b (release build 6),eco (notch fill),0.193,0.0,-0.038,0,0,8512686,shift 272 cells and func 595 cells added and 3 resized; placed +0.185 ns and hold +0.080 ns; one router session (3376 s) with 0 violations; 0 notches; hold miss at u_slice_store.slice_buffer[1].memory.macro/A_DIN[39] (fast) in the flow's own extraction (release_build_6.rst)

@@ -1,0 +1,112 @@
+Release build 6: the frame repairs, split clock leaves and the scan inputs' hold margin
+======================================================================================
+
+The build ran ``make signoff SIGNOFF_ARGS=--record`` at commit c17a25b in
+a clean clone with an empty build folder, from 09:13 UTC, on a machine
+that runs each stage about 1.9 times as long as that of release build 5
+(partition route 1,508 s against 805 s). It is the first layout of the
+RTL with all six repairs, B5 and B6 included. Against release build 5
+the flow changed in two places: the tree stage splits a wide leaf clock
+net again until each half fits the span and places both buffers at the
+centre of their registers (commit ea65ba4), and the ECO in shift keeps
+0.20 ns of hold at the scan inputs as at the reset ports (commit
+c17a25b).
+
+Partition, run cfe_group_signoff_11
+-----------------------------------
+
+The partition's inputs equal those of release build 5. Its views,
+netlist and DEF are identical to those of cfe_group_signoff_10, and its
+sign-off gives the same figures.
+
+=========  ==========  ==========
+stage      build 5     build 6
+=========  ==========  ==========
+place      29 s        45 s
+cts        119 s       152 s
+route      805 s       1,508 s
+sign-off   22 min      2,358 s
+=========  ==========  ==========
+
+.. code-block:: text
+
+   figures: ... synth_cells=23142 ... power_mw=64.515 period_ns=7.5 setup_slack_ns=0.62931 hold_slack_ns=0.060838 ...
+   SIGNOFF PASS cfe_group: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Top, run noyon_cfe_route_10
+---------------------------
+
+The top has 37,414 cells after synthesis (37,437 in build 5, which had
+neither B5 nor B6). The placed slack is -0.506 ns, again only in the
+cluster unit (``u_cluster.ending`` to ``u_cluster.joined_found``, seven
+endpoints), where long wires are driven by single-size gates
+(``nand4_1``, ``o21ai_1``, ``a221oi_1``) with slews of 1.46 to 1.87 ns.
+The next group is at +0.204 ns.
+
+The tree stage split 85 wide leaf clock nets, then 6 and 2 more, and a
+fourth pass found none. It inserted 2,891 hold buffers and ended at:
+
+.. code-block:: text
+
+   slow  setup   -0.500 ns  hold    0.056 ns
+   fast  setup    1.283 ns  hold    0.040 ns
+   core_clk   slow  registers  8273  insertion 3.954 ns  spread 0.785 ns
+
+Global routing had no overflow (34.30% of the resources used), with
+setup -0.917 ns before repair and -0.280 ns after it, and hold
+-0.024 ns.
+
+The route stage took 8,255 s. Its first detailed route ended with 0
+violations, and three rounds of antenna diodes and incremental routing
+followed (166, 18 and 3 nets, then 0). The routed extraction reads:
+
+.. code-block:: text
+
+   slow  setup   -0.853 ns  hold    0.101 ns
+   fast  setup    1.508 ns  hold   -0.015 ns
+   core_clk   slow  registers  8273  insertion 3.954 ns  spread 0.861 ns
+
+The worst setup path is ``u_cluster.joined_found[4]``, the group read
+at placement, and the only other endpoint below zero is the prefetch
+gate of input path 3 (-0.117 ns).
+
+ECO, run noyon_cfe_eco_17
+-------------------------
+
+=============  ==========  ==========
+stage          build 5     build 6
+=============  ==========  ==========
+eco_extract    40 s        43 s
+eco_shift      397 s       503 s
+eco            349 s       452 s
+eco_route_1    2,996 s     3,376 s
+eco_notches    not read    5 s
+=============  ==========  ==========
+
+The ECO in shift added 272 cells (31 hold buffers), and the functional
+ECO 595 cells (19 hold buffers) and resized 3. No hold delay cell sat on
+a path that misses setup. The placed database read setup +0.185 ns and
+hold +0.080 ns. The router session ended with 0 violations, the
+extraction after it left no net with a pin unreached from its driver,
+and the notch stage found nothing to fill. The flow's own extraction of
+the routed ECO reads:
+
+.. code-block:: text
+
+   slow  setup    0.193 ns  hold    0.042 ns
+   typ   setup    1.020 ns  hold    0.005 ns
+   fast  setup    1.465 ns  hold   -0.038 ns
+
+The hold miss is one pin, ``u_slice_store.slice_buffer[1].memory.macro/A_DIN[39]``
+at the fast corner, which the router's wires moved from +0.080 ns at
+placement. The sign-off times the same layout with its own extraction.
+
+The top's GDS and hand-off views were written by 13:41 UTC. The steps
+after ``make handoff`` were then started by hand in the same clone, the
+top's sign-off (``make signoff-noyon_cfe SIGNOFF_ARGS="--record -j 10"``)
+beside the own checks, because the machine's speed left too little time
+for them one after the other.
+
+The picture ``runs/noyon_cfe_layout_build6.png`` was drawn from the
+top's GDS of this build with ``flow/gds_image.py``, as ``make pictures``
+does.

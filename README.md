@@ -16,22 +16,20 @@ the top level `noyon_cfe`, with 11 SRAM macros in all.
 
 **Release 1.0 (tag `v1.0`, commit c8b460d) is the last design signed
 off at both levels, in release build 4 (`runs/release_build_4.rst`).
-Since then the RTL has been repaired for six functional defects, the
-ADC and downlink inputs are timed against their clock at the pin
-(commit 3299068), and the documents were completed. Release build 5
-(`runs/release_build_5.rst`) laid out commit 1d814b3, which holds the
-pin timing and the first four repairs. Its partition ends SIGNOFF PASS
-(run cfe_group_signoff_10, figures as release 1.0). Its top's sign-off,
-run noyon_cfe_signoff_16, passes 28 checks, among them slack at every
-corner (setup +0.141 ns, hold +0.070 ns), DRC with all extra rules, LVS
-and antennas, and fails one: the clock check finds 16 register
-clock pins with a slew of up to 242 ps at the typical corner against
-150 ps, on one leaf net of the cluster unit, and the own flat timing
-check misses by -0.011 ns of setup and -0.024 ns of hold. Both stand
-in `signoff/pending`, so the build is not signed off. The last two
-repairs (frame size and frame descriptors, commit c537f3c) came after
-that layout had started, so the RTL at the head of main has no laid-out
-or signed-off layout yet.**
+Since then the RTL has been repaired for six functional defects and the
+ADC and downlink inputs are timed against their clock at the pin.
+Release build 6 (`runs/release_build_6.rst`) lays out commit c17a25b,
+whose RTL, constraints and flow are those of the head of main, with all
+six repairs. Its partition ends SIGNOFF PASS (run cfe_group_signoff_11,
+figures as release 1.0). Its top is routed and through its ECO (run
+noyon_cfe_eco_17: setup +0.193 ns at the slow corner, hold -0.038 ns at
+one SRAM data pin at the fast corner, in the flow's own extraction), and
+its sign-off, run noyon_cfe_signoff_17, and the own checks on that
+layout had not ended when this README was written, so the build is not
+signed off yet. Release build 5 (`runs/release_build_5.rst`, commit
+1d814b3, without the frame repairs) was not signed off: its top failed
+the clock check on clock-pin slew at one leaf net of the cluster unit,
+which the tree stage now splits.**
 
 | review row | defect | repair | bench run that fails before and passes after |
 |---|---|---|---|
@@ -80,7 +78,7 @@ noyon_cfe_route_9 and later.
 | target | requirement | measured | run |
 |---|---|---|---|
 | core clock at the slow corner with 5% OCV | 7.5 ns, slack >= 0 | partition +0.629 ns; top +0.192 ns (the flow's own extraction with the kit's `libs.ref` Liberty: +0.046 ns); -0.255 ns after routing, before the ECO | cfe_group_signoff_9, noyon_cfe_signoff_15, noyon_cfe_eco_15, noyon_cfe_route_8 |
-| placed slack of each level | >= -0.375 ns | partition met; top +0.121 ns in release build 4 and -0.267 ns in release build 5 | cfe_group_signoff_4, noyon_cfe_route_8, noyon_cfe_route_9 |
+| placed slack of each level | >= -0.375 ns | partition met; top +0.121 ns in release build 4, -0.267 ns in release build 5 and -0.506 ns in release build 6 | cfe_group_signoff_4, noyon_cfe_route_8, noyon_cfe_route_9, noyon_cfe_route_10 |
 | hold, fast corner | slack >= 0 | partition +0.061 ns; top +0.066 ns | cfe_group_signoff_9, noyon_cfe_signoff_15 |
 | scan shift | 20 MHz on every domain | setup at slow: partition +5.851 ns; top +3.770 ns | cfe_group_signoff_4, noyon_cfe_signoff_15 |
 | recovery and removal, every reset pin | met at both corners and modes | met at both levels in the sign-off (top removal in shift at the fast corner +0.225 ns); met in the flat view in both modes, removal in shift at least +0.136 ns | noyon_cfe_signoff_15, make flat-timing on the layouts of noyon_cfe_signoff_15 and cfe_group_signoff_9 |
@@ -176,21 +174,23 @@ resized (die 3,548 x 2,472 um against the plan's 3,300 x 1,800 um).
 Each open item that fails a sign-off check or an own script has a row in
 `signoff/pending`.
 
-- Release build 5 (layout of commit 1d814b3) is not signed off. Its
-  top's clock check fails on clock-pin slew at the typical corner:
-  242.38 ps against 150 ps on 16 of 8,540 pins, the worst at
-  `u_cluster.added_coarse[11]`, where one `sg13g2_buf_8` of the leaf net
-  `clknet_3_1_1_u_cluster.added_clk` drives 9 flops spread over 670 um.
-  `make flat-timing` on that layout misses by -0.011 ns of setup at the
-  slow corner and -0.024 ns of hold at the fast corner (core_clk), while
-  the sign-off's slack check of the top alone passes. The ADC and
-  downlink captures, now timed at the pin, hold in the flat view with
-  +0.079 ns and +0.115 ns at the fast corner. No ECO was run for these
-  misses.
-- The head of main has no layout. Release build 5 laid out commit
-  1d814b3, before the frame repairs B5 and B6, which change the framer and
-  the cluster unit. The next release build must lay out both levels
-  again from the head of main and run `make signoff` on it.
+- Release build 6 (layout of commit c17a25b) is not signed off yet. Its
+  top's sign-off and the own checks were still running on it when this
+  README was written. The flow's own extraction of the routed ECO misses
+  hold by -0.038 ns at `u_slice_store.slice_buffer[1].memory.macro/A_DIN[39]`
+  at the fast corner (+0.080 ns at placement), and the top's placed
+  slack of -0.506 ns misses this README's placed target of -0.375 ns,
+  on the cluster unit's selection of the oldest joined cluster.
+- Release build 5 (layout of commit 1d814b3) was not signed off. Its
+  top's clock check failed on clock-pin slew at the typical corner:
+  242.38 ps against 150 ps on 16 of 8,540 pins, where one `sg13g2_buf_8`
+  of the leaf net `clknet_3_1_1_u_cluster.added_clk` drove 9 flops
+  spread over 670 um. The tree stage now splits such a leaf again and
+  places both buffers at their registers' centre (commit ea65ba4).
+  `make flat-timing` on that layout missed by -0.011 ns of setup and
+  -0.024 ns of hold, the latter at the first register of scan chain 33,
+  which the ECO in shift now holds with 0.20 ns of margin (commit
+  c17a25b).
 - The burst rate of the specification counts only the first 80 samples
   of a slice. A quiet group's watermark holds back the records of the
   other groups inside a slice as well, and a bench probe with 17 records
@@ -203,8 +203,10 @@ Each open item that fails a sign-off check or an own script has a row in
   joined cluster in the cluster unit (`u_cluster.joined_found` to
   `u_cluster.target`) as the worst path: -0.267 ns placed and -1.193 ns
   routed in release build 5, through a weak gate on a long wire, which
-  the ECO repaired by resizing (`runs/release_build_5.rst`). The path is
-  unchanged RTL; its cells are spread over about 550 by 210 um.
+  the ECO repaired by resizing (`runs/release_build_5.rst`). In release
+  build 6 it reads -0.506 ns placed and -0.853 ns routed, and the ECO
+  closed it (`runs/release_build_6.rst`). In release build 5 its cells
+  were spread over about 550 by 210 um.
 
 - Clock skew (`make clock-skew`, own script). On the layout of release
   build 5 (runs noyon_cfe_signoff_16 and cfe_group_signoff_10, func mode)
