@@ -110,3 +110,59 @@ for them one after the other.
 The picture ``runs/noyon_cfe_layout_build6.png`` was drawn from the
 top's GDS of this build with ``flow/gds_image.py``, as ``make pictures``
 does.
+
+Top sign-off, runs noyon_cfe_signoff_17 and _18
+-----------------------------------------------
+
+Run noyon_cfe_signoff_17 started at 14:09 UTC on 10 cores. In its first
+35 minutes 20 checks passed, among them slack (42 of 42), electrical,
+LVS, antennas, routing, IR drop and the macros, and the clock check
+failed on one item only:
+
+.. code-block:: text
+
+   FAIL  clocks       40 of 41 items passed, 1153 s
+           fail pending/slew/*: nothing fails under the pending row noyon_cfe:clocks:slew/*: remove the row
+
+No clock pin of this layout is over its slew limit, so the split of the
+wide leaf nets at the tree stage removed the miss of release build 5.
+The stale row was taken out of ``signoff/pending``, run 17 was stopped
+before its DRC ended, and run noyon_cfe_signoff_18 was started on the
+same layout from the head of main, whose RTL, constraints and flow equal
+those of c17a25b.
+
+Own checks
+----------
+
+The own checks ran beside the sign-off on the layouts of
+noyon_cfe_eco_17 and cfe_group_signoff_11:
+
+=================  ==========================================================
+check              result
+=================  ==========================================================
+four-state-sim     pass: RTL and synthesized netlists of both levels, 0 unknown
+scan-shift-sim     pass: partition 8 of 8 chains, top 39 of 39 chains
+restart-sim        pass: 12 of 12 top runs on the RTL and the routed netlists, latency at most 5.94 sample clocks
+reset-sim          pass: 2 of 2 runs at each level on the RTL and the routed netlists
+flat-timing        fail: func fast hold core_clk -0.038 ns; func slow and shift slow 0 misses
+=================  ==========================================================
+
+.. code-block:: text
+
+   FAIL hold core_clk                        -0.038 ns (core_clk)
+   Startpoint: slice_write_data[39]$_DFF_P_
+   Endpoint: u_slice_store.slice_buffer[1].memory.macro
+      1.326 ^ slice_write_data[39]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+      1.864 ^ hold30035/X (sg13g2_dlygate4sd3_1)
+      2.165 ^ u_slice_store.slice_buffer[1].memory.macro/A_DIN[39]
+      1.769 ^ u_slice_store.slice_buffer[1].memory.macro/A_CLK
+      0.405   library hold time
+
+The launch register sits on the merge's gated clock (``u_merge.popped_clk``),
+0.44 ns ahead of the macro's clock pin, and the macro's hold time at the
+fast corner is 0.405 ns. The ECO placed one hold delay cell on the path
+and read +0.080 ns before its router session, whose wires (a
+``sg13g2_buf_16`` driving 0.218 pF) took 0.118 ns of it. The sign-off's
+slack check passes on the same layout, and no ECO was run for the miss.
+Clock skew, channel width, IR share and the hand-off read-back had not
+ended when this record was written.

@@ -22,10 +22,16 @@ Release build 6 (`runs/release_build_6.rst`) lays out commit c17a25b,
 whose RTL, constraints and flow are those of the head of main, with all
 six repairs. Its partition ends SIGNOFF PASS (run cfe_group_signoff_11,
 figures as release 1.0). Its top is routed and through its ECO (run
-noyon_cfe_eco_17: setup +0.193 ns at the slow corner, hold -0.038 ns at
-one SRAM data pin at the fast corner, in the flow's own extraction), and
-its sign-off, run noyon_cfe_signoff_17, and the own checks on that
-layout had not ended when this README was written, so the build is not
+noyon_cfe_eco_17, setup +0.193 ns at the slow corner). The top's
+sign-off, run noyon_cfe_signoff_17, passed 20 checks, among them slack
+at every corner (42 of 42), LVS, antennas and IR drop, and its clock
+check found no clock pin over its slew limit, so it failed only on the
+`signoff/pending` row of release build 5's clock-pin slew, which was
+then removed. That run was stopped, and run noyon_cfe_signoff_18 on the
+same layout was still running when this README was written. Of the own checks, the
+four-state, scan shift, restart and reset simulations pass, and flat
+timing misses hold by -0.038 ns at one SRAM data pin at the fast corner,
+which stands in `signoff/pending`. The build is therefore not
 signed off yet. Release build 5 (`runs/release_build_5.rst`, commit
 1d814b3, without the frame repairs) was not signed off: its top failed
 the clock check on clock-pin slew at one leaf net of the cluster unit,
@@ -175,12 +181,18 @@ Each open item that fails a sign-off check or an own script has a row in
 `signoff/pending`.
 
 - Release build 6 (layout of commit c17a25b) is not signed off yet. Its
-  top's sign-off and the own checks were still running on it when this
-  README was written. The flow's own extraction of the routed ECO misses
-  hold by -0.038 ns at `u_slice_store.slice_buffer[1].memory.macro/A_DIN[39]`
-  at the fast corner (+0.080 ns at placement), and the top's placed
-  slack of -0.506 ns misses this README's placed target of -0.375 ns,
-  on the cluster unit's selection of the oldest joined cluster.
+  top's sign-off was still running when this README was written.
+  `make flat-timing` misses hold by -0.038 ns at
+  `u_slice_store.slice_buffer[1].memory.macro/A_DIN[39]` at the fast
+  corner. The launch register `slice_write_data[39]` sits on the merge's
+  gated clock, 0.44 ns ahead of the macro's clock pin, against the
+  macro's hold time of 0.405 ns, and the ECO's router session took the
+  path from +0.080 ns at placement to -0.038 ns. The flow's own
+  extraction reads the same figure, while the sign-off's slack check of
+  the top with the partition's views passes. No ECO was run for it. The
+  top's placed slack of -0.506 ns misses this README's placed target of
+  -0.375 ns, on the cluster unit's selection of the oldest joined
+  cluster.
 - Release build 5 (layout of commit 1d814b3) was not signed off. Its
   top's clock check failed on clock-pin slew at the typical corner:
   242.38 ps against 150 ps on 16 of 8,540 pins, where one `sg13g2_buf_8`
