@@ -164,5 +164,29 @@ fast corner is 0.405 ns. The ECO placed one hold delay cell on the path
 and read +0.080 ns before its router session, whose wires (a
 ``sg13g2_buf_16`` driving 0.218 pF) took 0.118 ns of it. The sign-off's
 slack check passes on the same layout, and no ECO was run for the miss.
-Clock skew, channel width, IR share and the hand-off read-back had not
-ended when this record was written.
+Clock skew misses as in release build 5 (core_clk 1.169 ns across the
+levels, 0.563 ns in each partition, smp_clk0 and smp_clk3 0.545 and
+0.547 ns, the same in both modes). Channel width (49.92 um), the IR
+share (sums 0.195% on VDD and 0.187% on VSS) and the hand-off read-back
+(both modes within 0.001 ns of run noyon_cfe_signoff_18, 0 misses)
+pass. The read-back and the sign-off read hold +0.009 ns at the pin
+where flat timing reads -0.038 ns.
+
+Run noyon_cfe_signoff_18 started at 14:48 UTC on 13 cores and took
+5,449 s in DRC, its longest check:
+
+.. code-block:: text
+
+   PASS  clocks       ...
+   PASS  drc          3 of 3 items passed, 5449 s
+   figures: ... synth_cells=37407 ... power_mw=292.34 period_ns=7.5 setup_slack_ns=0.31288 hold_slack_ns=0.009248 ...
+   SIGNOFF PASS noyon_cfe: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+=================  ==================  ==================
+figure             release 1.0         release build 6
+=================  ==================  ==================
+top setup          +0.192 ns           +0.313 ns
+top hold           +0.066 ns           +0.009 ns
+top power          291.77 mW           292.34 mW
+synthesized cells  36,856              37,407
+=================  ==================  ==================

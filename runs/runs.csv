@@ -108,3 +108,5 @@ noyon_cfe_signoff_16,noyon_cfe,1d814b3 on the layout of noyon_cfe_eco_16 (releas
 cfe_group_signoff_11,cfe_group,c17a25b (release build 6; clean clone; partition inputs as 9842ad6),signoff (full),0.629,0.0,0.061,0,0,1344176,SIGNOFF PASS cfe_group: 28 passed; views and DEF identical to cfe_group_signoff_10; route 1508 s and sign-off 2358 s on 6 threads on a slower machine (release_build_6.rst)
 noyon_cfe_route_10,noyon_cfe,c17a25b (release build 6; clean clone; 8 threads),route,-0.853,-0.970,-0.015,0,0,8512686,placed -0.506 ns on u_cluster.ending to u_cluster.joined_found; cts split 85+6+2 leaf clock nets and 2891 hold buffers and -0.500 ns; global route -0.917 ns and -0.280 ns after repair; route stage 8255 s (release_build_6.rst)
 noyon_cfe_eco_17,noyon_cfe,c17a25b (release build 6),eco (notch fill),0.193,0.0,-0.038,0,0,8512686,shift 272 cells and func 595 cells added and 3 resized; placed +0.185 ns and hold +0.080 ns; one router session (3376 s) with 0 violations; 0 notches; hold miss at u_slice_store.slice_buffer[1].memory.macro/A_DIN[39] (fast) in the flow's own extraction (release_build_6.rst)
+noyon_cfe_signoff_17,noyon_cfe,c17a25b on the layout of noyon_cfe_eco_17 (release build 6),signoff (stopped before DRC ended),,,,,,8512686,20 checks passed (slack 42 of 42); clocks 40 of 41: no clock pin over its slew limit and the stale pending row of build 5's slew failed; row removed and run stopped (release_build_6.rst)
+noyon_cfe_signoff_18,noyon_cfe,391423b on the layout of noyon_cfe_eco_17 (release build 6; flow inputs as c17a25b),signoff (full),0.313,,0.009,,0,8512686,SIGNOFF PASS noyon_cfe: 29 passed; not applicable: lock frozen rebuilt faults record; DRC 5449 s; run with --record (release_build_6.rst)

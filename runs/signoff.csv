@@ -18,16 +18,16 @@ cfe_group,wire_length_um,1.72186e+06
 noyon_cfe,bench_sample_rate_msps,958.9
 noyon_cfe,bench_steady_from_ns,21606
 noyon_cfe,bench_steady_to_ns,71606
-noyon_cfe,cell_area_um2,1.08758e+06
+noyon_cfe,cell_area_um2,1.12424e+06
 noyon_cfe,core_area_um2,8.51269e+06
 noyon_cfe,die_area_um2,8.77148e+06
-noyon_cfe,excepted_endpoints,2587
+noyon_cfe,excepted_endpoints,2737
 noyon_cfe,exceptions,20
-noyon_cfe,hold_slack_ns,0.065675
+noyon_cfe,hold_slack_ns,0.009248
 noyon_cfe,max_delays_ns,7.5
 noyon_cfe,period_ns,7.5
-noyon_cfe,power_mw,291.767
-noyon_cfe,setup_slack_ns,0.1917
-noyon_cfe,synth_cells,36856
-noyon_cfe,timed_endpoints,40280
-noyon_cfe,wire_length_um,6.87102e+06
+noyon_cfe,power_mw,292.339
+noyon_cfe,setup_slack_ns,0.312882
+noyon_cfe,synth_cells,37407
+noyon_cfe,timed_endpoints,40642
+noyon_cfe,wire_length_um,7.05728e+06

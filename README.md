@@ -14,28 +14,20 @@ the top level `noyon_cfe`, with 11 SRAM macros in all.
 
 ## Status
 
-**Release 1.0 (tag `v1.0`, commit c8b460d) is the last design signed
-off at both levels, in release build 4 (`runs/release_build_4.rst`).
-Since then the RTL has been repaired for six functional defects and the
-ADC and downlink inputs are timed against their clock at the pin.
-Release build 6 (`runs/release_build_6.rst`) lays out commit c17a25b,
-whose RTL, constraints and flow are those of the head of main, with all
-six repairs. Its partition ends SIGNOFF PASS (run cfe_group_signoff_11,
-figures as release 1.0). Its top is routed and through its ECO (run
-noyon_cfe_eco_17, setup +0.193 ns at the slow corner). The top's
-sign-off, run noyon_cfe_signoff_17, passed 20 checks, among them slack
-at every corner (42 of 42), LVS, antennas and IR drop, and its clock
-check found no clock pin over its slew limit, so it failed only on the
-`signoff/pending` row of release build 5's clock-pin slew, which was
-then removed. That run was stopped, and run noyon_cfe_signoff_18 on the
-same layout was still running when this README was written. Of the own checks, the
-four-state, scan shift, restart and reset simulations pass, and flat
+**Release build 6 (`runs/release_build_6.rst`) is signed off by the
+sign-off command at both levels. It lays out commit c17a25b, whose RTL,
+constraints and flow are those of the head of main, with all six
+repairs below and the ADC and downlink inputs timed against their clock
+at the pin. The partition ends SIGNOFF PASS in run cfe_group_signoff_11
+(setup +0.629 ns, hold +0.061 ns) and the top in run
+noyon_cfe_signoff_18 (setup +0.313 ns, hold +0.009 ns, DRC with all
+extra rules, LVS, antennas and every clock pin within its slew limit).
+Two own checks miss on this layout and stand in `signoff/pending`: flat
 timing misses hold by -0.038 ns at one SRAM data pin at the fast corner,
-which stands in `signoff/pending`. The build is therefore not
-signed off yet. Release build 5 (`runs/release_build_5.rst`, commit
-1d814b3, without the frame repairs) was not signed off: its top failed
-the clock check on clock-pin slew at one leaf net of the cluster unit,
-which the tree stage now splits.**
+and clock skew reads 1.169 ns across the levels against 0.8 ns. The
+four-state, scan shift, restart, reset and channel checks pass. Release
+1.0 (tag `v1.0`, commit c8b460d, release build 4) was the last design
+signed off before the repairs.**
 
 | review row | defect | repair | bench run that fails before and passes after |
 |---|---|---|---|
@@ -54,15 +46,17 @@ mutants 29 of 30 and 20 of 20 in control logic (CI at commit c0a1dc6).
 
 The partition is signed off with setup +0.629 ns and hold +0.061 ns,
 the same figures as its runs since cfe_group_signoff_4. The top reads
-setup +0.192 ns and hold +0.066 ns in noyon_cfe_signoff_15, with recovery
+setup +0.313 ns and hold +0.009 ns in noyon_cfe_signoff_18 (release 1.0:
++0.192 ns and +0.066 ns in noyon_cfe_signoff_15), with recovery
 and removal met in both modes at every corner, no pin over its slew,
 capacitance or fanout limit, DRC with all extra rules and LVS clean.
 
 The figures in this README come from the runs that each one names,
 recorded in `runs/runs.csv` with their commits, and `runs/signoff.csv`
-holds the figures of runs cfe_group_signoff_9 and noyon_cfe_signoff_15.
-The own checks ran in release build 4 on the layouts and netlists of runs
-noyon_cfe_eco_15 and cfe_group_signoff_9.
+holds the figures of runs cfe_group_signoff_11 and noyon_cfe_signoff_18.
+The own checks of release build 6 ran on the layouts and netlists of
+runs noyon_cfe_eco_17 and cfe_group_signoff_11, and those of release
+build 4 on runs noyon_cfe_eco_15 and cfe_group_signoff_9.
 
 The RTL was frozen at commit c6fbd3d. The top's RTL changed after it at
 commits e91dbe5, bda4f7c and 36a3d03, each for a placement timing report
@@ -79,13 +73,14 @@ since the freeze.
 The table gives the figures of release 1.0 (release build 4, commit
 9842ad6) where a row names only runs of that build, and those of release
 build 5 (commit 1d814b3) where it names runs cfe_group_signoff_10 or
-noyon_cfe_route_9 and later.
+noyon_cfe_route_9, and those of release build 6 (commit c17a25b) where it
+names runs cfe_group_signoff_11, noyon_cfe_route_10 or later.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock at the slow corner with 5% OCV | 7.5 ns, slack >= 0 | partition +0.629 ns; top +0.192 ns (the flow's own extraction with the kit's `libs.ref` Liberty: +0.046 ns); -0.255 ns after routing, before the ECO | cfe_group_signoff_9, noyon_cfe_signoff_15, noyon_cfe_eco_15, noyon_cfe_route_8 |
+| core clock at the slow corner with 5% OCV | 7.5 ns, slack >= 0 | partition +0.629 ns; top +0.313 ns (flow's own extraction +0.193 ns); -0.853 ns after routing, before the ECO | cfe_group_signoff_11, noyon_cfe_signoff_18, noyon_cfe_eco_17, noyon_cfe_route_10 |
 | placed slack of each level | >= -0.375 ns | partition met; top +0.121 ns in release build 4, -0.267 ns in release build 5 and -0.506 ns in release build 6 | cfe_group_signoff_4, noyon_cfe_route_8, noyon_cfe_route_9, noyon_cfe_route_10 |
-| hold, fast corner | slack >= 0 | partition +0.061 ns; top +0.066 ns | cfe_group_signoff_9, noyon_cfe_signoff_15 |
+| hold, fast corner | slack >= 0 | partition +0.061 ns; top +0.009 ns | cfe_group_signoff_11, noyon_cfe_signoff_18 |
 | scan shift | 20 MHz on every domain | setup at slow: partition +5.851 ns; top +3.770 ns | cfe_group_signoff_4, noyon_cfe_signoff_15 |
 | recovery and removal, every reset pin | met at both corners and modes | met at both levels in the sign-off (top removal in shift at the fast corner +0.225 ns); met in the flat view in both modes, removal in shift at least +0.136 ns | noyon_cfe_signoff_15, make flat-timing on the layouts of noyon_cfe_signoff_15 and cfe_group_signoff_9 |
 | sample rate | 958.8 MS/s (24 channels at 40 MS/s) | 958.9 MS/s top, 239.73 MS/s per partition | noyon_cfe_signoff_15, cfe_group_signoff_9 |
@@ -93,21 +88,21 @@ noyon_cfe_route_9 and later.
 | other groups during a stop and restart | bit-identical hit streams | identical for a stop of each group, RTL and routed netlists (12 of 12 top runs each) | make restart-sim on the netlists of noyon_cfe_eco_15 and cfe_group_signoff_9 |
 | restarted group's timestamps | exact from the first sample | exact for each group, RTL and routed netlists | make restart-sim on the netlists of noyon_cfe_eco_15 and cfe_group_signoff_9 |
 | each reset alone in traffic | the bench's reset runs pass | 2 of 2 runs at each level on the RTL and on the routed netlists | make reset-sim on the netlists of noyon_cfe_eco_15 and cfe_group_signoff_9 |
-| flat timing across both levels (own script) | slack >= 0 at both corners and modes | 0 misses; functional mode setup +0.097 ns (slow), hold +0.021 ns (fast); scan shift removal +0.136 ns at the core reset synchronizer (fast) | make flat-timing on the layouts of noyon_cfe_signoff_15 and cfe_group_signoff_9 |
+| flat timing across both levels (own script) | slack >= 0 at both corners and modes | 1 miss in each mode: hold -0.038 ns at `u_slice_store.slice_buffer[1].memory.macro/A_DIN[39]` (fast); setup +0.193 ns (slow); removal at least +0.203 ns (shift, fast) | make flat-timing on the layouts of noyon_cfe_eco_17 and cfe_group_signoff_11 |
 | core_clk skew in a partition | 0.5 ns | 0.413 ns | cfe_group_signoff_4 |
-| core_clk skew across the hierarchy | 0.8 ns | 1.247 ns; 0.563 ns within each partition in the flat view | make clock-skew on the layouts of noyon_cfe_signoff_15 and cfe_group_signoff_9 |
-| core_clk insertion from the port | 5.1 ns | 4.407 ns | make clock-skew on the layouts of noyon_cfe_signoff_15 and cfe_group_signoff_9 |
-| sample clock insertion | 4.6 ns | 2.337 to 2.599 ns, skew 0.483 to 0.540 ns against 0.5 ns | make clock-skew on the layouts of noyon_cfe_signoff_15 and cfe_group_signoff_9 |
-| cfg_clk insertion | 2.7 ns | 0.997 ns | make clock-skew on the layouts of noyon_cfe_signoff_15 and cfe_group_signoff_9 |
-| scan shift simulation through every chain | every chain delivers its pattern | partition 8 of 8 chains; top 39 of 39 chains, in Verilator without delays | make scan-shift-sim on the netlists of noyon_cfe_eco_15 and cfe_group_signoff_9 |
+| core_clk skew across the hierarchy | 0.8 ns | 1.169 ns; 0.563 ns within each partition in the flat view | make clock-skew on the layouts of noyon_cfe_eco_17 and cfe_group_signoff_11 |
+| core_clk insertion from the port | 5.1 ns | 4.200 ns | make clock-skew on the layouts of noyon_cfe_eco_17 and cfe_group_signoff_11 |
+| sample clock insertion | 4.6 ns | 2.318 to 2.397 ns, skew 0.467 to 0.547 ns against 0.5 ns | make clock-skew on the layouts of noyon_cfe_eco_17 and cfe_group_signoff_11 |
+| cfg_clk insertion | 2.7 ns | 1.564 ns | make clock-skew on the layouts of noyon_cfe_eco_17 and cfe_group_signoff_11 |
+| scan shift simulation through every chain | every chain delivers its pattern | partition 8 of 8 chains; top 39 of 39 chains, in Verilator without delays | make scan-shift-sim on the netlists of noyon_cfe_eco_17 and cfe_group_signoff_11 |
 | no unknown control output after reset (Icarus, four-state) | none | RTL and synthesised netlists of both levels: 0 unknown | make four-state-sim in release build 4 (9842ad6) |
 | partition starting utilization | 53% | 52.9% | floorplan of cfe_group_signoff_9 |
-| channels between partitions | <= 50 um | 49.92 um | make channel-width on the placement of noyon_cfe_route_8 |
+| channels between partitions | <= 50 um | 49.92 um | make channel-width on the placement of noyon_cfe_route_10 |
 | hand-off views read back (own script) | each mode and corner within 0.02 ns of the sign-off | both modes at the slow and fast corners within 0.001 ns of the sign-off, 0 misses | make handoff-check on the hand-off of noyon_cfe_eco_15 and cfe_group_signoff_9 against noyon_cfe_signoff_15 |
 | static IR drop | 3% per rail, 2% partition, 1% top | partition 0.08%; top 0.118% on the worst rail; sums with the partition 0.195% (VDD) and 0.187% (VSS) | cfe_group_signoff_9, noyon_cfe_signoff_15, make ir-share on both |
 | DRC, LVS, antennas, routing, parasitics | clean | clean at both levels, DRC with all extra rules | cfe_group_signoff_9, noyon_cfe_signoff_15 |
 | partition size | about 17,000 placed cells | 23,142 synthesized, 30,824 placed | cfe_group_signoff_9, cfe_group_signoff_4 |
-| top size | about 12,000 cells, corrected at RTL freeze to 72,000 | 36,856 synthesized, buffers and ties aside | noyon_cfe_signoff_15 |
+| top size | about 12,000 cells, corrected at RTL freeze to 72,000 | 37,407 synthesized, buffers and ties aside | noyon_cfe_signoff_18 |
 
 The partition is about twice its planned size with `LANES = 2`, the
 planned value, and the top's own logic three times its plan, mostly in
@@ -180,19 +175,19 @@ resized (die 3,548 x 2,472 um against the plan's 3,300 x 1,800 um).
 Each open item that fails a sign-off check or an own script has a row in
 `signoff/pending`.
 
-- Release build 6 (layout of commit c17a25b) is not signed off yet. Its
-  top's sign-off was still running when this README was written.
-  `make flat-timing` misses hold by -0.038 ns at
+- Flat timing on release build 6 (`make flat-timing`, own script)
+  misses hold by -0.038 ns at
   `u_slice_store.slice_buffer[1].memory.macro/A_DIN[39]` at the fast
-  corner. The launch register `slice_write_data[39]` sits on the merge's
-  gated clock, 0.44 ns ahead of the macro's clock pin, against the
-  macro's hold time of 0.405 ns, and the ECO's router session took the
-  path from +0.080 ns at placement to -0.038 ns. The flow's own
-  extraction reads the same figure, while the sign-off's slack check of
-  the top with the partition's views passes. No ECO was run for it. The
-  top's placed slack of -0.506 ns misses this README's placed target of
-  -0.375 ns, on the cluster unit's selection of the oldest joined
-  cluster.
+  corner in both modes. The launch register `slice_write_data[39]` sits
+  on the merge's gated clock, 0.44 ns ahead of the macro's clock pin,
+  against the macro's hold time of 0.405 ns, and the ECO's router
+  session took the path from +0.080 ns at placement to -0.038 ns. The
+  flow's own extraction reads the same figure, while the sign-off's
+  slack check and `make handoff-check` read +0.009 ns at the same pin,
+  the sign-off's worst hold of the top. No ECO was run for it.
+- The top's placed slack in release build 6, -0.506 ns, misses this
+  README's placed target of -0.375 ns, on the cluster unit's selection
+  of the oldest joined cluster. The ECO closed the routed path.
 - Release build 5 (layout of commit 1d814b3) was not signed off. Its
   top's clock check failed on clock-pin slew at the typical corner:
   242.38 ps against 150 ps on 16 of 8,540 pins, where one `sg13g2_buf_8`
@@ -221,6 +216,11 @@ Each open item that fails a sign-off check or an own script has a row in
   were spread over about 550 by 210 um.
 
 - Clock skew (`make clock-skew`, own script). On the layout of release
+  build 6 (runs noyon_cfe_eco_17 and cfe_group_signoff_11, both modes)
+  it reads 0.563 ns in each partition, 1.169 ns across the levels, and
+  0.545 and 0.547 ns on smp_clk0 and smp_clk3, with insertion within
+  budget (core_clk 4.200 ns, sample clocks 2.318 to 2.397 ns, cfg_clk
+  1.564 ns). On the layout of release
   build 5 (runs noyon_cfe_signoff_16 and cfe_group_signoff_10, func mode)
   it reads 0.563 ns in each partition, 1.223 ns across the levels, and
   0.540 and 0.521 ns on smp_clk0 and smp_clk2, with insertion within
