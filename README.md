@@ -14,15 +14,16 @@ the top level `noyon_cfe`, with 11 SRAM macros in all.
 
 ## Status
 
-**Release build 6 (`runs/release_build_6.rst`) is signed off by the
-sign-off command at both levels. It lays out commit c17a25b, whose RTL,
+**Release build 6 (`runs/release_build_6.rst`) ends SIGNOFF PASS at both
+levels, but two own checks miss, so the design is not signed off in
+full. The build lays out commit c17a25b, whose RTL,
 constraints and flow are those of the head of main, with all six
 repairs below and the ADC and downlink inputs timed against their clock
 at the pin. The partition ends SIGNOFF PASS in run cfe_group_signoff_11
 (setup +0.629 ns, hold +0.061 ns) and the top in run
 noyon_cfe_signoff_18 (setup +0.313 ns, hold +0.009 ns, DRC with all
 extra rules, LVS, antennas and every clock pin within its slew limit).
-Two own checks miss on this layout and stand in `signoff/pending`: flat
+The two own checks that miss stand in `signoff/pending`: flat
 timing misses hold by -0.038 ns at one SRAM data pin at the fast corner,
 and clock skew reads 1.169 ns across the levels against 0.8 ns. The
 four-state, scan shift, restart, reset and channel checks pass. Release
