@@ -196,7 +196,11 @@ Partition registers
 -------------------
 
 All registers are write-only from the downlink and cleared by the core
-reset.
+reset. A write reaches the partition 1.5 to 1.9 sample clocks after the
+``cfg_clk`` edge that takes the last byte of its packet, at the sixth
+``core_clk`` edge after it, or at the seventh when the first of them
+falls within the capture window of the config FIFO's pointer
+synchronizer.
 
 ========  ===================  ======  ========  ==================================================
 address   name                 bits    reset     function
