@@ -11,7 +11,8 @@ the cases S1 to S6. The Murphi model of hit ordering (chapter Ordering
 model) found the cases M1 to M6, the top bench found the case B1 once
 its random pulses crossed orbit starts, and top-level simulation after
 the first release found the cases B2 to B4 and the rate case of R15, and simulation of the clustering and framing
-units alone found the cases B5 and B6. Findings raised more than
+units alone found the cases B5 and B6, and top-level simulation after
+release build 6 found the case B7. Findings raised more than
 once are listed once.
 
 Each row gives the failing case, its severity, the fix or the reason for
@@ -230,7 +231,7 @@ sign-off.
      - The next hit is evaluated while the one before is applied, so a
        hit takes 2 cycles and a merge one more, and the clusters left
        at the end of a slice are written one a cycle. A full slice takes
-       at most 742 of 853 cycles, and slice 13 at most 752 of 787. The
+       at most 746 of 853 cycles, and slice 13 at most 756 of 787. The
        merge stalls, never drops, while its next buffer is in use.
      - Top bench ``test=review,seed=5``, which fails unless at least
        three slices of 256 records follow back to back, and
@@ -388,11 +389,10 @@ sign-off.
        below W writes that record first, and a record of the first group
        at W on a lower channel then follows it out of order.
      - Serious
-     - The merge waits while an included input without a record has a
-       head time at or below the candidate's coarse time, as in the
-       chapter Interface.
-     - Murphi configuration ``order`` passes and ``wait_on_equal``, with
-       the rule taken back, fails on order (``make model``). The top
+     - The merge writes each group's records in time order into a list
+       of its own, and clustering reads the four lists in time order,
+       so no record waits for another group's watermark (B7).
+     - Murphi configuration ``order`` passes (``make model``). The top
        bench sees record order only through the clusters and hit counts
        of each frame, which every run compares with the model.
      - Passes.
@@ -402,8 +402,9 @@ sign-off.
        others.
      - Serious
      - An input that becomes included again takes part from its first
-       entry past the last record written into the open slice, and the
-       entries ahead of it are dropped and counted.
+       entry past its own last record written into the open slice, and
+       the entries ahead of it are dropped and counted. Clustering reads
+       the group lists in time order, so the record keeps its place.
      - Murphi configuration ``stop`` passes and ``come_back``, with the
        rule taken back, fails (``make model``). Top bench
        ``test=restart,seed=2`` and ``test=restart,seed=3``, each group
@@ -415,9 +416,9 @@ sign-off.
        slice again after its frame was closed.
      - Serious
      - The slice number loaded after every input was left out is never
-       at or before the slice that closed last. While no record has been
-       written into the open slice, the come-back rule judges an entry
-       against the end of that slice.
+       at or before the slice that closed last. While no record of an
+       input has been written into the open slice, the come-back rule
+       judges its entries against the end of that slice.
      - Murphi configuration ``stop_all`` with the rule taken back failed
        on this sequence, in its first form with two inputs.
        Top bench ``test=restart,seed=2`` and ``test=restart,seed=3``,
@@ -561,4 +562,22 @@ sign-off.
        and slice 0 is clustered from its close.
      - Top bench ``test=spikes,seed=12``, a frame of slice 13 with about
        254 clusters followed by a slice 0 full of merges.
+     - Passes.
+   * - B7
+     - One group forms 17 records in the first 80 samples of each slice
+       and 24 more at samples 80 to 118 while the other groups have no
+       record. The merge waited on the quiet groups' watermarks, up to
+       85 samples behind the newest sample, so the busy group's records
+       stayed in its partition hit queue, and the frames held 32 to 36
+       of their 41 hits with no drop counted. With two quiet groups and
+       two with 3 records each late in the slice, frames held 37 to 42
+       of 47, and a slice 13 of 256 records spread unevenly over the
+       groups held 245 (top bench run ``spikes`` on commit 2e02a17).
+     - Serious
+     - The merge writes a record of the open slice as soon as it
+       reaches the merge, into a time-ordered list per group, and
+       clustering merges the four lists as it reads the slice. Records
+       of a slice wait only for the close of the slice before.
+     - Top bench ``test=spikes,seed=12``, both forms over slices 4 to
+       11 of an orbit and the uneven slice 13.
      - Passes.

@@ -25,6 +25,18 @@ named so where they stand. Positions are given in
 um from the south-west corner of the die, and each measured figure names
 the run that gave it.
 
+The RTL at the head of the repository differs from that layout in the
+merge and clustering only (case B7 of the chapter Design review). Its
+merge takes each record of the open slice as it arrives, into a
+time-ordered list per group, and clustering reads the lists in time
+order, so inside a slice no record waits on another group's
+watermark. The chapter Specification derives the rates without loss
+and their limits. The layout of release build 4 has the
+earlier merge, in which a group with no record holds the records of the
+others back for up to 85 samples, and records of one group beyond the 17
+that its queues then hold are dropped in its partition and counted in no
+trailer. The RTL with the repair has not been laid out and signed off.
+
 Pins
 ----
 

@@ -442,21 +442,21 @@ input's head time without a pop. The head time of an input is the coarse
 time of its head record, or its watermark when it holds no record.
 
 Among the included inputs whose head holds a record, the merge pops the
-record with the smallest (coarse, fine, channel). It waits while any
-included input without a record has a head time at or below that
-record's coarse time, because a watermark W still allows a later record
-at W on a lower channel. Records of inputs that are not included are
-popped and dropped as they arrive. After a pop, an input's head time is
-the larger of the popped entry's watermark and its record's coarse time.
+record with the smallest (coarse, fine, channel). It does not wait for
+inputs without a record, so the records of a slice are taken in time
+order within each group and in order of arrival across the groups.
+Clustering reads them in time order (see "Clustering"). Records of inputs
+that are not included are popped and dropped as they arrive. After a
+pop, an input's head time is the larger of the popped entry's watermark
+and its record's coarse time.
 
 An input that becomes included again (after a restart, a realignment or
 a ``GROUP_ENABLE`` write) takes part from its first entry whose record
 key, or whose watermark when it carries no record, lies past the last
-record written into the open slice. Entries ahead of it are dropped and
-counted like those of an excluded input. Until that entry arrives, the
-input takes no part in the pop order and the merge does not wait for it.
-This keeps a record formed before a stop from being written after later
-records.
+record of that input written into the open slice. Entries ahead of it
+are dropped and counted like those of an excluded input. Until that
+entry arrives, the input takes no part in the pop order. This keeps the
+records of each group in time order.
 
 Slice ``s`` holds coarse times 256 s to 256 s + 255. The open slice
 closes when every included input has a head time past its end. An input
@@ -480,9 +480,9 @@ against the slice that closed last apply only after a slice has been
 opened by an included input. When the merge holds, the slice number is
 loaded from the first watermark of an input that takes part again, but
 never at or before the slice that closed last: a watermark in that slice
-or earlier opens the slice after it. While no record has been written
-into the open slice, the come-back rule judges an entry against the end
-of the slice that closed last.
+or earlier opens the slice after it. While no record of an input has
+been written into the open slice, the come-back rule judges its entries
+against the end of the slice that closed last.
 
 While the merge holds, whenever an aligned group has loaded orbit O and
 the slice that closed last lies before slice ``{O - 1, 15}``, the last
@@ -493,8 +493,8 @@ included again whose first watermark lies at or before ``{O - 1, 15}``
 opens ``{O, 0}``, and one whose first watermark lies later opens the
 slice of that watermark.
 
-A record for a slice before the open one, or the 257th
-record of a slice, is dropped and counted. A record for a slice after the
+A record for a slice before the open one, or a record that finds 256
+records of its slice taken, is dropped and counted. A record for a slice after the
 open one waits until the open slice closes. The merge stalls while the
 next slice buffer is still being clustered.
 
@@ -507,7 +507,8 @@ one for a slice before the open one.
 Clustering
 ----------
 
-Clustering reads each closed slice in the order written. Towers form a
+Clustering reads each closed slice in order of (coarse, fine, channel).
+Towers form a
 grid of 4 rows (group) by 6 columns (channel in group). A hit joins every
 open cluster that holds a hit on the same tower or one of its eight
 neighbours within a real distance of 2 samples. A hit that joins no

@@ -115,7 +115,8 @@ ignored.
    * - merge
      - top
      - ``core_clk``
-     - four-way ordered merge, inclusion and aligned flags
+     - four-way merge into time-ordered group lists, inclusion and
+       aligned flags
    * - slice buffers
      - top
      - ``core_clk``
@@ -123,7 +124,8 @@ ignored.
    * - clustering
      - top
      - ``core_clk``
-     - joins hits on neighbouring towers, carries open clusters
+     - reads the group lists in time order, joins hits on neighbouring
+       towers, carries open clusters
    * - cluster buffer
      - top
      - ``core_clk``
@@ -304,13 +306,35 @@ Merge
 ~~~~~
 
 The merge pops at most one entry per cycle. Its compare and pop close
-in one cycle on head registers placed beside it.
+in one cycle on head registers placed beside it. Among the head records
+it takes the earliest, and it waits for no input without a record, so a
+record of the open slice is taken as soon as it reaches the merge.
+Records of inputs that are not included are dropped in the same cycles,
+beside the pop. The slice buffers keep each group's records in time
+order, and the order across the groups, which the requirements place in
+the merge, is completed by the four-way pick of clustering as it reads
+the slice.
+
+Each group's records of a slice are kept in the slice buffer as a list
+in time order. A record takes the next free address when it is popped,
+and the list is held as two chains, every record holding the address of its
+group's record two places later, so that clustering can keep two reads
+of one group in flight. The link takes the six slice bits of the coarse
+time, which all records of a buffer share, and the ``start`` and
+``overflow`` flags, which clustering does not read. A record is
+therefore written when the record two after it in its group is popped,
+and up to two records per group wait in pending registers. When the
+slice closes, the merge pops nothing more and writes the pending
+records, one a cycle from the cycle after the close is decided and at
+most eight, before it hands the slice over with each group's record
+count and first two addresses. The close decision therefore reaches no
+write pin of the slice buffers.
 
 The rules of the merge are those of the chapter Interface, section
-"Merge and slices". They set when an input is included, when the merge
-waits, what it pops and drops, how an input that is included again takes
-part, and how the slice number is loaded. The chapter Ordering model
-gives the cases that made each rule necessary.
+"Merge and slices". They set when an input is included, what it pops and
+drops, how an input that is included again takes part, and how the slice
+number is loaded. The chapter Ordering model gives the cases that made
+each rule necessary.
 
 The commanded stop is taken from the run state of the group clock unit,
 synchronized to ``core_clk``. A group reset returns that run state to
@@ -376,7 +400,13 @@ clustering.
 Clustering
 ~~~~~~~~~~
 
-Clustering reads each closed slice in the order written. The tower map
+Clustering reads each closed slice through the four group lists and
+takes the records in time order. Each group keeps up to three records
+read or on their way, and a four-way pick on the first record of every
+group compares and takes one in a cycle once each group with records
+left shows one. A read takes two cycles to the macro's read register,
+where the link for the next read of the same chain is taken, so one
+group's chains deliver two records in three cycles. The tower map
 is fixed at 4 rows, one per group, by 6 columns, one per channel in the
 group, with 8 neighbours per tower. A hit joins a cluster that holds a
 hit on the same or a neighbouring tower within 2 samples of real distance
@@ -452,50 +482,72 @@ No record is dropped while the hits stay within two rates.
        the whole block (40 M records a second)
      - A slice buffer holds 256 records. A slice of N records with M
        merges, which leaves W closed clusters to write after its last
-       hit, is clustered in at most 2N + M + W + 14 cycles, and slice 13
-       with the empty slices 14 and 15 in 10 more. The 14 cycles hold
-       the idle and start states, 7 cycles of slice buffer read latency
-       and of the last hit's choice and application, and the end, flush
-       and frame states. A hit merges at most 3 clusters, and the
-       clusters merged or left were opened in the slice or carried into
-       it, at most one per slot. A full slice therefore takes at most
-       734 cycles with 210 merges, or 742 with 192 merges and 24
-       clusters left, and slice 13 at most 752. That is within the 853
-       cycles of a slice and the 787 of slice 13, so a slice is
-       clustered before the next one is due to close. A hit that opens a
-       cluster while every slot is held waits for a write-out. At most 6
-       clusters are open at a time, so such a wait needs 18 closed
-       clusters held for writing.
+       hit, is clustered in at most 2N + M + W + 18 cycles from its
+       hand-over, and slice 13 with the empty slices 14 and 15 in 10
+       more. The 18 cycles hold the idle and start states, 11 cycles for
+       the first reads of the four group lists and for the last hit's
+       choice and application, and the end, flush and frame states. The
+       hand-over comes at most 9 cycles after the close, for the pending
+       records. A hit merges at most 3 clusters, and the clusters merged
+       or left were opened in the slice or carried into it, at most one
+       per slot. From its close, a full slice therefore takes at most 749
+       cycles with 210 merges, or 755 with 192 merges and 24 clusters
+       left, and slice 13 at most 765. That is within the 853 cycles of
+       a slice and the 787 of slice 13, so a slice is clustered before
+       the next one is due to close. A hit
+       that opens a cluster while every slot is held waits for a
+       write-out. At most 6 clusters are open at a time, so such a wait
+       needs 18 closed clusters held for writing.
    * - burst
      - 17 records of one group with coarse times in the first 80 samples
        of any slice, slice 0 of an orbit included
-     - The records of a slice wait in the queues until the slice before
-       has closed, which takes until every included input shows a record
-       or a watermark past its end. A quiet input's watermark passes the
-       end 80 samples later. In that time a group keeps 16 records in its
-       partition hit queue and one in the merge's head register. Its top
-       input queue and prefetch rows can be taken by watermark-only
-       entries.
+     - The records of a slice wait in the queues only until the slice
+       before has closed, which takes until every included input shows
+       a record or a watermark past its end. A quiet input's watermark
+       passes the end 80 samples later. In that time a group keeps 16
+       records in its partition hit queue and one in the merge's head
+       register. Its top input queue and prefetch rows can be taken by
+       watermark-only entries. Inside a slice a record waits for no
+       other input. A quiet group's lanes may take a sample up to 4
+       sample clocks after its capture, so records of the busy group up
+       to sample 84 can reach the merge before the close, and they count
+       towards the 17 as well.
 
-When every included group has records, the slice before closes sooner
-and more records are carried. A quiet input's watermark holds back the
-records of the other groups in the same way inside a slice, and the
-burst rate does not cover that case. In a simulation with one group quiet,
-another group with 17 records in the first 80 samples of each slice and
-24 more at samples 80 to 118 lost 21 to 23 records of each such slice in
-its partition hit queue. More than 17 records of one group within 80
-samples anywhere in a slice can therefore be lost while another included
-group is quiet. Beyond the sustained rate, the 257th and later records of a
-slice are dropped by the merge and counted in the trailer of that
-slice's frame. Beyond the burst rate, a record that finds its partition
-hit queue full is dropped in the partition. It is not counted in any
-trailer, and the next record of that partition carries the overflow
-flag, which the uplink frame does not carry.
+Within a slice the merge takes one record a cycle, 3.3 records a
+sample, for all groups together. A channel crosses at most every second
+sample, so a partition forms at most 3 records a sample, and the
+records of one group alone never fill its queues. Groups that together
+form records faster than 3.3 a sample fill their queues, which
+hold 29 entries per group (16 in the partition hit queue, 6 in the input
+queue, 4 in the prefetch, and the partition's output register, the
+queue's output register and the merge head). Two groups that each form 3
+records a sample for 22 samples, 132 records in all, therefore lose
+records although the slice stays within the sustained rate, which
+assumes records spread over the slice rather than bunched in a few
+samples. Two further cases hold records beyond the close that the burst
+rate allows for. A group restarted shortly before a slice would close
+holds that close until its first entry after the restart arrives, which
+takes up to about 7 sample clocks. A hold that ends with a group
+restarted after the close with no input included opens a slice whose
+end lies in the past, which then closes within a few samples, so the
+merge stalls at the next close until clustering has read the slice
+before. Records that a busy group forms in such a wait beyond its 17
+held are dropped in the partition. When every included group has records, the slice before closes
+sooner and more records are carried. Beyond the sustained rate, a
+record that finds 256 records of its slice written is dropped by the
+merge and counted in the trailer of that slice's frame. Which records
+these are depends on their order of arrival at the merge. Beyond the
+burst rate, a record that finds its partition hit queue full is dropped
+in the partition. It is not counted in any trailer, and the next record
+of that partition carries the overflow flag, which the uplink frame does
+not carry.
 
-The reference model drops the records beyond the sustained rate exactly
-as the merge does. It has no partition queue, because which records a
-full partition queue drops depends on the cycle in which each entry
-moves, so the testbench keeps its random traffic within the burst rate.
+The reference model drops the records beyond the sustained rate in time
+order, while the merge keeps the first 256 to arrive, so the testbench
+compares the frame of such a slice, and that of the slice after it,
+which takes its open clusters, by slice number and hit count alone. The model has no partition queue, because which records a full
+partition queue drops depends on the cycle in which each entry moves, so
+the testbench keeps its random traffic within the burst rate.
 
 The uplink must take the frames as fast as they are formed. A frame
 holds at most 256 clusters, so a slice gives at most 2 + 2 x 256 = 514
@@ -1020,9 +1072,9 @@ outlines.
      - one word per three-cycle rotation, 44.4 M a second against 40 M
      - 11%
    * - clustering
-     - 2 cycles per hit and one per merge, at most 742 cycles for a full
-       slice against the 853 cycles of 6.4 us
-     - 111 cycles, and 35 in the 236-sample slice 13
+     - 2 cycles per hit and one per merge, at most 755 cycles from the
+       close for a full slice against the 853 cycles of 6.4 us
+     - 98 cycles, and 22 in the 236-sample slice 13
    * - merge drain
      - one hit per cycle against at most 256 stored per 853 cycles
      - a factor of 3.3

@@ -37,6 +37,8 @@ package noyon_cfe_model_pkg;
         int        hits;
         int        clusters;
         int        dropped;
+        bit        over;
+        bit        capped;
     } frame_t;
 
     function automatic bit [15:0] crc16_word(bit [15:0] crc, bit [31:0] word);
@@ -288,6 +290,8 @@ package noyon_cfe_model_pkg;
                 frame.hits = 0;
                 frame.clusters = 0;
                 frame.dropped = 0;
+                frame.over = 0;
+                frame.capped = 0;
                 frames[slice] = frame;
             end
             foreach (dropped_hits[i]) begin
@@ -324,11 +328,18 @@ package noyon_cfe_model_pkg;
                         slice_hits.push_back(merged[next]);
                         fill++;
                     end else begin
+                        // the merge keeps the first 256 records to arrive, not the first 256 in time
                         frames[slice].dropped++;
+                        frames[slice].over = 1;
+                        frames[slice].capped = 1;
                     end
                     next++;
                 end
                 frames[slice].hits = fill;
+                // the clusters carried out of a capped slice depend on which of its records were kept
+                if (frames.exists(slice - 1) && frames[slice - 1].over) begin
+                    frames[slice].capped = 1;
+                end
 
                 foreach (slice_hits[h]) begin
                     hit_t hit;

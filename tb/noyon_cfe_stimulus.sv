@@ -274,6 +274,7 @@ package noyon_cfe_stimulus_pkg;
         longint    first_watermark[4];
         longint    opening_slice;
         int        full_slices_wanted;
+        int        capped_frames;
         int        forced_wanted;
 
         function new();
@@ -310,6 +311,7 @@ package noyon_cfe_stimulus_pkg;
             final_slice = -1;
             compared = 0;
             full_slices_wanted = 0;
+            capped_frames = 0;
             forced_wanted = 0;
 
             // shape 0 slow exponential, 1 fast, 2 flat top for steps
@@ -712,6 +714,20 @@ package noyon_cfe_stimulus_pkg;
                 return 1;
             end
             expect_words = model.frames[slice].words;
+            // beyond the sustained rate the model cannot tell which records arrive first, so such a
+            // frame and the next, which takes its open clusters, are held to their slice and hit count,
+            // and the drops to the totals
+            if (model.frames[slice].capped) begin
+                if (report) capped_frames++;
+                if (frame.words[0][31:18] != expect_words[0][31:18] || frame.words[0][8:0] != expect_words[0][8:0]) begin
+                    if (report) begin
+                        error($sformatf("slice %0d (frame at %0.1f ns), beyond the sustained rate: header %h, expected %h (%0d hits)",
+                                        slice, frame.at, frame.words[0], expect_words[0], model.frames[slice].hits));
+                    end
+                    return 1;
+                end
+                return 0;
+            end
             if (expect_words.size() != frame.words.size() || expect_words[0] != frame.words[0]) begin
                 if (report) begin
                     error($sformatf("slice %0d (frame at %0.1f ns): header %h, expected %h (%0d clusters, %0d hits)",

@@ -466,8 +466,8 @@ module noyon_cfe_tb;
         foreach (scenario.messages[m]) begin
             if (m < 30) $display("%s", scenario.messages[m]);
         end
-        $display("frames received %0d, compared %0d, model slices %0d to %0d, most clusters open %0d",
-                 scenario.frames.size(), scenario.compared, scenario.first_orbit * 16, scenario.final_slice,
+        $display("frames received %0d, compared %0d (%0d by hit count alone), model slices %0d to %0d, most clusters open %0d",
+                 scenario.frames.size(), scenario.compared, scenario.capped_frames, scenario.first_orbit * 16, scenario.final_slice,
                  (scenario.model != null) ? scenario.model.most_open : 0);
         if (scenario.failures == 0 && failures == 0 && last_slice >= 0) begin
             $display("BENCH PASS");
@@ -1269,6 +1269,77 @@ module noyon_cfe_tb;
         end
     endtask
 
+    // a spike 2 samples after the last one on its channel lands before the channel has re-armed
+    localparam int SPIKE_REST = 3;
+
+    // a random sample from first to last on a random channel of the group, SPIKE_REST from every sample
+    // already planned on that channel
+    function automatic bit plan_spike(int group, int first, int last, ref int channels [$], ref int times [$]);
+        for (int tries = 0; tries < 200; tries++) begin
+            int at;
+            int channel;
+            bit rested;
+            at = $urandom_range(last, first);
+            channel = 6 * group + $urandom_range(5);
+            rested = 1;
+            foreach (channels[p]) begin
+                if (channels[p] == channel && times[p] - at < SPIKE_REST && at - times[p] < SPIKE_REST) rested = 0;
+            end
+            if (rested) begin
+                channels.push_back(channel);
+                times.push_back(at);
+                return 1;
+            end
+        end
+        fail($sformatf("held burst: no rested channel of group %0d from sample %0d to %0d", group, first, last));
+        return 0;
+    endfunction
+
+    // 17 records of one group at random samples 0 to 79 of a slice and 24 at 80 to 118. the watermarks
+    // of the groups without a record hold the later ones back until they are 80 to 85 samples old. with
+    // a quiet group given, the two groups left add 3 records each at random samples 160 to 249
+    task automatic place_held_burst(longint slice_start, int group, int quiet_group, output int hits);
+        int channels [$];
+        int times [$];
+        for (int n = 0; n < 41; n++) void'(plan_spike(group, (n < 17) ? 0 : 80, (n < 17) ? 79 : 118, channels, times));
+        for (int g = 0; g < 4; g++) begin
+            if (quiet_group >= 0 && g != group && g != quiet_group) begin
+                for (int n = 0; n < 3; n++) void'(plan_spike(g, 160, 249, channels, times));
+            end
+        end
+        foreach (channels[p]) place_hit(channels[p], slice_start + times[p]);
+        hits = channels.size();
+    endtask
+
+    int held_hits [longint];
+
+    // group 3 bursts in slices 0 to 3 and 12 of an orbit, with group 1 quiet and groups 0 and 2 late in
+    // the slice, and group 0 in slices 4 to 11 with every other group quiet
+    task automatic bursts_behind_watermarks(longint orbit);
+        for (int s = 0; s <= 12; s++) begin
+            int burst_group;
+            int hits;
+            burst_group = (s >= 4 && s <= 11) ? 0 : 3;
+            approach_slice(orbit * 16 + s);
+            place_held_burst((orbit * 16 + s) * 256, burst_group, (burst_group == 0) ? -1 : 1, hits);
+            held_hits[orbit * 16 + s] = hits;
+        end
+    endtask
+
+    // every record of each burst written into its slice, and none dropped in the merge
+    function automatic void check_bursts_behind_watermarks(real after);
+        foreach (held_hits[slice]) begin
+            int f;
+            f = frame_of(slice, after);
+            if (f < 0) begin
+                fail($sformatf("burst behind quiet watermarks: no frame of slice %0d", slice & 63));
+            end else if (scenario.frames[f].words[0][8:0] != 9'(held_hits[slice]) || scenario.frames[f].dropped != 0) begin
+                fail($sformatf("burst behind quiet watermarks: the frame of slice %0d holds %0d hits and counts %0d dropped, expected %0d and 0",
+                               slice & 63, scenario.frames[f].words[0][8:0], scenario.frames[f].dropped, held_hits[slice]));
+            end
+        end
+    endfunction
+
     // start of each slice as group 0 reaches it
     real slice_start_at [longint];
 
@@ -1348,11 +1419,11 @@ module noyon_cfe_tb;
         planned_rotation = 0;
     endfunction
 
-    function automatic bit tower_free(int tower, longint at);
+    function automatic bit tower_free(int tower, longint at, int rest = CHANNEL_REST);
         for (int other = 0; other < 24; other++) begin
             if (towers_touch(tower, other) && tower_last[other] >= at - 2) return 0;
         end
-        return tower_last[tower] <= at - CHANNEL_REST;
+        return tower_last[tower] <= at - rest;
     endfunction
 
     function automatic void plan_record(int tower, longint at);
@@ -1418,6 +1489,51 @@ module noyon_cfe_tb;
     task automatic place_planned(int from);
         for (int p = from; p < planned_channel.size(); p++) place_hit(planned_channel[p], planned_time[p]);
     endtask
+
+    // 256 isolated records in slice 13, spread unevenly. each group has 16 in the first 80 samples. at
+    // samples 80 to 119 group 0 has 37 and group 2 has 32, while group 1 has 2 and then none until sample
+    // 130 and group 3 has 4. a row of isolated records takes at most one a sample, so a channel there fires
+    // every SPIKE_REST samples and not every CHANNEL_REST. each window is paced evenly, and a plan that
+    // falls short of a target is drawn again
+    function automatic bit plan_uneven(longint slice_start);
+        int bounds [5] = '{0, 80, 120, 130, 229};
+        int targets [4][4] = '{'{16, 16, 16, 16}, '{37, 2, 32, 4}, '{6, 0, 6, 3}, '{25, 26, 25, 26}};
+        clear_plan();
+        for (int w = 0; w < 4; w++) begin
+            int placed [4] = '{0, 0, 0, 0};
+            int length;
+            length = bounds[w + 1] - bounds[w];
+            for (int at = bounds[w]; at < bounds[w + 1]; at++) begin
+                forever begin
+                    int chosen;
+                    int most;
+                    chosen = -1;
+                    most = 0;
+                    for (int g = 0; g < 4; g++) begin
+                        int due;
+                        due = (targets[w][g] * (at - bounds[w] + 1) + length - 1) / length - placed[g];
+                        if (due > most) begin
+                            int column;
+                            column = $urandom_range(5);
+                            for (int c = 0; c < 6; c++) begin
+                                int tower;
+                                tower = 6 * g + (column + c) % 6;
+                                if (due > most && tower_free(tower, slice_start + at, SPIKE_REST)) begin
+                                    chosen = tower;
+                                    most = due;
+                                end
+                            end
+                        end
+                    end
+                    if (chosen < 0) break;
+                    plan_record(chosen, slice_start + at);
+                    placed[chosen / 6]++;
+                end
+            end
+            foreach (placed[g]) if (placed[g] != targets[w][g]) return 0;
+        end
+        return 1;
+    endfunction
 
     // planned records whose cluster is in no frame after a time
     function automatic int unsent_records(longint slice, real after);
@@ -1558,6 +1674,30 @@ module noyon_cfe_tb;
         end
     endtask
 
+    task automatic uneven_at_rate(longint slice);
+        int tries;
+        approach_slice(slice);
+        tries = 1;
+        while (!plan_uneven(slice * 256)) begin
+            if (tries == 20) begin
+                fail($sformatf("uneven records: no plan for slice %0d in %0d draws", slice & 63, tries));
+                return;
+            end
+            tries++;
+        end
+        place_planned(0);
+    endtask
+
+    function automatic void check_uneven_at_rate(longint slice, real after);
+        int missing;
+        void'(expect_frame("uneven records at the full rate", slice, after, 256, 256));
+        missing = unsent_records(slice, after);
+        if (missing != 0) begin
+            fail($sformatf("uneven records at the full rate: %0d of the 256 records of slice %0d are in no cluster sent",
+                           missing, slice & 63));
+        end
+    endfunction
+
     // towers 0 and 3 at one time and tower 1 a sample later. tower 1 touches tower 0 only, so its hit joins
     // the cluster of a hit two records back, through the tower state and not the path from the record just
     // before it
@@ -1634,8 +1774,9 @@ module noyon_cfe_tb;
     endfunction
 
     // single-sample spikes: merges at the full record rate, a long frame at the end of the orbit, isolated
-    // records at the full rate, the tower-state join in every slot, a hand-over by GROUP_ENABLE, commands sent
-    // while the ADC holds a clock and a hand-over by stop and restart
+    // records at the full rate, the tower-state join in every slot, uneven records at the full rate, bursts
+    // held back by quiet watermarks, a hand-over by GROUP_ENABLE, commands sent while the ADC holds a clock
+    // and a hand-over by stop and restart
     task automatic run_spikes();
         longint orbit;
         longint sweep_start;
@@ -1655,7 +1796,9 @@ module noyon_cfe_tb;
         sweep_start = ((orbit + 1) * 16 + 12) * 256;
         approach_slice(sweep_start >> 8);
         place_slot_sweep(sweep_start);
-        wait_for_time(0, sweep_start + 256 + 20);
+        uneven_at_rate((sweep_start >> 8) + 1);
+        bursts_behind_watermarks(orbit + 2);
+        wait_for_time(0, ((orbit + 2) * 16 + 12) * 256 + 256 + 20);
         traffic(1);
         repeat (200) @(posedge smp_clk[0]);
         hand_over_enable();
@@ -1667,6 +1810,8 @@ module noyon_cfe_tb;
         repeat (200) @(posedge smp_clk[0]);
         check_late_join(((orbit + 1) * 16 + 11) * 256 + 20, late_join_after);
         check_slot_sweep(sweep_start, sweep_after);
+        check_uneven_at_rate((sweep_start >> 8) + 1, sweep_after);
+        check_bursts_behind_watermarks(sweep_after);
         conclude(0);
     endtask
 

@@ -7,6 +7,9 @@ module cfe_cluster (
     input  logic        slice_buffer,
     input  logic [5:0]  slice_number,
     input  logic [8:0]  slice_hits,
+    input  logic [3:0][8:0] slice_counts,
+    input  logic [3:0][7:0] slice_first,
+    input  logic [3:0][7:0] slice_second,
     input  logic [15:0] slice_drops,
     output logic        slice_done,
 
@@ -122,7 +125,6 @@ module cfe_cluster (
     // slice being clustered
     logic       active_buffer;
     logic [8:0] hits_total;
-    logic [8:0] issued;
     logic [8:0] consumed;
     logic [5:0] active_slice;
     logic [15:0] active_drops;
@@ -130,37 +132,233 @@ module cfe_cluster (
     logic       previous_valid;
     logic [8:0]  cluster_count;
     logic        frame_full;
+    logic        filling;
 
-    // hit reads, two cycles from the address register to the macro's read register and one more
-    // into the landing register
-    logic       landing1;
-    logic       landing2;
-    logic       landing3;
-    logic [2:0] hit_count;
-    logic [2:0] outstanding;
-    logic       issue;
-    logic       hit_pop;
+    // group lists
+    // the merge leaves each group's records of a slice in time order as two chains, every record
+    // holding the address of the group's record two places after it. a read takes two cycles from
+    // the address register to the macro's read register, where the link of the next read of the
+    // same chain is taken, so each group keeps both its chains in flight
+    logic             landing1;
+    logic             landing2;
+    logic             landing3;
+    logic [3:0]       group_present;
+    logic [3:0]       group_ready;
+    logic [3:0][1:0]  group_reserved;
+    logic [3:0]       starving;
+    logic [3:0][7:0]  issue_addr_group;
+    logic [3:0]       issue_select;
+    logic             issue;
+    logic [1:0]       issue_group;
+    logic [7:0]       issue_addr;
+    logic [1:0]       read_group;
+    logic [1:0]       landing1_group;
+    logic [1:0]       landing2_group;
+    logic [7:0]       landing_link;
+    logic [3:0][17:0] group_key;
+    logic [3:0][38:0] group_head;
+    logic [3:0]       pick_select;
+    logic             pick;
+    logic [38:0]      picked;
+    logic [2:0]       hit_count;
+    logic             hit_pop;
+    logic [13:0]      slice_base;
 
-    assign outstanding = 3'(read_valid) + 3'(landing1) + 3'(landing2) + 3'(landing3);
-    assign issue = (state == HITS) && (issued != hits_total) && ((4'(outstanding) + 4'(hit_count)) < 4'd4);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [47:0] landing_data;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign landing_data = active_buffer ? read_data1 : read_data0;
+    assign landing_link = {landing_data[42:37], landing_data[1:0]};
+
+    for (genvar g = 0; g < 4; g++) begin : lists
+        logic [8:0]       unread;
+        logic [8:0]       unlinked;
+        logic [8:0]       unpicked;
+        logic [1:0]       reserved;
+        logic [1:0]       stored;
+        logic [1:0][7:0]  chain_addr;
+        logic [1:0]       chain_ready;
+        logic             issue_chain;
+        logic             landing_chain;
+        logic             landed;
+        logic             linked;
+        logic             bypass;
+        logic             eligible;
+        logic             picked_here;
+        logic [2:0][38:0] rows;
+
+        assign landed = landing2 && (landing2_group == 2'(g));
+        assign linked = landed && (unlinked != 9'd0);
+        assign bypass = linked && (landing_chain == issue_chain) && !chain_ready[issue_chain];
+        assign eligible = (state == HITS) && (unread != 9'd0) && (chain_ready[issue_chain] || bypass) && (reserved != 2'd3);
+        assign picked_here = pick && pick_select[g];
+
+        assign group_present[g] = (stored != 2'd0);
+        assign group_ready[g] = group_present[g] || (unpicked == 9'd0);
+        assign group_key[g] = {rows[0][33:26], rows[0][25:21], rows[0][38:34]};
+        assign group_head[g] = rows[0];
+        assign issue_select[g] = eligible;
+        assign group_reserved[g] = reserved;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                unread <= '0;
+                unlinked <= '0;
+                unpicked <= '0;
+                reserved <= '0;
+                stored <= '0;
+                chain_ready <= '0;
+                issue_chain <= 1'b0;
+                landing_chain <= 1'b0;
+            end else if (state == START) begin
+                unread <= filling ? 9'd0 : slice_counts[g];
+                unlinked <= (filling || (slice_counts[g] < 9'd3)) ? 9'd0 : slice_counts[g] - 9'd2;
+                unpicked <= filling ? 9'd0 : slice_counts[g];
+                reserved <= '0;
+                stored <= '0;
+                chain_ready <= filling ? 2'b00 : {slice_counts[g] > 9'd1, slice_counts[g] != 9'd0};
+                issue_chain <= 1'b0;
+                landing_chain <= 1'b0;
+            end else begin
+                if (issue && (issue_group == 2'(g))) begin
+                    unread <= unread - 1'b1;
+                    issue_chain <= !issue_chain;
+                end
+                if (landed) begin
+                    landing_chain <= !landing_chain;
+                end
+                if (linked) begin
+                    unlinked <= unlinked - 1'b1;
+                end
+                for (int c = 0; c < 2; c++) begin
+                    if (issue && (issue_group == 2'(g)) && (issue_chain == 1'(c))) begin
+                        chain_ready[c] <= 1'b0;
+                    end else if (linked && (landing_chain == 1'(c))) begin
+                        chain_ready[c] <= 1'b1;
+                    end
+                end
+                if (picked_here) begin
+                    unpicked <= unpicked - 1'b1;
+                end
+                reserved <= reserved + 2'((issue && (issue_group == 2'(g)))) - 2'(picked_here);
+                stored <= stored + 2'(landed) - 2'(picked_here);
+            end
+        end
+
+        // a landing record loads the link of the next read of its chain
+        always_ff @(posedge clk) begin
+            if (state == START) begin
+                chain_addr[0] <= slice_first[g];
+                chain_addr[1] <= slice_second[g];
+            end else if (linked) begin
+                chain_addr[landing_chain] <= landing_link;
+            end
+        end
+
+        // head rows, shifted towards row 0 on a pick
+        for (genvar row = 0; row < 3; row++) begin : heads
+            logic row_clk;
+            logic row_write;
+
+            assign row_write = landed && (picked_here ? (stored == 2'(row + 1)) : (stored == 2'(row)));
+
+            cfe_clock_gate row_gate (
+                .clk(clk),
+                .enable(row_write || picked_here),
+                .scan_en(scan_en),
+                .gated_clk(row_clk)
+            );
+
+            if (row < 2) begin : inner
+                always_ff @(posedge row_clk) begin
+                    rows[row] <= row_write ? {landing_data[47:43], landing_data[36:6], landing_data[5], landing_data[4], landing_data[2]} : rows[row + 1];
+                end
+            end else begin : last
+                always_ff @(posedge row_clk) begin
+                    rows[row] <= {landing_data[47:43], landing_data[36:6], landing_data[5], landing_data[4], landing_data[2]};
+                end
+            end
+        end
+
+        assign issue_addr_group[g] = bypass ? landing_link : chain_addr[issue_chain];
+    end
+
+    // reads
+    // a group with nothing stored or in flight goes first, then the lowest group
+    for (genvar g = 0; g < 4; g++) begin : starve
+        assign starving[g] = issue_select[g] && (group_reserved[g] == 2'd0);
+    end
+
+    always_comb begin
+        issue_group = '0;
+        if (starving != 4'd0) begin
+            for (int g = 3; g >= 0; g--) begin
+                if (starving[g]) begin
+                    issue_group = 2'(g);
+                end
+            end
+        end else begin
+            for (int g = 3; g >= 0; g--) begin
+                if (issue_select[g]) begin
+                    issue_group = 2'(g);
+                end
+            end
+        end
+    end
+
+    assign issue = (issue_select != 4'd0);
+    assign issue_addr = issue_addr_group[issue_group];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_valid <= 1'b0;
             read_buffer <= 1'b0;
             read_addr <= '0;
+            read_group <= '0;
             landing1 <= 1'b0;
             landing2 <= 1'b0;
-            landing3 <= 1'b0;
+            landing1_group <= '0;
+            landing2_group <= '0;
         end else begin
             read_valid <= issue;
             if (issue) begin
                 read_buffer <= active_buffer;
-                read_addr <= issued[7:0];
+                read_addr <= issue_addr;
+                read_group <= issue_group;
             end
             landing1 <= read_valid;
             landing2 <= landing1;
-            landing3 <= landing2;
+            landing1_group <= read_group;
+            landing2_group <= landing1_group;
+        end
+    end
+
+    // four-way pick
+    // keys within a slice share its upper coarse bits, and no two records share a key. every group
+    // with records left must show its next one before any is picked
+    for (genvar g = 0; g < 4; g++) begin : ranks
+        logic [3:0] below;
+
+        for (genvar h = 0; h < 4; h++) begin : against
+            if (h == g) begin : self
+                assign below[h] = 1'b1;
+            end else begin : other
+                assign below[h] = !group_present[h] || (group_key[g] < group_key[h]);
+            end
+        end
+
+        assign pick_select[g] = group_present[g] && (below == 4'hF);
+    end
+
+    assign pick = (state == HITS) && (group_ready == 4'hF) && (group_present != 4'd0) && ((4'(landing3) + 4'(hit_count)) < 4'd4);
+
+    always_comb begin
+        picked = '0;
+        for (int g = 0; g < 4; g++) begin
+            if (pick_select[g]) begin
+                picked = group_head[g];
+            end
         end
     end
 
@@ -168,7 +366,6 @@ module cfe_cluster (
     // each entry carries its age step from the hit before it, so evaluation starts from a register
     logic [13:0] landing_reference;
     logic        landing_reference_valid;
-    logic [13:0] landing_time;
     logic [44:0] landed_data;
     logic [13:0] landed_time;
     logic [1:0]  landing_step;
@@ -182,21 +379,22 @@ module cfe_cluster (
     logic [17:0] hit_energy;
     logic [2:0]  hit_flags;
 
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [47:0] landing_data;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    assign landing_data = active_buffer ? read_data1 : read_data0;
-    assign landing_time = real_time(landing_data[42:29]);
-
     // landing register
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            landing3 <= 1'b0;
+            slice_base <= '0;
             landed_data <= '0;
             landed_time <= '0;
-        end else if (landing2) begin
-            landed_data <= {landing_data[47:6], landing_data[5], landing_data[4], landing_data[2]};
-            landed_time <= landing_time;
+        end else begin
+            landing3 <= pick;
+            if (state == START) begin
+                slice_base <= real_time({active_slice, 8'd0});
+            end
+            if (pick) begin
+                landed_data <= {picked[38:34], active_slice, picked[33:0]};
+                landed_time <= slice_base + 14'(picked[33:26]);
+            end
         end
     end
 
@@ -922,7 +1120,6 @@ module cfe_cluster (
     // follow slice 13 here, read nothing and return no buffer
     logic flush_done;
     logic orbit_tail;
-    logic filling;
 
     assign orbit_tail = (active_slice[3:0] == 4'd13) || (active_slice[3:0] == 4'd14);
 
@@ -933,7 +1130,6 @@ module cfe_cluster (
             state <= IDLE;
             active_buffer <= 1'b0;
             hits_total <= '0;
-            issued <= '0;
             consumed <= '0;
             active_slice <= '0;
             active_drops <= '0;
@@ -954,9 +1150,6 @@ module cfe_cluster (
             slice_done <= 1'b0;
             frame_valid <= 1'b0;
 
-            if (issue) begin
-                issued <= issued + 1'b1;
-            end
             if (hit_done) begin
                 consumed <= consumed + 1'b1;
             end
@@ -984,7 +1177,6 @@ module cfe_cluster (
                 end
                 START: begin
                     state <= HITS;
-                    issued <= '0;
                     consumed <= '0;
                     cluster_count <= '0;
                     // the empty slices 14 and 15 write no cluster, so a cluster left over from the

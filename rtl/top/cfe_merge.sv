@@ -24,6 +24,9 @@ module cfe_merge (
     output logic             slice_buffer,
     output logic [5:0]       slice_number,
     output logic [8:0]       slice_hits,
+    output logic [3:0][8:0]  slice_counts,
+    output logic [3:0][7:0]  slice_first,
+    output logic [3:0][7:0]  slice_second,
     output logic [15:0]      slice_drops,
     input  logic             slice_done
 );
@@ -59,6 +62,8 @@ module cfe_merge (
     logic [3:0]       pop;
     logic [3:0]       load;
     logic             close;
+    logic             close_request;
+    logic             closing;
 
     // the enable register sits with the config unit at the east edge, far from the merge, so the
     // merge works from its own copy; a write takes effect one cycle later
@@ -182,8 +187,6 @@ module cfe_merge (
     end
 
     // head-load compares
-    // a changed head is compared with every kept head, which serves both the order bits and the
-    // come-back test against a record popped in the same cycle
     logic [3:0][3:0] next_below_head;
 
     for (genvar i = 0; i < 4; i++) begin : load_row
@@ -259,7 +262,7 @@ module cfe_merge (
     logic [3:0]      drop_pop;
 
     for (genvar i = 0; i < 4; i++) begin : compare
-        assign candidate[i] = head_record[i] && included[i] && ((ahead[i] | ~included) == 4'hF);
+        assign candidate[i] = head_record[i] && included[i] && ((ahead[i] | ~included | ~head_record) == 4'hF);
 
         assign start_offset[i] = coarse[i][13:8] - open_slice;
         assign end_offset[i] = coarse[i][13:8] - next_slice;
@@ -268,7 +271,7 @@ module cfe_merge (
         assign beyond[i] = !end_offset[i][5];
         assign past[i] = !time_end_offset[i][5];
 
-        assign merge_pop[i] = candidate[i] && !holding && (late[i] || !beyond[i]);
+        assign merge_pop[i] = candidate[i] && !holding && !closing && (late[i] || !beyond[i]);
         assign drop_pop[i] = head_record[i] && !included[i];
     end
 
@@ -278,8 +281,10 @@ module cfe_merge (
     // the pop loop only registers what it popped; writing or dropping it is decided one cycle later
     logic        merge_any;
     logic [47:0] merge_data;
+    logic [1:0]  merge_input;
     logic        popped_valid;
     logic        popped_late;
+    logic [1:0]  popped_input;
     logic [47:0] popped_data;
     logic        popped_drop;
     logic        popped_clk;
@@ -290,9 +295,11 @@ module cfe_merge (
     // ahead of the slice tests
     always_comb begin
         merge_data = '0;
+        merge_input = '0;
         for (int i = 0; i < 4; i++) begin
             if (candidate[i]) begin
                 merge_data = head_data[i];
+                merge_input = 2'(i);
             end
         end
     end
@@ -309,7 +316,7 @@ module cfe_merge (
         end
     end
 
-    // the record is read only while popped_valid is set, so it needs no reset
+    // the record and its input are read only while popped_valid is set, so they need no reset
     cfe_clock_gate popped_gate (
         .clk(clk),
         .enable(merge_any),
@@ -319,43 +326,47 @@ module cfe_merge (
 
     always_ff @(posedge popped_clk) begin
         popped_data <= merge_data;
+        popped_input <= merge_input;
     end
 
-    // last record written into the open slice
-    // a record popped in this cycle is compared through the head-load compares, an earlier one
-    // through its registered key. a record that then finds the slice full counts as written, which
-    // only delays a come-back within a slice that drops everything else anyway
-    logic [3:0]  written_pop;
-    logic        written_any;
-    logic [23:0] written_key;
-    logic        written_clk;
+    // last record of each input written into the open slice
+    // a record that then finds the slice full counts as written, which only delays a come-back
+    // within a slice that drops everything else anyway
+    logic [3:0]       written_pop;
+    logic [3:0]       written_any;
+    logic [3:0][23:0] written_key;
 
     assign written_pop = merge_pop & ~late;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            written_any <= 1'b0;
-        end else if (close) begin
-            written_any <= 1'b0;
-        end else if (written_pop != 4'd0) begin
-            written_any <= 1'b1;
+    for (genvar i = 0; i < 4; i++) begin : written
+        logic written_clk;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                written_any[i] <= 1'b0;
+            end else if (close) begin
+                written_any[i] <= 1'b0;
+            end else if (written_pop[i]) begin
+                written_any[i] <= 1'b1;
+            end
+        end
+
+        // the key is read only while written_any is set, so it needs no reset
+        cfe_clock_gate written_gate (
+            .clk(clk),
+            .enable(written_pop[i]),
+            .scan_en(scan_en),
+            .gated_clk(written_clk)
+        );
+
+        always_ff @(posedge written_clk) begin
+            written_key[i] <= {head_data[i][42:29], head_data[i][28:24], head_data[i][47:43]};
         end
     end
 
-    // the key is read only while written_any is set, so it needs no reset
-    cfe_clock_gate written_gate (
-        .clk(clk),
-        .enable(!close && (written_pop != 4'd0)),
-        .scan_en(scan_en),
-        .gated_clk(written_clk)
-    );
-
-    always_ff @(posedge written_clk) begin
-        written_key <= {merge_data[42:29], merge_data[28:24], merge_data[47:43]};
-    end
-
     // come-back test of a loaded entry
-    // with no record written since a close, an entry must lie past the slice that closed last
+    // with no record of the input written since a close, an entry must lie past the slice that
+    // closed last
     logic       slice_closed;
     logic [5:0] closed_slice;
 
@@ -392,16 +403,119 @@ module cfe_merge (
         logic next_past_written;
         logic next_past_closed;
 
-        assign next_past_written = key_below({written_key, 1'b1}, next_key[i]);
+        assign next_past_written = key_below({written_key[i], 1'b1}, next_key[i]);
         assign next_past_closed = !slice_closed || !slice_at_or_before(next_key[i][24:19], closed_slice);
-        assign rejoin_past[i] = (written_pop != 4'd0) ? ((written_pop & ~next_below_head[i]) != 4'd0) : (written_any ? next_past_written : next_past_closed);
+        assign rejoin_past[i] = written_any[i] ? next_past_written : next_past_closed;
     end
 
+    // group lists
+    // each group's records of a slice form two chains in the buffer, every record holding the
+    // address of the group's record two places after it, so that clustering can keep two reads of
+    // one group in flight. a record is therefore written only when the record two after it has its
+    // address, and the last two of each group are written when the slice closes
+    logic            accept;
+    logic [7:0]      allocated;
+    logic [3:0][1:0] pending;
+    logic [3:0]      pending_first;
+    logic [3:0]      flush_select;
+    logic            flush_write;
+    logic            list_write;
+    logic [1:0]      write_input;
+    logic [3:0][8:0] group_count;
+    logic [3:0][7:0] group_first;
+    logic [3:0][7:0] group_second;
+    logic [3:0][55:0] pending_older;
+    logic [55:0]     write_row;
+    logic [7:0]      write_link;
+
+    assign accept = popped_valid && !popped_late && !slice_full;
+    assign allocated = hit_count[7:0];
+
+    for (genvar i = 0; i < 4; i++) begin : lists
+        logic        accepted;
+        logic        flushed;
+        logic        older_clk;
+        logic        newer_clk;
+        logic [55:0] older_row;
+        logic [55:0] newer_row;
+
+        assign accepted = accept && (popped_input == 2'(i));
+        assign flushed = flush_write && flush_select[i];
+        assign pending_first[i] = pending[i][0];
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                pending[i] <= '0;
+                group_count[i] <= '0;
+            end else begin
+                if (accepted) begin
+                    pending[i] <= {pending[i][0], 1'b1};
+                end else if (flushed) begin
+                    pending[i] <= {1'b0, pending[i][1]};
+                end
+                if (close) begin
+                    group_count[i] <= '0;
+                end else if (accepted) begin
+                    group_count[i] <= group_count[i] + 1'b1;
+                end
+            end
+        end
+
+        // read by clustering only for the records the count holds, so they need no reset
+        always_ff @(posedge clk) begin
+            if (accepted && (group_count[i] == 9'd0)) begin
+                group_first[i] <= allocated;
+            end
+            if (accepted && (group_count[i] == 9'd1)) begin
+                group_second[i] <= allocated;
+            end
+        end
+
+        // the pending rows are read only while their flags are set, so they need no reset
+        cfe_clock_gate older_gate (
+            .clk(clk),
+            .enable((accepted && (pending[i] != 2'b01)) || (flushed && pending[i][1])),
+            .scan_en(scan_en),
+            .gated_clk(older_clk)
+        );
+
+        cfe_clock_gate newer_gate (
+            .clk(clk),
+            .enable(accepted && pending[i][0]),
+            .scan_en(scan_en),
+            .gated_clk(newer_clk)
+        );
+
+        always_ff @(posedge older_clk) begin
+            older_row <= pending[i][1] ? newer_row : {popped_data, allocated};
+        end
+
+        always_ff @(posedge newer_clk) begin
+            newer_row <= {popped_data, allocated};
+        end
+
+        assign pending_older[i] = older_row;
+    end
+
+    // the flush takes the lowest group with a pending record
+    assign flush_select[0] = pending_first[0];
+    assign flush_select[1] = pending_first[1] && !pending_first[0];
+    assign flush_select[2] = pending_first[2] && (pending_first[1:0] == 2'd0);
+    assign flush_select[3] = pending_first[3] && (pending_first[2:0] == 3'd0);
+
+    assign list_write = accept && (pending[popped_input] == 2'b11);
+    assign write_input = flush_write ? (flush_select[1] ? 2'd1 : flush_select[2] ? 2'd2 : flush_select[3] ? 2'd3 : 2'd0)
+                                     : popped_input;
+    assign write_row = pending_older[write_input];
+    assign write_link = flush_write ? 8'd0 : allocated;
+
     // slice write
-    assign write_valid = popped_valid && !popped_late && !slice_full;
+    // the link takes the six slice bits of the coarse time, which every record of the buffer
+    // shares, and the start and overflow flags, which clustering does not read
+    assign write_valid = list_write || flush_write;
     assign write_buffer = open_buffer;
-    assign write_addr = hit_count[7:0];
-    assign write_data = popped_data;
+    assign write_addr = write_row[7:0];
+    assign write_data = {write_row[55:51], write_link[7:2], write_row[44:10], write_link[1:0]};
     assign popped_drop = popped_valid && (popped_late || slice_full);
 
     // drop count
@@ -454,7 +568,36 @@ module cfe_merge (
     end
 
     assign close_ready = none_qualified ? idle_cycles[10] : (((past & ~rejoin_wait) | ~qualified) == 4'hF);
-    assign close = !holding && close_ready && !slice_valid && !popped_valid;
+    assign close_request = !holding && close_ready && !slice_valid && !popped_valid && !closing;
+
+    // a close first writes the pending records, one a cycle from the cycle after it is decided, with
+    // no pop, and then takes the hold decided with it, whatever the inputs do meanwhile. the close
+    // decision reaches no write pin, and a close request finds no input that could pop into the open
+    // slice, since every included input then shows a head time past its end
+    logic pending_any;
+    logic close_hold;
+
+    assign pending_any = (pending_first != 4'd0);
+    assign flush_write = closing && pending_any;
+    assign close = (close_request || closing) && !pending_any;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            closing <= 1'b0;
+            close_hold <= 1'b0;
+        end else begin
+            closing <= (close_request || closing) && pending_any;
+            if (close_request) begin
+                close_hold <= none_qualified;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            close_without_pop: assert (!(close_request && (written_pop != 4'd0)));
+        end
+    end
 
     assign rejoin_slice = included[0] ? head_wm[0][13:8]
                         : included[1] ? head_wm[1][13:8]
@@ -482,6 +625,9 @@ module cfe_merge (
         slice_buffer <= open_buffer;
         slice_number <= open_slice;
         slice_hits <= hit_count;
+        slice_counts <= group_count;
+        slice_first <= group_first;
+        slice_second <= group_second;
         slice_drops <= drop_count;
     end
 
@@ -502,7 +648,7 @@ module cfe_merge (
                 open_buffer <= !open_buffer;
                 hit_count <= '0;
                 drop_count <= 16'(drop_pending);
-                holding <= none_qualified;
+                holding <= closing ? close_hold : none_qualified;
                 slice_closed <= 1'b1;
                 slice_valid <= 1'b1;
             end else begin
@@ -516,7 +662,7 @@ module cfe_merge (
                     open_slice <= {floor_orbit, 4'h0};
                     next_slice <= {floor_orbit, 4'h1};
                 end
-                if (write_valid) begin
+                if (accept) begin
                     hit_count <= hit_count + 1'b1;
                 end
                 drop_count <= drop_sum[16] ? 16'hFFFF : drop_sum[15:0];

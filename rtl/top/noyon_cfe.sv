@@ -313,6 +313,9 @@ module noyon_cfe (
     logic        slice_buffer;
     logic [5:0]  slice_number;
     logic [8:0]  slice_hits;
+    logic [3:0][8:0] slice_counts;
+    logic [3:0][7:0] slice_first;
+    logic [3:0][7:0] slice_second;
     logic [15:0] slice_drops;
     logic        slice_done;
 
@@ -338,6 +341,9 @@ module noyon_cfe (
         .slice_buffer(slice_buffer),
         .slice_number(slice_number),
         .slice_hits(slice_hits),
+        .slice_counts(slice_counts),
+        .slice_first(slice_first),
+        .slice_second(slice_second),
         .slice_drops(slice_drops),
         .slice_done(slice_done)
     );
@@ -383,6 +389,9 @@ module noyon_cfe (
         .slice_buffer(slice_buffer),
         .slice_number(slice_number),
         .slice_hits(slice_hits),
+        .slice_counts(slice_counts),
+        .slice_first(slice_first),
+        .slice_second(slice_second),
         .slice_drops(slice_drops),
         .slice_done(slice_done),
         .read_valid(slice_read_valid),

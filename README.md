@@ -14,36 +14,42 @@ the top level `noyon_cfe`, with 11 SRAM macros in all.
 
 ## Status
 
-**Release build 6 (`runs/release_build_6.rst`) ends SIGNOFF PASS at both
-levels, but two own checks miss, so the design is not signed off in
-full. The build lays out commit c17a25b, whose RTL,
-constraints and flow are those of the head of main, with all six
-repairs below and the ADC and downlink inputs timed against their clock
-at the pin. The partition ends SIGNOFF PASS in run cfe_group_signoff_11
-(setup +0.629 ns, hold +0.061 ns) and the top in run
-noyon_cfe_signoff_18 (setup +0.313 ns, hold +0.009 ns, DRC with all
-extra rules, LVS, antennas and every clock pin within its slew limit).
-The two own checks that miss stand in `signoff/pending`: flat
+**The head of main repairs a loss of records within the rates (B7
+below): the merge no longer waits on a quiet group's watermark, and
+clustering reads the slice buffer's time-ordered group lists in time
+order. That RTL has not been signed off. Its top has been synthesized
+and placed only (41,825 cells, placed setup slack +0.152 ns), and its
+layout and sign-off are open. The last layout signed off is release
+build 6 (`runs/release_build_6.rst`) of commit c17a25b, whose RTL
+predates B7. It ends SIGNOFF PASS at both levels, but two own checks
+miss, so it is not signed off in full. The partition ends SIGNOFF PASS
+in run cfe_group_signoff_11 (setup +0.629 ns, hold +0.061 ns) and the
+top in run noyon_cfe_signoff_18 (setup +0.313 ns, hold +0.009 ns, DRC
+with all extra rules, LVS, antennas and every clock pin within its slew
+limit). The two own checks that miss stand in `signoff/pending`: flat
 timing misses hold by -0.038 ns at one SRAM data pin at the fast corner,
 and clock skew reads 1.169 ns across the levels against 0.8 ns. The
 four-state, scan shift, restart, reset and channel checks pass. Release
 1.0 (tag `v1.0`, commit c8b460d, release build 4) was the last design
-signed off before the repairs.**
+signed off before the repairs. The partition's RTL is unchanged by B7.**
 
 | review row | defect | repair | bench run that fails before and passes after |
 |---|---|---|---|
-| R15 | clustering took 3 cycles per hit and one per merge, 918 cycles for a slice of 255 records with 153 merges against the 853 of a slice, and the partition hit queues dropped records that no trailer counts | the next hit is evaluated while the one before is applied: 2 cycles per hit and one per merge, at most 742 cycles for a full slice and 752 for slice 13 | `test=spikes,seed=12` |
+| R15 | clustering took 3 cycles per hit and one per merge, 918 cycles for a slice of 255 records with 153 merges against the 853 of a slice, and the partition hit queues dropped records that no trailer counts | the next hit is evaluated while the one before is applied: 2 cycles per hit and one per merge, at most 755 cycles from the close for a full slice and 765 for slice 13 | `test=spikes,seed=12` |
 | B2 | a hold across orbit loads reopened the slice after the one closed before the hold | each raise of the slice floor also makes {O, 0} the slice that opens next | `test=long_stop,seed=11` |
 | B3 | a hand-over to a disjoint set of groups closed the open slice at once and dropped the new group's records | an included input waiting for its come-back entry holds the close, and with no input included the open slice stays open for 1,024 cycles | `test=spikes,seed=12` |
 | B4 | a stop or restart sent while the ADC holds the sample clock was lost | the config unit holds each group's run level until the next command or a group reset | `test=spikes,seed=12` |
 | B5 | a frame of more than 254 clusters stopped clustering until a core reset | exact full flag, at most 256 clusters per frame, the rest first in the next frame | `test=spikes,seed=12` |
 | B6 | slice 0 of an orbit was clustered only after the frame of slice 13 had been sent | three frame descriptors in the framer | `test=spikes,seed=12` |
+| B7 | while one group was quiet the merge waited on its watermark, up to 85 samples behind, and a busy group's records beyond its 17 held were dropped in the partition uncounted (32 to 36 of 41 hits per frame kept, 245 of 256 in an uneven slice 13, run `spikes` on commit 2e02a17) | each group's records go at once into a time-ordered list in the slice buffer, and clustering reads the four lists in time order | `test=spikes,seed=12` |
 
 The ordering model (`make model`) was run with the repaired merge rules,
 and every configuration gives its expected result
-(`doc/ordering_model.rst`). With all six repairs the top bench's 12 runs
-pass, its coverage is 99.50% of lines and 98.32% of branches and its
-mutants 29 of 30 and 20 of 20 in control logic (CI at commit c0a1dc6).
+(`doc/ordering_model.rst`). With all seven repairs the top bench's 12
+runs pass and its coverage is 99.53% of lines and 98.48% of branches
+(sign-off runs of the bench and coverage checks on the RTL with B7).
+Before B7 its mutants were 29 of 30 and 20 of 20 in control logic (CI at
+commit c0a1dc6).
 
 The partition is signed off with setup +0.629 ns and hold +0.061 ns,
 the same figures as its runs since cfe_group_signoff_4. The top reads
@@ -67,8 +73,9 @@ the failing top bench runs `late_reset` and `long_stop`, and at commit
 0c0427f, where an `if`/`else` replaced a conditional assignment of an
 enumerated state that Icarus could not elaborate
 (`runs/four_state_top_rtl.rst`). After release 1.0 it changed for the
-six defects above, merged at commits bac4b1f, 1cd8816 and 1d814b3 (B2 to
-B4 and R15) and c537f3c (B5 and B6). The partition's RTL is unchanged
+seven defects above, merged at commits bac4b1f, 1cd8816 and 1d814b3 (B2
+to B4 and R15), c537f3c (B5 and B6) and the commit that follows release
+build 6 (B7). The partition's RTL is unchanged
 since the freeze.
 
 The table gives the figures of release 1.0 (release build 4, commit
@@ -114,10 +121,9 @@ resized (die 3,548 x 2,472 um against the plan's 3,300 x 1,800 um).
 
 ### Closed
 
-- The six functional repairs in the table above, each with a bench run
-  that fails on release 1.0 and passes on the head of main (CI at commit
-  4b737e1, 12 of 12 top runs), and the ordering model run with the
-  repaired merge rules.
+- The seven functional repairs in the table above, each with a bench run
+  that fails on release 1.0 and passes on the head of main (12 of 12 top
+  runs), and the ordering model run with the repaired merge rules.
 - The ADC and downlink inputs are timed against their clock at the pin.
   In release build 5 the tree stage added the hold delay cells that this
   needs (3,002 hold buffers in all), and the sign-off's slack check and
@@ -199,14 +205,22 @@ Each open item that fails a sign-off check or an own script has a row in
   -0.024 ns of hold, the latter at the first register of scan chain 33,
   which the ECO in shift now holds with 0.20 ns of margin (commit
   c17a25b).
-- The burst rate of the specification counts only the first 80 samples
-  of a slice. A quiet group's watermark holds back the records of the
-  other groups inside a slice as well, and a bench probe with 17 records
-  of one group in the first 80 samples and 24 more at samples 80 to 118
-  lost 21 to 23 records of each such slice in the partition hit queue,
-  counted in no trailer, on the released and the repaired RTL. The
-  specification states the gap. Neither the rate nor the design has
-  been changed for it, and no bench run covers it.
+- The layout and sign-off of the RTL with B7 are open. Release build 6
+  lays out commit c17a25b, before B7.
+- Limits of the rates without loss that the specification derives for
+  the repaired merge and that no bench run covers: groups that together
+  form records faster than the merge takes them (3.3 a sample) for
+  longer than their queues of 29 entries each absorb, a group restarted
+  just before a slice closes, which holds the close for up to about 7
+  sample clocks, and a hold that reopens a slice already in the past,
+  after which the merge stalls at the next close. In each, records beyond
+  a busy group's 17 held are dropped in its partition and counted in no
+  trailer. Records at samples 80 to 84 of a slice can also reach the
+  merge before the slice before closes, and count towards the 17.
+- Beyond the sustained rate the merge keeps the first 256 records of a
+  slice to arrive, which the reference model cannot tell, so the top
+  bench compares such a frame and the next by slice number and hit count
+  alone (6 frames of the run `review`).
 - The top's placement and tree stages read the selection of the oldest
   joined cluster in the cluster unit (`u_cluster.joined_found` to
   `u_cluster.target`) as the worst path: -0.267 ns placed and -1.193 ns
@@ -297,9 +311,9 @@ Each open item that fails a sign-off check or an own script has a row in
 - After a group reset the ADC bus carries a sample at the first edge,
   but the group's records are dropped until it realigns, so the top
   bench does not compare that sample's outcome.
-- Partition hit queue drops beyond the burst rate are not in the top
-  model, so no top run goes beyond it, and the top bench's workload
-  window lies inside one orbit.
+- Partition hit queue drops are not in the top model, so no top run
+  goes beyond the burst rate or the merge's intake, and the top bench's
+  workload window lies inside one orbit.
 - The partition grid joins Metal1 rails straight to TopMetal1, because
   Metal5 runs parallel to the rails on this kit
   (`runs/cfe_group_pdn_metal5.rst`).
