@@ -405,8 +405,10 @@ sign-off.
        entry past its own last record written into the open slice, and
        the entries ahead of it are dropped and counted. Clustering reads
        the group lists in time order, so the record keeps its place.
-     - Murphi configuration ``stop`` passes and ``come_back``, with the
-       rule taken back, fails (``make model``). Top bench
+     - Murphi configuration ``stop`` passes (``make model``). With the
+       key test of the rule taken back no configuration fails, since a
+       group's entries come in key order and records of a closed slice
+       are dropped as late. Top bench
        ``test=restart,seed=2`` and ``test=restart,seed=3``, each group
        stopped and restarted under full load.
      - Passes.

@@ -455,8 +455,7 @@ a ``GROUP_ENABLE`` write) takes part from its first entry whose record
 key, or whose watermark when it carries no record, lies past the last
 record of that input written into the open slice. Entries ahead of it
 are dropped and counted like those of an excluded input. Until that
-entry arrives, the input takes no part in the pop order. This keeps the
-records of each group in time order.
+entry arrives, the input takes no part in the pop order.
 
 Slice ``s`` holds coarse times 256 s to 256 s + 255. The open slice
 closes when every included input has a head time past its end. An input
@@ -493,8 +492,11 @@ included again whose first watermark lies at or before ``{O - 1, 15}``
 opens ``{O, 0}``, and one whose first watermark lies later opens the
 slice of that watermark.
 
-A record for a slice before the open one, or a record that finds 256
-records of its slice taken, is dropped and counted. A record for a slice after the
+A close takes up to 9 cycles, in which the merge writes the records it
+still holds for the slice and pops nothing. The records of an input
+included again in that time for the closing slice are dropped as late. A record for a slice before
+the open one, or a record that finds 256 records of its slice taken, is
+dropped and counted. A record for a slice after the
 open one waits until the open slice closes. The merge stalls while the
 next slice buffer is still being clustered.
 

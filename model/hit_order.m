@@ -1,6 +1,9 @@
 -- ordering of hit records and watermarks from the partitions through the
 -- four-way merge into the slice buffers, scaled down to two inputs
 --
+-- The merge writes each input's records into a list of its own, and the
+-- read of a closed slice in time order is taken as a sort of those lists.
+--
 -- Scaling: coarse time is 4 bits compared as a signed 4-bit difference, an
 -- orbit is 4 counts of which count 3 never occurs on a running group (as
 -- 3564 to 4095 in the design), a slice is 2 counts and holds CAP records,
@@ -40,11 +43,12 @@ const
   -- a record carries the last accepted sample or one up to MAXBACK before it
   MAXBACK: 1;
 
-  -- merge waits on an input whose head time equals the candidate time
-  FIX_WAIT: true;
+  -- each input's records form a list of their own in the slice buffer,
+  -- read back in time order
+  FIX_LISTS: true;
   -- head time after a pop is the larger of watermark and record time
   FIX_HEAD: true;
-  -- an input included again comes back past the last record written
+  -- an input included again comes back past its own last record written
   FIX_REJOIN: true;
   -- the slice that closed last bounds the slice loaded and the come-back
   FIX_CLOSED: true;
@@ -155,9 +159,12 @@ var
   openSlice: slice_t;
   closedSlice: slice_t;
   count: count_t;
-  lastValid: boolean;
-  lastT: time_t;
-  lastCh: gch_t;
+  lastValid: array [part_t] of boolean;
+  lastT: array [part_t] of time_t;
+  lastCh: array [part_t] of lch_t;
+  readValid: boolean;
+  readT: time_t;
+  readCh: gch_t;
   clusterBusy: boolean;
 
 -- time arithmetic
@@ -418,9 +425,13 @@ begin
     if takesPart(i) & !headOk(i, step) then
       return false;
     endif;
-    -- an input waiting for its come-back entry gets each entry within the
+    -- an input that takes no part drops its head record in the next cycle,
+    -- and one waiting for its come-back entry gets each entry within the
     -- sample, as the design sends and drops them within a few cycles
-    if member(i) & !takesPart(i) & (wmToSend(i) | part[i].pqn > 0 | top[i].lqn > 0 | top[i].headValid) then
+    if !takesPart(i) & top[i].headValid then
+      return false;
+    endif;
+    if member(i) & !takesPart(i) & (wmToSend(i) | part[i].pqn > 0 | top[i].lqn > 0) then
       return false;
     endif;
   endfor;
@@ -437,7 +448,7 @@ end;
 procedure noteExclusions();
 begin
   for i: part_t do
-    if !included(i) & FIX_REJOIN then
+    if !included(i) then
       top[i].rejoin := true;
     endif;
     if !top[i].aligned then
@@ -490,6 +501,18 @@ begin
   endif;
 end;
 
+procedure forgetWritten();
+begin
+  for i: part_t do
+    lastValid[i] := false;
+    undefine lastT[i];
+    undefine lastCh[i];
+  endfor;
+  readValid := false;
+  undefine readT;
+  undefine readCh;
+end;
+
 -- merge candidate
 
 function candidate(): 0..NP;
@@ -508,27 +531,6 @@ begin
   return best;
 end;
 
-function mustWait(c: part_t): boolean;
-begin
-  for j: part_t do
-    if j != c & takesPart(j) & !top[j].headValid then
-      if !top[j].wmValid then
-        return true;
-      endif;
-      if FIX_WAIT then
-        if sdiff(top[j].wm, top[c].head.t) <= 0 then
-          return true;
-        endif;
-      else
-        if sdiff(top[j].wm, top[c].head.t) < 0 then
-          return true;
-        endif;
-      endif;
-    endif;
-  endfor;
-  return false;
-end;
-
 -- 0 none, 1 write, 2 drop late, 3 drop full
 function mergeAction(): 0..3;
 var c: 0..NP;
@@ -537,7 +539,7 @@ begin
   if c = NP then
     return 0;
   endif;
-  if mustWait(c) | !openValid then
+  if !openValid then
     return 0;
   endif;
   if sdiff(top[c].head.t, sliceStart(openSlice)) < 0 then
@@ -603,9 +605,7 @@ begin
   -- as if the slice before slice 0 had closed
   closedSlice := NS - 1;
   count := 0;
-  lastValid := false;
-  undefine lastT;
-  undefine lastCh;
+  forgetWritten();
   clusterBusy := false;
 end;
 
@@ -758,19 +758,22 @@ ruleset i: part_t do
     top[i].lqn := top[i].lqn - 1;
     undefine top[i].lq[top[i].lqn];
 
-    -- come back at the first entry past the last record written, or past
-    -- the slice that closed last while the open slice holds no record
+    -- come back at the first entry past the input's own last record
+    -- written, or past the slice that closed last while the open slice
+    -- holds no record of the input
     if top[i].aligned then
       if newCount(i, e.wm) then
         top[i].countSeen := true;
       endif;
     endif;
     if included(i) & top[i].rejoin & top[i].countSeen then
-      if lastValid then
+      if !FIX_REJOIN then
+        top[i].rejoin := false;
+      elsif lastValid[i] then
         if e.isrec then
-          top[i].rejoin := !keyLess(lastT, lastCh, e.t, i * NL + e.ch);
+          top[i].rejoin := !keyLess(lastT[i], lastCh[i], e.t, e.ch);
         else
-          top[i].rejoin := sdiff(e.wm, lastT) <= 0;
+          top[i].rejoin := sdiff(e.wm, lastT[i]) <= 0;
         endif;
       elsif !FIX_CLOSED then
         top[i].rejoin := false;
@@ -832,13 +835,23 @@ begin
   g := c * NL + top[c].head.ch;
   if a = 1 then
     assert top[c].head.tag "a record of another time base is written";
-    if lastValid then
-      assert !(lastT = top[c].head.t & lastCh = g) "record written twice";
-      assert keyLess(lastT, lastCh, top[c].head.t, g) "records leave the merge out of order";
+    if lastValid[c] then
+      assert !(lastT[c] = top[c].head.t & lastCh[c] = top[c].head.ch) "record written twice";
+      assert keyLess(lastT[c], lastCh[c], top[c].head.t, top[c].head.ch) "records of an input are written out of order";
     endif;
-    lastValid := true;
-    lastT := top[c].head.t;
-    lastCh := g;
+    lastValid[c] := true;
+    lastT[c] := top[c].head.t;
+    lastCh[c] := top[c].head.ch;
+
+    -- without the lists clustering reads the slice in the order written
+    if !FIX_LISTS then
+      if readValid then
+        assert keyLess(readT, readCh, top[c].head.t, g) "records of a slice are read out of time order";
+      endif;
+      readValid := true;
+      readT := top[c].head.t;
+      readCh := g;
+    endif;
     count := count + 1;
   elsif a = 2 then
     assert !top[c].contIncl "record of an input included since its slice closed is dropped as late";
@@ -891,9 +904,7 @@ begin
   clusterBusy := true;
   closedSlice := openSlice;
   count := 0;
-  lastValid := false;
-  undefine lastT;
-  undefine lastCh;
+  forgetWritten();
   if any then
     openSlice := (openSlice + 1) % NS;
   else
@@ -1061,6 +1072,10 @@ invariant "included inputs stay within the compare window"
 
 invariant "open slice within the compare window"
   !openValid | openInWindow(MAXLAG + 2, 0);
+
+invariant "no record of the open slice waits at the merge"
+  !openValid | mergeAction() != 0
+  | forall i: part_t do !(takesPart(i) & top[i].headValid & sdiff(top[i].head.t, sliceEnd(openSlice)) <= 0) endforall;
 
 liveness "queues drain"
   !CHECK_PROGRESS | forall i: part_t do !top[i].headValid & top[i].lqn = 0 & part[i].pqn = 0 endforall;

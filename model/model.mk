@@ -18,8 +18,7 @@ MODEL_TIMEOUT ?= 300
 MODEL_order := NL=2
 MODEL_progress := CHECK_PROGRESS=true
 MODEL_stop := USE_STOP=true MAXEV=1
-MODEL_wait_on_equal := NL=2 FIX_WAIT=false
-MODEL_come_back := USE_STOP=true MAXEV=1 FIX_REJOIN=false
+MODEL_write_order := NL=2 FIX_LISTS=false
 MODEL_reset := USE_RESET=true MAXEV=1
 MODEL_adc := USE_ADC=true MAXEV=1
 MODEL_stop_all := NP=1 USE_STOP=true MAXEV=1 LONGSTOP=true
@@ -31,21 +30,15 @@ MODEL_handover_enable := USE_ENABLE=true HANDOVER=true MAXEV=1
 MODEL_no_hold := USE_STOP=true HANDOVER=true MAXEV=1 FIX_HOLD=false
 MODEL_no_idle := USE_STOP=true HANDOVER=true MAXEV=1 FIX_IDLE=false
 
-# with rule 3 taken back a restarted input takes part with no head time, and
-# the pacing of time stops the run on a deadlock before the record out of order
-DEADLOCK_come_back := off
-
 # one thread gives the shortest counterexample, the same on every run
-THREADS_wait_on_equal := 1
-THREADS_come_back := 1
+THREADS_write_order := 1
 THREADS_old_count := 1
 THREADS_slipped_count := 1
 THREADS_no_floor := 1
 THREADS_no_hold := 1
 THREADS_no_idle := 1
 
-EXPECT_wait_on_equal := records leave the merge out of order
-EXPECT_come_back := records leave the merge out of order
+EXPECT_write_order := records of a slice are read out of time order
 EXPECT_old_count := included inputs stay within the compare window
 EXPECT_slipped_count := included inputs stay within the compare window
 EXPECT_no_floor := a group restarted while the merge holds can form a record
@@ -53,7 +46,7 @@ EXPECT_no_hold := slice closes while an included input waiting for its come-back
 EXPECT_no_idle := a group restarted while the merge holds can form a record
 
 MODEL_PASS := order progress stop reset adc stop_all handover handover_enable
-MODEL_FAIL := wait_on_equal come_back old_count slipped_count no_floor no_hold no_idle
+MODEL_FAIL := write_order old_count slipped_count no_floor no_hold no_idle
 MODEL_OPEN :=
 
 .PHONY: model model-open model-tools
@@ -80,8 +73,9 @@ $(MODEL_DIR)/%.m: $(MODEL_SRC) model/model.mk | model-tools
 	done; \
 	mv $@.tmp $@
 
+# unpacked states take more memory and cut the run time of order by about a quarter
 $(MODEL_DIR)/%.bin: $(MODEL_DIR)/%.m
-	$(RUMUR) --threads $(or $(THREADS_$*),$(MODEL_THREADS)) --deadlock-detection $(or $(DEADLOCK_$*),stuck) $< -o $(MODEL_DIR)/$*.c > /dev/null
+	$(RUMUR) --threads $(or $(THREADS_$*),$(MODEL_THREADS)) --deadlock-detection stuck --pack-state off $< -o $(MODEL_DIR)/$*.c > /dev/null
 	$(MODEL_CC) -O2 -mcx16 -o $@ $(MODEL_DIR)/$*.c -lpthread
 
 # the verifier exits 0 only when it finds no error

@@ -138,7 +138,7 @@ module cfe_merge (
         assign prefetch_coarse = prefetch_data[i][42:29];
         assign prefetch_pop_time = (prefetch_record[i] && time_below(prefetch_wm[i], prefetch_coarse)) ? prefetch_coarse : prefetch_wm[i];
 
-        // an input included again takes part from the first entry it loads past the last record
+        // an input included again takes part from the first entry it loads past its own last record
         // written into the open slice
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin

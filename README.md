@@ -46,10 +46,9 @@ signed off before the repairs. The partition's RTL is unchanged by B7.**
 The ordering model (`make model`) was run with the repaired merge rules,
 and every configuration gives its expected result
 (`doc/ordering_model.rst`). With all seven repairs the top bench's 12
-runs pass and its coverage is 99.53% of lines and 98.48% of branches
-(sign-off runs of the bench and coverage checks on the RTL with B7).
-Before B7 its mutants were 29 of 30 and 20 of 20 in control logic (CI at
-commit c0a1dc6).
+runs pass, its coverage is 99.53% of lines and 98.48% of branches and
+its mutants 29 of 30 and 20 of 20 in control logic (sign-off runs of the
+bench, coverage and mutant checks on the RTL of commit 0fe93a5).
 
 The partition is signed off with setup +0.629 ns and hold +0.061 ns,
 the same figures as its runs since cfe_group_signoff_4. The top reads
@@ -290,7 +289,7 @@ Each open item that fails a sign-off check or an own script has a row in
   an uninterrupted run uses two seeds, and the partition's share of the
   restart latency is not measured on its own (`runs/restart_sim.rst`).
 - Surviving mutant at the top (29 of 30 caught, 20 of 20 in control
-  logic, in CI at commit c0a1dc6): the sample FIFO's empty flag stuck at
+  logic, on the RTL of commit 0fe93a5): the sample FIFO's empty flag stuck at
   1, which no reachable state can tell apart (a probe counted no read of
   an empty FIFO in all eight runs; the tool's proof did not finish). The
   cluster unit's tower-state join (`cfe_cluster.sv:416`), drawn for
