@@ -130,6 +130,7 @@ for { set index 0 } { $index < 3 } { incr index } {
 # the config unit's command registers carry the unit's names after flattening, but run on cfg_clk:
 # only cells on the unit's own sample clock are kept in the strip, so the cfg_clk tree stays in the top region
 set index 0
+set command_registers {}
 foreach pattern $::env(GROUP_CLOCK_UNITS) port $::env(GROUP_CLOCK_PORTS) {
     set box [[lindex $partitions $index] getBBox]
     set region [odb::dbRegion_create $block "group_clock_$index"]
@@ -143,6 +144,7 @@ foreach pattern $::env(GROUP_CLOCK_UNITS) port $::env(GROUP_CLOCK_PORTS) {
         }
         set clock_pin [$inst findITerm CLK]
         if { $clock_pin ne "NULL" && [$clock_pin getNet] ne $clock_net } {
+            lappend command_registers $inst
             incr left_out
             continue
         }
@@ -156,3 +158,28 @@ foreach pattern $::env(GROUP_CLOCK_UNITS) port $::env(GROUP_CLOCK_PORTS) {
         $left_out on other clocks left out"
     incr index
 }
+
+# the command registers left out of the strips, the config unit and the core registers that the
+# group clock units feed stay in the top region. the strips keep other cells out only by a density
+# penalty, and the clock trees otherwise reach down 1,700 um to registers placed beside the units
+set partition_box [[lindex $partitions 0] getBBox]
+set region [odb::dbRegion_create $block "top_registers"]
+odb::dbBox_create $region [$core xMin] [$partition_box yMax] [$core xMax] [$core yMax]
+foreach inst $command_registers {
+    $region addInst $inst
+}
+set members 0
+foreach inst [$block getInsts] {
+    if { [$inst getRegion] ne "NULL" } {
+        continue
+    }
+    set name [string map {\\ ""} [$inst getName]]
+    foreach pattern $::env(TOP_REGISTERS) {
+        if { [string match $pattern $name] } {
+            $region addInst $inst
+            incr members
+            break
+        }
+    }
+}
+puts "top registers: [llength $command_registers] command registers and $members cells of $::env(TOP_REGISTERS) in the top region"

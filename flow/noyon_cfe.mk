@@ -29,6 +29,7 @@ export PARTITION_CHANNEL = 50
 export SOUTH_STRIP = 40
 export GROUP_CLOCK_UNITS = group_clock?0?.* group_clock?1?.* group_clock?2?.* group_clock?3?.*
 export GROUP_CLOCK_PORTS = smp_clk0 smp_clk1 smp_clk2 smp_clk3
+export TOP_REGISTERS = u_config.* u_control.* reg_* group_enable* group_orbit* group_aligned* input_path* u_merge.*
 export MACRO_HALO = 20
 export SLICE_MASTER = RM_IHPSG13_1P_256x48_c2_bm_bist
 export CLUSTER_MASTER = RM_IHPSG13_1P_256x64_c2_bm_bist

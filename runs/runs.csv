@@ -110,3 +110,7 @@ noyon_cfe_route_10,noyon_cfe,c17a25b (release build 6; clean clone; 8 threads),r
 noyon_cfe_eco_17,noyon_cfe,c17a25b (release build 6),eco (notch fill),0.193,0.0,-0.038,0,0,8512686,shift 272 cells and func 595 cells added and 3 resized; placed +0.185 ns and hold +0.080 ns; one router session (3376 s) with 0 violations; 0 notches; hold miss at u_slice_store.slice_buffer[1].memory.macro/A_DIN[39] (fast) in the flow's own extraction (release_build_6.rst)
 noyon_cfe_signoff_17,noyon_cfe,c17a25b on the layout of noyon_cfe_eco_17 (release build 6),signoff (stopped before DRC ended),,,,,,8512686,20 checks passed (slack 42 of 42); clocks 40 of 41: no clock pin over its slew limit and the stale pending row of build 5's slew failed; row removed and run stopped (release_build_6.rst)
 noyon_cfe_signoff_18,noyon_cfe,391423b on the layout of noyon_cfe_eco_17 (release build 6; flow inputs as c17a25b),signoff (full),0.313,,0.009,,0,8512686,SIGNOFF PASS noyon_cfe: 29 passed; not applicable: lock frozen rebuilt faults record; DRC 5449 s; run with --record (release_build_6.rst)
+noyon_cfe_place_b7,noyon_cfe,working tree before 0fe93a5 (group lists; close flushed in its decision cycle),place,-1.208,-58.103,-0.449,,,8512686,41753 cells; 101 paths from the group state synchronizers through the close decision to the slice buffer data pins (noyon_cfe_group_lists.rst)
+noyon_cfe_route_11,noyon_cfe,0fe93a5,route (stopped in global route),-0.870,-26.246,0.038,,,8512686,placed +0.152 ns with 41825 cells; tree stage core_clk insertion 4.874 ns spread 1.129 ns and cfg_clk spread 2.913 ns with the config unit and 114 core registers placed in the south strip; 4116 hold buffers (noyon_cfe_group_lists.rst)
+noyon_cfe_cts_strip,noyon_cfe,working tree at c1d29e1 (config unit above the east partition; control registers in the top region),cts,-1.155,-21.051,0.039,,,8512686,placed -0.652 ns; core_clk spread 0.779 ns; cfg_clk spread 0.670 ns; config FIFO read side to register bus data on long wires (noyon_cfe_group_lists.rst)
+noyon_cfe_route_12,noyon_cfe,commit of noyon_cfe_group_lists.rst (config unit and control registers in the top region),route (running),-1.161,-35.437,0.041,,,8512686,placed -0.623 ns; tree stage core_clk insertion 4.522 ns spread 0.749 ns; cfg_clk spread 0.234 ns; 3687 hold buffers; route and ECO started at 21:57 UTC (noyon_cfe_group_lists.rst)

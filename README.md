@@ -17,9 +17,12 @@ the top level `noyon_cfe`, with 11 SRAM macros in all.
 **The head of main repairs a loss of records within the rates (B7
 below): the merge no longer waits on a quiet group's watermark, and
 clustering reads the slice buffer's time-ordered group lists in time
-order. That RTL has not been signed off. Its top has been synthesized
-and placed only (41,825 cells, placed setup slack +0.152 ns), and its
-layout and sign-off are open. The last layout signed off is release
+order. That RTL has not been signed off. Its top (41,825 cells after
+synthesis) has been placed and taken through the tree stage, with the
+config unit and the control unit's registers now kept out of the south
+strip (core_clk spread 0.749 ns at the tree, setup -1.161 ns on the
+config FIFO's read side before the ECO), and its route, ECO and sign-off
+are open (`runs/noyon_cfe_group_lists.rst`). The last layout signed off is release
 build 6 (`runs/release_build_6.rst`) of commit c17a25b, whose RTL
 predates B7. It ends SIGNOFF PASS at both levels, but two own checks
 miss, so it is not signed off in full. The partition ends SIGNOFF PASS
@@ -205,7 +208,14 @@ Each open item that fails a sign-off check or an own script has a row in
   which the ECO in shift now holds with 0.20 ns of margin (commit
   c17a25b).
 - The layout and sign-off of the RTL with B7 are open. Release build 6
-  lays out commit c17a25b, before B7.
+  lays out commit c17a25b, before B7. The top's tree stage of the new
+  RTL reads -1.161 ns of setup from the config FIFO's read side, which
+  the placer keeps at the east edge by the config pins, to the register
+  bus at the centre, and the placed slack of -0.623 ns misses this
+  README's placed target of -0.375 ns (run noyon_cfe_route_12).
+  Whether the new layout meets hold in the flat view and the clock skew
+  of release 1.0 (1.247 ns across the levels, 0.563 ns in a partition,
+  0.540 ns on a sample clock) is not known.
 - Limits of the rates without loss that the specification derives for
   the repaired merge and that no bench run covers: groups that together
   form records faster than the merge takes them (3.3 a sample) for
