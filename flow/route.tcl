@@ -84,7 +84,15 @@ repair_design {*}$margins
 if { [info exists ::env(ROUTE_SETUP_MARGIN)] } {
     repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) {*}$::env(SETUP_REPAIR_LIMITS)
 }
+# hold repair puts its delay cells at one end of a net, which the legalizer reaches, and stops with
+# ODB-0372 on a held net that needs one, so the nets across the partitions are released for it alone
+foreach net $spanning {
+    $net setDoNotTouch false
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+foreach net $spanning {
+    $net setDoNotTouch true
+}
 repair_design {*}$margins
 detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
 check_placement -verbose
