@@ -93,7 +93,23 @@ FIFO's read pointer at the east edge, where the placer keeps the config
 unit by its pins, to the register bus data at the top region's centre,
 through a single-size ``a221oi_1`` that takes 1.33 ns on a long wire.
 Release build 6 had the config unit near the centre. The route stage
-was started on this tree stage (run noyon_cfe_route_12, commit of this
-record), with the ECO to repair that path by resizing as it did in
-release builds 5 and 6. Not yet known: the routed and repaired timing,
-the sign-off and the own checks, clock skew included, on the new layout.
+was started on this tree stage (run noyon_cfe_route_12, commit 228884c),
+with the ECO to repair that path by resizing as it did in release
+builds 5 and 6. Global routing ended without overflow (42.87% of the
+resources used, against 34.30% in release build 6) at -1.261 ns of
+setup and -0.177 ns of hold, and the hold repair then stopped:
+
+.. code-block:: text
+
+   [ERROR ODB-0372] Attempt to disconnect iterm _32411_/C of dont_touch net net29909
+
+The route stage holds the nets that run across the partitions out of
+repair, since a buffer that the resizer puts over a partition cannot be
+legalized within its reach. ``net29909`` runs from a buffer in the top
+region (y 1,746 um) to a gate of a group clock unit in the south strip
+(y 45 um). Hold repair puts its delay cells at one end of a net, so the
+route and ECO stages now release these nets for hold repair alone
+(commit 620860e), and run noyon_cfe_route_13 was started with it.
+
+Not yet known: the routed and repaired timing, the sign-off and the own
+checks, clock skew and flat-view hold included, on the new layout.

@@ -213,7 +213,11 @@ Each open item that fails a sign-off check or an own script has a row in
   RTL reads -1.161 ns of setup from the config FIFO's read side, which
   the placer keeps at the east edge by the config pins, to the register
   bus at the centre, and the placed slack of -0.623 ns misses this
-  README's placed target of -0.375 ns (run noyon_cfe_route_12).
+  README's placed target of -0.375 ns (run noyon_cfe_route_12). That
+  run's route stage stopped in hold repair on a net held across the
+  partitions, which the route and ECO stages now release for hold
+  repair (commit 620860e), and run noyon_cfe_route_13 had not ended when
+  this README was written.
   Whether the new layout meets hold in the flat view and the clock skew
   of release 1.0 (1.247 ns across the levels, 0.563 ns in a partition,
   0.540 ns on a sample clock) is not known.
