@@ -52,7 +52,7 @@ and every configuration gives its expected result
 runs pass, its coverage is 99.53% of lines and 98.48% of branches and
 its mutants 29 of 30 and 20 of 20 in control logic (sign-off runs of the
 bench, coverage and mutant checks on the RTL of commit 0fe93a5). CI at
-commit 228884c passed in 1,069 s.
+commit 228884c passed in 1,069 s, and at commit 5586888, with the route and ECO change, in 1,104 s.
 
 The partition is signed off with setup +0.629 ns and hold +0.061 ns,
 the same figures as its runs since cfe_group_signoff_4. The top reads
