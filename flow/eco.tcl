@@ -178,12 +178,12 @@ eco_repair_design $block
 # no pin swaps: a swap changes two nets of a routed cell, and in trial C of runs/clean_rebuild.rst
 # the swapped nand4 input net (_21732_) was routed again with a detour to 0.153 pF, -1.469 ns
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap {*}$::env(SETUP_REPAIR_LIMITS)
-# the nets across the partitions are released for hold repair, as in the route stage
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+eco_hold_delay_cells fast $::env(ECO_HOLD_MARGIN) $::env(ECO_DELAY_CELL) 4
+
 foreach net $spanning {
     $net setDoNotTouch false
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-eco_hold_delay_cells fast $::env(ECO_HOLD_MARGIN) $::env(ECO_DELAY_CELL) 4
 eco_legalize $block $before_cells
 
 # the changed nets lose their wires; the router session routes them again

@@ -54,8 +54,11 @@ export PDN_TM2_WIDTH = 4.0
 export PDN_TM2_PITCH = 60.0
 export PDN_TM2_OFFSET = 30.0
 
-# placement
-export PLACE_DENSITY = 0.42
+# placement: the top region's rows hold about 2.3 mm2 outside the macros' halos, and the placed cells
+# of the group-list RTL take 1.02 mm2. At 0.42 the placer could not hold them there and spread the
+# rest over the south strip, where run noyon_cfe_route_14 had config FIFO read logic and a merge gate
+# at y 26 to 57 um with every pin of theirs in the top region, 1,700 um away. At 0.50 they fit
+export PLACE_DENSITY = 0.50
 # a tie cell serves up to 8 constant pins within 40 um, at their centre
 export TIE_SHARING = 8 40
 # a buffer at every port, beside its pin

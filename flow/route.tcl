@@ -81,18 +81,16 @@ if { [info exists ::env(ROUTE_REPAIR_MARGINS)] } {
 }
 repair_design {*}$margins
 # the rebuffer chains stay at this stage, since here they carry the repair
-if { [info exists ::env(ROUTE_SETUP_MARGIN)] } {
-    repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) {*}$::env(SETUP_REPAIR_LIMITS)
+# a pin swap on a gate of a held net disconnects the pin and stops with ODB-0372 (runs noyon_cfe_route_12
+# and _14 on _32411_/C), so with held nets setup repair swaps no pins, as in the ECO stage
+set setup_skips {}
+if { [llength $spanning] > 0 } {
+    set setup_skips -skip_pin_swap
 }
-# hold repair puts its delay cells at one end of a net, which the legalizer reaches, and stops with
-# ODB-0372 on a held net that needs one, so the nets across the partitions are released for it alone
-foreach net $spanning {
-    $net setDoNotTouch false
+if { [info exists ::env(ROUTE_SETUP_MARGIN)] } {
+    repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) {*}$setup_skips {*}$::env(SETUP_REPAIR_LIMITS)
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
-foreach net $spanning {
-    $net setDoNotTouch true
-}
 repair_design {*}$margins
 detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
 check_placement -verbose

@@ -114,4 +114,5 @@ noyon_cfe_place_b7,noyon_cfe,working tree before 0fe93a5 (group lists; close flu
 noyon_cfe_route_11,noyon_cfe,0fe93a5,route (stopped in global route),-0.870,-26.246,0.038,,,8512686,placed +0.152 ns with 41825 cells; tree stage core_clk insertion 4.874 ns spread 1.129 ns and cfg_clk spread 2.913 ns with the config unit and 114 core registers placed in the south strip; 4116 hold buffers (noyon_cfe_group_lists.rst)
 noyon_cfe_cts_strip,noyon_cfe,working tree at c1d29e1 (config unit above the east partition; control registers in the top region),cts,-1.155,-21.051,0.039,,,8512686,placed -0.652 ns; core_clk spread 0.779 ns; cfg_clk spread 0.670 ns; config FIFO read side to register bus data on long wires (noyon_cfe_group_lists.rst)
 noyon_cfe_route_12,noyon_cfe,228884c (config unit and control registers in the top region),route (stopped in repair after global route),-1.161,-35.437,0.041,0,,8512686,placed -0.623 ns; tree stage core_clk insertion 4.522 ns spread 0.749 ns; cfg_clk spread 0.234 ns; 3687 hold buffers; global route without overflow (42.87% used) at -1.261 ns and hold -0.177 ns; hold repair stopped with ODB-0372 on a held net across the partitions (noyon_cfe_group_lists.rst)
-noyon_cfe_route_13,noyon_cfe,620860e (held nets released for hold repair),route (running),,,,,,8512686,started at 22:51 UTC on the tree stage of noyon_cfe_route_12; route and ECO still running when this row was written (noyon_cfe_group_lists.rst)
+noyon_cfe_route_13,noyon_cfe,620860e (held nets released for hold repair),route (stopped in global route),,,,,,8512686,started at 22:51 UTC on the tree stage of noyon_cfe_route_12 and ended by the end of the session during global routing; no figure (noyon_cfe_group_lists.rst)
+noyon_cfe_route_14,noyon_cfe,6b40ba3 (as noyon_cfe_route_13),route (stopped in setup repair after global route),-1.261,-79.613,-0.177,0,,8512686,global route as noyon_cfe_route_12 (42.87% used); setup repair stopped with ODB-0372 when it swapped the pins of _32411_ (sg13g2_nand3b_1) on a held net; that gate was placed at y 45 um in the south strip with all its pins in the top region (noyon_cfe_group_lists.rst)
