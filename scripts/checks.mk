@@ -3,12 +3,15 @@ PYTHON ?= python3
 STA ?= sta -no_init -exit
 OPENROAD_CHECK ?= openroad -no_init -exit
 
-.PHONY: checks checks-negative four-state-sim four-state-sim-negative scan-shift-sim scan-shift-sim-negative \
+.PHONY: checks checks-netlists checks-signoff checks-negative four-state-sim four-state-sim-negative scan-shift-sim scan-shift-sim-negative \
 	restart-sim restart-sim-negative reset-sim reset-sim-negative flat-timing flat-timing-dry flat-timing-negative \
 	clock-skew clock-skew-dry clock-skew-negative ir-share ir-share-negative channel-width channel-width-negative \
 	handoff-check handoff-check-negative spef-opens-negative top-via-notches-negative
 
-checks: four-state-sim scan-shift-sim restart-sim reset-sim flat-timing clock-skew ir-share channel-width handoff-check
+checks: checks-netlists checks-signoff
+# the checks of the flow's netlists and placement, and those that read the sign-off's reports and parasitics
+checks-netlists: four-state-sim scan-shift-sim restart-sim reset-sim channel-width
+checks-signoff: flat-timing clock-skew ir-share handoff-check
 checks-negative: four-state-sim-negative scan-shift-sim-negative restart-sim-negative reset-sim-negative \
 	flat-timing-negative clock-skew-negative ir-share-negative channel-width-negative handoff-check-negative \
 	spef-opens-negative top-via-notches-negative
