@@ -97,19 +97,106 @@ was started on this tree stage (run noyon_cfe_route_12, commit 228884c),
 with the ECO to repair that path by resizing as it did in release
 builds 5 and 6. Global routing ended without overflow (42.87% of the
 resources used, against 34.30% in release build 6) at -1.261 ns of
-setup and -0.177 ns of hold, and the hold repair then stopped:
+setup and -0.177 ns of hold, and the setup repair then stopped:
 
 .. code-block:: text
 
    [ERROR ODB-0372] Attempt to disconnect iterm _32411_/C of dont_touch net net29909
+   Error: route.tcl, 86 ODB-0372
 
 The route stage holds the nets that run across the partitions out of
 repair, since a buffer that the resizer puts over a partition cannot be
-legalized within its reach. ``net29909`` runs from a buffer in the top
-region (y 1,746 um) to a gate of a group clock unit in the south strip
-(y 45 um). Hold repair puts its delay cells at one end of a net, so the
-route and ECO stages now release these nets for hold repair alone
-(commit 620860e), and run noyon_cfe_route_13 was started with it.
+legalized within its reach. The stop was first read as one in hold
+repair, and commit 620860e released the held nets for hold repair; run
+noyon_cfe_route_13 on it ended with the session during global routing,
+and run noyon_cfe_route_14 (commit 6b40ba3) stopped at the same line,
+after the same global route, before hold repair had begun. The stop is
+in setup repair: a pin swap on ``_32411_``, an ``sg13g2_nand3b_1``,
+moved its input pin ``C`` off the held net ``net29909``. The ECO stage
+already repairs setup without pin swaps for another reason, and the
+route stage now does the same while nets are held (commit aed1431),
+which also takes back the release of 620860e.
 
-Not yet known: the routed and repaired timing, the sign-off and the own
-checks, clock skew and flat-view hold included, on the new layout.
+Density of the top region
+-------------------------
+
+The gate itself should not have been on a net across the partitions.
+``_32411_`` (in the path from ``group_aligned`` to the input queues'
+clock gates, -1.093 ns at the tree stage) sat at y 45 um in the south
+strip, and each of its four pins connects to the top region,
+1,700 um away:
+
+.. code-block:: text
+
+   == _32411_ sg13g2_nand3b_1 at (1451, 45)
+     B net29683: {wire29690/X (1453, 1750)}
+     C net29909: {rebuffer31802/A (1428, 42)} {wire29916/X (1418, 1746)}
+     Y _04172_: {place27162/A (1177, 38)}          (place27161 at (989, 49) drives the top region)
+     A_N net29645: {wire29652/X (1484, 1761)}
+
+The config FIFO's read path was alike: its ``a221oi_1`` (1.33 ns), the
+inverter before it and the register bus multiplexer sat at y 26 to
+57 um. The top region's rows hold 1.95 mm2 outside the macros and
+their halos, and its placed cells take 1.02 mm2 (release build 6 had
+fewer cells). At a target density of 0.42 the global placer aims at
+0.82 mm2 there, and it spread cells over the south strip and the
+channels, where the partitions' edges leave room: 1,789 cells
+(32,385 um2) were placed below the top region. At 0.50, which the
+placer's routability mode raised to 0.538, 847 cells (18,465 um2) are
+there: the port buffers, the group clock units and a few gates. With the
+density at 0.50 (commit aed1431) the placement reads:
+
+=======================  ==============  ==============
+placement                density 0.42    density 0.50
+=======================  ==============  ==============
+cells below top region   1,789           847
+worst setup (slow)       -0.623 ns       +0.314 ns
+=======================  ==============  ==============
+
+The worst groups at 0.50 are ``up_ready`` to ``up_data`` and the
+clustering unit's own paths, each at +0.31 to +0.39 ns.
+
+Tree stage at density 0.50
+--------------------------
+
+Run noyon_cfe_route_15 (commit aed1431, 8 threads) built the tree on
+that placement: setup -0.744 ns (TNS -0.885 ns) and hold +0.026 ns with
+3,846 hold buffers, against -1.161 ns at density 0.42. The clocks read
+worse at the registers of the top than in run noyon_cfe_route_12:
+
+.. code-block:: text
+
+   core_clk   slow  registers  9523  insertion 4.706 ns  spread 0.998 ns
+   cfg_clk    slow  registers   171  insertion 2.600 ns  spread 0.599 ns
+   smp_clk0   slow  registers    35  insertion 2.239 ns  spread 0.009 ns
+   smp_clk1   slow  registers    35  insertion 1.965 ns  spread 0.014 ns
+   smp_clk2   slow  registers    35  insertion 2.050 ns  spread 0.017 ns
+   smp_clk3   slow  registers    35  insertion 1.979 ns  spread 0.020 ns
+
+The project's clock skew script, run on the tree stage's netlist with
+placement parasitics written by the flow (``estimate_parasitics
+-placement -spef_file``) and the partition's routed netlist and
+extraction, reads 1.443 ns across the levels, 0.576 ns on ``smp_clk0``
+(0.521, 0.495 and 0.517 ns on the others) and a ``cfg_clk`` insertion of
+2.749 ns against its budget of 2.7 ns, all worse than release 1.0. These
+figures come before routing and are not the sign-off's:
+
+- Across the levels the late end is ``slice_drops[0]`` to ``[7]``
+  (4.75 to 4.98 ns, against 4.64 ns for the latest other register).
+  They sit on the merge's gated clock, whose subtree the builder spread
+  from the gate at x 1,427 um west to x 850 um, and whose leaf buffers
+  for these registers the tree stage then moved to their registers' centre at
+  x 2,440 to 2,500 um (``flow/clock_twins.tcl``): five nets of that
+  subtree now span 1,456 to 1,844 um, and one ``sg13g2_buf_8`` stage
+  over such a net takes 0.84 ns. The early end is the clustering unit's
+  ``joined_value`` registers behind their own clock gate (3.49 ns).
+- ``cfg_clk`` is late at the config unit's group reset synchronizers
+  and the group clock units' ``run_stop`` registers near the west edge,
+  behind an 897 um net of the register tree.
+- On ``smp_clk0`` the partition's sample registers (2.676 ns) are
+  0.576 ns behind the group clock unit's registers in the strip
+  (2.100 ns), 0.05 to 0.08 ns more than on the other sample clocks.
+
+The route stage was left to run on this tree, since a new tree could not
+be routed, repaired and signed off within the session; the skew of the
+routed layout is measured by ``make clock-skew`` after its sign-off.
