@@ -162,7 +162,7 @@ $(B)/route.odb: $(B)/route.hash
 # an access point stops the router (DRT-1231): the next round takes the wires off its net too. A net
 # whose extraction leaves a pin unreached from its driver is routed again, in the first round when
 # the routed database has it, else in the next.
-ECO_SCRIPTS := flow/eco_extract.tcl flow/eco_shift.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/spef_opens.py
+ECO_SCRIPTS := flow/eco_extract.tcl flow/eco_shift.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/spef_opens.py flow/spef_drop_nets.py
 ECO_ROUNDS := 4
 # the sign-off judges slew and load at the typical corner too, where a slice buffer's data input
 # missed its limit in noyon_cfe_signoff_5, so the ECO's repairs see all three corners

@@ -6,6 +6,14 @@ export ECO_DRIVER_BUFFER = sg13g2_buf_4
 # a top SRAM input whose driver lies farther away than this (um, x and y summed) gets that buffer
 # beside it; the sign-off read a slice buffer's A_DIN[34] 817 um away over its fast-corner limit
 export ECO_MACRO_PIN_REACH = 700
+# a register or clock gate whose clock pin lies farther than the reach (um, x and y summed) from
+# the driver of its clock net takes its clock through the leaf buffer, on the way from the driver
+# to its group's centre and at most the span from that centre (flow/eco_common.tcl,
+# eco_clock_far_pins): run noyon_cfe_route_15's tree left leaf buffers 1,300 um from their
+# registers, with 0.50 to 0.63 ns of clock-pin slew at the slow corner
+export ECO_CLOCK_PIN_REACH = 400
+export ECO_CLOCK_LEAF_SPAN = 600
+export ECO_CLOCK_LEAF_BUFFER = sg13g2_buf_8
 # the buffer beside each early-clocked register (ECO_EARLY_CLOCK), so that its clock pin keeps a
 # sharp edge: hung on the tree net itself, the pin read 202.61 ps against 150 ps at typical
 export ECO_EARLY_CLOCK_BUFFER = sg13g2_buf_8

@@ -408,3 +408,102 @@ proc eco_electrical_misses { label } {
     }
     return $misses
 }
+
+# a clock pin of a register or clock gate that lies farther from the driver of its clock net than
+# the reach (um, x and y summed) takes its clock through a new leaf buffer, on the way from the
+# driver to the centre of its group of such pins and at most the span from that centre. Run
+# noyon_cfe_route_15's tree left leaf buffers of the merge's gated clock 1,300 um from their
+# registers (slice_drops), with 0.50 to 0.63 ns of clock-pin slew at the slow corner against the
+# sign-off's 150 ps at typical. On that tree stage, buffers at the groups' centres left 3 clock
+# pins over 0.15 ns at the slow corner, against 17, but took four of those registers from 4.753
+# to 5.097 ns, since the long wire then ended at one buffer input with a slow edge. At 600 um from
+# the centre those registers read 4.900 ns with 0.164 ns of clock-pin slew at the slow corner, and
+# the latest register of the level stayed at 4.981 ns. Returns the names of the nets that lost
+# pins; their extraction no longer fits them.
+proc eco_clock_far_pins { block reach span cell } {
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    set driver_nets {}
+    set nets {}
+    foreach net [$block getNets] {
+        if { [$net getSigType] eq "CLOCK" && ![$net isDoNotTouch] } {
+            lappend nets $net
+        }
+    }
+    foreach net $nets {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if { [$iterm isOutputSignal] } {
+                set driver $iterm
+            }
+        }
+        if { $driver eq "" || [[[$driver getInst] getMaster] isBlock] } {
+            continue
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set far {}
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if { ![$iterm isInputSignal] || [$master isBlock] || [string match $::env(ECO_CLOCK_BUFFERS) [$master getName]] } {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if { (abs($x - $driver_x) + abs($y - $driver_y)) > $reach * $dbu } {
+                lappend far [list $iterm $x $y]
+            }
+        }
+        # each far pin joins the first group whose first pin lies within the reach of it
+        set groups {}
+        foreach load $far {
+            lassign $load iterm x y
+            set joined 0
+            for { set index 0 } { $index < [llength $groups] } { incr index } {
+                lassign [lindex $groups $index 0] first first_x first_y
+                if { (abs($x - $first_x) + abs($y - $first_y)) <= $reach * $dbu } {
+                    lset groups $index [concat [lindex $groups $index] [list $load]]
+                    set joined 1
+                    break
+                }
+            }
+            if { !$joined } {
+                lappend groups [list $load]
+            }
+        }
+        foreach group $groups {
+            set pins {}
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach load $group {
+                lassign $load iterm x y
+                lappend pins [eco_timer_pin $iterm]
+                set sum_x [expr { $sum_x + $x }]
+                set sum_y [expr { $sum_y + $y }]
+            }
+            set centre_x [expr { $sum_x / [llength $group] / $dbu }]
+            set centre_y [expr { $sum_y / [llength $group] / $dbu }]
+            set distance [expr { (abs($centre_x * $dbu - $driver_x) + abs($centre_y * $dbu - $driver_y)) / $dbu }]
+            set share [expr { $distance > $span ? double($span) / $distance : 1.0 }]
+            set buffer_x [expr { $centre_x + ($driver_x / double($dbu) - $centre_x) * $share }]
+            set buffer_y [expr { $centre_y + ($driver_y / double($dbu) - $centre_y) * $share }]
+            insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -buffer_cell $cell \
+                -location [list $buffer_x $buffer_y] -buffer_name eco_clock_leaf_$count -net_name eco_clock_leaf_net_$count
+            puts [format "eco: eco_clock_leaf_%d takes %d clock pins of %s, %.0f um from its driver %s, first %s" \
+                      $count [llength $pins] [$net getName] $distance [[$driver getInst] getName] [get_full_name [lindex $pins 0]]]
+            if { [$net getName] ni $driver_nets } {
+                lappend driver_nets [$net getName]
+            }
+            incr count
+        }
+    }
+    return $driver_nets
+}
+
+# the timer's pin of a database pin
+proc eco_timer_pin { iterm } {
+    set pin [get_pins -quiet "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+    if { [llength $pin] != 1 || [sta::sta_to_db_pin $pin] ne $iterm } {
+        puts "eco: no timer pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        exit 1
+    }
+    return $pin
+}

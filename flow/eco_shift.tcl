@@ -34,6 +34,19 @@ foreach net $spanning {
 # put 61 buffers on 45 nets, most for the fanout limit, and the functional repairs after it ended
 # 0.32 ns worse in setup (runs/clean_rebuild.rst)
 eco_electrical_misses "shift mode before the ECO"
+# clock pins far from their clock driver, first, so that every repair of both sessions sees their
+# new clock; the extraction that both sessions read then drops the nets that lost those pins
+set clock_nets [eco_clock_far_pins $block $::env(ECO_CLOCK_PIN_REACH) $::env(ECO_CLOCK_LEAF_SPAN) $::env(ECO_CLOCK_LEAF_BUFFER)]
+eco_write_list $build/eco_clock_nets.txt $clock_nets
+if { [llength $clock_nets] > 0 } {
+    foreach corner $::env(CORNERS) {
+        if { [catch { exec python3 $::env(FLOW_DIR)/spef_drop_nets.py $build/eco_start_$corner.spef $build/eco_clock_nets.txt } message] } {
+            puts "eco: $message"
+            exit 1
+        }
+        puts $message
+    }
+}
 eco_buffer_far_macro_pins $block $::env(ECO_MACRO_PIN_REACH) $::env(ECO_DRIVER_BUFFER)
 eco_size_up_drivers $block
 # edits outside the resizer leave nets for the estimator to update (EST-0104): estimated again,
