@@ -8,12 +8,15 @@ export ECO_DRIVER_BUFFER = sg13g2_buf_4
 export ECO_MACRO_PIN_REACH = 700
 # a register or clock gate whose clock pin lies farther than the reach (um, x and y summed) from
 # the driver of its clock net takes its clock through the leaf buffer, on the way from the driver
-# to its group's centre and at most the span from that centre (flow/eco_common.tcl,
-# eco_clock_far_pins): run noyon_cfe_route_15's tree left leaf buffers 1,300 um from their
-# registers, with 0.50 to 0.63 ns of clock-pin slew at the slow corner
+# to its group's centre and at most the span from that centre, and a clock buffer farther than the
+# repeater reach takes the repeater halfway (flow/eco_common.tcl, eco_clock_far_pins): run
+# noyon_cfe_route_15's tree left leaf buffers 1,300 um from their registers, with 0.50 to 0.63 ns
+# of clock-pin slew at the slow corner, and others up to 1,844 um from their driver
 export ECO_CLOCK_PIN_REACH = 400
 export ECO_CLOCK_LEAF_SPAN = 600
 export ECO_CLOCK_LEAF_BUFFER = sg13g2_buf_8
+export ECO_CLOCK_REPEATER_REACH = 1000
+export ECO_CLOCK_REPEATER = sg13g2_buf_16
 # the buffer beside each early-clocked register (ECO_EARLY_CLOCK), so that its clock pin keeps a
 # sharp edge: hung on the tree net itself, the pin read 202.61 ps against 150 ps at typical
 export ECO_EARLY_CLOCK_BUFFER = sg13g2_buf_8

@@ -411,16 +411,18 @@ proc eco_electrical_misses { label } {
 
 # a clock pin of a register or clock gate that lies farther from the driver of its clock net than
 # the reach (um, x and y summed) takes its clock through a new leaf buffer, on the way from the
-# driver to the centre of its group of such pins and at most the span from that centre. Run
-# noyon_cfe_route_15's tree left leaf buffers of the merge's gated clock 1,300 um from their
-# registers (slice_drops), with 0.50 to 0.63 ns of clock-pin slew at the slow corner against the
-# sign-off's 150 ps at typical. On that tree stage, buffers at the groups' centres left 3 clock
-# pins over 0.15 ns at the slow corner, against 17, but took four of those registers from 4.753
-# to 5.097 ns, since the long wire then ended at one buffer input with a slow edge. At 600 um from
-# the centre those registers read 4.900 ns with 0.164 ns of clock-pin slew at the slow corner, and
-# the latest register of the level stayed at 4.981 ns. Returns the names of the nets that lost
-# pins; their extraction no longer fits them.
-proc eco_clock_far_pins { block reach span cell } {
+# driver to the centre of its group of such pins and at most the span from that centre, and a
+# clock buffer farther than the repeater reach takes a repeater halfway. Run noyon_cfe_route_15's
+# tree left leaf buffers of the merge's gated clock 1,300 um from their registers (slice_drops),
+# with 0.50 to 0.63 ns of clock-pin slew at the slow corner against the sign-off's 150 ps at
+# typical, and moved leaf buffers up to 1,844 um from their driver. On that tree stage, leaf
+# buffers at the groups' centres left 3 clock pins over 0.15 ns at the slow corner, against 17,
+# but took four of those registers from 4.753 to 5.097 ns, since the long wire then ended at one
+# buffer input with a slow edge. At 600 um from the centre those registers read 4.900 ns with
+# 0.164 ns of clock-pin slew, and with the repeaters beyond 1,000 um as well the latest register
+# of the level reads 4.882 ns against 4.981 ns, and the latest of cfg_clk 2.700 ns against
+# 2.749 ns. Returns the names of the nets that lost pins; their extraction no longer fits them.
+proc eco_clock_far_pins { block reach span cell repeater_reach repeater_cell } {
     set dbu [$block getDbUnitsPerMicron]
     set count 0
     set driver_nets {}
@@ -442,15 +444,34 @@ proc eco_clock_far_pins { block reach span cell } {
         }
         lassign [$driver getAvgXY] found driver_x driver_y
         set far {}
+        set far_buffers {}
         foreach iterm [$net getITerms] {
             set master [[$iterm getInst] getMaster]
-            if { ![$iterm isInputSignal] || [$master isBlock] || [string match $::env(ECO_CLOCK_BUFFERS) [$master getName]] } {
+            if { ![$iterm isInputSignal] || [$master isBlock] } {
                 continue
             }
             lassign [$iterm getAvgXY] found x y
-            if { (abs($x - $driver_x) + abs($y - $driver_y)) > $reach * $dbu } {
+            set distance [expr { (abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) }]
+            if { [string match $::env(ECO_CLOCK_BUFFERS) [$master getName]] } {
+                if { $distance > $repeater_reach } {
+                    lappend far_buffers [list [eco_timer_pin $iterm] $x $y $distance]
+                }
+            } elseif { $distance > $reach } {
                 lappend far [list $iterm $x $y]
             }
+        }
+        foreach load $far_buffers {
+            lassign $load pin x y distance
+            set middle_x [expr { ($x + $driver_x) / 2.0 / $dbu }]
+            set middle_y [expr { ($y + $driver_y) / 2.0 / $dbu }]
+            insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $repeater_cell \
+                -location [list $middle_x $middle_y] -buffer_name eco_clock_repeater_$count -net_name eco_clock_repeater_net_$count
+            puts [format "eco: eco_clock_repeater_%d halfway to %s, %.0f um from its driver %s on %s" \
+                      $count [get_full_name $pin] $distance [[$driver getInst] getName] [$net getName]]
+            if { [$net getName] ni $driver_nets } {
+                lappend driver_nets [$net getName]
+            }
+            incr count
         }
         # each far pin joins the first group whose first pin lies within the reach of it
         set groups {}

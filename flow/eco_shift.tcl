@@ -36,7 +36,8 @@ foreach net $spanning {
 eco_electrical_misses "shift mode before the ECO"
 # clock pins far from their clock driver, first, so that every repair of both sessions sees their
 # new clock; the extraction that both sessions read then drops the nets that lost those pins
-set clock_nets [eco_clock_far_pins $block $::env(ECO_CLOCK_PIN_REACH) $::env(ECO_CLOCK_LEAF_SPAN) $::env(ECO_CLOCK_LEAF_BUFFER)]
+set clock_nets [eco_clock_far_pins $block $::env(ECO_CLOCK_PIN_REACH) $::env(ECO_CLOCK_LEAF_SPAN) $::env(ECO_CLOCK_LEAF_BUFFER) \
+                    $::env(ECO_CLOCK_REPEATER_REACH) $::env(ECO_CLOCK_REPEATER)]
 eco_write_list $build/eco_clock_nets.txt $clock_nets
 if { [llength $clock_nets] > 0 } {
     foreach corner $::env(CORNERS) {
