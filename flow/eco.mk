@@ -17,6 +17,9 @@ export ECO_CLOCK_LEAF_SPAN = 600
 export ECO_CLOCK_LEAF_BUFFER = sg13g2_buf_8
 export ECO_CLOCK_REPEATER_REACH = 1000
 export ECO_CLOCK_REPEATER = sg13g2_buf_16
+# clocks whose register tree at the top takes repeaters of that kind ahead of its root, with their
+# count (flow/eco_common.tcl, eco_register_tree_delay); none
+export ECO_REGISTER_TREE_DELAY =
 # the buffer beside each early-clocked register (ECO_EARLY_CLOCK), so that its clock pin keeps a
 # sharp edge: hung on the tree net itself, the pin read 202.61 ps against 150 ps at typical
 export ECO_EARLY_CLOCK_BUFFER = sg13g2_buf_8

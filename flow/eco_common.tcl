@@ -528,3 +528,39 @@ proc eco_timer_pin { iterm } {
     }
     return $pin
 }
+
+# the register tree of a clock, below the buffer that the tree builder names clkbuf_regs_*_CLOCK,
+# takes the given number of buffers ahead of that buffer, for clocks whose registers at the level
+# arrive earlier than those of the partitions that the same clock reaches. Each entry is a clock
+# and a count; the reason for each stands beside the setting. Returns the names of the nets that
+# lost pins.
+proc eco_register_tree_delay { block entries cell } {
+    set driver_nets {}
+    set count 0
+    foreach { clock buffers } $entries {
+        set roots {}
+        foreach inst [$block getInsts] {
+            if { [string match "clkbuf_regs_*_$clock" [$inst getName]] } {
+                lappend roots $inst
+            }
+        }
+        if { [llength $roots] != 1 } {
+            puts "eco: [llength $roots] register tree roots of $clock, one expected"
+            exit 1
+        }
+        set root [lindex $roots 0]
+        lassign [$root getLocation] x y
+        for { set index 0 } { $index < $buffers } { incr index } {
+            set input [[$root findITerm A] getNet]
+            set pin [eco_timer_pin [$root findITerm A]]
+            lappend driver_nets [$input getName]
+            insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $cell \
+                -location [list [expr { $x / double([$block getDbUnitsPerMicron]) }] [expr { $y / double([$block getDbUnitsPerMicron]) }]] \
+                -buffer_name eco_register_tree_delay_$count -net_name eco_register_tree_delay_net_$count
+            puts "eco: eco_register_tree_delay_$count ahead of [$root getName] on $clock"
+            set root [[ord::get_db_block] findInst eco_register_tree_delay_$count]
+            incr count
+        }
+    }
+    return $driver_nets
+}

@@ -38,6 +38,8 @@ eco_electrical_misses "shift mode before the ECO"
 # new clock; the extraction that both sessions read then drops the nets that lost those pins
 set clock_nets [eco_clock_far_pins $block $::env(ECO_CLOCK_PIN_REACH) $::env(ECO_CLOCK_LEAF_SPAN) $::env(ECO_CLOCK_LEAF_BUFFER) \
                     $::env(ECO_CLOCK_REPEATER_REACH) $::env(ECO_CLOCK_REPEATER)]
+lappend clock_nets {*}[eco_register_tree_delay $block $::env(ECO_REGISTER_TREE_DELAY) $::env(ECO_CLOCK_REPEATER)]
+set clock_nets [lsort -unique $clock_nets]
 eco_write_list $build/eco_clock_nets.txt $clock_nets
 if { [llength $clock_nets] > 0 } {
     foreach corner $::env(CORNERS) {
