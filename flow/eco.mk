@@ -18,8 +18,12 @@ export ECO_CLOCK_LEAF_BUFFER = sg13g2_buf_8
 export ECO_CLOCK_REPEATER_REACH = 1000
 export ECO_CLOCK_REPEATER = sg13g2_buf_16
 # clocks whose register tree at the top takes repeaters of that kind ahead of its root, with their
-# count (flow/eco_common.tcl, eco_register_tree_delay); none
-export ECO_REGISTER_TREE_DELAY =
+# count (flow/eco_common.tcl, eco_register_tree_delay). On the tree stage of run noyon_cfe_route_15
+# each sample clock reached its group clock unit's registers in the south strip 0.50 to 0.58 ns
+# before the latest sample registers of its partition (2.100 against 2.676 ns on smp_clk0), and
+# the earliest of the partition's arrive about 0.12 ns after its latest; one repeater takes the
+# strip's registers 0.13 ns later
+export ECO_REGISTER_TREE_DELAY = smp_clk0 1 smp_clk1 1 smp_clk2 1 smp_clk3 1
 # the buffer beside each early-clocked register (ECO_EARLY_CLOCK), so that its clock pin keeps a
 # sharp edge: hung on the tree net itself, the pin read 202.61 ps against 150 ps at typical
 export ECO_EARLY_CLOCK_BUFFER = sg13g2_buf_8
