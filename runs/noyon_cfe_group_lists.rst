@@ -200,3 +200,53 @@ figures come before routing and are not the sign-off's:
 The route stage was left to run on this tree, since a new tree could not
 be routed, repaired and signed off within the session; the skew of the
 routed layout is measured by ``make clock-skew`` after its sign-off.
+
+Route stage
+-----------
+
+Run noyon_cfe_route_15 routed globally without overflow at -1.125 ns,
+repaired to -0.290 ns (TNS -0.313 ns, hold +0.008 ns), and took four
+router sessions, the last three after antenna diodes, to 0 violations
+(11,640 s at 8 threads). On the route stage's own extraction:
+
+.. code-block:: text
+
+   slow  setup   -0.533 ns  hold   -0.160 ns
+   fast  setup    1.477 ns  hold   -0.081 ns
+   core_clk   slow  registers  9523  insertion 4.462 ns  spread 0.713 ns
+   cfg_clk    slow  registers   171  insertion 2.223 ns  spread 0.381 ns
+
+The project's clock skew script on the routed netlist and that
+extraction, with the partition's routed netlist and extraction, reads
+far better than the tree stage's placement estimate:
+
+.. code-block:: text
+
+   FAIL core_clk skew in u_group0              0.563 ns (at most 0.50)
+   FAIL core_clk skew across levels            1.024 ns (at most 0.80)
+   PASS core_clk insertion                     4.752 ns (at most 5.10)
+   FAIL smp_clk0 skew                          0.507 ns (at most 0.50)
+   PASS smp_clk1 skew                          0.492 ns (at most 0.50)
+   PASS smp_clk2 skew                          0.455 ns (at most 0.50)
+   PASS smp_clk3 skew                          0.495 ns (at most 0.50)
+   PASS cfg_clk insertion                      2.354 ns (at most 2.70)
+
+Across the levels the late end is now a partition's register (4.752 ns)
+and the early end the clustering unit's ``joined_value`` registers
+(3.520 ns). On each sample clock the early end is its group clock unit's
+registers in the south strip (1.844 to 2.105 ns) and the late end the
+partition's sample FIFO (2.339 to 2.612 ns).
+
+The ECO was started on this route with three additions to its shift
+session, made while the route ran from what the tree stage showed
+(commits 50a1c4a, ec6d958, 0a9a798): a leaf buffer for clock pins more
+than 400 um from their clock driver, a repeater halfway to a clock
+buffer more than 1,000 um from its driver, and one ``sg13g2_buf_16``
+ahead of each sample clock's register tree at the top. The first also
+counts the inputs of antenna diodes as clock pins, so on this route it
+gave five of its 14 leaf buffers a diode alone or a diode among
+registers to drive (``ANTENNA_3608``, ``ANTENNA_1371``,
+``ANTENNA_3501``, ``ANTENNA_3560``, ``ANTENNA_3192`` first of their
+groups); the diode then guards the new net, not the net it was put on,
+and the ECO's router session repairs antennas again on the nets it
+routes. This is a weakness of the step, left in the layout.

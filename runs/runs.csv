@@ -116,3 +116,4 @@ noyon_cfe_cts_strip,noyon_cfe,working tree at c1d29e1 (config unit above the eas
 noyon_cfe_route_12,noyon_cfe,228884c (config unit and control registers in the top region),route (stopped in repair after global route),-1.161,-35.437,0.041,0,,8512686,placed -0.623 ns; tree stage core_clk insertion 4.522 ns spread 0.749 ns; cfg_clk spread 0.234 ns; 3687 hold buffers; global route without overflow (42.87% used) at -1.261 ns and hold -0.177 ns; hold repair stopped with ODB-0372 on a held net across the partitions (noyon_cfe_group_lists.rst)
 noyon_cfe_route_13,noyon_cfe,620860e (held nets released for hold repair),route (stopped in global route),,,,,,8512686,started at 22:51 UTC on the tree stage of noyon_cfe_route_12 and ended by the end of the session during global routing; no figure (noyon_cfe_group_lists.rst)
 noyon_cfe_route_14,noyon_cfe,6b40ba3 (as noyon_cfe_route_13),route (stopped in setup repair after global route),-1.261,-79.613,-0.177,0,,8512686,global route as noyon_cfe_route_12 (42.87% used); setup repair stopped with ODB-0372 when it swapped the pins of _32411_ (sg13g2_nand3b_1) on a held net; that gate was placed at y 45 um in the south strip with all its pins in the top region (noyon_cfe_group_lists.rst)
+noyon_cfe_route_15,noyon_cfe,aed1431 (top at density 0.50; setup repair at global route without pin swaps; 8 threads),route,-0.533,-1.032,-0.160,0,0,8512686,placed +0.314 ns; tree stage -0.744 ns and +0.026 ns with 3846 hold buffers; global route without overflow at -1.125 ns and -0.290 ns after repair; four router sessions with antenna rounds, 0 violations; route stage 11640 s; clock skew script on the route stage's own extraction: 1.024 ns across the levels, 0.563 ns in each partition, sample clocks 0.455 to 0.507 ns, cfg_clk insertion 2.354 ns (noyon_cfe_group_lists.rst)
