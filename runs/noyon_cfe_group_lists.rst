@@ -243,10 +243,10 @@ session, made while the route ran from what the tree stage showed
 than 400 um from their clock driver, a repeater halfway to a clock
 buffer more than 1,000 um from its driver, and one ``sg13g2_buf_16``
 ahead of each sample clock's register tree at the top. The first also
-counts the inputs of antenna diodes as clock pins, so on this route it
-gave five of its 14 leaf buffers a diode alone or a diode among
-registers to drive (``ANTENNA_3608``, ``ANTENNA_1371``,
-``ANTENNA_3501``, ``ANTENNA_3560``, ``ANTENNA_3192`` first of their
+counts the inputs of antenna diodes as clock pins, so on this route
+nine of its 14 leaf buffers drive an antenna diode, four of them a diode
+alone (``ANTENNA_3608``, ``ANTENNA_1371``, ``ANTENNA_3501`` and
+``ANTENNA_3560`` first of their
 groups); the diode then guards the new net, not the net it was put on,
 and the ECO's router session repairs antennas again on the nets it
 routes. This is a weakness of the step, left in the layout.
