@@ -18,11 +18,16 @@ the top level `noyon_cfe`, with 11 SRAM macros in all.
 below): the merge no longer waits on a quiet group's watermark, and
 clustering reads the slice buffer's time-ordered group lists in time
 order. That RTL has not been signed off. Its top (41,825 cells after
-synthesis) has been placed and taken through the tree stage, with the
-config unit and the control unit's registers now kept out of the south
-strip (core_clk spread 0.749 ns at the tree, setup -1.161 ns on the
-config FIFO's read side before the ECO), and its route, ECO and sign-off
-are open (`runs/noyon_cfe_group_lists.rst`). The last layout signed off is release
+synthesis) is placed at a density of 0.50, which keeps its logic out of
+the south strip (placed slack +0.314 ns), and routed in run
+noyon_cfe_route_15 (commit aed1431) with 0 router violations at
+-0.533 ns of setup and -0.160 ns of hold on the flow's own extraction,
+before the ECO. On that route the project's clock skew script reads
+1.024 ns across the levels and 0.455 to 0.507 ns on the sample clocks.
+The ECO on it (flow inputs of commit 0a9a798), with new steps for far clock pins and the
+sample clocks' register trees, was in its router session when this
+README was written, and the sign-off of that layout had not run
+(`runs/noyon_cfe_group_lists.rst`). The last layout signed off is release
 build 6 (`runs/release_build_6.rst`) of commit c17a25b, whose RTL
 predates B7. It ends SIGNOFF PASS at both levels, but two own checks
 miss, so it is not signed off in full. The partition ends SIGNOFF PASS
@@ -52,7 +57,8 @@ and every configuration gives its expected result
 runs pass, its coverage is 99.53% of lines and 98.48% of branches and
 its mutants 29 of 30 and 20 of 20 in control logic (sign-off runs of the
 bench, coverage and mutant checks on the RTL of commit 0fe93a5). CI at
-commit 228884c passed in 1,069 s, and at commit 5586888, with the route and ECO change, in 1,104 s.
+commit 228884c passed in 1,069 s, at commit 5586888 in 1,104 s, and at
+commit 4b2e89c, with the placement density of 0.50, in 1,229 s.
 
 The partition is signed off with setup +0.629 ns and hold +0.061 ns,
 the same figures as its runs since cfe_group_signoff_4. The top reads
@@ -90,7 +96,7 @@ names runs cfe_group_signoff_11, noyon_cfe_route_10 or later.
 | target | requirement | measured | run |
 |---|---|---|---|
 | core clock at the slow corner with 5% OCV | 7.5 ns, slack >= 0 | partition +0.629 ns; top +0.313 ns (flow's own extraction +0.193 ns); -0.853 ns after routing, before the ECO | cfe_group_signoff_11, noyon_cfe_signoff_18, noyon_cfe_eco_17, noyon_cfe_route_10 |
-| placed slack of each level | >= -0.375 ns | partition met; top +0.121 ns in release build 4, -0.267 ns in release build 5 and -0.506 ns in release build 6 | cfe_group_signoff_4, noyon_cfe_route_8, noyon_cfe_route_9, noyon_cfe_route_10 |
+| placed slack of each level | >= -0.375 ns | partition met; top +0.121 ns in release build 4, -0.267 ns in release build 5 and -0.506 ns in release build 6; +0.314 ns on the RTL with B7 | cfe_group_signoff_4, noyon_cfe_route_8, noyon_cfe_route_9, noyon_cfe_route_10, noyon_cfe_route_15 |
 | hold, fast corner | slack >= 0 | partition +0.061 ns; top +0.009 ns | cfe_group_signoff_11, noyon_cfe_signoff_18 |
 | scan shift | 20 MHz on every domain | setup at slow: partition +5.851 ns; top +3.770 ns | cfe_group_signoff_4, noyon_cfe_signoff_15 |
 | recovery and removal, every reset pin | met at both corners and modes | met at both levels in the sign-off (top removal in shift at the fast corner +0.225 ns); met in the flat view in both modes, removal in shift at least +0.136 ns | noyon_cfe_signoff_15, make flat-timing on the layouts of noyon_cfe_signoff_15 and cfe_group_signoff_9 |
@@ -209,18 +215,24 @@ Each open item that fails a sign-off check or an own script has a row in
   which the ECO in shift now holds with 0.20 ns of margin (commit
   c17a25b).
 - The layout and sign-off of the RTL with B7 are open. Release build 6
-  lays out commit c17a25b, before B7. The top's tree stage of the new
-  RTL reads -1.161 ns of setup from the config FIFO's read side, which
-  the placer keeps at the east edge by the config pins, to the register
-  bus at the centre, and the placed slack of -0.623 ns misses this
-  README's placed target of -0.375 ns (run noyon_cfe_route_12). That
-  run's route stage stopped in hold repair on a net held across the
-  partitions, which the route and ECO stages now release for hold
-  repair (commit 620860e), and run noyon_cfe_route_13 had not ended when
-  this README was written.
-  Whether the new layout meets hold in the flat view and the clock skew
-  of release 1.0 (1.247 ns across the levels, 0.563 ns in a partition,
-  0.540 ns on a sample clock) is not known.
+  lays out commit c17a25b, before B7. At the placement density of 0.42
+  the placer spread 1,789 cells of the new top over the south strip,
+  gates of the config FIFO's read path and of the merge among them, and
+  the tree stage read -1.161 ns (runs noyon_cfe_route_12 to _14, whose
+  route stages stopped with ODB-0372 when setup repair swapped the pins
+  of such a gate on a net held across the partitions; the route stage
+  now swaps no pins while nets are held). At 0.50 (commit aed1431) the
+  placed slack is +0.314 ns, within this README's placed target of
+  -0.375 ns, and run noyon_cfe_route_15 routed it (figures above). Its
+  tree left leaf buffers of the merge's gated clock 1,300 um from their
+  registers, 0.50 to 0.63 ns of clock-pin slew at the slow corner at the
+  tree stage against the sign-off's 150 ps at typical; the ECO now gives
+  such pins a leaf buffer of their own (commit 50a1c4a). That step also
+  counts antenna diode inputs as clock pins, so in this ECO nine of its
+  14 leaf buffers drive a diode, four a diode alone. Whether the new
+  layout meets setup, hold in the flat view and the clock skew of release
+  1.0 (1.247 ns across the levels, 0.563 ns in a partition, 0.540 ns on
+  a sample clock) after its ECO is not known.
 - Limits of the rates without loss that the specification derives for
   the repaired merge and that no bench run covers: groups that together
   form records faster than the merge takes them (3.3 a sample) for
