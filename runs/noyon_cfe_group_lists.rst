@@ -250,3 +250,20 @@ alone (``ANTENNA_3608``, ``ANTENNA_1371``, ``ANTENNA_3501`` and
 groups); the diode then guards the new net, not the net it was put on,
 and the ECO's router session repairs antennas again on the nets it
 routes. This is a weakness of the step, left in the layout.
+
+ECO
+---
+
+Run noyon_cfe_eco_18 (flow inputs of commit 0a9a798) on the route of
+noyon_cfe_route_15. Its shift session added the 14 clock leaf buffers,
+5 repeaters and 4 register tree repeaters above, took the shift mode
+from 304 endpoints under 0.05 ns of hold or removal slack to none, and
+changed 813 nets. Its functional session added 789 cells and resized
+38, with the three registers of ``ECO_EARLY_CLOCK`` clocked 1.13 to
+1.14 ns early as before; on Steiner estimates for the changed nets it
+ended at -0.187 ns of setup (one endpoint) and +0.080 ns of hold, and
+took the wires off 1,234 nets. Its first router session had routed them
+to 0 violations and found 35 nets over the antenna rules, and was
+routing again after antenna repair when this record was written. No
+routed figure of the ECO, no sign-off and no own check of this layout
+exists yet.

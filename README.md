@@ -24,9 +24,12 @@ noyon_cfe_route_15 (commit aed1431) with 0 router violations at
 -0.533 ns of setup and -0.160 ns of hold on the flow's own extraction,
 before the ECO. On that route the project's clock skew script reads
 1.024 ns across the levels and 0.455 to 0.507 ns on the sample clocks.
-The ECO on it (flow inputs of commit 0a9a798), with new steps for far clock pins and the
-sample clocks' register trees, was in its router session when this
-README was written, and the sign-off of that layout had not run
+The ECO on it (run noyon_cfe_eco_18, flow inputs of commit 0a9a798),
+with new steps for far clock pins and the sample clocks' register
+trees, ended its repairs at -0.187 ns of setup on one endpoint and
++0.080 ns of hold on estimates, and was routing again after antenna
+repair when this README was written; no routed ECO figure, sign-off or
+own check of that layout exists yet
 (`runs/noyon_cfe_group_lists.rst`). The last layout signed off is release
 build 6 (`runs/release_build_6.rst`) of commit c17a25b, whose RTL
 predates B7. It ends SIGNOFF PASS at both levels, but two own checks
@@ -232,7 +235,12 @@ Each open item that fails a sign-off check or an own script has a row in
   14 leaf buffers drive a diode, four a diode alone. Whether the new
   layout meets setup, hold in the flat view and the clock skew of release
   1.0 (1.247 ns across the levels, 0.563 ns in a partition, 0.540 ns on
-  a sample clock) after its ECO is not known.
+  a sample clock) after its ECO is not known. The comment beside
+  `PLACE_DENSITY` in `flow/noyon_cfe.mk` says that the top region's rows
+  hold about 2.3 mm2 outside the macros' halos; 2.28 mm2 is the area of
+  all its rows, and 1.95 mm2 lie outside the macros and their halos
+  (`runs/noyon_cfe_group_lists.rst`). The comment is left as it is until
+  the next rebuild of the top, since every stage hashes that file.
 - Limits of the rates without loss that the specification derives for
   the repaired merge and that no bench run covers: groups that together
   form records faster than the merge takes them (3.3 a sample) for
