@@ -447,7 +447,8 @@ proc eco_clock_far_pins { block reach span cell repeater_reach repeater_cell } {
         set far_buffers {}
         foreach iterm [$net getITerms] {
             set master [[$iterm getInst] getMaster]
-            if { ![$iterm isInputSignal] || [$master isBlock] } {
+            # an antenna diode's input is no clock pin and needs no leaf buffer
+            if { ![$iterm isInputSignal] || [$master isBlock] || [$master getName] eq $::env(ANTENNA_CELL) } {
                 continue
             }
             lassign [$iterm getAvgXY] found x y
