@@ -33,6 +33,12 @@ export ECO_EARLY_CLOCK_BUFFER = sg13g2_buf_8
 # flow's own extraction still read -0.009 ns at the fast corner after routing and flat timing
 # -0.018 ns (runs/noyon_cfe_eco_8.rst), so the ECO keeps 0.08 ns
 export ECO_HOLD_MARGIN = 0.08
+# hold margin of SRAM input pins at the fast corner. The router session of run noyon_cfe_eco_17 took
+# u_slice_store.slice_buffer[1].memory.macro/A_DIN[39] from +0.080 to -0.038 ns, through a clock
+# buffer's routed load, and the functional session of run noyon_cfe_eco_18 left 12 SRAM input pins
+# under 0.10 ns and 45 under 0.20 ns, all of u_framer.cluster_buffer; the margin is the ECO's 0.08 ns
+# and that 0.118 ns, rounded up
+export ECO_MACRO_HOLD_MARGIN = 0.20
 # removal and hold margin of the pins that a reset or scan input port drives, in shift at the fast corner (flow/eco_shift.tcl):
 # the level's hold margin and the 0.117 ns by which flat timing, whose port budgets count from the mean
 # clock arrival over the partitions' registers too, read the core reset synchronizer worse than the top

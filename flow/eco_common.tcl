@@ -115,9 +115,13 @@ proc eco_read_list { file_name } {
 }
 
 # hold and removal slack of every endpoint under the limit, worst first, at one corner
-proc eco_hold_misses { corner limit } {
+proc eco_hold_misses { corner limit { pins {} } } {
     set misses {}
-    foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit] {
+    set to {}
+    if { [llength $pins] > 0 } {
+        set to [list -to $pins]
+    }
+    foreach end [find_timing_paths -path_delay min -corner $corner {*}$to -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit] {
         lappend misses [list [get_full_name [get_property $end endpoint]] [get_property $end slack]]
     }
     return $misses
@@ -367,10 +371,10 @@ proc eco_buffer_far_macro_pins { block reach cell } {
 # endpoints that repair_timing -hold leaves under the margin (RSZ-0064) take delay cells on their own
 # branch, one a round while any is left. In trial H of runs/noyon_cfe_eco_7.rst the hold repair
 # left the scan input of input_path[3].queue.rows[309], behind an early-clocked register, at -0.111 ns
-proc eco_hold_delay_cells { corner margin cell rounds } {
+proc eco_hold_delay_cells { corner margin cell rounds { pins {} } } {
     set inserted 0
     for { set round 0 } { $round < $rounds } { incr round } {
-        set misses [eco_hold_misses $corner $margin]
+        set misses [eco_hold_misses $corner $margin $pins]
         if { [llength $misses] == 0 } {
             break
         }
@@ -390,6 +394,22 @@ proc eco_hold_delay_cells { corner margin cell rounds } {
     return $inserted
 }
 set ::eco_hold_delays 0
+
+# the input pins of every SRAM macro, which the ECO holds to a wider hold margin
+proc eco_macro_input_pins { block } {
+    set pins {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if { [$master isBlock] && [$master getName] in $::env(MACRO_NAMES) } {
+            foreach iterm [$inst getITerms] {
+                if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+                    lappend pins [eco_timer_pin $iterm]
+                }
+            }
+        }
+    }
+    return $pins
+}
 
 # pins over their slew or load limit at any loaded corner, in the mode of the session
 proc eco_electrical_misses { label } {
