@@ -264,6 +264,31 @@ changed 813 nets. Its functional session added 789 cells and resized
 ended at -0.187 ns of setup (one endpoint) and +0.080 ns of hold, and
 took the wires off 1,234 nets. Its first router session had routed them
 to 0 violations and found 35 nets over the antenna rules, and was
-routing again after antenna repair when this record was written. No
-routed figure of the ECO, no sign-off and no own check of this layout
-exists yet.
+routing again after antenna repair when the session that ran it ended,
+which stopped the run; it left no routed database. Its functional
+result (``eco_placed.odb``) was kept and read again with the extraction
+of the route stage; that read gives no setup figure of the ECO, since
+the nets that the ECO changed keep their old extraction there, but the
+hold of the SRAM inputs at the fast corner stands: 12 of the 718 input
+pins were under 0.10 ns, 29 under 0.15 ns and 45 under 0.20 ns, all of
+``u_framer.cluster_buffer``, with at least 3.312 ns of setup slack on
+any SRAM input at the slow corner.
+
+Second ECO
+----------
+
+Two changes went into the ECO before it ran again on the same route:
+
+- The clock leaf step skips the inputs of antenna diodes (commit
+  d10524c), so that a leaf buffer serves only registers and clock gates.
+- The SRAM inputs are held to 0.20 ns of hold at the fast corner by a
+  delay cell beside each pin that misses it (commit ec34aba,
+  ``ECO_MACRO_HOLD_MARGIN``). Release build 6's router session took
+  ``u_slice_store.slice_buffer[1].memory.macro/A_DIN[39]`` from
+  +0.080 ns to -0.038 ns through a clock buffer's routed load, and the
+  SRAM inputs above stood at the ECO's own margin of 0.08 ns; 0.20 ns is
+  that margin and the 0.118 ns that the router took, rounded up.
+
+Run noyon_cfe_eco_19 (flow inputs of commit ec34aba) runs inside
+``make signoff SIGNOFF_ARGS=--record``, which starts the partition's
+sign-off beside it.
