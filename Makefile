@@ -201,12 +201,28 @@ $(B)/eco_routed.odb: $(B)/eco.hash
 	done; \
 	test -s $@ || { echo "$(LEVEL) eco_route: pins without access or nets with open extraction after $(ECO_ROUNDS) rounds"; exit 1; }
 	@grep -hE "^(eco:|\[INFO DRT-0199\])" $(B)/eco_route_*.log | tail -20 || true
+# the last repairs on the routed ECO database, on the extraction of the ECO's router session: the
+# setup, hold and load misses that the ECO's Steiner estimates did not show (flow/eco_fix.tcl), and
+# the router on the nets that they change (flow/eco_fix_route.tcl)
+ECO_FIX_SCRIPTS := flow/eco_fix.tcl flow/eco_fix_route.tcl
+include flow/eco_fix.mk
+$(B)/eco_fix.hash: $(B)/eco_routed.odb FORCE
+	$(call stamp,$< $(B)/eco_end_slow.spef $(B)/eco_end_typ.spef $(B)/eco_end_fast.spef $(COMMON_INPUTS) \
+		$(ECO_SCRIPTS) $(ECO_FIX_SCRIPTS) flow/eco.mk flow/eco_fix.mk $(ROUTE_SCRIPTS))
+$(B)/eco_fixed.odb: $(B)/eco_fix.hash
+	$(call run,eco_fix,CORNERS="$(ECO_CORNERS)" INPUT=$(B)/eco_routed.odb OUTPUT=$(B)/eco_fix_placed.odb $(OPENROAD) flow/eco_fix.tcl)
+	@grep -E "^(eco:|== |worst slack)" $(B)/eco_fix.log || true
+	$(call run,eco_fix_route,CORNERS="$(ECO_CORNERS)" ANTENNA_BEFORE_ROUTE=0 INPUT=$(B)/eco_fix_placed.odb OUTPUT=$@ \
+		$(OPENROAD) flow/eco_fix_route.tcl)
+	python3 flow/spef_opens.py $(B)/eco_fix_end_slow.spef > $(B)/eco_fix_open_nets.txt
+	@test ! -s $(B)/eco_fix_open_nets.txt || { cat $(B)/eco_fix_open_nets.txt; echo "$(LEVEL) eco_fix: nets with open extraction"; rm -f $@; exit 1; }
+	@grep -E "^(eco_fix:|\[INFO DRT-0199\])" $(B)/eco_fix_route.log | tail -5 || true
 # notches between top-metal via pads of one net, which the router's check passes, filled on the routed database
-$(B)/notches.hash: $(B)/eco_routed.odb FORCE
+$(B)/notches.hash: $(B)/eco_fixed.odb FORCE
 	$(call stamp,$< $(TECH_LEF) flow/top_via_notches.py flow/eco_notches.tcl)
 $(B)/final.odb: $(B)/notches.hash
-	python3 flow/top_via_notches.py $(TECH_LEF) $(B)/eco_routed.def > $(B)/eco_notches.txt
-	$(call run,eco_notches,NOTCHES=$(B)/eco_notches.txt INPUT=$(B)/eco_routed.odb OUTPUT=$@ $(OPENROAD) flow/eco_notches.tcl)
+	python3 flow/top_via_notches.py $(TECH_LEF) $(B)/eco_fixed.def > $(B)/eco_notches.txt
+	$(call run,eco_notches,NOTCHES=$(B)/eco_notches.txt INPUT=$(B)/eco_fixed.odb OUTPUT=$@ $(OPENROAD) flow/eco_notches.tcl)
 	@grep -E "^eco_notches:" $(B)/eco_notches.log
 	python3 flow/top_via_notches.py $(TECH_LEF) $(B)/final.def > $(B)/eco_notches_after.txt
 	@test ! -s $(B)/eco_notches_after.txt || { cat $(B)/eco_notches_after.txt; echo "$(LEVEL): notches left after eco_notches"; rm -f $@; exit 1; }

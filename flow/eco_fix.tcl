@@ -1,0 +1,63 @@
+# ECO on the routed ECO database, first session: the misses that the ECO's router session left,
+# repaired on that session's own extraction. The ECO's functional repairs time the nets that they
+# change, the clock nets of the far clock pins among them, on Steiner estimates, and its router
+# session (run noyon_cfe_eco_19) then read -0.209 ns of setup on three endpoints, hold misses at
+# the slice_counts registers at every corner (-0.073 ns at slow) and one delay cell of the shift
+# session over its load limit. Every net keeps its wires and extraction except those that this
+# session changes, which are estimated and lose their wires for the router session
+# (flow/eco_fix_route.tcl).
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/load.tcl
+set_propagated_clock [all_clocks]
+set build $::env(BUILD_DIR)
+source $::env(FLOW_DIR)/spanning_nets.tcl
+source $::env(FLOW_DIR)/eco_common.tcl
+
+remove_fillers
+detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $build/eco_end_$corner.spef
+}
+puts "\n== before the last repairs, on the extraction of the ECO's router session"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+eco_electrical_misses "before the last repairs"
+
+set before_cells [eco_cell_state $block]
+set before_nets [eco_net_state $block]
+set spanning {}
+if { [info exists ::env(PARTITION_MASTER)] } {
+    set spanning [spanning_nets $block $::env(PARTITION_MASTER)]
+}
+foreach net $spanning {
+    $net setDoNotTouch true
+}
+eco_repair_design $block
+repair_timing -setup -setup_margin $::env(ECO_FIX_SETUP_MARGIN) -skip_pin_swap {*}$::env(SETUP_REPAIR_LIMITS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+foreach corner $::env(CORNERS) {
+    eco_hold_delay_cells $corner $::env(ECO_HOLD_MARGIN) $::env(ECO_DELAY_CELL) 4
+}
+foreach net $spanning {
+    $net setDoNotTouch false
+}
+eco_legalize $block $before_cells
+
+set changed [eco_changed_nets $block $before_nets]
+set taken 0
+foreach name $changed {
+    set net [$block findNet $name]
+    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr taken
+    }
+}
+puts "eco: [llength $changed] nets changed, $taken wires taken off"
+eco_write_list $build/eco_fix_nets.txt $changed
+
+puts "\n== after the last repairs, changed nets on Steiner estimates"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+eco_electrical_misses "after the last repairs"
+write_db $::env(OUTPUT)
