@@ -12,6 +12,7 @@ set_propagated_clock [all_clocks]
 set build $::env(BUILD_DIR)
 source $::env(FLOW_DIR)/spanning_nets.tcl
 source $::env(FLOW_DIR)/eco_common.tcl
+source $::env(FLOW_DIR)/route_layers.tcl
 
 remove_fillers
 detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
@@ -19,6 +20,11 @@ estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $build/eco_end_$corner.spef
 }
+# the global router follows the edits: on this database without it, the first resize of
+# repair_timing stopped with signal 11 in the router's callback (GlobalRouter::addDirtyNet from
+# dbInst::swapMaster, first run of this stage). Its routes are not kept: the router session
+# routes the changed nets from a global route of its own.
+global_route -start_incremental
 puts "\n== before the last repairs, on the extraction of the ECO's router session"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
