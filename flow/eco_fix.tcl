@@ -40,11 +40,6 @@ foreach net $spanning {
     $net setDoNotTouch true
 }
 eco_repair_design $block
-# a driver still over its load limit takes the next size or a buffer beside it: the shift session's
-# delay cell eco_shift_delay_135374 of run noyon_cfe_eco_19 drove 0.35 pF against 0.30 pF once routed,
-# to reset pins 1,700 um away, and repair_design left it. The new buffers are numbered after the ECO's.
-set ::eco_driver_buffers 1000
-eco_size_up_drivers $block
 repair_timing -setup -setup_margin $::env(ECO_FIX_SETUP_MARGIN) -skip_pin_swap {*}$::env(SETUP_REPAIR_LIMITS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 foreach corner $::env(CORNERS) {
@@ -53,6 +48,12 @@ foreach corner $::env(CORNERS) {
 foreach net $spanning {
     $net setDoNotTouch false
 }
+# a driver still over its load limit takes the next size or a buffer beside it, the nets across the
+# partitions included: the shift session's delay cell eco_shift_delay_135374 of run noyon_cfe_eco_19
+# drove 0.35 pF against 0.30 pF once routed, on such a net to reset pins 1,700 um away, which
+# repair_design left since the net was held. The new buffers are numbered after the ECO's.
+set ::eco_driver_buffers 1000
+eco_size_up_drivers $block
 eco_legalize $block $before_cells
 
 set changed [eco_changed_nets $block $before_nets]
