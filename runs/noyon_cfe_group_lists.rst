@@ -289,6 +289,71 @@ Two changes went into the ECO before it ran again on the same route:
   SRAM inputs above stood at the ECO's own margin of 0.08 ns; 0.20 ns is
   that margin and the 0.118 ns that the router took, rounded up.
 
-Run noyon_cfe_eco_19 (flow inputs of commit ec34aba) runs inside
-``make signoff SIGNOFF_ARGS=--record``, which starts the partition's
-sign-off beside it.
+Run noyon_cfe_eco_19 (flow inputs of commit ec34aba) ran inside
+``make signoff SIGNOFF_ARGS=--record``, with the partition's sign-off
+beside it. Its shift session added 9 clock leaf buffers (none for a
+diode now), 5 repeaters and the 4 register tree buffers, 411 cells in
+all. Its functional session added 899 cells and resized 38; 145 of its
+148 delay cells sit at SRAM inputs. It ended at -0.187 ns of setup on
+one endpoint and +0.080 ns of hold on estimates, and took the wires off
+1,270 nets. The router session took 5,960 s, with two antenna rounds,
+and ended with 0 violations. On its own extraction it read:
+
+.. code-block:: text
+
+   slow  setup   -0.209 ns  hold   -0.073 ns
+   typ   setup    0.749 ns  hold   -0.032 ns
+   fast  setup    1.302 ns  hold   -0.012 ns
+
+- Setup missed at three endpoints: ``u_cluster.store_value[72]``
+  (-0.209 ns, launched on the cluster unit's gated clock
+  ``added_clk`` through a ``sg13g2_buf_2`` driving 14 pins and
+  0.433 pF), ``up_data[7]`` (-0.198 ns, from the port ``up_ready``) and
+  ``u_cluster.target[13]`` (-0.091 ns, a ``sg13g2_nand4_1`` driving
+  0.127 pF with 2.27 ns of slew).
+- Hold missed at the registers ``slice_counts[22]``, ``[18]`` and
+  ``[26]`` at every corner (-0.073 ns at slow): the new leaf buffers
+  ``eco_clock_leaf_5`` to ``_7`` clock them later than the merge's
+  ``group_count`` registers that feed them, and the ECO had timed those
+  clock nets on estimates.
+- The shift session's delay cell ``eco_shift_delay_135374`` drove
+  0.35 pF against its limit of 0.30 pF, on a net from a reset input
+  near the south edge to reset synchronizers 1,700 um north. Its net
+  crosses the partitions' rows, so the functional session's repairs
+  held it.
+- The SRAM inputs met hold at every corner.
+
+The sign-off was stopped there, since it could not pass.
+
+Last repairs on the routed ECO database
+---------------------------------------
+
+A new stage (``flow/eco_fix.tcl``, ``flow/eco_fix_route.tcl``, commits
+13b019f to 94ce43e) repairs what the router
+session leaves, on that session's extraction: repair_design,
+repair_timing for setup with a margin of 0.10 ns and for hold with the
+ECO's 0.08 ns at every corner, then the next size or a buffer for a
+driver still over its load limit, with the nets across the partitions
+released for that step. It routes the changed nets with the level's
+antenna rounds. Its first run stopped with signal 11 at the first
+resize, in the global router's callback
+(``GlobalRouter::addDirtyNet`` from ``dbInst::swapMaster``); with
+``global_route -start_incremental`` ahead of the repairs it ran. On the
+route of noyon_cfe_eco_19 it resized 13 cells, added 165 delay cells
+for hold and one ``sg13g2_buf_4`` beside the delay cell above, and
+ended at +0.009 ns of setup and +0.080 ns of hold with no pin over its
+slew or load limit, on estimates for the 352 nets that it changed
+(run noyon_cfe_eco_fix_1, flow inputs of commit 94ce43e). Its router
+session took 3,263 s with three antenna rounds and ended with 0
+violations, and on its own extraction it reads:
+
+.. code-block:: text
+
+   slow  setup    0.014 ns  hold    0.224 ns
+   typ   setup    0.949 ns  hold    0.129 ns
+   fast  setup    1.437 ns  hold    0.067 ns
+
+with no pin over its slew or load limit. The repairs of this stage
+repeat the ECO's closing steps (the wires taken off the changed nets,
+the router session's end) in files of their own, since the ECO's
+scripts are inputs of this layout's ECO.

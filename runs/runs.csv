@@ -117,4 +117,6 @@ noyon_cfe_route_12,noyon_cfe,228884c (config unit and control registers in the t
 noyon_cfe_route_13,noyon_cfe,620860e (held nets released for hold repair),route (stopped in global route),,,,,,8512686,started at 22:51 UTC on the tree stage of noyon_cfe_route_12 and ended by the end of the session during global routing; no figure (noyon_cfe_group_lists.rst)
 noyon_cfe_route_14,noyon_cfe,6b40ba3 (as noyon_cfe_route_13),route (stopped in setup repair after global route),-1.261,-79.613,-0.177,0,,8512686,global route as noyon_cfe_route_12 (42.87% used); setup repair stopped with ODB-0372 when it swapped the pins of _32411_ (sg13g2_nand3b_1) on a held net; that gate was placed at y 45 um in the south strip with all its pins in the top region (noyon_cfe_group_lists.rst)
 noyon_cfe_route_15,noyon_cfe,aed1431 (top at density 0.50; setup repair at global route without pin swaps; 8 threads),route,-0.533,-1.032,-0.160,0,0,8512686,placed +0.314 ns; tree stage -0.744 ns and +0.026 ns with 3846 hold buffers; global route without overflow at -1.125 ns and -0.290 ns after repair; four router sessions with antenna rounds, 0 violations; route stage 11640 s; clock skew script on the route stage's own extraction: 1.024 ns across the levels, 0.563 ns in each partition, sample clocks 0.455 to 0.507 ns, cfg_clk insertion 2.354 ns (noyon_cfe_group_lists.rst)
-noyon_cfe_eco_18,noyon_cfe,0a9a798 on the route of noyon_cfe_route_15,eco (running),,,,,,8512686,shift session: 14 clock leaf buffers and 5 repeaters for far clock pins and buffers, one repeater ahead of each sample clock's register tree, 0 shift hold endpoints under 0.05 ns; functional session: 789 cells added and 38 resized, -0.187 ns setup and +0.080 ns hold on Steiner estimates; first router session at 0 violations then 35 nets over the antenna rules, routing again when this row was written (noyon_cfe_group_lists.rst)
+noyon_cfe_eco_18,noyon_cfe,0a9a798 on the route of noyon_cfe_route_15,eco (stopped in its router session by the end of the session),,,,,,8512686,shift session: 14 clock leaf buffers (nine driving an antenna diode) and 5 repeaters for far clock pins and buffers, one repeater ahead of each sample clock's register tree, 0 shift hold endpoints under 0.05 ns; functional session: 789 cells added and 38 resized, -0.187 ns setup and +0.080 ns hold on Steiner estimates; 12 SRAM inputs under 0.10 ns of hold at fast; no routed database (noyon_cfe_group_lists.rst)
+noyon_cfe_eco_19,noyon_cfe,ec34aba on the route of noyon_cfe_route_15 (clock leaf step without diode inputs; SRAM inputs held to 0.20 ns of hold),eco,-0.209,-0.504,-0.073,0,0,8512686,shift session 411 cells (9 clock leaf buffers; 5 repeaters; 4 register tree buffers); functional session 899 cells added and 38 resized (145 delay cells at SRAM inputs); -0.187 ns and +0.080 ns on estimates; router session 5960 s with 0 violations; own extraction: setup misses at u_cluster.store_value[72] up_data[7] u_cluster.target[13]; hold misses at slice_counts[22] [18] [26] at every corner (-0.073 ns slow; -0.012 ns fast); eco_shift_delay_135374 0.35 pF over its 0.30 pF limit (noyon_cfe_group_lists.rst)
+noyon_cfe_eco_fix_1,noyon_cfe,94ce43e on the routed database of noyon_cfe_eco_19 (last ECO stage),eco_fix,0.014,0.0,0.067,0,0,8512686,first two runs stopped: signal 11 in the router callback at the first resize (without global_route -start_incremental); then the delay cell over its load limit left on a held net; this run: 13 resized; 165 delay cells for hold; one sg13g2_buf_4 beside eco_shift_delay_135374; +0.009 ns and +0.080 ns on estimates; router session 3263 s with three antenna rounds and 0 violations; own extraction: setup +0.014 ns (slow); hold +0.224 / +0.129 / +0.067 ns (slow / typ / fast); no pin over its slew or load limit (noyon_cfe_group_lists.rst)
