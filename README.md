@@ -17,19 +17,19 @@ the top level `noyon_cfe`, with 11 SRAM macros in all.
 **The head of main repairs a loss of records within the rates (B7
 below): the merge no longer waits on a quiet group's watermark, and
 clustering reads the slice buffer's time-ordered group lists in time
-order. That RTL has not been signed off. Its top (41,825 cells after
-synthesis) is placed at a density of 0.50, which keeps its logic out of
-the south strip (placed slack +0.314 ns), and routed in run
-noyon_cfe_route_15 (commit aed1431) with 0 router violations at
--0.533 ns of setup and -0.160 ns of hold on the flow's own extraction,
-before the ECO. On that route the project's clock skew script reads
-1.024 ns across the levels and 0.455 to 0.507 ns on the sample clocks.
-The ECO on it (run noyon_cfe_eco_18, flow inputs of commit 0a9a798),
-with new steps for far clock pins and the sample clocks' register
-trees, ended its repairs at -0.187 ns of setup on one endpoint and
-+0.080 ns of hold on estimates, and was routing again after antenna
-repair when this README was written; no routed ECO figure, sign-off or
-own check of that layout exists yet
+order. That RTL is laid out but not signed off. Its top (41,825 cells
+after synthesis) is placed at a density of 0.50 (placed slack
++0.314 ns) and routed in run noyon_cfe_route_15 (commit aed1431), then
+repaired on the routed database by the ECO (run noyon_cfe_eco_19, flow
+inputs of commit ec34aba) and by a last ECO stage on its extraction
+(run noyon_cfe_eco_fix_1, commit 94ce43e): 0 router violations, and on
+the flow's own extraction setup +0.014 ns and hold +0.067 ns at the
+fast corner, with no pin over its slew or load limit. The partition,
+unchanged by B7, ends SIGNOFF PASS on this head. The top's sign-off of
+that layout (`make signoff SIGNOFF_ARGS=--record` on commit 94ce43e)
+reads setup -0.014 ns and -0.004 ns at two endpoints fed by the port
+`up_ready` at the slow corner, and hold +0.100 ns at the fast corner; its
+DRC was still running when this README was written
 (`runs/noyon_cfe_group_lists.rst`). The last layout signed off is release
 build 6 (`runs/release_build_6.rst`) of commit c17a25b, whose RTL
 predates B7. It ends SIGNOFF PASS at both levels, but two own checks
@@ -42,7 +42,7 @@ timing misses hold by -0.038 ns at one SRAM data pin at the fast corner,
 and clock skew reads 1.169 ns across the levels against 0.8 ns. The
 four-state, scan shift, restart, reset and channel checks pass. Release
 1.0 (tag `v1.0`, commit c8b460d, release build 4) was the last design
-signed off before the repairs. The partition's RTL is unchanged by B7.**
+signed off before the repairs.**
 
 | review row | defect | repair | bench run that fails before and passes after |
 |---|---|---|---|
