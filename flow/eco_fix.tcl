@@ -20,11 +20,6 @@ estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $build/eco_end_$corner.spef
 }
-# the global router follows the edits: on this database without it, the first resize of
-# repair_timing stopped with signal 11 in the router's callback (GlobalRouter::addDirtyNet from
-# dbInst::swapMaster, first run of this stage). Its routes are not kept: the router session
-# routes the changed nets from a global route of its own.
-global_route -start_incremental
 puts "\n== before the last repairs, on the extraction of the ECO's router session"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -62,6 +57,12 @@ puts "eco: [llength $hold_cells] hold delay cells on paths under the setup margi
 foreach name $hold_cells {
     eco_remove_buffer $block $name
 }
+# the global router follows the repairs: on this database without it, the first resize of
+# repair_timing stopped with signal 11 in the router's callback (GlobalRouter::addDirtyNet from
+# dbInst::swapMaster, first run of this stage). It starts after the cells above come out, since
+# repair_design stopped with EST-0104 (inconsistent parasitics state) when they came out after it.
+# Its routes are not kept: the router session routes the changed nets from a global route of its own.
+global_route -start_incremental
 eco_repair_design $block
 repair_timing -setup -setup_margin $::env(ECO_FIX_SETUP_MARGIN) -skip_pin_swap {*}$::env(SETUP_REPAIR_LIMITS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
