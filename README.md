@@ -27,10 +27,16 @@ the flow's own extraction setup +0.014 ns and hold +0.067 ns at the
 fast corner, with no pin over its slew or load limit. The partition,
 unchanged by B7, ends SIGNOFF PASS on this head. The top's sign-off of
 that layout (`make signoff SIGNOFF_ARGS=--record` on commit 94ce43e)
-reads setup -0.014 ns and -0.004 ns at two endpoints fed by the port
-`up_ready` at the slow corner, and hold +0.100 ns at the fast corner; its
-DRC was still running when this README was written
-(`runs/noyon_cfe_group_lists.rst`). The last layout signed off is release
+fails only its slack check: setup -0.014 ns and -0.004 ns at two of
+20,491 endpoints, `u_uplink.count[1]` and `up_data[7]`, both fed by the
+port `up_ready` through hold delay cells, at the slow corner, with hold
++0.100 ns at the fast corner. LVS, antennas, routing, parasitics,
+electrical (no pin over its slew, load or fanout limit), clocks (every
+clock pin within its slew limit), IR, crossings and the benches pass;
+its DRC was still running when this README was written. The last ECO
+stage now takes out hold delay cells on paths under its setup margin
+before its repairs (commits 60cfdfd and c5eda35); that stage and the
+sign-off have not yet run again (`runs/noyon_cfe_group_lists.rst`). The last layout signed off is release
 build 6 (`runs/release_build_6.rst`) of commit c17a25b, whose RTL
 predates B7. It ends SIGNOFF PASS at both levels, but two own checks
 miss, so it is not signed off in full. The partition ends SIGNOFF PASS
