@@ -357,3 +357,38 @@ with no pin over its slew or load limit. The repairs of this stage
 repeat the ECO's closing steps (the wires taken off the changed nets,
 the router session's end) in files of their own, since the ECO's
 scripts are inputs of this layout's ECO.
+
+Sign-off of that layout
+-----------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on commit 94ce43e (the layout
+of runs noyon_cfe_eco_19 and noyon_cfe_eco_fix_1): the partition ends
+SIGNOFF PASS. The top's sign-off fails one check, its slack:
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed, 2466 s
+         fail setup/func/slow_1p08V_125C: -0.013566 ns (at least 0), up_ready to
+         u_uplink.count[1]$_DFF_PN0_/D; 2 of 20491 endpoints miss, by 0.01744 ns in all
+
+The second endpoint is ``up_data[7]`` (-0.004 ns). Both paths start at
+the port ``up_ready``, whose budget leaves 2.6 ns of the cycle, and
+carry hold delay cells: ``hold35444`` (``sg13g2_dlygate4sd3_1``,
+0.718 ns) and ``hold35453`` (``sg13g2_dlygate4sd2_1``, 0.428 ns). The
+flow's own extraction read +0.014 ns on the same layout. A separate
+timing session on the sign-off's parasitics reads the hold slack of
+every endpoint fed by ``up_ready`` at the fast corner at +0.23 to
++0.40 ns, +0.398 ns at ``u_uplink.count[1]`` and +0.301 ns at
+``up_data[7]``, so the delay cells hold more than those endpoints need.
+Its worst hold is +0.100 ns at the fast corner in both modes. LVS,
+antennas, routing, parasitics, electrical, clocks, IR, crossings,
+benches, coverage and mutants pass.
+
+The last ECO stage now takes the hold delay cells out of the paths under
+its setup margin before its repairs, as the ECO's functional session
+does, and hold repair puts back what each endpoint needs (commit
+60cfdfd). In a trial on the same input (a clone of commit 60cfdfd with
+this build's files), repair_design then stopped with EST-0104
+(inconsistent parasitics state), since the cells came out after the
+global router's incremental mode had started; the removal now comes
+first (commit c5eda35).
