@@ -57,11 +57,17 @@ puts "eco: [llength $hold_cells] hold delay cells on paths under the setup margi
 foreach name $hold_cells {
     eco_remove_buffer $block $name
 }
+# a hand edit leaves the estimator with nets to update, and the next resizer command then stops with
+# EST-0104 (runs/noyon_cfe_eco_4.rst): every net is estimated again and the extraction read back over it
+if { [llength $hold_cells] > 0 } {
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $build/eco_end_$corner.spef
+    }
+}
 # the global router follows the repairs: on this database without it, the first resize of
 # repair_timing stopped with signal 11 in the router's callback (GlobalRouter::addDirtyNet from
-# dbInst::swapMaster, first run of this stage). It starts after the cells above come out, since
-# repair_design stopped with EST-0104 (inconsistent parasitics state) when they came out after it.
-# Its routes are not kept: the router session routes the changed nets from a global route of its own.
+# dbInst::swapMaster, first run of this stage). Its routes are not kept: the router session routes the changed nets from a global route of its own.
 global_route -start_incremental
 eco_repair_design $block
 repair_timing -setup -setup_margin $::env(ECO_FIX_SETUP_MARGIN) -skip_pin_swap {*}$::env(SETUP_REPAIR_LIMITS)
