@@ -20,6 +20,11 @@ estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $build/eco_end_$corner.spef
 }
+# the global router follows the edits: on this database without it, the first resize of
+# repair_timing stopped with signal 11 in the router's callback (GlobalRouter::addDirtyNet from
+# dbInst::swapMaster, first run of this stage). Its routes are not kept: the router session
+# routes the changed nets from a global route of its own.
+global_route -start_incremental
 puts "\n== before the last repairs, on the extraction of the ECO's router session"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -34,41 +39,6 @@ if { [info exists ::env(PARTITION_MASTER)] } {
 foreach net $spanning {
     $net setDoNotTouch true
 }
-# hold delay cells on paths under the setup margin come out, and hold repair then puts back only
-# what each endpoint needs, as in the ECO's functional session: on this stage's first full run
-# (noyon_cfe_eco_fix_1) setup repair stopped at +0.009 ns on the paths from the port up_ready,
-# which hold delay cells of the route stage lengthen (hold35444, 0.718 ns at the slow corner),
-# while the sign-off's extraction of that layout read -0.014 ns of setup there and +0.30 to +0.41 ns
-# of hold at the fast corner
-set hold_cells {}
-foreach end [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $::env(ECO_FIX_SETUP_MARGIN)] {
-    foreach point [get_property $end points] {
-        set cell [get_cells -quiet -of_objects [get_property $point pin]]
-        if { [llength $cell] == 1 && [string match $::env(ECO_HOLD_CELLS) [get_property $cell ref_name]] } {
-            set name [get_full_name $cell]
-            set net [[[sta::sta_to_db_inst $cell] findITerm X] getNet]
-            if { $name ni $hold_cells && ![$net isDoNotTouch] } {
-                lappend hold_cells $name
-            }
-        }
-    }
-}
-puts "eco: [llength $hold_cells] hold delay cells on paths under the setup margin: $hold_cells"
-foreach name $hold_cells {
-    eco_remove_buffer $block $name
-}
-# a hand edit leaves the estimator with nets to update, and the next resizer command then stops with
-# EST-0104 (runs/noyon_cfe_eco_4.rst): every net is estimated again and the extraction read back over it
-if { [llength $hold_cells] > 0 } {
-    estimate_parasitics -placement
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $build/eco_end_$corner.spef
-    }
-}
-# the global router follows the repairs: on this database without it, the first resize of
-# repair_timing stopped with signal 11 in the router's callback (GlobalRouter::addDirtyNet from
-# dbInst::swapMaster, first run of this stage). Its routes are not kept: the router session routes the changed nets from a global route of its own.
-global_route -start_incremental
 eco_repair_design $block
 repair_timing -setup -setup_margin $::env(ECO_FIX_SETUP_MARGIN) -skip_pin_swap {*}$::env(SETUP_REPAIR_LIMITS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

@@ -389,6 +389,17 @@ its setup margin before its repairs, as the ECO's functional session
 does, and hold repair puts back what each endpoint needs (commit
 60cfdfd). In a trial on the same input (a clone of commit 60cfdfd with
 this build's files), repair_design then stopped with EST-0104
-(inconsistent parasitics state), since the cells came out after the
-global router's incremental mode had started; the removal now comes
-first (commit c5eda35).
+(inconsistent parasitics state). With the removal first (commit
+c5eda35) it stopped the same way, and with every net estimated again and
+the extraction read back after the removal (commit c9ad724) it ran: 13
+hold delay cells came out, hold repair put 7 delay cells back at the
+``up_data`` registers and ``u_merge.group_first[8]``, and the repairs
+ended at +0.003 ns of setup and +0.080 ns of hold on estimates, against
++0.009 ns without the removal. On the flow's extraction those
+``up_data`` endpoints need the delay (+0.033 to +0.036 ns of hold once
+the cells were out), while the sign-off's extraction read +0.30 ns and
+more with them in; the two extractions differ there by about 0.03 ns
+in setup and more in hold. Since the removal did not raise the setup
+slack, the trial was stopped before its router session, and the stage
+is back to its form of commit 94ce43e, which built this layout. No fix
+of the two setup misses has run.

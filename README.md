@@ -33,10 +33,11 @@ port `up_ready` through hold delay cells, at the slow corner, with hold
 +0.100 ns at the fast corner. LVS, antennas, routing, parasitics,
 electrical (no pin over its slew, load or fanout limit), clocks (every
 clock pin within its slew limit), IR, crossings and the benches pass;
-its DRC was still running when this README was written. The last ECO
-stage now takes out hold delay cells on paths under its setup margin
-before its repairs (commits 60cfdfd and c5eda35); that stage and the
-sign-off have not yet run again (`runs/noyon_cfe_group_lists.rst`). The last layout signed off is release
+its DRC was still running when this README was written. A trial of
+the last ECO stage that took hold delay cells off the paths under its
+setup margin ended its repairs at +0.003 ns on estimates, no better, and
+was stopped; the stage is as it built this layout, and no fix of the two
+setup misses has run (`runs/noyon_cfe_group_lists.rst`). The last layout signed off is release
 build 6 (`runs/release_build_6.rst`) of commit c17a25b, whose RTL
 predates B7. It ends SIGNOFF PASS at both levels, but two own checks
 miss, so it is not signed off in full. The partition ends SIGNOFF PASS
