@@ -382,7 +382,35 @@ every endpoint fed by ``up_ready`` at the fast corner at +0.23 to
 ``up_data[7]``, so the delay cells hold more than those endpoints need.
 Its worst hold is +0.100 ns at the fast corner in both modes. LVS,
 antennas, routing, parasitics, electrical, clocks, IR, crossings,
-benches, coverage and mutants pass.
+benches, coverage, mutants and DRC with all extra rules (6,176 s) pass;
+the verdict is SIGNOFF FAIL (run noyon_cfe_signoff_19), and the
+partition's SIGNOFF PASS (run cfe_group_signoff_12, DRC 2,219 s). The
+figures that ``--record`` wrote to ``runs/signoff.csv`` were not kept,
+since the top failed; that file still holds release build 6's.
+
+The own checks of the same ``make signoff``: four-state, scan shift
+(39 of 39 chains at the top, 8 of 8 in the partition), restart (12 of
+12 runs, 5.13 to 5.94 sample clocks), reset and channel width
+(49.92 um) pass. Flat timing in the functional mode reads setup
+-0.076 ns at ``u_uplink.count[1]`` at the slow corner and no miss at
+the fast corner (hold +0.041 ns on ``core_clk``, +0.065 ns and more on
+the sample clocks, removal at least +0.304 ns). Clock skew in the
+functional mode (the same script run by hand on the same files, as the
+make target was still to come when this was written):
+
+.. code-block:: text
+
+   FAIL core_clk skew in u_group0..3         0.563 ns (at most 0.50)
+   FAIL core_clk skew across levels          1.273 ns (at most 0.80)
+   PASS core_clk insertion                   4.877 ns (at most 5.10)
+   PASS smp_clk0 / 1 / 2 / 3 skew            0.233 / 0.402 / 0.233 / 0.403 ns
+   PASS sample clock insertion               2.338 to 2.612 ns (at most 4.60)
+        cfg_clk skew                         0.615 ns
+   PASS cfg_clk insertion                    2.397 ns (at most 2.70)
+
+The route stage had read 1.024 ns across the levels; the ECO's leaf
+buffers and repeaters take it to 1.273 ns, against release 1.0's
+1.247 ns, while the sample clocks improve on release 1.0's 0.540 ns.
 
 The last ECO stage now takes the hold delay cells out of the paths under
 its setup margin before its repairs, as the ECO's functional session

@@ -120,3 +120,5 @@ noyon_cfe_route_15,noyon_cfe,aed1431 (top at density 0.50; setup repair at globa
 noyon_cfe_eco_18,noyon_cfe,0a9a798 on the route of noyon_cfe_route_15,eco (stopped in its router session by the end of the session),,,,,,8512686,shift session: 14 clock leaf buffers (nine driving an antenna diode) and 5 repeaters for far clock pins and buffers, one repeater ahead of each sample clock's register tree, 0 shift hold endpoints under 0.05 ns; functional session: 789 cells added and 38 resized, -0.187 ns setup and +0.080 ns hold on Steiner estimates; 12 SRAM inputs under 0.10 ns of hold at fast; no routed database (noyon_cfe_group_lists.rst)
 noyon_cfe_eco_19,noyon_cfe,ec34aba on the route of noyon_cfe_route_15 (clock leaf step without diode inputs; SRAM inputs held to 0.20 ns of hold),eco,-0.209,-0.504,-0.073,0,0,8512686,shift session 411 cells (9 clock leaf buffers; 5 repeaters; 4 register tree buffers); functional session 899 cells added and 38 resized (145 delay cells at SRAM inputs); -0.187 ns and +0.080 ns on estimates; router session 5960 s with 0 violations; own extraction: setup misses at u_cluster.store_value[72] up_data[7] u_cluster.target[13]; hold misses at slice_counts[22] [18] [26] at every corner (-0.073 ns slow; -0.012 ns fast); eco_shift_delay_135374 0.35 pF over its 0.30 pF limit (noyon_cfe_group_lists.rst)
 noyon_cfe_eco_fix_1,noyon_cfe,94ce43e on the routed database of noyon_cfe_eco_19 (last ECO stage),eco_fix,0.014,0.0,0.067,0,0,8512686,first two runs stopped: signal 11 in the router callback at the first resize (without global_route -start_incremental); then the delay cell over its load limit left on a held net; this run: 13 resized; 165 delay cells for hold; one sg13g2_buf_4 beside eco_shift_delay_135374; +0.009 ns and +0.080 ns on estimates; router session 3263 s with three antenna rounds and 0 violations; own extraction: setup +0.014 ns (slow); hold +0.224 / +0.129 / +0.067 ns (slow / typ / fast); no pin over its slew or load limit (noyon_cfe_group_lists.rst)
+cfe_group_signoff_12,cfe_group,94ce43e (make signoff of the layout with B7; partition inputs as 9842ad6),signoff (full),0.629,0.0,0.061,0,0,1344176,SIGNOFF PASS cfe_group: 29 passed; DRC 2219 s; run with --record beside the top's ECO stage (noyon_cfe_group_lists.rst)
+noyon_cfe_signoff_19,noyon_cfe,94ce43e on the layout of noyon_cfe_eco_fix_1 (RTL with B7),signoff (full),-0.014,,0.100,,0,8512686,SIGNOFF FAIL noyon_cfe: 29 passed; failed: slack (setup -0.013566 ns at u_uplink.count[1] and -0.004 ns at up_data[7] from up_ready; slow; 2 of 46057 endpoints); DRC 6176 s; LVS; clocks 40 of 40; electrical 19 of 19; power 299.242 mW; own checks: netlist checks pass; flat timing func slow setup -0.076 ns at u_uplink.count[1]; func fast hold +0.041 ns; clock skew func 1.273 ns across the levels; 0.563 ns in each partition; sample clocks 0.233 to 0.403 ns; --record figures not kept in signoff.csv (noyon_cfe_group_lists.rst)

@@ -22,34 +22,36 @@ after synthesis) is placed at a density of 0.50 (placed slack
 +0.314 ns) and routed in run noyon_cfe_route_15 (commit aed1431), then
 repaired on the routed database by the ECO (run noyon_cfe_eco_19, flow
 inputs of commit ec34aba) and by a last ECO stage on its extraction
-(run noyon_cfe_eco_fix_1, commit 94ce43e): 0 router violations, and on
-the flow's own extraction setup +0.014 ns and hold +0.067 ns at the
-fast corner, with no pin over its slew or load limit. The partition,
-unchanged by B7, ends SIGNOFF PASS on this head. The top's sign-off of
-that layout (`make signoff SIGNOFF_ARGS=--record` on commit 94ce43e)
-fails only its slack check: setup -0.014 ns and -0.004 ns at two of
-20,491 endpoints, `u_uplink.count[1]` and `up_data[7]`, both fed by the
-port `up_ready` through hold delay cells, at the slow corner, with hold
-+0.100 ns at the fast corner. LVS, antennas, routing, parasitics,
-electrical (no pin over its slew, load or fanout limit), clocks (every
-clock pin within its slew limit), IR, crossings and the benches pass;
-its DRC was still running when this README was written. A trial of
-the last ECO stage that took hold delay cells off the paths under its
-setup margin ended its repairs at +0.003 ns on estimates, no better, and
-was stopped; the stage is as it built this layout, and no fix of the two
-setup misses has run (`runs/noyon_cfe_group_lists.rst`). The last layout signed off is release
-build 6 (`runs/release_build_6.rst`) of commit c17a25b, whose RTL
-predates B7. It ends SIGNOFF PASS at both levels, but two own checks
+(run noyon_cfe_eco_fix_1, commit 94ce43e; the head's flow is the same).
+One `make signoff SIGNOFF_ARGS=--record` of that layout, started at
+commit 94ce43e, gives: the partition SIGNOFF PASS (run
+cfe_group_signoff_12, unchanged by B7), and the top SIGNOFF FAIL (run
+noyon_cfe_signoff_19) on its slack check alone: setup -0.014 ns and
+-0.004 ns at two of 46,057 endpoints, `u_uplink.count[1]` and
+`up_data[7]`, both fed by the port `up_ready` through hold delay cells,
+at the slow corner. Its hold is +0.100 ns at the fast corner; DRC with
+all extra rules (6,176 s), LVS, antennas, routing, parasitics,
+electrical (no pin over its slew or load limit), clocks (every clock pin
+within its slew limit), IR, crossings, benches, coverage and mutants
+pass. Of the own checks, four-state, scan shift (39 of 39 and 8 of 8
+chains), restart (12 of 12, 5.13 to 5.94 sample clocks), reset and
+channel width (49.92 um) pass; flat timing misses setup by -0.076 ns at
+`u_uplink.count[1]` (functional, slow corner) and meets hold at the
+fast corner (+0.041 ns); clock skew reads 1.273 ns across the levels
+(release 1.0: 1.247 ns), 0.563 ns in each partition and 0.233 to
+0.403 ns on the sample clocks (release 1.0: 0.540 ns). A trial that took
+hold delay cells off the failing paths did not raise their slack and was
+stopped (`runs/noyon_cfe_group_lists.rst`). The last layout signed off
+is release build 6 (`runs/release_build_6.rst`) of commit c17a25b, whose
+RTL predates B7. It ends SIGNOFF PASS at both levels, but two own checks
 miss, so it is not signed off in full. The partition ends SIGNOFF PASS
 in run cfe_group_signoff_11 (setup +0.629 ns, hold +0.061 ns) and the
 top in run noyon_cfe_signoff_18 (setup +0.313 ns, hold +0.009 ns, DRC
 with all extra rules, LVS, antennas and every clock pin within its slew
-limit). The two own checks that miss stand in `signoff/pending`: flat
-timing misses hold by -0.038 ns at one SRAM data pin at the fast corner,
-and clock skew reads 1.169 ns across the levels against 0.8 ns. The
-four-state, scan shift, restart, reset and channel checks pass. Release
-1.0 (tag `v1.0`, commit c8b460d, release build 4) was the last design
-signed off before the repairs.**
+limit); flat timing missed hold by -0.038 ns at one SRAM data pin at the
+fast corner, and clock skew read 1.169 ns across the levels against
+0.8 ns. Release 1.0 (tag `v1.0`, commit c8b460d, release build 4) was
+the last design signed off before the repairs.**
 
 | review row | defect | repair | bench run that fails before and passes after |
 |---|---|---|---|
@@ -224,25 +226,31 @@ Each open item that fails a sign-off check or an own script has a row in
   -0.024 ns of hold, the latter at the first register of scan chain 33,
   which the ECO in shift now holds with 0.20 ns of margin (commit
   c17a25b).
-- The layout and sign-off of the RTL with B7 are open. Release build 6
-  lays out commit c17a25b, before B7. At the placement density of 0.42
-  the placer spread 1,789 cells of the new top over the south strip,
-  gates of the config FIFO's read path and of the merge among them, and
-  the tree stage read -1.161 ns (runs noyon_cfe_route_12 to _14, whose
-  route stages stopped with ODB-0372 when setup repair swapped the pins
-  of such a gate on a net held across the partitions; the route stage
-  now swaps no pins while nets are held). At 0.50 (commit aed1431) the
-  placed slack is +0.314 ns, within this README's placed target of
-  -0.375 ns, and run noyon_cfe_route_15 routed it (figures above). Its
-  tree left leaf buffers of the merge's gated clock 1,300 um from their
-  registers, 0.50 to 0.63 ns of clock-pin slew at the slow corner at the
-  tree stage against the sign-off's 150 ps at typical; the ECO now gives
-  such pins a leaf buffer of their own (commit 50a1c4a). That step also
-  counts antenna diode inputs as clock pins, so in this ECO nine of its
-  14 leaf buffers drive a diode, four a diode alone. Whether the new
-  layout meets setup, hold in the flat view and the clock skew of release
-  1.0 (1.247 ns across the levels, 0.563 ns in a partition, 0.540 ns on
-  a sample clock) after its ECO is not known. The comment beside
+- The sign-off of the RTL with B7 is open. Its layout (runs
+  noyon_cfe_route_15, noyon_cfe_eco_19 and noyon_cfe_eco_fix_1) fails
+  the top's slack check by -0.014 ns and -0.004 ns at `u_uplink.count[1]`
+  and `up_data[7]`, both from the port `up_ready`, whose budget leaves
+  2.6 ns of the cycle, through hold delay cells (`hold35444`, 0.718 ns,
+  and `hold35453`, 0.428 ns, at the slow corner). The flow's own
+  extraction reads +0.014 ns on the same layout, the flat view -0.076 ns.
+  The sign-off's parasitics give those endpoints +0.30 to +0.40 ns of
+  hold at the fast corner, but taking the cells out and letting hold
+  repair put back what each endpoint needs gained nothing on the flow's
+  extraction, where the `up_data` endpoints then had +0.033 ns of hold.
+  Its clock skew across the levels, 1.273 ns, is 0.026 ns worse than
+  release 1.0's 1.247 ns, while the sample clocks (0.233 to 0.403 ns)
+  are better than release 1.0's 0.540 ns. At the placement density of
+  0.42 the placer had spread 1,789 cells of the new top over the south
+  strip, and route stages stopped with ODB-0372 when setup repair swapped
+  the pins of such a gate on a held net (runs noyon_cfe_route_12 to _14);
+  the density is now 0.50 and the route stage swaps no pins while nets
+  are held. The ECO gives clock pins far from their driver a leaf buffer
+  of their own, skipping antenna diode inputs since commit d10524c, and
+  holds SRAM inputs to 0.20 ns of hold at the fast corner; a last ECO
+  stage (`flow/eco_fix.tcl`, `flow/eco_fix_route.tcl`) repairs setup,
+  hold and load on the extraction of the ECO's router session. That
+  stage repeats the ECO's closing steps in its own files, since the ECO's
+  scripts are inputs of this layout. The comment beside
   `PLACE_DENSITY` in `flow/noyon_cfe.mk` says that the top region's rows
   hold about 2.3 mm2 outside the macros' halos; 2.28 mm2 is the area of
   all its rows, and 1.95 mm2 lie outside the macros and their halos
