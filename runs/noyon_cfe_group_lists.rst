@@ -394,7 +394,9 @@ The own checks of the same ``make signoff``: four-state, scan shift
 (49.92 um) pass. Flat timing in the functional mode reads setup
 -0.076 ns at ``u_uplink.count[1]`` at the slow corner and no miss at
 the fast corner (hold +0.041 ns on ``core_clk``, +0.065 ns and more on
-the sample clocks, removal at least +0.304 ns). Clock skew in the
+the sample clocks, removal at least +0.304 ns); in scan shift it reads
+no miss at either corner (hold +0.224 ns at slow and +0.041 ns at fast,
+removal at least +0.205 ns at fast). Clock skew in the
 functional mode (the same script run by hand on the same files, as the
 make target was still to come when this was written):
 

@@ -36,8 +36,9 @@ within its slew limit), IR, crossings, benches, coverage and mutants
 pass. Of the own checks, four-state, scan shift (39 of 39 and 8 of 8
 chains), restart (12 of 12, 5.13 to 5.94 sample clocks), reset and
 channel width (49.92 um) pass; flat timing misses setup by -0.076 ns at
-`u_uplink.count[1]` (functional, slow corner) and meets hold at the
-fast corner (+0.041 ns); clock skew reads 1.273 ns across the levels
+`u_uplink.count[1]` (functional, slow corner) and meets hold in both
+modes at both corners (+0.041 ns at fast, +0.224 ns at slow), with
+removal in shift at least +0.205 ns; clock skew reads 1.273 ns across the levels
 (release 1.0: 1.247 ns), 0.563 ns in each partition and 0.233 to
 0.403 ns on the sample clocks (release 1.0: 0.540 ns). A trial that took
 hold delay cells off the failing paths did not raise their slack and was
