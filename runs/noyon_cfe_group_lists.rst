@@ -397,8 +397,8 @@ the fast corner (hold +0.041 ns on ``core_clk``, +0.065 ns and more on
 the sample clocks, removal at least +0.304 ns); in scan shift it reads
 no miss at either corner (hold +0.224 ns at slow and +0.041 ns at fast,
 removal at least +0.205 ns at fast). Clock skew in the
-functional mode (the same script run by hand on the same files, as the
-make target was still to come when this was written):
+functional mode (first run by hand on the same files; the make target
+then read the same 5 misses):
 
 .. code-block:: text
 

@@ -71,7 +71,9 @@ runs pass, its coverage is 99.53% of lines and 98.48% of branches and
 its mutants 29 of 30 and 20 of 20 in control logic (sign-off runs of the
 bench, coverage and mutant checks on the RTL of commit 0fe93a5). CI at
 commit 228884c passed in 1,069 s, at commit 5586888 in 1,104 s, and at
-commit 4b2e89c, with the placement density of 0.50, in 1,229 s.
+commit 4b2e89c, with the placement density of 0.50, in 1,229 s, at
+commit 7292cb5 in 1,273 s and at commit 0fc5ae5, with the last ECO
+stage, in 1,162 s.
 
 The partition is signed off with setup +0.629 ns and hold +0.061 ns,
 the same figures as its runs since cfe_group_signoff_4. The top reads
