@@ -410,6 +410,12 @@ then read the same 5 misses):
         cfg_clk skew                         0.615 ns
    PASS cfg_clk insertion                    2.397 ns (at most 2.70)
 
+In scan shift it reads the same figures. The IR share check passes
+(worst rail with the partition 0.195% on VDD and 0.187% on VSS against
+3%; the top alone 0.118%). ``make handoff-check`` was still running
+when this record was last written, so ``make signoff``'s own verdict
+is not recorded here.
+
 The route stage had read 1.024 ns across the levels; the ECO's leaf
 buffers and repeaters take it to 1.273 ns, against release 1.0's
 1.247 ns, while the sample clocks improve on release 1.0's 0.540 ns.
