@@ -412,9 +412,11 @@ then read the same 5 misses):
 
 In scan shift it reads the same figures. The IR share check passes
 (worst rail with the partition 0.195% on VDD and 0.187% on VSS against
-3%; the top alone 0.118%). ``make handoff-check`` was still running
-when this record was last written, so ``make signoff``'s own verdict
-is not recorded here.
+3%; the top alone 0.118%). ``make handoff-check`` reads the top back from the
+hand-off views with 0 misses in both modes. ``make signoff`` ended
+with exit status 2: the top's sign-off and ``checks-signoff`` (flat
+timing and clock skew) failed, the partition's sign-off, the hand-offs
+and ``checks-netlists`` passed.
 
 The route stage had read 1.024 ns across the levels; the ECO's leaf
 buffers and repeaters take it to 1.273 ns, against release 1.0's
