@@ -1,7 +1,8 @@
 export TOP = noyon_cfe
-# pinned: the placer and router repeat their result only at the same thread count. Run
-# noyon_cfe_route_3 used 9 from the command line; from noyon_cfe_route_4 on, the top builds with this
-export THREADS = 8
+# pinned, so that every rebuild runs as the last. Runs noyon_cfe_route_3 (9 threads) and _4 (8) gave
+# the same figures at every stage; from the rebuild of the layout with B7 on, the top builds on 14 of
+# the machine's 15 cores, since at 8 its layout and sign-off take longer than one working session
+export THREADS = 14
 
 # synthesis, with the partition as a black box
 export RTL_FILES = $(wildcard rtl/common/*.sv) $(wildcard rtl/group/*.sv) $(wildcard rtl/top/*.sv)
@@ -54,10 +55,11 @@ export PDN_TM2_WIDTH = 4.0
 export PDN_TM2_PITCH = 60.0
 export PDN_TM2_OFFSET = 30.0
 
-# placement: the top region's rows hold about 2.3 mm2 outside the macros' halos, and the placed cells
-# of the group-list RTL take 1.02 mm2. At 0.42 the placer could not hold them there and spread the
-# rest over the south strip, where run noyon_cfe_route_14 had config FIFO read logic and a merge gate
-# at y 26 to 57 um with every pin of theirs in the top region, 1,700 um away. At 0.50 they fit
+# placement: the top region's rows take 2.28 mm2, 1.95 mm2 of it outside the macros and their halos,
+# and the placed cells of the group-list RTL take 1.02 mm2. At 0.42 the placer could not hold them
+# there and spread the rest over the south strip, where run noyon_cfe_route_14 had config FIFO read
+# logic and a merge gate at y 26 to 57 um with every pin of theirs in the top region, 1,700 um away.
+# At 0.50 they fit
 export PLACE_DENSITY = 0.50
 # a tie cell serves up to 8 constant pins within 40 um, at their centre
 export TIE_SHARING = 8 40
