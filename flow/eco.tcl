@@ -194,16 +194,7 @@ eco_legalize $block $before_cells
 
 # the changed nets lose their wires; the router session routes them again
 set changed [lsort -unique [concat $route_nets [eco_changed_nets $block $before_nets]]]
-set taken 0
-foreach name $changed {
-    set net [$block findNet $name]
-    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        incr taken
-    }
-}
-puts "eco: [llength $changed] nets changed, $taken wires taken off"
-eco_write_list $build/eco_nets.txt $changed
+eco_take_wires $block $changed $build/eco_nets.txt
 
 puts "\n== after the functional ECO, changed nets on Steiner estimates"
 report_worst_slack -max -digits 3

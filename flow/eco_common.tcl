@@ -104,6 +104,21 @@ proc eco_write_list { file_name items } {
     close $file
 }
 
+# the named nets lose their wires, which the router session then routes again, and their names go
+# to the list file that the router session reads
+proc eco_take_wires { block names file_name } {
+    set taken 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+            odb::dbWire_destroy [$net getWire]
+            incr taken
+        }
+    }
+    puts "eco: [llength $names] nets changed, $taken wires taken off"
+    eco_write_list $file_name $names
+}
+
 proc eco_read_list { file_name } {
     if { ![file exists $file_name] } {
         return {}

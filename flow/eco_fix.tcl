@@ -57,16 +57,7 @@ eco_size_up_drivers $block
 eco_legalize $block $before_cells
 
 set changed [eco_changed_nets $block $before_nets]
-set taken 0
-foreach name $changed {
-    set net [$block findNet $name]
-    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        incr taken
-    }
-}
-puts "eco: [llength $changed] nets changed, $taken wires taken off"
-eco_write_list $build/eco_fix_nets.txt $changed
+eco_take_wires $block $changed $build/eco_fix_nets.txt
 
 puts "\n== after the last repairs, changed nets on Steiner estimates"
 report_worst_slack -max -digits 3
