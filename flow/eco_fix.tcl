@@ -30,6 +30,72 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 eco_electrical_misses "before the last repairs"
 
+# the least hold slack through a pin at any corner, less the wider margin of SRAM inputs
+# (ECO_MACRO_HOLD_MARGIN) where the path ends at one
+proc eco_hold_slack_through { pin } {
+    set worst 1e9
+    set wider [expr { $::env(ECO_MACRO_HOLD_MARGIN) - $::env(ECO_HOLD_MARGIN) }]
+    foreach corner $::env(CORNERS) {
+        foreach end [find_timing_paths -path_delay min -corner $corner -through $pin -group_path_count 1000 \
+                         -endpoint_path_count 1 -slack_max $::env(ECO_MACRO_HOLD_MARGIN)] {
+            set slack [get_property $end slack]
+            set cell [get_cells -quiet -of_objects [get_property $end endpoint]]
+            if { [llength $cell] == 1 && [get_property $cell ref_name] in $::env(MACRO_NAMES) } {
+                set slack [expr { $slack - $wider }]
+            }
+            set worst [expr { min($worst, $slack) }]
+        }
+    }
+    return $worst
+}
+
+# a hold delay cell on a path under the setup margin takes the next shorter delay cell of the
+# ladder while the hold slack through it stays at the hold margin at every corner. Run
+# noyon_cfe_eco_fix_1 missed the sign-off's setup at u_uplink.count[1] and up_data[7], from the
+# port up_ready, through the route stage's hold35444 (sg13g2_dlygate4sd3_1, 0.718 ns) and
+# hold35453 (sg13g2_dlygate4sd2_1, 0.428 ns), and the sign-off's parasitics read their hold 0.30 to
+# 0.40 ns above what those endpoints need at the fast corner. Taking the cells out altogether left
+# the flow's extraction at +0.033 ns of hold there, under the margin, and hold repair put delay
+# cells back (runs/noyon_cfe_group_lists.rst). The cells are listed first, since an edit ends the
+# timer's paths.
+proc eco_trim_delay_cells { setup_margin hold_margin ladder } {
+    set cells {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $setup_margin] {
+        set label [format "%s at %.3f ns" [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+        foreach point [get_property $end points] {
+            set cell [get_cells -quiet -of_objects [get_property $point pin]]
+            if { [llength $cell] == 1 && [get_property $cell ref_name] in $ladder && ![dict exists $cells [get_full_name $cell]] } {
+                dict set cells [get_full_name $cell] $label
+            }
+        }
+    }
+    set trimmed 0
+    dict for {name label} $cells {
+        set cell [get_cells $name]
+        if { [[[[sta::sta_to_db_inst $cell] findITerm X] getNet] isDoNotTouch] } {
+            continue
+        }
+        set from [get_property $cell ref_name]
+        set step [lsearch -exact $ladder $from]
+        set output [get_pins $name/X]
+        while { $step < [llength $ladder] - 1 } {
+            replace_cell $cell [lindex $ladder [expr { $step + 1 }]]
+            if { [eco_hold_slack_through $output] < $hold_margin } {
+                replace_cell $cell [lindex $ladder $step]
+                break
+            }
+            incr step
+        }
+        if { [lindex $ladder $step] ne $from } {
+            puts [format "eco: %s %s to %s, hold through it %.3f ns, on the path to %s" $name $from \
+                [lindex $ladder $step] [eco_hold_slack_through $output] $label]
+            incr trimmed
+        }
+    }
+    puts "eco: $trimmed of [dict size $cells] hold delay cells on paths under $setup_margin ns of setup trimmed"
+    return $trimmed
+}
+
 set before_cells [eco_cell_state $block]
 set before_nets [eco_net_state $block]
 set spanning {}
@@ -40,6 +106,7 @@ foreach net $spanning {
     $net setDoNotTouch true
 }
 eco_repair_design $block
+eco_trim_delay_cells $::env(ECO_FIX_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_FIX_DELAY_LADDER)
 repair_timing -setup -setup_margin $::env(ECO_FIX_SETUP_MARGIN) -skip_pin_swap {*}$::env(SETUP_REPAIR_LIMITS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 foreach corner $::env(CORNERS) {
