@@ -2,7 +2,7 @@ SIGNOFF_OUT ?= build/signoff
 # e.g. --record, to write the figures of a release run to runs/signoff.csv
 SIGNOFF_ARGS ?=
 # the partition's sign-off shares the machine with the top's layout (flow/noyon_cfe.mk, THREADS)
-PARTITION_SIGNOFF_CORES ?= 6
+PARTITION_SIGNOFF_CORES ?= 4
 # the top's sign-off shares the machine with the partition's sign-off and the netlist checks
 TOP_SIGNOFF_CORES ?= 9
 

@@ -5,7 +5,9 @@
 # the slice_counts registers at every corner (-0.073 ns at slow) and one delay cell of the shift
 # session over its load limit. Every net keeps its wires and extraction except those that this
 # session changes, which are estimated and lose their wires for the router session
-# (flow/eco_fix_route.tcl).
+# (flow/eco_fix_route.tcl). Ahead of the repairs, a register of the level clocked later than the
+# partitions' latest register moves to an earlier leaf net of its clock gate, and hold delay cells
+# on paths under the setup margin step down to shorter ones where hold allows.
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 set_propagated_clock [all_clocks]
@@ -29,6 +31,105 @@ puts "\n== before the last repairs, on the extraction of the ECO's router sessio
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 eco_electrical_misses "before the last repairs"
+
+# the first cell upstream of a clock pin that is no clock buffer: the clock gate or port whose
+# tree the pin hangs on
+proc eco_clock_root { pin } {
+    while { 1 } {
+        set driver [sta::net_driver_pins [get_nets -of_objects $pin]]
+        if { [llength $driver] != 1 } {
+            return ""
+        }
+        set cell [get_cells -quiet -of_objects $driver]
+        if { [llength $cell] != 1 || ![string match $::env(ECO_CLOCK_BUFFERS) [get_property $cell ref_name]] } {
+            return [get_full_name $driver]
+        }
+        set pin [get_pins [get_full_name $cell]/A]
+    }
+}
+
+# a register of the level whose clock arrives later than the latest register of the partitions
+# (ECO_FIX_CLOCK_LATEST) takes its clock from the clock net of the latest register of the same
+# clock gate within the reach (um, x and y summed) that arrives at least 0.02 ns before that
+# limit; the clock buffers that it leaves without a load come out. On the routed ECO database of the layout
+# with B7, slice_drops[2] arrived at 4.884 ns behind a repeater and a leaf buffer of its own,
+# 0.086 ns after the latest register of the partitions and 0.097 ns after slice_drops[4] to [7],
+# whose leaf buffer lies beside it, and it set the skew across the levels (1.279 ns against
+# release 1.0's 1.247 ns). Returns the names of the registers moved.
+proc eco_late_clock_pins { block clock latest reach } {
+    set dbu [$block getDbUnitsPerMicron]
+    set late {}
+    set early {}
+    foreach pin [all_registers -rise_clock $clock -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if { $iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] } {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        lassign [$iterm getAvgXY] found x y
+        if { $arrival > $latest } {
+            lappend late [list $pin $iterm $x $y $arrival]
+        } elseif { $arrival <= $latest - 0.02 } {
+            lappend early [list $pin $iterm $x $y $arrival]
+        }
+    }
+    set moved {}
+    foreach entry $late {
+        lassign $entry pin iterm x y arrival
+        set root [eco_clock_root $pin]
+        set best ""
+        set best_distance 0
+        foreach other $early {
+            lassign $other other_pin other_iterm other_x other_y other_arrival
+            set distance [expr { (abs($x - $other_x) + abs($y - $other_y)) / double($dbu) }]
+            if { $distance <= $reach && ($best eq "" || $other_arrival > [lindex $best 4])
+                 && [eco_clock_root $other_pin] eq $root } {
+                set best $other
+                set best_distance $distance
+            }
+        }
+        if { $best eq "" } {
+            puts [format "eco: %s arrives at %.3f ns, with no earlier register of its clock gate within %s um" \
+                      [get_full_name $pin] $arrival $reach]
+            continue
+        }
+        lassign $best other_pin other_iterm other_x other_y other_arrival
+        set old_net [$iterm getNet]
+        set new_net [$other_iterm getNet]
+        $iterm disconnect
+        $iterm connect $new_net
+        puts [format "eco: %s (%.3f ns) takes its clock from %s of %s (%.3f ns), %.0f um away" [get_full_name $pin] \
+                  $arrival [$new_net getName] [get_full_name $other_pin] $other_arrival $best_distance]
+        lappend moved [list $pin $other_pin]
+        # clock buffers left without a load come out, up the tree
+        while { 1 } {
+            set loads 0
+            set driver ""
+            foreach other [$old_net getITerms] {
+                if { [$other isOutputSignal] } {
+                    set driver [$other getInst]
+                } else {
+                    incr loads
+                }
+            }
+            if { $loads > 0 || $driver eq "" || ![string match $::env(ECO_CLOCK_BUFFERS) [[$driver getMaster] getName]] } {
+                break
+            }
+            set input_net [[$driver findITerm A] getNet]
+            puts "eco: [$driver getName] drives no load now and comes out"
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $old_net
+            set old_net $input_net
+        }
+    }
+    # their arrivals with the changed clock nets on Steiner estimates
+    foreach pair $moved {
+        lassign $pair pin other_pin
+        puts [format "eco: %s now at %.3f ns, %s at %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise] \
+                  [get_full_name $other_pin] [get_property $other_pin arrival_max_rise]]
+    }
+    return [lmap pair $moved { get_full_name [lindex $pair 0] }]
+}
 
 # the least hold slack through a pin at any corner, less the wider margin of SRAM inputs
 # (ECO_MACRO_HOLD_MARGIN) where the path ends at one
@@ -87,8 +188,9 @@ proc eco_trim_delay_cells { setup_margin hold_margin ladder } {
             incr step
         }
         if { [lindex $ladder $step] ne $from } {
-            puts [format "eco: %s %s to %s, hold through it %.3f ns, on the path to %s" $name $from \
-                [lindex $ladder $step] [eco_hold_slack_through $output] $label]
+            set hold [eco_hold_slack_through $output]
+            set hold [expr { $hold > 1e8 ? "no hold path under $::env(ECO_MACRO_HOLD_MARGIN) ns" : [format "%.3f ns" $hold] }]
+            puts "eco: $name $from to [lindex $ladder $step], hold through it $hold, on the path to $label"
             incr trimmed
         }
     }
@@ -104,6 +206,14 @@ if { [info exists ::env(PARTITION_MASTER)] } {
 }
 foreach net $spanning {
     $net setDoNotTouch true
+}
+# edits outside the resizer leave the estimator's state unfit for repair_design (EST-0104): every
+# net is estimated again and the extraction read back over it, the changed clock nets too
+if { [llength [eco_late_clock_pins $block core_clk $::env(ECO_FIX_CLOCK_LATEST) $::env(ECO_FIX_CLOCK_REACH)]] > 0 } {
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $build/eco_end_$corner.spef
+    }
 }
 eco_repair_design $block
 eco_trim_delay_cells $::env(ECO_FIX_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_FIX_DELAY_LADDER)
