@@ -441,3 +441,99 @@ in setup and more in hold. Since the removal did not raise the setup
 slack, the trial was stopped before its router session, and the stage
 is back to its form of commit 94ce43e, which built this layout. No fix
 of the two setup misses has run.
+
+Rebuild on a new machine
+------------------------
+
+The machine that held the build folder of the layout above was
+replaced, so every stage of both levels ran again from the committed
+files into an empty ``build/`` folder, with the top now pinned at 14
+threads in place of 8 (commit 6f844ea) and the ECO's wire removal in
+one procedure that the ECO and its last stage share (commit 8466f09,
+no change in what either does). Every figure that the stages print
+equals that of the runs above:
+
+.. code-block:: text
+
+   stage                          figure                               time
+   partition route (14 threads)   slow +0.560 / +0.207 ns,             482 s
+                                  fast +2.477 / +0.041 ns
+   top placement                  setup +0.314 ns                      242 s
+   top tree                       -0.744 ns, hold +0.026 ns            310 s
+   top route (run noyon_cfe_route_16)  -0.533 ns, hold -0.160 ns,    6,510 s
+                                  0 router violations
+   ECO shift and functional       411 and 899 cells added,             754 s
+   sessions                       -0.187 / +0.080 ns on estimates
+   ECO router session             -0.209 ns, hold -0.073 ns,         2,827 s
+   (run noyon_cfe_eco_20)         0 violations
+
+The partition's route picture came out byte for byte the same as the
+committed one. At 14 threads the top's route stage took 6,510 s against
+11,640 s at 8, and the ECO's router session 2,827 s against 5,960 s.
+
+Last ECO stage with shorter delay cells and one clock pin moved
+---------------------------------------------------------------
+
+A probe of the top's tree stage on placement estimates read the hold of
+``u_uplink.count[1]`` from ``up_ready`` at the fast corner at +0.073 ns
+with the flow's three corners and the constraints read before the
+parasitics, and at +0.067 ns with the fast corner alone and the
+constraints read after them, as the sign-off reads them: the two ways of
+timing agree there, and the port paths took their delay cells
+(``hold35444`` and the others) only in the route stage's repairs.
+
+Two steps now run in the last ECO stage ahead of its repairs (commits
+e40cc59 and 7346dfe):
+
+- A hold delay cell on a path under the stage's setup margin steps down
+  the ladder ``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd2_1``,
+  ``sg13g2_dlygate4sd1_1`` while the hold slack through it stays at the
+  ECO's margin (0.08 ns, 0.20 ns where the path ends at an SRAM input)
+  at every corner.
+- A register of the top clocked later than the partitions' latest
+  register (4.80 ns at the slow corner) takes its clock from the clock
+  net of the latest register of its clock gate within 250 um that
+  arrives at least 0.02 ns before that, and the clock buffers left
+  without a load come out. On the routed ECO database the project's
+  clock skew script (``scripts/clock_skew.tcl`` on ``eco_routed.v`` and
+  the ECO's extraction with the partition's) read 1.279 ns across the
+  levels, with ``slice_drops[2]`` at 4.884 ns the late end behind an ECO
+  repeater and a leaf buffer of its own, the partitions' latest
+  register at 4.798 ns, ``slice_drops[4]`` to ``[7]`` at 4.787 ns and
+  the clustering unit's ``joined_value`` registers the early end at
+  3.552 ns.
+
+A trial of the stage on the routed ECO database (run by hand into a
+scratch folder) moved ``slice_drops[2]`` to the leaf net of
+``slice_drops[10]`` (4.554 ns on estimates, 228 um away) and took out
+``clkbuf_5_7_0_u_merge.slice_clk_twin_twin_twin`` and
+``eco_clock_repeater_234973``; its first form stopped with EST-0104 in
+repair_design after these edits, and the estimator is now set up again
+after them. It stepped 12 of 13 delay cells on paths under 0.10 ns down
+from ``sg13g2_dlygate4sd3_1`` to ``sg13g2_dlygate4sd1_1``, among them
+``hold36152`` on the path to ``u_uplink.count[1]`` (hold through it
++0.139 ns) and ``hold35453`` on the path to ``up_data[7]`` (+0.140 ns),
+and its repairs ended at +0.009 ns of setup and +0.080 ns of hold on
+estimates. The worst setup endpoint on estimates is then
+``slice_read_data1[0]``, from the SRAM ``slice_buffer[1]`` whose clock
+pin arrives at 4.791 ns, against 3.905 ns at the register.
+
+In ``make signoff SIGNOFF_ARGS=--record`` at commit 7346dfe the stage
+ran as in the trial (run noyon_cfe_eco_fix_2): the same clock move and
+delay cell steps, 166 cells added and 14 resized, +0.009 ns of setup and
++0.080 ns of hold on estimates. Its router session ended with 0
+violations, and on its own extraction it reads:
+
+.. code-block:: text
+
+   slow  setup    0.010 ns  hold    0.225 ns
+   typ   setup    1.011 ns  hold    0.130 ns
+   fast  setup    1.483 ns  hold    0.057 ns
+   core_clk   slow  registers  9523  insertion 4.512 ns  spread 1.172 ns
+
+The project's clock skew script on that extraction (``eco_fixed.v``
+and ``eco_fix_end_slow.spef``, with the partition's routed netlist and
+extraction) reads 1.035 ns across the levels, 0.563 ns in each
+partition and 0.233 to 0.403 ns on the sample clocks, with the core
+clock's insertion at 4.798 ns; these come from the flow's extraction,
+not the sign-off's.

@@ -122,3 +122,7 @@ noyon_cfe_eco_19,noyon_cfe,ec34aba on the route of noyon_cfe_route_15 (clock lea
 noyon_cfe_eco_fix_1,noyon_cfe,94ce43e on the routed database of noyon_cfe_eco_19 (last ECO stage),eco_fix,0.014,0.0,0.067,0,0,8512686,first two runs stopped: signal 11 in the router callback at the first resize (without global_route -start_incremental); then the delay cell over its load limit left on a held net; this run: 13 resized; 165 delay cells for hold; one sg13g2_buf_4 beside eco_shift_delay_135374; +0.009 ns and +0.080 ns on estimates; router session 3263 s with three antenna rounds and 0 violations; own extraction: setup +0.014 ns (slow); hold +0.224 / +0.129 / +0.067 ns (slow / typ / fast); no pin over its slew or load limit (noyon_cfe_group_lists.rst)
 cfe_group_signoff_12,cfe_group,94ce43e (make signoff of the layout with B7; partition inputs as 9842ad6),signoff (full),0.629,0.0,0.061,0,0,1344176,SIGNOFF PASS cfe_group: 29 passed; DRC 2219 s; run with --record beside the top's ECO stage (noyon_cfe_group_lists.rst)
 noyon_cfe_signoff_19,noyon_cfe,94ce43e on the layout of noyon_cfe_eco_fix_1 (RTL with B7),signoff (full),-0.014,,0.100,,0,8512686,SIGNOFF FAIL noyon_cfe: 29 passed; failed: slack (setup -0.013566 ns at u_uplink.count[1] and -0.004 ns at up_data[7] from up_ready; slow; 2 of 46057 endpoints); DRC 6176 s; LVS; clocks 40 of 40; electrical 19 of 19; power 299.242 mW; own checks: netlist checks pass; flat timing func slow setup -0.076 ns at u_uplink.count[1]; func fast hold +0.041 ns; clock skew func 1.273 ns across the levels; 0.563 ns in each partition; sample clocks 0.233 to 0.403 ns; --record figures not kept in signoff.csv (noyon_cfe_group_lists.rst)
+cfe_group_rebuild_14,cfe_group,6f844ea (partition inputs as 9842ad6; 14 threads from the command line; new machine),views,0.560,0.0,0.041,0,0,1344176,partition to views in 12 minutes (route 482 s against 1508 s on 6 threads); route figures and route picture as cfe_group_signoff_12 (noyon_cfe_group_lists.rst)
+noyon_cfe_route_16,noyon_cfe,6f844ea (flow as aed1431 at 14 threads; new machine),route,-0.533,-1.032,-0.160,0,0,8512686,placed +0.314 ns; tree -0.744 ns and hold +0.026 ns; every figure as noyon_cfe_route_15; route stage 6510 s against 11640 s at 8 threads (noyon_cfe_group_lists.rst)
+noyon_cfe_eco_20,noyon_cfe,8466f09 on the route of noyon_cfe_route_16 (ECO as ec34aba),eco,-0.209,-0.504,-0.073,0,0,8512686,shift 411 cells and functional 899 cells added and 38 resized; -0.187 ns and +0.080 ns on estimates; router session 2827 s with 0 violations; every figure as noyon_cfe_eco_19 (noyon_cfe_group_lists.rst)
+noyon_cfe_eco_fix_2,noyon_cfe,7346dfe on the routed database of noyon_cfe_eco_20 (last ECO stage with delay cells stepped down and one clock pin moved),eco_fix,0.010,0.0,0.057,0,0,8512686,slice_drops[2] moved from its own repeater and leaf buffer (4.884 ns) to the leaf net of slice_drops[10]; 12 of 13 delay cells on paths under 0.10 ns stepped from sg13g2_dlygate4sd3_1 to sg13g2_dlygate4sd1_1; 166 cells added and 14 resized; +0.009 ns and +0.080 ns on estimates; router session with 0 violations; clock skew script on its extraction 1.035 ns across the levels (noyon_cfe_group_lists.rst)

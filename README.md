@@ -17,44 +17,37 @@ the top level `noyon_cfe`, with 11 SRAM macros in all.
 **The head of main repairs a loss of records within the rates (B7
 below): the merge no longer waits on a quiet group's watermark, and
 clustering reads the slice buffer's time-ordered group lists in time
-order. That RTL is laid out but not signed off. Its top (41,825 cells
-after synthesis) is placed at a density of 0.50 (placed slack
-+0.314 ns) and routed in run noyon_cfe_route_15 (commit aed1431), then
-repaired on the routed database by the ECO (run noyon_cfe_eco_19, flow
-inputs of commit ec34aba) and by a last ECO stage on its extraction
-(run noyon_cfe_eco_fix_1, commit 94ce43e; the head's flow is the same).
-One `make signoff SIGNOFF_ARGS=--record` of that layout, started at
-commit 94ce43e, gives: the partition SIGNOFF PASS (run
-cfe_group_signoff_12, unchanged by B7), and the top SIGNOFF FAIL (run
-noyon_cfe_signoff_19) on its slack check alone: setup -0.014 ns and
--0.004 ns at two of 46,057 endpoints, `u_uplink.count[1]` and
-`up_data[7]`, both fed by the port `up_ready` through hold delay cells,
-at the slow corner. Its hold is +0.100 ns at the fast corner; DRC with
-all extra rules (6,176 s), LVS, antennas, routing, parasitics,
-electrical (no pin over its slew or load limit), clocks (every clock pin
-within its slew limit), IR, crossings, benches, coverage and mutants
-pass. Of the own checks, four-state, scan shift (39 of 39 and 8 of 8
-chains), restart (12 of 12, 5.13 to 5.94 sample clocks), reset and
-channel width (49.92 um) pass; flat timing misses setup by -0.076 ns at
-`u_uplink.count[1]` (functional, slow corner) and meets hold in both
-modes at both corners (+0.041 ns at fast, +0.224 ns at slow), with
-removal in shift at least +0.205 ns; clock skew reads 1.273 ns across the levels
-(release 1.0: 1.247 ns), 0.563 ns in each partition and 0.233 to
-0.403 ns on the sample clocks (release 1.0: 0.540 ns), in both modes;
-the IR share passes (0.195% on VDD with the partition) and the
-hand-off readback has 0 misses in both modes. A trial that took
-hold delay cells off the failing paths did not raise their slack and was
-stopped (`runs/noyon_cfe_group_lists.rst`). The last layout signed off
-is release build 6 (`runs/release_build_6.rst`) of commit c17a25b, whose
-RTL predates B7. It ends SIGNOFF PASS at both levels, but two own checks
-miss, so it is not signed off in full. The partition ends SIGNOFF PASS
-in run cfe_group_signoff_11 (setup +0.629 ns, hold +0.061 ns) and the
-top in run noyon_cfe_signoff_18 (setup +0.313 ns, hold +0.009 ns, DRC
-with all extra rules, LVS, antennas and every clock pin within its slew
-limit); flat timing missed hold by -0.038 ns at one SRAM data pin at the
-fast corner, and clock skew read 1.169 ns across the levels against
-0.8 ns. Release 1.0 (tag `v1.0`, commit c8b460d, release build 4) was
-the last design signed off before the repairs.**
+order. That RTL is laid out but not yet signed off. Its layout was
+built again from the committed files on a new machine, at 14 threads:
+the partition and the top's place, tree, route (run noyon_cfe_route_16)
+and ECO (run noyon_cfe_eco_20) gave every figure of the earlier runs
+noyon_cfe_route_15 and noyon_cfe_eco_19. The last ECO stage (run
+noyon_cfe_eco_fix_2, commit 7346dfe) now steps hold delay cells on paths
+under its setup margin down to shorter ones where hold allows, twelve
+of them on the `up_ready` paths that missed the earlier sign-off, and
+moves the one register of the top clocked later than the partitions,
+`slice_drops[2]`, to an earlier leaf net of its clock gate. On the
+flow's own extraction that layout reads setup +0.010 ns at the slow
+corner and hold +0.057 ns at the fast corner, with 0 router violations,
+and the project's clock skew script on that extraction reads 1.035 ns
+across the levels (the ECO's routed database: 1.279 ns; release 1.0:
+1.247 ns). `make signoff SIGNOFF_ARGS=--record` of commit 7346dfe
+was started on this layout; its verdict is not in this README yet.
+The last layout signed off is release build 6 (`runs/release_build_6.rst`)
+of commit c17a25b, whose RTL predates B7. It ends SIGNOFF PASS at both
+levels, but two own checks miss, so it is not signed off in full. The
+partition ends SIGNOFF PASS in run cfe_group_signoff_11 (setup
++0.629 ns, hold +0.061 ns) and the top in run noyon_cfe_signoff_18
+(setup +0.313 ns, hold +0.009 ns, DRC with all extra rules, LVS,
+antennas and every clock pin within its slew limit); flat timing missed
+hold by -0.038 ns at one SRAM data pin at the fast corner, and clock
+skew read 1.169 ns across the levels against 0.8 ns. The first layout of
+the RTL with B7 (runs noyon_cfe_route_15, noyon_cfe_eco_19 and
+noyon_cfe_eco_fix_1, commit 94ce43e) failed the top's slack check by
+-0.014 ns at `u_uplink.count[1]` (run noyon_cfe_signoff_19,
+`runs/noyon_cfe_group_lists.rst`). Release 1.0 (tag `v1.0`, commit
+c8b460d, release build 4) was the last design signed off before the
+repairs.**
 
 | review row | defect | repair | bench run that fails before and passes after |
 |---|---|---|---|
@@ -231,36 +224,29 @@ Each open item that fails a sign-off check or an own script has a row in
   -0.024 ns of hold, the latter at the first register of scan chain 33,
   which the ECO in shift now holds with 0.20 ns of margin (commit
   c17a25b).
-- The sign-off of the RTL with B7 is open. Its layout (runs
-  noyon_cfe_route_15, noyon_cfe_eco_19 and noyon_cfe_eco_fix_1) fails
-  the top's slack check by -0.014 ns and -0.004 ns at `u_uplink.count[1]`
-  and `up_data[7]`, both from the port `up_ready`, whose budget leaves
-  2.6 ns of the cycle, through hold delay cells (`hold35444`, 0.718 ns,
-  and `hold35453`, 0.428 ns, at the slow corner). The flow's own
-  extraction reads +0.014 ns on the same layout, the flat view -0.076 ns.
-  The sign-off's parasitics give those endpoints +0.30 to +0.40 ns of
-  hold at the fast corner, but taking the cells out and letting hold
-  repair put back what each endpoint needs gained nothing on the flow's
-  extraction, where the `up_data` endpoints then had +0.033 ns of hold.
-  Its clock skew across the levels, 1.273 ns, is 0.026 ns worse than
-  release 1.0's 1.247 ns, while the sample clocks (0.233 to 0.403 ns)
-  are better than release 1.0's 0.540 ns. At the placement density of
+- The sign-off of the RTL with B7 is open until the `make signoff` of
+  its layout of commit 7346dfe (runs noyon_cfe_route_16,
+  noyon_cfe_eco_20 and noyon_cfe_eco_fix_2) ends. Its first layout
+  (runs noyon_cfe_route_15, noyon_cfe_eco_19 and noyon_cfe_eco_fix_1)
+  failed the top's slack check by -0.014 ns and -0.004 ns at
+  `u_uplink.count[1]` and `up_data[7]`, both from the port `up_ready`,
+  whose budget leaves 2.6 ns of the cycle, through route-stage hold
+  delay cells; the flat view read -0.076 ns there, and clock skew
+  1.273 ns across the levels. The last ECO stage now steps such cells
+  down to shorter ones while the hold through them keeps the ECO's
+  margin (in the new layout 0.139 ns or more through each of the twelve
+  on the `up_ready` paths at every corner, on the flow's extraction),
+  and moves a register of the top clocked later than the partitions to
+  an earlier leaf net of its clock gate. At the placement density of
   0.42 the placer had spread 1,789 cells of the new top over the south
   strip, and route stages stopped with ODB-0372 when setup repair swapped
   the pins of such a gate on a held net (runs noyon_cfe_route_12 to _14);
   the density is now 0.50 and the route stage swaps no pins while nets
   are held. The ECO gives clock pins far from their driver a leaf buffer
   of their own, skipping antenna diode inputs since commit d10524c, and
-  holds SRAM inputs to 0.20 ns of hold at the fast corner; a last ECO
+  holds SRAM inputs to 0.20 ns of hold at the fast corner; the last ECO
   stage (`flow/eco_fix.tcl`, `flow/eco_fix_route.tcl`) repairs setup,
-  hold and load on the extraction of the ECO's router session. That
-  stage repeats the ECO's closing steps in its own files, since the ECO's
-  scripts are inputs of this layout. The comment beside
-  `PLACE_DENSITY` in `flow/noyon_cfe.mk` says that the top region's rows
-  hold about 2.3 mm2 outside the macros' halos; 2.28 mm2 is the area of
-  all its rows, and 1.95 mm2 lie outside the macros and their halos
-  (`runs/noyon_cfe_group_lists.rst`). The comment is left as it is until
-  the next rebuild of the top, since every stage hashes that file.
+  hold and load on the extraction of the ECO's router session.
 - Limits of the rates without loss that the specification derives for
   the repaired merge and that no bench run covers: groups that together
   form records faster than the merge takes them (3.3 a sample) for
@@ -415,7 +401,13 @@ and 1,171 s at commit c0a1dc6 beside the top's route of release build 6.
 In release build 5 the partition reached its views in 17 minutes and
 its sign-off took 22 minutes on 6 threads, and the top took 2 h 58 min
 from synthesis to its hand-off views on 8 threads (route stage 5,870 s,
-ECO router session 2,996 s). The full build takes about five hours on 15 cores, and on the slower
+ECO router session 2,996 s). The layout with B7 is slower to build:
+on a new machine its partition reached its views in 12 minutes on 14
+threads, and its top, now on 14 threads, took 2 h 59 min from synthesis
+to the routed ECO database (route stage 6,510 s, ECO router session
+2,827 s), where 8 threads had taken 11,640 s and 5,960 s for those two
+steps. With the last ECO stage, the views and a sign-off of about two
+hours the full build takes about six and a half hours on 15 cores, and on the slower
 machine of release build 4 each stage took about 1.9 times as long. In the release
 build of commit d907058 (`runs/release_build_2.rst`), started from an
 empty build folder at 23:49 UTC, the partition reached its views in 16
