@@ -537,3 +537,21 @@ extraction) reads 1.035 ns across the levels, 0.563 ns in each
 partition and 0.233 to 0.403 ns on the sample clocks, with the core
 clock's insertion at 4.798 ns; these come from the flow's extraction,
 not the sign-off's.
+
+The partition's sign-off in that ``make signoff`` ends SIGNOFF PASS
+(run cfe_group_signoff_13, DRC 2,287 s on 4 cores), with every figure
+that it records as in run cfe_group_signoff_12 (setup +0.629 ns, hold
++0.061 ns, 64.515 mW). Once the top's sign-off had written its
+extraction, the own checks that read it were run by hand on the same
+files, beside the rest of the sign-off (``scripts/flat_timing.tcl`` and
+``scripts/clock_skew.tcl`` with their default inputs):
+
+.. code-block:: text
+
+   flat timing   func slow   0 misses  setup core_clk +0.010 ns
+                 func fast   0 misses  hold core_clk +0.041 ns
+                 shift slow  0 misses  hold core_clk +0.225 ns
+                 shift fast  0 misses  hold core_clk +0.041 ns, removal at least +0.072 ns (cfg_clk)
+   clock skew    func        core_clk 1.035 ns across the levels, 0.563 ns in each partition,
+                             insertion 4.798 ns; smp_clk0 to 3 0.233 / 0.402 / 0.233 / 0.403 ns;
+                             cfg_clk insertion 2.397 ns

@@ -32,7 +32,17 @@ corner and hold +0.057 ns at the fast corner, with 0 router violations,
 and the project's clock skew script on that extraction reads 1.035 ns
 across the levels (the ECO's routed database: 1.279 ns; release 1.0:
 1.247 ns). `make signoff SIGNOFF_ARGS=--record` of commit 7346dfe
-was started on this layout; its verdict is not in this README yet.
+was started on this layout. Its partition ends SIGNOFF PASS (run
+cfe_group_signoff_13, every figure as cfe_group_signoff_12); the top's
+verdict is not in this README yet. The own checks that read the
+sign-off's extraction, run by hand on the files that this sign-off
+wrote: flat timing has 0 misses in both modes at both corners
+(functional setup +0.010 ns at slow and hold +0.041 ns at fast; removal
+at least +0.072 ns, in scan shift at fast), and clock skew reads
+1.035 ns across the levels, 0.563 ns in each partition and 0.233 to
+0.403 ns on the sample clocks, each no worse than release 1.0's
+figures (1.247, 0.563 and 0.540 ns), though the first two still miss
+the targets of 0.8 and 0.5 ns.
 The last layout signed off is release build 6 (`runs/release_build_6.rst`)
 of commit c17a25b, whose RTL predates B7. It ends SIGNOFF PASS at both
 levels, but two own checks miss, so it is not signed off in full. The
