@@ -33,8 +33,12 @@ and the project's clock skew script on that extraction reads 1.035 ns
 across the levels (the ECO's routed database: 1.279 ns; release 1.0:
 1.247 ns). `make signoff SIGNOFF_ARGS=--record` of commit 7346dfe
 was started on this layout. Its partition ends SIGNOFF PASS (run
-cfe_group_signoff_13, every figure as cfe_group_signoff_12); the top's
-verdict is not in this README yet. The own checks that read the
+cfe_group_signoff_13, every figure as cfe_group_signoff_12). In the
+top's sign-off (run noyon_cfe_signoff_20) the slack check meets every
+item on this layout and fails only because the pending row
+`noyon_cfe:slack` of the first layout now covers nothing, which the
+check counts as a failure until the row is removed; its other checks
+had not ended when this was written. The own checks that read the
 sign-off's extraction, run by hand on the files that this sign-off
 wrote: flat timing has 0 misses in both modes at both corners
 (functional setup +0.010 ns at slow and hold +0.041 ns at fast; removal
