@@ -555,3 +555,49 @@ files, beside the rest of the sign-off (``scripts/flat_timing.tcl`` and
    clock skew    func        core_clk 1.035 ns across the levels, 0.563 ns in each partition,
                              insertion 4.798 ns; smp_clk0 to 3 0.233 / 0.402 / 0.233 / 0.403 ns;
                              cfg_clk insertion 2.397 ns
+
+The top's sign-off in the same ``make signoff`` (run
+noyon_cfe_signoff_20) fails three checks:
+
+.. code-block:: text
+
+   FAIL  slack        42 of 43 items passed, 1588 s
+         fail pending/*: nothing fails under the pending row noyon_cfe:slack: remove the row
+   FAIL  routing      4 of 5 items passed, 2808 s
+         fail rules/Metal_Spacing/TopMetal2: 2 in .../routing/violations.txt: net34060 and reg_data[11]
+         at 1279.200 1747.800 um, net34060 and reg_data[11] at 1280.840 1747.800 um
+   FAIL  clocks       38 of 40 items passed, 2911 s
+         fail slew/func/typ_1p20V_25C: 259.84 ps (at most 150), slice_drops[13]$_DFF_P_/CLK; 5 of 9834 pins over
+         fail slew/shift/typ_1p20V_25C: 259.84 ps (at most 150), slice_drops[13]$_DFF_P_/CLK; 5 of 9834 pins over
+
+- Slack: every timing item passes. The worst setup is +0.0859 ns at
+  ``slice_read_data1[0]`` from the SRAM ``slice_buffer[1]`` and
+  +0.0898 ns at ``up_data[7]`` from ``up_ready`` (-0.004 ns in run
+  noyon_cfe_signoff_19), the worst hold +0.1013 ns at the fast corner,
+  scan shift setup +3.745 ns at the slow corner and hold +0.1013 ns at
+  the fast one. The check fails only on the pending row of the first
+  layout's miss, which now covers nothing; the row is removed.
+- Routing: ``reg_data[11]`` has a TopMetal2 jog at y 1,749.6 um, off the
+  track grid, 1.6 um from the TopMetal2 wire of ``net34060`` at
+  y 1,746 um. The last ECO stage's router session had counted 0
+  violations. The same check (``drt::check_drc`` over the die) on the
+  final database, run alone on 4 threads, took 112 s and names exactly
+  these two nets; the stage's router session now runs it and routes the
+  nets of each fault again, at most twice, and fails if a fault is left
+  (commit adec7d8). That has not run yet.
+- Clocks: the pins of the leaf net that ``slice_drops[2]`` joined
+  (``eco_clock_leaf_net_834972``, driven by ``eco_clock_leaf_834979``, a
+  ``sg13g2_buf_8`` about 500 um west of its registers) reach 259.84 ps
+  of slew at the typical corner, against 150 ps. The move added a
+  228 um branch to that net. A trial of the stage that gave the moved
+  register a ``sg13g2_buf_8`` of its own beside ``slice_drops[10]``
+  (so that the leaf net kept its load) read on Steiner estimates
+  ``slice_drops[2]`` at 4.827 ns with 0.064 ns of slew and
+  ``slice_drops[10]`` at 4.618 ns with 0.180 ns of slew at the slow
+  corner; that puts ``slice_drops[2]`` past the 4.80 ns limit again, so
+  the variant was not kept, and the stage stays in its form of commit
+  7346dfe. No fix of the clock-pin slew has run.
+
+LVS, antennas, parasitics, electrical (no pin over its slew or load
+limit), IR, power, crossings, bench, coverage, mutants, gate
+simulation, equivalence and the rest pass.

@@ -33,12 +33,17 @@ and the project's clock skew script on that extraction reads 1.035 ns
 across the levels (the ECO's routed database: 1.279 ns; release 1.0:
 1.247 ns). `make signoff SIGNOFF_ARGS=--record` of commit 7346dfe
 was started on this layout. Its partition ends SIGNOFF PASS (run
-cfe_group_signoff_13, every figure as cfe_group_signoff_12). In the
-top's sign-off (run noyon_cfe_signoff_20) the slack check meets every
-item on this layout and fails only because the pending row
-`noyon_cfe:slack` of the first layout now covers nothing, which the
-check counts as a failure until the row is removed; its other checks
-had not ended when this was written. The own checks that read the
+cfe_group_signoff_13, every figure as cfe_group_signoff_12). The top's
+sign-off (run noyon_cfe_signoff_20) fails three checks. Its slack check
+meets every timing item (setup +0.086 ns, hold +0.101 ns, `up_data[7]`
+now +0.090 ns) and fails only on the pending row of the first layout's
+miss, now removed. Its routing check finds a TopMetal2 spacing fault
+between `reg_data[11]` and `net34060` that the router's own count had
+passed, and its clock check 259.84 ps of clock-pin slew at the typical
+corner (against 150 ps) on the leaf net that `slice_drops[2]` was moved
+to, 228 um away. LVS, antennas, parasitics, electrical, IR, bench,
+coverage and mutants pass; the DRC had not ended when this was
+written. The own checks that read the
 sign-off's extraction, run by hand on the files that this sign-off
 wrote: flat timing has 0 misses in both modes at both corners
 (functional setup +0.010 ns at slow and hold +0.041 ns at fast; removal
@@ -238,9 +243,16 @@ Each open item that fails a sign-off check or an own script has a row in
   -0.024 ns of hold, the latter at the first register of scan chain 33,
   which the ECO in shift now holds with 0.20 ns of margin (commit
   c17a25b).
-- The sign-off of the RTL with B7 is open until the `make signoff` of
-  its layout of commit 7346dfe (runs noyon_cfe_route_16,
-  noyon_cfe_eco_20 and noyon_cfe_eco_fix_2) ends. Its first layout
+- The sign-off of the RTL with B7 is open. Its layout of commit
+  7346dfe (runs noyon_cfe_route_16, noyon_cfe_eco_20 and
+  noyon_cfe_eco_fix_2) fails the top's routing check on one TopMetal2
+  spacing fault and its clock check on clock-pin slew (259.84 ps at the
+  typical corner against 150 ps on 5 pins), both rows in
+  `signoff/pending`. The last ECO stage's router session now runs the
+  sign-off's routing check and routes the nets of each fault again
+  (commit adec7d8), which has not run yet; the slew comes from moving
+  `slice_drops[2]` onto a leaf net 228 um away, and no fix of it has
+  run. Its first layout
   (runs noyon_cfe_route_15, noyon_cfe_eco_19 and noyon_cfe_eco_fix_1)
   failed the top's slack check by -0.014 ns and -0.004 ns at
   `u_uplink.count[1]` and `up_data[7]`, both from the port `up_ready`,
