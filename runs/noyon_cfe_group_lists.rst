@@ -557,7 +557,7 @@ files, beside the rest of the sign-off (``scripts/flat_timing.tcl`` and
                              cfg_clk insertion 2.397 ns
 
 The top's sign-off in the same ``make signoff`` (run
-noyon_cfe_signoff_20) fails three checks:
+noyon_cfe_signoff_20) fails four checks, three of them here:
 
 .. code-block:: text
 
@@ -598,6 +598,11 @@ noyon_cfe_signoff_20) fails three checks:
   the variant was not kept, and the stage stays in its form of commit
   7346dfe. No fix of the clock-pin slew has run.
 
-LVS, antennas, parasitics, electrical (no pin over its slew or load
-limit), IR, power, crossings, bench, coverage, mutants, gate
-simulation, equivalence and the rest pass.
+The DRC with all extra rules (4,536 s) fails on the same fault alone:
+``TM2.b`` (TopMetal2 space 2.0 um) at 1,279.20 1,747.80 um. LVS,
+antennas, parasitics, electrical (no pin over its slew or load limit),
+IR, power (299.245 mW), crossings, bench, coverage, mutants, gate
+simulation, equivalence and the rest pass. The verdict is SIGNOFF FAIL
+(26 passed; failed: routing, drc, slack, clocks); the figures that
+``--record`` wrote to ``runs/signoff.csv`` were not kept, since the top
+failed.

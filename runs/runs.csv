@@ -127,3 +127,4 @@ noyon_cfe_route_16,noyon_cfe,6f844ea (flow as aed1431 at 14 threads; new machine
 noyon_cfe_eco_20,noyon_cfe,8466f09 on the route of noyon_cfe_route_16 (ECO as ec34aba),eco,-0.209,-0.504,-0.073,0,0,8512686,shift 411 cells and functional 899 cells added and 38 resized; -0.187 ns and +0.080 ns on estimates; router session 2827 s with 0 violations; every figure as noyon_cfe_eco_19 (noyon_cfe_group_lists.rst)
 noyon_cfe_eco_fix_2,noyon_cfe,7346dfe on the routed database of noyon_cfe_eco_20 (last ECO stage with delay cells stepped down and one clock pin moved),eco_fix,0.010,0.0,0.057,0,0,8512686,slice_drops[2] moved from its own repeater and leaf buffer (4.884 ns) to the leaf net of slice_drops[10]; 12 of 13 delay cells on paths under 0.10 ns stepped from sg13g2_dlygate4sd3_1 to sg13g2_dlygate4sd1_1; 166 cells added and 14 resized; +0.009 ns and +0.080 ns on estimates; router session with 0 violations; clock skew script on its extraction 1.035 ns across the levels (noyon_cfe_group_lists.rst)
 cfe_group_signoff_13,cfe_group,7346dfe (make signoff of the rebuilt layout with B7; partition inputs as 9842ad6),signoff (full),0.629,0.0,0.061,0,0,1344176,SIGNOFF PASS cfe_group: 29 passed; DRC 2287 s on 4 cores beside the top's last ECO stage; run with --record; every figure as cfe_group_signoff_12 (noyon_cfe_group_lists.rst)
+noyon_cfe_signoff_20,noyon_cfe,7346dfe on the layout of noyon_cfe_eco_fix_2 (RTL with B7; make signoff in the rebuilt build folder),signoff (full),0.086,,0.101,,1,8512686,SIGNOFF FAIL noyon_cfe: 26 passed; failed: slack (only the stale pending row noyon_cfe:slack; every timing item met; up_data[7] +0.090 ns); routing and drc (TM2.b 2.0 um spacing between reg_data[11] and net34060 at 1279.2 1747.8 um; DRC 4536 s); clocks (clock-pin slew 259.84 ps at typ on 5 pins of eco_clock_leaf_net_834972); LVS; power 299.245 mW; --record figures not kept (noyon_cfe_group_lists.rst)

@@ -34,7 +34,7 @@ across the levels (the ECO's routed database: 1.279 ns; release 1.0:
 1.247 ns). `make signoff SIGNOFF_ARGS=--record` of commit 7346dfe
 was started on this layout. Its partition ends SIGNOFF PASS (run
 cfe_group_signoff_13, every figure as cfe_group_signoff_12). The top's
-sign-off (run noyon_cfe_signoff_20) fails three checks. Its slack check
+sign-off (run noyon_cfe_signoff_20) fails four checks. Its slack check
 meets every timing item (setup +0.086 ns, hold +0.101 ns, `up_data[7]`
 now +0.090 ns) and fails only on the pending row of the first layout's
 miss, now removed. Its routing check finds a TopMetal2 spacing fault
@@ -42,8 +42,8 @@ between `reg_data[11]` and `net34060` that the router's own count had
 passed, and its clock check 259.84 ps of clock-pin slew at the typical
 corner (against 150 ps) on the leaf net that `slice_drops[2]` was moved
 to, 228 um away. LVS, antennas, parasitics, electrical, IR, bench,
-coverage and mutants pass; the DRC had not ended when this was
-written. The own checks that read the
+coverage and mutants pass; the DRC (4,536 s, all extra rules) finds
+the same fault (TM2.b, 2.0 um TopMetal2 spacing) and nothing else. The own checks that read the
 sign-off's extraction, run by hand on the files that this sign-off
 wrote: flat timing has 0 misses in both modes at both corners
 (functional setup +0.010 ns at slow and hold +0.041 ns at fast; removal
@@ -245,9 +245,9 @@ Each open item that fails a sign-off check or an own script has a row in
   c17a25b).
 - The sign-off of the RTL with B7 is open. Its layout of commit
   7346dfe (runs noyon_cfe_route_16, noyon_cfe_eco_20 and
-  noyon_cfe_eco_fix_2) fails the top's routing check on one TopMetal2
-  spacing fault and its clock check on clock-pin slew (259.84 ps at the
-  typical corner against 150 ps on 5 pins), both rows in
+  noyon_cfe_eco_fix_2) fails the top's routing and DRC checks on one
+  TopMetal2 spacing fault and its clock check on clock-pin slew (259.84 ps at the
+  typical corner against 150 ps on 5 pins), each with a row in
   `signoff/pending`. The last ECO stage's router session now runs the
   sign-off's routing check and routes the nets of each fault again
   (commit adec7d8), which has not run yet; the slew comes from moving
