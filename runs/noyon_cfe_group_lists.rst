@@ -589,14 +589,22 @@ noyon_cfe_signoff_20) fails four checks, three of them here:
   (``eco_clock_leaf_net_834972``, driven by ``eco_clock_leaf_834979``, a
   ``sg13g2_buf_8`` about 500 um west of its registers) reach 259.84 ps
   of slew at the typical corner, against 150 ps. The move added a
-  228 um branch to that net. A trial of the stage that gave the moved
-  register a ``sg13g2_buf_8`` of its own beside ``slice_drops[10]``
-  (so that the leaf net kept its load) read on Steiner estimates
-  ``slice_drops[2]`` at 4.827 ns with 0.064 ns of slew and
-  ``slice_drops[10]`` at 4.618 ns with 0.180 ns of slew at the slow
-  corner; that puts ``slice_drops[2]`` past the 4.80 ns limit again, so
-  the variant was not kept, and the stage stays in its form of commit
-  7346dfe. No fix of the clock-pin slew has run.
+  228 um branch to that net; the flow's typical extraction of the same
+  layout reads 261.9 ps there in a timing session of its own, while
+  the other leaf nets of these registers read 18 to 89 ps. Two trials
+  of the stage gave the moved register a ``sg13g2_buf_8`` of its own
+  beside ``slice_drops[10]``, hung on that leaf net, so that the net
+  keeps its load. Made by ``insert_buffer``, it read on Steiner
+  estimates ``slice_drops[2]`` at 4.827 ns with 0.064 ns of slew and
+  ``slice_drops[10]`` at 4.618 ns with 0.180 ns at the slow corner; made
+  in the database, ``slice_drops[2]`` at 4.700 ns with 0.028 ns and
+  ``slice_drops[10]`` at 4.568 ns with 0.123 ns. In both, setup repair
+  then stopped at its first move with GRT-0703 ("No segment was found in
+  the routing that connects to the pin position"), with the edits ahead
+  of ``global_route -start_incremental`` or after it, and with the
+  wires of the changed nets taken off; the direct connection of the
+  committed stage runs through. The stage stays in its form of commit
+  7346dfe, and no fix of the clock-pin slew has run.
 
 The DRC with all extra rules (4,536 s) fails on the same fault alone:
 ``TM2.b`` (TopMetal2 space 2.0 um) at 1,279.20 1,747.80 um. LVS,
