@@ -43,15 +43,19 @@ passed, and its clock check 259.84 ps of clock-pin slew at the typical
 corner (against 150 ps) on the leaf net that `slice_drops[2]` was moved
 to, 228 um away. LVS, antennas, parasitics, electrical, IR, bench,
 coverage and mutants pass; the DRC (4,536 s, all extra rules) finds
-the same fault (TM2.b, 2.0 um TopMetal2 spacing) and nothing else. The own checks that read the
-sign-off's extraction, run by hand on the files that this sign-off
-wrote: flat timing has 0 misses in both modes at both corners
+the same fault (TM2.b, 2.0 um TopMetal2 spacing) and nothing else. Of the own checks of the same
+`make signoff`, the netlist checks pass (four-state, scan shift 39 of 39
+and 8 of 8 chains, restart 12 of 12, reset, channel width 49.92 um);
+flat timing has 0 misses in both modes at both corners
 (functional setup +0.010 ns at slow and hold +0.041 ns at fast; removal
 at least +0.072 ns, in scan shift at fast), and clock skew reads
 1.035 ns across the levels, 0.563 ns in each partition and 0.233 to
 0.403 ns on the sample clocks, each no worse than release 1.0's
 figures (1.247, 0.563 and 0.540 ns), though the first two still miss
-the targets of 0.8 and 0.5 ns.
+the targets of 0.8 and 0.5 ns (functional mode in `make clock-skew`,
+scan shift by hand on the same files, with the same figures); the IR
+share and hand-off read-back had not ended when this was written. CI at
+commit 63a5b90 passed in 1,035 s.
 The last layout signed off is release build 6 (`runs/release_build_6.rst`)
 of commit c17a25b, whose RTL predates B7. It ends SIGNOFF PASS at both
 levels, but two own checks miss, so it is not signed off in full. The
@@ -86,8 +90,8 @@ its mutants 29 of 30 and 20 of 20 in control logic (sign-off runs of the
 bench, coverage and mutant checks on the RTL of commit 0fe93a5). CI at
 commit 228884c passed in 1,069 s, at commit 5586888 in 1,104 s, and at
 commit 4b2e89c, with the placement density of 0.50, in 1,229 s, at
-commit 7292cb5 in 1,273 s and at commit 0fc5ae5, with the last ECO
-stage, in 1,162 s.
+commit 7292cb5 in 1,273 s, at commit 0fc5ae5, with the last ECO
+stage, in 1,162 s, and at commit e40cc59, on a new machine, in 908 s.
 
 The partition is signed off with setup +0.629 ns and hold +0.061 ns,
 the same figures as its runs since cfe_group_signoff_4. The top reads
