@@ -614,3 +614,14 @@ simulation, equivalence and the rest pass. The verdict is SIGNOFF FAIL
 (26 passed; failed: routing, drc, slack, clocks); the figures that
 ``--record`` wrote to ``runs/signoff.csv`` were not kept, since the top
 failed.
+
+The own checks of that ``make signoff`` then ran in full: the netlist
+checks pass (four-state, scan shift 39 of 39 and 8 of 8 chains, restart
+12 of 12 with 5.13 to 5.94 sample clocks, resets, channel width
+49.92 um); ``make flat-timing`` has 0 misses in both modes at both
+corners, with the figures of the runs by hand above; ``make
+clock-skew`` reads 1.035 ns across the levels in both modes and misses
+its targets there and in the partitions (0.563 ns); ``make ir-share``
+passes (0.195% on VDD, 0.187% on VSS with the partition); ``make
+handoff-check`` has 0 misses in both modes (hold +0.101 ns at the fast
+corner, as the sign-off). ``make signoff`` ended with exit status 2.

@@ -53,8 +53,12 @@ at least +0.072 ns, in scan shift at fast), and clock skew reads
 0.403 ns on the sample clocks, each no worse than release 1.0's
 figures (1.247, 0.563 and 0.540 ns), though the first two still miss
 the targets of 0.8 and 0.5 ns (functional mode in `make clock-skew`,
-scan shift by hand on the same files, with the same figures); the IR
-share and hand-off read-back had not ended when this was written. CI at
+scan shift in the same run, with the same figures); the IR share
+passes (0.195% on VDD and 0.187% on VSS with the partition) and the
+hand-off read-back has 0 misses in both modes. `make signoff` ended
+with exit status 2: the top's sign-off and `checks-signoff` (clock
+skew against its targets) failed, the partition's sign-off, the
+hand-offs and `checks-netlists` passed. CI at
 commit 63a5b90 passed in 1,035 s.
 The last layout signed off is release build 6 (`runs/release_build_6.rst`)
 of commit c17a25b, whose RTL predates B7. It ends SIGNOFF PASS at both
