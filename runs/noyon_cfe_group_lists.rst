@@ -602,7 +602,8 @@ noyon_cfe_signoff_20) fails four checks, three of them here:
   then stopped at its first move with GRT-0703 ("No segment was found in
   the routing that connects to the pin position"), with the edits ahead
   of ``global_route -start_incremental`` or after it, and with the
-  wires of the changed nets taken off; the direct connection of the
+  wires, and in a third trial also the route guides, of the changed
+  nets taken off; the direct connection of the
   committed stage runs through. The stage stays in its form of commit
   7346dfe, and no fix of the clock-pin slew has run.
 
